@@ -1,0 +1,365 @@
+kayonza-xbar plane: specification and plan
+==========================================
+
+The plane is a 32-port crossbar with a single clock, built in ASAP7 for 850 MHz (1.176 ns) at the
+SS corner (0.63 V, 100 C). Eight of these planes sit side by side in the scale-up switch die, which
+sprays packets over them. Every port moves one 46-bit flit per cycle in each direction under
+credit flow control on two VCs, VC 0 for requests and VC 1 for responses. What is seen at the
+pins and registers is specified in the interface document; this document explains how the plane
+is built, floorplanned and clocked, and derives its sizes and budgets.
+
+The plane is a tiled row-column crossbar with a central allocator. Row buses, column channels and
+per-tile subswitches follow the tiled fabric described in "Design and Analysis of High-Radix Router
+Switch Fabrics" (chapter 2, the tile-based fabric, and chapter 5, the 32-port design), and the split
+into identical hardened tiles follows "A Chiplet-based Ultra-High-Radix Router Design" (section 4). Four identical tile partitions form a 2x2 array, a scheduler partition allocates
+the crossbar, and the top level holds the configuration engine, the reset synchronizer and the
+wiring between partitions.
+
+Structure
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Contents
+   * - Top
+     - ``xbar_plane``
+     - 1
+     - Configuration engine ``u_cfg`` (``xbar_cfg``), reset synchronizer ``u_reset_sync``
+       (``xbar_reset_sync``), reset fan-out registers, crossings between partitions
+   * - Tile
+     - ``xbar_tile``
+     - ``u_tile0`` to ``u_tile3``
+     - Eight ports of ingress with their RAMs, row buffer, 16x16 subswitch, column channel,
+       two-row merge and egress
+   * - Scheduler
+     - ``xbar_sched``
+     - ``u_sched``
+     - Row-buffer mirror, VC arbitration, two separable allocators (one per column), egress
+       credits, output VC owners, round-robin pointers, port enables
+
+The tiles and the scheduler are hardened once each. A tile is placed four times, mirrored as
+the array needs, so a tile knows its place only from two straps: ``tile_id`` (0 to 3) and
+``cfg_divert`` (1 on tile 0 only).
+
+Numbering
+~~~~~~~~~
+
+Tile k owns global ports 8k to 8k+7. Tiles 1 and 3 are mirrored about the horizontal axis, so
+their pins run backwards, and the top wires local port j of tile k to global port
+8k + (k odd ? 7 - j : j). A destination d therefore lies in tile d[4:3] at local port
+d[2:0] XOR {3{d[3]}}.
+
+The array has two rows and two columns. Row 0 is tiles 0 and 3 (north), row 1 is tiles 1 and 2
+(south). Column 0 is tiles 0 and 1 (outputs 0 to 15), column 1 is tiles 2 and 3 (outputs 16 to
+31), so the destination column is d[4]. Inside a column an output is numbered o = {row, j}, and
+inside a row an input is numbered i = {column of its tile, j}. The scheduler numbers the 32
+inputs of a column n = {row, i}.
+
+For example, a head on global port 13 for destination 22 enters tile 1 at local port 2 (row 1,
+column 0, so i = 2 and n = 18). Its destination lies in tile 2, column 1, at local port 6, so
+o = {1, 6} = 14. The flit crosses the row bus to tile 2, the row-1 tile of column 1, and waits
+there in the row buffer of input 2.
+
+Pipeline
+--------
+
+A flit that meets no contention passes through ten stages. Cycle numbers count from the cycle in
+which the flit is on the ``rx`` pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Unit
+     - Action
+   * - 0
+     - Ingress
+     - Flit captured in the port register
+   * - 1
+     - Ingress
+     - Written into the port's 32x46 RAM; link and metadata (head, tail, output o) in flops
+   * - 2
+     - Ingress
+     - Launch arbiter picks a VOQ head whose row-buffer slot is free, issues the RAM read and
+       registers the descriptor
+   * - 3
+     - Ingress, scheduler
+     - RAM data into the row-bus register; descriptor crosses and is registered in the scheduler
+   * - 4
+     - Row bus, scheduler
+     - Flit crosses to the tile of its destination column and is written into the row buffer;
+       iteration 1 of allocation
+   * - 5
+     - Scheduler
+     - Iteration 2 on the ports left unmatched; the merged matching is registered
+   * - 6
+     - Tile
+     - Grant crosses and is registered in the tile that holds the row buffer
+   * - 7
+     - Subswitch
+     - Row-buffer read and 16x16 selection into the column-channel register
+   * - 8
+     - Merge
+     - Column channel crosses to the output's tile; 2:1 merge into the ``tx`` register
+   * - 9
+     - Pins
+     - Flit on the ``tx`` pins
+
+The zero-load latency of every flit is therefore 9 cycles, against a limit of 14. Every crossing
+between partitions is launched by a flop in one partition and captured by a flop in the other,
+with one exception: a row-buffer credit leaves a scheduler flop and goes straight into the
+ingress launch arbiter in the cycle it arrives. The spare five cycles of latency are kept for
+crossing registers that timing may still need. A register added on a grant, row-bus or
+column-channel path must be added on the same path of all four tiles, because the flits of one
+crossbar cycle must meet at the merge in the same cycle.
+
+Workload
+--------
+
+The plane carries the die's memory traffic: read requests and write requests on VC 0, read
+responses and write acknowledges on VC 1. Each 64-byte line is spread over the eight planes, so a
+plane sees a head and two data flits of each line. With no measured mix at hand we take half reads
+and half writes. Every request then finds its response on the same plane, and each VC carries half
+of the flits. That gives the mix below, with a mean of two flits a packet and half the flits
+on each VC.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Packet
+     - VC
+     - Flits
+     - Share of packets
+   * - Read request
+     - 0
+     - 1
+     - 25%
+   * - Write request
+     - 0
+     - 3
+     - 25%
+   * - Read response
+     - 1
+     - 3
+     - 25%
+   * - Write acknowledge
+     - 1
+     - 1
+     - 25%
+
+The throughput workload offers a flit on every input in every cycle in which the input holds a
+credit, with destinations uniform over the 32 outputs. ``output_busy_min_pct`` is the share of
+cycles in which the least busy output sends a flit, over the measurement window. A second workload
+puts all traffic on VC 0 with the same lengths. ``idle_latency_max_cycles`` is the largest latency
+from ``rx`` pins to ``tx`` pins of any flit of a lone 3-flit packet on an idle plane, over all input
+and output pairs and both VCs. The targets are at least 90% and at most 14 cycles.
+
+Ingress
+-------
+
+Each port has a 32-entry RAM (``xbar_ram_32x46`` around the kit's two-port register file). VC v
+owns addresses 16v to 16v+15 and a 16-bit free map. Inside each VC two linked-list virtual output
+queues, one per destination column, share the 16 entries. Next pointers and the per-entry
+metadata that the launch arbiter needs before the RAM is read (head, tail, output o) are kept in
+flops, so the descriptor can leave in the same cycle as the RAM read.
+
+A head chooses its packet's queue, and body flits on the same VC follow it, because flits of one
+packet on one VC arrive in order with nothing of the same VC in between. The ingress keeps, per
+VC, the open packet's queue, output and discard flag.
+
+The launch arbiter serves one VOQ a cycle per port, round-robin over the four (column, VC) queues
+whose head flit can get a row-buffer slot. A flit for the tile's own column goes to the tile's own
+row buffer, and a flit for the other column goes out on the row bus to the row partner. Both
+paths keep the row-bus register, so their latencies are equal.
+
+Row-buffer slots
+~~~~~~~~~~~~~~~~
+
+For each (port, column) the ingress owns ``ROW_DEPTH`` slots of the row buffer in the tile of that
+column. It keeps a busy bit and the VC of each busy slot, and always takes the lowest free slot.
+One slot is kept for each VC, so a response never waits behind requests for a slot: VC v may take
+a slot only if, after taking it, the other VC still has a slot of its own or a free one. At
+``ROW_DEPTH`` 3 a single VC can therefore hold two slots, and the two VCs together three.
+
+The scheduler returns the slot with the first committed grant of its flit, not when the tile
+reads it. The loop from a launch to the next launch into the same slot is 4 cycles: launch in
+cycle 2, iteration 1 in cycle 4, cancel check and credit register in cycle 5, and a new launch in
+cycle 6. The slot is read in cycle 7, and the new flit is written at the end of cycle 8 at the
+earliest, so an entry is never overwritten before it is read.
+
+Credits on the ingress side
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ingress keeps, per VC, a count of the entries that it owes the adapter. Reset sets it to 16
+(14 for VC 1 of port 0 on tile 0, whose other two entries are kept for configuration replies),
+so the advertisement after reset uses the same path as any later credit. One ``rx_credit`` pulse
+per VC leaves per cycle while the count is not zero and the port is enabled.
+
+Row buffer and subswitch
+------------------------
+
+The tile at row r and column c holds, for each of the row's 16 inputs, ``ROW_DEPTH`` entries of
+46 bits. An entry is written by the tile's own launches (inputs 8c to 8c+7) or by the row-bus
+lanes from the row partner. Each entry has its own clock gate (``xbar_clock_gate``), which saves
+the hold mux of 46 flops.
+
+Every entry asks for its own output (window scheduling), and the scheduler keeps order per input,
+output and VC. A flit that waits for a busy output therefore does not block the flits behind it
+that go elsewhere. Without the window, each column behaves as a 32-input, 16-output switch with
+FIFO inputs and saturates near 78% on one VC.
+
+The grant register holds, per row input, a valid bit, the slot, the output o and a drop bit. In
+cycle 7 each input's granted slot is read and the 16x16 subswitch steers it to lane o of the
+column-channel register. Lanes whose row matches the tile's own row go to its own merge, and the
+others cross to the column partner. The merge is a 2:1 select per output, since an output is
+granted at most once per crossbar cycle. An assertion at every merge checks this. A grant with
+the drop bit set reads its entry and produces no valid lane.
+
+Scheduler
+---------
+
+The scheduler mirrors every row-buffer entry (valid, VC, head, tail, output and the age order
+among the entries of one input in one column). It also holds, per output and VC, the egress
+credit counter (6 bits), the owner of the output VC (valid and input n) and a drain flag, and
+the grant and accept pointers and the scheduler's copy of ``PORT_ENABLE``.
+
+VC arbitration
+~~~~~~~~~~~~~~
+
+An entry requests its output when it is the oldest entry of its input and column for its (output,
+VC), and when its VC can take it. A head needs an output VC with no owner and a credit. A body or
+tail flit needs the output VC to be owned by its own input. Where both VCs of one input request
+the same output, VC 1 goes first, so responses cannot be held up by requests.
+
+Allocation
+~~~~~~~~~~
+
+Each column is allocated on its own, 32 inputs to 16 outputs, by request, grant and accept. Every
+output grants one requesting input, round-robin from its grant pointer, and every input accepts
+one granting output, round-robin from its accept pointer. Pointers move one past the match only on
+an accept in iteration 1, which desynchronizes the pointers under load as in iSLIP.
+
+A new allocation starts every cycle. Iteration 2 of allocation a runs in the cycle after its
+iteration 1, on the inputs and outputs still unmatched, for the same crossbar cycle. It shares
+that cycle with iteration 1 of allocation a+1, and both work from registered state that does not
+show the other's picks. Three conflicts follow, and the rules below settle them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Conflict
+     - Rule
+   * - Both pick the same row-buffer entry
+     - The pick of a+1 is cancelled at the start of the next cycle
+   * - Both admit a head to the same free output VC
+     - The pick of a+1 is cancelled at the start of the next cycle
+   * - Both spend an output's last credit of a VC
+     - Avoided up front: iteration 1 may spend the last credit, iteration 2 uses an output only
+       when it holds two
+
+A cancelled pick returns its credit, moves no pointer and leaves its output unmatched for that
+crossbar cycle. Letting iteration 1 spend the last credit matters for a slow downstream: with a
+rule that kept the last credit back, an output that gets one credit every four cycles would never
+be matched in iteration 1, its pointer would never move, and one of its inputs could starve.
+
+Commit and grant enable
+~~~~~~~~~~~~~~~~~~~~~~~
+
+An allocation commits where its credits, owners, mirror entries and pointers are updated. All of
+these updates sit under one logic net, ``alloc_grant_en``, which is driven by logic rather than a
+constant. Gating that net removes whole allocations together with their state updates, which is
+what stepping B's change 1 needs.
+
+The first committed grant of an entry also returns its slot to the source ingress (row-buffer
+credit), and the merged matching is registered and sent to the two tiles of the column as grants.
+
+Egress credits
+~~~~~~~~~~~~~~
+
+``tx_credit`` pulses are registered in the tile and again in the scheduler, so they reach the
+counters two cycles after the pins. The loop from a flit on the ``tx`` pins to its credit's next
+use is 10 cycles plus the downstream's own delay. A downstream that advertises 12 credits per VC
+and returns each within two cycles sees full rate on one VC.
+
+Port disable
+------------
+
+A disabled output must not stall the plane. A packet whose head names a disabled output is
+discarded whole at the ingress, with its credits returned. Flits already queued inside the plane
+for that output are drained: the scheduler admits a head to a disabled output without a credit,
+marks the output VC as draining, and grants the packet's flits with the drop bit. The tile then
+reads and frees their entries without driving the output. A disabled input accepts no new packet
+and returns no credits, but keeps count of what it owes and pays it back when it is enabled again.
+
+The ingress and the scheduler each keep a copy of ``PORT_ENABLE``, written by the same bus cycle.
+Allocations already running when the enable changes may still send a flit to the port. Stepping B
+removes that race by gating ``alloc_grant_en`` in the cycle of a port-enable write and in the cycle
+after it.
+
+Configuration
+-------------
+
+Configuration packets arrive on port 0 and are recognized by the ``cfg`` bit of their head flit.
+Tile 0's ingress stores them in port 0's RAM like any packet but on a fifth queue, and its launch
+arbiter sends them to ``xbar_cfg`` instead of to a row buffer. The engine checks the length and the
+address, performs the access on the register bus, and hands the reply back to tile 0, which writes
+it into the two VC 1 entries of port 0 that are kept for replies and queues it for output 0. The
+reply then takes a slot and a credit like any other packet. The engine takes one packet at a time.
+
+The register bus is registered at its source and at each receiver. The tiles take only writes of
+``PORT_ENABLE``. The scheduler takes ``PORT_ENABLE`` writes and answers its reads. ``ID``,
+``STATUS`` and ``SCRATCH`` live in ``xbar_cfg``. A packet dropped for bad length or address raises
+the one-cycle net ``drop_event``, which counts in ``STATUS`` bits 7:0. Stepping B's change 2 adds a
+sticky flag on that net in the reserved bits of ``STATUS``.
+
+Reset and clocking
+------------------
+
+There is one clock, ``clk``, and one reset, ``rst_n``. The top synchronizes ``rst_n`` in
+``xbar_reset_sync`` (asynchronous assertion, synchronous release through two flops), registers it
+once more and sends it to every partition, which registers it once more and uses it as a
+synchronous reset. Every other flop resets synchronously, because ASAP7's scan flops have no
+asynchronous reset. Datapath flops are not reset. In ``scan_mode`` the synchronizer is bypassed.
+
+Credit counters start at zero on both sides of every port. After reset the plane advertises its
+ingress buffers with ``rx_credit`` pulses, and an adapter returns ``tx_credit`` pulses only after it
+has seen the plane's first ``rx_credit`` pulse, so no flit or credit can reach logic that is still
+in reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Clock
+     - Case analysis
+   * - ``func``
+     - 1.176 ns
+     - ``scan_en`` = 0, ``scan_mode`` = 0
+   * - ``shift``
+     - 10 ns
+     - ``scan_en`` = 1
+
+Uncertainty is 35 ps for setup and 8 ps for hold in both modes. The OCV derate is 5% on cells and
+nets, early and late. The RAM has only a typical timing view, so its instances get 10%.
+
+DFT
+---
+
+Scan is inserted by the project's own scripts: flops are swapped for scan flops after the
+floorplan, and stitched by location after global placement into chains of about 1,500 flops, each
+inside one partition. Each tile has 4 chains, the scheduler 2 and the top 1, which makes 19 chains
+on ``scan_in[18:0]`` and ``scan_out[18:0]``. The scan ports are declared in the RTL. Clock gates are
+``ICGx1`` behind ``xbar_clock_gate``, with their test enable on ``scan_en``.
+
+Spare cells and the respin
+--------------------------
+
+Spare clusters (NAND2, NOR2, INV, AOI22, MUX2, a spare flop on the clock tree and in a chain, and
+tie cells) are placed after global placement on a grid fine enough that no cell is more than 30 um
+from a cluster, and they make up at least 2% of the cell area of each partition and of the top.
+Two nets are kept for the metal-only respin: ``alloc_grant_en`` in the scheduler and
+``drop_event`` in ``xbar_cfg``.

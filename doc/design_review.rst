@@ -1,0 +1,106 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work started. Each finding below
+came with a failing case worked through the plan, and the plan was fixed before the RTL. The last
+column names the test or run that covers the fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Uniform single-flit load at full rate with only the head of each per-VC FIFO visible to the
+       scheduler. Each column then acts as a 32-input, 16-output FIFO switch and reaches 76 to 78%
+       busy on one VC and 86 to 87% on both.
+     - high
+     - Window scheduling: every row-buffer entry requests its own output, with order kept per
+       input, output and VC.
+     - Reference model, both workloads; testbench run ``test=workload`` (``FIGURE
+       output_busy_min_pct``, goal at least 90)
+   * - R2
+     - All traffic on VC 0. With one entry kept per VC, ``ROW_DEPTH`` 3 leaves two entries for one
+       VC, and a 5-cycle slot loop allows 0.4 flit per cycle per input and column against 0.45
+       needed.
+     - high
+     - The row-buffer credit returns with the first committed grant of a flit, which makes the slot
+       loop 4 cycles. ``ROW_DEPTH`` stays the size parameter, set by the first synthesis.
+     - Reference model sweep over ``ROW_DEPTH`` 2 to 4; testbench run ``test=single_vc``
+   * - R3
+     - An idle plane and one 5-flit packet from port 1 to port 3. The throttled slot loop launched
+       its flits 2, 3, 7, 8 and 12 cycles after the head, and the fifth left 15 cycles after it
+       arrived.
+     - high
+     - ``idle_latency_max_cycles`` covers every flit of a lone packet of the longest length (3
+       flits), and a lone stream must not be throttled past 14 cycles.
+     - Testbench run ``test=idle_latency`` (``FIGURE idle_latency_max_cycles``, goal at most 14);
+       reference model
+   * - R4
+     - Output 3 VC 0 free after iteration 1 of allocation a. In the next cycle iteration 2 of a
+       admits packet Q's head while iteration 1 of a+1 admits packet P's head from another input.
+       Both own the VC and their flits interleave.
+     - high
+     - Second cancel rule: a head admitted to an output VC by iteration 2 of a cancels a head
+       admitted to the same VC by iteration 1 of a+1.
+     - Murphi model (one owner per output VC); testbench packet check on every output in every run
+   * - R5
+     - A downstream that returns one VC 0 credit every 4 cycles, shared by inputs 1 and 2. With the
+       last credit kept from iteration 1, the output never matched in iteration 1, its pointer
+       never moved, and input 2 starved.
+     - high
+     - Iteration 1 may spend the last credit; iteration 2 uses an output only when it holds two.
+     - Murphi model (no credit overdrawn); testbench run ``test=slow_downstream``
+   * - R6
+     - Port 20 disabled under uniform load. Flits queued for it were never drained, held their
+       slots and VOQs, and the plane stopped within about a hundred cycles.
+     - high
+     - Packets for a disabled output are discarded whole at the ingress, and queued ones are drained
+       by grants with the drop bit. The grant enable sits at the commit point.
+     - Testbench run ``test=port_enable``
+   * - R7
+     - ``rst_n`` pulsed in mid-traffic. An adapter left reset early and sent a flit into a port
+       register still in reset, and a ``tx_credit`` pulse during reset was lost.
+     - high
+     - Credits start at zero on both sides; the plane advertises its buffers after reset and the
+       adapter returns credits only after the first ``rx_credit`` pulse. The interface states what
+       the plane ignores in reset.
+     - Testbench run ``test=reset``, with a transfer in the first cycle after reset ends
+   * - R8
+     - A crossing register added only on tile 0's grant path. Flits of two crossbar cycles met at
+       output 8's merge in one cycle and one was lost.
+     - medium
+     - A register added on a grant, row-bus or column-channel path is added on the same path of all
+       four tiles.
+     - Assertion at every merge, in every testbench run
+   * - R9
+     - Eight RAMs of 6.08 x 16.8 um with pins facing the logic need 134 um in one column, more than
+       a tile's side, and block M1 to M4 under the port nets.
+     - medium
+     - The floorplan document derives the RAM arrangement and the layers on which port nets cross
+       it.
+     - Tile floorplan run; macro checks of ``signoff run --early``; CI floorplan check
+   * - R10
+     - Tile 3's 784 port nets planned on M7 over the scheduler need 50 to 74 um of its width and
+       crowd out the straps that feed it.
+     - high
+     - Ports of tiles 2 and 3 run in top-level area on every layer (corridor and band below the
+       notch); M7 over partitions carries supply straps only, and the scheduler moves below the band.
+     - Top global route in the first full pass
+   * - R11
+     - Each tile's 220 scheduler wires left from its outer horizontal edge and could reach the
+       scheduler only lengthwise through a 12 um channel.
+     - high
+     - Top-level strips of about 10 um along the array's north and south sides carry these buses.
+     - Top global route; channel script
+   * - R12
+     - Area recomputed with SDFHx1 scan flops, real cell sizes, repair growth and RAM hold buffers:
+       a tile needs about 10,500 um2, not 8,500, and the scheduler about 5,600.
+     - medium
+     - Budgets corrected; outline, channels, strips, corridor and band are derived from the first
+       synthesis.
+     - First synthesis record under ``runs/``

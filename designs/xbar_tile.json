@@ -1,0 +1,41 @@
+{
+  "top": "xbar_tile",
+  "files": [
+    "rtl/xbar_ram_32x46.sv",
+    "rtl/xbar_clock_gate.sv",
+    "rtl/xbar_tile*.sv"
+  ],
+  "inc": [],
+  "clocks": [{"port": "clk", "period_ns": 1.176, "target_ns": 1.176}],
+  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "bench": {
+    "top": "xbar_tb",
+    "files": [
+      "rtl/xbar_rr_arbiter.sv",
+      "rtl/xbar_sched*.sv",
+      "rtl/xbar_cfg.sv",
+      "rtl/xbar_reset_sync.sv",
+      "rtl/xbar_plane.sv",
+      "tb/xbar_tb_pkg.sv",
+      "tb/xbar_tb.sv"
+    ],
+    "inc": [],
+    "instance": "dut.u_tile0",
+    "plusargs": [
+      "+test=workload",
+      "+test=single_vc",
+      "+test=idle_latency",
+      "+test=slow_downstream",
+      "+test=port_enable",
+      "+test=config",
+      "+test=reset"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": null,
+  "macros": [{"name": "fakeregfile_32x46", "model": ["tb/models/fakeregfile_32x46.sv"]}],
+  "platform": "asap7",
+  "flow": {"config": "flow/xbar_tile/config.mk", "sdc": ["constraints/xbar_tile_func.sdc", "constraints/xbar_tile_shift.sdc"]},
+  "goal": null,
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -168,8 +168,8 @@ on one VC.
 Timing and latency
 ------------------
 
-A flit that arrives at an idle plane leaves it 9 cycles later: a flit on ``rx<p>_flit`` in cycle
-t appears on ``tx<q>_flit`` in cycle t + 9. Every flit of a lone packet of three flits leaves
+A flit that arrives at an idle plane leaves it 8 cycles later: a flit on ``rx<p>_flit`` in cycle
+t appears on ``tx<q>_flit`` in cycle t + 8. Every flit of a lone packet of three flits leaves
 within 14 cycles of its arrival. Under load a flit can wait longer for its output.
 
 Reset

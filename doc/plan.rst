@@ -109,7 +109,10 @@ which the flit is on the ``rx`` pins.
      - Pins
      - Flit on the ``tx`` pins
 
-The zero-load latency of every flit is therefore 9 cycles, against a limit of 14. Every crossing
+On an idle plane the flit does better than the table. Iteration 2 of the allocation that started
+in cycle 3 also sees an entry that reached the mirror in cycle 4, so it grants the flit in cycle
+4, and the flit leaves in cycle 8. The zero-load latency of a head is therefore 8 cycles, against a
+limit of 14. Every crossing
 between partitions is launched by a flop in one partition and captured by a flop in the other,
 with one exception: a row-buffer credit leaves a scheduler flop and goes straight into the
 ingress launch arbiter in the cycle it arrives. The spare five cycles of latency are kept for

@@ -1,0 +1,326 @@
+#include "scheduler.h"
+
+#include "bits.h"
+#include <stdexcept>
+
+ColumnScheduler::ColumnScheduler(const Config &config, int column)
+    : config_(config), column_(column)
+{
+    for (auto &output : owner_)
+        output.fill(-1);
+}
+
+void ColumnScheduler::insert(int input, int slot, const Descriptor &descriptor, long cycle)
+{
+    Entry &entry = entry_[input][slot];
+    if (entry.valid)
+        throw std::logic_error("descriptor written into a valid mirror entry");
+    entry.valid = true;
+    entry.granted = false;
+    entry.vc = descriptor.vc;
+    entry.output = descriptor.output;
+    entry.head = descriptor.head;
+    entry.tail = descriptor.tail;
+    entry.age = next_age_++;
+    entry.visible = cycle + 1;
+    entry.flit = descriptor.flit;
+}
+
+void ColumnScheduler::add_egress_credit(int output, int vc)
+{
+    if (credit_[output][vc] < 63)
+        credit_[output][vc]++;
+}
+
+void ColumnScheduler::build_requests(long cycle, int iteration, unsigned input_free,
+                                     unsigned output_free, Requests &requests,
+                                     AllocationStats &stats, bool count) const
+{
+    int depth = config_.row_depth;
+    requests.inputs.fill(0);
+    requests.continuing.fill(0);
+    for (auto &input : requests.slot)
+        input.fill(-1);
+
+    for (int input = 0; input < 32; input++) {
+        if (!((input_free >> input) & 1))
+            continue;
+        for (int slot = 0; slot < depth; slot++) {
+            const Entry &entry = entry_[input][slot];
+            if (!entry.valid || entry.granted)
+                continue;
+            if (iteration == 2 && !config_.second_iteration_sees_new && entry.visible == cycle)
+                continue;
+
+            // order per input, output and VC
+            bool older_waiting = false;
+            for (int other = 0; other < depth; other++) {
+                const Entry &before = entry_[input][other];
+                if (!before.valid || before.output != entry.output || before.vc != entry.vc ||
+                    before.age >= entry.age)
+                    continue;
+                if (!before.granted)
+                    older_waiting = true;
+
+                // An iteration-1 pick of a lone head can still be cancelled in this cycle, and
+                // the head behind it would then overtake it. Hold that head back for one cycle.
+                if (config_.clash_on_single_flit && entry.head && before.first_pick == cycle - 1)
+                    older_waiting = true;
+            }
+            if (older_waiting)
+                continue;
+            if (!((output_free >> entry.output) & 1))
+                continue;
+
+            // VC arbitration
+            int owner = owner_[entry.output][entry.vc];
+            if (entry.head ? owner >= 0 : owner != input) {
+                if (count)
+                    stats.blocked_head_owner++;
+                continue;
+            }
+            if (credit_[entry.output][entry.vc] < iteration) {
+                if (count)
+                    stats.blocked_credit++;
+                continue;
+            }
+
+            int &chosen = requests.slot[input][entry.output];
+            if (chosen >= 0) {
+                const Entry &current = entry_[input][chosen];
+                bool replace = config_.vc_choice == VcChoice::ResponseFirst
+                                   ? entry.vc > current.vc
+                                   : entry.age < current.age;
+                if (!replace)
+                    continue;
+            }
+            chosen = slot;
+            requests.inputs[entry.output] |= 1u << input;
+            if (entry.head)
+                requests.continuing[entry.output] &= ~(1u << input);
+            else
+                requests.continuing[entry.output] |= 1u << input;
+        }
+    }
+}
+
+void ColumnScheduler::allocate(const Requests &requests, Picks &picks) const
+{
+    for (auto &pick : picks)
+        pick = Pick();
+
+    // grant: each output picks an input round-robin
+    std::array<unsigned, 32> granted_outputs{};
+    for (int output = 0; output < 16; output++) {
+        unsigned inputs = requests.inputs[output];
+        if (!inputs)
+            continue;
+        if (config_.continuing_first && requests.continuing[output])
+            inputs = requests.continuing[output];
+        int input = first_from(inputs, grant_pointer_[output], 32);
+        granted_outputs[input] |= 1u << output;
+    }
+
+    // accept: each input picks a granting output round-robin
+    for (int input = 0; input < 32; input++) {
+        unsigned outputs = granted_outputs[input];
+        if (!outputs)
+            continue;
+        if (config_.continuing_first) {
+            unsigned continuing = 0;
+            for (unsigned rest = outputs; rest; rest &= rest - 1)
+                if ((requests.continuing[lowest_one(rest)] >> input) & 1)
+                    continuing |= rest & -rest;
+            if (continuing)
+                outputs = continuing;
+        }
+        int output = first_from(outputs, accept_pointer_[input], 16);
+        const Entry &entry = entry_[input][requests.slot[input][output]];
+        Pick &pick = picks[input];
+        pick.valid = true;
+        pick.slot = requests.slot[input][output];
+        pick.output = output;
+        pick.vc = entry.vc;
+        pick.head = entry.head;
+        pick.tail = entry.tail;
+        pick.flit = entry.flit;
+    }
+}
+
+// An iteration-1 pick loses to an iteration-2 pick of the allocation before it
+void ColumnScheduler::mark_cancels(Picks &first, const Picks &second) const
+{
+    for (int input = 0; input < 32; input++) {
+        Pick &pick = first[input];
+        if (!pick.valid)
+            continue;
+        pick.same_entry = second[input].valid && second[input].slot == pick.slot;
+        pick.head_clash = false;
+        if (pick.head)
+            for (const Pick &other : second)
+                if (other.valid && other.head && other.output == pick.output &&
+                    other.vc == pick.vc && (config_.clash_on_single_flit || !other.tail))
+                    pick.head_clash = true;
+    }
+}
+
+void ColumnScheduler::take(const Pick &pick, int input, bool update_owner, long cycle,
+                           AllocationStats &stats)
+{
+    entry_[input][pick.slot].granted = true;
+    int &credit = credit_[pick.output][pick.vc];
+    if (--credit < 0)
+        throw std::logic_error("egress credit overdrawn");
+    if (!update_owner)
+        return;
+    int &owner = owner_[pick.output][pick.vc];
+    if (pick.tail) {
+        if (!pick.head) {
+            stats.owned_cycles += cycle - owned_since_[pick.output][pick.vc] + 1;
+            stats.owned_packets++;
+        }
+        owner = -1;
+    } else if (pick.head) {
+        owner = input;
+        owned_since_[pick.output][pick.vc] = cycle;
+    }
+}
+
+void ColumnScheduler::move_pointers(const Pick &pick, int input)
+{
+    grant_pointer_[pick.output] = (input + 1) & 31;
+    accept_pointer_[input] = (pick.output + 1) & 15;
+}
+
+int ColumnScheduler::maximum_matching(const Requests &requests)
+{
+    std::array<unsigned, 32> outputs_of{};
+    for (int output = 0; output < 16; output++)
+        for (unsigned inputs = requests.inputs[output]; inputs; inputs &= inputs - 1)
+            outputs_of[lowest_one(inputs)] |= 1u << output;
+
+    std::array<int, 16> matched_input;
+    matched_input.fill(-1);
+    int size = 0;
+    for (int input = 0; input < 32; input++) {
+        if (!outputs_of[input])
+            continue;
+        unsigned visited = 0;
+        auto augment = [&](auto &&self, int from) -> bool {
+            for (unsigned outputs = outputs_of[from] & ~visited; outputs; outputs &= outputs - 1) {
+                int output = lowest_one(outputs);
+                visited |= 1u << output;
+                if (matched_input[output] < 0 || self(self, matched_input[output])) {
+                    matched_input[output] = from;
+                    return true;
+                }
+            }
+            return false;
+        };
+        if (augment(augment, input))
+            size++;
+    }
+    return size;
+}
+
+void ColumnScheduler::step(long cycle, bool diagnostics, std::vector<Grant> &grants,
+                           std::array<unsigned, 32> &credits, AllocationStats &stats)
+{
+    grants.clear();
+    credits.fill(0);
+    stats.cycles++;
+
+    // cancels of last cycle's iteration-1 picks
+    mark_cancels(first_, second_);
+    // iteration 1 of this cycle's allocation
+    Requests requests;
+    build_requests(cycle, 1, ~0u, 0xffff, requests, stats, true);
+    Picks first;
+    allocate(requests, first);
+    if (diagnostics) {
+        for (int output = 0; output < 16; output++)
+            if (requests.inputs[output])
+                stats.requested_outputs++;
+        stats.maximum_matching += maximum_matching(requests);
+        for (int input = 0; input < 32; input++)
+            for (int slot = 0; slot < config_.row_depth; slot++)
+                if (entry_[input][slot].valid && !entry_[input][slot].granted)
+                    stats.waiting_entries++;
+    }
+
+    // iteration 2 of last cycle's allocation, on the ports that iteration 1 left unmatched
+    unsigned input_taken = 0;
+    unsigned output_taken = 0;
+    for (int input = 0; input < 32; input++)
+        if (first_[input].valid) {
+            input_taken |= 1u << input;
+            output_taken |= 1u << first_[input].output;
+        }
+    build_requests(cycle, 2, ~input_taken, 0xffff & ~output_taken, requests, stats, false);
+    Picks second;
+    allocate(requests, second);
+
+    // picks of this cycle take their entries, credits and owners
+    mark_cancels(first, second);
+    for (int input = 0; input < 32; input++)
+        if (second[input].valid)
+            take(second[input], input, true, cycle - 1, stats);
+    for (int input = 0; input < 32; input++)
+        if (first[input].valid) {
+            take(first[input], input, !first[input].head_clash, cycle, stats);
+            entry_[input][first[input].slot].first_pick = cycle;
+        }
+
+    // cancelled picks give back their credit and entry
+    for (int input = 0; input < 32; input++) {
+        const Pick &pick = first_[input];
+        if (!pick.valid || !(pick.same_entry || pick.head_clash))
+            continue;
+        credit_[pick.output][pick.vc]++;
+        if (pick.same_entry)
+            stats.cancelled_same_entry++;
+        else {
+            stats.cancelled_head++;
+            entry_[input][pick.slot].granted = false;
+        }
+    }
+
+    // commit of last cycle's allocation
+    for (int input = 0; input < 32; input++) {
+        const Pick &pick = first_[input];
+        if (!pick.valid || pick.same_entry || pick.head_clash)
+            continue;
+        entry_[input][pick.slot].valid = false;
+        if (config_.pointer_update_lag)
+            move_pointers(pick, input);
+        if (!pick.credited)
+            credits[input] |= 1u << pick.slot;
+        grants.push_back({input, pick.slot, pick.output, pick.flit});
+        stats.matched_first++;
+    }
+    for (int input = 0; input < 32; input++) {
+        const Pick &pick = second[input];
+        if (!pick.valid)
+            continue;
+        entry_[input][pick.slot].valid = false;
+        credits[input] |= 1u << pick.slot;
+        grants.push_back({input, pick.slot, pick.output, pick.flit});
+        stats.matched_second++;
+    }
+
+    // picks of this cycle that will stand
+    for (int input = 0; input < 32; input++) {
+        Pick &pick = first[input];
+        if (!pick.valid || pick.same_entry || pick.head_clash)
+            continue;
+        if (!config_.pointer_update_lag)
+            move_pointers(pick, input);
+        if (config_.credit_return == CreditReturn::EarlyFinal) {
+            credits[input] |= 1u << pick.slot;
+            pick.credited = true;
+        }
+    }
+
+    first_ = first;
+    second_ = second;
+}

@@ -161,12 +161,16 @@ plane sends a flit on VC v only while it holds a credit of VC v. The adapter may
 port (of either VC) since reset. A credit counter in the plane holds at most 63 credits per VC.
 
 The loop from a flit on ``tx<p>_flit`` to the use of its returned credit is 10 cycles plus the
-adapter's own delay from accepting a flit to returning its credit. A downstream that advertises
-at least 12 credits per VC, and returns each credit within two cycles, therefore sees full rate
-on one VC.
+adapter's own delay from accepting a flit to returning its credit. An output VC that is fed by
+several inputs can only run at full rate if its downstream advertises at least that many credits,
+12 for an adapter that returns each credit within two cycles.
 
 Timing and latency
 ------------------
+
+One input moves at most two flits of one VC, and three flits of both VCs together, toward the
+outputs of one column (outputs 0 to 15, or 16 to 31) in any four cycles. A lone stream from one
+input to one output on one VC therefore runs at half rate at most.
 
 A flit that arrives at an idle plane leaves it 8 cycles later: a flit on ``rx<p>_flit`` in cycle
 t appears on ``tx<q>_flit`` in cycle t + 8. Every flit of a lone packet of three flits leaves

@@ -1,0 +1,997 @@
+// Top-level testbench of the plane
+
+module xbar_tb;
+  import xbar_tb_pkg::*;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  localparam logic [31:0] ID_VALUE = 32'h5842_0001;
+  localparam int REPLY_WAIT = 400;
+  localparam int IDLE_LATENCY = 8;
+  localparam int LONE_PACKET_LATENCY = 14;
+
+  // Pins
+  logic clk;
+  logic rst_n;
+  logic rx_valid[PORTS];
+  flit_t rx_flit[PORTS];
+  logic [1:0] rx_credit[PORTS];
+  logic tx_valid[PORTS];
+  flit_t tx_flit[PORTS];
+  logic [1:0] tx_credit[PORTS];
+  logic [18:0] scan_out;
+
+  xbar_plane dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .scan_en(1'b0),
+    .scan_mode(1'b0),
+    .scan_in(19'd0),
+    .scan_out(scan_out),
+    .rx0_valid(rx_valid[0]),
+    .rx0_flit(rx_flit[0]),
+    .rx0_credit(rx_credit[0]),
+    .tx0_valid(tx_valid[0]),
+    .tx0_flit(tx_flit[0]),
+    .tx0_credit(tx_credit[0]),
+    .rx1_valid(rx_valid[1]),
+    .rx1_flit(rx_flit[1]),
+    .rx1_credit(rx_credit[1]),
+    .tx1_valid(tx_valid[1]),
+    .tx1_flit(tx_flit[1]),
+    .tx1_credit(tx_credit[1]),
+    .rx2_valid(rx_valid[2]),
+    .rx2_flit(rx_flit[2]),
+    .rx2_credit(rx_credit[2]),
+    .tx2_valid(tx_valid[2]),
+    .tx2_flit(tx_flit[2]),
+    .tx2_credit(tx_credit[2]),
+    .rx3_valid(rx_valid[3]),
+    .rx3_flit(rx_flit[3]),
+    .rx3_credit(rx_credit[3]),
+    .tx3_valid(tx_valid[3]),
+    .tx3_flit(tx_flit[3]),
+    .tx3_credit(tx_credit[3]),
+    .rx4_valid(rx_valid[4]),
+    .rx4_flit(rx_flit[4]),
+    .rx4_credit(rx_credit[4]),
+    .tx4_valid(tx_valid[4]),
+    .tx4_flit(tx_flit[4]),
+    .tx4_credit(tx_credit[4]),
+    .rx5_valid(rx_valid[5]),
+    .rx5_flit(rx_flit[5]),
+    .rx5_credit(rx_credit[5]),
+    .tx5_valid(tx_valid[5]),
+    .tx5_flit(tx_flit[5]),
+    .tx5_credit(tx_credit[5]),
+    .rx6_valid(rx_valid[6]),
+    .rx6_flit(rx_flit[6]),
+    .rx6_credit(rx_credit[6]),
+    .tx6_valid(tx_valid[6]),
+    .tx6_flit(tx_flit[6]),
+    .tx6_credit(tx_credit[6]),
+    .rx7_valid(rx_valid[7]),
+    .rx7_flit(rx_flit[7]),
+    .rx7_credit(rx_credit[7]),
+    .tx7_valid(tx_valid[7]),
+    .tx7_flit(tx_flit[7]),
+    .tx7_credit(tx_credit[7]),
+    .rx8_valid(rx_valid[8]),
+    .rx8_flit(rx_flit[8]),
+    .rx8_credit(rx_credit[8]),
+    .tx8_valid(tx_valid[8]),
+    .tx8_flit(tx_flit[8]),
+    .tx8_credit(tx_credit[8]),
+    .rx9_valid(rx_valid[9]),
+    .rx9_flit(rx_flit[9]),
+    .rx9_credit(rx_credit[9]),
+    .tx9_valid(tx_valid[9]),
+    .tx9_flit(tx_flit[9]),
+    .tx9_credit(tx_credit[9]),
+    .rx10_valid(rx_valid[10]),
+    .rx10_flit(rx_flit[10]),
+    .rx10_credit(rx_credit[10]),
+    .tx10_valid(tx_valid[10]),
+    .tx10_flit(tx_flit[10]),
+    .tx10_credit(tx_credit[10]),
+    .rx11_valid(rx_valid[11]),
+    .rx11_flit(rx_flit[11]),
+    .rx11_credit(rx_credit[11]),
+    .tx11_valid(tx_valid[11]),
+    .tx11_flit(tx_flit[11]),
+    .tx11_credit(tx_credit[11]),
+    .rx12_valid(rx_valid[12]),
+    .rx12_flit(rx_flit[12]),
+    .rx12_credit(rx_credit[12]),
+    .tx12_valid(tx_valid[12]),
+    .tx12_flit(tx_flit[12]),
+    .tx12_credit(tx_credit[12]),
+    .rx13_valid(rx_valid[13]),
+    .rx13_flit(rx_flit[13]),
+    .rx13_credit(rx_credit[13]),
+    .tx13_valid(tx_valid[13]),
+    .tx13_flit(tx_flit[13]),
+    .tx13_credit(tx_credit[13]),
+    .rx14_valid(rx_valid[14]),
+    .rx14_flit(rx_flit[14]),
+    .rx14_credit(rx_credit[14]),
+    .tx14_valid(tx_valid[14]),
+    .tx14_flit(tx_flit[14]),
+    .tx14_credit(tx_credit[14]),
+    .rx15_valid(rx_valid[15]),
+    .rx15_flit(rx_flit[15]),
+    .rx15_credit(rx_credit[15]),
+    .tx15_valid(tx_valid[15]),
+    .tx15_flit(tx_flit[15]),
+    .tx15_credit(tx_credit[15]),
+    .rx16_valid(rx_valid[16]),
+    .rx16_flit(rx_flit[16]),
+    .rx16_credit(rx_credit[16]),
+    .tx16_valid(tx_valid[16]),
+    .tx16_flit(tx_flit[16]),
+    .tx16_credit(tx_credit[16]),
+    .rx17_valid(rx_valid[17]),
+    .rx17_flit(rx_flit[17]),
+    .rx17_credit(rx_credit[17]),
+    .tx17_valid(tx_valid[17]),
+    .tx17_flit(tx_flit[17]),
+    .tx17_credit(tx_credit[17]),
+    .rx18_valid(rx_valid[18]),
+    .rx18_flit(rx_flit[18]),
+    .rx18_credit(rx_credit[18]),
+    .tx18_valid(tx_valid[18]),
+    .tx18_flit(tx_flit[18]),
+    .tx18_credit(tx_credit[18]),
+    .rx19_valid(rx_valid[19]),
+    .rx19_flit(rx_flit[19]),
+    .rx19_credit(rx_credit[19]),
+    .tx19_valid(tx_valid[19]),
+    .tx19_flit(tx_flit[19]),
+    .tx19_credit(tx_credit[19]),
+    .rx20_valid(rx_valid[20]),
+    .rx20_flit(rx_flit[20]),
+    .rx20_credit(rx_credit[20]),
+    .tx20_valid(tx_valid[20]),
+    .tx20_flit(tx_flit[20]),
+    .tx20_credit(tx_credit[20]),
+    .rx21_valid(rx_valid[21]),
+    .rx21_flit(rx_flit[21]),
+    .rx21_credit(rx_credit[21]),
+    .tx21_valid(tx_valid[21]),
+    .tx21_flit(tx_flit[21]),
+    .tx21_credit(tx_credit[21]),
+    .rx22_valid(rx_valid[22]),
+    .rx22_flit(rx_flit[22]),
+    .rx22_credit(rx_credit[22]),
+    .tx22_valid(tx_valid[22]),
+    .tx22_flit(tx_flit[22]),
+    .tx22_credit(tx_credit[22]),
+    .rx23_valid(rx_valid[23]),
+    .rx23_flit(rx_flit[23]),
+    .rx23_credit(rx_credit[23]),
+    .tx23_valid(tx_valid[23]),
+    .tx23_flit(tx_flit[23]),
+    .tx23_credit(tx_credit[23]),
+    .rx24_valid(rx_valid[24]),
+    .rx24_flit(rx_flit[24]),
+    .rx24_credit(rx_credit[24]),
+    .tx24_valid(tx_valid[24]),
+    .tx24_flit(tx_flit[24]),
+    .tx24_credit(tx_credit[24]),
+    .rx25_valid(rx_valid[25]),
+    .rx25_flit(rx_flit[25]),
+    .rx25_credit(rx_credit[25]),
+    .tx25_valid(tx_valid[25]),
+    .tx25_flit(tx_flit[25]),
+    .tx25_credit(tx_credit[25]),
+    .rx26_valid(rx_valid[26]),
+    .rx26_flit(rx_flit[26]),
+    .rx26_credit(rx_credit[26]),
+    .tx26_valid(tx_valid[26]),
+    .tx26_flit(tx_flit[26]),
+    .tx26_credit(tx_credit[26]),
+    .rx27_valid(rx_valid[27]),
+    .rx27_flit(rx_flit[27]),
+    .rx27_credit(rx_credit[27]),
+    .tx27_valid(tx_valid[27]),
+    .tx27_flit(tx_flit[27]),
+    .tx27_credit(tx_credit[27]),
+    .rx28_valid(rx_valid[28]),
+    .rx28_flit(rx_flit[28]),
+    .rx28_credit(rx_credit[28]),
+    .tx28_valid(tx_valid[28]),
+    .tx28_flit(tx_flit[28]),
+    .tx28_credit(tx_credit[28]),
+    .rx29_valid(rx_valid[29]),
+    .rx29_flit(rx_flit[29]),
+    .rx29_credit(rx_credit[29]),
+    .tx29_valid(tx_valid[29]),
+    .tx29_flit(tx_flit[29]),
+    .tx29_credit(tx_credit[29]),
+    .rx30_valid(rx_valid[30]),
+    .rx30_flit(rx_flit[30]),
+    .rx30_credit(rx_credit[30]),
+    .tx30_valid(tx_valid[30]),
+    .tx30_flit(tx_flit[30]),
+    .tx30_credit(tx_credit[30]),
+    .rx31_valid(rx_valid[31]),
+    .rx31_flit(rx_flit[31]),
+    .rx31_credit(rx_credit[31]),
+    .tx31_valid(tx_valid[31]),
+    .tx31_flit(tx_flit[31]),
+    .tx31_credit(tx_credit[31])
+  );
+
+  // Clock
+  real period_ns;
+
+  initial begin
+    period_ns = 1.176;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    clk = 1'b0;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // Bench state
+  string test;
+  int watchdog_cycles;
+  Scoreboard board;
+  Ingress ingress[PORTS];
+  Egress egress[PORTS];
+
+  logic rst_level;
+  bit in_reset;
+  bit garbage;
+  bit check_first_transfer;
+  int reset_low_cycle;
+  int reset_release_cycle;
+  int reset_end_cycle;
+
+  bit measuring;
+  int busy[PORTS];
+  int busy_vc[PORTS][VCS];
+
+  logic [31:0] port_enable_model;
+  logic [31:0] scratch_model;
+  int drops_model;
+
+  // Cycle step
+  // Inputs change and outputs are sampled on the falling edge, so that a netlist with a clock tree sees the same
+  // cycles as the RTL. The step waits for the models because a random start value of clk can fall at time 0.
+  always @(negedge clk)
+    if (board != null) begin
+      observe();
+      drive();
+      if (now >= watchdog_cycles) begin
+        fail($sformatf("watchdog: run %s still going after %0d cycles", test, now));
+        stop();
+      end
+      if (errors >= ERRORS_SHOWN)
+        stop();
+      now++;
+    end
+
+  function automatic void observe();
+    if (in_reset) begin
+      watch_reset();
+      return;
+    end
+    foreach (tx_valid[p])
+      if (tx_valid[p]) begin
+        int vc = int'(tx_flit[p][39]);
+        egress[p].accept(vc);
+        board.deliver(p, tx_flit[p]);
+        if (measuring) begin
+          busy[p]++;
+          busy_vc[p][vc]++;
+        end
+      end
+  endfunction
+
+  // The plane may still show old outputs for three cycles after rst_n falls
+  function automatic void watch_reset();
+    bit any_pulse = 1'b0;
+    bit all_pulse = 1'b1;
+    if (now < reset_low_cycle + 4)
+      return;
+    foreach (rx_credit[p]) begin
+      any_pulse |= rx_credit[p] != '0;
+      all_pulse &= rx_credit[p] != '0;
+      if (tx_valid[p])
+        fail($sformatf("tx%0d_valid high during reset", p));
+    end
+    if (!rst_n) begin
+      if (any_pulse)
+        fail("rx_credit pulse while rst_n is low");
+      return;
+    end
+    if (!any_pulse) begin
+      if (now == reset_release_cycle + 9)
+        fail("no rx_credit pulse within 8 cycles of the release of rst_n");
+      return;
+    end
+
+    if (!all_pulse)
+      foreach (rx_credit[p])
+        if (rx_credit[p] == '0)
+          fail($sformatf("rx%0d_credit: no first pulse in the cycle when the other ports sent theirs", p));
+    if (now > reset_release_cycle + 8)
+      fail($sformatf("first rx_credit pulse %0d cycles after the release of rst_n", now - reset_release_cycle));
+    in_reset = 1'b0;
+    reset_end_cycle = now;
+    foreach (ingress[p]) begin
+      ingress[p].ready = 1'b1;
+      egress[p].start(now);
+    end
+  endfunction
+
+  function automatic void drive();
+    if (rst_level != rst_n) begin
+      if (!rst_level) begin
+        in_reset = 1'b1;
+        reset_low_cycle = now;
+        reset_models();
+      end else begin
+        reset_release_cycle = now;
+      end
+      rst_n = rst_level;
+    end
+
+    // Junk on the inputs during reset must be ignored
+    if (in_reset) begin
+      foreach (rx_valid[p]) begin
+        rx_valid[p] = garbage ? 1'($urandom) : 1'b0;
+        rx_flit[p] = random_flit();
+        tx_credit[p] = garbage ? 2'($urandom) : 2'b00;
+      end
+      return;
+    end
+
+    foreach (rx_valid[p]) begin
+      flit_t flit;
+      rx_valid[p] = ingress[p].send(flit);
+      rx_flit[p] = flit;
+    end
+
+    foreach (rx_credit[p]) begin
+      if (rx_credit[p] != '0 && board.state[p] == DISABLED)
+        fail($sformatf("rx%0d_credit pulse while port %0d is disabled", p, p));
+      for (int vc = 0; vc < VCS; vc++)
+        if (rx_credit[p][vc])
+          ingress[p].take_credit(vc);
+    end
+
+    foreach (tx_credit[p])
+      tx_credit[p] = egress[p].pulses();
+
+    if (check_first_transfer && now == reset_end_cycle + 1) begin
+      check_first_transfer = 1'b0;
+      foreach (rx_valid[p])
+        if (!rx_valid[p] || tx_credit[p] == '0)
+          fail($sformatf("port %0d: the bench made no transfer in the first cycle after reset", p));
+    end
+  endfunction
+
+  function automatic void reset_models();
+    board.clear();
+    board.reset_ports();
+    foreach (ingress[p]) begin
+      ingress[p].clear();
+      egress[p].clear();
+    end
+    port_enable_model = '1;
+    scratch_model = '0;
+    drops_model = 0;
+  endfunction
+
+  function automatic void stop();
+    $display("FIGURE cycles %0d", now);
+    $display("BENCH FAIL: %0d errors in run %s", errors, test);
+    $error("testbench checks failed");
+    $finish;
+  endfunction
+
+  // Sequencer helpers
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic wait_reset_end();
+    int start = now;
+    while (in_reset || rst_n !== 1'b1) begin
+      if (now - start > 40) begin
+        fail("reset never ended");
+        stop();
+      end
+      wait_cycles(1);
+    end
+  endtask
+
+  task automatic pulse_reset(int low_cycles);
+    rst_level = 1'b0;
+    wait_cycles(low_cycles);
+    rst_level = 1'b1;
+    wait_reset_end();
+  endtask
+
+  function automatic void uniform_traffic(bit vc0, bit vc1, int offer_pct);
+    foreach (ingress[p]) begin
+      ingress[p].traffic[0] = vc0;
+      ingress[p].traffic[1] = vc1;
+      ingress[p].offer_pct = offer_pct;
+      ingress[p].long_pct = 50;
+      ingress[p].destinations[0] = '1;
+      ingress[p].destinations[1] = '1;
+    end
+  endfunction
+
+  function automatic void stop_traffic();
+    foreach (ingress[p]) begin
+      ingress[p].traffic[0] = 1'b0;
+      ingress[p].traffic[1] = 1'b0;
+    end
+  endfunction
+
+  task automatic measure(int window);
+    foreach (busy[p]) begin
+      busy[p] = 0;
+      busy_vc[p][0] = 0;
+      busy_vc[p][1] = 0;
+    end
+    board.clear_counts();
+    measuring = 1'b1;
+    wait_cycles(window);
+    measuring = 1'b0;
+  endtask
+
+  function automatic int least_busy(logic [PORTS-1:0] ports);
+    int port = -1;
+    foreach (busy[p])
+      if (ports[p] && (port < 0 || busy[p] < busy[port]))
+        port = p;
+    return port;
+  endfunction
+
+  function automatic real percent(int part, int whole);
+    return 100.0 * real'(part) / real'(whole);
+  endfunction
+
+  function automatic bit drained();
+    foreach (ingress[p]) begin
+      if (!ingress[p].idle())
+        return 1'b0;
+      if (board.state[p] == ENABLED)
+        foreach (ingress[p].credits[v])
+          if (ingress[p].credits[v] != ingress[p].limit[v])
+            return 1'b0;
+    end
+    return !board.busy();
+  endfunction
+
+  // Everything sent must come out, and every ingress entry must be advertised again
+  task automatic drain(int bound);
+    int start = now;
+    stop_traffic();
+    while (!drained() && now - start < bound)
+      wait_cycles(1);
+    if (!drained())
+      $display("drain: plane not empty %0d cycles after the traffic stopped", bound);
+    wait_cycles(16);
+    board.final_check();
+    foreach (ingress[p]) begin
+      if (!ingress[p].idle())
+        fail($sformatf("rx%0d: adapter still holds packets that it had no credit to send", p));
+      if (board.state[p] == ENABLED)
+        foreach (ingress[p].credits[v])
+          if (ingress[p].credits[v] != ingress[p].limit[v])
+            fail($sformatf("rx%0d_credit: adapter holds %0d credits of VC %0d after the drain, expected %0d", p,
+                           ingress[p].credits[v], v, ingress[p].limit[v]));
+    end
+  endtask
+
+  task automatic wait_delivered(Packet packet, int bound);
+    int start = now;
+    while (packet.delivered < packet.length && now - start < bound)
+      wait_cycles(1);
+    if (packet.delivered < packet.length)
+      fail($sformatf("packet from port %0d to port %0d on VC %0d not delivered within %0d cycles", packet.source,
+                     packet.destination, packet.vc, bound));
+  endtask
+
+  // Configuration requests and the register model
+  function automatic logic [31:0] register_value(logic [7:0] address);
+    case (address)
+      8'h00: return ID_VALUE;
+      8'h01: return port_enable_model;
+      8'h02: return 32'(drops_model);
+      default: return scratch_model;
+    endcase
+  endfunction
+
+  function automatic void config_packet(bit write, logic [7:0] address, logic [31:0] value, int length);
+    Packet packet = new(0, 0, 0, length);
+    Reply reply;
+    logic [15:0] tag = 16'($urandom);
+    logic [31:0] command = {tag, 7'($urandom), write, address};
+    bit good = (write ? length == 2 : length == 1) && address <= 8'h03;
+
+    packet.request = 1'b1;
+    packet.flits[0] = pack_flit(command, 7'($urandom), 1'b0, 1'b1, length == 1, 1'b1, 3'($urandom));
+    for (int i = 1; i < length; i++)
+      packet.flits[i] = pack_flit(i == length - 1 ? value : $urandom, 7'($urandom), 1'b0, 1'b0, i == length - 1,
+                                  1'($urandom), 3'($urandom));
+    ingress[0].queue[0].push_back(packet);
+
+    if (board.state[0] != ENABLED)
+      return;
+    if (!good) begin
+      if (drops_model < 255)
+        drops_model++;
+      return;
+    end
+
+    // Replies leave the reserved command bits and the cfg bit of their tail unstated, so these are not compared
+    reply = new();
+    reply.flits[0] = pack_flit({tag, 7'd0, write, address}, 7'd0, 1'b1, 1'b1, write, 1'b1, 3'd0);
+    reply.masks[0][15:9] = '0;
+    if (write) begin
+      if (address == 8'h01) begin
+        logic [31:0] changed = port_enable_model ^ value;
+        foreach (ingress[p])
+          if (changed[p])
+            board.begin_change(p);
+        port_enable_model = value;
+        reply.settles = 1'b1;
+        reply.enable = value;
+        // A reply to a write that disables port 0 has to leave through the port that it disables
+        reply.optional = changed[0] && !value[0];
+      end else if (address == 8'h03) begin
+        scratch_model = value;
+      end
+    end else begin
+      reply.length = 2;
+      reply.flits[1] = pack_flit(register_value(address), 7'd0, 1'b1, 1'b0, 1'b1, 1'b1, 3'd0);
+      reply.masks[1][42] = 1'b0;
+    end
+    board.expect_reply(reply);
+  endfunction
+
+  function automatic void read_register(logic [7:0] address);
+    config_packet(1'b0, address, '0, 1);
+  endfunction
+
+  function automatic void write_register(logic [7:0] address, logic [31:0] value);
+    config_packet(1'b1, address, value, 2);
+  endfunction
+
+  function automatic int replies_due();
+    int count = 0;
+    foreach (board.replies[i])
+      if (!board.replies[i].optional)
+        count++;
+    return count;
+  endfunction
+
+  task automatic wait_replies(int bound = REPLY_WAIT);
+    int start = now;
+    while (replies_due() > 0 && now - start < bound)
+      wait_cycles(1);
+    if (replies_due() > 0) begin
+      fail($sformatf("%0d configuration replies missing %0d cycles after the request", replies_due(), bound));
+      board.replies.delete();
+    end
+  endtask
+
+  task automatic set_enables(logic [31:0] value);
+    write_register(8'h01, value);
+    wait_replies();
+  endtask
+
+  task automatic quiesce(int port);
+    int start = now;
+    ingress[port].traffic[0] = 1'b0;
+    ingress[port].traffic[1] = 1'b0;
+    while (!ingress[port].idle() && now - start < 400)
+      wait_cycles(1);
+    if (!ingress[port].idle())
+      fail($sformatf("rx%0d: adapter could not finish its packets", port));
+  endtask
+
+  function automatic int destination_outside(int port, logic [PORTS-1:0] ports);
+    int destination = (port + 5) % PORTS;
+    while (ports[destination] || !port_enable_model[destination])
+      destination = (destination + 1) % PORTS;
+    return destination;
+  endfunction
+
+  // The plane returns no credit to a disabled input, so an adapter that ran out of credit inside a packet could
+  // never send its tail. The inputs are therefore stopped between packets before they are disabled. One packet on
+  // each is held after its head across the write, and its tail must still be taken. Data on port 0 stops too, so
+  // that flits queued behind a held packet cannot take the entries that the write needs.
+  task automatic disable_ports(logic [PORTS-1:0] ports);
+    Packet open_packets[$];
+    Packet packet;
+    bit port0_traffic[VCS] = ingress[0].traffic;
+    int start;
+
+    quiesce(0);
+    foreach (ingress[p])
+      if (ports[p])
+        quiesce(p);
+    wait_cycles(20);
+    foreach (ingress[p])
+      if (ports[p]) begin
+        packet = data_packet(p, destination_outside(p, ports), 0, 3);
+        ingress[p].queue[0].push_back(packet);
+        open_packets.push_back(packet);
+      end
+    start = now;
+    while (now - start < 40) begin
+      foreach (open_packets[i])
+        if (open_packets[i].sent > 0)
+          ingress[open_packets[i].source].paused = 1'b1;
+      wait_cycles(1);
+    end
+
+    set_enables(port_enable_model & ~ports);
+    foreach (open_packets[i])
+      ingress[open_packets[i].source].paused = 1'b0;
+    if (!ports[0])
+      ingress[0].traffic = port0_traffic;
+
+    // whole packets that start on a disabled input are discarded
+    foreach (ingress[p])
+      if (ports[p])
+        for (int vc = 0; vc < VCS; vc++)
+          repeat (2)
+            ingress[p].queue[vc].push_back(data_packet(p, destination_outside(p, ports), vc, 3));
+    foreach (open_packets[i])
+      wait_delivered(open_packets[i], 100);
+  endtask
+
+  task automatic enable_ports(logic [PORTS-1:0] ports);
+    set_enables(port_enable_model | ports);
+    foreach (ingress[p])
+      if (ports[p]) begin
+        ingress[p].traffic[0] = 1'b1;
+        ingress[p].traffic[1] = 1'b1;
+      end
+  endtask
+
+  // Runs
+  task automatic run_workload(bit single_vc);
+    int warmup = 500;
+    int window = 3000;
+    int port;
+    real figure;
+    void'($value$plusargs("warmup=%d", warmup));
+    void'($value$plusargs("window=%d", window));
+
+    uniform_traffic(1'b1, !single_vc, 100);
+    wait_cycles(warmup);
+    $display("FIGURE window_start_ns %0.3f", $realtime);
+    measure(window);
+    $display("FIGURE window_end_ns %0.3f", $realtime);
+    port = least_busy('1);
+    figure = percent(busy[port], window);
+    if (single_vc)
+      $display("FIGURE single_vc_busy_min_pct %0.1f", figure);
+    else
+      $display("FIGURE output_busy_min_pct %0.1f", figure);
+    $display("least busy output: tx%0d with %0d flits in %0d cycles", port, busy[port], window);
+    drain(600);
+  endtask
+
+  task automatic run_idle_latency();
+    int rounds = 32;
+    int worst = 0;
+    int cases = 0;
+    void'($value$plusargs("rounds=%d", rounds));
+
+    // Destinations step by 13 ports, which reaches every output in 32 rounds
+    for (int round = 0; round < rounds; round++)
+      for (int source = 0; source < PORTS; source++)
+        for (int vc = 0; vc < VCS; vc++) begin
+          int destination = (source + round * 13) % PORTS;
+          Packet packet = data_packet(source, destination, vc, 3);
+          ingress[source].queue[vc].push_back(packet);
+          wait_delivered(packet, 60);
+          if (packet.delivered == packet.length) begin
+            if (packet.tx_cycle[0] - packet.rx_cycle[0] != IDLE_LATENCY)
+              fail($sformatf("rx%0d to tx%0d on VC %0d: head took %0d cycles on an idle plane, expected %0d", source,
+                             destination, vc, packet.tx_cycle[0] - packet.rx_cycle[0], IDLE_LATENCY));
+            for (int i = 0; i < packet.length; i++) begin
+              int latency = packet.tx_cycle[i] - packet.rx_cycle[i];
+              if (latency > LONE_PACKET_LATENCY)
+                fail($sformatf("rx%0d to tx%0d on VC %0d: flit %0d of a lone packet took %0d cycles, limit %0d",
+                               source, destination, vc, i, latency, LONE_PACKET_LATENCY));
+              if (latency > worst)
+                worst = latency;
+            end
+          end
+          cases++;
+          wait_cycles(2);
+        end
+    $display("%0d lone packets of 3 flits", cases);
+    $display("FIGURE idle_latency_max_cycles %0d", worst);
+    drain(100);
+  endtask
+
+  // Output 5 returns one VC 0 credit every 4 cycles and is shared by inputs 1 and 2. Output 9 gets 12 credits per
+  // VC, each returned after 2 cycles, and eight inputs feed its VC 0.
+  function automatic void configure_slow_downstream();
+    egress[5].interval[0] = 4;
+    egress[9].advertise[0] = 12;
+    egress[9].advertise[1] = 12;
+    egress[9].delay = 2;
+  endfunction
+
+  task automatic run_slow_downstream();
+    int warmup = 300;
+    int window = 1200;
+    logic [PORTS-1:0] slow = PORTS'(1) << 5;
+    logic [PORTS-1:0] fast = PORTS'(1) << 9;
+    logic [PORTS-1:0] others = ~(slow | fast);
+    int first;
+    int second;
+    int port;
+    void'($value$plusargs("window=%d", window));
+
+    uniform_traffic(1'b1, 1'b1, 100);
+    foreach (ingress[p])
+      if (p == 1 || p == 2) begin
+        ingress[p].destinations[0] = slow;
+        ingress[p].destinations[1] = ~fast;
+      end else if (p >= 10 && p <= 17) begin
+        ingress[p].destinations[0] = fast;
+        ingress[p].traffic[1] = 1'b0;
+        ingress[p].long_pct = 0;
+      end else begin
+        ingress[p].destinations[0] = others;
+        ingress[p].destinations[1] = ~fast;
+      end
+    wait_cycles(warmup);
+    measure(window);
+
+    first = board.flits_by_source[5][1];
+    second = board.flits_by_source[5][2];
+    $display("tx5 VC 0: %0d flits from rx1 and %0d from rx2 in %0d cycles", first, second, window);
+    $display("FIGURE slow_output_vc0_flits %0d", busy_vc[5][0]);
+    if (first * 4 < busy_vc[5][0] || second * 4 < busy_vc[5][0])
+      fail($sformatf("tx5: rx1 got %0d and rx2 %0d of %0d flits through the slow output", first, second,
+                     busy_vc[5][0]));
+    if (busy_vc[5][0] == 0)
+      fail("tx5: nothing passed the slow output");
+
+    $display("FIGURE full_rate_vc0_busy_pct %0.1f", percent(busy_vc[9][0], window));
+
+    // A quarter of the cycles is a floor against blocking, since the workload run measures throughput
+    port = least_busy(others);
+    $display("FIGURE slow_others_busy_min_pct %0.1f", percent(busy[port], window));
+    if (busy[port] * 4 < window)
+      fail($sformatf("tx%0d busy in only %0d of %0d cycles beside the slow output", port, busy[port], window));
+    drain(800);
+  endtask
+
+  // Outputs 17 and 20 get only 4 credits per VC, so that a credit lost while they are disabled stops them
+  function automatic void configure_port_enable();
+    egress[17].advertise = '{4, 4};
+    egress[20].advertise = '{4, 4};
+  endfunction
+
+  task automatic hold_disabled(int hold, logic [PORTS-1:0] disabled);
+    int port;
+    wait_cycles(20);
+    measure(hold);
+    port = least_busy(~disabled);
+    $display("with ports %h disabled, least busy other output: tx%0d %0d of %0d cycles", disabled, port, busy[port],
+             hold);
+    if (busy[port] * 4 < hold)
+      fail($sformatf("tx%0d busy in only %0d of %0d cycles while other ports are disabled", port, busy[port], hold));
+  endtask
+
+  task automatic run_port_enable();
+    logic [31:0] ports;
+    uniform_traffic(1'b1, 1'b1, 100);
+    wait_cycles(200);
+
+    ports = 32'(1) << 20;
+    disable_ports(ports);
+    hold_disabled(200, ports);
+    read_register(8'h01);
+    wait_replies();
+    enable_ports(ports);
+    wait_cycles(150);
+
+    ports = (32'(1) << 3) | (32'(1) << 17) | (32'(1) << 30);
+    disable_ports(ports);
+    hold_disabled(200, ports);
+    enable_ports(ports & ~(32'(1) << 17));
+    wait_cycles(150);
+    enable_ports(32'(1) << 17);
+    read_register(8'h01);
+    wait_replies();
+    wait_cycles(150);
+    drain(600);
+  endtask
+
+  task automatic run_config();
+    logic [31:0] value;
+    Packet look_write;
+    Packet look_read;
+
+    uniform_traffic(1'b1, 1'b1, 30);
+    ingress[0].traffic[0] = 1'b0;
+    ingress[0].traffic[1] = 1'b0;
+    wait_cycles(50);
+
+    // reset values
+    for (int address = 0; address < 4; address++)
+      read_register(8'(address));
+    wait_replies();
+
+    // writes, back to back
+    write_register(8'h03, $urandom);
+    write_register(8'h03, $urandom);
+    read_register(8'h03);
+    write_register(8'h00, $urandom);
+    read_register(8'h00);
+    write_register(8'h02, $urandom);
+    read_register(8'h02);
+    wait_replies();
+    disable_ports((32'(1) << 6) | (32'(1) << 25));
+    read_register(8'h01);
+    wait_replies();
+    wait_cycles(100);
+    enable_ports((32'(1) << 6) | (32'(1) << 25));
+    read_register(8'h01);
+    wait_replies();
+
+    // bad length and address, mixed with good packets
+    config_packet(1'b0, 8'h00, '0, 2);
+    read_register(8'h01);
+    config_packet(1'b0, 8'h03, '0, 3);
+    config_packet(1'b1, 8'h03, $urandom, 1);
+    config_packet(1'b1, 8'h03, $urandom, 3);
+    read_register(8'h03);
+    config_packet(1'b1, 8'h01, '0, 4);
+    read_register(8'h04);
+    write_register(8'h80, $urandom);
+    read_register(8'hff);
+    read_register(8'h02);
+    read_register(8'h01);
+    wait_replies();
+
+    // Source 8 puts data[9:5] = 01000, which reads as a write of SCRATCH, and source 16 as a read of PORT_ENABLE
+    look_write = data_packet(8, 3, 0, 2);
+    look_read = data_packet(16, 1, 0, 1);
+    look_write.flits[0][42] = 1'b1;
+    look_read.flits[0][42] = 1'b1;
+    ingress[8].queue[0].push_back(look_write);
+    ingress[16].queue[0].push_back(look_read);
+    wait_delivered(look_write, 200);
+    wait_delivered(look_read, 200);
+    read_register(8'h03);
+    wait_replies();
+
+    // drop count stops at 255
+    repeat (250)
+      read_register(8'h10);
+    read_register(8'h02);
+    wait_replies(3000);
+    wait_cycles(50);
+    drain(400);
+  endtask
+
+  task automatic run_reset();
+    uniform_traffic(1'b1, 1'b1, 100);
+    wait_cycles(200);
+
+    // reset in mid traffic, then a flit and a credit in the first cycle after it
+    check_first_transfer = 1'b1;
+    pulse_reset(5);
+    wait_cycles(300);
+
+    // registers that the next reset must clear
+    write_register(8'h03, $urandom | 32'h1);
+    read_register(8'h7f);
+    read_register(8'h02);
+    wait_replies();
+
+    // port 0 disabled: its configuration packets are discarded until a reset
+    ingress[0].traffic[0] = 1'b0;
+    ingress[0].traffic[1] = 1'b0;
+    wait_cycles(60);
+    set_enables(~32'h1);
+    wait_cycles(100);
+    read_register(8'h00);
+    wait_cycles(150);
+
+    // one-cycle reset pulse
+    ingress[0].traffic[0] = 1'b1;
+    ingress[0].traffic[1] = 1'b1;
+    check_first_transfer = 1'b1;
+    pulse_reset(1);
+    wait_cycles(100);
+    for (int address = 0; address < 4; address++)
+      read_register(8'(address));
+    wait_replies();
+    wait_cycles(200);
+    drain(600);
+  endtask
+
+  // Main sequence
+  initial begin
+    board = new();
+    foreach (ingress[p]) begin
+      ingress[p] = new(p, board);
+      egress[p] = new(p);
+    end
+    foreach (rx_valid[p]) begin
+      rx_valid[p] = 1'b0;
+      rx_flit[p] = '0;
+      tx_credit[p] = 2'b00;
+    end
+    foreach (busy[p]) begin
+      busy[p] = 0;
+      busy_vc[p][0] = 0;
+      busy_vc[p][1] = 0;
+    end
+    now = 0;
+    errors = 0;
+    rst_n = 1'b0;
+    rst_level = 1'b0;
+    in_reset = 1'b1;
+    garbage = 1'b0;
+    check_first_transfer = 1'b0;
+    reset_low_cycle = 0;
+    reset_release_cycle = 1 << 30;
+    reset_end_cycle = 0;
+    measuring = 1'b0;
+    port_enable_model = '1;
+    scratch_model = '0;
+    drops_model = 0;
+    watchdog_cycles = 60000;
+    void'($value$plusargs("watchdog=%d", watchdog_cycles));
+    test = "workload";
+    void'($value$plusargs("test=%s", test));
+
+    case (test)
+      "slow_downstream": configure_slow_downstream();
+      "port_enable": configure_port_enable();
+      "reset": garbage = 1'b1;
+      "workload": begin
+        egress[30].advertise = '{12, 12};
+        egress[30].delay = 2;
+        egress[31].advertise = '{EGRESS_CREDIT_MAX, EGRESS_CREDIT_MAX};
+      end
+      default: ;
+    endcase
+
+    wait_cycles(10);
+    rst_level = 1'b1;
+    wait_reset_end();
+
+    case (test)
+      "workload": run_workload(1'b0);
+      "single_vc": run_workload(1'b1);
+      "idle_latency": run_idle_latency();
+      "slow_downstream": run_slow_downstream();
+      "port_enable": run_port_enable();
+      "config": run_config();
+      "reset": run_reset();
+      default: fail($sformatf("unknown run %s", test));
+    endcase
+
+    $display("FIGURE cycles %0d", now);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors in run %s", errors, test);
+      $error("testbench checks failed");
+    end
+    $finish;
+  end
+
+endmodule

@@ -1,0 +1,461 @@
+// Port adapters, downstream models and scoreboard of the plane's testbench
+
+package xbar_tb_pkg;
+
+  localparam int PORTS = 32;
+  localparam int VCS = 2;
+  localparam int INGRESS_CREDITS = 16;
+  localparam int PORT0_VC1_CREDITS = 14;
+  localparam int EGRESS_CREDIT_MAX = 63;
+  localparam int ERRORS_SHOWN = 20;
+
+  typedef logic [45:0] flit_t;
+  typedef enum int {ENABLED, CHANGING, DISABLED} port_state_t;
+  typedef enum int {DELIVER, EITHER, DISCARD} fate_t;
+
+  int now;
+  int errors;
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= ERRORS_SHOWN)
+      $display("ERROR cycle %0d: %s", now, message);
+  endfunction
+
+  // Flit fields
+  function automatic flit_t pack_flit(logic [31:0] data, logic [6:0] check, logic vc, logic head, logic tail,
+                                      logic cfg, logic [2:0] rsvd);
+    return {rsvd, cfg, tail, head, vc, check, data};
+  endfunction
+
+  function automatic flit_t random_flit();
+    return {$urandom, $urandom};
+  endfunction
+
+  function automatic string show(flit_t flit);
+    return $sformatf("%h (rsvd %0d cfg %0d tail %0d head %0d vc %0d check %h data %h)", flit, flit[45:43], flit[42],
+                     flit[41], flit[40], flit[39], flit[38:32], flit[31:0]);
+  endfunction
+
+  class Packet;
+    int source;
+    int destination;
+    int vc;
+    int length;
+    flit_t flits[4];
+    int rx_cycle[4];
+    int tx_cycle[4];
+    int sent;
+    int delivered;
+    fate_t fate;
+    bit request;
+
+    function new(int source, int destination, int vc, int length);
+      this.source = source;
+      this.destination = destination;
+      this.vc = vc;
+      this.length = length;
+      sent = 0;
+      delivered = 0;
+      fate = DELIVER;
+      request = 0;
+      foreach (flits[i]) begin
+        flits[i] = '0;
+        rx_cycle[i] = 0;
+        tx_cycle[i] = 0;
+      end
+    endfunction
+  endclass
+
+  // Data packets carry their source in data[9:5] of every flit, so that the scoreboard can find the packet of
+  // any delivered flit. Their check bits are never zero, which tells them apart from configuration replies.
+  function automatic Packet data_packet(int source, int destination, int vc, int length);
+    Packet packet = new(source, destination, vc, length);
+    for (int i = 0; i < length; i++) begin
+      logic [31:0] data = $urandom;
+      logic cfg = source == 0 ? 1'b0 : 1'($urandom);
+      data[4:0] = 5'(destination);
+      data[9:5] = 5'(source);
+      packet.flits[i] = pack_flit(data, 7'($urandom_range(127, 1)), 1'(vc), i == 0, i == length - 1, cfg,
+                                  3'($urandom));
+    end
+    return packet;
+  endfunction
+
+  class Reply;
+    flit_t flits[2];
+    flit_t masks[2];
+    int length;
+    bit optional;
+    bit settles;
+    logic [31:0] enable;
+
+    function new();
+      foreach (flits[i]) begin
+        flits[i] = '0;
+        masks[i] = '1;
+      end
+      length = 1;
+      optional = 0;
+      settles = 0;
+      enable = '1;
+    endfunction
+
+    function bit agrees(int index, flit_t flit);
+      return ((flit ^ flits[index]) & masks[index]) == '0;
+    endfunction
+  endclass
+
+  class Scoreboard;
+    Packet lanes[PORTS * PORTS * VCS][$];
+    Packet open_packet[PORTS][VCS];
+    Reply replies[$];
+    Reply open_reply;
+    port_state_t state[PORTS];
+    int flits_by_source[PORTS][PORTS];
+
+    function new();
+      foreach (state[p])
+        state[p] = ENABLED;
+      clear();
+    endfunction
+
+    function int lane(int source, int destination, int vc);
+      return (source * PORTS + destination) * VCS + vc;
+    endfunction
+
+    function void clear();
+      foreach (lanes[i])
+        lanes[i].delete();
+      foreach (open_packet[p, v])
+        open_packet[p][v] = null;
+      replies.delete();
+      open_reply = null;
+      clear_counts();
+    endfunction
+
+    function void clear_counts();
+      foreach (flits_by_source[q, s])
+        flits_by_source[q][s] = 0;
+    endfunction
+
+    function void reset_ports();
+      foreach (state[p])
+        state[p] = ENABLED;
+    endfunction
+
+    // Called when the head leaves the adapter
+    function void expect_packet(Packet packet);
+      port_state_t input_state = state[packet.source];
+      port_state_t output_state = state[packet.destination];
+      if (input_state == DISABLED || output_state == DISABLED)
+        packet.fate = DISCARD;
+      else if (input_state == CHANGING || output_state == CHANGING)
+        packet.fate = EITHER;
+      else
+        packet.fate = DELIVER;
+      lanes[lane(packet.source, packet.destination, packet.vc)].push_back(packet);
+    endfunction
+
+    function void expect_reply(Reply reply);
+      replies.push_back(reply);
+    endfunction
+
+    // Port enable change requested
+    function void begin_change(int port);
+      if (state[port] == ENABLED)
+        for (int source = 0; source < PORTS; source++)
+          for (int vc = 0; vc < VCS; vc++)
+            foreach (lanes[lane(source, port, vc)][i])
+              if (lanes[lane(source, port, vc)][i].fate == DELIVER)
+                lanes[lane(source, port, vc)][i].fate = EITHER;
+      state[port] = CHANGING;
+    endfunction
+
+    function void deliver(int port, flit_t flit);
+      bit vc = flit[39];
+      bit reply;
+      if (flit[40])
+        reply = port == 0 && vc && flit[38:32] == '0;
+      else
+        reply = port == 0 && vc && open_reply != null;
+      if (reply)
+        deliver_reply(flit);
+      else
+        deliver_data(port, flit);
+    endfunction
+
+    function void deliver_reply(flit_t flit);
+      Reply reply;
+      if (flit[40]) begin
+        if (open_packet[0][1] != null || open_reply != null)
+          fail($sformatf("tx0: reply head while VC 1 of output 0 is held by an open packet, got %s", show(flit)));
+        while (replies.size() > 0 && replies[0].optional && !replies[0].agrees(0, flit))
+          void'(replies.pop_front());
+        if (replies.size() == 0) begin
+          fail($sformatf("tx0: configuration reply that no request asked for, got %s", show(flit)));
+          return;
+        end
+        reply = replies.pop_front();
+        if (!reply.agrees(0, flit))
+          fail($sformatf("tx0: reply head expected %s, got %s", show(reply.flits[0]), show(flit)));
+        if (reply.settles)
+          foreach (state[p])
+            if (state[p] == CHANGING)
+              state[p] = reply.enable[p] ? ENABLED : DISABLED;
+        if (reply.length > 1)
+          open_reply = reply;
+      end else begin
+        if (!open_reply.agrees(1, flit))
+          fail($sformatf("tx0: reply data expected %s, got %s", show(open_reply.flits[1]), show(flit)));
+        open_reply = null;
+      end
+    endfunction
+
+    function void deliver_data(int port, flit_t flit);
+      int vc = int'(flit[39]);
+      int source = int'(flit[9:5]);
+      int index = lane(source, port, vc);
+      Packet packet;
+      forever begin
+        if (lanes[index].size() == 0) begin
+          fail($sformatf("tx%0d: flit matches no packet from port %0d on VC %0d, got %s", port, source, vc,
+                         show(flit)));
+          return;
+        end
+        packet = lanes[index][0];
+        if (packet.delivered < packet.sent && packet.flits[packet.delivered] == flit)
+          break;
+        if (packet.delivered == 0 && packet.fate != DELIVER) begin
+          void'(lanes[index].pop_front());
+          continue;
+        end
+        if (packet.delivered >= packet.sent)
+          fail($sformatf("tx%0d: flit %0d of a packet from port %0d left before it arrived, got %s", port,
+                         packet.delivered, source, show(flit)));
+        else
+          fail($sformatf("tx%0d: from port %0d on VC %0d expected flit %0d %s, got %s", port, source, vc,
+                         packet.delivered, show(packet.flits[packet.delivered]), show(flit)));
+        return;
+      end
+
+      if (packet.fate == DISCARD)
+        fail($sformatf("tx%0d: packet from port %0d was sent while the port was disabled and must be discarded",
+                       port, source));
+      if (packet.delivered == 0) begin
+        if (open_packet[port][vc] != null)
+          fail($sformatf("tx%0d: head from port %0d while VC %0d is held by a packet from port %0d", port, source,
+                         vc, open_packet[port][vc].source));
+        if (port == 0 && vc == 1 && open_reply != null)
+          fail($sformatf("tx0: head from port %0d inside a configuration reply", source));
+      end else if (open_packet[port][vc] != packet) begin
+        fail($sformatf("tx%0d: flit %0d of a packet from port %0d after its output VC %0d was taken", port,
+                       packet.delivered, source, vc));
+      end
+
+      packet.tx_cycle[packet.delivered] = now;
+      packet.delivered++;
+      flits_by_source[port][source]++;
+      if (packet.delivered == packet.length) begin
+        open_packet[port][vc] = null;
+        void'(lanes[index].pop_front());
+      end else begin
+        open_packet[port][vc] = packet;
+      end
+    endfunction
+
+    // Anything left that must still come out
+    function bit busy();
+      foreach (lanes[i])
+        foreach (lanes[i][k])
+          if (lanes[i][k].fate == DELIVER || lanes[i][k].delivered > 0)
+            return 1;
+      foreach (replies[i])
+        if (!replies[i].optional)
+          return 1;
+      return open_reply != null;
+    endfunction
+
+    function void final_check();
+      int shown = 0;
+      foreach (lanes[i])
+        foreach (lanes[i][k]) begin
+          Packet packet = lanes[i][k];
+          if (packet.delivered > 0 || packet.fate == DELIVER) begin
+            fail($sformatf("packet from port %0d to port %0d on VC %0d: %0d of %0d flits delivered (%0d sent)",
+                           packet.source, packet.destination, packet.vc, packet.delivered, packet.length,
+                           packet.sent));
+            shown++;
+          end
+        end
+      foreach (replies[i])
+        if (!replies[i].optional)
+          fail($sformatf("configuration reply %h never came", replies[i].flits[0]));
+      if (open_reply != null)
+        fail("configuration reply left open on tx0");
+    endfunction
+  endclass
+
+  class Ingress;
+    int port;
+    int credits[VCS];
+    int limit[VCS];
+    bit ready;
+    bit paused;
+    Packet queue[VCS][$];
+    int next_flit[VCS];
+    Scoreboard board;
+
+    // traffic generator
+    bit traffic[VCS];
+    int offer_pct;
+    int long_pct;
+    logic [PORTS-1:0] destinations[VCS];
+
+    function new(int port, Scoreboard board);
+      this.port = port;
+      this.board = board;
+      limit[0] = INGRESS_CREDITS;
+      limit[1] = port == 0 ? PORT0_VC1_CREDITS : INGRESS_CREDITS;
+      foreach (traffic[v]) begin
+        traffic[v] = 0;
+        destinations[v] = '1;
+      end
+      offer_pct = 100;
+      long_pct = 50;
+      paused = 0;
+      clear();
+    endfunction
+
+    function void clear();
+      foreach (credits[v]) begin
+        credits[v] = 0;
+        queue[v].delete();
+        next_flit[v] = 0;
+      end
+      ready = 0;
+    endfunction
+
+    function bit idle();
+      return queue[0].size() == 0 && queue[1].size() == 0;
+    endfunction
+
+    function int pick_destination(int vc);
+      int destination;
+      if (destinations[vc] == '0)
+        return port;
+      do
+        destination = $urandom_range(PORTS - 1);
+      while (!destinations[vc][destination]);
+      return destination;
+    endfunction
+
+    function void refill();
+      foreach (traffic[v])
+        if (traffic[v] && queue[v].size() == 0)
+          queue[v].push_back(data_packet(port, pick_destination(v), v, $urandom_range(99) < long_pct ? 3 : 1));
+    endfunction
+
+    // Flit for this cycle, using only credits from earlier cycles
+    function bit send(output flit_t flit);
+      bit eligible[VCS];
+      int vc;
+      Packet packet;
+      flit = random_flit();
+      refill();
+      if (!ready || paused)
+        return 0;
+      foreach (eligible[v])
+        eligible[v] = queue[v].size() > 0 && credits[v] > 0;
+      if (!eligible[0] && !eligible[1])
+        return 0;
+      if ($urandom_range(99) >= offer_pct)
+        return 0;
+      if (eligible[0] && eligible[1])
+        vc = int'($urandom_range(1));
+      else
+        vc = eligible[1] ? 1 : 0;
+
+      packet = queue[vc][0];
+      if (next_flit[vc] == 0 && !packet.request)
+        board.expect_packet(packet);
+      flit = packet.flits[next_flit[vc]];
+      packet.rx_cycle[next_flit[vc]] = now;
+      packet.sent++;
+      credits[vc]--;
+      next_flit[vc]++;
+      if (next_flit[vc] == packet.length) begin
+        void'(queue[vc].pop_front());
+        next_flit[vc] = 0;
+      end
+      return 1;
+    endfunction
+
+    function void take_credit(int vc);
+      credits[vc]++;
+      if (credits[vc] > limit[vc])
+        fail($sformatf("rx%0d_credit: VC %0d returned more than its %0d entries", port, vc, limit[vc]));
+    endfunction
+  endclass
+
+  class Egress;
+    int port;
+    int advertise[VCS];
+    int delay;
+    int interval[VCS];
+    int held[VCS];
+    int due[VCS][$];
+    int last_pulse[VCS];
+    bit started;
+
+    function new(int port);
+      this.port = port;
+      foreach (advertise[v]) begin
+        advertise[v] = 16;
+        interval[v] = 1;
+      end
+      delay = 1;
+      clear();
+    endfunction
+
+    function void clear();
+      foreach (held[v]) begin
+        held[v] = 0;
+        due[v].delete();
+        last_pulse[v] = -1000;
+      end
+      started = 0;
+    endfunction
+
+    // First pulses go out in the cycle after the plane's first rx_credit pulse
+    function void start(int reset_end);
+      started = 1;
+      foreach (advertise[v])
+        repeat (advertise[v])
+          due[v].push_back(reset_end + 1);
+    endfunction
+
+    function void accept(int vc);
+      if (held[vc] == 0)
+        fail($sformatf("tx%0d: flit on VC %0d while the plane held no credit of it", port, vc));
+      else
+        held[vc]--;
+      due[vc].push_back(now + delay);
+    endfunction
+
+    function logic [1:0] pulses();
+      logic [1:0] bits = '0;
+      if (!started)
+        return bits;
+      foreach (due[v])
+        if (due[v].size() > 0 && due[v][0] <= now && now - last_pulse[v] >= interval[v]) begin
+          void'(due[v].pop_front());
+          held[v]++;
+          last_pulse[v] = now;
+          bits[v] = 1'b1;
+        end
+      return bits;
+    endfunction
+  endclass
+
+endpackage

@@ -323,9 +323,8 @@ Reset and clocking
 ------------------
 
 There is one clock, ``clk``, and one reset, ``rst_n``. The top synchronizes ``rst_n`` in
-``xbar_reset_sync`` (asynchronous assertion, synchronous release through two flops), registers it
-once more and sends it to every partition, which registers it once more and uses it as a
-synchronous reset. Every other flop resets synchronously, because ASAP7's scan flops have no
+``xbar_reset_sync`` (asynchronous assertion, synchronous release through two flops) and sends it
+straight to every partition, which registers it once and uses it as a synchronous reset. Every other flop resets synchronously, because ASAP7's scan flops have no
 asynchronous reset. Datapath flops are not reset. In ``scan_mode`` the synchronizer is bypassed.
 
 Credit counters start at zero on both sides of every port. After reset the plane advertises its

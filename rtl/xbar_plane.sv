@@ -203,7 +203,6 @@ module xbar_plane (
 
   // Reset
   logic sync_rst_n;
-  logic partition_rst_n;
 
   // Tile ports, one vector per tile
   logic [3:0][7:0]   tile_rx_valid;
@@ -256,11 +255,6 @@ module xbar_plane (
     .scan_mode (scan_mode),
     .rst_n_out (sync_rst_n)
   );
-
-  // Reset fan-out register
-  always_ff @(posedge clk) begin
-    partition_rst_n <= sync_rst_n;
-  end
 
   // Top scan chain, stitched after placement
   assign scan_out[18] = 1'b0;
@@ -383,7 +377,7 @@ module xbar_plane (
   // Row partners are 0 and 3, 1 and 2. Column partners are 0 and 1, 2 and 3.
   xbar_tile u_tile0 (
     .clk          (clk),
-    .rst_n        (partition_rst_n),
+    .rst_n        (sync_rst_n),
     .tile_id      (2'd0),
     .cfg_divert   (1'b1),
     .scan_en      (scan_en),
@@ -433,7 +427,7 @@ module xbar_plane (
 
   xbar_tile u_tile1 (
     .clk          (clk),
-    .rst_n        (partition_rst_n),
+    .rst_n        (sync_rst_n),
     .tile_id      (2'd1),
     .cfg_divert   (1'b0),
     .scan_en      (scan_en),
@@ -483,7 +477,7 @@ module xbar_plane (
 
   xbar_tile u_tile2 (
     .clk          (clk),
-    .rst_n        (partition_rst_n),
+    .rst_n        (sync_rst_n),
     .tile_id      (2'd2),
     .cfg_divert   (1'b0),
     .scan_en      (scan_en),
@@ -533,7 +527,7 @@ module xbar_plane (
 
   xbar_tile u_tile3 (
     .clk          (clk),
-    .rst_n        (partition_rst_n),
+    .rst_n        (sync_rst_n),
     .tile_id      (2'd3),
     .cfg_divert   (1'b0),
     .scan_en      (scan_en),
@@ -583,7 +577,7 @@ module xbar_plane (
 
   xbar_sched u_sched (
     .clk         (clk),
-    .rst_n       (partition_rst_n),
+    .rst_n       (sync_rst_n),
     .scan_en     (scan_en),
     .scan_in     (scan_in[17:16]),
     .scan_out    (scan_out[17:16]),
@@ -653,7 +647,7 @@ module xbar_plane (
 
   xbar_cfg u_cfg (
     .clk        (clk),
-    .rst_n      (partition_rst_n),
+    .rst_n      (sync_rst_n),
     .cfgp_valid (cfgp_valid),
     .cfgp_flit  (cfgp_flit),
     .cfgp_ready (cfgp_ready),

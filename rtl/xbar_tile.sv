@@ -255,6 +255,7 @@ module xbar_tile #(
   xbar_tile_merge u_merge (
     .clk           (clk),
     .rst_n         (reset_n),
+    .port_rst_n    (rst_n),
     .own_valid     (lane_valid[7:0]),
     .own_flit      (lane_flit[8*46-1:0]),
     .partner_valid (cc_in_valid),

@@ -3,6 +3,7 @@
 module xbar_tile_merge (
   input  logic            clk,
   input  logic            rst_n,
+  input  logic            port_rst_n,
   input  logic [7:0]      own_valid,
   input  logic [8*46-1:0] own_flit,
   input  logic [7:0]      partner_valid,
@@ -24,9 +25,11 @@ module xbar_tile_merge (
                               | ({46{partner_valid[port]}} & partner_flit[46*port +: 46]);
     end
 
-    // The column allocation never grants one output twice in a crossbar cycle
+    // The column allocation never grants one output twice in a crossbar cycle. The
+    // partition's reset input goes low with no clock edge, so it also keeps the check quiet
+    // while the registers still hold their power-up values.
     always @(posedge clk) begin
-      if (rst_n)
+      if (rst_n && port_rst_n)
         one_flit_per_output: assert (!(own_valid[port] && partner_valid[port]));
     end
   end

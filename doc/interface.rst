@@ -226,8 +226,9 @@ A write is two flits: the head, and a tail flit whose ``data`` is the value to w
 one flit, the head with ``tail`` set. The reply to a read is two flits: a head that repeats the
 request's ``tag``, ``write`` and ``addr``, and a tail flit whose ``data`` is the register's value.
 The reply to a write is one flit that repeats ``tag``, ``write`` and ``addr``, sent once the
-write has taken effect. A reply's ``check`` and ``rsvd`` bits are zero and its ``vc``, ``head``,
-``tail`` and ``cfg`` bits are set as for any packet on VC 1.
+write has taken effect. A reply's ``check`` and ``rsvd`` bits are zero, bits 15:9 of its head are
+zero, and every reply flit has ``cfg`` and ``vc`` set, with ``head`` and ``tail`` as for any
+packet.
 
 A configuration packet is dropped, with no reply, when its length does not match its command (a
 read of two or more flits, a write of one flit or of three or more) or when its address is not in
@@ -282,7 +283,10 @@ Port enable
 A port whose bit in ``PORT_ENABLE`` is clear is disabled in both directions.
 
 As an input, a disabled port accepts no new packet. A packet whose head arrived before the port
-was disabled is accepted to its tail, so that no packet is left open inside the plane. A flit
+was disabled is accepted to its tail, so that no packet is left open inside the plane. Software
+must disable an input only while its adapter is between packets on both VCs, because the port
+returns no credits while it is disabled and an adapter that runs out of credit inside a packet
+could never send its tail. A flit
 that starts a packet on a disabled input is discarded with the rest of its packet. The port
 returns no ``rx<p>_credit`` pulses while it is disabled. It keeps count of the entries that it
 owes, and advertises them all once it is enabled again, so the adapter's count stays exact.
@@ -298,7 +302,8 @@ Allocations that are already running at that time can still send a flit to a por
 disabled, for up to two cycles of allocation after the write. Software that needs a clean cut
 must stop the traffic to the port first.
 
-Disabling port 0 also stops configuration packets. Only a reset enables it again.
+Disabling port 0 also stops configuration packets, and the reply to the write that disables it
+is discarded with other packets for output 0. Only a reset enables port 0 again.
 
 Where requests meet
 -------------------

@@ -227,58 +227,140 @@ Scheduler
 
 The scheduler mirrors every row-buffer entry (valid, VC, head, tail, output and the age order
 among the entries of one input in one column). It also holds, per output and VC, the egress
-credit counter (6 bits), the owner of the output VC (valid and input n) and a drain flag, and
-the grant and accept pointers and the scheduler's copy of ``PORT_ENABLE``.
+credit counter (6 bits), an owned bit and a drain flag, and the grant and accept pointers and the
+scheduler's copy of ``PORT_ENABLE``.
 
 VC arbitration
 ~~~~~~~~~~~~~~
 
-An entry requests its output when it is the oldest entry of its input and column for its (output,
-VC), and when its VC can take it. A head needs an output VC with no owner and a credit. A body or
-tail flit needs the output VC to be owned by its own input. Where both VCs of one input request
-the same output, VC 1 goes first, so responses cannot be held up by requests.
+An entry is live while it is valid and not held by an iteration-1 pick that still waits for its
+commit. A live entry requests its output when it is the oldest live entry of its input and column
+for its (output, VC), and when the output VC can take it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flit
+     - Output VC
+     - Credits in iteration 1
+     - Credits in iteration 2
+   * - Head
+     - Not owned
+     - At least 1, none if the output is disabled
+     - At least 2, none if the output is disabled
+   * - Body or tail
+     - Owned
+     - At least 1, none if the VC is draining
+     - At least 2, none if the VC is draining
+
+The owner keeps no input number. A body or tail can only be the oldest live entry of its input
+for that output VC once its own head has been picked, and that head then owns the VC. The one
+case in which the head's pick is withdrawn is covered by the output block below. Where both VCs of
+one input request the same output, VC 1 goes first, so responses cannot be held up by requests.
 
 Allocation
 ~~~~~~~~~~
 
 Each column is allocated on its own, 32 inputs to 16 outputs, by request, grant and accept. Every
 output grants one requesting input, round-robin from its grant pointer, and every input accepts
-one granting output, round-robin from its accept pointer. Pointers move one past the match only on
-an accept in iteration 1, which desynchronizes the pointers under load as in iSLIP.
+one granting output, round-robin from its accept pointer. Pointers move one past the match only
+when an iteration-1 pick commits, which desynchronizes them under load as in iSLIP.
 
 A new allocation starts every cycle. Iteration 2 of allocation a runs in the cycle after its
-iteration 1, on the inputs and outputs still unmatched, for the same crossbar cycle. It shares
-that cycle with iteration 1 of allocation a+1, and both work from registered state that does not
-show the other's picks. Three conflicts follow, and the rules below settle them.
+iteration 1, for the same crossbar cycle, on the inputs and outputs that iteration 1 of a left
+unmatched. It shares that cycle with iteration 1 of allocation a+1, and both work from the same
+registered state, which shows neither one's picks of that cycle. That state includes entries that
+reached the mirror at the end of the cycle before, so on an idle plane a head is granted by
+iteration 2 in its first cycle in the mirror. Iteration 2 starts half way round from the pointers
+(grant pointer + 16, accept pointer + 8). With the same pointers it would often take what iteration
+1 of a+1 takes in the same cycle, and one of the two picks would then be cancelled.
 
 .. list-table::
    :header-rows: 1
 
-   * - Conflict
-     - Rule
-   * - Both pick the same row-buffer entry
-     - The pick of a+1 is cancelled at the start of the next cycle
-   * - Both admit a head to the same free output VC
-     - The pick of a+1 is cancelled at the start of the next cycle
-   * - Both spend an output's last credit of a VC
-     - Avoided up front: iteration 1 may spend the last credit, iteration 2 uses an output only
-       when it holds two
+   * - Event
+     - Takes effect at the end of
+     - Updates
+   * - Iteration-1 pick of a+1
+     - Its own cycle
+     - Spends the credit, holds the entry, writes the owned bit
+   * - Iteration-2 pick of a
+     - Its own cycle
+     - Spends the credit, writes the owned bit, commits
+   * - Commit of an iteration-1 pick
+     - The next cycle, unless cancelled
+     - Frees the mirror entry, moves both pointers, returns the row-buffer slot
+   * - Cancel of an iteration-1 pick
+     - The next cycle
+     - Returns the credit and the entry, moves no pointer
 
-A cancelled pick returns its credit, moves no pointer and leaves its output unmatched for that
-crossbar cycle. Letting iteration 1 spend the last credit matters for a slow downstream: with a
-rule that kept the last credit back, an output that gets one credit every four cycles would never
-be matched in iteration 1, its pointer would never move, and one of its inputs could starve.
+A head that leaves its packet open sets the owned bit, and a tail clears it. A single-flit head
+clears it in iteration 1 and leaves it alone in iteration 2. When both iterations write the bit of
+one output VC in the same cycle, the write of iteration 2 wins, because a head of iteration 1 that
+meets it there is cancelled.
+
+Cancels
+~~~~~~~
+
+The two iterations of one cycle can pick the same entry, or admit two heads to one free output VC.
+Both conflicts are settled at the start of the next cycle by cancelling the pick of a+1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Pick of a+1 that is cancelled
+     - Condition on the pick of iteration 2 of a
+   * - 1
+     - Any
+     - Same input, output and VC
+   * - 2
+     - A head, single-flit heads included
+     - A head without its tail, on the same output and VC
+
+Rule 1 compares input, output and VC rather than slots, because both iterations take the oldest
+live entry of an input for an output VC, so those three name one entry. Rule 2 leaves out a
+single-flit head of iteration 2: its packet ends in the crossbar cycle it starts, so a head of
+a+1 behind it cannot interleave. A cancelled pick leaves its input and output unmatched for
+crossbar cycle a+1, and iteration 2 of a+1 still treats them as matched.
+
+In the cycle in which rule 2 cancels a pick, iteration 1 takes no request at that pick's output.
+It runs on state that already shows the cancelled head as the owner of its output VC and the entry
+behind it in the same input as the oldest live entry. A request there could overtake the head, or
+put a body flit into another input's packet.
+
+For example, scheduler inputs 3 and 20 of one column each hold the head of a 3-flit request for
+output 5 on VC 0, which is free. In cycle t, iteration 2 of allocation a picks input 20's head and
+commits it, so the VC is owned. In the same cycle iteration 1 of a+1 picks input 3's head, spends a
+credit and holds the entry. In cycle t+1, rule 2 cancels that pick: the credit and the entry come
+back, no pointer moves, and output 5 is unmatched in crossbar cycle a+1. Input 3's second flit is
+already in the mirror and looks like the oldest live entry of an owned VC, so without the output
+block iteration 1 of a+2 would pick it in cycle t+1, ahead of its head and inside input 20's
+packet. From cycle t+2 input 3's head requests again and waits for input 20's tail. Had input 20
+sent a single-flit packet instead, nothing would be cancelled and input 3's head would commit in
+crossbar cycle a+1.
+
+Egress credits cannot run short the same way. Iteration 1 may spend the last credit of an output
+VC, and iteration 2 uses an output VC only when it holds two, so the two picks of one cycle never
+overdraw it. Letting iteration 1 spend the last credit matters for a slow downstream: with a rule
+that kept the last credit back, an output that gets one credit every four cycles would never be
+matched in iteration 1, its pointer would never move, and one of its inputs could starve.
 
 Commit and grant enable
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 An allocation commits where its credits, owners, mirror entries and pointers are updated. All of
 these updates sit under one logic net, ``alloc_grant_en``, which is driven by logic rather than a
-constant. Gating that net removes whole allocations together with their state updates, which is
-what stepping B's change 1 needs.
+constant. While it is low, iteration 2 commits nothing and every iteration-1 pick that comes up
+for its commit is withdrawn like a cancel: its credit and entry come back, its owned-bit write is
+undone, and iteration 1 takes no request at its output in that cycle. Gating the net therefore
+removes whole allocations together with their state updates, which is what stepping B's change 1
+needs.
 
 The first committed grant of an entry also returns its slot to the source ingress (row-buffer
 credit), and the merged matching is registered and sent to the two tiles of the column as grants.
+A drained flit takes its output in the matching like any other flit, and its grant carries the
+drop bit.
 
 Egress credits
 ~~~~~~~~~~~~~~

@@ -6,7 +6,7 @@ CXXFLAGS ?= -O2 -std=c++17 -Wall -Wextra
 SOURCES := main.cpp plane.cpp ingress.cpp scheduler.cpp traffic.cpp
 HEADERS := $(wildcard *.h)
 
-.PHONY: all perf clean
+.PHONY: all perf murphi clean
 
 all: $(BUILD)/xbar_model
 
@@ -16,6 +16,9 @@ $(BUILD)/xbar_model: $(SOURCES) $(HEADERS)
 
 perf: $(BUILD)/xbar_model
 	$(BUILD)/xbar_model perf $(MODEL_FLAGS)
+
+murphi:
+	$(MAKE) -C murphi
 
 clean:
 	rm -f $(BUILD)/xbar_model

@@ -20,13 +20,18 @@ constexpr int max_depth = 8;
 struct Config {
     int row_depth = 3;
 
-    // microarchitecture
+    // microarchitecture, as built in the scheduler RTL
     CreditReturn credit_return = CreditReturn::Commit;
     VcChoice vc_choice = VcChoice::ResponseFirst;
-    bool second_iteration_sees_new = false;
+    bool second_iteration_sees_new = true;
     bool pointer_update_lag = true;
+    bool second_pointer_offset = true; // iteration 2 starts half way round from the pointers
     bool slot_reservation = true;
-    bool clash_on_single_flit = true;  // a head-and-tail flit of iteration 2 also cancels
+    bool clash_on_single_flit = false; // a head-and-tail flit of iteration 2 also cancels
+    bool block_cancelled_output = true; // iteration 1 skips the output of a head it cancels
+    bool block_other_heads_only = false; // no block when iteration 2 took that very head
+    bool owner_keeps_input = false;     // a body must come from the owner's input
+    bool hold_behind_first_pick = false; // a head waits a cycle behind an iteration-1 pick
     bool continuing_first = false; // body and tail flits win grant, accept and launch
 
     // plane surroundings

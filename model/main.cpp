@@ -130,11 +130,13 @@ void usage()
 {
     std::fprintf(stderr,
                  "usage: xbar_model [perf] [--depth N] [--workload mixed|single_vc] [--latency]\n"
-                 "                  [--proposed] [--credit commit|early] [--clash-multi-only]\n"
+                 "                  [--plan] [--proposed] [--credit commit|early] [--clash-all-heads]\n"
+                 "                  [--hold-behind-pick] [--no-output-block] [--block-other-heads]\n"
+                 "                  [--owner-input] [--same-pointers] [--second-skips-new]\n"
                  "                  [--continuing-first] [--pointer-now] [--vc response|oldest]\n"
-                 "                  [--second-sees-new] [--no-reservation] [--long-packet N]\n"
-                 "                  [--egress-delay N] [--downstream-credits N] [--measure N]\n"
-                 "                  [--seed N] [--diagnostics]\n");
+                 "                  [--no-reservation] [--long-packet N] [--egress-delay N]\n"
+                 "                  [--downstream-credits N] [--warmup N] [--measure N] [--seed N]\n"
+                 "                  [--diagnostics]\n");
     std::exit(2);
 }
 
@@ -156,9 +158,18 @@ int main(int argc, char **argv)
         };
         if (option == "perf")
             perf = true;
-        else if (option == "--proposed") {
+        else if (option == "--plan") {
+            // the model's first version, before the scheduler was built
+            config.second_iteration_sees_new = false;
+            config.second_pointer_offset = false;
+            config.clash_on_single_flit = true;
+            config.hold_behind_first_pick = true;
+            config.block_cancelled_output = false;
+            config.owner_keeps_input = true;
+        } else if (option == "--proposed") {
             config.credit_return = CreditReturn::EarlyFinal;
             config.clash_on_single_flit = false;
+            config.hold_behind_first_pick = false;
             config.continuing_first = true;
             config.pointer_update_lag = false;
         }
@@ -181,12 +192,22 @@ int main(int argc, char **argv)
             if (mode != "response" && mode != "oldest")
                 usage();
             config.vc_choice = mode == "oldest" ? VcChoice::Oldest : VcChoice::ResponseFirst;
-        } else if (option == "--second-sees-new")
-            config.second_iteration_sees_new = true;
+        } else if (option == "--second-skips-new")
+            config.second_iteration_sees_new = false;
         else if (option == "--pointer-now")
             config.pointer_update_lag = false;
-        else if (option == "--clash-multi-only")
-            config.clash_on_single_flit = false;
+        else if (option == "--same-pointers")
+            config.second_pointer_offset = false;
+        else if (option == "--clash-all-heads")
+            config.clash_on_single_flit = true;
+        else if (option == "--hold-behind-pick")
+            config.hold_behind_first_pick = true;
+        else if (option == "--no-output-block")
+            config.block_cancelled_output = false;
+        else if (option == "--block-other-heads")
+            config.block_other_heads_only = true;
+        else if (option == "--owner-input")
+            config.owner_keeps_input = true;
         else if (option == "--continuing-first")
             config.continuing_first = true;
         else if (option == "--no-reservation")
@@ -197,6 +218,8 @@ int main(int argc, char **argv)
             config.downstream_credits = std::stoi(value());
         else if (option == "--long-packet")
             config.long_packet = std::stoi(value());
+        else if (option == "--warmup")
+            config.warmup = std::stol(value());
         else if (option == "--measure")
             config.measure = std::stol(value());
         else if (option == "--seed")

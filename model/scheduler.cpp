@@ -64,7 +64,7 @@ void ColumnScheduler::build_requests(long cycle, int iteration, unsigned input_f
 
                 // An iteration-1 pick of a lone head can still be cancelled in this cycle, and
                 // the head behind it would then overtake it. Hold that head back for one cycle.
-                if (config_.clash_on_single_flit && entry.head && before.first_pick == cycle - 1)
+                if (config_.hold_behind_first_pick && entry.head && before.first_pick == cycle - 1)
                     older_waiting = true;
             }
             if (older_waiting)
@@ -72,9 +72,11 @@ void ColumnScheduler::build_requests(long cycle, int iteration, unsigned input_f
             if (!((output_free >> entry.output) & 1))
                 continue;
 
-            // VC arbitration
+            // VC arbitration. The RTL keeps no input number in the owner, because a body can only
+            // be the oldest live entry of its input once its own head holds the output VC.
             int owner = owner_[entry.output][entry.vc];
-            if (entry.head ? owner >= 0 : owner != input) {
+            bool body_blocked = config_.owner_keeps_input ? owner != input : owner < 0;
+            if (entry.head ? owner >= 0 : body_blocked) {
                 if (count)
                     stats.blocked_head_owner++;
                 continue;
@@ -104,10 +106,17 @@ void ColumnScheduler::build_requests(long cycle, int iteration, unsigned input_f
     }
 }
 
-void ColumnScheduler::allocate(const Requests &requests, Picks &picks) const
+void ColumnScheduler::allocate(const Requests &requests, int iteration, Picks &picks) const
 {
     for (auto &pick : picks)
         pick = Pick();
+
+    int grant_offset = 0;
+    int accept_offset = 0;
+    if (iteration == 2 && config_.second_pointer_offset) {
+        grant_offset = 16;
+        accept_offset = 8;
+    }
 
     // grant: each output picks an input round-robin
     std::array<unsigned, 32> granted_outputs{};
@@ -117,7 +126,7 @@ void ColumnScheduler::allocate(const Requests &requests, Picks &picks) const
             continue;
         if (config_.continuing_first && requests.continuing[output])
             inputs = requests.continuing[output];
-        int input = first_from(inputs, grant_pointer_[output], 32);
+        int input = first_from(inputs, (grant_pointer_[output] + grant_offset) & 31, 32);
         granted_outputs[input] |= 1u << output;
     }
 
@@ -134,7 +143,7 @@ void ColumnScheduler::allocate(const Requests &requests, Picks &picks) const
             if (continuing)
                 outputs = continuing;
         }
-        int output = first_from(outputs, accept_pointer_[input], 16);
+        int output = first_from(outputs, (accept_pointer_[input] + accept_offset) & 15, 16);
         const Entry &entry = entry_[input][requests.slot[input][output]];
         Pick &pick = picks[input];
         pick.valid = true;
@@ -154,7 +163,12 @@ void ColumnScheduler::mark_cancels(Picks &first, const Picks &second) const
         Pick &pick = first[input];
         if (!pick.valid)
             continue;
-        pick.same_entry = second[input].valid && second[input].slot == pick.slot;
+        // The RTL compares input, output and VC, which names the same entry because both
+        // iterations take the oldest live entry of that input for that output VC
+        const Pick &rival = second[input];
+        pick.same_entry = rival.valid && rival.output == pick.output && rival.vc == pick.vc;
+        if (pick.same_entry && rival.slot != pick.slot)
+            throw std::logic_error("two entries of one input picked for one output VC");
         pick.head_clash = false;
         if (pick.head)
             for (const Pick &other : second)
@@ -232,11 +246,20 @@ void ColumnScheduler::step(long cycle, bool diagnostics, std::vector<Grant> &gra
 
     // cancels of last cycle's iteration-1 picks
     mark_cancels(first_, second_);
-    // iteration 1 of this cycle's allocation
+    // iteration 1 of this cycle's allocation. It already saw a head that is being cancelled as
+    // the owner, and the entry behind it as the oldest, so it leaves that output alone.
+    unsigned output_blocked = 0;
+    for (const Pick &pick : first_) {
+        if (!config_.block_cancelled_output || !pick.valid || !pick.head_clash)
+            continue;
+        if (config_.block_other_heads_only && pick.same_entry)
+            continue;
+        output_blocked |= 1u << pick.output;
+    }
     Requests requests;
-    build_requests(cycle, 1, ~0u, 0xffff, requests, stats, true);
+    build_requests(cycle, 1, ~0u, 0xffff & ~output_blocked, requests, stats, true);
     Picks first;
-    allocate(requests, first);
+    allocate(requests, 1, first);
     if (diagnostics) {
         for (int output = 0; output < 16; output++)
             if (requests.inputs[output])
@@ -258,7 +281,7 @@ void ColumnScheduler::step(long cycle, bool diagnostics, std::vector<Grant> &gra
         }
     build_requests(cycle, 2, ~input_taken, 0xffff & ~output_taken, requests, stats, false);
     Picks second;
-    allocate(requests, second);
+    allocate(requests, 2, second);
 
     // picks of this cycle take their entries, credits and owners
     mark_cancels(first, second);

@@ -86,7 +86,7 @@ private:
 
     void build_requests(long cycle, int iteration, unsigned input_free, unsigned output_free,
                         Requests &requests, AllocationStats &stats, bool count) const;
-    void allocate(const Requests &requests, Picks &picks) const;
+    void allocate(const Requests &requests, int iteration, Picks &picks) const;
     void mark_cancels(Picks &first, const Picks &second) const;
     void take(const Pick &pick, int input, bool update_owner, long cycle, AllocationStats &stats);
     void move_pointers(const Pick &pick, int input);

@@ -1,54 +1,181 @@
 Reference model: throughput and idle latency
 ============================================
 
-The cycle-level model in ``model/`` runs the whole plane with the planned micro-architecture: 32
-ingresses (16 entries per VC, linked VOQs per column and VC, one launch per port and cycle, lowest
-free slot, slot reservation per VC), the row-buffer slot loop with the credit used in the cycle it
-arrives, the scheduler mirror with window scheduling and order per input, output and VC, VC
-arbitration, two overlapped request-grant-accept iterations with both cancel rules, round-robin
-pointers, egress credits, and the pipeline to the ``tx`` pins. Port adapters around it send
-whenever they hold a credit, and the downstream side advertises 16 credits per VC and returns each
-credit in the cycle after the flit. Every run checks order per input, output and VC, packets
-never interleaving on one output VC, one flit per output and cycle, no egress credit overdrawn,
-no ingress overrun, and no row-buffer entry overwritten before it is read. A failed check stops
-the run with an error.
+The cycle-level model in ``model/`` runs the whole plane: 32 ingresses (16 entries per VC, linked
+VOQs per column and VC, one launch per port and cycle, lowest free slot, slot reservation per VC),
+the row-buffer slot loop with the credit used in the cycle it arrives, the scheduler mirror with
+window scheduling and order per input, output and VC, VC arbitration, two overlapped
+request-grant-accept iterations with both cancel rules, round-robin pointers, egress credits, and
+the pipeline to the ``tx`` pins. Port adapters around it send whenever they hold a credit, and the
+downstream side advertises 16 credits per VC and returns each credit in the cycle after the flit.
+Every run checks order per input, output and VC, packets never interleaving on one output VC, one
+flit per output and cycle, no egress credit overdrawn, no ingress overrun, and no row-buffer entry
+overwritten before it is read. A failed check stops the run with an error.
 
-The figures come from ``make -C model perf``, which builds with ``g++ -O2 -std=c++17`` and runs
-the sweep in about 8 seconds on one core. ``output_busy_min_pct`` is measured over 20,000 cycles
-after 2,000 cycles of warm-up, seed 1. The mixed workload uses the packet mix of the plan
-(read and write requests on VC 0, read responses and write acknowledges on VC 1, a quarter of
-the packets each), and the single-VC workload puts the same lengths on VC 0. The latency figure
-sends a lone 3-flit packet for every input, output and VC on an idle plane.
+The model now follows the scheduler as built (plan, section Scheduler). Its first version
+followed the plan as first written. The rules that differ are listed below, with the option that
+brings back the old behaviour. ``--plan`` sets all of them and reproduces the first version's
+figures exactly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Scheduler RTL, model default
+     - First version (option)
+   * - Entry that reached the mirror in the cycle of iteration 2
+     - Iteration 2 may take it
+     - Iteration 2 skips it (``--second-skips-new``)
+   * - Pointers of iteration 2
+     - Grant pointer + 16, accept pointer + 8
+     - Same as iteration 1 (``--same-pointers``)
+   * - Cancel rule 2
+     - Only against an iteration-2 head that leaves its packet open
+     - Against every iteration-2 head (``--clash-all-heads``)
+   * - Order behind a head that rule 2 cancels
+     - Iteration 1 takes no request at that output in the cancel cycle
+     - A head waits one cycle behind an older entry that iteration 1 picked
+       (``--hold-behind-pick``, ``--no-output-block``)
+   * - Owner of an output VC
+     - Valid only, so a body needs its output VC owned
+     - Valid and input, so a body needs its own input as owner (``--owner-input``)
+   * - Cancel rule 1
+     - Same input, output and VC
+     - Same entry. The model checks that both always name the same entry.
 
 Results
 -------
 
-The planned micro-architecture misses the throughput target by a wide margin at every accepted
-``ROW_DEPTH``. The latency target is met at depths 3 and 4.
+The figures come from ``make -C model perf``, which builds with ``g++ -O2 -std=c++17`` and runs
+the sweep in about 9 seconds on one core. ``output_busy_min_pct`` is measured over 20,000 cycles
+after 2,000 cycles of warm-up, seed 1. The mixed workload uses the packet mix of the plan (read
+and write requests on VC 0, read responses and write acknowledges on VC 1, a quarter of the
+packets each), and the single-VC workload puts the same lengths on VC 0. The latency figure sends
+a lone 3-flit packet for every input, output and VC on an idle plane.
+
+.. code-block:: text
+
+   ROW_DEPTH=3 workload=mixed output_busy_min_pct=59.5
+   ROW_DEPTH=3 workload=single_vc output_busy_min_pct=43.7
+   ROW_DEPTH=3 idle_latency_max_cycles=10
 
 .. list-table::
    :header-rows: 1
 
    * - ``ROW_DEPTH``
+     - Mixed (%), first version
+     - Mixed (%), RTL rules
+     - Single VC (%), first version
+     - Single VC (%), RTL rules
+     - Idle latency (cycles), first version
+     - Idle latency (cycles), RTL rules
+   * - 2
+     - 44.7
+     - 49.2
+     - 24.1
+     - 27.9
+     - 15
+     - 12
+   * - 3
+     - 57.6
+     - 59.5
+     - 41.7
+     - 43.7
+     - 11
+     - 10
+   * - 4
+     - 65.4
+     - 67.7
+     - 60.4
+     - 60.7
+     - 9
+     - 10
+
+The throughput target of 90% is still missed by a wide margin at every accepted ``ROW_DEPTH``,
+for the reasons given under Cause below. The latency target of 14 cycles is met at depths 3
+and 4. Most of the gain comes from iteration 2 taking new entries. Turning the rules off one at a
+time at depth 3 gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Option
      - Mixed (%)
      - Single VC (%)
      - Idle latency (cycles)
-   * - 2
-     - 44.7
-     - 24.1
-     - 15
-   * - 3
-     - 57.6
-     - 41.7
+   * - None (RTL rules)
+     - 59.5
+     - 43.7
+     - 10
+   * - ``--second-skips-new``
+     - 57.3
+     - 41.8
      - 11
-   * - 4
-     - 65.4
-     - 60.4
-     - 9
+   * - ``--same-pointers``
+     - 59.0
+     - 43.5
+     - 10
+   * - ``--clash-all-heads --hold-behind-pick``
+     - 58.3
+     - 43.1
+     - 10
 
-Seeds 2 and 3 move these figures by less than one point. Giving the downstream 63 credits or a
-5-cycle egress credit path changes them by at most two points, and in the diagnostic runs no
-request was held back by an egress credit, so the egress loop plays no part.
+At depth 3, per column and cycle, iteration 1 matches 7.06 outputs and iteration 2 another 2.71,
+against a largest matching of 9.72 over the requests of iteration 1. Rule 1 cancels 2.11 picks per
+column and cycle, and rule 2 cancels 0.08.
+
+Agreement with the RTL
+----------------------
+
+The testbench's workload runs on the scheduler RTL gave 54.5% mixed and 41.4% on one VC at
+``ROW_DEPTH`` 3, with an idle latency of 10 cycles. Those runs measured a window of only 1,500
+cycles. Over so short a window the least busy of 32 outputs falls several points below its
+long-run share, and the figure moves by a few points from seed to seed. We reran the testbench on
+the committed RTL, and the model, over three windows with seeds 1 to 5 (a model seed and a
+testbench seed of the same number are not the same traffic).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Window (cycles)
+     - RTL mixed (%)
+     - Model mixed (%)
+     - RTL single VC (%)
+     - Model single VC (%)
+   * - 1,500 after 300
+     - 53.2 to 58.4
+     - 54.5 to 57.1
+     - 39.3 to 41.1
+     - 36.5 to 40.7
+   * - 3,000 after 500
+     - 55.5 to 57.2
+     - 56.3 to 57.9
+     - 41.2 to 42.7
+     - 36.5 to 42.0
+   * - 20,000 after 2,000 (seeds 1 to 3)
+     - 59.0 to 59.4
+     - 59.3 to 59.7
+     - 43.3 to 44.1
+     - 43.4 to 43.8
+
+Over 20,000 cycles the RTL and the model agree within about one point on both workloads, and both
+give an idle latency of 10 cycles at ``ROW_DEPTH`` 3. The gap at 1,500 cycles lies within the
+spread between seeds, so we found no disagreement to explain. Figures for the 90% target should
+come from the long window.
+
+Idle latency at depth 4
+~~~~~~~~~~~~~~~~~~~~~~~
+
+At depth 4 the first version gave 9 cycles and the RTL rules give 10. On an idle plane both
+iterations take the lone head in the same cycle (iteration 2 of allocation a and iteration 1 of
+a+1), so in the next cycle the pick of a+1 is cancelled by rule 1 and also by rule 2, because the
+head opens its packet. Rule 2 then blocks iteration 1 at that output for one cycle, and the body
+flit behind the head, which is already in the mirror, waits a cycle. The block is not needed when
+iteration 2 took the very head that is cancelled, because that head has committed. With the block
+limited to heads that iteration 2 did not take (``--block-other-heads``), the idle latency is 9 at
+depths 3 and 4, and the throughput is unchanged within half a point (59.5 / 43.6 at depth 3, 67.0
+/ 61.1 at depth 4). The Murphi model passes with that change too. It is a candidate change for the
+RTL, not a fault.
 
 Cause
 -----
@@ -56,28 +183,28 @@ Cause
 The slot loop sets the size of the window. A slot is busy from its launch until the credit of its
 first grant comes back, which is 4 cycles at least, and at ``ROW_DEPTH`` 3 one VC can hold two
 slots per input and column. Even with no waiting this carries at most 0.5 flit per cycle, against
-the 0.45 that 90% needs. The model's own diagnostics at depth 3, mixed workload:
+the 0.45 that 90% needs. The model's own diagnostics at depth 3, mixed workload, RTL rules:
 
 .. code-block:: text
 
-   launches per port and cycle 0.591, launch stalls 40.9% of cycles (40.7% with all slots busy)
-   busy slots per (port, column) 2.68 of 3, ingress flits per port 29.6
-   per column and cycle: outputs requested 10.09, maximum matching 9.86, matched 9.46
-   output VC held by a multi-flit packet 8.14 cycles (crossbar cycles, head to tail)
-   blocked requests per column and cycle: output VC owned 28.14, no credit 0.00
+   launches per port and cycle 0.610, launch stalls 39.0% of cycles (38.7% with all slots busy)
+   busy slots per (port, column) 2.65 of 3, ingress flits per port 29.5
+   per column and cycle: outputs requested 9.93, maximum matching 9.72, matched 9.77
+   output VC held by a multi-flit packet 7.61 cycles (crossbar cycles, head to tail)
+   blocked requests per column and cycle: output VC owned 27.80, no credit 0.00
 
-The allocator is not the main loss: it matches 96% of the largest matching of its requests. The
-outputs starve because only 10 of 16 have any request at all. Three-flit packets make this worse.
-A packet holds its output VC from head to tail, but at depth 3 its tail can enter the row buffer
-only after the head's slot comes back, so a 3-flit packet holds its output VC for 6 to 8 crossbar
-cycles. About half of the waiting mirror entries are heads blocked on an owned output VC, and they
-sit in slots that other flits need. With single-flit packets only, the same plane reaches 78.3%
-mixed and 66.3% on one VC at depth 3.
+The allocator is not the main loss. The outputs starve because only 10 of 16 have any request at
+all. A packet holds its output VC from head to tail, but at depth 3 its tail can enter the row
+buffer only after the head's slot comes back, so a 3-flit packet holds its output VC for 6 to 8
+crossbar cycles. About half of the waiting mirror entries are heads blocked on an owned output VC,
+and they sit in slots that other flits need.
 
-Changes tried
--------------
+Changes tried with the first version
+------------------------------------
 
-Each change was added on top of the ones above it. Figures are mixed and single VC, in percent.
+These runs were made with the first version's rules, before the scheduler RTL was written, and
+can be repeated with ``--plan``. Each change was added on top of the ones above it. Figures are
+mixed and single VC, in percent.
 
 .. list-table::
    :header-rows: 1
@@ -101,18 +228,13 @@ Each change was added on top of the ones above it. Figures are mixed and single 
      - 69.8 / 51.1
      - 75.6 / 67.2
 
-The last row is the model's ``--proposed`` set (``make -C model perf MODEL_FLAGS=--proposed``). At
-depth 2 it gives 55.9% mixed and 31.0% on one VC, and the idle latency is 13, 10 and 9 cycles at
-depths 2, 3 and 4. Other changes did not help:
+The last row is ``--plan --proposed``. On the RTL rules ``--proposed`` gives 68.4% mixed and
+50.7% on one VC at depth 3, with an idle latency of 10. Other changes did not help:
 
 - VC choice by age instead of VC 1 first: within one point.
-- Letting iteration 2 take entries that arrived after its iteration 1: up to 1.7 points with the
-  plan's rules and none with the proposed set. Every head then leaves an idle plane after 8
-  cycles instead of the 9 that the interface specification states (section Timing and latency).
-- Dropping the slot reservation: 67.2% on one VC at depth 3 with the proposed set, but the mixed
-  workload deadlocks with the plan's rules (0% at depths 2 and 3) and falls to 40.6% with the
-  proposed set at depth 3. Heads of one VC fill every slot while the packets that own their
-  output VCs wait at the ingress for a slot. The reservation stays.
+- Dropping the slot reservation: the mixed workload deadlocks with the first version's rules (0%
+  at depths 2 and 3). Heads of one VC fill every slot while the packets that own their output VCs
+  wait at the ingress for a slot. The reservation stays.
 - A scratch build that admitted a head only once its tail was in the row buffer, or that limited
   each input to one open packet per column, gained nothing at depth 4 and stalled or deadlocked
   on the mixed workload. Neither was kept.
@@ -121,40 +243,14 @@ depths 2, 3 and 4. Other changes did not help:
 
 As a bound, the proposed set at a depth of 8 (outside the accepted range) gives 83.6% mixed and
 75.4% on one VC. No change that we tried within the structure reaches 90% at ``ROW_DEPTH`` 2 to
-4. The best figures are 75.6% mixed and 67.2% on one VC, at depth 4 with the proposed set.
-
-Findings for the RTL
---------------------
-
-The model found an ordering fault in the cancel rules as written. Iteration 1 of a+1 picks a lone
-head X, and in the same cycle iteration 2 of a admits a lone head from another input to the same
-output VC. X is cancelled in the next cycle, but in that cycle the next head from X's input to the
-same output VC already sees X as granted and is picked, so it leaves first (input 7 to output 25,
-VC 1, cycle 536 at depth 3 on the mixed workload). Two fixes work:
-
-- Cancel a head of a+1 only when the head admitted by iteration 2 of a is not also a tail. A
-  single-flit packet ends in its own crossbar cycle, so there is nothing to interleave with. The
-  owner register must then take the iteration-2 update first and the iteration-1 update after it.
-  This is the proposed fix, and it also removes most head cancels.
-- Keep the rule, and hold a head back for one cycle when an older entry of the same input, output
-  and VC was picked by iteration 1 in the previous cycle. The model uses this with the plan's rule.
-
-The plan does not say whether iteration 2 of an allocation may take an entry that reached the
-mirror after its iteration 1. It must not, or the zero-load latency drops to 8 cycles for every
-head. The model marks an entry as new for its first cycle in the mirror and keeps it out of
-iteration 2 in that cycle.
-
-Returning the slot credit in the pick cycle needs a cancel check in that same cycle for iteration-1
-heads, after both iterations, on the way into the credit flop. An input can then get two credits
-in one cycle in one column (one from each iteration), so the credit becomes a slot mask
-(``ROW_DEPTH`` bits per port and column) instead of valid and slot. The slot is rewritten at the
-end of the cycle in which it is read, which leaves no margin: a register added later on the grant
-path must be matched by one on the row-bus path.
+4.
 
 Not modelled
 ------------
 
-Configuration packets and replies, port disable with discard and drain, and reset in mid-traffic
-are not in the model. Port 0 does advertise only 14 VC 1 credits. The possibility of a deadlock
-between the two VCs through shared row-buffer slots was not examined beyond these runs, in which
-none occurred with the reservation in place.
+Configuration packets and replies, port disable with discard and drain, ``alloc_grant_en`` and
+reset in mid-traffic are not in the model. Port 0 does advertise only 14 VC 1 credits. The
+testbench's workload run gives output 30 a downstream with 12 credits and a 2-cycle return, which
+the model does not copy. The possibility of a deadlock between the two VCs through shared
+row-buffer slots was not examined beyond these runs, in which none occurred with the reservation
+in place.

@@ -9,15 +9,26 @@ CFLAGS ?= -O2 -mcx16
 THREADS ?= 4
 TIME_LIMIT ?= 300
 
-MODELS := xbar_alloc
+# Two sizes of one model: both VCs at ROW_DEPTH 2, and requests only at ROW_DEPTH 3, where one
+# input can hold two flits of one output VC.
+MODELS := xbar_alloc xbar_alloc_depth3
 
 .PHONY: model clean
+.SECONDARY:
 model: $(MODELS:%=$(BUILD)/%.log)
 
 $(BUILD):
 	mkdir -p $@
 
-$(BUILD)/%.c: %.m | $(BUILD)
+$(BUILD)/xbar_alloc.m: xbar_alloc.m | $(BUILD)
+	cp $< $@
+
+$(BUILD)/xbar_alloc_depth3.m: xbar_alloc.m | $(BUILD)
+	sed -e 's/^  ROW_DEPTH: 2;/  ROW_DEPTH: 3;/' -e 's/^  RESPONSES: true;/  RESPONSES: false;/' $< > $@
+	grep -q '^  ROW_DEPTH: 3;' $@
+	grep -q '^  RESPONSES: false;' $@
+
+$(BUILD)/%.c: $(BUILD)/%.m
 	$(RUMUR) --threads $(THREADS) --output $@ $<
 
 $(BUILD)/%: $(BUILD)/%.c

@@ -3,9 +3,10 @@
 // The column mirrors the row-buffer entries of its 32 inputs and keeps the egress
 // credits, owners and drain flags of its 16 outputs. Every cycle iteration 1 of
 // allocation a+1 and iteration 2 of allocation a run side by side on the
-// registered state. Iteration 1 writes its picks into that state at once, and in
-// the next cycle each pick is either committed together with iteration 2 of the
-// same allocation or cancelled and withdrawn.
+// registered state, and we work out the oldest entries, their owner lookups and
+// their VC pairs once for both. Iteration 1's picks show in the state of the next
+// cycle at once, and there each pick is either committed together with iteration 2
+// of the same allocation or cancelled and withdrawn.
 module xbar_sched_column #(
   parameter int ROW_DEPTH = 3
 ) (
@@ -38,9 +39,14 @@ module xbar_sched_column #(
   logic [INPUTS-1:0][ROW_DEPTH-1:0]                entry_tail;
   logic [INPUTS-1:0][ROW_DEPTH-1:0][3:0]           entry_out;
   logic [INPUTS-1:0][ROW_DEPTH-1:0][ROW_DEPTH-1:0] entry_blocks;
+  logic [INPUTS-1:0][ROW_DEPTH-1:0][ROW_DEPTH-1:0] entry_same_out;
+  logic [INPUTS-1:0][ROW_DEPTH-1:0][ROW_DEPTH-1:0] entry_lower;
 
   // Output VC state, indexed by {output, vc}
   logic [OUT_VCS-1:0][5:0] credit;
+  logic [OUT_VCS-1:0][3:0] credit_above;
+  logic [OUT_VCS-1:0]      owned_before;
+  logic [OUT_VCS-1:0]      drain_before;
   logic [OUT_VCS-1:0]      owned;
   logic [OUT_VCS-1:0]      drain;
 
@@ -65,17 +71,27 @@ module xbar_sched_column #(
   logic [OUTPUTS-1:0]      second_out_vc;
   logic [OUTPUTS-1:0]      second_out_head;
   logic [OUTPUTS-1:0]      second_out_tail;
+  logic [OUTPUTS-1:0]      second_out_drop;
 
   logic [INPUTS-1:0][ROW_DEPTH-1:0] live;
   logic [INPUTS-1:0][ROW_DEPTH-1:0] oldest;
-  logic [INPUTS-1:0][OUT_VCS-1:0]  pending;
-  logic [INPUTS-1:0][OUT_VCS-1:0]  pending_head;
-  logic [OUTPUTS-1:0]               out_disabled;
-  logic [OUT_VCS-1:0]               head_ready_first;
-  logic [OUT_VCS-1:0]               body_ready_first;
-  logic [OUT_VCS-1:0]               head_ready_second;
-  logic [OUT_VCS-1:0]               body_ready_second;
-  logic [INPUTS-1:0]                input_free_second;
+  logic [INPUTS-1:0][ROW_DEPTH-1:0][OUTPUTS-1:0] entry_select;
+  logic [INPUTS-1:0][ROW_DEPTH-1:0] entry_owned;
+  logic [INPUTS-1:0][ROW_DEPTH-1:0] entry_ready_first;
+  logic [INPUTS-1:0][ROW_DEPTH-1:0] entry_ready_second;
+  logic [INPUTS-1:0][ROW_DEPTH-1:0] eligible_first;
+  logic [INPUTS-1:0][ROW_DEPTH-1:0] eligible_second;
+  logic [INPUTS-1:0][ROW_DEPTH-1:0] request_first;
+  logic [INPUTS-1:0][ROW_DEPTH-1:0] request_second;
+
+  logic [OUTPUTS-1:0]  out_disabled;
+  logic [OUT_VCS-1:0]  spend_pending;
+  logic [OUT_VCS-1:0]  spend_pending_second;
+  logic [OUT_VCS-1:0]  credit_first;
+  logic [OUT_VCS-1:0]  credit_second;
+  logic [OUT_VCS-1:0]  drop_if_picked;
+  logic [OUT_VCS-1:0]  ready_first;
+  logic [OUT_VCS-1:0]  ready_second;
 
   logic [OUTPUTS-1:0] same_entry;
   logic [OUTPUTS-1:0] same_owner;
@@ -112,7 +128,7 @@ module xbar_sched_column #(
 
   logic [OUTPUTS-1:0][4:0] second_grant_pointer;
   logic [INPUTS-1:0][3:0]  second_accept_pointer;
-  logic [INPUTS-1:0]  second_take_in;
+  logic [INPUTS-1:0]       second_take_in;
   logic [OUTPUTS-1:0] second_take_out;
 
   // Oldest live entry per input and output VC
@@ -147,52 +163,82 @@ module xbar_sched_column #(
     assign commit_in[n] = first_in_valid[n] & ~cancel_in[n];
   end
 
-  // Oldest entry of each input per output VC, and whether it is a head
-  for (genvar n = 0; n < INPUTS; n++) begin : g_pending
-    always_comb begin
-      pending[n] = '0;
-      pending_head[n] = '0;
-      for (int s = 0; s < ROW_DEPTH; s++) begin
-        pending[n] = pending[n] | (oldest[n][s] ? (32'd1 << {entry_out[n][s], entry_vc[n][s]}) : 32'd0);
-        pending_head[n] = pending_head[n] | ((oldest[n][s] & entry_head[n][s]) ? (32'd1 << {entry_out[n][s], entry_vc[n][s]}) : 32'd0);
-      end
-    end
-  end
-
-  // Readiness of each output VC. A body is not checked against the owner's input
-  // number, because it can only be the oldest entry once its own head has taken
-  // the VC. Iteration 1 leaves out the output of a withdrawn pick, because it
-  // already saw that pick in the state (the owner, and the next entry of the same
+  // Readiness of each output VC. The counter still holds the credits of the last
+  // cycle's picks, which are taken off when they commit, so the thresholds are
+  // raised by one for each pick in flight. The compares are registered with the
+  // counter. A body is not checked against the
+  // owner's input number, because it can only be the oldest entry once its own head
+  // has taken the VC. Iteration 1 leaves out the output of a withdrawn pick, because
+  // it already saw that pick in the state (the owner, and the next entry of the same
   // input as the oldest).
   assign out_disabled = ~out_enable;
 
   for (genvar ov = 0; ov < OUT_VCS; ov++) begin : g_ready
     localparam int O = ov / 2;
+    localparam logic V = 1'(ov % 2);
 
-    assign head_ready_first[ov] = ~owned[ov] & (out_disabled[O] | (|credit[ov])) & ~block_out[O];
-    assign body_ready_first[ov] = owned[ov] & (drain[ov] | (|credit[ov])) & ~block_out[O];
-    assign head_ready_second[ov] = ~owned[ov] & (out_disabled[O] | (|credit[ov][5:1])) & ~first_out_valid[O];
-    assign body_ready_second[ov] = owned[ov] & (drain[ov] | (|credit[ov][5:1])) & ~first_out_valid[O];
+    assign spend_pending[ov] = first_out_valid[O] & (first_out_vc[O] == V) & ~first_out_drop[O];
+    assign spend_pending_second[ov] = second_out_valid[O] & (second_out_vc[O] == V) & ~second_out_drop[O];
+
+    always_comb begin
+      case ({spend_pending[ov], spend_pending_second[ov]})
+        2'b00:   {credit_first[ov], credit_second[ov]} = {credit_above[ov][0], credit_above[ov][1]};
+        2'b11:   {credit_first[ov], credit_second[ov]} = {credit_above[ov][2], credit_above[ov][3]};
+        default: {credit_first[ov], credit_second[ov]} = {credit_above[ov][1], credit_above[ov][2]};
+      endcase
+    end
+
+    assign drop_if_picked[ov] = owned[ov] ? drain[ov] : out_disabled[O];
+    assign ready_first[ov] = (drop_if_picked[ov] | credit_first[ov]) & ~block_out[O];
+    assign ready_second[ov] = (drop_if_picked[ov] | credit_second[ov]) & ~first_out_valid[O];
   end
 
-  assign input_free_second = ~first_in_valid;
+  // Requests per entry, shared by both iterations. An input with requests on both
+  // VCs of one output sends only the VC 1 entry.
+  for (genvar n = 0; n < INPUTS; n++) begin : g_request
+    for (genvar s = 0; s < ROW_DEPTH; s++) begin : g_slot
+      logic [4:0]           out_vc;
+      logic [ROW_DEPTH-1:0] vc1_first;
+      logic [ROW_DEPTH-1:0] vc1_second;
+
+      assign out_vc = {entry_out[n][s], entry_vc[n][s]};
+      assign entry_select[n][s] = 16'd1 << entry_out[n][s];
+      assign entry_owned[n][s] = owned[out_vc];
+      assign entry_ready_first[n][s] = ready_first[out_vc];
+      assign entry_ready_second[n][s] = ready_second[out_vc];
+
+      assign eligible_first[n][s] = oldest[n][s] & (entry_head[n][s] ^ entry_owned[n][s]) & entry_ready_first[n][s];
+      assign eligible_second[n][s] = oldest[n][s] & (entry_head[n][s] ^ entry_owned[n][s]) & entry_ready_second[n][s] & ~first_in_valid[n];
+
+      for (genvar t = 0; t < ROW_DEPTH; t++) begin : g_other
+        if (t < s) begin : g_order
+          assign entry_lower[n][t][s] = entry_out[n][t] < entry_out[n][s];
+          assign entry_lower[n][s][t] = ~entry_lower[n][t][s] & ~entry_same_out[n][t][s];
+        end else if (t == s) begin : g_self
+          assign entry_lower[n][s][s] = 1'b0;
+        end
+
+        assign vc1_first[t] = (t != s) & entry_same_out[n][s][t] & entry_vc[n][t] & eligible_first[n][t];
+        assign vc1_second[t] = (t != s) & entry_same_out[n][s][t] & entry_vc[n][t] & eligible_second[n][t];
+      end
+
+      assign request_first[n][s] = eligible_first[n][s] & (entry_vc[n][s] | ~|vc1_first);
+      assign request_second[n][s] = eligible_second[n][s] & (entry_vc[n][s] | ~|vc1_second);
+    end
+  end
 
   // Iteration 1 of allocation a+1
   xbar_sched_iteration #(
     .ROW_DEPTH(ROW_DEPTH)
   ) u_first (
-    .oldest        (oldest),
-    .pending       (pending),
-    .pending_head  (pending_head),
-    .head_ready    (head_ready_first),
-    .body_ready    (body_ready_first),
-    .input_free    ({INPUTS{1'b1}}),
-    .entry_vc      (entry_vc),
-    .entry_tail    (entry_tail),
+    .request       (request_first),
+    .entry_select  (entry_select),
     .entry_out     (entry_out),
-    .owned         (owned),
-    .drain         (drain),
-    .out_disabled  (out_disabled),
+    .entry_lower   (entry_lower),
+    .entry_vc      (entry_vc),
+    .entry_head    (entry_head),
+    .entry_tail    (entry_tail),
+    .drop_if_picked(drop_if_picked),
     .grant_pointer (grant_pointer),
     .accept_pointer(accept_pointer),
     .in_match      (first_match_in),
@@ -222,18 +268,14 @@ module xbar_sched_column #(
   xbar_sched_iteration #(
     .ROW_DEPTH(ROW_DEPTH)
   ) u_second (
-    .oldest        (oldest),
-    .pending       (pending),
-    .pending_head  (pending_head),
-    .head_ready    (head_ready_second),
-    .body_ready    (body_ready_second),
-    .input_free    (input_free_second),
-    .entry_vc      (entry_vc),
-    .entry_tail    (entry_tail),
+    .request       (request_second),
+    .entry_select  (entry_select),
     .entry_out     (entry_out),
-    .owned         (owned),
-    .drain         (drain),
-    .out_disabled  (out_disabled),
+    .entry_lower   (entry_lower),
+    .entry_vc      (entry_vc),
+    .entry_head    (entry_head),
+    .entry_tail    (entry_tail),
+    .drop_if_picked(drop_if_picked),
     .grant_pointer (second_grant_pointer),
     .accept_pointer(second_accept_pointer),
     .in_match      (second_match_in),
@@ -289,10 +331,12 @@ module xbar_sched_column #(
         end
       end
 
-      // A new entry is the youngest of its input, and every valid entry for the same output VC blocks it
+      // A new entry is the youngest of its input, and every valid entry for the same
+      // output VC blocks it. Pairs on one output are kept for the VC choice.
       for (genvar t = 0; t < ROW_DEPTH; t++) begin : g_other
         if (t == s) begin : g_self
           assign entry_blocks[n][t][s] = 1'b0;
+          assign entry_same_out[n][t][s] = 1'b0;
         end else begin : g_pair
           always_ff @(posedge clk) begin
             if (write_here) begin
@@ -301,29 +345,60 @@ module xbar_sched_column #(
               entry_blocks[n][t][s] <= 1'b0;
             end
           end
+
+          if (t < s) begin : g_lower
+            always_ff @(posedge clk) begin
+              if (write_here) begin
+                entry_same_out[n][t][s] <= entry_out[n][t] == write_out[n];
+              end else if (write_valid[n] && write_slot[n] == 2'(t)) begin
+                entry_same_out[n][t][s] <= entry_out[n][s] == write_out[n];
+              end
+            end
+          end else begin : g_upper
+            assign entry_same_out[n][t][s] = entry_same_out[n][s][t];
+          end
         end
       end
     end
   end
 
-  // Egress credits, owners and drain flags
+  // Egress credits, owners and drain flags. Both take the last cycle's picks from
+  // the pick registers, so their updates stay off the allocation path. The counter
+  // takes a pick's credit when the pick commits, and a cancelled pick has nothing
+  // to return. The owner registers hold the state before those picks, and the
+  // picks are laid over them on the way to the requests.
   for (genvar ov = 0; ov < OUT_VCS; ov++) begin : g_out_vc
     localparam int O = ov / 2;
     localparam logic V = 1'(ov % 2);
 
-    logic       spend_first;
-    logic       spend_second;
-    logic       refund;
+    logic       spend;
     logic [6:0] credit_sum;
+    logic [5:0] credit_next;
+    logic       first_sets;
+    logic       second_sets;
     logic       owned_next;
     logic       drain_next;
 
-    assign spend_first = first_match_out[O] & (first_match_vc[O] == V) & ~first_match_drop[O];
-    assign spend_second = second_take_out[O] & (second_match_vc[O] == V) & ~second_match_drop[O];
-    assign refund = cancel_out[O] & (first_out_vc[O] == V) & ~first_out_drop[O];
-    assign credit_sum = 7'(credit[ov]) + 7'(egress_credit[ov]) + 7'(refund) - 7'(spend_first) - 7'(spend_second);
+    assign spend = spend_pending[ov] & ~cancel_out[O];
+    assign credit_sum = 7'(credit[ov]) + 7'(egress_credit[ov]) - 7'(spend) - 7'(spend_pending_second[ov]);
+    assign credit_next = (credit_sum > 7'd63) ? 6'd63 : credit_sum[5:0];
 
-    // Iteration 2 is applied last, so that it wins over a pick that will be cancelled
+    // Iteration 2 is laid last, so that it wins over a pick that will be cancelled
+    assign first_sets = first_out_valid[O] & (first_out_vc[O] == V) & (first_out_head[O] | first_out_tail[O]);
+    assign second_sets = second_out_valid[O] & (second_out_vc[O] == V) & (second_out_head[O] ^ second_out_tail[O]);
+
+    always_comb begin
+      owned[ov] = owned_before[ov];
+      drain[ov] = drain_before[ov];
+      if (second_sets) begin
+        owned[ov] = second_out_head[O];
+        drain[ov] = second_out_head[O] & second_out_drop[O];
+      end else if (first_sets) begin
+        owned[ov] = first_out_head[O] & ~first_out_tail[O];
+        drain[ov] = first_out_head[O] & ~first_out_tail[O] & first_out_drop[O];
+      end
+    end
+
     always_comb begin
       owned_next = owned[ov];
       drain_next = drain[ov];
@@ -337,35 +412,19 @@ module xbar_sched_column #(
           drain_next = first_out_drop[O];
         end
       end
-      if (first_match_out[O] && first_match_vc[O] == V) begin
-        if (first_match_head[O]) begin
-          owned_next = ~first_match_tail[O];
-          drain_next = first_match_drop[O] & ~first_match_tail[O];
-        end else if (first_match_tail[O]) begin
-          owned_next = 1'b0;
-          drain_next = 1'b0;
-        end
-      end
-      if (second_take_out[O] && second_match_vc[O] == V) begin
-        if (second_match_head[O] && !second_match_tail[O]) begin
-          owned_next = 1'b1;
-          drain_next = second_match_drop[O];
-        end else if (!second_match_head[O] && second_match_tail[O]) begin
-          owned_next = 1'b0;
-          drain_next = 1'b0;
-        end
-      end
     end
 
     always_ff @(posedge clk) begin
       if (!reset_n) begin
         credit[ov] <= '0;
-        owned[ov] <= 1'b0;
-        drain[ov] <= 1'b0;
+        credit_above[ov] <= '0;
+        owned_before[ov] <= 1'b0;
+        drain_before[ov] <= 1'b0;
       end else begin
-        credit[ov] <= (credit_sum > 7'd63) ? 6'd63 : credit_sum[5:0];
-        owned[ov] <= owned_next;
-        drain[ov] <= drain_next;
+        credit[ov] <= credit_next;
+        credit_above[ov] <= {credit_next > 6'd3, credit_next > 6'd2, credit_next > 6'd1, credit_next > 6'd0};
+        owned_before[ov] <= owned_next;
+        drain_before[ov] <= drain_next;
       end
     end
   end
@@ -417,6 +476,7 @@ module xbar_sched_column #(
     second_out_vc <= second_match_vc;
     second_out_head <= second_match_head;
     second_out_tail <= second_match_tail;
+    second_out_drop <= second_match_drop;
   end
 
   // Merged matching of the committing allocation

@@ -1,68 +1,63 @@
 // One request-grant-accept iteration of a column allocator
 //
-// The oldest entry of an input for an output VC requests that output when the VC
-// is ready for it (free for a head, owned for a body). An output grants one
+// Each requesting entry asks for its output, and the column has already settled
+// that an input asks for each output with one entry at most. An output grants one
 // requesting input round-robin from its grant pointer, and an input accepts one
-// granting output round-robin from its accept pointer. The input then sends its
-// VC 1 entry for that output if it requested on VC 1, else its VC 0 entry.
+// granting output round-robin from its accept pointer, which picks the entry that
+// is sent.
 module xbar_sched_iteration #(
   parameter int ROW_DEPTH = 3
 ) (
-  input  logic [31:0][ROW_DEPTH-1:0]      oldest,
-  input  logic [31:0][31:0]               pending,
-  input  logic [31:0][31:0]               pending_head,
-  input  logic [31:0]                     head_ready,
-  input  logic [31:0]                     body_ready,
-  input  logic [31:0]                     input_free,
-  input  logic [31:0][ROW_DEPTH-1:0]      entry_vc,
-  input  logic [31:0][ROW_DEPTH-1:0]      entry_tail,
-  input  logic [31:0][ROW_DEPTH-1:0][3:0] entry_out,
-  input  logic [31:0]                     owned,
-  input  logic [31:0]                     drain,
-  input  logic [15:0]                     out_disabled,
-  input  logic [15:0][4:0]                grant_pointer,
-  input  logic [31:0][3:0]                accept_pointer,
-  output logic [31:0]                     in_match,
-  output logic [31:0][3:0]                in_out,
-  output logic [31:0][1:0]                in_slot,
-  output logic [31:0][ROW_DEPTH-1:0]      in_pick,
-  output logic [31:0]                     in_drop,
-  output logic [15:0]                     out_match,
-  output logic [15:0][4:0]                out_input,
-  output logic [15:0]                     out_vc,
-  output logic [15:0]                     out_head,
-  output logic [15:0]                     out_tail,
-  output logic [15:0]                     out_drop
+  input  logic [31:0][ROW_DEPTH-1:0]                request,
+  input  logic [31:0][ROW_DEPTH-1:0][15:0]          entry_select,
+  input  logic [31:0][ROW_DEPTH-1:0][3:0]           entry_out,
+  input  logic [31:0][ROW_DEPTH-1:0][ROW_DEPTH-1:0] entry_lower,
+  input  logic [31:0][ROW_DEPTH-1:0]                entry_vc,
+  input  logic [31:0][ROW_DEPTH-1:0]                entry_head,
+  input  logic [31:0][ROW_DEPTH-1:0]                entry_tail,
+  input  logic [31:0]                               drop_if_picked,
+  input  logic [15:0][4:0]                          grant_pointer,
+  input  logic [31:0][3:0]                          accept_pointer,
+  output logic [31:0]                               in_match,
+  output logic [31:0][3:0]                          in_out,
+  output logic [31:0][1:0]                          in_slot,
+  output logic [31:0][ROW_DEPTH-1:0]                in_pick,
+  output logic [31:0]                               in_drop,
+  output logic [15:0]                               out_match,
+  output logic [15:0][4:0]                          out_input,
+  output logic [15:0]                               out_vc,
+  output logic [15:0]                               out_head,
+  output logic [15:0]                               out_tail,
+  output logic [15:0]                               out_drop
 );
 
   localparam int INPUTS = 32;
   localparam int OUTPUTS = 16;
 
-  logic [INPUTS-1:0][ROW_DEPTH-1:0][OUTPUTS-1:0] entry_at;
-  logic [INPUTS-1:0][OUTPUTS-1:0] want_vc1;
-  logic [INPUTS-1:0][OUTPUTS-1:0] want_vc0;
-  logic [OUTPUTS-1:0][INPUTS-1:0] request;
-  logic [OUTPUTS-1:0][INPUTS-1:0] vc1_by_out;
+  logic [OUTPUTS-1:0][INPUTS-1:0] request_by_out;
   logic [OUTPUTS-1:0][INPUTS-1:0] grant;
-  logic [INPUTS-1:0][OUTPUTS-1:0] grant_by_in;
-  logic [INPUTS-1:0][OUTPUTS-1:0] accept;
   logic [OUTPUTS-1:0][INPUTS-1:0] accept_by_out;
+  logic [OUTPUTS-1:0]             drop_vc0;
+  logic [OUTPUTS-1:0]             drop_vc1;
+  logic [INPUTS-1:0]              drop_with_vc0;
+  logic [INPUTS-1:0]              drop_with_vc1;
   logic [INPUTS-1:0]              in_vc;
+  logic [INPUTS-1:0]              in_head;
   logic [INPUTS-1:0]              in_tail;
 
-  // Requests per input and output
+  // Request matrix
   for (genvar n = 0; n < INPUTS; n++) begin : g_input
-    for (genvar s = 0; s < ROW_DEPTH; s++) begin : g_slot
-      assign entry_at[n][s] = oldest[n][s] ? (16'd1 << entry_out[n][s]) : 16'd0;
-    end
-
     for (genvar o = 0; o < OUTPUTS; o++) begin : g_cross
-      assign want_vc1[n][o] = input_free[n] & pending[n][2*o+1] & (pending_head[n][2*o+1] ? head_ready[2*o+1] : body_ready[2*o+1]);
-      assign want_vc0[n][o] = input_free[n] & pending[n][2*o] & (pending_head[n][2*o] ? head_ready[2*o] : body_ready[2*o]);
-      assign request[o][n] = want_vc1[n][o] | want_vc0[n][o];
-      assign vc1_by_out[o][n] = want_vc1[n][o];
-      assign grant_by_in[n][o] = grant[o][n];
-      assign accept_by_out[o][n] = accept[n][o];
+      logic [ROW_DEPTH-1:0] hit;
+      logic [ROW_DEPTH-1:0] taken;
+
+      for (genvar s = 0; s < ROW_DEPTH; s++) begin : g_slot
+        assign hit[s] = request[n][s] & entry_select[n][s][o];
+        assign taken[s] = in_pick[n][s] & entry_select[n][s][o];
+      end
+
+      assign request_by_out[o][n] = |hit;
+      assign accept_by_out[o][n] = |taken;
     end
   end
 
@@ -71,30 +66,85 @@ module xbar_sched_iteration #(
     xbar_rr_arbiter #(
       .WIDTH(INPUTS)
     ) u_grant (
-      .request(request[o]),
+      .request(request_by_out[o]),
       .pointer(grant_pointer[o]),
       .grant  (grant[o])
     );
   end
 
-  // Accept per input
+  // Accept per input. An input requests one output per entry at most, so it
+  // chooses among its granted entries, not among all 16 outputs. The entry whose
+  // output comes first at or after the accept pointer wins, as in a round-robin
+  // arbiter over the outputs.
   for (genvar n = 0; n < INPUTS; n++) begin : g_accept
-    xbar_rr_arbiter #(
-      .WIDTH(OUTPUTS)
-    ) u_accept (
-      .request(grant_by_in[n]),
-      .pointer(accept_pointer[n]),
-      .grant  (accept[n])
-    );
+    logic [ROW_DEPTH-1:0] granted;
+    logic [ROW_DEPTH-1:0] past_pointer;
+
+    for (genvar s = 0; s < ROW_DEPTH; s++) begin : g_slot
+      logic [OUTPUTS-1:0] grant_here;
+      logic [ROW_DEPTH-1:0] beaten;
+
+      for (genvar o = 0; o < OUTPUTS; o++) begin : g_output
+        assign grant_here[o] = grant[o][n];
+      end
+
+      assign granted[s] = request[n][s] & |(entry_select[n][s] & grant_here);
+      assign past_pointer[s] = entry_out[n][s] >= accept_pointer[n];
+
+      for (genvar t = 0; t < ROW_DEPTH; t++) begin : g_other
+        if (t == s) begin : g_self
+          assign beaten[t] = 1'b0;
+        end else begin : g_pair
+          assign beaten[t] = granted[t] & ((past_pointer[t] & ~past_pointer[s]) | ((past_pointer[t] == past_pointer[s]) & entry_lower[n][t][s]));
+        end
+      end
+
+      assign in_pick[n][s] = granted[s] & ~|beaten;
+    end
+  end
+
+  // Input side of the match
+  for (genvar o = 0; o < OUTPUTS; o++) begin : g_drop
+    assign drop_vc0[o] = drop_if_picked[2*o];
+    assign drop_vc1[o] = drop_if_picked[2*o+1];
+  end
+
+  for (genvar n = 0; n < INPUTS; n++) begin : g_pick
+    assign in_match[n] = |in_pick[n];
+    assign in_vc[n] = |(in_pick[n] & entry_vc[n]);
+    assign in_head[n] = |(in_pick[n] & entry_head[n]);
+    assign in_tail[n] = |(in_pick[n] & entry_tail[n]);
+
+    always_comb begin
+      in_slot[n] = '0;
+      in_out[n] = '0;
+      for (int s = 0; s < ROW_DEPTH; s++) begin
+        in_slot[n] = in_slot[n] | (in_pick[n][s] ? 2'(s) : 2'd0);
+        in_out[n] = in_out[n] | (in_pick[n][s] ? entry_out[n][s] : 4'd0);
+      end
+    end
+
+    // Both drop flags are looked up before the VC is known, to keep the drop flag
+    // short behind the accept
+    always_comb begin
+      drop_with_vc0[n] = 1'b0;
+      drop_with_vc1[n] = 1'b0;
+      for (int o = 0; o < OUTPUTS; o++) begin
+        drop_with_vc0[n] = drop_with_vc0[n] | (accept_by_out[o][n] & drop_vc0[o]);
+        drop_with_vc1[n] = drop_with_vc1[n] | (accept_by_out[o][n] & drop_vc1[o]);
+      end
+    end
+
+    assign in_drop[n] = in_vc[n] ? drop_with_vc1[n] : drop_with_vc0[n];
   end
 
   // Output side of the match
   for (genvar o = 0; o < OUTPUTS; o++) begin : g_output
     assign out_match[o] = |accept_by_out[o];
-    assign out_vc[o] = |(grant[o] & vc1_by_out[o]);
-    assign out_head[o] = ~owned[2*o+out_vc[o]];
-    assign out_drop[o] = out_head[o] ? out_disabled[o] : drain[2*o+out_vc[o]];
+    assign out_vc[o] = |(accept_by_out[o] & in_vc);
+    assign out_head[o] = |(accept_by_out[o] & in_head);
     assign out_tail[o] = |(accept_by_out[o] & in_tail);
+    assign out_drop[o] = out_vc[o] ? drop_vc1[o] : drop_vc0[o];
 
     for (genvar b = 0; b < 5; b++) begin : g_index
       logic [INPUTS-1:0] index_mask;
@@ -102,34 +152,6 @@ module xbar_sched_iteration #(
         assign index_mask[n] = ((n >> b) & 1) == 1;
       end
       assign out_input[o][b] = |(grant[o] & index_mask);
-    end
-  end
-
-  // Input side of the match
-  for (genvar n = 0; n < INPUTS; n++) begin : g_pick
-    assign in_match[n] = |accept[n];
-    assign in_vc[n] = |(accept[n] & want_vc1[n]);
-    assign in_drop[n] = |(accept[n] & out_drop);
-
-    for (genvar b = 0; b < 4; b++) begin : g_index
-      logic [OUTPUTS-1:0] index_mask;
-      for (genvar o = 0; o < OUTPUTS; o++) begin : g_mask
-        assign index_mask[o] = ((o >> b) & 1) == 1;
-      end
-      assign in_out[n][b] = |(accept[n] & index_mask);
-    end
-
-    for (genvar s = 0; s < ROW_DEPTH; s++) begin : g_slot
-      assign in_pick[n][s] = |(entry_at[n][s] & accept[n]) & (entry_vc[n][s] == in_vc[n]);
-    end
-
-    always_comb begin
-      in_slot[n] = '0;
-      in_tail[n] = 1'b0;
-      for (int s = 0; s < ROW_DEPTH; s++) begin
-        in_slot[n] = in_slot[n] | (in_pick[n][s] ? 2'(s) : 2'd0);
-        in_tail[n] = in_tail[n] | (in_pick[n][s] & entry_tail[n][s]);
-      end
     end
   end
 

@@ -1,0 +1,25 @@
+# Power grid of a partition, M1 to M6, with its supply pins on M6
+
+source flow/common.tcl
+open_stage 3_tapcell
+
+# Supply nets
+connect_supplies
+set_voltage_domain -power VDD -ground VSS
+
+# Rails and straps
+define_pdn_grid -name core -pins M6
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# RAM rails on M4, reached from the M5 straps that cross them
+define_pdn_grid -name ram -macro -cells fakeregfile_32x46 -halo {1.0 1.0 1.0 1.0}
+add_pdn_connect -grid ram -layers {M4 M5}
+
+pdngen
+save_stage 4_pdn

@@ -1,0 +1,60 @@
+include = "signoff/xbar_plane.limits.toml"
+design = "designs/xbar_plane.json"
+
+[vars]
+tile_views = "build/views/xbar_tile"
+sched_views = "build/xbar_plane/estimate"
+
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["tb/models/fakeregfile_32x46.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/xbar_plane_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/xbar_plane_shift.sdc"]
+
+[files]
+synth = "build/xbar_plane/1_synth.v"
+
+# Port drivers and loads, as the SDC sets them
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+# Scan ports keep the ingress and egress budgets in both modes
+[[timing.port]]
+name = "scan_in*"
+input_ns = [0.0, 0.47]
+
+[[timing.port]]
+name = "scan_out*"
+output_ns = [0.0, 0.53]
+
+# In shift the other ports keep their functional budgets
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 0.47]
+output_ns = [0.0, 0.53]
+
+# Hardened partitions
+#
+# Their views are written from the placed databases. Until the scheduler is placed,
+# sched_views points at its planned abstract and budget model: give -D
+# sched_views=build/views/xbar_sched once make views-sched has run.
+[[macro]]
+name = "xbar_tile"
+lef = "$tile_views/xbar_tile.lef"
+lib = { SS = "$tile_views/xbar_tile_SS.lib", TT = "$tile_views/xbar_tile_TT.lib", FF = "$tile_views/xbar_tile_FF.lib" }
+gds = "build/xbar_tile/xbar_tile.gds"
+
+[[macro]]
+name = "xbar_sched"
+lef = "$sched_views/xbar_sched.lef"
+lib = { SS = "$sched_views/xbar_sched_SS.lib", TT = "$sched_views/xbar_sched_TT.lib", FF = "$sched_views/xbar_sched_FF.lib" }
+gds = "build/xbar_sched/xbar_sched.gds"

@@ -197,8 +197,9 @@ same cycle, within eight cycles of the release of ``rst_n``. An adapter may send
 Configuration packets
 ---------------------
 
-A packet that arrives on port 0 with ``cfg`` set in its head flit is a configuration packet. It
-must travel on VC 0. The plane takes it off the crossbar, performs it, and sends a reply packet
+A packet that arrives on port 0 on VC 0 with ``cfg`` set in its head flit is a configuration
+packet. A packet on VC 1 is switched as an ordinary packet to the port in its destination field,
+whatever its ``cfg`` bit. The plane takes it off the crossbar, performs it, and sends a reply packet
 on ``tx0`` on VC 1 with ``cfg`` set. On every other port the ``cfg`` bit is ordinary data.
 
 The head flit of a configuration packet carries its command in ``data``:

@@ -1,22 +1,23 @@
 Floorplan of the plane
 ======================
 
-The plane is an L-shaped block of 527.04 x 259.20 um. The northeast quarter of that bounding
-box, from (263.52, 129.60) to the far corner, belongs to the die's management controller, so the
-plane itself covers 102,457 um2. The four tiles form a 2x2 array in the west half, and the
-scheduler stands on the south edge east of tile 2, below the notch. Everything else is top-level area:
-strips along the north and south sides of the array, a corridor between tile 3 and the notch, a
-band below the notch, a margin along the west edge and the unused part of the southeast quarter.
+The plane is an L-shaped block of 628.56 x 309.96 um. The northeast quarter of that bounding
+box, from (314.28, 154.98) to the far corner, belongs to the die's management controller, so the
+plane itself covers 146,121 um2. The four tiles form a 2x2 array in the west half, and the
+scheduler stands on the south edge east of tile 2, below the notch. Everything else is top-level
+area: strips along the north and south sides of the array, a corridor between tile 3 and the
+notch, a band below the notch, a margin along the west edge and the unused part of the
+southeast quarter.
 
 .. figure:: ../runs/xbar_plane_place.png
 
    Placed top: partitions in blue, the top's cells in black, port and repeater buffers in red,
    spare clusters in purple, decap in green and the M7 straps in beige.
 
-All sizes below are in um. They are computed by the floorplan script from the partitions'
-abstracts and the netlist, and the figures here are those of the current run. Until the
-partitions are placed, their abstracts are the planned ones (see `Partitions`_), so every
-figure on this page is an estimate.
+All sizes below are in um. The floorplan script computes them from the partitions' abstracts
+and the netlist, and the figures here are those of the current run. The tile's abstract comes
+from its placed database and the scheduler's is still the planned one (see `Partition views`_),
+so every figure on this page is an estimate.
 
 Outline
 -------
@@ -35,13 +36,13 @@ and half the height, kept on the row and site grid.
      - Reason
    * - West margin
      - 6.48
-     - Port buffers of ports 0 to 15 (1,568 cells, 137 um2 along about 100 um of edge)
+     - Port buffers of ports 0 to 15 (1,568 cells along about 110 um of edge)
    * - Tile
-     - 103.68 x 103.68
-     - About 10,500 um2 of cells and RAMs at 46%
+     - 129.06 x 129.06
+     - Placed tile, 126.90 core at 49%
    * - Row and column channels
      - 8.64
-     - Hold buffers on the crossings; at most 12 by the requirements
+     - Straight crossings and their hold buffers; at most 12 by the requirements
    * - North strip
      - 21.60
      - 706 nets at 33.3 tracks per um
@@ -52,25 +53,32 @@ and half the height, kept on the row and site grid.
      - 39.96
      - 1,490 nets at 38.3 tracks per um
    * - Scheduler
-     - 75.60 x 75.60
-     - About 2,800 um2 of cells at 50%
+     - 142.56 x 104.76
+     - Planned, about 55,000 cells at 50%
    * - Gap from tile 2 to the scheduler
      - 11.88
-     - Bus turn-in from the south strip, configuration engine
+     - Bus turn-in from the south strip
    * - Band
-     - 51.84
+     - 48.06
      - 1,568 nets need 47.1
 
-For example, the width is 2 x (6.48 + 2 x 103.68 + 8.64 + 39.96 + 1.08) = 527.04 and the
-height is 2 x 1.08 + 21.60 + 19.44 + 2 x 103.68 + 8.64 = 259.20.
+For example, the width is 2 x (6.48 + 2 x 129.06 + 8.64 + 39.96 + 1.08) = 628.56 and the
+height is 2 x 1.08 + 21.60 + 19.44 + 2 x 129.06 + 8.64 = 309.96.
+
+The channels carry only the row-bus and column-channel crossings, which run straight across
+because out and in pins alternate one M6 or M5 track apart on facing edges. They need no
+routing width of their own. The tile views show that a bare wire meets hold at FF (every
+``rb_in`` and ``cc_in`` hold time is negative), so the width is kept for the hold buffers that
+clock skew between the tiles may call for. One BUFx2 on each of the 784 wires of a row channel
+takes 69 um2, 8% of the 8.64 x 100 um beside the pins.
 
 The L is expressed as a polygon die area. This OpenROAD takes six vertices in
 ``initialize_floorplan -die_area`` and ``-core_area``, cuts the rows to the polygon, fills the
 notch with dummy cells in global placement, clips the grid to the core, and writes the six points
-to the DEF's ``DIEAREA``. We checked on a small design that global routing makes no guide in the
-notch. We therefore need no blockages there. Note that tools which read only the bounding box
-(signoff's die area and inside checks, and an abstract of the whole plane) see the full
-rectangle. No pin is placed on the two notch edges, because the script places every pin itself.
+to the DEF's ``DIEAREA``. Global routing makes no guide in the notch, so no blockages are needed
+there. Note that tools which read only the bounding box (signoff's die area and inside checks,
+and an abstract of the whole plane) see the full rectangle. No pin is placed on the two notch
+edges, because the script places every pin itself.
 
 Routing capacity
 ----------------
@@ -127,22 +135,22 @@ to the repeaters and buffers that sit in these areas, and M7 a tenth to the supp
 
 This gives 33.3 usable tracks per um for a strip or the band and 38.3 for the corridor.
 
-The net counts come from the netlist. The north strip carries every net that leaves the outer
-(north) edge of tiles 0 and 3 for anything other than those two tiles or a tie cell: the
-descriptors, row-buffer credits, grants and egress credits of both tiles (280 each), tile 0's
-configuration flits (96), the register bus (42) and their clock, reset and scan. That is 706
-nets, so the strip is 21.60 wide. The south strip carries the same for tiles 1 and 2 without the
-configuration flits, 623 nets and 19.44. A 10 um strip would hold about 330 nets, which is not
-enough for either.
+The net counts come from the netlist and the abstracts. The north strip carries every net that
+leaves the outer (north) edge of tiles 0 and 3 for anything other than those two tiles or a tie
+cell: the descriptors, row-buffer credits, grants and egress credits of both tiles (280 each),
+tile 0's configuration flits (96), the register bus (42) and their clock, reset and scan. That
+is 706 nets, so the strip is 21.60 wide. The south strip carries the same for tiles 1 and 2
+without the configuration flits, 623 nets and 19.44.
 
 The corridor carries tile 3's 784 port nets and all 706 north strip nets, which must come south
 past the notch to reach the scheduler and the configuration engine. That is 1,490 nets and
 39.96.
 
 The band carries the ports of tiles 2 and 3 east, 1,568 nets, which need 47.1. It has what is
-left of the southeast quarter's height above the scheduler, 129.60 - 2 x 1.08 - 75.60 = 51.84.
-Tile 2's port pins reach down to 72.4, so the lowest 3 um of them face the scheduler across the
-gap and rise to the band there.
+left of the southeast quarter's height above the scheduler, 154.98 - 2 x 1.08 - 104.76 = 48.06.
+The scheduler may therefore be at most 105.7 tall, whatever its width. Tile 2's port pins reach
+down to about 98, so the lowest 8 um of them face the scheduler across the gap and rise to the
+band there.
 
 Partitions
 ----------
@@ -156,79 +164,89 @@ Partitions
      - Faces
    * - ``u_tile0``
      - R0
-     - (6.480, 132.864)
+     - (6.480, 158.272)
      - tile 3 across the row channel, tile 1 across the column channel
    * - ``u_tile1``
      - MX
-     - (6.480, 20.520)
+     - (6.480, 20.540)
      - tile 2, tile 0
    * - ``u_tile2``
      - R180
-     - (118.824, 20.520)
+     - (144.180, 20.540)
      - tile 1, tile 3, the scheduler across the gap
    * - ``u_tile3``
      - MY
-     - (118.824, 132.864)
+     - (144.180, 158.272)
      - tile 0, tile 2, the corridor
    * - ``u_sched``
      - R0
-     - (234.384, 1.152)
+     - (285.120, 1.104)
      - tile 2 across the gap, the band
 
 Each partition goes on its place and then moves by a fraction of a track so that its pins land
 on the top's tracks. The shift is searched over one common period of the pin layers of each
-direction (0.192 for M4 with M6, 0.048 for M5). A tile mirrored about the x axis (tiles 1 and 2)
-can never have its M4 and M6 pins on track together: a mirror line that suits the M4 grid
-(offset 0.012, pitch 0.048) sits 0.024 away, in 0.008 steps, from one that suits the M6 grid
-(offset 0.016, pitch 0.064). So 464 M6 pins of each of those tiles stand off the top's M6 tracks
-by 8 to 24 nm, and their die pins on the west edge snap to the nearest track. The fix is on the
-tile side: every pin on the tile's vertical edges on one horizontal layer, M6 being the one that
-can pass over the RAMs.
-
-Until the partition flows write their abstracts, the top uses planned ones made by
-``flow/xbar_plane/estimate_abstracts.tcl``: the planned size, M1 to M6 blocked, M6 supply straps,
-and the planned pin sides. The tile's pins follow the tile floorplan script. The scheduler's
-pins follow from where it stands.
+direction. A tile mirrored about the x axis (tiles 1 and 2) can have its pins on track only if
+each vertical edge keeps to one horizontal layer, because a mirror line that suits the M4 grid
+(offset 0.012, pitch 0.048) never suits the M6 grid (offset 0.016, pitch 0.064). The tile now has
+every pin of its vertical edges on M6, so all four tiles and the scheduler have every pin on the
+top's tracks.
 
 .. list-table::
    :header-rows: 1
 
-   * - Partition edge (R0)
+   * - Tile edge (R0)
      - Pins
      - Layer
-   * - Tile west
-     - ports, port 7 at the south end, up to 61 um
-     - M4 and M6, every other track
-   * - Tile east
-     - row bus, out and in bits alternating
-     - M4 at 0.096
-   * - Tile south
+   * - West
+     - ports, port 7 at the south end, 1.08 to 51.76
+     - M6, every track
+   * - East
+     - row bus, out and in bits alternating, centred
+     - M6, every track
+   * - South
      - column channel, out and in bits alternating
-     - M5 at 0.096
-   * - Tile north
-     - configuration, clock, reset, scan, then scheduler buses
      - M5
-   * - Scheduler west
-     - buses of tiles 1 and 2 from the south end
-     - M4 and M6
-   * - Scheduler north
-     - buses of tiles 0 and 3 from the west end, then register bus, clock, reset, scan
+   * - North
+     - row-buffer credits above the RAM access channel, configuration, descriptors,
+       clock, reset, scan, then grants
      - M5 at 0.096
 
-Once ``build/xbar_tile/xbar_tile.lef`` and ``build/xbar_sched/xbar_sched.lef`` exist, the top's
-Makefile takes them (with their Liberty views) instead.
+Partition views
+---------------
+
+``flow/views.tcl`` writes the views of a placed partition into ``build/views/<level>``
+(``make views-tile``, ``make views-sched``). The abstract has the partition's pins and supply
+straps, and M1 to M6 blocked over the whole outline, since the partition will route there. The
+Liberty model is written once per corner (SS, TT and FF), each in an OpenROAD session with only
+that corner loaded, because with several corners the fast model gets the slow clock-to-output.
+The partition's own SDC is read without its ``set_driving_cell``, because
+``write_timing_model`` counts the clock port's driver into every arc (about 7 ps on the tile).
+The wires are estimated from placement, so the views of a placed database are estimates. Their
+clock pin carries the delay of an unbuffered clock net (149 ps at SS on the tile), since no
+clock tree is built yet, and the top must not be balanced to it.
+
+The scheduler is being cut to about 55,000 cells, and until that netlist is placed the top uses
+a planned abstract and a budget model from ``flow/xbar_plane/estimate_abstracts.tcl``. At the
+0.107 um2 per cell of its first synthesis, with 370 um2 of scan swap and 15% of repair growth,
+it needs 7,200 um2 of cells, or 14,400 um2 of core at 50%. Square, that is 120 a side, which
+is taller than the band allows. The estimate therefore draws the same core 140.40 wide and
+102.60 tall, which gives the 142.56 x 104.76 outline above. Its pins follow the scheduler's
+floorplan script: tiles 0 and 3, then the register bus, clock, reset and scan on the north edge
+(M5), tiles 1 and 2 on the west edge from the south end (M4). The budget model gives each input
+a setup time of 1.176 - 0.035 - its input delay and each output a clock-to-output of 1.176 -
+0.035 - its output delay (for example 0.391 ns for a descriptor, 0.291 ns for a grant), with the
+budgets of the port budget document. Its hold times are zero, so it says nothing about hold.
 
 RAM arrangement in the tile
 ---------------------------
 
 A tile holds eight 32x46 RAMs of 6.08 x 16.8 with their pins on M4 along one long side, and M1 to
-M4 blocked. In one column they would need 8 x 16.8 = 134 of edge, more than the tile's 101.5 um
+M4 blocked. In one column they would need 8 x 16.8 = 134 of edge, more than the tile's 126.9 um
 core. The tile therefore stacks them in two columns of four at the port edge, against the north
 edge, 4 x 16.8 + 3 x 0.54 = 68.8 tall. The west column is mirrored so that both pin rows face
 a shared 12 um access channel, which makes the stack 2 x 6.08 + 12 = 24.2 wide. The write and
-read logic and the RAM hold buffers sit in that channel. About 2,300 hold buffers (BUFx2, 200
-um2) fill 24% of its 830 um2. Port pins run below the stack on M4 and M6 and beside it on M6, since
-M4 is blocked over the RAMs.
+read logic and the RAM hold buffers sit in that channel. Port pins run below the stack, from
+1.08 to 51.76, on M6, which also passes over the RAMs.
 
 Pins
 ----
@@ -241,10 +259,10 @@ Pins
      - Layer and place
    * - West
      - ports 0 to 15, port 0 at the north
-     - each at the height of its tile pin, on that pin's layer
+     - each at the height of its tile pin, on M6
    * - South
      - ports 16 to 31, port 16 at the west
-     - M5 every other track, 343.25 to 493.78
+     - M5 every other track, 452.88 to 603.41
    * - North
      - ``scan_in``, ``scan_en``, ``scan_mode``, ``clk``, ``rst_n``, ``scan_out``
      - M5 at 0.48, centred on the row channel
@@ -255,7 +273,7 @@ Pins
 A west pin sits level with its tile pin, so ports 0 to 15 run straight in. Ports 16 to 31 leave
 tiles 2 and 3 eastwards, turn south east of the scheduler and keep their order around the turn,
 so the script sorts them by the height of their tile pins and gives the lowest the westmost die
-pin. For example, port 16 (tile 2, local port 0, lowest) gets the first pins at 343.25 and port
+pin. For example, port 16 (tile 2, local port 0, lowest) gets the first pins at 452.88 and port
 31 (tile 3, local port 0, highest) the last. No two port nets cross.
 
 Power grid
@@ -294,10 +312,16 @@ because pdngen's default array puts the cuts 34 nm apart against the deck's 45 n
 Placement
 ---------
 
-The top's own cells are its configuration engine, reset synchronizer and reset registers (946
-cells and 119 um2 after synthesis), a buffer at every port that switches, and the repeaters that
-``repair_design`` adds on nets over 200 um. The row and column channels get soft blockages, so
-global placement keeps out of them and leaves them to the hold buffers of the crossings.
+The top's own cells are its configuration engine, reset synchronizer and reset registers (944
+cells and 118 um2 after synthesis), a buffer at every port that switches, and the repeaters on
+the long crossings. Global placement is timing-driven on the partitions' SS views. The row and
+column channels get soft blockages, so global placement keeps out of them and leaves them to the
+hold buffers of the crossings.
+
+The crossings to the scheduler and the ports of tiles 2 and 3 run 400 to 600 um. At the
+platform's wire resistance a 200 um segment costs about 110 ps of wire delay and a 100 um one
+about 30, so ``repair_design`` puts a repeater at least every 100 um and ``repair_timing``
+then works on the failing paths, once after global placement and once after legalization.
 
 Spare clusters hold a NAND2, a NOR2, two inverters, an AOI22, an AO22 (with an inverter it serves
 as the 2:1 mux that the library lacks), a scan flop on the clock and scan enable, and a tie-low
@@ -313,8 +337,8 @@ there gets a DECAPx10 every 6 um, 10 um clear of the scheduler, the south pins a
 Results
 -------
 
-These figures come from the placement run on the synthesized top with the planned abstracts
-(``build/xbar_plane/reports``).
+These figures come from the placement run on the synthesized top with the placed tile's views
+and the scheduler's planned abstract and budget model (``build/xbar_plane/reports``).
 
 .. list-table::
    :header-rows: 1
@@ -322,39 +346,50 @@ These figures come from the placement run on the synthesized top with the planne
    * - Figure
      - Value
    * - Die area (L)
-     - 102,457 um2 (bounding box 136,609)
+     - 146,121 um2 (bounding box 194,828)
    * - Partition area
-     - 48,713 um2 (4 tiles of 10,750 and the scheduler's 5,715)
-   * - Top-level rows
-     - 50,398 um2
+     - 81,560 um2 (4 tiles of 16,656 and the scheduler's 14,935)
+   * - Free area of the top-level rows
+     - 56,488 um2
    * - Top cells, without taps and decap
-     - 6,422 cells, 809 um2 (946 from synthesis, the rest port buffers, repeaters and spares)
+     - 16,426 cells, 2,797 um2 (944 from synthesis, the rest port buffers, repeaters and spares)
    * - Utilization of the top-level rows
-     - 2.1%, or 5.1% with decap
+     - 5.0%, or 8.0% with decap
    * - Spare clusters
-     - 87 (66 on the grid, 21 added for reach), 86 um2, 10.7% of the top's cell area
+     - 95 (72 on the grid, 23 added for reach), 94 um2, 3.4% of the top's cell area
    * - Furthest top cell from a spare cluster
-     - 23.7 um
+     - 25.1 um
    * - Decap
-     - 4,725 DECAPx10, 1,516 um2
+     - 5,312 DECAPx10, 1,704 um2
+   * - Setup at SS
+     - WNS -0.098 ns, TNS -0.218 ns, 7 failing endpoints
 
-The configuration engine did not land in the gap beside tile 2. Global placement pulled it into
-the north strip above tiles 0 and 3, next to tile 0's 96 configuration flit pins. A region that
-held it in the gap stopped global placement (GPL-0304, a density of zero in the region), so the
-region was dropped. Its register bus is registered at every receiver, so its place costs no
-timing, but it does take rows in the north strip. Note also that legalization moved one cell by
-49 um, and the port buffers of ports 16 to 31 sit on the straight line between their tile pins
-and die pins, across the decap, since placement does not know that those nets will follow the
-band.
+Every failing endpoint is an input of the scheduler's budget model: ``scan_in[16]`` and
+``scan_in[17]`` from the north edge (-0.098 and -0.057 ns) and five register-bus bits from
+``u_cfg`` (-0.020 to -0.005 ns). The model charges each of these inputs the whole 0.391 ns that
+its budget leaves the scheduler, where the placed tile needs 0.19 ns for ``scan_in`` and 0.06 ns
+for ``cfg_addr``, so the scheduler's placed view will tell whether they really fail. Every
+crossing between the tiles and the scheduler and every die port meets its budget, the closest
+being tile 3 to ``rx26_credit[1]`` (+0.003 ns) and the scheduler's row-buffer credit to tile 0
+(+0.004 ns). The configuration engine again sits in the north strip beside tile 0's 96
+configuration flit pins, and the port buffers of ports 16 to 31 lie on the straight line from
+their tile pins to their die pins, across the decap.
+
+A global route of this placement (M4 to M7 at 90% of their tracks, M3 at 50%, M2 at 30%, ten
+rounds of rip-up) ended with a total overflow of 30,732, almost all of it in the band and in the
+southeast quarter, and setup fell to WNS -0.461 ns and TNS -18.5 ns on detoured wires. The band
+is too narrow as derived above: the 706 north strip buses also run along it from the corridor to
+the scheduler's north edge, which makes up to 2,274 nets and about 68 um, and the band's overflow
+is all horizontal and above the scheduler. Until the scheduler takes those buses on another
+edge, the band cannot close at the scheduler's present height.
 
 What was not run
 ----------------
 
-The partitions are not placed yet, so the abstracts, pin positions and sizes above are planned
-ones, and placement was not timing-driven, having no Liberty views of the partitions. The top's
-flops are not swapped to scan flops and its chain (chain 18) is not stitched, and the spare
-flops' scan inputs are tied low until it is. No global or detailed route, clock tree, timing, IR
-drop or DRC has been run on the top, so the strip, corridor and band widths rest on the track
-count above and not on a routing result. ``signoff run --early`` on the placed database gives
-SIGNOFF PARTIAL with lock, placement (taps), exceptions, constrained and sdc passing, but without
-Liberty views of the partitions it judges no path into or out of them.
+The scheduler is not placed at its new size, so its size, pins and timing above are planned.
+The tile's views come from a placed database, without a clock tree or routing. The top's flops
+are not swapped to scan flops and its chain (chain 18) is not stitched, and the spare flops' scan
+inputs are tied low until it is. No clock tree, hold analysis, detailed route, extraction, IR drop
+or DRC has been run on the top, so the widths above rest on the track count and the one global
+route. ``signoff run --early`` on the placed database gives SIGNOFF PARTIAL with lock,
+placement (taps), exceptions, constrained and sdc passing.

@@ -1,12 +1,18 @@
-# Planned abstracts of xbar_tile and xbar_sched, used by the top until the partitions are placed
+# Planned abstract and budget timing model of xbar_sched, used by the top until the scheduler is placed
 
 set output [lindex $argv 0]
 file mkdir $output
 
-# Planned sizes
-set tile_side 103.68
-set sched_side 75.6
+# Planned outline
+#
+# About 55,000 cells at the 0.107 um2 per cell of the scheduler's first synthesis, with
+# 370 um2 of scan swap and 15% of repair growth, make 7,200 um2, or 14,400 um2 of core at
+# 50% (120 um square). The band below the notch leaves the scheduler 105.7 um of height,
+# so the same core is drawn 140.40 wide and 102.60 tall.
 set margin 1.08
+set width [expr {140.40 + 2 * $margin}]
+set height [expr {102.60 + 2 * $margin}]
+set cell_area 7200.0
 
 proc bits {name width {first 0}} {
   set names {}
@@ -16,238 +22,221 @@ proc bits {name width {first 0}} {
   return $names
 }
 
-# Routing tracks, as the platform lays them out from the origin
-set track_offset {M4 0.012 M5 0.012 M6 0.016}
-set track_pitch {M4 0.048 M5 0.048 M6 0.064}
-
-# First track of a layer at or above a coordinate
-proc on_track {layer value} {
-  global track_offset track_pitch
-  set offset [dict get $track_offset $layer]
-  set pitch [dict get $track_pitch $layer]
-  return [expr {$offset + ceil(($value - $offset) / $pitch - 1e-6) * $pitch}]
-}
-
-# Every other track of M4 and of M6 from start, merged in order, as many as count
-proc side_slots {start count} {
-  set slots {}
-  set m4 [on_track M4 $start]
-  set m6 [on_track M6 $start]
-  while {[llength $slots] < $count} {
-    if {$m4 <= $m6} {
-      lappend slots [list M4 $m4]
-      set m4 [expr {$m4 + 0.096}]
-    } else {
-      lappend slots [list M6 $m6]
-      set m6 [expr {$m6 + 0.128}]
+# Buses of one tile, in the order of the scheduler's floorplan: port by port, then row
+# input by row input
+proc tile_pins {tile} {
+  set pins {}
+  for {set port 0} {$port < 8} {incr port} {
+    foreach name [list "desc_valid$tile\[$port\]" "desc_col$tile\[$port\]" "desc_vc$tile\[$port\]" \
+        "desc_head$tile\[$port\]" "desc_tail$tile\[$port\]" {*}[bits desc_out$tile 4 [expr {4 * $port}]] \
+        {*}[bits desc_slot$tile 2 [expr {2 * $port}]]] {
+      lappend pins [list $name INPUT]
+    }
+    foreach column {0 1} {
+      set index [expr {2 * $port + $column}]
+      foreach name [list "rbc_valid$tile\[$index\]" {*}[bits rbc_slot$tile 2 [expr {2 * $index}]]] {
+        lappend pins [list $name OUTPUT]
+      }
+    }
+    foreach name [bits ecr$tile 2 [expr {2 * $port}]] {
+      lappend pins [list $name INPUT]
     }
   }
-  return $slots
+  for {set input 0} {$input < 16} {incr input} {
+    foreach name [list "gnt_valid$tile\[$input\]" {*}[bits gnt_slot$tile 2 [expr {2 * $input}]] \
+        {*}[bits gnt_out$tile 4 [expr {4 * $input}]] "gnt_drop$tile\[$input\]"] {
+      lappend pins [list $name OUTPUT]
+    }
+  }
+  return $pins
 }
 
-# One LEF macro: pins is a list of {name direction layer x y} on the outline
-proc write_macro {file name width height pins supplies} {
-  set layer_width {M3 0.018 M4 0.024 M5 0.024 M6 0.032}
-  set length 0.2
-  set lef [open $file w]
-  puts $lef "VERSION 5.8 ;\nBUSBITCHARS \"\[\]\" ;\nDIVIDERCHAR \"/\" ;\n"
-  puts $lef "MACRO $name\n  CLASS BLOCK ;\n  ORIGIN 0 0 ;\n  FOREIGN $name 0 0 ;"
-  puts $lef [format "  SIZE %.3f BY %.3f ;\n  SYMMETRY X Y ;" $width $height]
-  foreach pin $pins {
-    lassign $pin pin_name direction layer x y
-    set half [expr {[dict get $layer_width $layer] / 2.0}]
-    if {$x == 0 || $x == $width} {
-      set x0 [expr {$x == 0 ? 0 : $width - $length}]
-      set box [list $x0 [expr {$y - $half}] [expr {$x0 + $length}] [expr {$y + $half}]]
-    } else {
-      set y0 [expr {$y == 0 ? 0 : $height - $length}]
-      set box [list [expr {$x - $half}] $y0 [expr {$x + $half}] [expr {$y0 + $length}]]
-    }
-    puts $lef "  PIN $pin_name\n    DIRECTION $direction ;\n    USE SIGNAL ;\n    PORT\n      LAYER $layer ;"
-    puts $lef [format "        RECT %.3f %.3f %.3f %.3f ;" {*}$box]
-    puts $lef "    END\n  END $pin_name"
-  }
-  foreach {net use boxes} $supplies {
-    puts $lef "  PIN $net\n    DIRECTION INOUT ;\n    USE $use ;\n    PORT\n      LAYER M6 ;"
-    foreach box $boxes {
-      puts $lef [format "        RECT %.3f %.3f %.3f %.3f ;" {*}$box]
-    }
-    puts $lef "    END\n  END $net"
-  }
-  puts $lef "  OBS"
-  foreach layer {M1 M2 M3} {
-    puts $lef [format "    LAYER %s ;\n      RECT 0.000 0.000 %.3f %.3f ;" $layer $width $height]
-  }
-  # Edge pins stay reachable, so M4 to M6 stop short of the outline
-  set inset 0.3
-  foreach layer {M4 M5 M6} {
-    puts $lef [format "    LAYER %s ;\n      RECT %.3f %.3f %.3f %.3f ;" $layer \
-      $inset $inset [expr {$width - $inset}] [expr {$height - $inset}]]
-  }
-  puts $lef "  END\nEND $name\n\nEND LIBRARY"
-  close $lef
-}
-
-# M6 supply straps across the core, VDD and VSS alternating
-proc supply_straps {width height margin} {
-  set vdd {}
-  set vss {}
-  set half 0.144
-  set index 0
-  for {set y [expr {$margin + 2.0}]} {$y < $height - $margin - 1.0} {set y [expr {$y + 5.4}]} {
-    set box [list $margin [expr {$y - $half}] [expr {$width - $margin}] [expr {$y + $half}]]
-    if {$index % 2} {
-      lappend vss $box
-    } else {
-      lappend vdd $box
-    }
-    incr index
-  }
-  return [list VDD POWER $vdd VSS GROUND $vss]
-}
-
-# Tile, drawn in R0
+# Pins
 #
-# Pins follow the tile floorplan. Ports are on the west edge from the south end, port 7
-# first, on M4 and M6 up to the RAM stack and on M6 alone beside it. The row bus is on the
-# east edge and the column channel on the south edge, out and in bits alternating.
-# Everything else is on the north edge east of the RAMs.
-set side [expr {$tile_side - 2 * $margin}]
-set stack_bottom [expr {floor(($margin + $side - 4 * 16.8 - 3 * 0.54) / 0.27) * 0.27}]
-set pins {}
-
-set port_pins {}
-for {set port 7} {$port >= 0} {incr port -1} {
-  foreach name [bits tx_credit 2 [expr {2 * $port}]] { lappend port_pins [list $name INPUT] }
-  foreach name [bits tx_flit 46 [expr {46 * $port}]] { lappend port_pins [list $name OUTPUT] }
-  lappend port_pins [list "tx_valid\[$port\]" OUTPUT]
-  foreach name [bits rx_credit 2 [expr {2 * $port}]] { lappend port_pins [list $name OUTPUT] }
-  foreach name [bits rx_flit 46 [expr {46 * $port}]] { lappend port_pins [list $name INPUT] }
-  lappend port_pins [list "rx_valid\[$port\]" INPUT]
-}
-set slots [side_slots [expr {$margin + 0.5}] [llength $port_pins]]
-set y [on_track M6 [expr {$margin + 0.5}]]
-set index 0
-foreach pin $port_pins {
-  lassign [lindex $slots $index] layer slot
-  if {$slot < $stack_bottom - 1.5} {
-    lappend pins [list {*}$pin $layer 0 $slot]
-    set y [on_track M6 [expr {$slot + 0.064}]]
-  } else {
-    lappend pins [list {*}$pin M6 0 $y]
-    set y [expr {$y + 0.128}]
-  }
-  incr index
-}
-
-set row_bus_pins {}
-for {set lane 7} {$lane >= 0} {incr lane -1} {
-  lappend row_bus_pins [list "rb_out_valid\[$lane\]" OUTPUT] [list "rb_in_valid\[$lane\]" INPUT]
-  foreach out [bits rb_out_slot 2 [expr {2 * $lane}]] in [bits rb_in_slot 2 [expr {2 * $lane}]] {
-    lappend row_bus_pins [list $out OUTPUT] [list $in INPUT]
-  }
-  foreach out [bits rb_out_flit 46 [expr {46 * $lane}]] in [bits rb_in_flit 46 [expr {46 * $lane}]] {
-    lappend row_bus_pins [list $out OUTPUT] [list $in INPUT]
-  }
-}
-set y [on_track M4 [expr {$margin + ($side - 0.096 * [llength $row_bus_pins]) / 2}]]
-foreach pin $row_bus_pins {
-  lappend pins [list {*}$pin M4 $tile_side $y]
-  set y [expr {$y + 0.096}]
-}
-
-set column_pins {}
-for {set lane 7} {$lane >= 0} {incr lane -1} {
-  lappend column_pins [list "cc_out_valid\[$lane\]" OUTPUT] [list "cc_in_valid\[$lane\]" INPUT]
-  foreach out [bits cc_out_flit 46 [expr {46 * $lane}]] in [bits cc_in_flit 46 [expr {46 * $lane}]] {
-    lappend column_pins [list $out OUTPUT] [list $in INPUT]
-  }
-}
-set x [on_track M5 [expr {$margin + 2.0}]]
-foreach pin $column_pins {
-  lappend pins [list {*}$pin M5 $x 0]
-  set x [expr {$x + 0.096}]
-}
-
-set north_pins {}
+# Tiles 0 and 3 come down the corridor and along the band to the north edge, followed by
+# the register bus, clock, reset and scan. Tiles 1 and 2 enter the west edge, tile 1 from
+# the south end. The pitch spreads each edge's pins over its core, on the tracks of the
+# layer (M5 and M4 at 0.048 from 0.012).
+set north_pins [concat [tile_pins 0] [tile_pins 3]]
 foreach name [list cfg_wr cfg_rd {*}[bits cfg_addr 8] {*}[bits cfg_wdata 32]] {
   lappend north_pins [list $name INPUT]
 }
-lappend north_pins [list cfgp_valid OUTPUT]
-foreach name [bits cfgp_flit 46] { lappend north_pins [list $name OUTPUT] }
-lappend north_pins [list cfgp_ready INPUT] [list cfgr_valid INPUT]
-foreach name [bits cfgr_flit 46] { lappend north_pins [list $name INPUT] }
-lappend north_pins [list cfgr_ready OUTPUT]
-foreach name [list {*}[bits scan_in 4] scan_en rst_n clk {*}[bits tile_id 2] cfg_divert] {
+foreach name [list cfg_rvalid {*}[bits cfg_rdata 32]] {
+  lappend north_pins [list $name OUTPUT]
+}
+foreach name [list clk rst_n scan_en {*}[bits scan_in 2]] {
   lappend north_pins [list $name INPUT]
 }
-foreach name [bits scan_out 4] { lappend north_pins [list $name OUTPUT] }
-for {set port 0} {$port < 8} {incr port} {
-  foreach name [list "desc_valid\[$port\]" "desc_col\[$port\]" "desc_vc\[$port\]" "desc_head\[$port\]" \
-      "desc_tail\[$port\]" {*}[bits desc_out 4 [expr {4 * $port}]] {*}[bits desc_slot 2 [expr {2 * $port}]]] {
-    lappend north_pins [list $name OUTPUT]
-  }
-  foreach column {0 1} {
-    set index [expr {2 * $port + $column}]
-    foreach name [list "rbc_valid\[$index\]" {*}[bits rbc_slot 2 [expr {2 * $index}]]] {
-      lappend north_pins [list $name INPUT]
-    }
-  }
-  foreach name [bits ecr 2 [expr {2 * $port}]] { lappend north_pins [list $name OUTPUT] }
+foreach name [bits scan_out 2] {
+  lappend north_pins [list $name OUTPUT]
 }
-for {set input 0} {$input < 16} {incr input} {
-  foreach name [list "gnt_valid\[$input\]" {*}[bits gnt_slot 2 [expr {2 * $input}]] \
-      {*}[bits gnt_out 4 [expr {4 * $input}]] "gnt_drop\[$input\]"] {
-    lappend north_pins [list $name INPUT]
-  }
-}
-set start [expr {$margin + 2 * 6.08 + 12.0 + 2.0}]
-set pitch [expr {floor(($margin + $side - 1.0 - $start) / [llength $north_pins] / 0.048) * 0.048}]
-set x [on_track M5 $start]
-foreach pin $north_pins {
-  lappend pins [list {*}$pin M5 $x $tile_side]
-  set x [expr {$x + $pitch}]
+set west_pins [concat [tile_pins 1] [tile_pins 2]]
+
+proc edge_pitch {length count} {
+  return [expr {max(0.096, floor(($length - 2.0) / $count / 0.048) * 0.048)}]
 }
 
-write_macro $output/xbar_tile.lef xbar_tile $tile_side $tile_side $pins \
-  [supply_straps $tile_side $tile_side $margin]
-
-# Scheduler, drawn in R0
-#
-# It sits east of tile 2 with its south edge on the die edge. The buses of tiles 1 and 2
-# arrive along the south strip and enter the west edge from its south end; those of tiles 0
-# and 3 come down the corridor and enter the north edge from its west end, followed by the
-# register bus, clock, reset and scan.
-proc sched_group {tile} {
-  set group {}
-  foreach {name width direction} {desc_valid 8 INPUT desc_col 8 INPUT desc_vc 8 INPUT desc_head 8 INPUT
-      desc_tail 8 INPUT desc_out 32 INPUT desc_slot 16 INPUT ecr 16 INPUT rbc_valid 16 OUTPUT
-      rbc_slot 32 OUTPUT gnt_valid 16 OUTPUT gnt_slot 32 OUTPUT gnt_out 64 OUTPUT gnt_drop 16 OUTPUT} {
-    foreach bit [bits $name$tile $width] {
-      lappend group [list $bit $direction]
-    }
-  }
-  return $group
+proc on_track {value} {
+  return [expr {0.012 + ceil(($value - 0.012) / 0.048 - 1e-6) * 0.048}]
 }
 
 set pins {}
-set group [concat [sched_group 1] [sched_group 2]]
-foreach pin $group slot [side_slots 1.0 [llength $group]] {
-  lappend pins [list {*}$pin {*}[lrange $slot 0 0] 0 [lindex $slot 1]]
-}
-
-set north_pins [concat [sched_group 0] [sched_group 3]]
-foreach name [list cfg_wr cfg_rd {*}[bits cfg_addr 8] {*}[bits cfg_wdata 32] clk rst_n scan_en {*}[bits scan_in 2]] {
-  lappend north_pins [list $name INPUT]
-}
-foreach name [list cfg_rvalid {*}[bits cfg_rdata 32] {*}[bits scan_out 2]] {
-  lappend north_pins [list $name OUTPUT]
-}
-set x [on_track M5 1.0]
+set pitch [edge_pitch [expr {$width - 2 * $margin}] [llength $north_pins]]
+set x [on_track [expr {$margin + 1.0}]]
 foreach pin $north_pins {
-  lappend pins [list {*}$pin M5 $x $sched_side]
-  set x [expr {$x + 0.096}]
+  lappend pins [list {*}$pin M5 $x $height]
+  set x [expr {$x + $pitch}]
+}
+set pitch [edge_pitch [expr {$height - 2 * $margin}] [llength $west_pins]]
+set y [on_track [expr {$margin + 1.0}]]
+foreach pin $west_pins {
+  lappend pins [list {*}$pin M4 0 $y]
+  set y [expr {$y + $pitch}]
 }
 
-write_macro $output/xbar_sched.lef xbar_sched $sched_side $sched_side $pins \
-  [supply_straps $sched_side $sched_side $margin]
+# Abstract
+set lef [open $output/xbar_sched.lef w]
+puts $lef "VERSION 5.8 ;\nBUSBITCHARS \"\[\]\" ;\nDIVIDERCHAR \"/\" ;\n"
+puts $lef "MACRO xbar_sched\n  CLASS BLOCK ;\n  ORIGIN 0 0 ;\n  FOREIGN xbar_sched 0 0 ;"
+puts $lef [format "  SIZE %.3f BY %.3f ;\n  SYMMETRY X Y ;" $width $height]
+set length 0.2
+set half 0.012
+foreach pin $pins {
+  lassign $pin name direction layer x y
+  if {$x == 0} {
+    set box [list 0 [expr {$y - $half}] $length [expr {$y + $half}]]
+  } else {
+    set box [list [expr {$x - $half}] [expr {$height - $length}] [expr {$x + $half}] $height]
+  }
+  puts $lef "  PIN $name\n    DIRECTION $direction ;\n    USE SIGNAL ;\n    PORT\n      LAYER $layer ;"
+  puts $lef [format "        RECT %.3f %.3f %.3f %.3f ;" {*}$box]
+  puts $lef "    END\n  END $name"
+}
+
+# M6 supply straps across the core, a VDD and VSS pair every 5.4 um as in the partitions' grid
+set straps {VDD {} VSS {}}
+for {set y [expr {$margin + 0.513}]} {$y + 0.672 < $height - $margin} {set y [expr {$y + 5.4}]} {
+  dict lappend straps VDD [list $margin $y [expr {$width - $margin}] [expr {$y + 0.288}]]
+  dict lappend straps VSS [list $margin [expr {$y + 0.384}] [expr {$width - $margin}] [expr {$y + 0.672}]]
+}
+foreach {net use} {VDD POWER VSS GROUND} {
+  puts $lef "  PIN $net\n    DIRECTION INOUT ;\n    USE $use ;\n    PORT\n      LAYER M6 ;"
+  foreach box [dict get $straps $net] {
+    puts $lef [format "        RECT %.3f %.3f %.3f %.3f ;" {*}$box]
+  }
+  puts $lef "    END\n  END $net"
+}
+
+# The whole outline is blocked on M1 to M6, as the abstract of a placed partition is
+puts $lef "  OBS"
+foreach layer {M1 M2 M3 M4 M5 M6} {
+  puts $lef [format "    LAYER %s ;\n      RECT 0.000 0.000 %.3f %.3f ;" $layer $width $height]
+}
+puts $lef "  END\nEND xbar_sched\n\nEND LIBRARY"
+close $lef
+
+# Budget timing model
+#
+# Each port is timed at its budget: an input has a setup time of what the scheduler keeps
+# of the cycle (1176 - 35 - input delay), an output a clock-to-output of 1176 - 35 -
+# output delay. Hold times are zero and the clock-to-output serves early and late alike,
+# so hold through the scheduler means nothing in this model. At TT and FF the times are
+# scaled by 0.70 and 0.50, the placed tile's own ratio of its arcs at those corners to SS.
+# Times in ps.
+set budgets {
+  desc 750 ecr 750 cfg_wr 750 cfg_rd 750 cfg_addr 750 cfg_wdata 750 rst_n 750 scan_in 750
+  rbc 900 gnt 850 cfg_rvalid 850 cfg_rdata 850 scan_out 850
+}
+
+proc budget {name scale} {
+  global budgets
+  dict for {prefix delay} $budgets {
+    if {[string match $prefix* $name]} {
+      return [expr {round((1176 - 35 - $delay) * $scale)}]
+    }
+  }
+  error "no budget for $name"
+}
+
+proc arc {lib type value} {
+  puts $lib "      timing () {\n        related_pin : \"clk\";\n        timing_type : $type;"
+  if {$type eq "rising_edge"} {
+    foreach table {cell_rise cell_fall} {
+      puts $lib "        $table (scalar) { values (\"$value\"); }"
+    }
+    foreach table {rise_transition fall_transition} {
+      puts $lib "        $table (scalar) { values (\"20\"); }"
+    }
+  } else {
+    foreach table {rise_constraint fall_constraint} {
+      puts $lib "        $table (scalar) { values (\"$value\"); }"
+    }
+  }
+  puts $lib "      }"
+}
+
+proc pin_group {lib name direction scale} {
+  puts $lib "    pin (\"$name\") {\n      direction : [string tolower $direction];"
+  if {$name eq "clk"} {
+    puts $lib "      clock : true;\n      capacitance : 2.0;"
+  } elseif {$direction eq "INPUT"} {
+    puts $lib "      capacitance : 1.0;"
+    if {$name ne "scan_en"} {
+      arc $lib setup_rising [budget $name $scale]
+      arc $lib hold_rising 0
+    }
+  } else {
+    puts $lib "      max_capacitance : 60.0;"
+    arc $lib rising_edge [budget $name $scale]
+  }
+  puts $lib "    }"
+}
+
+# Single pins and buses, each bus with its width
+set single {}
+set grouped {}
+set widths {}
+foreach pin $pins {
+  lassign $pin name direction
+  if {[regexp {^(\w+)\[(\d+)\]$} $name -> bus bit]} {
+    dict lappend grouped $bus [list $name $direction]
+    if {![dict exists $widths $bus] || [dict get $widths $bus] <= $bit} {
+      dict set widths $bus [expr {$bit + 1}]
+    }
+  } else {
+    lappend single [list $name $direction]
+  }
+}
+
+foreach {corner scale temperature voltage} {SS 1.00 100.0 0.63 TT 0.70 25.0 0.70 FF 0.50 0.0 0.77} {
+  set lib [open $output/xbar_sched_$corner.lib w]
+  puts $lib "library (xbar_sched_estimate_$corner) {"
+  puts $lib "  delay_model : table_lookup;"
+  puts $lib "  time_unit : \"1ps\";\n  voltage_unit : \"1V\";\n  current_unit : \"1mA\";"
+  puts $lib "  capacitive_load_unit (1,fF);\n  pulling_resistance_unit : \"1kohm\";\n  leakage_power_unit : \"1pW\";"
+  puts $lib "  nom_process : 1.0;\n  nom_temperature : $temperature;\n  nom_voltage : $voltage;"
+  foreach threshold {input_threshold_pct output_threshold_pct} {
+    puts $lib "  ${threshold}_rise : 50;\n  ${threshold}_fall : 50;"
+  }
+  puts $lib "  slew_lower_threshold_pct_rise : 10;\n  slew_lower_threshold_pct_fall : 10;"
+  puts $lib "  slew_upper_threshold_pct_rise : 90;\n  slew_upper_threshold_pct_fall : 90;"
+  dict for {bus count} $widths {
+    puts $lib "  type (${bus}_type) {\n    base_type : array;\n    data_type : bit;"
+    puts $lib "    bit_width : $count;\n    bit_from : [expr {$count - 1}];\n    bit_to : 0;\n  }"
+  }
+
+  puts $lib "  cell (xbar_sched) {\n    area : $cell_area;\n    is_macro_cell : true;"
+  foreach pin $single {
+    pin_group $lib {*}$pin $scale
+  }
+  dict for {bus members} $grouped {
+    set direction [lindex $members 0 1]
+    puts $lib "    bus (\"$bus\") {\n      bus_type : ${bus}_type;\n      direction : [string tolower $direction];"
+    foreach member $members {
+      pin_group $lib {*}$member $scale
+    }
+    puts $lib "    }"
+  }
+  puts $lib "  }\n}"
+  close $lib
+}

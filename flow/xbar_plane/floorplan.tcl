@@ -2,15 +2,14 @@
 
 set build build/xbar_plane
 set platform $::env(FLOW_HOME)/platforms/asap7
-set abstracts $::env(PLANE_ABSTRACTS)
 file mkdir $build/reports
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {L R SL} {
   read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
-read_lef $abstracts/xbar_tile.lef
-read_lef $abstracts/xbar_sched.lef
+read_lef $::env(PLANE_TILE_VIEWS)/xbar_tile.lef
+read_lef $::env(PLANE_SCHED_VIEWS)/xbar_sched.lef
 read_verilog $build/1_synth.v
 link_design xbar_plane
 
@@ -145,10 +144,10 @@ source $platform/openRoad/make_tracks.tcl
 
 # Partitions
 #
-# A partition goes on its place, then moves by less than one track period so that most of
-# its pins land on the top's tracks. A copy mirrored about the x axis can never put M4 and
-# M6 pins on track together (the two grids have no common mirror line), so the pins left
-# off track are counted and reported.
+# A partition goes on its place, then moves by less than one track period so that its
+# pins land on the top's tracks. A copy mirrored about the x axis can put its pins on
+# track only while each edge keeps to one layer per direction, because the M4 and M6
+# grids have no common mirror line. Pins left off track are counted and reported.
 proc track_grid {layer} {
   set block [ord::get_db_block]
   set grid [$block findTrackGrid $layer]
@@ -267,9 +266,7 @@ foreach {name x y orientation} [list \
 }
 
 set band [expr {$half_height - 2 * $core_margin - $sched_height}]
-if {$band < $band_needed} {
-  error [format "band %.1f um below the notch, %.1f um needed" $band $band_needed]
-}
+set sched_height_allowed [expr {$half_height - 2 * $core_margin - $band_needed}]
 
 # Rows and taps
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
@@ -373,10 +370,15 @@ puts $report [format "channels         %.2f um, scheduler gap %.2f um, west marg
 puts $report [format "north strip      %.2f um for %d nets" $north_strip $north_nets]
 puts $report [format "south strip      %.2f um for %d nets" $south_strip $south_nets]
 puts $report [format "corridor         %.2f um for %d nets" $corridor $corridor_nets]
-puts $report [format "band             %.2f um for %d nets (%.1f um needed)" $band $band_nets $band_needed]
+puts $report [format "band             %.2f um for %d nets (%.1f um needed, so the scheduler may be %.1f um tall)" \
+  $band $band_nets $band_needed $sched_height_allowed]
 puts $report [format "south port pins  %.3f to %.3f um" $start [expr {$start + $span}]]
 puts $report [join $placements "\n"]
 close $report
 puts [read [open $build/reports/2_floorplan.rpt]]
+
+if {$band < $band_needed} {
+  error [format "band %.1f um below the notch, %.1f um needed" $band $band_needed]
+}
 
 write_db $build/2_floorplan.odb

@@ -1,7 +1,7 @@
 # Rectangles of the placed top for its picture, one object a line: kind and box in um
 
 set build build/xbar_plane
-read_db $build/4_place.odb
+read_db $build/5_place.odb
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 set sketch [open $build/picture.txt w]

@@ -1,9 +1,10 @@
-# xbar_plane placement of the top's own cells, spare clusters and decap
+# xbar_plane spare clusters, decap and legalization
 
 set build build/xbar_plane
 set platform $::env(FLOW_HOME)/platforms/asap7
-set abstracts $::env(PLANE_ABSTRACTS)
 
+# Slow corner views of the cells and of both partitions
+source $platform/liberty_suppressions.tcl
 foreach vt {L R SL} {
   foreach group {AO INVBUF OA SIMPLE SEQ} {
     foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_SS_nldm_*] {
@@ -12,14 +13,10 @@ foreach vt {L R SL} {
   }
 }
 
-# The planned abstracts have no timing view, so placement is timed only with real ones
-set timed [expr {[file exists $abstracts/xbar_tile.lib] && [file exists $abstracts/xbar_sched.lib]}]
-if {$timed} {
-  read_liberty $abstracts/xbar_tile.lib
-  read_liberty $abstracts/xbar_sched.lib
-}
+read_liberty $::env(PLANE_TILE_VIEWS)/xbar_tile_SS.lib
+read_liberty $::env(PLANE_SCHED_VIEWS)/xbar_sched_SS.lib
 
-read_db $build/3_pdn.odb
+read_db $build/4_global_place.odb
 read_sdc $::env(PLANE_SDC)
 source $platform/setRC.tcl
 set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*}]
@@ -29,39 +26,6 @@ set block [ord::get_db_block]
 proc um {value} {
   return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
 }
-
-# Port buffers
-buffer_ports -inputs -outputs
-
-# Channels
-#
-# The row and column channels are kept for hold buffers on the crossings, so global
-# placement is held out of them by soft blockages. Legalization and repair may still use
-# them.
-set tiles [lmap name {u_tile0 u_tile1 u_tile2 u_tile3} { [$block findInst $name] getBBox }]
-lassign $tiles north_west south_west south_east north_east
-foreach {left bottom right top} [list \
-    [$north_west xMax] [$south_west yMin] [$north_east xMin] [$north_west yMax] \
-    [$south_west xMin] [$south_west yMax] [$south_east xMax] [$north_west yMin]] {
-  set blockage [odb::dbBlockage_create $block $left $bottom $right $top]
-  $blockage setSoft
-}
-
-# Global placement
-#
-# The top's cells are few and its area is large, so the target density is that of a
-# normal block and the cells stay near the pins and partitions that they serve.
-set placement_args {-density 0.6 -pad_left 1 -pad_right 1}
-if {$timed} {
-  lappend placement_args -timing_driven
-}
-global_placement {*}$placement_args
-
-# Long crossings
-#
-# Tile 0 to the scheduler is about 450 um. Repeaters go in where slew, load or length
-# call for them.
-repair_design -max_wire_length 200
 
 # Spare clusters
 #
@@ -76,6 +40,7 @@ set spare_gates {
   aoi AOI22x1_ASAP7_75t_R
   ao AO22x1_ASAP7_75t_R
 }
+
 # Net behind a port's input buffer, or the port's own net if it has none
 proc buffered_net {port} {
   set net [[[ord::get_db_block] findBTerm $port] getNet]
@@ -92,8 +57,8 @@ proc buffered_net {port} {
   return $net
 }
 
-set clock_net [buffered_net clk]
-set scan_enable_net [buffered_net scan_en]
+set clock_name [[buffered_net clk] getName]
+set scan_enable_name [[buffered_net scan_en] getName]
 
 proc make_cell {name master_name x y} {
   set block [ord::get_db_block]
@@ -105,7 +70,7 @@ proc make_cell {name master_name x y} {
 }
 
 proc make_cluster {index x y} {
-  global spare_gates clock_net scan_enable_net
+  global spare_gates clock_name scan_enable_name
   set block [ord::get_db_block]
   set prefix [format spare_%03d $index]
   set low [odb::dbNet_create $block ${prefix}_low]
@@ -123,8 +88,8 @@ proc make_cluster {index x y} {
     set offset [expr {$offset + 0.8}]
   }
   set flop [make_cell ${prefix}_flop SDFHx1_ASAP7_75t_R $x [expr {$y + 0.27}]]
-  [$flop findITerm CLK] connect $clock_net
-  [$flop findITerm SE] connect $scan_enable_net
+  [$flop findITerm CLK] connect [$block findNet $clock_name]
+  [$flop findITerm SE] connect [$block findNet $scan_enable_name]
   [$flop findITerm D] connect $low
   [$flop findITerm SI] connect $low
 }
@@ -227,6 +192,12 @@ foreach inst [$block getInsts] {
 }
 
 # Legalization
+#
+# Spares and decap push repeaters aside by up to 60 um, so timing repair runs once more on
+# the legal placement.
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100
 detailed_placement
 optimize_mirroring
 check_placement -verbose
@@ -267,19 +238,30 @@ foreach inst [$block getInsts] {
   }
 }
 
-set report [open $build/reports/4_place.rpt w]
+set report [open $build/reports/5_place.rpt w]
 puts $report [format "top cells          %d, %.1f um2 without taps and decap" $cells $cell_area]
 puts $report [format "spare clusters     %d (%d on the grid), %.1f um2, %.1f%% of the top's cell area" \
   [llength $clusters] $grid_clusters $spare_area [expr {100 * $spare_area / $cell_area}]]
 puts $report [format "furthest cell      %.1f um from a spare cluster" $furthest]
 puts $report [format "decap              %d DECAPx10 in (%.1f, %.1f) to (%.1f, %.1f)" $decaps {*}$decap_box]
-puts $report [format "timing views       %s" [expr {$timed ? "partitions' Liberty" : "none for the partitions"}]]
+puts $report [format "timing views       %s, %s" $::env(PLANE_TILE_VIEWS) $::env(PLANE_SCHED_VIEWS)]
 close $report
-puts [read [open $build/reports/4_place.rpt]]
+puts [read [open $build/reports/5_place.rpt]]
 report_design_area
+
+# Setup at SS through the partitions' views
+estimate_parasitics -placement
+sta::redirect_file_begin $build/reports/5_place_timing.rpt
+report_tns
+report_wns
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
+  -fields {slew cap fanout} -digits 1
+sta::redirect_file_end
+report_tns
+report_wns
 
 if {$furthest > 30.0} {
   error [format "a cell is %.1f um from the nearest spare cluster" $furthest]
 }
 
-write_db $build/4_place.odb
+write_db $build/5_place.odb

@@ -9,24 +9,38 @@ PLANE_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 # Partition views
 #
-# The top takes the partitions' abstracts and Liberty views once their flows have written
-# them, and the planned abstracts before that.
-PLANE_REAL_ABSTRACTS = $(wildcard build/xbar_tile/xbar_tile.lef) $(wildcard build/xbar_sched/xbar_sched.lef)
-PLANE_REAL_VIEWS = $(PLANE_REAL_ABSTRACTS) $(wildcard build/xbar_tile/xbar_tile.lib) \
-  $(wildcard build/xbar_sched/xbar_sched.lib)
-ifeq ($(words $(PLANE_REAL_ABSTRACTS)),2)
-PLANE_ABSTRACTS ?= $(PLANE)/abstracts
-else
-PLANE_ABSTRACTS ?= $(PLANE)/estimate
-endif
-export PLANE_ABSTRACTS
+# Each placed partition gives its abstract and a Liberty model per corner, each corner in
+# an OpenROAD session of its own. The scheduler's planned abstract comes with a Liberty
+# model at its port budgets, so the crossings to it are timed before it is placed.
+VIEWS = build/views
+VIEW_CORNERS = SS TT FF
+views_of = $(VIEWS)/$(1)/$(1).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(1)/$(1)_$(corner).lib)
 
-$(PLANE)/estimate/xbar_tile.lef $(PLANE)/estimate/xbar_sched.lef &: flow/xbar_plane/estimate_abstracts.tcl
-	tclsh flow/xbar_plane/estimate_abstracts.tcl $(PLANE)/estimate
+define partition_views
+$(call views_of,$(1)) &: build/$(1)/9_detail_place.odb flow/views.tcl constraints/$(1)_func.sdc
+	mkdir -p $(VIEWS)/$(1)/logs
+	for corner in $(VIEW_CORNERS); do \
+	  LEVEL=$(1) CORNER=$$$$corner DATABASE=build/$(1)/9_detail_place.odb \
+	    $(PLANE_OPENROAD) flow/views.tcl 2>&1 | tee $(VIEWS)/$(1)/logs/views_$$$$corner.log; \
+	done
+endef
+$(foreach level,xbar_tile xbar_sched,$(eval $(call partition_views,$(level))))
 
-$(PLANE)/abstracts/xbar_tile.lef $(PLANE)/abstracts/xbar_sched.lef &: $(PLANE_REAL_VIEWS)
-	mkdir -p $(PLANE)/abstracts
-	cp $^ $(PLANE)/abstracts
+PLANE_ESTIMATE = $(PLANE)/estimate
+$(PLANE_ESTIMATE)/xbar_sched.lef $(foreach corner,$(VIEW_CORNERS),$(PLANE_ESTIMATE)/xbar_sched_$(corner).lib) &: \
+  flow/xbar_plane/estimate_abstracts.tcl
+	tclsh flow/xbar_plane/estimate_abstracts.tcl $(PLANE_ESTIMATE)
+
+# The scheduler's views are written only on request, because its build folder may still
+# hold a placement of an older netlist. Its planned abstract stands in until then.
+PLANE_TILE_VIEWS ?= $(VIEWS)/xbar_tile
+PLANE_SCHED_VIEWS ?= $(if $(wildcard $(VIEWS)/xbar_sched/xbar_sched.lef),$(VIEWS)/xbar_sched,$(PLANE_ESTIMATE))
+export PLANE_TILE_VIEWS PLANE_SCHED_VIEWS
+PLANE_VIEWS = $(PLANE_TILE_VIEWS)/xbar_tile.lef $(PLANE_SCHED_VIEWS)/xbar_sched.lef
+
+.PHONY: views-tile views-sched
+views-tile: $(call views_of,xbar_tile)
+views-sched: $(call views_of,xbar_sched)
 
 # Synthesis in ORFS, partitions as black boxes
 #
@@ -48,26 +62,36 @@ $(PLANE)/1_synth.v: flow/xbar_plane/config.mk $(wildcard rtl/*.sv) $(PLANE_SDC) 
 # Own stages, each from the database of the one before
 plane_run = mkdir -p $(PLANE)/logs && $(PLANE_OPENROAD) flow/xbar_plane/$(1).tcl 2>&1 | tee $(PLANE)/logs/$(1).log
 
-$(PLANE)/2_floorplan.odb: $(PLANE)/1_synth.v $(PLANE_ABSTRACTS)/xbar_tile.lef $(PLANE_ABSTRACTS)/xbar_sched.lef \
-  flow/xbar_plane/floorplan.tcl
+$(PLANE)/2_floorplan.odb: $(PLANE)/1_synth.v $(PLANE_VIEWS) flow/xbar_plane/floorplan.tcl
 	$(call plane_run,floorplan)
 
 $(PLANE)/3_pdn.odb: $(PLANE)/2_floorplan.odb flow/xbar_plane/pdn.tcl
 	$(call plane_run,pdn)
 
-$(PLANE)/4_place.odb: $(PLANE)/3_pdn.odb flow/xbar_plane/place.tcl $(PLANE_SDC) constraints/xbar_plane_io.sdc
+$(PLANE)/4_global_place.odb: $(PLANE)/3_pdn.odb flow/xbar_plane/global_place.tcl $(PLANE_SDC) \
+  constraints/xbar_plane_io.sdc $(PLANE_TILE_VIEWS)/xbar_tile_SS.lib $(PLANE_SCHED_VIEWS)/xbar_sched_SS.lib
+	$(call plane_run,global_place)
+
+$(PLANE)/5_place.odb: $(PLANE)/4_global_place.odb flow/xbar_plane/place.tcl
 	$(call plane_run,place)
 
-runs/xbar_plane_place.png: $(PLANE)/4_place.odb flow/xbar_plane/picture.tcl flow/xbar_plane/picture.py
+$(PLANE)/6_global_route.odb: $(PLANE)/5_place.odb flow/xbar_plane/global_route.tcl
+	$(call plane_run,global_route)
+
+runs/xbar_plane_place.png: $(PLANE)/5_place.odb flow/xbar_plane/picture.tcl flow/xbar_plane/picture.py
 	mkdir -p runs
 	$(PLANE_OPENROAD) flow/xbar_plane/picture.tcl 2>&1 | tee $(PLANE)/logs/picture.log
 	$(PYTHON_EXE) flow/xbar_plane/picture.py $(PLANE)/picture.txt $@
 
-.PHONY: synth-plane floorplan-plane pdn-plane place-plane image-plane clean-plane
+.PHONY: synth-plane floorplan-plane pdn-plane place-plane route-plane image-plane early-plane clean-plane
 synth-plane: $(PLANE)/1_synth.v
 floorplan-plane: $(PLANE)/2_floorplan.odb
 pdn-plane: $(PLANE)/3_pdn.odb
-place-plane: $(PLANE)/4_place.odb
+place-plane: $(PLANE)/5_place.odb
+route-plane: $(PLANE)/6_global_route.odb
 image-plane: runs/xbar_plane_place.png
+early-plane: $(PLANE)/5_place.odb
+	signoff run -j $(NUM_CORES) signoff/xbar_plane.toml --early $(PLANE)/5_place.odb \
+	  -D sched_views=$(PLANE_SCHED_VIEWS) --out build/signoff/plane_early
 clean-plane:
 	rm -rf $(PLANE)

@@ -3,10 +3,11 @@
 // The column mirrors the row-buffer entries of its 32 inputs and keeps the egress
 // credits, owners and drain flags of its 16 outputs. Every cycle iteration 1 of
 // allocation a+1 and iteration 2 of allocation a run side by side on the
-// registered state, and we work out the oldest entries, their owner lookups and
-// their VC pairs once for both. Iteration 1's picks show in the state of the next
-// cycle at once, and there each pick is either committed together with iteration 2
-// of the same allocation or cancelled and withdrawn.
+// registered state. We work out once for both which oldest entries wait at which
+// output, so each iteration adds only its credit check and VC choice. Iteration
+// 1's picks show in the state of the next cycle at once, and there each pick is
+// either committed together with iteration 2 of the same allocation or cancelled
+// and withdrawn.
 module xbar_sched_column #(
   parameter int ROW_DEPTH = 3
 ) (
@@ -76,13 +77,11 @@ module xbar_sched_column #(
   logic [INPUTS-1:0][ROW_DEPTH-1:0] live;
   logic [INPUTS-1:0][ROW_DEPTH-1:0] oldest;
   logic [INPUTS-1:0][ROW_DEPTH-1:0][OUTPUTS-1:0] entry_select;
-  logic [INPUTS-1:0][ROW_DEPTH-1:0] entry_owned;
-  logic [INPUTS-1:0][ROW_DEPTH-1:0] entry_ready_first;
-  logic [INPUTS-1:0][ROW_DEPTH-1:0] entry_ready_second;
-  logic [INPUTS-1:0][ROW_DEPTH-1:0] eligible_first;
-  logic [INPUTS-1:0][ROW_DEPTH-1:0] eligible_second;
-  logic [INPUTS-1:0][ROW_DEPTH-1:0] request_first;
-  logic [INPUTS-1:0][ROW_DEPTH-1:0] request_second;
+  logic [INPUTS-1:0][OUTPUTS-1:0][1:0] waiting;
+  logic [OUTPUTS-1:0][INPUTS-1:0] request_first;
+  logic [OUTPUTS-1:0][INPUTS-1:0] request_second;
+  logic [INPUTS-1:0][OUTPUTS-1:0] request_first_vc;
+  logic [INPUTS-1:0][OUTPUTS-1:0] request_second_vc;
 
   logic [OUTPUTS-1:0]  out_disabled;
   logic [OUT_VCS-1:0]  spend_pending;
@@ -193,37 +192,53 @@ module xbar_sched_column #(
     assign ready_second[ov] = (drop_if_picked[ov] | credit_second[ov]) & ~first_out_valid[O];
   end
 
-  // Requests per entry, shared by both iterations. An input with requests on both
-  // VCs of one output sends only the VC 1 entry.
-  for (genvar n = 0; n < INPUTS; n++) begin : g_request
+  // Oldest entries by output
+  for (genvar n = 0; n < INPUTS; n++) begin : g_select
     for (genvar s = 0; s < ROW_DEPTH; s++) begin : g_slot
-      logic [4:0]           out_vc;
-      logic [ROW_DEPTH-1:0] vc1_first;
-      logic [ROW_DEPTH-1:0] vc1_second;
+      assign entry_select[n][s] = oldest[n][s] ? OUTPUTS'(1) << entry_out[n][s] : '0;
+    end
+  end
 
-      assign out_vc = {entry_out[n][s], entry_vc[n][s]};
-      assign entry_select[n][s] = 16'd1 << entry_out[n][s];
-      assign entry_owned[n][s] = owned[out_vc];
-      assign entry_ready_first[n][s] = ready_first[out_vc];
-      assign entry_ready_second[n][s] = ready_second[out_vc];
+  // Requests per input and output. An input holds at most one oldest entry for an
+  // output VC, and it waits there when its head flag is the opposite of the owned
+  // bit. This is the same for both iterations, so only the credit check and the VC
+  // choice (VC 1 before VC 0) are made twice.
+  for (genvar n = 0; n < INPUTS; n++) begin : g_request
+    for (genvar o = 0; o < OUTPUTS; o++) begin : g_output
+      logic vc1_first;
+      logic vc1_second;
 
-      assign eligible_first[n][s] = oldest[n][s] & (entry_head[n][s] ^ entry_owned[n][s]) & entry_ready_first[n][s];
-      assign eligible_second[n][s] = oldest[n][s] & (entry_head[n][s] ^ entry_owned[n][s]) & entry_ready_second[n][s] & ~first_in_valid[n];
+      for (genvar v = 0; v < 2; v++) begin : g_vc
+        logic [ROW_DEPTH-1:0] head_here;
+        logic [ROW_DEPTH-1:0] body_here;
 
-      for (genvar t = 0; t < ROW_DEPTH; t++) begin : g_other
-        if (t < s) begin : g_order
-          assign entry_lower[n][t][s] = entry_out[n][t] < entry_out[n][s];
-          assign entry_lower[n][s][t] = ~entry_lower[n][t][s] & ~entry_same_out[n][t][s];
-        end else if (t == s) begin : g_self
-          assign entry_lower[n][s][s] = 1'b0;
+        for (genvar s = 0; s < ROW_DEPTH; s++) begin : g_slot
+          assign head_here[s] = entry_select[n][s][o] & (entry_vc[n][s] == 1'(v)) & entry_head[n][s];
+          assign body_here[s] = entry_select[n][s][o] & (entry_vc[n][s] == 1'(v)) & ~entry_head[n][s];
         end
 
-        assign vc1_first[t] = (t != s) & entry_same_out[n][s][t] & entry_vc[n][t] & eligible_first[n][t];
-        assign vc1_second[t] = (t != s) & entry_same_out[n][s][t] & entry_vc[n][t] & eligible_second[n][t];
+        assign waiting[n][o][v] = owned[2*o+v] ? |body_here : |head_here;
       end
 
-      assign request_first[n][s] = eligible_first[n][s] & (entry_vc[n][s] | ~|vc1_first);
-      assign request_second[n][s] = eligible_second[n][s] & (entry_vc[n][s] | ~|vc1_second);
+      assign vc1_first = waiting[n][o][1] & ready_first[2*o+1];
+      assign vc1_second = waiting[n][o][1] & ready_second[2*o+1];
+
+      assign request_first[o][n] = vc1_first | (waiting[n][o][0] & ready_first[2*o]);
+      assign request_second[o][n] = (vc1_second | (waiting[n][o][0] & ready_second[2*o])) & ~first_in_valid[n];
+      assign request_first_vc[n][o] = vc1_first;
+      assign request_second_vc[n][o] = vc1_second;
+    end
+  end
+
+  // Tie-break order of an input's entries for the accept
+  for (genvar n = 0; n < INPUTS; n++) begin : g_order
+    for (genvar s = 0; s < ROW_DEPTH; s++) begin : g_slot
+      for (genvar t = 0; t < s; t++) begin : g_other
+        assign entry_lower[n][t][s] = entry_out[n][t] < entry_out[n][s];
+        assign entry_lower[n][s][t] = ~entry_lower[n][t][s] & ~entry_same_out[n][t][s];
+      end
+
+      assign entry_lower[n][s][s] = 1'b0;
     end
   end
 
@@ -232,6 +247,7 @@ module xbar_sched_column #(
     .ROW_DEPTH(ROW_DEPTH)
   ) u_first (
     .request       (request_first),
+    .request_vc    (request_first_vc),
     .entry_select  (entry_select),
     .entry_out     (entry_out),
     .entry_lower   (entry_lower),
@@ -269,6 +285,7 @@ module xbar_sched_column #(
     .ROW_DEPTH(ROW_DEPTH)
   ) u_second (
     .request       (request_second),
+    .request_vc    (request_second_vc),
     .entry_select  (entry_select),
     .entry_out     (entry_out),
     .entry_lower   (entry_lower),

@@ -1,14 +1,14 @@
 // One request-grant-accept iteration of a column allocator
 //
-// Each requesting entry asks for its output, and the column has already settled
-// that an input asks for each output with one entry at most. An output grants one
-// requesting input round-robin from its grant pointer, and an input accepts one
-// granting output round-robin from its accept pointer, which picks the entry that
-// is sent.
+// The column hands in the request matrix and the VC that each input asks for at
+// each output. An output grants one requesting input round-robin from its grant
+// pointer. An input then accepts one granting output round-robin from its accept
+// pointer, choosing among its own oldest entries, which gives the entry that is sent.
 module xbar_sched_iteration #(
   parameter int ROW_DEPTH = 3
 ) (
-  input  logic [31:0][ROW_DEPTH-1:0]                request,
+  input  logic [15:0][31:0]                         request,
+  input  logic [31:0][15:0]                         request_vc,
   input  logic [31:0][ROW_DEPTH-1:0][15:0]          entry_select,
   input  logic [31:0][ROW_DEPTH-1:0][3:0]           entry_out,
   input  logic [31:0][ROW_DEPTH-1:0][ROW_DEPTH-1:0] entry_lower,
@@ -34,7 +34,6 @@ module xbar_sched_iteration #(
   localparam int INPUTS = 32;
   localparam int OUTPUTS = 16;
 
-  logic [OUTPUTS-1:0][INPUTS-1:0] request_by_out;
   logic [OUTPUTS-1:0][INPUTS-1:0] grant;
   logic [OUTPUTS-1:0][INPUTS-1:0] accept_by_out;
   logic [OUTPUTS-1:0]             drop_vc0;
@@ -45,18 +44,15 @@ module xbar_sched_iteration #(
   logic [INPUTS-1:0]              in_head;
   logic [INPUTS-1:0]              in_tail;
 
-  // Request matrix
+  // Accepted outputs
   for (genvar n = 0; n < INPUTS; n++) begin : g_input
     for (genvar o = 0; o < OUTPUTS; o++) begin : g_cross
-      logic [ROW_DEPTH-1:0] hit;
       logic [ROW_DEPTH-1:0] taken;
 
       for (genvar s = 0; s < ROW_DEPTH; s++) begin : g_slot
-        assign hit[s] = request[n][s] & entry_select[n][s][o];
         assign taken[s] = in_pick[n][s] & entry_select[n][s][o];
       end
 
-      assign request_by_out[o][n] = |hit;
       assign accept_by_out[o][n] = |taken;
     end
   end
@@ -66,29 +62,31 @@ module xbar_sched_iteration #(
     xbar_rr_arbiter #(
       .WIDTH(INPUTS)
     ) u_grant (
-      .request(request_by_out[o]),
+      .request(request[o]),
       .pointer(grant_pointer[o]),
       .grant  (grant[o])
     );
   end
 
-  // Accept per input. An input requests one output per entry at most, so it
-  // chooses among its granted entries, not among all 16 outputs. The entry whose
-  // output comes first at or after the accept pointer wins, as in a round-robin
-  // arbiter over the outputs.
+  // Accept per input. A grant for an output belongs to the input's oldest entry
+  // there on the VC that the input asked for, so the input chooses among its
+  // granted entries, not among all 16 outputs. The entry whose output comes first
+  // at or after the accept pointer wins, as in a round-robin arbiter over the outputs.
   for (genvar n = 0; n < INPUTS; n++) begin : g_accept
+    logic [OUTPUTS-1:0]   grant_here;
     logic [ROW_DEPTH-1:0] granted;
     logic [ROW_DEPTH-1:0] past_pointer;
 
+    for (genvar o = 0; o < OUTPUTS; o++) begin : g_output
+      assign grant_here[o] = grant[o][n];
+    end
+
     for (genvar s = 0; s < ROW_DEPTH; s++) begin : g_slot
-      logic [OUTPUTS-1:0] grant_here;
+      logic                 asked_vc;
       logic [ROW_DEPTH-1:0] beaten;
 
-      for (genvar o = 0; o < OUTPUTS; o++) begin : g_output
-        assign grant_here[o] = grant[o][n];
-      end
-
-      assign granted[s] = request[n][s] & |(entry_select[n][s] & grant_here);
+      assign asked_vc = |(entry_select[n][s] & request_vc[n]);
+      assign granted[s] = (entry_vc[n][s] == asked_vc) & |(entry_select[n][s] & grant_here);
       assign past_pointer[s] = entry_out[n][s] >= accept_pointer[n];
 
       for (genvar t = 0; t < ROW_DEPTH; t++) begin : g_other

@@ -28,7 +28,9 @@
       "+test=slow_downstream",
       "+test=port_enable",
       "+test=config",
-      "+test=reset"
+      "+test=reset",
+      "+test=alloc_races",
+      "+test=credit_edge"
     ]
   },
   "spec": "doc/interface.rst",

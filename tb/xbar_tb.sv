@@ -921,6 +921,157 @@ module xbar_tb;
     drain(600);
   endtask
 
+  // Allocation races
+  //
+  // Two inputs send to one output at a chosen offset, so that their heads reach the scheduler in the same cycle
+  // or a few cycles apart. The sweep covers the cancel and output-block cases of the allocation pipeline, with
+  // pointer state left random by the cases before.
+  Packet case_packets[$];
+  int race_cases;
+
+  function automatic Packet schedule_packet(int source, int destination, int vc, int length, int first_cycle);
+    Packet packet = data_packet(source, destination, vc, length);
+    for (int i = 0; i < length; i++)
+      packet.earliest[i] = first_cycle + i;
+    ingress[source].queue[vc].push_back(packet);
+    case_packets.push_back(packet);
+    return packet;
+  endfunction
+
+  function automatic bit case_delivered();
+    foreach (case_packets[i])
+      if (case_packets[i].delivered < case_packets[i].length)
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  task automatic wait_case(int bound, string what);
+    int start = now;
+    while (!case_delivered() && now - start < bound)
+      wait_cycles(1);
+    foreach (case_packets[i])
+      if (case_packets[i].delivered < case_packets[i].length)
+        fail($sformatf("%s: packet from port %0d to port %0d on VC %0d, head in cycle %0d, %0d of %0d flits out",
+                       what, case_packets[i].source, case_packets[i].destination, case_packets[i].vc,
+                       case_packets[i].rx_cycle[0], case_packets[i].delivered, case_packets[i].length));
+  endtask
+
+  function automatic int random_port_except(int taken[$]);
+    int port;
+    do
+      port = $urandom_range(PORTS - 1);
+    while (port inside {taken});
+    return port;
+  endfunction
+
+  // Spend what the plane still holds of one output VC, so that the case starts from an exact budget. The
+  // single-flit packets leave from different inputs in one cycle and race for those last credits.
+  task automatic dry_output(int port, int vc);
+    int sources[$];
+    egress[port].set_budget(vc, 0, 0);
+    case_packets.delete();
+    repeat (egress[port].held[vc]) begin
+      int source = random_port_except(sources);
+      sources.push_back(source);
+      void'(schedule_packet(source, port, vc, 1, now + 1));
+    end
+    wait_case(200, "last credits");
+    if (egress[port].held[vc] != 0)
+      fail($sformatf("tx%0d: %0d credits of VC %0d left unused", port, egress[port].held[vc], vc));
+  endtask
+
+  // Modes are 0 and 1 for both inputs on that VC, 2 for different VCs and 3 for the first input on both VCs. A
+  // budget of 0 keeps the full 16 downstream credits. The crowd joins the first input in its cycle, because the
+  // two iterations of one cycle pick different heads only when several heads appear at once. A holder opens a
+  // packet on the same output VC just before and keeps its tail back, so the heads wait in the scheduler.
+  task automatic race_case(int offset, int mode, int first_length, int second_length, bit back_to_back, int budget,
+                           int crowd, bit holder);
+    int destination = $urandom_range(PORTS - 1);
+    int first = $urandom_range(PORTS - 1);
+    int second = random_port_except('{first});
+    int third = random_port_except('{first, second});
+    int taken[$] = '{first, second, third};
+    bit first_vc = mode == 1 || (mode >= 2 && $urandom_range(1));
+    bit second_vc = mode == 2 ? !first_vc : mode == 3 ? 1'($urandom_range(1)) : first_vc;
+    bit used[VCS] = '{0, 0};
+    int start;
+    Packet leader;
+    bit alone = 1'b1;
+
+    used[first_vc] = 1'b1;
+    used[second_vc] = 1'b1;
+    if (mode == 3)
+      used = '{1, 1};
+    if (budget > 0) begin
+      foreach (used[v])
+        if (used[v])
+          dry_output(destination, v);
+      egress[destination].delay = $urandom_range(1, 4);
+    end
+
+    case_packets.delete();
+    start = now + 6;
+    if (holder) begin
+      Packet held_open = schedule_packet(third, destination, first_vc, 3, start - $urandom_range(1, 4));
+      held_open.earliest[2] = held_open.earliest[1] + $urandom_range(2, 10);
+    end
+    void'(schedule_packet(first, destination, first_vc, first_length, start));
+    repeat (crowd) begin
+      int source = random_port_except(taken);
+      taken.push_back(source);
+      void'(schedule_packet(source, destination, first_vc, $urandom_range(1) ? 3 : 1, start));
+    end
+    if (back_to_back)
+      void'(schedule_packet(first, destination, first_vc, $urandom_range(1) ? 3 : 1, start + first_length));
+    if (mode == 3)
+      void'(schedule_packet(first, destination, !first_vc, $urandom_range(1) ? 3 : 1, start));
+    void'(schedule_packet(second, destination, second_vc, second_length, start + offset));
+
+    // Credits reach the counters two cycles after the pins, and the heads reach the scheduler four cycles after
+    // theirs, so opening the budget 0 to 6 cycles after the first head brackets the first request.
+    if (budget > 0)
+      foreach (used[v])
+        if (used[v])
+          egress[destination].set_budget(v, v == first_vc ? budget : $urandom_range(1, 3),
+                                         start + $urandom_range(6));
+
+    wait_case(400, $sformatf("race for tx%0d (offset %0d, mode %0d, budget %0d, crowd %0d, holder %0d)",
+                             destination, offset, mode, budget, crowd, holder));
+    race_cases++;
+
+    // The first head of a case, when it arrives alone, meets an idle plane
+    leader = case_packets[0];
+    foreach (case_packets[i])
+      if (case_packets[i].rx_cycle[0] < leader.rx_cycle[0])
+        leader = case_packets[i];
+    foreach (case_packets[i])
+      if (case_packets[i] != leader && case_packets[i].rx_cycle[0] <= leader.rx_cycle[0])
+        alone = 1'b0;
+    if (budget == 0 && alone && leader.delivered > 0 &&
+        leader.tx_cycle[0] - leader.rx_cycle[0] != IDLE_LATENCY)
+      fail($sformatf("rx%0d to tx%0d on VC %0d: head sent alone took %0d cycles, expected %0d", leader.source,
+                     leader.destination, leader.vc, leader.tx_cycle[0] - leader.rx_cycle[0], IDLE_LATENCY));
+
+    wait_cycles($urandom_range(1, 4));
+  endtask
+
+  // Crowds of 0 and 2 are swept, or drawn from 0 to 2. A quarter of the cases has a holder.
+  task automatic run_races(int budgets, int repeats, bit sweep_crowd, string figure);
+    void'($value$plusargs("repeats=%d", repeats));
+    race_cases = 0;
+    for (int round = 0; round < repeats && errors == 0; round++)
+      for (int budget = budgets > 0 ? 1 : 0; budget <= budgets && errors == 0; budget++)
+        for (int offset = 0; offset <= 6 && errors == 0; offset++)
+          for (int mode = 0; mode < 4 && errors == 0; mode++)
+            for (int lengths = 0; lengths < 4 && errors == 0; lengths++)
+              for (int back_to_back = 0; back_to_back < 2 && errors == 0; back_to_back++)
+                for (int crowd = 0; crowd <= 2 * int'(sweep_crowd) && errors == 0; crowd += 2)
+                  race_case(offset, mode, lengths[0] ? 3 : 1, lengths[1] ? 3 : 1, 1'(back_to_back), budget,
+                            sweep_crowd ? crowd : $urandom_range(2), $urandom_range(3) == 0);
+    $display("FIGURE %s %0d", figure, race_cases);
+    drain(600);
+  endtask
+
   // Main sequence
   initial begin
     board = new();
@@ -961,6 +1112,10 @@ module xbar_tb;
       "slow_downstream": configure_slow_downstream();
       "port_enable": configure_port_enable();
       "reset": garbage = 1'b1;
+      "credit_edge":
+        foreach (egress[p])
+          foreach (egress[p].limit[v])
+            egress[p].set_budget(v, 0, 0);
       "workload": begin
         egress[30].advertise = '{12, 12};
         egress[30].delay = 2;
@@ -981,6 +1136,8 @@ module xbar_tb;
       "port_enable": run_port_enable();
       "config": run_config();
       "reset": run_reset();
+      "alloc_races": run_races(0, 2, 1'b1, "alloc_race_cases");
+      "credit_edge": run_races(3, 1, 1'b0, "credit_edge_cases");
       default: fail($sformatf("unknown run %s", test));
     endcase
 

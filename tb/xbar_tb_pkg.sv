@@ -45,6 +45,7 @@ package xbar_tb_pkg;
     flit_t flits[4];
     int rx_cycle[4];
     int tx_cycle[4];
+    int earliest[4];
     int sent;
     int delivered;
     fate_t fate;
@@ -63,6 +64,7 @@ package xbar_tb_pkg;
         flits[i] = '0;
         rx_cycle[i] = 0;
         tx_cycle[i] = 0;
+        earliest[i] = 0;
       end
     endfunction
   endclass
@@ -366,7 +368,7 @@ package xbar_tb_pkg;
       if (!ready || paused)
         return 0;
       foreach (eligible[v])
-        eligible[v] = queue[v].size() > 0 && credits[v] > 0;
+        eligible[v] = queue[v].size() > 0 && credits[v] > 0 && queue[v][0].earliest[next_flit[v]] <= now;
       if (!eligible[0] && !eligible[1])
         return 0;
       if ($urandom_range(99) >= offer_pct)
@@ -406,6 +408,8 @@ package xbar_tb_pkg;
     int held[VCS];
     int due[VCS][$];
     int last_pulse[VCS];
+    int limit[VCS];
+    int opens[VCS];
     bit started;
 
     function new(int port);
@@ -413,6 +417,8 @@ package xbar_tb_pkg;
       foreach (advertise[v]) begin
         advertise[v] = 16;
         interval[v] = 1;
+        limit[v] = EGRESS_CREDIT_MAX;
+        opens[v] = 0;
       end
       delay = 1;
       clear();
@@ -443,12 +449,19 @@ package xbar_tb_pkg;
       due[vc].push_back(now + delay);
     endfunction
 
+    // A downstream of limit entries: the plane never holds more credits than that, and none before cycle opens
+    function void set_budget(int vc, int credits, int cycle);
+      limit[vc] = credits;
+      opens[vc] = cycle;
+    endfunction
+
     function logic [1:0] pulses();
       logic [1:0] bits = '0;
       if (!started)
         return bits;
       foreach (due[v])
-        if (due[v].size() > 0 && due[v][0] <= now && now - last_pulse[v] >= interval[v]) begin
+        if (due[v].size() > 0 && due[v][0] <= now && now - last_pulse[v] >= interval[v] && now >= opens[v] &&
+            held[v] < limit[v]) begin
           void'(due[v].pop_front());
           held[v]++;
           last_pulse[v] = now;

@@ -98,22 +98,9 @@ check-floorplan-bad: build/xbar_tile/9_detail_place.odb
 	done
 	echo "check_floorplan refused the bad case"
 
-# Continuous integration
-#
-# The tile runs through global placement, spares and chains, and the floorplan check
-# holds that database. The constraints of every level are judged early, the scheduler's
-# and the top's on their synthesized netlists.
-.PHONY: ci
-ci: build/xbar_tile/8_scan_chains.odb build/xbar_sched/1_synth.v build/xbar_plane/1_synth.v
-	signoff run -j $(NUM_CORES) signoff/xbar_plane.toml --only lock,design,bench --out build/signoff/plane_ci
-	LEVEL=xbar_tile DATABASE=build/xbar_tile/8_scan_chains.odb \
-	  openroad -no_splash -exit -threads 1 scripts/check_floorplan.tcl
-	signoff run -j $(NUM_CORES) signoff/xbar_tile.toml --early build/xbar_tile/8_scan_chains.odb --out build/signoff/tile_early
-	signoff run -j $(NUM_CORES) signoff/xbar_sched.toml --early build/xbar_sched/1_synth.v --out build/signoff/sched_early
-	signoff run -j $(NUM_CORES) signoff/xbar_plane.toml --early build/xbar_plane/1_synth.v --out build/signoff/plane_early
-
 .PHONY: clean-tile clean-sched
 clean-tile:
 	rm -rf build/xbar_tile
 clean-sched:
 	rm -rf build/xbar_sched
+include project.mk

@@ -30,7 +30,8 @@ launch logic behind ``rbc_slot`` and ``rbc_valid``::
 About 100 ps of that went on the wire from the pin to port 3's ingress, which sits beside its
 RAM at the bottom of the stack, and 14 gate levels followed. The straps ``tile_id`` and
 ``cfg_divert`` also showed up as failing paths, because they had a port budget. They are tied
-at the top, so they now have a ``set_max_delay`` of one period and no budget.
+at the top, so they now have a ``set_max_delay`` of one period and no budget. The first run's
+figures in the table below are from its repeat with that fix.
 
 Second run
 ----------
@@ -38,7 +39,9 @@ Second run
 The credit pins moved to the west end of the north edge, straight above the RAM access channel
 where the launch arbiters drive the RAMs' read addresses, with the configuration handshake next
 to them for port 0. The crossing's split moved 50 ps from the scheduler to the tile (the
-scheduler's credit register only drives its pin) and ``cfgr_ready`` got 50 ps more.
+scheduler's credit register only drives its pin) and ``cfgr_ready`` got 50 ps more. The
+figures below are from the rebuild of the second run's scripts on the committed tile RTL,
+which is the database in ``build/xbar_tile`` now.
 
 .. list-table::
    :header-rows: 1
@@ -48,51 +51,50 @@ scheduler's credit register only drives its pin) and ``cfgr_ready`` got 50 ps mo
      - Second run
    * - WNS (ns)
      - -0.135
-     - -0.053
+     - -0.051
    * - TNS (ns)
      - -24.4
-     - -4.47
+     - -2.22
    * - Failing endpoints
      - 695
-     - 356
+     - 112
    * - Cell area with RAMs (um2)
      - 7,951
-     - 7,841
+     - 7,847
    * - Utilization
      - 49%
      - 48.7%
    * - SLVT share
      - 28.1%
-     - 29.4%
+     - 29.7%
 
 The worst path now is still a credit::
 
-    Startpoint: rbc_slot[22] (input port clocked by clk)
-    Endpoint: g_port[5].u_ingress/desc_head$_DFF_P_
-      650.0  650.0 v input external delay
-       49.7  699.7 v rbc_slot[22] (in)
-      ... 14 gate levels, all SLVT ...
-     1170.1   data arrival time
-      -53.3   slack (VIOLATED)
+    Startpoint: rbc_valid[6] (input port clocked by clk)
+    Endpoint: g_port[3].u_ingress/desc_tail$_DFF_P_
+      650.0  650.0 ^ input external delay
+       54.4  704.4 ^ rbc_valid[6] (in)
+      ... 16 gate levels, all SLVT ...
+     1168.1   data arrival time
+      -51.0   slack (VIOLATED)
 
-Of the 347 failing endpoints, 157 are ``entry_used``, 47 ``owed``, 48 the descriptor register
-and 30 the list heads, every one behind a credit. The outputs ``cfgr_ready`` (-10 ps),
-``rx_credit[8]`` (-2.6 ps), ``cfgp_valid`` (-2.3 ps) and ``rx_credit[9]`` (-0.9 ps) fail by a
-few gates. No path from a register to a register fails. WNS is within the 59 ps (5% of the
-period) that placement may leave, and the rest belongs in the RTL: the credit passes through
-the slot compare, the reservation rule, the round-robin pick and the descriptor select in one
-cycle.
+Of the 112 failing endpoints, 53 are ``entry_used``, 43 the descriptor register and 12 ``owed``,
+every one behind a credit. No path that starts at a register fails, and the outputs that
+failed in the first run (``cfgr_ready``, ``cfgp_valid``, ``rx_credit``) now have 5 to 12 ps
+to spare. WNS is within the 59 ps (5% of the period) that placement may leave. The rest
+belongs in the RTL: the credit passes through the slot compare, the reservation rule, the
+round-robin pick and the descriptor select in one cycle.
 
-Other figures of the second run: core 126.90 um square, 49,236 cells, 8,041 scan flops in four
-chains of 2,010 or 2,011, 25 spare clusters of 67 cells (2.46% of the cell area, furthest cell
-25.6 um away). ``scripts/check_floorplan.tcl`` passed, and refused the bad case in ``tests/cases``
-on all five planted faults. ``make early-tile`` ended in SIGNOFF PARTIAL, with lock, placement
-(taps), exceptions, constrained and sdc passed in both modes at SS, TT and FF::
+Other figures: core 126.90 um square (the plan had 103.68), 49,181 cells without taps, 8,041
+scan flops in four chains of 2,010 or 2,011, 25 spare clusters of 67 cells (2.46% of the cell
+area, furthest cell 25.7 um away). ``scripts/check_floorplan.tcl`` passed, and refused the bad
+case in ``tests/cases`` on all five planted faults. ``make early-tile`` ended in SIGNOFF
+PARTIAL, with lock, placement (taps), exceptions, constrained and sdc passed in both modes::
 
-    PASS  exceptions   3 of 3 items passed, 327 s
-    PASS  constrained  19 of 19 items passed, 328 s
+    PASS  exceptions   3 of 3 items passed, 319 s
+    PASS  constrained  19 of 19 items passed, 321 s
             note: timed by set_max_delay alone, with no port budget: cfg_divert, tile_id[0], tile_id[1]
-    PASS  sdc          20 of 20 items passed, 333 s
+    PASS  sdc          20 of 20 items passed, 325 s
 
 Not run: clock tree, hold, routing and extraction. The chains are 2,010 flops long against the
 planned 1,500, because the tile has 8,016 flops and four scan ports.

@@ -385,13 +385,14 @@ if {$slvt_share > 0.32} {
 }
 
 # Every endpoint is timed
-set setup_log $build/reports/check_floorplan_setup.log
+close [file tempfile setup_log]
 sta::redirect_file_begin $setup_log
 check_setup -verbose -unconstrained_endpoints
 sta::redirect_file_end
 set stream [open $setup_log]
 set text [read $stream]
 close $stream
+file delete $setup_log
 if {[regexp -line {^.*(unconstrained endpoint|unclocked|no clock).*$} $text line]} {
   problem "STA: $line"
 }

@@ -1,0 +1,16 @@
+# Project-level targets: CI and models
+
+
+.PHONY: ci model model-perf
+
+# The test command: what CI runs on every landing
+ci:
+	bash scripts/ci.sh
+
+# Reference model figures at ROW_DEPTH 2, 3 and 4
+model-perf:
+	$(MAKE) -C model perf
+
+# Murphi model of the allocation pipeline, outside CI
+model:
+	$(MAKE) -C model/murphi model

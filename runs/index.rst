@@ -1,0 +1,122 @@
+Runs
+====
+
+One row per run that decided something. Timing is setup at SS (0.63 V, 100 C) with 5% OCV,
+the RAM's 10%, 35 ps of uncertainty, scan flops and clock gates in, clocks ideal and wires
+estimated from placement, unless the row says otherwise. Hold, overflow and DRC are not
+measured before routing. The commit is the one whose files the run used; a run made on a
+working tree ahead of that commit says so.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Files
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - model-1
+     - plane
+     - ``12ab21d``
+     - cycle-level model
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``model_throughput.rst`` (first version)
+   * - model-2
+     - plane
+     - ``c9cddd8``
+     - cycle-level model, RTL rules
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``model_throughput.rst``
+   * - synth-1
+     - tile, scheduler
+     - tree before ``c082d03`` and ``a30038e``
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 6,628 and 15,411
+     - ``partition_synthesis.rst``
+   * - tile-place-1
+     - tile
+     - tree before ``dd23ff8``
+     - detailed placement
+     - -0.135
+     - -24.4
+     - not run
+     - not run
+     - not run
+     - 7,951
+     - ``xbar_tile_place.rst``
+   * - tile-place-2
+     - tile
+     - ``70c1db1``
+     - detailed placement
+     - -0.051
+     - -2.22
+     - not run
+     - not run
+     - not run
+     - 7,847
+     - ``xbar_tile_place.rst``
+   * - sched-place-1
+     - scheduler
+     - tree before ``a30038e``
+     - detailed placement, no setup repair
+     - -1.766
+     - -2,364
+     - not run
+     - not run
+     - not run
+     - 14,847
+     - ``xbar_sched_place.rst``
+   * - sched-place-2
+     - scheduler
+     - ``ba739c7``
+     - detailed placement, no setup repair
+     - -1.178
+     - -1,335
+     - not run
+     - not run
+     - not run
+     - 13,003
+     - ``xbar_sched_place.rst``
+   * - plane-place-1
+     - top
+     - ``cda2f35``
+     - placement (estimated partition abstracts)
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - 809 (top cells)
+     - ``floorplan.rst`` (first version)
+   * - plane-place-2
+     - top
+     - ``e3af614``, tile views from tile-place-2
+     - global route
+     - -0.098 placed, -0.461 routed
+     - -0.218 placed, -18.5 routed
+     - not run
+     - 30,732
+     - not run
+     - 2,797 (top cells)
+     - ``xbar_plane_place.rst``

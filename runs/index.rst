@@ -89,7 +89,7 @@ working tree ahead of that commit says so.
      - ``xbar_sched_place.rst``
    * - sched-place-2
      - scheduler
-     - ``ba739c7``
+     - tree after ``9f429e4``, as ``ba739c7``
      - detailed placement, no setup repair
      - -1.178
      - -1,335

@@ -447,3 +447,47 @@ tie cells) are placed after global placement on a grid fine enough that no cell 
 from a cluster, and they make up at least 2% of the cell area of each partition and of the top.
 Two nets are kept for the metal-only respin: ``alloc_grant_en`` in the scheduler and
 ``drop_event`` in ``xbar_cfg``.
+
+Sizes from the first synthesis
+------------------------------
+
+The first synthesis of each partition counted the cells below (ORFS, hierarchical, SS libraries;
+record in the run table as synth-1, and sched-place-2 for the scheduler's current RTL).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cells
+     - Flops
+     - Planned cells
+     - Planned flops
+   * - ``xbar_tile`` at ``ROW_DEPTH`` 3
+     - 45,998
+     - 8,016
+     - 24,000
+     - 6,000
+   * - ``xbar_sched`` (commit ``ba739c7``)
+     - 104,317
+     - 5,325
+     - 22,000
+     - 3,000
+
+Both partitions are over their estimates, and not because of the row buffer. In the tile the eight
+ingress ports take about 23,000 cells, most of them the per-entry metadata and next pointers that
+the launch arbiter reads before the RAM (2,560 flops), and the subswitch about 13,000. At
+``ROW_DEPTH`` 2 the tile would shrink by about 1,100 cells, but a lone 3-flit packet would then take
+15 cycles against the limit of 14 (one slot per VC and a 4-cycle slot loop), so ``ROW_DEPTH`` stays
+at 3, the smallest depth that meets the latency limit. The scheduler runs four request-grant-accept
+iterations at once (two per column), each with 16 round-robin arbiters over 32 inputs, and its
+mirror holds about 2,600 flops per column. It is 1.6 times the size bar of 66,000 cells and its
+allocation loop does not close, so its request logic is still being restructured.
+
+Floorplan, power and budgets
+----------------------------
+
+The floorplan document derives the outline, the channels, the strips, the corridor, the band, the
+RAM arrangement and the tracks per layer from these sizes, and the budget document splits each
+crossing between the partitions. The static IR-drop limit of 2.5% is shared out as 1.0% in each
+partition, whose grid runs from M1 to M6 with its supply pins on M6, and 1.5% in the top, whose M7
+straps feed the partitions. Each RAM is taken at 0.5 mW.

@@ -1,22 +1,7 @@
 # xbar_plane global route, congestion and setup on routed estimates
 
-set build build/xbar_plane
-set platform $::env(FLOW_HOME)/platforms/asap7
-
-source $platform/liberty_suppressions.tcl
-foreach vt {L R SL} {
-  foreach group {AO INVBUF OA SIMPLE SEQ} {
-    foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_SS_nldm_*] {
-      read_liberty $lib
-    }
-  }
-}
-read_liberty $::env(PLANE_TILE_VIEWS)/xbar_tile_SS.lib
-read_liberty $::env(PLANE_SCHED_VIEWS)/xbar_sched_SS.lib
-
-read_db $build/5_place.odb
-read_sdc $::env(PLANE_SDC)
-source $platform/setRC.tcl
+set previous_stage 5_place
+source flow/xbar_plane/open.tcl
 
 # Layers
 #

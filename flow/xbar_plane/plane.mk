@@ -68,14 +68,14 @@ $(PLANE)/2_floorplan.odb: $(PLANE)/1_synth.v $(PLANE_VIEWS) flow/xbar_plane/floo
 $(PLANE)/3_pdn.odb: $(PLANE)/2_floorplan.odb flow/xbar_plane/pdn.tcl
 	$(call plane_run,pdn)
 
-$(PLANE)/4_global_place.odb: $(PLANE)/3_pdn.odb flow/xbar_plane/global_place.tcl $(PLANE_SDC) \
+$(PLANE)/4_global_place.odb: $(PLANE)/3_pdn.odb flow/xbar_plane/global_place.tcl flow/xbar_plane/open.tcl $(PLANE_SDC) \
   constraints/xbar_plane_io.sdc $(PLANE_TILE_VIEWS)/xbar_tile_SS.lib $(PLANE_SCHED_VIEWS)/xbar_sched_SS.lib
 	$(call plane_run,global_place)
 
-$(PLANE)/5_place.odb: $(PLANE)/4_global_place.odb flow/xbar_plane/place.tcl
+$(PLANE)/5_place.odb: $(PLANE)/4_global_place.odb flow/xbar_plane/place.tcl flow/xbar_plane/open.tcl
 	$(call plane_run,place)
 
-$(PLANE)/6_global_route.odb: $(PLANE)/5_place.odb flow/xbar_plane/global_route.tcl
+$(PLANE)/6_global_route.odb: $(PLANE)/5_place.odb flow/xbar_plane/global_route.tcl flow/xbar_plane/open.tcl
 	$(call plane_run,global_route)
 
 runs/xbar_plane_place.png: $(PLANE)/5_place.odb flow/xbar_plane/picture.tcl flow/xbar_plane/picture.py

@@ -71,7 +71,7 @@ is the project's sign-off. `make model` also needs Debian's `rumur`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: the checks that CI runs on every landing |
+| `make ci` | The test command: the checks that CI runs on every landing (about 45 minutes on 15 cores) |
 | `make model-perf` | Reference model figures at `ROW_DEPTH` 2, 3 and 4 |
 | `make model` | Murphi model of the allocation pipeline (outside CI, about 3 minutes) |
 | `make place-tile`, `make place-sched` | Partition flow through detailed placement |

@@ -30,7 +30,9 @@
       "+test=config",
       "+test=reset",
       "+test=alloc_races",
-      "+test=credit_edge"
+      "+test=credit_edge",
+      "+test=fairness",
+      "+test=drain"
     ]
   },
   "spec": "doc/interface.rst",

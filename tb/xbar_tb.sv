@@ -544,6 +544,7 @@ module xbar_tb;
         port_enable_model = value;
         reply.settles = 1'b1;
         reply.enable = value;
+        reply.changed = changed;
         // A reply to a write that disables port 0 has to leave through the port that it disables
         reply.optional = changed[0] && !value[0];
       end else if (address == 8'h03) begin
@@ -844,6 +845,26 @@ module xbar_tb;
     read_register(8'h01);
     wait_replies();
     wait_cycles(100);
+
+    // PORT_ENABLE written and read back to back, on quiet inputs
+    quiesce(6);
+    quiesce(25);
+    write_register(8'h01, port_enable_model | (32'(1) << 6));
+    read_register(8'h01);
+    write_register(8'h01, port_enable_model & ~(32'(1) << 6));
+    read_register(8'h01);
+    write_register(8'h01, port_enable_model | (32'(1) << 25));
+    write_register(8'h01, port_enable_model & ~(32'(1) << 25));
+    read_register(8'h01);
+    read_register(8'h01);
+    write_register(8'h01, port_enable_model | (32'(1) << 6) | (32'(1) << 25));
+    read_register(8'h03);
+    read_register(8'h01);
+    write_register(8'h01, port_enable_model & ~((32'(1) << 6) | (32'(1) << 25)));
+    read_register(8'h00);
+    read_register(8'h01);
+    wait_replies();
+    wait_cycles(50);
     enable_ports((32'(1) << 6) | (32'(1) << 25));
     read_register(8'h01);
     wait_replies();
@@ -1072,6 +1093,195 @@ module xbar_tb;
     drain(600);
   endtask
 
+  // Round-robin fairness
+  //
+  // Several inputs keep a backlog for the same outputs on both VCs, so every output VC is oversubscribed. Round
+  // robin serves a requesting input at least once in every lap of the grant pointer, which covers the 32 inputs
+  // of a column, so no packet may see more than 32 packets of other inputs pass on its output VC while it waits
+  // at the head of its input. An input that keeps requesting is granted at least once in every k grants among k
+  // requesting inputs. Requests come and go with the ingress pipeline, so each input is only held to half of its
+  // equal share of the window. Shares are checked only where the inputs have a single output, because an input
+  // with two outputs fills its ingress buffer with the slower one and then offers the other less.
+  localparam int FAIR_WAIT_PACKETS = 32;
+  localparam int FAIR_SHARE_DIVISOR = 2;
+
+  Packet fair_packets[$];
+
+  task automatic fair_phase(int sources[$], int outputs[$], int warmup, int window);
+    int backlog = 2;
+    int window_start;
+    int window_end;
+    int ready[];
+
+    fair_packets.delete();
+    case_packets.delete();
+    window_start = now + warmup;
+    window_end = window_start + window;
+    while (now < window_end) begin
+      foreach (sources[i])
+        for (int vc = 0; vc < VCS; vc++)
+          while (ingress[sources[i]].queue[vc].size() < backlog) begin
+            int destination = outputs[$urandom_range(outputs.size() - 1)];
+            Packet packet = data_packet(sources[i], destination, vc, $urandom_range(1) ? 3 : 1);
+            ingress[sources[i]].queue[vc].push_back(packet);
+            fair_packets.push_back(packet);
+            case_packets.push_back(packet);
+          end
+      wait_cycles(1);
+    end
+    wait_case(1500, "fairness backlog");
+    ready = new[fair_packets.size()];
+
+    // A packet is at the head of its input once every earlier packet of that input on its VC has left
+    foreach (fair_packets[i]) begin
+      Packet packet = fair_packets[i];
+      ready[i] = packet.rx_cycle[0];
+      for (int j = 0; j < i; j++)
+        if (fair_packets[j].source == packet.source && fair_packets[j].vc == packet.vc &&
+            fair_packets[j].tx_cycle[fair_packets[j].length - 1] > ready[i])
+          ready[i] = fair_packets[j].tx_cycle[fair_packets[j].length - 1];
+    end
+
+    // shares and waits per output VC
+    foreach (outputs[k])
+      for (int vc = 0; vc < VCS; vc++) begin
+        int count[PORTS] = '{default: 0};
+        int total = 0;
+        foreach (fair_packets[i]) begin
+          Packet packet = fair_packets[i];
+          int passed = 0;
+          if (packet.destination != outputs[k] || packet.vc != vc)
+            continue;
+          foreach (fair_packets[j])
+            if (fair_packets[j].destination == outputs[k] && fair_packets[j].vc == vc &&
+                fair_packets[j].source != packet.source && fair_packets[j].tx_cycle[0] > ready[i] &&
+                fair_packets[j].tx_cycle[0] < packet.tx_cycle[0])
+              passed++;
+          if (passed > FAIR_WAIT_PACKETS)
+            fail($sformatf("tx%0d VC %0d: packet from rx%0d saw %0d packets of other inputs pass, limit %0d",
+                           outputs[k], vc, packet.source, passed, FAIR_WAIT_PACKETS));
+          if (packet.tx_cycle[0] >= window_start && packet.tx_cycle[0] < window_end) begin
+            count[packet.source]++;
+            total++;
+          end
+        end
+
+        begin
+          string shares;
+          foreach (sources[i])
+            shares = {shares, $sformatf(" rx%0d %0d", sources[i], count[sources[i]])};
+          $display("tx%0d VC %0d: %0d packets in the window,%s", outputs[k], vc, total, shares);
+        end
+        if (total == 0)
+          fail($sformatf("tx%0d VC %0d: no packet in the fairness window", outputs[k], vc));
+        foreach (sources[i])
+          if (outputs.size() == 1 && count[sources[i]] * sources.size() * FAIR_SHARE_DIVISOR < total)
+            fail($sformatf("tx%0d VC %0d: rx%0d got %0d of %0d packets among %0d inputs", outputs[k], vc,
+                           sources[i], count[sources[i]], total, sources.size()));
+      end
+    wait_cycles(20);
+  endtask
+
+  // The sets mix rows, columns and mirrored tiles. In the later phases each input has two or three outputs, so
+  // that its accept pointer takes part as well.
+  task automatic run_fairness();
+    int window = 700;
+    void'($value$plusargs("window=%d", window));
+    fair_phase('{1, 2, 13, 15, 20}, '{9}, 100, window);
+    fair_phase('{4, 11, 15, 26, 31}, '{5}, 100, window);
+    fair_phase('{3, 8, 17, 20, 30}, '{22, 27}, 100, window);
+    fair_phase('{0, 6, 12, 23, 28}, '{3, 14}, 100, window);
+    fair_phase('{5, 9, 16, 24, 28, 29}, '{18, 21, 23}, 100, window);
+    fair_phase('{7, 10, 19, 25, 28, 31}, '{10, 31}, 100, window);
+    drain(600);
+  endtask
+
+  // Disabled outputs
+  //
+  // Downstreams advertise only one or two credits per VC from reset on, so any credit that the plane invents
+  // shows up as a flit that no credit covers. Each case queues packets from several inputs for one output, which
+  // is then disabled while they wait or move. Every packet must come out whole or not at all, and once the output
+  // is enabled again the plane must spend exactly the credits that the downstream gave it.
+  function automatic void configure_drain();
+    foreach (egress[p]) begin
+      foreach (egress[p].advertise[v]) begin
+        egress[p].advertise[v] = $urandom_range(1, 2);
+        egress[p].set_budget(v, egress[p].advertise[v], 0);
+      end
+      egress[p].delay = $urandom_range(1, 6);
+    end
+  endfunction
+
+  function automatic bit case_settled();
+    foreach (case_packets[i])
+      if (case_packets[i].sent < case_packets[i].length ||
+          (case_packets[i].delivered > 0 || case_packets[i].fate == DELIVER) &&
+          case_packets[i].delivered < case_packets[i].length)
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  task automatic drain_case(int count);
+    int destination = $urandom_range(1, PORTS - 1);
+    int taken[$] = '{0, destination};
+    int budget[VCS];
+    int start = now + 6;
+    int wait_start;
+
+    // half of the cases start from a dry output, which holds every head in the scheduler
+    foreach (budget[v])
+      budget[v] = egress[destination].limit[v];
+    if ($urandom_range(1))
+      for (int vc = 0; vc < VCS; vc++)
+        dry_output(destination, vc);
+
+    case_packets.delete();
+    repeat (count) begin
+      int source = random_port_except(taken);
+      taken.push_back(source);
+      repeat ($urandom_range(1, 2))
+        void'(schedule_packet(source, destination, $urandom_range(1), $urandom_range(1) ? 3 : 1,
+                              start + $urandom_range(6)));
+    end
+    wait_cycles($urandom_range(0, 16));
+    write_register(8'h01, port_enable_model & ~(32'(1) << destination));
+    wait_cycles($urandom_range(0, 12));
+    foreach (budget[v])
+      egress[destination].set_budget(v, budget[v], 0);
+    wait_replies();
+
+    wait_start = now;
+    while (!case_settled() && now - wait_start < 300)
+      wait_cycles(1);
+    if (!case_settled())
+      fail($sformatf("tx%0d: packets still open 300 cycles after the output was disabled", destination));
+    wait_cycles(30);
+
+    // credits kept exact across the disable
+    set_enables(port_enable_model | (32'(1) << destination));
+    for (int vc = 0; vc < VCS; vc++)
+      dry_output(destination, vc);
+    foreach (budget[v])
+      egress[destination].set_budget(v, budget[v], 0);
+  endtask
+
+  task automatic run_drain();
+    int cases = 80;
+    void'($value$plusargs("cases=%d", cases));
+
+    // a packet on each VC from every input right after reset
+    case_packets.delete();
+    foreach (ingress[p])
+      for (int vc = 0; vc < VCS; vc++)
+        void'(schedule_packet(p, (p + 7 + 9 * vc) % PORTS, vc, 3, now));
+    wait_case(600, "first packets after reset");
+
+    for (int i = 0; i < cases && errors == 0; i++)
+      drain_case($urandom_range(2, 4));
+    $display("FIGURE drain_cases %0d", cases);
+    drain(600);
+  endtask
+
   // Main sequence
   initial begin
     board = new();
@@ -1111,6 +1321,7 @@ module xbar_tb;
     case (test)
       "slow_downstream": configure_slow_downstream();
       "port_enable": configure_port_enable();
+      "drain": configure_drain();
       "reset": garbage = 1'b1;
       "credit_edge":
         foreach (egress[p])
@@ -1138,6 +1349,8 @@ module xbar_tb;
       "reset": run_reset();
       "alloc_races": run_races(0, 2, 1'b1, "alloc_race_cases");
       "credit_edge": run_races(3, 1, 1'b0, "credit_edge_cases");
+      "fairness": run_fairness();
+      "drain": run_drain();
       default: fail($sformatf("unknown run %s", test));
     endcase
 

@@ -91,6 +91,7 @@ package xbar_tb_pkg;
     bit optional;
     bit settles;
     logic [31:0] enable;
+    logic [31:0] changed;
 
     function new();
       foreach (flits[i]) begin
@@ -101,6 +102,7 @@ package xbar_tb_pkg;
       optional = 0;
       settles = 0;
       enable = '1;
+      changed = '0;
     endfunction
 
     function bit agrees(int index, flit_t flit);
@@ -187,6 +189,13 @@ package xbar_tb_pkg;
         deliver_data(port, flit);
     endfunction
 
+    function bit pending_change(int port);
+      foreach (replies[i])
+        if (replies[i].settles && replies[i].changed[port])
+          return 1;
+      return 0;
+    endfunction
+
     function void deliver_reply(flit_t flit);
       Reply reply;
       if (flit[40]) begin
@@ -201,9 +210,10 @@ package xbar_tb_pkg;
         reply = replies.pop_front();
         if (!reply.agrees(0, flit))
           fail($sformatf("tx0: reply head expected %s, got %s", show(reply.flits[0]), show(flit)));
+        // A port stays in change while a later write of it still waits for its reply
         if (reply.settles)
           foreach (state[p])
-            if (state[p] == CHANGING)
+            if (state[p] == CHANGING && !pending_change(p))
               state[p] = reply.enable[p] ? ENABLED : DISABLED;
         if (reply.length > 1)
           open_reply = reply;

@@ -47,21 +47,23 @@ column names the test or run that covers the fix.
      - high
      - Second cancel rule: a head admitted to an output VC by iteration 2 of a cancels a head
        admitted to the same VC by iteration 1 of a+1.
-     - Murphi model (one owner per output VC); testbench packet check on every output in every run
+     - Murphi model (one owner per output VC); testbench runs ``test=alloc_races`` and
+       ``test=credit_edge``; packet check on every output in every run
    * - R5
      - A downstream that returns one VC 0 credit every 4 cycles, shared by inputs 1 and 2. With the
        last credit kept from iteration 1, the output never matched in iteration 1, its pointer
        never moved, and input 2 starved.
      - high
      - Iteration 1 may spend the last credit; iteration 2 uses an output only when it holds two.
-     - Murphi model (no credit overdrawn); testbench run ``test=slow_downstream``
+     - Murphi model (no credit overdrawn, bounded progress); testbench runs
+       ``test=slow_downstream``, ``test=credit_edge`` and ``test=fairness``
    * - R6
      - Port 20 disabled under uniform load. Flits queued for it were never drained, held their
        slots and VOQs, and the plane stopped within about a hundred cycles.
      - high
      - Packets for a disabled output are discarded whole at the ingress, and queued ones are drained
        by grants with the drop bit. The grant enable sits at the commit point.
-     - Testbench run ``test=port_enable``
+     - Testbench runs ``test=port_enable`` and ``test=drain``
    * - R7
      - ``rst_n`` pulsed in mid-traffic. An adapter left reset early and sent a flit into a port
        register still in reset, and a ``tx_credit`` pulse during reset was lost.

@@ -41,7 +41,7 @@ figures come from `signoff run --only lock,design,bench` on commit `7b83a5e`.
 | Input 470 ps, output 530 and 590 ps | in the SDC; `signoff run --early` passes the constraints | CI | constraints met; slack not judged |
 
 Closed so far: the interface and plan documents, the reference model and the Murphi model of the
-allocator, the RTL of every unit at full size, the testbench (nine runs, all passing on the RTL;
+allocator, the RTL of every unit at full size, the testbench (eleven runs, all passing on the RTL;
 coverage passes), the constraints of both modes at every level, and the flow through placement of
 every level with a layout picture each. Open, besides the table: mutants at the top and scheduler
 levels (listed in `signoff/pending`), the clock trees, routing, GDS, hand-off views and the full

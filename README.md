@@ -21,7 +21,7 @@ The design is not signed off. It has been placed at every level, but the schedul
 size and its clock by a wide margin, and the plane misses its throughput target. Nothing has been
 routed except a first global route of the top, and no full `signoff run` has been made. The figures
 below come from the runs named in `runs/index.rst`, on the commits that table gives; the bench
-figures come from `signoff run --only lock,design,bench` on commit `7b83a5e`.
+figures come from `signoff run --only lock,design,bench,mutants` on commit `123daee`.
 
 | Target (specification) | Measured | Run | State |
 |---|---|---|---|
@@ -43,8 +43,8 @@ figures come from `signoff run --only lock,design,bench` on commit `7b83a5e`.
 Closed so far: the interface and plan documents, the reference model and the Murphi model of the
 allocator, the RTL of every unit at full size, the testbench (eleven runs, all passing on the RTL;
 coverage passes), the constraints of both modes at every level, and the flow through placement of
-every level with a layout picture each. Open, besides the table: mutants at the top and scheduler
-levels (listed in `signoff/pending`), the clock trees, routing, GDS, hand-off views and the full
+every level with a layout picture each. Mutants pass at the tile and top levels. Open, besides the table: mutants at the scheduler level
+(20 of 30 caught, listed in `signoff/pending`), the clock trees, routing, GDS, hand-off views and the full
 sign-off runs, the respin, and RTL freeze.
 
 ## Layout of the repository

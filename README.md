@@ -42,7 +42,7 @@ figures come from `signoff run --only lock,design,bench,mutants` on commit `123d
 
 Closed so far: the interface and plan documents, the reference model and the Murphi model of the
 allocator, the RTL of every unit at full size, the testbench (eleven runs, all passing on the RTL;
-coverage passes), the constraints of both modes at every level, and the flow through placement of
+coverage passed on the first seven runs, 98.5% of lines and 96.8% of branches), the constraints of both modes at every level, and the flow through placement of
 every level with a layout picture each. Mutants pass at the tile and top levels. Open, besides the table: mutants at the scheduler level
 (20 of 30 caught, listed in `signoff/pending`), the clock trees, routing, GDS, hand-off views and the full
 sign-off runs, the respin, and RTL freeze.

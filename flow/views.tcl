@@ -1,4 +1,4 @@
-# Abstract and Liberty timing model of a placed partition, one corner a session
+# Abstract and Liberty timing model of a partition, one corner a session
 
 set level $::env(LEVEL)
 set corner $::env(CORNER)
@@ -32,9 +32,14 @@ read_sdc constraints/${level}_func.sdc
 rename set_driving_cell {}
 rename port_driving_cell set_driving_cell
 
-# Wires as placed
+# Wires: extracted on a routed database, estimated on a placed one
 source $platform/setRC.tcl
-estimate_parasitics -placement
+if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
+  set_propagated_clock [all_clocks]
+  read_spef $::env(SPEF)
+} else {
+  estimate_parasitics -placement
+}
 
 # Timing model
 write_timing_model -library_name ${level}_${corner} -cell_name $level $views/${level}_${corner}.lib

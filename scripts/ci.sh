@@ -59,7 +59,7 @@ check floorplan_tile make check-floorplan-tile
 check floorplan_bad_case make check-floorplan-bad
 check early_tile signoff_run -j 6 signoff/xbar_tile.toml --early build/xbar_tile/9_detail_place.odb \
   --out build/signoff/ci_early_tile
-check views_tile make NUM_CORES=6 views-tile
+check views_tile make NUM_CORES=6 VIEW_STAGE=9_detail_place views-tile
 check synth_plane make NUM_CORES=6 synth-plane build/xbar_plane/estimate/xbar_sched.lef
 check early_plane signoff_run -j 6 signoff/xbar_plane.toml --early build/xbar_plane/1_synth.v \
   --out build/signoff/ci_early_plane

@@ -44,17 +44,17 @@ output_ns = [0.0, 0.53]
 
 # Hardened partitions
 #
-# Their views are written from the placed databases. Until the scheduler is placed,
+# Their views are written from the routed databases. Until the scheduler is routed,
 # sched_views points at its planned abstract and budget model: give -D
 # sched_views=build/views/xbar_sched once make views-sched has run.
 [[macro]]
 name = "xbar_tile"
 lef = "$tile_views/xbar_tile.lef"
 lib = { SS = "$tile_views/xbar_tile_SS.lib", TT = "$tile_views/xbar_tile_TT.lib", FF = "$tile_views/xbar_tile_FF.lib" }
-gds = "build/xbar_tile/xbar_tile.gds"
+gds = "build/xbar_tile/13_final.gds"
 
 [[macro]]
 name = "xbar_sched"
 lef = "$sched_views/xbar_sched.lef"
 lib = { SS = "$sched_views/xbar_sched_SS.lib", TT = "$sched_views/xbar_sched_TT.lib", FF = "$sched_views/xbar_sched_FF.lib" }
-gds = "build/xbar_sched/xbar_sched.gds"
+gds = "build/xbar_sched/13_final.gds"

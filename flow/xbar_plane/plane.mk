@@ -16,11 +16,16 @@ VIEWS = build/views
 VIEW_CORNERS = SS TT FF
 views_of = $(VIEWS)/$(1)/$(1).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(1)/$(1)_$(corner).lib)
 
+# The views come from the routed partition with its extracted wires, or, with
+# VIEW_STAGE=9_detail_place, from its placement.
+VIEW_STAGE ?= 13_final
+view_spef = $(if $(filter 13_final,$(VIEW_STAGE)),build/$(1)/13_final.spef)
+
 define partition_views
-$(call views_of,$(1)) &: build/$(1)/9_detail_place.odb flow/views.tcl constraints/$(1)_func.sdc
+$(call views_of,$(1)) &: build/$(1)/$(VIEW_STAGE).odb flow/views.tcl constraints/$(1)_func.sdc
 	mkdir -p $(VIEWS)/$(1)/logs
 	for corner in $(VIEW_CORNERS); do \
-	  LEVEL=$(1) CORNER=$$$$corner DATABASE=build/$(1)/9_detail_place.odb \
+	  LEVEL=$(1) CORNER=$$$$corner DATABASE=build/$(1)/$(VIEW_STAGE).odb SPEF=$(call view_spef,$(1)) \
 	    $(PLANE_OPENROAD) flow/views.tcl 2>&1 | tee $(VIEWS)/$(1)/logs/views_$$$$corner.log; \
 	done
 endef

@@ -32,7 +32,8 @@
       "+test=alloc_races",
       "+test=credit_edge",
       "+test=fairness",
-      "+test=drain"
+      "+test=drain",
+      "+test=arbitration"
     ]
   },
   "spec": "doc/interface.rst",

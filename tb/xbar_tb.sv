@@ -1112,6 +1112,8 @@ module xbar_tb;
     int window_start;
     int window_end;
     int ready[];
+    int head_free[PORTS][VCS];
+    int here[$];
 
     fair_packets.delete();
     case_packets.delete();
@@ -1133,13 +1135,14 @@ module xbar_tb;
     ready = new[fair_packets.size()];
 
     // A packet is at the head of its input once every earlier packet of that input on its VC has left
+    foreach (head_free[p, v])
+      head_free[p][v] = 0;
     foreach (fair_packets[i]) begin
       Packet packet = fair_packets[i];
-      ready[i] = packet.rx_cycle[0];
-      for (int j = 0; j < i; j++)
-        if (fair_packets[j].source == packet.source && fair_packets[j].vc == packet.vc &&
-            fair_packets[j].tx_cycle[fair_packets[j].length - 1] > ready[i])
-          ready[i] = fair_packets[j].tx_cycle[fair_packets[j].length - 1];
+      ready[i] = packet.rx_cycle[0] > head_free[packet.source][packet.vc] ? packet.rx_cycle[0] :
+                                                                            head_free[packet.source][packet.vc];
+      if (packet.tx_cycle[packet.length - 1] > head_free[packet.source][packet.vc])
+        head_free[packet.source][packet.vc] = packet.tx_cycle[packet.length - 1];
     end
 
     // shares and waits per output VC
@@ -1147,15 +1150,17 @@ module xbar_tb;
       for (int vc = 0; vc < VCS; vc++) begin
         int count[PORTS] = '{default: 0};
         int total = 0;
-        foreach (fair_packets[i]) begin
-          Packet packet = fair_packets[i];
+        here.delete();
+        foreach (fair_packets[i])
+          if (fair_packets[i].destination == outputs[k] && fair_packets[i].vc == vc)
+            here.push_back(i);
+        foreach (here[a]) begin
+          Packet packet = fair_packets[here[a]];
           int passed = 0;
-          if (packet.destination != outputs[k] || packet.vc != vc)
-            continue;
-          foreach (fair_packets[j])
-            if (fair_packets[j].destination == outputs[k] && fair_packets[j].vc == vc &&
-                fair_packets[j].source != packet.source && fair_packets[j].tx_cycle[0] > ready[i] &&
-                fair_packets[j].tx_cycle[0] < packet.tx_cycle[0])
+          foreach (here[b])
+            if (fair_packets[here[b]].source != packet.source &&
+                fair_packets[here[b]].tx_cycle[0] > ready[here[a]] &&
+                fair_packets[here[b]].tx_cycle[0] < packet.tx_cycle[0])
               passed++;
           if (passed > FAIR_WAIT_PACKETS)
             fail($sformatf("tx%0d VC %0d: packet from rx%0d saw %0d packets of other inputs pass, limit %0d",
@@ -1168,6 +1173,7 @@ module xbar_tb;
 
         begin
           string shares;
+          shares = "";
           foreach (sources[i])
             shares = {shares, $sformatf(" rx%0d %0d", sources[i], count[sources[i]])};
           $display("tx%0d VC %0d: %0d packets in the window,%s", outputs[k], vc, total, shares);
@@ -1193,6 +1199,378 @@ module xbar_tb;
     fair_phase('{0, 6, 12, 23, 28}, '{3, 14}, 100, window);
     fair_phase('{5, 9, 16, 24, 28, 29}, '{18, 21, 23}, 100, window);
     fair_phase('{7, 10, 19, 25, 28, 31}, '{10, 31}, 100, window);
+    drain(600);
+  endtask
+
+  // Arbitration order
+  //
+  // The arbitration run checks the round-robin rules against a reference of each column, which starts from
+  // pointers at zero after a reset in mid-traffic and follows every commit from then on.
+  //
+  // First the egress credits are held back and released one at a time. A single credit lets only iteration 1
+  // pick, because iteration 2 needs two. A few inputs each own three outputs of a column, and in every step each
+  // of them gets one credit at some of the outputs where it has an entry waiting. The input is then granted by all
+  // of them and accepts one a cycle, in order from its accept pointer. Some entries stay behind from step to step,
+  // so new entries land beside older ones in the row buffer.
+  //
+  // Then, with enough credits everywhere, bursts of single-flit packets from many inputs to a few outputs of each
+  // column make both iterations arbitrate, and every departure cycle is compared with the reference.
+  localparam int ACCEPT_INPUTS = 5;
+  localparam int ACCEPT_STEPS = 10;
+  localparam int NEIGHBOUR_STEPS = 40;
+  localparam int BURST_OUTPUT_LOAD = 8;
+
+  ColumnModel columns[2];
+  int accept_checks;
+  int burst_packets;
+
+  function automatic void hold_credits(int pulses);
+    foreach (egress[p])
+      foreach (egress[p].quota[v])
+        egress[p].set_quota(v, pulses);
+  endfunction
+
+  // Arrays of queues are avoided here, because Verilator mixes up their elements in unrolled loops
+  task automatic accept_round(int sources[2][ACCEPT_INPUTS], bit neighbours);
+    Packet waiting[2][ACCEPT_INPUTS][3];
+    int owned[2][ACCEPT_INPUTS][3];
+    Packet released[$];
+    int released_group[$];
+    int order[$];
+    int on_vc[VCS];
+    int steps = neighbours ? NEIGHBOUR_STEPS : ACCEPT_STEPS;
+
+    foreach (waiting[column, i, k])
+      waiting[column][i][k] = null;
+    foreach (owned[column]) begin
+      int offset = $urandom_range(15);
+      order.delete();
+      for (int k = 0; k < 16; k++)
+        order.push_back((offset + k) % 16);
+      if (!neighbours)
+        order.shuffle();
+      foreach (owned[column][i, k])
+        owned[column][i][k] = output_port(column, order[3 * i + k]);
+    end
+
+    for (int step = 0; step <= steps && errors == 0; step++) begin
+      int start;
+
+      // top up, at most two entries of one VC
+      foreach (waiting[column, i, k])
+        if (step < steps && waiting[column][i][k] == null && $urandom_range(9) < 7) begin
+          int vc = $urandom_range(1);
+          on_vc = '{0, 0};
+          foreach (waiting[column][i][j])
+            if (waiting[column][i][j] != null)
+              on_vc[waiting[column][i][j].vc]++;
+          if (on_vc[vc] == 2)
+            vc = 1 - vc;
+          waiting[column][i][k] = data_packet(sources[column][i], owned[column][i][k], vc, 1);
+          ingress[sources[column][i]].queue[vc].push_back(waiting[column][i][k]);
+        end
+      wait_cycles(14);
+
+      // one credit at some waiting outputs of every input, all in one cycle; the last step releases everything
+      released.delete();
+      released_group.delete();
+      foreach (waiting[column, i]) begin
+        int pointer = columns[column].accept_pointer[scheduler_input(sources[column][i])];
+        order.delete();
+        foreach (waiting[column][i][k])
+          if (waiting[column][i][k] != null && (step == steps || $urandom_range(2) > 0))
+            order.push_back(k);
+        if (order.size() == 0)
+          foreach (waiting[column][i][k])
+            if (waiting[column][i][k] != null && order.size() == 0)
+              order.push_back(k);
+        order.sort(k) with ((scheduler_output(owned[column][i][k]) - pointer + 16) % 16);
+        foreach (order[r]) begin
+          Packet packet = waiting[column][i][order[r]];
+          int output_number = scheduler_output(packet.destination);
+          egress[packet.destination].set_quota(packet.vc, 1);
+          released.push_back(packet);
+          released_group.push_back(column * ACCEPT_INPUTS + i);
+          waiting[column][i][order[r]] = null;
+          columns[column].grant_pointer[output_number] = (scheduler_input(packet.source) + 1) % 32;
+          columns[column].accept_pointer[scheduler_input(packet.source)] = (output_number + 1) % 16;
+        end
+      end
+
+      start = now;
+      while (now - start < 60) begin
+        bit done = 1'b1;
+        foreach (released[r])
+          done &= released[r].delivered > 0;
+        if (done)
+          break;
+        wait_cycles(1);
+      end
+
+      // departures one a cycle, in order from the accept pointer
+      for (int first = 0; first < released.size(); ) begin
+        int last = first;
+        string expected;
+        string seen;
+        bit wrong;
+        while (last + 1 < released.size() && released_group[last + 1] == released_group[first])
+          last++;
+        expected = "";
+        seen = "";
+        wrong = 1'b0;
+        for (int r = first; r <= last; r++) begin
+          Packet packet = released[r];
+          expected = $sformatf("%s %0d", expected, scheduler_output(packet.destination));
+          if (packet.delivered > 0)
+            seen = $sformatf("%s %0d@%0d", seen, scheduler_output(packet.destination), packet.tx_cycle[0]);
+          else
+            seen = $sformatf("%s -", seen);
+          if (packet.delivered == 0 || packet.tx_cycle[0] != released[first].tx_cycle[0] + r - first)
+            wrong = 1'b1;
+        end
+        if (wrong)
+          fail($sformatf("accept: rx%0d (input %0d of column %0d) should take outputs%s one a cycle, took%s",
+                         released[first].source, scheduler_input(released[first].source),
+                         released[first].destination / 16, expected, seen));
+        accept_checks += last > first;
+        first = last + 1;
+      end
+      hold_credits(0);
+      wait_cycles(4);
+    end
+  endtask
+
+  // Every input of each column takes part once, owning three outputs at random or three neighbouring ones
+  task automatic accept_steps(bit neighbours);
+    int order[$];
+    int shuffled[2][PORTS];
+    int sources[2][ACCEPT_INPUTS];
+    foreach (shuffled[column]) begin
+      order.delete();
+      for (int port = 0; port < PORTS; port++)
+        order.push_back(port);
+      order.shuffle();
+      foreach (shuffled[column][k])
+        shuffled[column][k] = order[k];
+    end
+    for (int round = 0; round * ACCEPT_INPUTS < PORTS && errors == 0; round++) begin
+      foreach (sources[column, i])
+        sources[column][i] = shuffled[column][(round * ACCEPT_INPUTS + i) % PORTS];
+      accept_round(sources, neighbours);
+    end
+  endtask
+
+  function automatic void check_departures(Packet packets[$], string what);
+    foreach (packets[i]) begin
+      Packet packet = packets[i];
+      if (packet.delivered > 0 && packet.tx_cycle[0] != packet.expected_tx)
+        fail({$sformatf("%s: rx%0d (input %0d) to tx%0d (output %0d of column %0d) on VC %0d ", what,
+                        packet.source, scheduler_input(packet.source), packet.destination,
+                        scheduler_output(packet.destination), packet.destination / 16, packet.vc),
+              $sformatf("in cycle %0d left in cycle %0d, expected %0d", packet.rx_cycle[0], packet.tx_cycle[0],
+                        packet.expected_tx)});
+    end
+    burst_packets += packets.size();
+  endfunction
+
+  // Up to three flits per input and column, at most two of one VC, which its row-buffer slots hold at once
+  task automatic arbitration_burst(int index);
+    Packet burst[$];
+    Packet column_packets[$];
+    int outputs[$];
+    int sources[$];
+    int load[PORTS];
+    int on_vc[VCS];
+    int start = now + 2;
+    int spread = $urandom_range(5);
+
+    case_packets.delete();
+    burst.delete();
+    for (int column = 0; column < 2; column++) begin
+      outputs.delete();
+      sources.delete();
+      load = '{default: 0};
+      repeat ($urandom_range(2, 16)) begin
+        int port;
+        do
+          port = column * 16 + $urandom_range(15);
+        while (port inside {outputs});
+        outputs.push_back(port);
+      end
+      repeat ($urandom_range(2, PORTS))
+        sources.push_back(random_port_except(sources));
+
+      foreach (sources[i]) begin
+        on_vc = '{0, 0};
+        repeat ($urandom_range(1, 3)) begin
+          int vc = $urandom_range(1);
+          int destination = outputs[$urandom_range(outputs.size() - 1)];
+          if (on_vc[vc] == 2)
+            vc = 1 - vc;
+          if (load[destination] < BURST_OUTPUT_LOAD) begin
+            on_vc[vc]++;
+            load[destination]++;
+            burst.push_back(schedule_packet(sources[i], destination, vc, 1, start + $urandom_range(spread)));
+          end
+        end
+      end
+    end
+    wait_case(300, $sformatf("arbitration burst %0d", index));
+
+    for (int column = 0; column < 2; column++) begin
+      column_packets.delete();
+      foreach (burst[i])
+        if (burst[i].destination / 16 == column)
+          column_packets.push_back(burst[i]);
+      columns[column].predict(column_packets);
+    end
+    check_departures(burst, $sformatf("burst %0d", index));
+    wait_cycles(12);
+  endtask
+
+  // Iteration 2 of every output of both columns is made to grant every input once through each half of its
+  // round-robin search: at or after the iteration-2 pointer, and wrapped round below it. A second input placed
+  // after the winner and before that pointer, where there is room, must lose. It also takes the iteration-1 pick,
+  // so its commit sets the grant pointer for the next round, and it is chosen to bring the pointer where the
+  // cases still missing need it. All heads of a column arrive in one cycle.
+  bit swept[2][16][32][2];
+  int sweep_rounds;
+
+  function automatic int sweep_loser(int column, int o, int winner, int pointer, ref bit used[32]);
+    int arc[$];
+    int wanted[$];
+    int lowest = 32;
+    int highest = -1;
+    for (int n = 0; n < 32; n++) begin
+      if (!swept[column][o][n][1] && n < lowest)
+        lowest = n;
+      if (!swept[column][o][n][0] && n > highest)
+        highest = n;
+    end
+    for (int n = (winner + 1) % 32; n != pointer && n != winner; n = (n + 1) % 32)
+      if (!used[n]) begin
+        int next_pointer = (n + 17) % 32;
+        arc.push_back(n);
+        if (lowest < 32 ? next_pointer <= lowest : next_pointer > highest)
+          wanted.push_back(n);
+      end
+    if (wanted.size() > 0)
+      return wanted[$urandom_range(wanted.size() - 1)];
+    if (arc.size() > 0)
+      return arc[$urandom_range(arc.size() - 1)];
+    return -1;
+  endfunction
+
+  function automatic bit missing_at(int column, int o);
+    foreach (swept[column][o][n, half])
+      if (!swept[column][o][n][half])
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  task automatic second_iteration_sweep(int rounds);
+    Packet burst[$];
+    Packet column_packets[$];
+    int outputs[$];
+    int choices[$];
+    bit used[32];
+    int missing;
+
+    // input 31 is never below the pointer
+    foreach (swept[column, o, n, half])
+      swept[column][o][n][half] = n == 31 && half == 0;
+
+    for (int round = 0; round < rounds && errors == 0; round++) begin
+      int start = now + 2;
+      case_packets.delete();
+      burst.delete();
+      for (int column = 0; column < 2; column++) begin
+        used = '{default: 1'b0};
+        outputs.delete();
+        for (int o = 0; o < 16; o++)
+          outputs.push_back(o);
+        outputs.shuffle();
+        foreach (outputs[k]) begin
+          int o = outputs[k];
+          int pointer = (columns[column].grant_pointer[o] + 16) % 32;
+          int winner;
+          int loser;
+          // with nothing left to find from this pointer, a pair only moves the pointer on
+          choices.delete();
+          for (int n = 0; n < 32; n++)
+            if (!used[n] && !swept[column][o][n][n >= pointer])
+              choices.push_back(n);
+          if (choices.size() == 0 && missing_at(column, o))
+            for (int n = 0; n < 32; n++)
+              if (!used[n])
+                choices.push_back(n);
+          if (choices.size() == 0)
+            continue;
+          winner = choices[$urandom_range(choices.size() - 1)];
+          used[winner] = 1'b1;
+          swept[column][o][winner][winner >= pointer] = 1'b1;
+          burst.push_back(schedule_packet(input_port(winner), output_port(column, o), $urandom_range(1), 1,
+                                          start + column));
+          loser = sweep_loser(column, o, winner, pointer, used);
+          if (loser >= 0) begin
+            used[loser] = 1'b1;
+            burst.push_back(schedule_packet(input_port(loser), output_port(column, o), $urandom_range(1), 1,
+                                            start + column));
+          end
+        end
+      end
+      if (burst.size() == 0)
+        break;
+      wait_case(300, $sformatf("iteration-2 sweep round %0d", round));
+
+      for (int column = 0; column < 2; column++) begin
+        column_packets.delete();
+        foreach (burst[i])
+          if (burst[i].destination / 16 == column)
+            column_packets.push_back(burst[i]);
+        columns[column].predict(column_packets);
+      end
+      check_departures(burst, $sformatf("sweep %0d", round));
+      sweep_rounds++;
+      wait_cycles(12);
+    end
+
+    missing = 0;
+    foreach (swept[column, o, n, half])
+      missing += !swept[column][o][n][half];
+    $display("FIGURE sweep_cases_missing %0d", missing);
+  endtask
+
+  task automatic run_arbitration();
+    int bursts = 60;
+    void'($value$plusargs("bursts=%d", bursts));
+    accept_checks = 0;
+    burst_packets = 0;
+    sweep_rounds = 0;
+    foreach (columns[c])
+      columns[c] = new();
+
+    // pointers left anywhere by traffic, then cleared by a reset in mid-traffic
+    for (int round = 0; round < 2 && errors == 0; round++) begin
+      uniform_traffic(1'b1, 1'b1, 100);
+      wait_cycles($urandom_range(100, 300));
+      stop_traffic();
+      hold_credits(0);
+      pulse_reset(3);
+      foreach (columns[c])
+        columns[c].reset();
+      accept_steps(1'(round));
+
+      hold_credits(-1);
+      wait_cycles(30);
+      if (round == 1)
+        second_iteration_sweep(160);
+      for (int i = 0; i < bursts && errors == 0; i++)
+        arbitration_burst(i);
+    end
+    $display("FIGURE accept_checks %0d", accept_checks);
+    $display("FIGURE sweep_rounds %0d", sweep_rounds);
+    $display("FIGURE arbitration_packets %0d", burst_packets);
     drain(600);
   endtask
 
@@ -1257,16 +1635,22 @@ module xbar_tb;
       fail($sformatf("tx%0d: packets still open 300 cycles after the output was disabled", destination));
     wait_cycles(30);
 
-    // credits kept exact across the disable
+    // Credits kept exact across the disable. Once the plane has spent what the downstream gave, a packet for the
+    // output must wait, because a drained flit takes no credit.
     set_enables(port_enable_model | (32'(1) << destination));
     for (int vc = 0; vc < VCS; vc++)
       dry_output(destination, vc);
+    case_packets.delete();
+    for (int vc = 0; vc < VCS; vc++)
+      void'(schedule_packet(random_port_except(taken), destination, vc, 1, now));
+    wait_cycles(30);
     foreach (budget[v])
       egress[destination].set_budget(v, budget[v], 0);
+    wait_case(100, "packet after the drain");
   endtask
 
   task automatic run_drain();
-    int cases = 80;
+    int cases = 160;
     void'($value$plusargs("cases=%d", cases));
 
     // a packet on each VC from every input right after reset
@@ -1277,7 +1661,7 @@ module xbar_tb;
     wait_case(600, "first packets after reset");
 
     for (int i = 0; i < cases && errors == 0; i++)
-      drain_case($urandom_range(2, 4));
+      drain_case($urandom_range(2, 6));
     $display("FIGURE drain_cases %0d", cases);
     drain(600);
   endtask
@@ -1351,6 +1735,7 @@ module xbar_tb;
       "credit_edge": run_races(3, 1, 1'b0, "credit_edge_cases");
       "fairness": run_fairness();
       "drain": run_drain();
+      "arbitration": run_arbitration();
       default: fail($sformatf("unknown run %s", test));
     endcase
 

@@ -37,6 +37,44 @@ package xbar_tb_pkg;
                      flit[41], flit[40], flit[39], flit[38:32], flit[31:0]);
   endfunction
 
+  // Scheduler numbering. Tile k sits in row k[0]^k[1] and column k[1], and tiles 1 and 3 run their ports
+  // backwards. A port is scheduler input {row, column of its tile, j} in both columns, and output {row, j} in the
+  // column of its tile.
+  function automatic int local_port(int port);
+    int tile = port / 8;
+    return tile % 2 == 1 ? 7 - port % 8 : port % 8;
+  endfunction
+
+  function automatic int tile_row(int port);
+    int tile = port / 8;
+    return (tile % 2) ^ (tile / 2);
+  endfunction
+
+  function automatic int scheduler_input(int port);
+    return tile_row(port) * 16 + (port / 16) * 8 + local_port(port);
+  endfunction
+
+  function automatic int scheduler_output(int port);
+    return tile_row(port) * 8 + local_port(port);
+  endfunction
+
+  // Tile at a row and column of the array
+  function automatic int tile_at(int row, int column);
+    return column == 0 ? row : 3 - row;
+  endfunction
+
+  function automatic int port_at(int tile, int local_number);
+    return 8 * tile + (tile % 2 == 1 ? 7 - local_number : local_number);
+  endfunction
+
+  function automatic int input_port(int input_number);
+    return port_at(tile_at(input_number / 16, (input_number / 8) % 2), input_number % 8);
+  endfunction
+
+  function automatic int output_port(int column, int output_number);
+    return port_at(tile_at(output_number / 8, column), output_number % 8);
+  endfunction
+
   class Packet;
     int source;
     int destination;
@@ -46,6 +84,7 @@ package xbar_tb_pkg;
     int rx_cycle[4];
     int tx_cycle[4];
     int earliest[4];
+    int expected_tx;
     int sent;
     int delivered;
     fate_t fate;
@@ -60,6 +99,7 @@ package xbar_tb_pkg;
       delivered = 0;
       fate = DELIVER;
       request = 0;
+      expected_tx = -1;
       foreach (flits[i]) begin
         flits[i] = '0;
         rx_cycle[i] = 0;
@@ -107,6 +147,172 @@ package xbar_tb_pkg;
 
     function bit agrees(int index, flit_t flit);
       return ((flit ^ flits[index]) & masks[index]) == '0;
+    endfunction
+  endclass
+
+  // Reference of one column allocator for single-flit packets, with enough egress credits at every output.
+  // Iteration 1 of allocation a+1 and iteration 2 of allocation a run in one cycle on the same state. Iteration 2
+  // starts half way round from the pointers and skips the inputs and outputs that iteration 1 of its allocation
+  // picked. An iteration-1 pick holds its entry and commits at the end of the next cycle, unless iteration 2 took
+  // the same entry, and only that commit moves the pointers. A packet whose flit is on the rx pins in cycle t
+  // requests from cycle t + 4 when its ingress is otherwise idle, and leaves 4 cycles after its commit.
+  class ColumnModel;
+    localparam int INPUTS = 32;
+    localparam int OUTPUTS = 16;
+
+    int grant_pointer[OUTPUTS];
+    int accept_pointer[INPUTS];
+
+    function new();
+      reset();
+    endfunction
+
+    function void reset();
+      foreach (grant_pointer[o])
+        grant_pointer[o] = 0;
+      foreach (accept_pointer[n])
+        accept_pointer[n] = 0;
+    endfunction
+
+    function void predict(Packet packets[$]);
+      int count = packets.size();
+      int entry_input[] = new[count];
+      int entry_output[] = new[count];
+      int visible[] = new[count];
+      int state[] = new[count];
+      int first_pick[OUTPUTS];
+      bit first_input[INPUTS];
+      int second_pick[OUTPUTS];
+      int left = count;
+      int cycle;
+      int limit;
+
+      if (count == 0)
+        return;
+      cycle = packets[0].rx_cycle[0] + 4;
+      foreach (packets[e]) begin
+        entry_input[e] = scheduler_input(packets[e].source);
+        entry_output[e] = scheduler_output(packets[e].destination);
+        visible[e] = packets[e].rx_cycle[0] + 4;
+        state[e] = 0;
+        if (visible[e] < cycle)
+          cycle = visible[e];
+      end
+      foreach (first_pick[o]) begin
+        first_pick[o] = -1;
+        second_pick[o] = -1;
+      end
+      foreach (first_input[n])
+        first_input[n] = 1'b0;
+      limit = cycle + 20 * count + 100;
+
+      while ((left > 0 || pending(first_pick)) && cycle < limit) begin
+        int oldest[INPUTS][OUTPUTS][2];
+        int wanted[INPUTS][OUTPUTS];
+        int first_grant[OUTPUTS];
+        int second_grant[OUTPUTS];
+        int first_take[INPUTS];
+        int second_take[INPUTS];
+
+        // oldest live entry per input and output VC, VC 1 first
+        foreach (oldest[n, o, v])
+          oldest[n][o][v] = -1;
+        foreach (packets[e])
+          if (state[e] == 0 && visible[e] <= cycle) begin
+            int v = packets[e].vc;
+            int older = oldest[entry_input[e]][entry_output[e]][v];
+            if (older < 0)
+              oldest[entry_input[e]][entry_output[e]][v] = e;
+            else if (packets[e].rx_cycle[0] < packets[older].rx_cycle[0])
+              oldest[entry_input[e]][entry_output[e]][v] = e;
+          end
+        foreach (wanted[n, o])
+          wanted[n][o] = oldest[n][o][1] >= 0 ? oldest[n][o][1] : oldest[n][o][0];
+
+        // request, grant, accept
+        foreach (first_grant[o]) begin
+          first_grant[o] = -1;
+          second_grant[o] = -1;
+          for (int k = 0; k < INPUTS; k++) begin
+            int n = (grant_pointer[o] + k) % INPUTS;
+            if (wanted[n][o] >= 0) begin
+              first_grant[o] = n;
+              break;
+            end
+          end
+          if (first_pick[o] < 0)
+            for (int k = 0; k < INPUTS; k++) begin
+              int n = (grant_pointer[o] + INPUTS / 2 + k) % INPUTS;
+              if (wanted[n][o] >= 0 && !first_input[n]) begin
+                second_grant[o] = n;
+                break;
+              end
+            end
+        end
+        foreach (first_take[n]) begin
+          first_take[n] = -1;
+          second_take[n] = -1;
+          for (int k = 0; k < OUTPUTS; k++) begin
+            int o = (accept_pointer[n] + k) % OUTPUTS;
+            if (first_grant[o] == n) begin
+              first_take[n] = wanted[n][o];
+              break;
+            end
+          end
+          for (int k = 0; k < OUTPUTS; k++) begin
+            int o = (accept_pointer[n] + OUTPUTS / 2 + k) % OUTPUTS;
+            if (second_grant[o] == n) begin
+              second_take[n] = wanted[n][o];
+              break;
+            end
+          end
+        end
+
+        // end of the cycle: commits of the last cycle's iteration-1 picks, then this cycle's picks
+        foreach (first_pick[o]) begin
+          int e = first_pick[o];
+          int s = second_pick[o];
+          bit cancelled = 1'b0;
+          if (e >= 0 && s >= 0)
+            cancelled = entry_input[s] == entry_input[e] && packets[s].vc == packets[e].vc;
+          if (e >= 0 && !cancelled) begin
+            state[e] = 2;
+            left--;
+            packets[e].expected_tx = cycle + 4;
+            grant_pointer[o] = (entry_input[e] + 1) % INPUTS;
+            accept_pointer[entry_input[e]] = (o + 1) % OUTPUTS;
+          end
+        end
+        foreach (second_pick[o])
+          second_pick[o] = -1;
+        foreach (second_take[n])
+          if (second_take[n] >= 0) begin
+            int e = second_take[n];
+            state[e] = 2;
+            left--;
+            packets[e].expected_tx = cycle + 4;
+            second_pick[entry_output[e]] = e;
+          end
+        foreach (first_pick[o])
+          first_pick[o] = -1;
+        foreach (first_take[n]) begin
+          first_input[n] = first_take[n] >= 0;
+          if (first_take[n] >= 0) begin
+            int e = first_take[n];
+            if (state[e] == 0)
+              state[e] = 1;
+            first_pick[entry_output[e]] = e;
+          end
+        end
+        cycle++;
+      end
+    endfunction
+
+    function bit pending(int picks[OUTPUTS]);
+      foreach (picks[o])
+        if (picks[o] >= 0)
+          return 1;
+      return 0;
     endfunction
   endclass
 
@@ -254,6 +460,12 @@ package xbar_tb_pkg;
       if (packet.fate == DISCARD)
         fail($sformatf("tx%0d: packet from port %0d was sent while the port was disabled and must be discarded",
                        port, source));
+
+      // Heads granted by allocations that ran when the write took effect leave before its reply can, and a packet
+      // that has started must finish
+      if (state[port] == DISABLED && packet.delivered == 0)
+        fail($sformatf("tx%0d: head from port %0d after the reply to the write that disabled the output", port,
+                       source));
       if (packet.delivered == 0) begin
         if (open_packet[port][vc] != null)
           fail($sformatf("tx%0d: head from port %0d while VC %0d is held by a packet from port %0d", port, source,
@@ -420,6 +632,7 @@ package xbar_tb_pkg;
     int last_pulse[VCS];
     int limit[VCS];
     int opens[VCS];
+    int quota[VCS];
     bit started;
 
     function new(int port);
@@ -429,6 +642,7 @@ package xbar_tb_pkg;
         interval[v] = 1;
         limit[v] = EGRESS_CREDIT_MAX;
         opens[v] = 0;
+        quota[v] = -1;
       end
       delay = 1;
       clear();
@@ -465,14 +679,21 @@ package xbar_tb_pkg;
       opens[vc] = cycle;
     endfunction
 
+    // A quota of n lets exactly n more pulses out, and -1 lifts it
+    function void set_quota(int vc, int pulses);
+      quota[vc] = pulses;
+    endfunction
+
     function logic [1:0] pulses();
       logic [1:0] bits = '0;
       if (!started)
         return bits;
       foreach (due[v])
         if (due[v].size() > 0 && due[v][0] <= now && now - last_pulse[v] >= interval[v] && now >= opens[v] &&
-            held[v] < limit[v]) begin
+            held[v] < limit[v] && quota[v] != 0) begin
           void'(due[v].pop_front());
+          if (quota[v] > 0)
+            quota[v]--;
           held[v]++;
           last_pulse[v] = now;
           bits[v] = 1'b1;

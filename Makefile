@@ -60,18 +60,53 @@ build/%/8_scan_chains.odb: build/%/7_spares.odb flow/scan_chains.tcl flow/%/sett
 build/%/9_detail_place.odb: build/%/8_scan_chains.odb flow/detail_place.tcl $(COMMON) $(SDC)
 	$(call run,$*,flow/detail_place.tcl,9_detail_place)
 
+CLOCK = flow/clock.tcl
+
+build/%/10_cts.odb: build/%/9_detail_place.odb flow/cts.tcl $(CLOCK) $(COMMON) $(SDC)
+	$(call run,$*,flow/cts.tcl,10_cts)
+
+build/%/11_global_route.odb: build/%/10_cts.odb flow/global_route.tcl $(CLOCK) $(COMMON) $(SDC)
+	$(call run,$*,flow/global_route.tcl,11_global_route)
+
+build/%/12_detail_route.odb: build/%/11_global_route.odb flow/detail_route.tcl $(CLOCK) $(COMMON)
+	$(call run,$*,flow/detail_route.tcl,12_detail_route)
+
+build/%/13_final.odb: build/%/12_detail_route.odb flow/finish.tcl $(CLOCK) $(COMMON)
+	$(call run,$*,flow/finish.tcl,13_final)
+
+build/%/13_final.spef: build/%/13_final.odb flow/final_report.tcl $(CLOCK) $(COMMON) $(SDC)
+	$(call run,$*,flow/final_report.tcl,13_final_report)
+
+# GDS, merged with the kit's cell layouts by the flow's KLayout script. The DEF is copied
+# into the flow's results folder, because the layer file finds the LEFs relative to it.
+build/%/13_final.gds: build/%/13_final.odb
+	mkdir -p build/$*/orfs/results/asap7/$*/base build/$*/orfs/logs/asap7/$*/base
+	cp build/$*/13_final.def build/$*/orfs/results/asap7/$*/base/6_final.def
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	  DESIGN_CONFIG=$(CURDIR)/flow/$*/config.mk WORK_HOME=$(CURDIR)/build/$*/orfs do-gds \
+	  2>&1 | tee build/$*/logs/13_gds.log
+	cp build/$*/orfs/results/asap7/$*/base/6_final.gds $@
+
 runs/%_place.png: build/%/9_detail_place.odb flow/image.tcl
 	QT_QPA_PLATFORM=offscreen DATABASE=build/$*/9_detail_place.odb IMAGE=$@ $(OPENROAD) flow/image.tcl
 
 # Top level
 include flow/xbar_plane/plane.mk
 
+# Own checks and targets
+include flow/checks.mk
+include flow/targets.mk
+
 # Targets per level
 LEVELS = tile sched
 
 define level_targets
 .PHONY: synth-$(1) floorplan-$(1) pdn-$(1) place-$(1) image-$(1) check-floorplan-$(1) early-$(1)
+.PHONY: cts-$(1) route-$(1) final-$(1)
 synth-$(1): build/xbar_$(1)/1_synth.v
+cts-$(1): build/xbar_$(1)/10_cts.odb
+route-$(1): build/xbar_$(1)/12_detail_route.odb
+final-$(1): build/xbar_$(1)/13_final.odb build/xbar_$(1)/13_final.spef build/xbar_$(1)/13_final.gds
 floorplan-$(1): build/xbar_$(1)/2_floorplan.odb
 pdn-$(1): build/xbar_$(1)/4_pdn.odb
 place-$(1): build/xbar_$(1)/9_detail_place.odb runs/xbar_$(1)_place.png

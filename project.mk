@@ -14,3 +14,8 @@ model-perf:
 # Murphi model of the allocation pipeline, outside CI
 model:
 	$(MAKE) -C model/murphi model
+
+# Release: every level to GDS, full sign-off and the own checks, outside CI
+.PHONY: signoff
+signoff:
+	bash scripts/signoff_all.sh

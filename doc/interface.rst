@@ -71,11 +71,11 @@ The other pins are shared.
      - Test mode, 0 in functional operation; bypasses the reset synchronizer
    * - ``scan_in``
      - in
-     - 19
+     - 23
      - Scan chain inputs
    * - ``scan_out``
      - out
-     - 19
+     - 23
      - Scan chain outputs
 
 Every pin is sampled and driven on the rising edge of ``clk``. All outputs come straight from

@@ -430,13 +430,35 @@ in reset.
 Uncertainty is 35 ps for setup and 8 ps for hold in both modes. The OCV derate is 5% on cells and
 nets, early and late. The RAM has only a typical timing view, so its instances get 10%.
 
+Clock trees
+~~~~~~~~~~~
+
+Each partition builds its own tree after placement (``flow/cts.tcl``) from LVT buffers (BUFx4 to
+BUFx12), estimated on M5, whose resistance is about 40% of the platform's default for clock wires.
+The tree builder would put the RAMs on a tree of their own, and a RAM clock pin (25 fF) loads a leaf
+as much as 25 flops do. We therefore take the RAMs' ``wclk`` and ``rclk`` off the net before the
+tree is built and give each pin a BUFx12f of its own, fed from the tree two levels above the
+register leaf nearest to the RAM. On the tile that clocks the RAMs about 15 ps ahead of the flops
+around them at SS, where a RAM hung on a leaf came 45 to 85 ps late and every write pin needed about
+70 ps of hold delay at FF.
+
+The port budgets count from the mean clock arrival at the registers, so the constraints are read
+again once the tree is built, and setup and hold are then repaired at SS and FF together, with 8 ps
+of hold margin for the routed wires and for flat timing across the hierarchy. ``scan_en`` is held
+by case analysis in ``func``, so its net is buffered in the same stage with the case analysis
+lifted. The clock gates of the row buffer are sinks of the main tree, and their gated branches come
+out within the spread of the other registers.
+
+The top's tree is not built yet. It must be balanced to the partitions' clock pins, which carry
+the insertion delay of their routed views (about 300 ps at SS on the tile).
+
 DFT
 ---
 
 Scan is inserted by the project's own scripts: flops are swapped for scan flops after the
 floorplan, and stitched by location after global placement into chains of about 1,500 flops, each
-inside one partition. Each tile has 4 chains, the scheduler 2 and the top 1, which makes 19 chains
-on ``scan_in[18:0]`` and ``scan_out[18:0]``. The scan ports are declared in the RTL. Clock gates are
+inside one partition. Each tile has 5 chains of about 1,620 flops, the scheduler 2 and the top 1,
+which makes 23 chains on ``scan_in[22:0]`` and ``scan_out[22:0]``. The scan ports are declared in the RTL. Clock gates are
 ``ICGx1`` behind ``xbar_clock_gate``, with their test enable on ``scan_en``.
 
 Spare cells and the respin

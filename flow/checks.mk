@@ -38,7 +38,7 @@ scan-shift-bad:
 	  scripts/scan_shift.sh xbar_tile $(SCAN_DATABASE_xbar_tile) > $(CHECKS_HOME)/scan_bad_clock_gate.log 2>&1; then \
 	  echo "scan_shift.sh accepted a clock gate without its test enable"; exit 1; \
 	fi
-	grep -q '^scan_trace: .* scan flops on 4 chains' $(CHECKS_HOME)/scan_bad_clock_gate.log
+	grep -q '^scan_trace: .* scan flops on 5 chains' $(CHECKS_HOME)/scan_bad_clock_gate.log
 	grep -Eq '^chain [0-9]+: .*: FAIL$$' $(CHECKS_HOME)/scan_bad_clock_gate.log
 	grep -h -E '^(bad case|scan_trace: ERROR|chain [0-9]+: .*FAIL)' $(CHECKS_HOME)/scan_bad_link.log $(CHECKS_HOME)/scan_bad_clock_gate.log
 	echo "scan_shift.sh refused both bad cases"

@@ -114,7 +114,7 @@ module xbar_cfg (
         if (cfg_rvalid) next_state = REPLY_HEAD;
       end
       REPLY_HEAD: begin
-        if (cfgr_ready) next_state = command_write ? COLLECT : REPLY_TAIL;
+        if (cfgr_ready) next_state = state_t'(command_write ? COLLECT : REPLY_TAIL);
       end
       REPLY_TAIL: begin
         if (cfgr_ready) next_state = COLLECT;

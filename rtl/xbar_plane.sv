@@ -5,8 +5,8 @@ module xbar_plane (
   input  logic        rst_n,
   input  logic        scan_en,
   input  logic        scan_mode,
-  input  logic [18:0] scan_in,
-  output logic [18:0] scan_out,
+  input  logic [22:0] scan_in,
+  output logic [22:0] scan_out,
   input  logic        rx0_valid,
   input  logic [45:0] rx0_flit,
   output logic [1:0]  rx0_credit,
@@ -257,7 +257,7 @@ module xbar_plane (
   );
 
   // Top scan chain, stitched after placement
-  assign scan_out[18] = 1'b0;
+  assign scan_out[22] = 1'b0;
 
   // Port map
   // Tiles 1 and 3 are mirrored, so local port j of tile k is global port 8k+7-j there.
@@ -381,8 +381,8 @@ module xbar_plane (
     .tile_id      (2'd0),
     .cfg_divert   (1'b1),
     .scan_en      (scan_en),
-    .scan_in      (scan_in[4*0 +: 4]),
-    .scan_out     (scan_out[4*0 +: 4]),
+    .scan_in      (scan_in[5*0 +: 5]),
+    .scan_out     (scan_out[5*0 +: 5]),
     .rx_valid     (tile_rx_valid[0]),
     .rx_flit      (tile_rx_flit[0]),
     .rx_credit    (tile_rx_credit[0]),
@@ -431,8 +431,8 @@ module xbar_plane (
     .tile_id      (2'd1),
     .cfg_divert   (1'b0),
     .scan_en      (scan_en),
-    .scan_in      (scan_in[4*1 +: 4]),
-    .scan_out     (scan_out[4*1 +: 4]),
+    .scan_in      (scan_in[5*1 +: 5]),
+    .scan_out     (scan_out[5*1 +: 5]),
     .rx_valid     (tile_rx_valid[1]),
     .rx_flit      (tile_rx_flit[1]),
     .rx_credit    (tile_rx_credit[1]),
@@ -481,8 +481,8 @@ module xbar_plane (
     .tile_id      (2'd2),
     .cfg_divert   (1'b0),
     .scan_en      (scan_en),
-    .scan_in      (scan_in[4*2 +: 4]),
-    .scan_out     (scan_out[4*2 +: 4]),
+    .scan_in      (scan_in[5*2 +: 5]),
+    .scan_out     (scan_out[5*2 +: 5]),
     .rx_valid     (tile_rx_valid[2]),
     .rx_flit      (tile_rx_flit[2]),
     .rx_credit    (tile_rx_credit[2]),
@@ -531,8 +531,8 @@ module xbar_plane (
     .tile_id      (2'd3),
     .cfg_divert   (1'b0),
     .scan_en      (scan_en),
-    .scan_in      (scan_in[4*3 +: 4]),
-    .scan_out     (scan_out[4*3 +: 4]),
+    .scan_in      (scan_in[5*3 +: 5]),
+    .scan_out     (scan_out[5*3 +: 5]),
     .rx_valid     (tile_rx_valid[3]),
     .rx_flit      (tile_rx_flit[3]),
     .rx_credit    (tile_rx_credit[3]),
@@ -579,8 +579,8 @@ module xbar_plane (
     .clk         (clk),
     .rst_n       (sync_rst_n),
     .scan_en     (scan_en),
-    .scan_in     (scan_in[17:16]),
-    .scan_out    (scan_out[17:16]),
+    .scan_in     (scan_in[21:20]),
+    .scan_out    (scan_out[21:20]),
     .desc_valid0 (desc_valid[0]),
     .desc_col0   (desc_col[0]),
     .desc_vc0    (desc_vc[0]),

@@ -104,8 +104,9 @@ module xbar_sched #(
   logic        port_enable_write;
   logic        port_enable_read;
   logic [31:0] port_enable;
+  logic [31:0] port_enable_next;
 
-  logic [1:0][15:0]      out_enable;
+  logic [1:0][15:0]      out_enable_next;
   logic [1:0][31:0]      egress_credit;
   logic [1:0][31:0]      write_valid;
   logic [1:0][31:0]      write_vc;
@@ -215,6 +216,7 @@ module xbar_sched #(
 
   assign port_enable_write = bus_wr & (bus_addr == PORT_ENABLE_ADDR);
   assign port_enable_read = bus_rd & (bus_addr == PORT_ENABLE_ADDR);
+  assign port_enable_next = port_enable_write ? bus_wdata : port_enable;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -222,9 +224,7 @@ module xbar_sched #(
       cfg_rvalid <= 1'b0;
       cfg_rdata <= '0;
     end else begin
-      if (port_enable_write) begin
-        port_enable <= bus_wdata;
-      end
+      port_enable <= port_enable_next;
       cfg_rvalid <= port_enable_read;
       cfg_rdata <= port_enable_read ? port_enable : 32'd0;
     end
@@ -264,7 +264,8 @@ module xbar_sched #(
         assign egress_credit[COL][2*OUTPUT+v] = ecr_q[k][2*j+v];
       end
 
-      assign out_enable[COL][OUTPUT] = port_enable[PORT];
+      // The allocators work out the next cycle's readiness, so they see the next enables
+      assign out_enable_next[COL][OUTPUT] = port_enable_next[PORT];
     end
 
     for (genvar i = 0; i < 16; i++) begin : g_row_input
@@ -275,26 +276,28 @@ module xbar_sched #(
     end
   end
 
-  // Column allocators
+  // Column allocators. The grant enable comes in twice, so that the gating of the
+  // iteration-1 grants gets its own short fanout tree apart from the commit logic.
   for (genvar c = 0; c < 2; c++) begin : g_alloc
     xbar_sched_column #(
       .ROW_DEPTH(ROW_DEPTH)
     ) u_column (
-      .clk           (clk),
-      .reset_n       (reset_n),
-      .alloc_grant_en(alloc_grant_en),
-      .out_enable    (out_enable[c]),
-      .egress_credit (egress_credit[c]),
-      .write_valid   (write_valid[c]),
-      .write_vc      (write_vc[c]),
-      .write_head    (write_head[c]),
-      .write_tail    (write_tail[c]),
-      .write_out     (write_out[c]),
-      .write_slot    (write_slot[c]),
-      .grant_valid   (grant_valid[c]),
-      .grant_slot    (grant_slot[c]),
-      .grant_out     (grant_out[c]),
-      .grant_drop    (grant_drop[c])
+      .clk               (clk),
+      .reset_n           (reset_n),
+      .alloc_grant_en    (alloc_grant_en),
+      .iteration_grant_en(alloc_grant_en),
+      .out_enable_next   (out_enable_next[c]),
+      .egress_credit     (egress_credit[c]),
+      .write_valid       (write_valid[c]),
+      .write_vc          (write_vc[c]),
+      .write_head        (write_head[c]),
+      .write_tail        (write_tail[c]),
+      .write_out         (write_out[c]),
+      .write_slot        (write_slot[c]),
+      .grant_valid       (grant_valid[c]),
+      .grant_slot        (grant_slot[c]),
+      .grant_out         (grant_out[c]),
+      .grant_drop        (grant_drop[c])
     );
   end
 

@@ -2,19 +2,20 @@
 //
 // The column mirrors the row-buffer entries of its 32 inputs and keeps the egress
 // credits, owners and drain flags of its 16 outputs. Every cycle iteration 1 of
-// allocation a+1 and iteration 2 of allocation a run side by side on the
-// registered state. We work out once for both which oldest entries wait at which
-// output, so each iteration adds only its credit check and VC choice. Iteration
-// 1's picks show in the state of the next cycle at once, and there each pick is
-// either committed together with iteration 2 of the same allocation or cancelled
-// and withdrawn.
+// allocation a+1 and iteration 2 of allocation a run side by side on the registered
+// state, and each iteration-1 pick is committed or cancelled in the next cycle. The
+// oldest entries and the readiness of every output VC for the next cycle are worked
+// out at the end of the cycle from that cycle's picks and registered, so the requests
+// start from flops. Both iterations sit in this module rather than in blocks of their
+// own, so that synthesis sees the whole allocation loop from register to register.
 module xbar_sched_column #(
   parameter int ROW_DEPTH = 3
 ) (
   input  logic                 clk,
   input  logic                 reset_n,
   input  logic                 alloc_grant_en,
-  input  logic [15:0]          out_enable,
+  input  logic                 iteration_grant_en,
+  input  logic [15:0]          out_enable_next,
   input  logic [31:0]          egress_credit,
   input  logic [31:0]          write_valid,
   input  logic [31:0]          write_vc,
@@ -34,22 +35,22 @@ module xbar_sched_column #(
 
   // Row-buffer mirror
   logic [INPUTS-1:0][ROW_DEPTH-1:0]                entry_valid;
-  logic [INPUTS-1:0][ROW_DEPTH-1:0]                entry_granted;
+  logic [INPUTS-1:0][ROW_DEPTH-1:0]                entry_held;
   logic [INPUTS-1:0][ROW_DEPTH-1:0]                entry_vc;
   logic [INPUTS-1:0][ROW_DEPTH-1:0]                entry_head;
   logic [INPUTS-1:0][ROW_DEPTH-1:0]                entry_tail;
   logic [INPUTS-1:0][ROW_DEPTH-1:0][3:0]           entry_out;
   logic [INPUTS-1:0][ROW_DEPTH-1:0][ROW_DEPTH-1:0] entry_blocks;
-  logic [INPUTS-1:0][ROW_DEPTH-1:0][ROW_DEPTH-1:0] entry_same_out;
   logic [INPUTS-1:0][ROW_DEPTH-1:0][ROW_DEPTH-1:0] entry_lower;
 
-  // Output VC state, indexed by {output, vc}
+  // Output VC state, indexed by {output, vc}, as seen by this cycle's iterations
   logic [OUT_VCS-1:0][5:0] credit;
-  logic [OUT_VCS-1:0][3:0] credit_above;
-  logic [OUT_VCS-1:0]      owned_before;
-  logic [OUT_VCS-1:0]      drain_before;
   logic [OUT_VCS-1:0]      owned;
   logic [OUT_VCS-1:0]      drain;
+  logic [OUT_VCS-1:0]      drop_if_picked;
+  logic [OUT_VCS-1:0][1:0] ready_first_q;
+  logic [OUT_VCS-1:0][1:0] ready_second_q;
+  logic [OUTPUTS-1:0]      same_owner;
 
   logic [OUTPUTS-1:0][4:0] grant_pointer;
   logic [INPUTS-1:0][3:0]  accept_pointer;
@@ -70,34 +71,32 @@ module xbar_sched_column #(
   logic [OUTPUTS-1:0]      second_out_valid;
   logic [OUTPUTS-1:0][4:0] second_out_input;
   logic [OUTPUTS-1:0]      second_out_vc;
-  logic [OUTPUTS-1:0]      second_out_head;
-  logic [OUTPUTS-1:0]      second_out_tail;
   logic [OUTPUTS-1:0]      second_out_drop;
 
-  logic [INPUTS-1:0][ROW_DEPTH-1:0] live;
-  logic [INPUTS-1:0][ROW_DEPTH-1:0] oldest;
+  logic [INPUTS-1:0][ROW_DEPTH-1:0]              oldest;
   logic [INPUTS-1:0][ROW_DEPTH-1:0][OUTPUTS-1:0] entry_select;
-  logic [INPUTS-1:0][OUTPUTS-1:0][1:0] waiting;
-  logic [OUTPUTS-1:0][INPUTS-1:0] request_first;
-  logic [OUTPUTS-1:0][INPUTS-1:0] request_second;
-  logic [INPUTS-1:0][OUTPUTS-1:0] request_first_vc;
-  logic [INPUTS-1:0][OUTPUTS-1:0] request_second_vc;
 
-  logic [OUTPUTS-1:0]  out_disabled;
-  logic [OUT_VCS-1:0]  spend_pending;
-  logic [OUT_VCS-1:0]  spend_pending_second;
-  logic [OUT_VCS-1:0]  credit_first;
-  logic [OUT_VCS-1:0]  credit_second;
-  logic [OUT_VCS-1:0]  drop_if_picked;
-  logic [OUT_VCS-1:0]  ready_first;
-  logic [OUT_VCS-1:0]  ready_second;
+  // Inputs and results of the two iterations, iteration 1 at index 0
+  logic [1:0][OUTPUTS-1:0][INPUTS-1:0]                request;
+  logic [1:0][INPUTS-1:0][OUTPUTS-1:0]                request_vc;
+  logic [1:0][OUTPUTS-1:0][INPUTS-1:0]                grant_mask;
+  logic [1:0][OUTPUTS-1:0]                            grant_enable;
+  logic [1:0][INPUTS-1:0][3:0]                        pointer;
+  logic [1:0][INPUTS-1:0]                             match_in;
+  logic [1:0][INPUTS-1:0][3:0]                        match_out_index;
+  logic [1:0][INPUTS-1:0][1:0]                        match_slot;
+  logic [1:0][INPUTS-1:0][ROW_DEPTH-1:0]              pick;
+  logic [1:0][INPUTS-1:0]                             match_in_drop;
+  logic [1:0][OUTPUTS-1:0]                            match_out;
+  logic [1:0][OUTPUTS-1:0][4:0]                       match_input;
+  logic [1:0][OUTPUTS-1:0]                            match_vc;
+  logic [1:0][OUTPUTS-1:0]                            match_tail;
+  logic [1:0][OUTPUTS-1:0]                            match_drop;
 
   logic [OUTPUTS-1:0] same_entry;
-  logic [OUTPUTS-1:0] same_owner;
   logic [OUTPUTS-1:0] cancel_out;
   logic [OUTPUTS-1:0] commit_out;
   logic [OUTPUTS-1:0] undo_out;
-  logic [OUTPUTS-1:0] block_out;
   logic [INPUTS-1:0]  cancel_in;
   logic [INPUTS-1:0]  commit_in;
 
@@ -125,72 +124,19 @@ module xbar_sched_column #(
   logic [OUTPUTS-1:0]               second_match_tail;
   logic [OUTPUTS-1:0]               second_match_drop;
 
-  logic [OUTPUTS-1:0][4:0] second_grant_pointer;
-  logic [INPUTS-1:0][3:0]  second_accept_pointer;
-  logic [INPUTS-1:0]       second_take_in;
+  logic [INPUTS-1:0]  second_take_in;
   logic [OUTPUTS-1:0] second_take_out;
+  logic [OUTPUTS-1:0] same_owner_next;
 
-  // Oldest live entry per input and output VC
-  for (genvar n = 0; n < INPUTS; n++) begin : g_age
-    for (genvar s = 0; s < ROW_DEPTH; s++) begin : g_slot
-      logic [ROW_DEPTH-1:0] blocked_by;
-
-      assign live[n][s] = entry_valid[n][s] & ~entry_granted[n][s];
-
-      for (genvar t = 0; t < ROW_DEPTH; t++) begin : g_other
-        assign blocked_by[t] = (t != s) & entry_blocks[n][t][s] & live[n][t];
-      end
-
-      assign oldest[n][s] = live[n][s] & ~|blocked_by;
-    end
-  end
-
-  // Cancel and commit of the iteration-1 picks. Both iterations take the oldest entry
-  // of an input for an output VC, so the same input, output and VC means the same
-  // entry. Only a head that leaves its packet open claims the output VC.
-  for (genvar o = 0; o < OUTPUTS; o++) begin : g_cancel
-    assign same_entry[o] = first_out_valid[o] & second_out_valid[o] & (first_out_input[o] == second_out_input[o]) & (first_out_vc[o] == second_out_vc[o]);
-    assign same_owner[o] = first_out_valid[o] & first_out_head[o] & second_out_valid[o] & second_out_head[o] & ~second_out_tail[o] & (first_out_vc[o] == second_out_vc[o]);
-    assign cancel_out[o] = first_out_valid[o] & (same_entry[o] | same_owner[o] | ~alloc_grant_en);
-    assign commit_out[o] = first_out_valid[o] & ~cancel_out[o];
-    assign undo_out[o] = first_out_valid[o] & ~alloc_grant_en & ~same_entry[o] & ~same_owner[o];
-    assign block_out[o] = first_out_valid[o] & (same_owner[o] | ~alloc_grant_en);
-  end
-
-  for (genvar n = 0; n < INPUTS; n++) begin : g_commit
-    assign cancel_in[n] = first_in_valid[n] & cancel_out[first_in_out[n]];
-    assign commit_in[n] = first_in_valid[n] & ~cancel_in[n];
-  end
-
-  // Readiness of each output VC. The counter still holds the credits of the last
-  // cycle's picks, which are taken off when they commit, so the thresholds are
-  // raised by one for each pick in flight. The compares are registered with the
-  // counter. A body is not checked against the
-  // owner's input number, because it can only be the oldest entry once its own head
-  // has taken the VC. Iteration 1 leaves out the output of a withdrawn pick, because
-  // it already saw that pick in the state (the owner, and the next entry of the same
-  // input as the oldest).
-  assign out_disabled = ~out_enable;
-
-  for (genvar ov = 0; ov < OUT_VCS; ov++) begin : g_ready
-    localparam int O = ov / 2;
-    localparam logic V = 1'(ov % 2);
-
-    assign spend_pending[ov] = first_out_valid[O] & (first_out_vc[O] == V) & ~first_out_drop[O];
-    assign spend_pending_second[ov] = second_out_valid[O] & (second_out_vc[O] == V) & ~second_out_drop[O];
-
-    always_comb begin
-      case ({spend_pending[ov], spend_pending_second[ov]})
-        2'b00:   {credit_first[ov], credit_second[ov]} = {credit_above[ov][0], credit_above[ov][1]};
-        2'b11:   {credit_first[ov], credit_second[ov]} = {credit_above[ov][2], credit_above[ov][3]};
-        default: {credit_first[ov], credit_second[ov]} = {credit_above[ov][1], credit_above[ov][2]};
-      endcase
-    end
-
-    assign drop_if_picked[ov] = owned[ov] ? drain[ov] : out_disabled[O];
-    assign ready_first[ov] = (drop_if_picked[ov] | credit_first[ov]) & ~block_out[O];
-    assign ready_second[ov] = (drop_if_picked[ov] | credit_second[ov]) & ~first_out_valid[O];
-  end
+  logic [OUT_VCS-1:0][5:0] credit_next;
+  logic [OUT_VCS-1:0][3:0] credit_above;
+  logic [OUT_VCS-1:0]      owned_kept;
+  logic [OUT_VCS-1:0]      drain_kept;
+  logic [OUT_VCS-1:0]      owned_next;
+  logic [OUT_VCS-1:0]      drain_next;
+  logic [OUT_VCS-1:0]      drop_next;
+  logic [OUT_VCS-1:0][1:0] ready_first_next;
+  logic [OUT_VCS-1:0][1:0] ready_second_next;
 
   // Oldest entries by output
   for (genvar n = 0; n < INPUTS; n++) begin : g_select
@@ -199,148 +145,286 @@ module xbar_sched_column #(
     end
   end
 
-  // Requests per input and output. An input holds at most one oldest entry for an
-  // output VC, and it waits there when its head flag is the opposite of the owned
-  // bit. This is the same for both iterations, so only the credit check and the VC
-  // choice (VC 1 before VC 0) are made twice.
-  for (genvar n = 0; n < INPUTS; n++) begin : g_request
-    for (genvar o = 0; o < OUTPUTS; o++) begin : g_output
-      logic vc1_first;
-      logic vc1_second;
-
-      for (genvar v = 0; v < 2; v++) begin : g_vc
-        logic [ROW_DEPTH-1:0] head_here;
-        logic [ROW_DEPTH-1:0] body_here;
-
-        for (genvar s = 0; s < ROW_DEPTH; s++) begin : g_slot
-          assign head_here[s] = entry_select[n][s][o] & (entry_vc[n][s] == 1'(v)) & entry_head[n][s];
-          assign body_here[s] = entry_select[n][s][o] & (entry_vc[n][s] == 1'(v)) & ~entry_head[n][s];
-        end
-
-        assign waiting[n][o][v] = owned[2*o+v] ? |body_here : |head_here;
-      end
-
-      assign vc1_first = waiting[n][o][1] & ready_first[2*o+1];
-      assign vc1_second = waiting[n][o][1] & ready_second[2*o+1];
-
-      assign request_first[o][n] = vc1_first | (waiting[n][o][0] & ready_first[2*o]);
-      assign request_second[o][n] = (vc1_second | (waiting[n][o][0] & ready_second[2*o])) & ~first_in_valid[n];
-      assign request_first_vc[n][o] = vc1_first;
-      assign request_second_vc[n][o] = vc1_second;
-    end
-  end
-
-  // Tie-break order of an input's entries for the accept
+  // Order of two entries of an input by output, for the accept. Two entries that an
+  // input can accept at once never share an output.
   for (genvar n = 0; n < INPUTS; n++) begin : g_order
     for (genvar s = 0; s < ROW_DEPTH; s++) begin : g_slot
-      for (genvar t = 0; t < s; t++) begin : g_other
-        assign entry_lower[n][t][s] = entry_out[n][t] < entry_out[n][s];
-        assign entry_lower[n][s][t] = ~entry_lower[n][t][s] & ~entry_same_out[n][t][s];
+      for (genvar t = 0; t < ROW_DEPTH; t++) begin : g_other
+        if (t < s) begin : g_lower
+          assign entry_lower[n][t][s] = entry_out[n][t] < entry_out[n][s];
+        end else if (t > s) begin : g_upper
+          assign entry_lower[n][t][s] = ~entry_lower[n][s][t];
+        end else begin : g_self
+          assign entry_lower[n][t][s] = 1'b0;
+        end
       end
-
-      assign entry_lower[n][s][s] = 1'b0;
     end
   end
 
-  // Iteration 1 of allocation a+1
-  xbar_sched_iteration #(
-    .ROW_DEPTH(ROW_DEPTH)
-  ) u_first (
-    .request       (request_first),
-    .request_vc    (request_first_vc),
-    .entry_select  (entry_select),
-    .entry_out     (entry_out),
-    .entry_lower   (entry_lower),
-    .entry_vc      (entry_vc),
-    .entry_head    (entry_head),
-    .entry_tail    (entry_tail),
-    .drop_if_picked(drop_if_picked),
-    .grant_pointer (grant_pointer),
-    .accept_pointer(accept_pointer),
-    .in_match      (first_match_in),
-    .in_out        (first_match_out_index),
-    .in_slot       (first_match_slot),
-    .in_pick       (first_pick),
-    .in_drop       (first_match_in_drop),
-    .out_match     (first_match_out),
-    .out_input     (first_match_input),
-    .out_vc        (first_match_vc),
-    .out_head      (first_match_head),
-    .out_tail      (first_match_tail),
-    .out_drop      (first_match_drop)
-  );
+  // Cancel and commit of the iteration-1 picks. Both iterations take the oldest entry
+  // of an input for an output VC, so the same input, output and VC means the same
+  // entry. The second rule (a head of iteration 2 that leaves its packet open on the
+  // same output VC) was found at the end of the last cycle.
+  for (genvar o = 0; o < OUTPUTS; o++) begin : g_cancel
+    assign same_entry[o] = first_out_valid[o] & second_out_valid[o] & (first_out_input[o] == second_out_input[o]) & (first_out_vc[o] == second_out_vc[o]);
+    assign cancel_out[o] = first_out_valid[o] & (same_entry[o] | same_owner[o] | ~alloc_grant_en);
+    assign commit_out[o] = first_out_valid[o] & ~cancel_out[o];
+    assign undo_out[o] = first_out_valid[o] & ~alloc_grant_en & ~same_entry[o] & ~same_owner[o];
+  end
 
-  // Iteration 2 of allocation a starts half way round from the pointers. With the
-  // same pointers it would often pick what iteration 1 of allocation a+1 picks in
+  for (genvar n = 0; n < INPUTS; n++) begin : g_commit
+    assign cancel_in[n] = first_in_valid[n] & cancel_out[first_in_out[n]];
+    assign commit_in[n] = first_in_valid[n] & ~cancel_in[n];
+  end
+
+  // Requests. An input holds at most one oldest entry for an output VC. A head there
+  // may ask for the VC while it is free and a body while it is owned, and the
+  // registered readiness of the output VC already says which of the two may go and
+  // whether the credits, drain flag or disabled output allow it. VC 1 goes before VC 0.
+  for (genvar n = 0; n < INPUTS; n++) begin : g_request
+    for (genvar o = 0; o < OUTPUTS; o++) begin : g_output
+      logic [1:0][1:0] waiting;
+      logic [1:0]      first_vc;
+      logic [1:0]      second_vc;
+
+      for (genvar v = 0; v < 2; v++) begin : g_vc
+        for (genvar h = 0; h < 2; h++) begin : g_head
+          logic [ROW_DEPTH-1:0] here;
+
+          for (genvar s = 0; s < ROW_DEPTH; s++) begin : g_slot
+            assign here[s] = entry_select[n][s][o] & (entry_vc[n][s] == 1'(v)) & (entry_head[n][s] == 1'(h));
+          end
+
+          assign waiting[v][h] = |here;
+        end
+
+        assign first_vc[v] = |(waiting[v] & ready_first_q[2*o+v]);
+        assign second_vc[v] = |(waiting[v] & ready_second_q[2*o+v]);
+      end
+
+      assign request[0][o][n] = |first_vc;
+      assign request[1][o][n] = |second_vc & ~first_in_valid[n];
+      assign request_vc[0][n][o] = first_vc[1];
+      assign request_vc[1][n][o] = second_vc[1];
+    end
+  end
+
+  // Grant pointers as masks. Iteration 2 starts half way round from the pointers. With
+  // the same pointers it would often pick what iteration 1 of allocation a+1 picks in
   // the same cycle, and that pick would then be cancelled.
-  for (genvar o = 0; o < OUTPUTS; o++) begin : g_second_grant_pointer
-    assign second_grant_pointer[o] = grant_pointer[o] + 5'd16;
+  for (genvar o = 0; o < OUTPUTS; o++) begin : g_mask
+    for (genvar i = 0; i < INPUTS - 1; i++) begin : g_bit
+      assign grant_mask[0][o][i] = 5'(i) >= grant_pointer[o];
+    end
+
+    assign grant_mask[0][o][INPUTS-1] = 1'b1;
+
+    assign grant_mask[1][o] = grant_pointer[o][4] ? {16'hffff, grant_mask[0][o][31:16]} : {grant_mask[0][o][15:0], 16'h0000};
   end
 
-  for (genvar n = 0; n < INPUTS; n++) begin : g_second_accept_pointer
-    assign second_accept_pointer[n] = accept_pointer[n] + 4'd8;
+  // Iteration 1 grants nothing at the output of a pick withdrawn for a low grant
+  // enable, because it already saw that pick in the state. Gating the grants rather
+  // than the requests keeps the enable off the request path.
+  assign grant_enable[0] = ~(first_out_valid & {OUTPUTS{~iteration_grant_en}});
+  assign grant_enable[1] = '1;
+
+  // The accept of iteration 2 also starts half way round
+  for (genvar n = 0; n < INPUTS; n++) begin : g_accept_pointer_offset
+    assign pointer[0][n] = accept_pointer[n];
+    assign pointer[1][n] = accept_pointer[n] + 4'd8;
   end
 
-  xbar_sched_iteration #(
-    .ROW_DEPTH(ROW_DEPTH)
-  ) u_second (
-    .request       (request_second),
-    .request_vc    (request_second_vc),
-    .entry_select  (entry_select),
-    .entry_out     (entry_out),
-    .entry_lower   (entry_lower),
-    .entry_vc      (entry_vc),
-    .entry_head    (entry_head),
-    .entry_tail    (entry_tail),
-    .drop_if_picked(drop_if_picked),
-    .grant_pointer (second_grant_pointer),
-    .accept_pointer(second_accept_pointer),
-    .in_match      (second_match_in),
-    .in_out        (second_match_out_index),
-    .in_slot       (second_match_slot),
-    .in_pick       (second_pick),
-    .in_drop       (second_match_in_drop),
-    .out_match     (second_match_out),
-    .out_input     (second_match_input),
-    .out_vc        (second_match_vc),
-    .out_head      (second_match_head),
-    .out_tail      (second_match_tail),
-    .out_drop      (second_match_drop)
-  );
+  // Iterations. Each output grants one requesting input, the first at or after its
+  // grant pointer. A grant for an output belongs to the input's oldest entry there on
+  // the VC that the input asked for, so each input accepts among its own granted
+  // entries, the one whose output comes first at or after the accept pointer. The VC,
+  // drop flag and input number of an output's pick are read from the grant, and only
+  // the match and tail flags wait for the accept.
+  for (genvar it = 0; it < 2; it++) begin : g_iteration
+    logic [OUTPUTS-1:0][INPUTS-1:0] arbiter_grant;
+    logic [OUTPUTS-1:0][INPUTS-1:0] grant;
+    logic [OUTPUTS-1:0][INPUTS-1:0] accepted;
+    logic [INPUTS-1:0]              in_tail;
+
+    // Grant
+    for (genvar o = 0; o < OUTPUTS; o++) begin : g_grant
+      logic [INPUTS-1:0] asked_vc;
+
+      xbar_rr_arbiter #(
+        .WIDTH(INPUTS)
+      ) u_grant (
+        .request(request[it][o]),
+        .mask   (grant_mask[it][o]),
+        .grant  (arbiter_grant[o])
+      );
+
+      assign grant[o] = arbiter_grant[o] & {INPUTS{grant_enable[it][o]}};
+
+      for (genvar n = 0; n < INPUTS; n++) begin : g_input
+        assign asked_vc[n] = request_vc[it][n][o];
+      end
+
+      assign match_vc[it][o] = |(grant[o] & asked_vc);
+      assign match_drop[it][o] = match_vc[it][o] ? drop_if_picked[2*o+1] : drop_if_picked[2*o];
+
+      for (genvar b = 0; b < 5; b++) begin : g_index
+        logic [INPUTS-1:0] index_mask;
+
+        for (genvar n = 0; n < INPUTS; n++) begin : g_mask
+          assign index_mask[n] = ((n >> b) & 1) == 1;
+        end
+
+        assign match_input[it][o][b] = |(grant[o] & index_mask);
+      end
+    end
+
+    // Accept. The order of two entries depends only on their outputs and the pointer,
+    // so it is settled before the grants arrive.
+    for (genvar n = 0; n < INPUTS; n++) begin : g_accept
+      logic [OUTPUTS-1:0]   grant_here;
+      logic [ROW_DEPTH-1:0] granted;
+      logic [ROW_DEPTH-1:0] past_pointer;
+
+      for (genvar o = 0; o < OUTPUTS; o++) begin : g_output
+        assign grant_here[o] = grant[o][n];
+      end
+
+      for (genvar s = 0; s < ROW_DEPTH; s++) begin : g_slot
+        logic asked_vc;
+
+        assign asked_vc = |(entry_select[n][s] & request_vc[it][n]);
+        assign granted[s] = (entry_vc[n][s] == asked_vc) & |(entry_select[n][s] & grant_here);
+        assign past_pointer[s] = entry_out[n][s] >= pointer[it][n];
+      end
+
+      for (genvar s = 0; s < ROW_DEPTH; s++) begin : g_pick
+        logic [ROW_DEPTH-1:0] beaten;
+
+        for (genvar t = 0; t < ROW_DEPTH; t++) begin : g_other
+          if (t == s) begin : g_self
+            assign beaten[t] = 1'b0;
+          end else begin : g_pair
+            logic first;
+
+            assign first = (past_pointer[t] & ~past_pointer[s]) | ((past_pointer[t] == past_pointer[s]) & entry_lower[n][t][s]);
+            assign beaten[t] = granted[t] & first;
+          end
+        end
+
+        assign pick[it][n][s] = granted[s] & ~|beaten;
+      end
+
+      assign match_in[it][n] = |pick[it][n];
+      assign in_tail[n] = |(pick[it][n] & entry_tail[n]);
+
+      always_comb begin
+        match_slot[it][n] = '0;
+        match_out_index[it][n] = '0;
+        for (int s = 0; s < ROW_DEPTH; s++) begin
+          match_slot[it][n] = match_slot[it][n] | (pick[it][n][s] ? 2'(s) : 2'd0);
+          match_out_index[it][n] = match_out_index[it][n] | (pick[it][n][s] ? entry_out[n][s] : 4'd0);
+        end
+      end
+
+      for (genvar o = 0; o < OUTPUTS; o++) begin : g_accepted
+        logic [ROW_DEPTH-1:0] taken;
+
+        for (genvar s = 0; s < ROW_DEPTH; s++) begin : g_slot
+          assign taken[s] = pick[it][n][s] & entry_select[n][s][o];
+        end
+
+        assign accepted[o][n] = |taken;
+      end
+
+      always_comb begin
+        match_in_drop[it][n] = 1'b0;
+        for (int o = 0; o < OUTPUTS; o++) begin
+          match_in_drop[it][n] = match_in_drop[it][n] | (accepted[o][n] & match_drop[it][o]);
+        end
+      end
+    end
+
+    // Output side that waits for the accept
+    for (genvar o = 0; o < OUTPUTS; o++) begin : g_match
+      assign match_out[it][o] = |accepted[o];
+      assign match_tail[it][o] = |(accepted[o] & in_tail);
+    end
+  end
+
+  assign first_match_in = match_in[0];
+  assign first_match_out_index = match_out_index[0];
+  assign first_match_slot = match_slot[0];
+  assign first_pick = pick[0];
+  assign first_match_in_drop = match_in_drop[0];
+  assign first_match_out = match_out[0];
+  assign first_match_input = match_input[0];
+  assign first_match_vc = match_vc[0];
+  assign first_match_tail = match_tail[0];
+  assign first_match_drop = match_drop[0];
+
+  assign second_match_in = match_in[1];
+  assign second_match_out_index = match_out_index[1];
+  assign second_match_slot = match_slot[1];
+  assign second_pick = pick[1];
+  assign second_match_in_drop = match_in_drop[1];
+  assign second_match_out = match_out[1];
+  assign second_match_input = match_input[1];
+  assign second_match_vc = match_vc[1];
+  assign second_match_tail = match_tail[1];
+  assign second_match_drop = match_drop[1];
+
+  // A head is requested only where its output VC is free, a body only where it is owned
+  for (genvar o = 0; o < OUTPUTS; o++) begin : g_head
+    assign first_match_head[o] = first_match_vc[o] ? ~owned[2*o+1] : ~owned[2*o];
+    assign second_match_head[o] = second_match_vc[o] ? ~owned[2*o+1] : ~owned[2*o];
+
+    // A head of iteration 2 that leaves its packet open on the output VC of an
+    // iteration-1 head takes the VC, and the iteration-1 head will be cancelled
+    assign same_owner_next[o] = first_match_out[o] & first_match_head[o] & second_take_out[o] & second_match_head[o] & ~second_match_tail[o] & (first_match_vc[o] == second_match_vc[o]);
+  end
 
   assign second_take_in = second_match_in & {INPUTS{alloc_grant_en}};
   assign second_take_out = second_match_out & {OUTPUTS{alloc_grant_en}};
 
-  // Mirror entries
+  // Mirror entries. The oldest live entry of each input and output VC is worked out
+  // from the next state and registered.
   for (genvar n = 0; n < INPUTS; n++) begin : g_entry
+    logic [ROW_DEPTH-1:0]                valid_next;
+    logic [ROW_DEPTH-1:0]                held_next;
+    logic [ROW_DEPTH-1:0]                live_next;
+    logic [ROW_DEPTH-1:0][ROW_DEPTH-1:0] blocks_next;
+    logic [ROW_DEPTH-1:0]                write_here;
+    logic [ROW_DEPTH-1:0]                same_as_write;
+
     for (genvar s = 0; s < ROW_DEPTH; s++) begin : g_slot
-      logic write_here;
       logic remove;
       logic restore;
 
-      assign write_here = write_valid[n] & (write_slot[n] == 2'(s));
+      assign write_here[s] = write_valid[n] & (write_slot[n] == 2'(s));
+      assign same_as_write[s] = entry_valid[n][s] & (entry_out[n][s] == write_out[n]) & (entry_vc[n][s] == write_vc[n]);
       assign remove = (commit_in[n] & (first_in_slot[n] == 2'(s))) | (second_take_in[n] & second_pick[n][s]);
       assign restore = cancel_in[n] & (first_in_slot[n] == 2'(s));
 
-      always_ff @(posedge clk) begin
-        if (!reset_n) begin
-          entry_valid[n][s] <= 1'b0;
-          entry_granted[n][s] <= 1'b0;
-        end else if (write_here) begin
-          entry_valid[n][s] <= 1'b1;
-          entry_granted[n][s] <= 1'b0;
+      always_comb begin
+        valid_next[s] = entry_valid[n][s];
+        held_next[s] = entry_held[n][s];
+        if (write_here[s]) begin
+          valid_next[s] = 1'b1;
+          held_next[s] = 1'b0;
         end else if (remove) begin
-          entry_valid[n][s] <= 1'b0;
-          entry_granted[n][s] <= 1'b0;
+          valid_next[s] = 1'b0;
+          held_next[s] = 1'b0;
         end else if (first_pick[n][s]) begin
-          entry_granted[n][s] <= 1'b1;
+          held_next[s] = 1'b1;
         end else if (restore) begin
-          entry_granted[n][s] <= 1'b0;
+          held_next[s] = 1'b0;
         end
       end
 
+      assign live_next[s] = valid_next[s] & ~held_next[s];
+
       always_ff @(posedge clk) begin
-        if (write_here) begin
+        if (write_here[s]) begin
           entry_vc[n][s] <= write_vc[n];
           entry_head[n][s] <= write_head[n];
           entry_tail[n][s] <= write_tail[n];
@@ -349,102 +433,126 @@ module xbar_sched_column #(
       end
 
       // A new entry is the youngest of its input, and every valid entry for the same
-      // output VC blocks it. Pairs on one output are kept for the VC choice.
+      // output VC blocks it
       for (genvar t = 0; t < ROW_DEPTH; t++) begin : g_other
         if (t == s) begin : g_self
-          assign entry_blocks[n][t][s] = 1'b0;
-          assign entry_same_out[n][t][s] = 1'b0;
+          assign blocks_next[t][s] = 1'b0;
         end else begin : g_pair
-          always_ff @(posedge clk) begin
-            if (write_here) begin
-              entry_blocks[n][t][s] <= entry_valid[n][t] & (entry_out[n][t] == write_out[n]) & (entry_vc[n][t] == write_vc[n]);
-            end else if (write_valid[n] && write_slot[n] == 2'(t)) begin
-              entry_blocks[n][t][s] <= 1'b0;
-            end
-          end
-
-          if (t < s) begin : g_lower
-            always_ff @(posedge clk) begin
-              if (write_here) begin
-                entry_same_out[n][t][s] <= entry_out[n][t] == write_out[n];
-              end else if (write_valid[n] && write_slot[n] == 2'(t)) begin
-                entry_same_out[n][t][s] <= entry_out[n][s] == write_out[n];
-              end
-            end
-          end else begin : g_upper
-            assign entry_same_out[n][t][s] = entry_same_out[n][s][t];
-          end
+          assign blocks_next[t][s] = write_here[s] ? same_as_write[t] : (write_here[t] ? 1'b0 : entry_blocks[n][t][s]);
         end
+      end
+    end
+
+    for (genvar s = 0; s < ROW_DEPTH; s++) begin : g_state
+      logic [ROW_DEPTH-1:0] blocked_by;
+
+      for (genvar t = 0; t < ROW_DEPTH; t++) begin : g_other
+        assign blocked_by[t] = blocks_next[t][s] & live_next[t];
+      end
+
+      always_ff @(posedge clk) begin
+        if (!reset_n) begin
+          entry_valid[n][s] <= 1'b0;
+          entry_held[n][s] <= 1'b0;
+          oldest[n][s] <= 1'b0;
+        end else begin
+          entry_valid[n][s] <= valid_next[s];
+          entry_held[n][s] <= held_next[s];
+          oldest[n][s] <= live_next[s] & ~|blocked_by;
+        end
+      end
+
+      always_ff @(posedge clk) begin
+        entry_blocks[n][s] <= blocks_next[s];
       end
     end
   end
 
-  // Egress credits, owners and drain flags. Both take the last cycle's picks from
-  // the pick registers, so their updates stay off the allocation path. The counter
-  // takes a pick's credit when the pick commits, and a cancelled pick has nothing
-  // to return. The owner registers hold the state before those picks, and the
-  // picks are laid over them on the way to the requests.
+  // Egress credits, owners, drain flags and readiness. The counter takes a pick's
+  // credit when the pick commits, and a cancelled pick has nothing to return. Owners
+  // and drain flags hold the last cycle's picks already, and a pick withdrawn for a
+  // low grant enable is taken out again before this cycle's picks are laid over them.
   for (genvar ov = 0; ov < OUT_VCS; ov++) begin : g_out_vc
     localparam int O = ov / 2;
     localparam logic V = 1'(ov % 2);
 
     logic       spend;
+    logic       spend_second;
     logic [6:0] credit_sum;
-    logic [5:0] credit_next;
-    logic       first_sets;
-    logic       second_sets;
-    logic       owned_next;
-    logic       drain_next;
+    logic       first_here;
+    logic       second_here;
+    logic       owned_first;
+    logic       drain_first;
+    logic       first_spends;
+    logic       second_spends;
+    logic       credit_first;
+    logic       credit_second;
 
-    assign spend = spend_pending[ov] & ~cancel_out[O];
-    assign credit_sum = 7'(credit[ov]) + 7'(egress_credit[ov]) - 7'(spend) - 7'(spend_pending_second[ov]);
-    assign credit_next = (credit_sum > 7'd63) ? 6'd63 : credit_sum[5:0];
+    // Counter
+    assign spend = first_out_valid[O] & (first_out_vc[O] == V) & ~first_out_drop[O] & ~cancel_out[O];
+    assign spend_second = second_out_valid[O] & (second_out_vc[O] == V) & ~second_out_drop[O];
+    assign credit_sum = 7'(credit[ov]) + 7'(egress_credit[ov]) - 7'(spend) - 7'(spend_second);
+    assign credit_next[ov] = (credit_sum > 7'd63) ? 6'd63 : credit_sum[5:0];
+    assign credit_above[ov] = {credit_next[ov] > 6'd3, credit_next[ov] > 6'd2, credit_next[ov] > 6'd1, credit_next[ov] > 6'd0};
 
-    // Iteration 2 is laid last, so that it wins over a pick that will be cancelled
-    assign first_sets = first_out_valid[O] & (first_out_vc[O] == V) & (first_out_head[O] | first_out_tail[O]);
-    assign second_sets = second_out_valid[O] & (second_out_vc[O] == V) & (second_out_head[O] ^ second_out_tail[O]);
-
+    // Withdrawn pick
     always_comb begin
-      owned[ov] = owned_before[ov];
-      drain[ov] = drain_before[ov];
-      if (second_sets) begin
-        owned[ov] = second_out_head[O];
-        drain[ov] = second_out_head[O] & second_out_drop[O];
-      end else if (first_sets) begin
-        owned[ov] = first_out_head[O] & ~first_out_tail[O];
-        drain[ov] = first_out_head[O] & ~first_out_tail[O] & first_out_drop[O];
-      end
-    end
-
-    always_comb begin
-      owned_next = owned[ov];
-      drain_next = drain[ov];
+      owned_kept[ov] = owned[ov];
+      drain_kept[ov] = drain[ov];
       if (undo_out[O] && first_out_vc[O] == V) begin
         if (first_out_head[O] && !first_out_tail[O]) begin
-          owned_next = 1'b0;
-          drain_next = 1'b0;
+          owned_kept[ov] = 1'b0;
+          drain_kept[ov] = 1'b0;
         end
         if (!first_out_head[O] && first_out_tail[O]) begin
-          owned_next = 1'b1;
-          drain_next = first_out_drop[O];
+          owned_kept[ov] = 1'b1;
+          drain_kept[ov] = first_out_drop[O];
         end
       end
     end
+
+    // This cycle's picks, iteration 2 laid last. A pick leaves the VC owned unless it
+    // is a tail, since a body is only picked while its VC is owned. A single-flit head
+    // of iteration 2 leaves the VC as it was.
+    assign first_here = first_match_out[O] & (first_match_vc[O] == V);
+    assign second_here = second_take_out[O] & (second_match_vc[O] == V);
+    assign owned_first = first_here ? ~first_match_tail[O] : owned_kept[ov];
+    assign drain_first = first_here ? ~first_match_tail[O] & first_match_drop[O] : drain_kept[ov];
+    assign owned_next[ov] = (second_here & ~second_match_tail[O]) | (owned_first & ~(second_here & second_match_tail[O] & ~second_match_head[O]));
+    assign drain_next[ov] = second_here ? (second_match_tail[O] ? second_match_head[O] & drain_first : second_match_drop[O]) : drain_first;
+    assign drop_next[ov] = owned_next[ov] ? drain_next[ov] : ~out_enable_next[O];
+
+    // Readiness of the next cycle for a head (VC free) and for a body (VC owned). The
+    // credits of this cycle's picks count as spent.
+    assign first_spends = first_here & ~first_match_drop[O];
+    assign second_spends = second_here & ~second_match_drop[O];
+    assign credit_first = credit_above[ov][2] | (credit_above[ov][1] & ~(first_spends & second_spends)) | (credit_above[ov][0] & ~first_spends & ~second_spends);
+    assign credit_second = credit_above[ov][3] | (credit_above[ov][2] & ~(first_spends & second_spends)) | (credit_above[ov][1] & ~first_spends & ~second_spends);
+
+    assign ready_first_next[ov][1] = ~owned_next[ov] & (~out_enable_next[O] | credit_first) & ~same_owner_next[O];
+    assign ready_first_next[ov][0] = owned_next[ov] & (drain_next[ov] | credit_first) & ~same_owner_next[O];
+    assign ready_second_next[ov][1] = ~owned_next[ov] & (~out_enable_next[O] | credit_second) & ~first_match_out[O];
+    assign ready_second_next[ov][0] = owned_next[ov] & (drain_next[ov] | credit_second) & ~first_match_out[O];
 
     always_ff @(posedge clk) begin
       if (!reset_n) begin
         credit[ov] <= '0;
-        credit_above[ov] <= '0;
-        owned_before[ov] <= 1'b0;
-        drain_before[ov] <= 1'b0;
+        owned[ov] <= 1'b0;
+        drain[ov] <= 1'b0;
+        drop_if_picked[ov] <= 1'b0;
+        ready_first_q[ov] <= '0;
+        ready_second_q[ov] <= '0;
       end else begin
-        credit[ov] <= credit_next;
-        credit_above[ov] <= {credit_next > 6'd3, credit_next > 6'd2, credit_next > 6'd1, credit_next > 6'd0};
-        owned_before[ov] <= owned_next;
-        drain_before[ov] <= drain_next;
+        credit[ov] <= credit_next[ov];
+        owned[ov] <= owned_next[ov];
+        drain[ov] <= drain_next[ov];
+        drop_if_picked[ov] <= drop_next[ov];
+        ready_first_q[ov] <= ready_first_next[ov];
+        ready_second_q[ov] <= ready_second_next[ov];
       end
     end
   end
+
 
   // Pointers move one past the match of a committed iteration-1 pick
   for (genvar o = 0; o < OUTPUTS; o++) begin : g_grant_pointer
@@ -473,10 +581,12 @@ module xbar_sched_column #(
       first_in_valid <= '0;
       first_out_valid <= '0;
       second_out_valid <= '0;
+      same_owner <= '0;
     end else begin
       first_in_valid <= first_match_in;
       first_out_valid <= first_match_out;
       second_out_valid <= second_take_out;
+      same_owner <= same_owner_next;
     end
   end
 
@@ -491,8 +601,6 @@ module xbar_sched_column #(
     first_out_drop <= first_match_drop;
     second_out_input <= second_match_input;
     second_out_vc <= second_match_vc;
-    second_out_head <= second_match_head;
-    second_out_tail <= second_match_tail;
     second_out_drop <= second_match_drop;
   end
 

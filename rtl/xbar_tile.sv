@@ -12,8 +12,8 @@ module xbar_tile #(
   input  logic [1:0]   tile_id,
   input  logic         cfg_divert,
   input  logic         scan_en,
-  input  logic [3:0]   scan_in,
-  output logic [3:0]   scan_out,
+  input  logic [4:0]   scan_in,
+  output logic [4:0]   scan_out,
 
   input  logic [7:0]   rx_valid,
   input  logic [367:0] rx_flit,
@@ -276,6 +276,6 @@ module xbar_tile #(
   logic unused_inputs;
 
   assign unused_inputs = ^{cfg_rd, scan_in};
-  assign scan_out = 4'b0000;
+  assign scan_out = 5'b00000;
 
 endmodule

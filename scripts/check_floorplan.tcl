@@ -20,7 +20,7 @@ set targets {
   xbar_tile {
     start 0.46
     ceiling 0.65
-    chains 4
+    chains 5
     macro fakeregfile_32x46
     macros 8
     sides {

@@ -20,14 +20,14 @@ module xbar_tb;
   logic tx_valid[PORTS];
   flit_t tx_flit[PORTS];
   logic [1:0] tx_credit[PORTS];
-  logic [18:0] scan_out;
+  logic [22:0] scan_out;
 
   xbar_plane dut (
     .clk(clk),
     .rst_n(rst_n),
     .scan_en(1'b0),
     .scan_mode(1'b0),
-    .scan_in(19'd0),
+    .scan_in(23'd0),
     .scan_out(scan_out),
     .rx0_valid(rx_valid[0]),
     .rx0_flit(rx_flit[0]),

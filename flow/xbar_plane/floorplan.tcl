@@ -334,11 +334,11 @@ foreach pin $south {
 #
 # They share the north edge above the row channel, clock and reset in the middle.
 set north {}
-for {set chain 0} {$chain < 19} {incr chain} {
+for {set chain 0} {$chain < 23} {incr chain} {
   lappend north "scan_in\[$chain\]"
 }
 lappend north scan_en scan_mode clk rst_n
-for {set chain 0} {$chain < 19} {incr chain} {
+for {set chain 0} {$chain < 23} {incr chain} {
   lappend north "scan_out\[$chain\]"
 }
 set north_pitch 0.48

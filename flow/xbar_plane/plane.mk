@@ -22,7 +22,7 @@ VIEW_STAGE ?= 13_final
 view_spef = $(if $(filter 13_final,$(VIEW_STAGE)),build/$(1)/13_final.spef)
 
 define partition_views
-$(call views_of,$(1)) &: build/$(1)/$(VIEW_STAGE).odb flow/views.tcl constraints/$(1)_func.sdc
+$(call views_of,$(1)) &: build/$(1)/$(VIEW_STAGE).odb $(call view_spef,$(1)) flow/views.tcl constraints/$(1)_func.sdc
 	mkdir -p $(VIEWS)/$(1)/logs
 	for corner in $(VIEW_CORNERS); do \
 	  LEVEL=$(1) CORNER=$$$$corner DATABASE=build/$(1)/$(VIEW_STAGE).odb SPEF=$(call view_spef,$(1)) \

@@ -67,9 +67,11 @@ foreach ram $rams {
 # Port pins
 #
 # The die ports sit on the west edge, port 7 next to the column channel and port 0
-# furthest from it, one on every M6 track. Every pin on the two vertical edges is on M6,
+# furthest from it, on every other M6 track. Every pin on the two vertical edges is on M6,
 # because a tile mirrored about the x axis cannot keep both M4 and M6 pins on the top's
-# tracks, and M6 passes over the RAMs.
+# tracks, and M6 passes over the RAMs. With a pin on every track the 784 port nets and
+# their buffers overflowed global routing along the edge (4,382 of 4,675 overflows within
+# 10 um of it), so they are spread over twice the length, past the foot of the RAM stack.
 set port_pins {}
 for {set port 7} {$port >= 0} {incr port -1} {
   lappend port_pins {*}[bus_bits tx_credit 2 [expr {2 * $port}]]
@@ -79,7 +81,7 @@ for {set port 7} {$port >= 0} {incr port -1} {
   lappend port_pins {*}[bus_bits rx_flit 46 [expr {46 * $port}]]
   lappend port_pins "rx_valid\[$port\]"
 }
-set end [place_edge_pins $port_pins west M6 [expr {$margin + 0.5}] 0.064]
+set end [place_edge_pins $port_pins west M6 [expr {$margin + 0.5}] 0.128]
 puts [format "floorplan: port pins up to %.2f um, RAM stack from %.2f um" $end $stack_bottom]
 
 # Row-bus pins
@@ -135,7 +137,7 @@ for {set port 0} {$port < 8} {incr port} {
     {*}[bus_bits desc_slot 2 [expr {2 * $port}]] {*}[bus_bits ecr 2 [expr {2 * $port}]]
 }
 set control_pins [list cfg_wr cfg_rd {*}[bus_bits cfg_addr 8] {*}[bus_bits cfg_wdata 32] \
-  {*}[bus_bits scan_in 4] scan_en rst_n clk {*}[bus_bits tile_id 2] cfg_divert {*}[bus_bits scan_out 4]]
+  {*}[bus_bits scan_in 5] scan_en rst_n clk {*}[bus_bits tile_id 2] cfg_divert {*}[bus_bits scan_out 5]]
 set grant_pins {}
 for {set input 0} {$input < 16} {incr input} {
   lappend grant_pins "gnt_valid\[$input\]" {*}[bus_bits gnt_slot 2 [expr {2 * $input}]] \

@@ -15,4 +15,4 @@ set spare_pitch 26.0
 set spare_share 0.025
 
 # Scan
-set scan_chains 4
+set scan_chains 5

@@ -1,0 +1,18 @@
+# Detailed route, then antenna repair until clean or three rounds
+
+source flow/common.tcl
+open_stage 11_global_route
+
+set_routing_layers -signal M2-M6 -clock M4-M6
+set route_args [list -output_drc $build/reports/12_route_drc.rpt -verbose 1]
+
+detailed_route {*}$route_args
+
+set round 0
+while {[check_antennas -report_file $build/reports/12_antennas.rpt] > 0 && $round < 3} {
+  repair_antennas -iterations 3 -ratio_margin 10
+  detailed_route {*}$route_args
+  incr round
+}
+
+save_stage 12_detail_route

@@ -1,0 +1,41 @@
+# Fill, supplies and the final database, DEF and netlist of the routed partition
+
+set multi_corner 1
+set ::clock_tree_built 1
+source flow/common.tcl
+source flow/clock.tcl
+open_stage 12_detail_route
+set_propagated_clock [all_clocks]
+
+# Fillers and decaps
+set fillers {}
+foreach vt {L R SL} {
+  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fillers ${cell}_ASAP7_75t_$vt
+  }
+}
+filler_placement $fillers
+check_placement
+connect_supplies
+
+# Checks on the routed database
+check_antennas -report_file $build/reports/13_antennas.rpt
+set unrouted 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  if {[$net getWire] eq "NULL"} {
+    incr unrouted
+  }
+}
+puts "finish: $unrouted nets without wires"
+
+save_stage 13_final
+write_def $build/13_final.def
+set physical_only {}
+foreach vt {L R SL} {
+  foreach cell {TAPCELL FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend physical_only ${cell}_ASAP7_75t_$vt
+  }
+}
+write_verilog -remove_cells $physical_only $build/13_final.v

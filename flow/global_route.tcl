@@ -1,0 +1,49 @@
+# Global route, repair on routed parasitics, antenna repair
+
+set multi_corner 1
+set ::clock_tree_built 1
+source flow/common.tcl
+source flow/clock.tcl
+open_stage 10_cts
+set_propagated_clock [all_clocks]
+
+# Partition layers: signals M2 to M6, the clock tree from M4
+set_routing_layers -signal M2-M6 -clock M4-M6
+set_global_routing_layer_adjustment M2 0.20
+set_global_routing_layer_adjustment M3-M6 0.10
+
+# Overflow is left for the detailed router or for the next floorplan, and always reported
+global_route -congestion_iterations 30 -congestion_report_file $build/reports/11_congestion.rpt \
+  -allow_congestion -verbose
+
+# Repair on the routed wires
+estimate_parasitics -global_routing
+repair_design
+global_route -start_incremental
+connect_supplies
+detailed_placement
+global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/11_congestion_repair_design.rpt
+
+estimate_parasitics -global_routing
+if {$repair_setup} {
+  repair_timing -setup -repair_tns 100 -setup_margin 0
+}
+repair_timing -hold -hold_margin $hold_margin
+global_route -start_incremental
+connect_supplies
+detailed_placement
+global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/11_congestion_repair_timing.rpt
+
+estimate_parasitics -global_routing
+report_clock_latencies 11_global_route
+puts [format "SLVT share %.1f%%" [expr {100 * [slvt_share]}]]
+report_stage 11_global_route
+
+# Antennas
+#
+# The report above is made first, because estimate_parasitics -global_routing refused
+# to run after repair_antennas (EST-0005).
+repair_antennas -iterations 5 -ratio_margin 30
+check_placement
+check_antennas -report_file $build/reports/11_antennas.rpt
+save_stage 11_global_route

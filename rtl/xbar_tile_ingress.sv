@@ -225,11 +225,11 @@ module xbar_tile_ingress #(
   end
 
   // Row-buffer slots per column
-  logic [1:0] slot_allow [2];
-  logic [1:0] slot_free [2];
-  logic       launch_row;
-  logic       launch_column;
-  logic       launch_vc;
+  logic [4:0]      slot_credit_case [2];
+  logic [4:0][1:0] slot_allow_case [2];
+  logic [1:0]      slot_free [2];
+  logic [1:0]      slot_take;
+  logic            launch_vc;
 
   for (genvar slot_column = 0; slot_column < 2; slot_column++) begin : g_slots
     xbar_tile_slots #(
@@ -239,9 +239,10 @@ module xbar_tile_ingress #(
       .rst_n        (rst_n),
       .credit_valid (slot_credit_valid[slot_column]),
       .credit_slot  (slot_credit_slot[2*slot_column +: 2]),
-      .take         (launch_row && launch_column == 1'(slot_column)),
+      .take         (slot_take[slot_column]),
       .take_vc      (launch_vc),
-      .allow        (slot_allow[slot_column]),
+      .credit_case  (slot_credit_case[slot_column]),
+      .allow_case   (slot_allow_case[slot_column]),
       .free_slot    (slot_free[slot_column])
     );
   end
@@ -257,54 +258,131 @@ module xbar_tile_ingress #(
 
   assign reply_pending = divert && entry_used[{4'b1111, reply_read_pointer}];
 
-  // Launch requests
-  logic [SOURCES-1:0] request;
+  // Launch sources
+  // A source may launch when it is ready and its VC may take a slot in its column.
+  // The configuration queue feeds the engine and needs no slot.
+  localparam logic [SOURCES-1:0] NEEDS_SLOT  = 6'b101111;
+  localparam logic [SOURCES-1:0] SLOT_COLUMN = 6'b001100;
+  localparam logic [SOURCES-1:0] SOURCE_VC   = 6'b101010;
 
-  assign request[0] = queue_valid[0] && slot_allow[0][0];
-  assign request[1] = queue_valid[1] && slot_allow[0][1] && !reply_open;
-  assign request[2] = queue_valid[2] && slot_allow[1][0];
-  assign request[3] = queue_valid[3] && slot_allow[1][1];
-  assign request[CONFIG_QUEUE] = divert && queue_valid[CONFIG_QUEUE] && !config_launched && !cfgp_valid;
-  assign request[REPLY_QUEUE] = reply_pending && slot_allow[0][1] && !queue_open;
+  logic [SOURCES-1:0] ready;
+
+  assign ready[0] = queue_valid[0];
+  assign ready[1] = queue_valid[1] && !reply_open;
+  assign ready[2] = queue_valid[2];
+  assign ready[3] = queue_valid[3];
+  assign ready[CONFIG_QUEUE] = divert && queue_valid[CONFIG_QUEUE] && !config_launched && !cfgp_valid;
+  assign ready[REPLY_QUEUE] = reply_pending && !queue_open;
 
   // Round-robin launch arbiter
+  // Sources above the last winner go first, and on each side the lowest source wins.
+  // The slot allow bits depend on the row-buffer credit, which arrives late in the
+  // cycle. We therefore evaluate the arbiter from state for every credit case of each
+  // column, and the one-hot credit case of each column only selects at the end.
   logic [2:0]         last_source;
   logic [SOURCES-1:0] above_last;
-  logic [SOURCES-1:0] candidates;
+  logic [SOURCES-1:0] ahead [SOURCES];
+  logic [4:0]         pass [SOURCES][2];
   logic               launch_any;
 
   always_comb begin
     for (int source = 0; source < SOURCES; source++) begin
-      above_last[source] = request[source] && 3'(source) > last_source;
+      above_last[source] = 3'(source) > last_source;
     end
   end
 
-  assign candidates = (|above_last) ? above_last : request;
-  assign launch = candidates & (~candidates + SOURCES'(1));
-  assign launch_any = |request;
-  assign launch_row = launch_any && !launch[CONFIG_QUEUE];
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      last_source <= 3'd0;
-    end else begin
-      for (int source = 0; source < SOURCES; source++) begin
-        if (launch[source])
-          last_source <= 3'(source);
+  // Ready sources that stand ahead of each source
+  always_comb begin
+    for (int source = 0; source < SOURCES; source++) begin
+      for (int other = 0; other < SOURCES; other++) begin
+        ahead[source][other] = ready[other]
+                            && ((above_last[other] && !above_last[source])
+                             || (other < source && above_last[other] == above_last[source]));
       end
     end
   end
 
+  // A column passes a source in a credit case when no source ahead of it may take a
+  // slot there and, in the source's own column, the source itself may take one
+  always_comb begin
+    for (int source = 0; source < SOURCES; source++) begin
+      for (int slot_column = 0; slot_column < 2; slot_column++) begin
+        for (int case_index = 0; case_index < 5; case_index++) begin
+          pass[source][slot_column][case_index] = !NEEDS_SLOT[source]
+                                               || SLOT_COLUMN[source] != 1'(slot_column)
+                                               || slot_allow_case[slot_column][case_index][SOURCE_VC[source]];
+          for (int other = 0; other < SOURCES; other++) begin
+            if (ahead[source][other] && NEEDS_SLOT[other] && SLOT_COLUMN[other] == 1'(slot_column)
+             && slot_allow_case[slot_column][case_index][SOURCE_VC[other]])
+              pass[source][slot_column][case_index] = 1'b0;
+          end
+        end
+      end
+    end
+  end
+
+  for (genvar source = 0; source < SOURCES; source++) begin : g_launch
+    assign launch[source] = ready[source]
+                         && !(|(ahead[source] & ~NEEDS_SLOT))
+                         && |(pass[source][0] & slot_credit_case[0])
+                         && |(pass[source][1] & slot_credit_case[1]);
+  end
+
+  assign launch_any = |launch;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      last_source <= 3'd0;
+    else if (launch_any)
+      last_source <= {launch[CONFIG_QUEUE] || launch[REPLY_QUEUE],
+                      launch[2] || launch[3],
+                      launch[1] || launch[3] || launch[REPLY_QUEUE]};
+  end
+
+  // Head entry of every source
+  logic [4:0]         source_address [SOURCES];
+  logic [SOURCES-1:0] source_head;
+  logic [SOURCES-1:0] source_tail;
+  logic [3:0]         source_output [SOURCES];
+
+  assign source_address[0] = {1'b0, queue_head[0]};
+  assign source_address[1] = {1'b1, queue_head[1]};
+  assign source_address[2] = {1'b0, queue_head[2]};
+  assign source_address[3] = {1'b1, queue_head[3]};
+  assign source_address[CONFIG_QUEUE] = {1'b0, queue_head[CONFIG_QUEUE]};
+  assign source_address[REPLY_QUEUE] = {4'b1111, reply_read_pointer};
+
+  for (genvar source = 0; source < SOURCES; source++) begin : g_source
+    assign source_head[source] = entry_head[source_address[source]];
+    assign source_tail[source] = entry_tail[source_address[source]];
+    assign source_output[source] = entry_output[source_address[source]];
+  end
+
   // Launched entry
-  assign launch_address = ({1'b0, queue_head[0]} & {5{launch[0]}})
-                        | ({1'b1, queue_head[1]} & {5{launch[1]}})
-                        | ({1'b0, queue_head[2]} & {5{launch[2]}})
-                        | ({1'b1, queue_head[3]} & {5{launch[3]}})
-                        | ({1'b0, queue_head[CONFIG_QUEUE]} & {5{launch[CONFIG_QUEUE]}})
-                        | ({4'b1111, reply_read_pointer} & {5{launch[REPLY_QUEUE]}});
+  // In a cycle without a launch the address is 0, and the descriptor loads the
+  // metadata of entry 0 with desc_valid low.
+  logic       launch_head;
+  logic       launch_tail;
+  logic [3:0] launch_output;
+  logic       launch_column;
+
+  always_comb begin
+    launch_address = 5'd0;
+    launch_head = !launch_any && entry_head[0];
+    launch_tail = !launch_any && entry_tail[0];
+    launch_output = entry_output[0] & {4{!launch_any}};
+    for (int source = 0; source < SOURCES; source++) begin
+      launch_address = launch_address | (source_address[source] & {5{launch[source]}});
+      launch_head = launch_head || (launch[source] && source_head[source]);
+      launch_tail = launch_tail || (launch[source] && source_tail[source]);
+      launch_output = launch_output | (source_output[source] & {4{launch[source]}});
+    end
+  end
 
   assign launch_column = launch[2] || launch[3];
-  assign launch_vc = launch_address[4];
+  assign launch_vc = launch[1] || launch[3] || launch[REPLY_QUEUE];
+  assign slot_take[0] = launch[0] || launch[1] || launch[REPLY_QUEUE];
+  assign slot_take[1] = launch[2] || launch[3];
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -319,42 +397,59 @@ module xbar_tile_ingress #(
       reply_open <= 1'b0;
     end else begin
       if (divert && launch[1])
-        queue_open <= !entry_tail[launch_address];
+        queue_open <= !source_tail[1];
       if (launch[REPLY_QUEUE])
-        reply_open <= !entry_tail[launch_address];
+        reply_open <= !source_tail[REPLY_QUEUE];
     end
   end
 
   // Entry occupancy
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      entry_used <= 32'd0;
-    end else begin
-      if (write_enable)
-        entry_used[write_address] <= 1'b1;
-      if (launch_any)
-        entry_used[launch_address] <= 1'b0;
+  // An entry written and launched in the same cycle ends up free.
+  logic [31:0] entry_written;
+  logic [31:0] entry_launched;
+
+  always_comb begin
+    for (int entry = 0; entry < 32; entry++) begin
+      entry_written[entry] = write_enable && write_address == 5'(entry);
+      entry_launched[entry] = 1'b0;
+      for (int source = 0; source < SOURCES; source++) begin
+        entry_launched[entry] = entry_launched[entry]
+                             || (launch[source] && source_address[source] == 5'(entry));
+      end
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      entry_used <= 32'd0;
+    else
+      entry_used <= (entry_used | entry_written) & ~entry_launched;
   end
 
   // Credit return
   logic [4:0] owed [2];
   logic [1:0] credit_pulse;
 
+  logic [1:0] free_return;
+
+  // Reply entries are never advertised, so a launched reply returns no credit
+  assign free_return[0] = launch[0] || launch[2] || launch[CONFIG_QUEUE];
+  assign free_return[1] = launch[1] || launch[3];
+
   for (genvar vc = 0; vc < 2; vc++) begin : g_credit
-    logic discard_return;
-    logic free_return;
+    logic       discard_return;
+    logic [4:0] owed_kept;
 
     assign discard_return = port_valid && packet_discard && flit_vc == 1'(vc);
-    assign free_return = launch_any && !launch[REPLY_QUEUE] && launch_vc == 1'(vc);
     assign credit_pulse[vc] = owed[vc] != 5'd0 && input_enable && !hold_credits;
+    assign owed_kept = owed[vc] + 5'(discard_return) - 5'(credit_pulse[vc]);
 
     // Advertised entries after reset, two fewer on VC 1 of the configuration port
     always_ff @(posedge clk) begin
       if (!rst_n)
         owed[vc] <= (divert && vc == 1) ? 5'd14 : 5'd16;
       else
-        owed[vc] <= owed[vc] + 5'(discard_return) + 5'(free_return) - 5'(credit_pulse[vc]);
+        owed[vc] <= free_return[vc] ? owed_kept + 5'd1 : owed_kept;
     end
   end
 
@@ -371,7 +466,7 @@ module xbar_tile_ingress #(
       desc_valid <= 1'b0;
       config_launched <= 1'b0;
     end else begin
-      desc_valid <= launch_row;
+      desc_valid <= |slot_take;
       config_launched <= launch[CONFIG_QUEUE];
     end
   end
@@ -379,10 +474,10 @@ module xbar_tile_ingress #(
   always_ff @(posedge clk) begin
     desc_column <= launch_column;
     desc_vc <= launch_vc;
-    desc_head <= entry_head[launch_address];
-    desc_tail <= entry_tail[launch_address];
-    desc_output <= entry_output[launch_address];
-    desc_slot <= slot_free[launch_column];
+    desc_head <= launch_head;
+    desc_tail <= launch_tail;
+    desc_output <= launch_output;
+    desc_slot <= launch_column ? slot_free[1] : slot_free[0];
   end
 
   // Buffer RAM

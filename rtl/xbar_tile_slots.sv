@@ -2,19 +2,22 @@
 // A slot is taken at launch and freed by the scheduler's row-buffer credit, which
 // we use in the cycle it arrives. Either VC may take a slot only if the other VC
 // is then still left a slot, either a free one or one that it already holds, so
-// responses never wait behind requests for space in the row buffer.
+// responses never wait behind requests for space in the row buffer. The allow bits
+// are handed out for every case of the credit, so that the launch arbiter can
+// apply the credit last.
 
 module xbar_tile_slots #(
   parameter int ROW_DEPTH = 3
 ) (
-  input  logic       clk,
-  input  logic       rst_n,
-  input  logic       credit_valid,
-  input  logic [1:0] credit_slot,
-  input  logic       take,
-  input  logic       take_vc,
-  output logic [1:0] allow,
-  output logic [1:0] free_slot
+  input  logic            clk,
+  input  logic            rst_n,
+  input  logic            credit_valid,
+  input  logic [1:0]      credit_slot,
+  input  logic            take,
+  input  logic            take_vc,
+  output logic [4:0]      credit_case,
+  output logic [4:0][1:0] allow_case,
+  output logic [1:0]      free_slot
 );
 
   logic [ROW_DEPTH-1:0] busy;
@@ -24,7 +27,7 @@ module xbar_tile_slots #(
 
   // The credit arrives late from the scheduler, so we work out the outcome for
   // every slot it might free from our own state and let the credit pick one.
-  logic [1:0] allow_case [5];
+  // Case 4 stands for no credit.
   logic [1:0] free_case [5];
 
   for (genvar freed = 0; freed < 5; freed++) begin : g_case
@@ -62,17 +65,31 @@ module xbar_tile_slots #(
     end
   end
 
-  // Case 4 stands for no credit
-  logic [2:0] freed_slot;
+  // Credit as a one-hot select
+  logic [ROW_DEPTH-1:0] free_mask;
 
-  assign freed_slot = credit_valid ? {1'b0, credit_slot} : 3'd4;
-  assign allow = allow_case[freed_slot];
-  assign free_slot = free_case[freed_slot];
+  always_comb begin
+    for (int slot = 0; slot < 4; slot++) begin
+      credit_case[slot] = credit_valid && credit_slot == 2'(slot);
+    end
+    credit_case[4] = !credit_valid;
+  end
+
+  always_comb begin
+    free_slot = 2'd0;
+    free_mask = '0;
+    for (int case_index = 0; case_index < 5; case_index++) begin
+      free_slot = free_slot | (free_case[case_index] & {2{credit_case[case_index]}});
+      for (int slot = 0; slot < ROW_DEPTH; slot++) begin
+        free_mask[slot] = free_mask[slot] || (credit_case[case_index] && free_case[case_index] == 2'(slot));
+      end
+    end
+  end
 
   always_comb begin
     for (int slot = 0; slot < ROW_DEPTH; slot++) begin
-      busy_now[slot] = busy[slot] && !(credit_valid && credit_slot == 2'(slot));
-      take_mask[slot] = take && free_slot == 2'(slot);
+      busy_now[slot] = busy[slot] && !credit_case[slot];
+      take_mask[slot] = take && free_mask[slot];
     end
   end
 

@@ -22,4 +22,9 @@ define_pdn_grid -name ram -macro -cells fakeregfile_32x46 -halo {1.0 1.0 1.0 1.0
 add_pdn_connect -grid ram -layers {M4 M5}
 
 pdngen
+
+# No via stacks in the RAM access lanes
+source flow/ram_access.tcl
+clear_ram_access_lanes
+
 save_stage 4_pdn

@@ -39,6 +39,24 @@ if {[llength $rams] != 8} {
 }
 set column_x [list $margin [expr {$margin + $ram_width + $channel}]]
 set top [expr {$margin + $side}]
+# The RAM pins are 24 nm squares on M4 at the pin edge. Where an M5 track (offset 0.012,
+# pitch 0.048) crossed them, the router took them from above through the one M5 track at
+# the RAM's edge, which a column of pins 96 nm apart could not share (DRT-0255 on every RAM
+# of the second column). Each column is moved east until no M5 track crosses its pins, so
+# they are reached on M4 from the channel.
+proc clear_of_m5_tracks {x pin_offset} {
+  while {1} {
+    set left [expr {$x + $pin_offset}]
+    set track [expr {0.012 + ceil(($left - 0.012) / 0.048 - 1e-9) * 0.048}]
+    if {$track > $left + 0.024 + 1e-9} {
+      return $x
+    }
+    set x [expr {$x + 0.004}]
+  }
+}
+set column_x [list [clear_of_m5_tracks [lindex $column_x 0] [expr {$ram_width - 0.024}]] \
+  [clear_of_m5_tracks [lindex $column_x 1] 0.0]]
+
 foreach ram $rams {
   set port [lsearch -exact $rams $ram]
   set column [expr {$port / 4}]

@@ -256,6 +256,12 @@ module xbar_tb;
   logic [31:0] scratch_model;
   int drops_model;
 
+  // tx_credit pulses, kept for the allocator reference
+  bit pulse_logging;
+  int pulse_port[$];
+  int pulse_vc[$];
+  int pulse_cycle[$];
+
   // Cycle step
   // Inputs change and outputs are sampled on the falling edge, so that a netlist with a clock tree sees the same
   // cycles as the RTL. The step waits for the models because a random start value of clk can fall at time 0.
@@ -362,8 +368,16 @@ module xbar_tb;
           ingress[p].take_credit(vc);
     end
 
-    foreach (tx_credit[p])
+    foreach (tx_credit[p]) begin
       tx_credit[p] = egress[p].pulses();
+      if (pulse_logging)
+        for (int vc = 0; vc < VCS; vc++)
+          if (tx_credit[p][vc]) begin
+            pulse_port.push_back(p);
+            pulse_vc.push_back(vc);
+            pulse_cycle.push_back(now);
+          end
+    end
 
     if (check_first_transfer && now == reset_end_cycle + 1) begin
       check_first_transfer = 1'b0;
@@ -1213,8 +1227,10 @@ module xbar_tb;
   // of them and accepts one a cycle, in order from its accept pointer. Some entries stay behind from step to step,
   // so new entries land beside older ones in the row buffer.
   //
-  // Then, with enough credits everywhere, bursts of single-flit packets from many inputs to a few outputs of each
-  // column make both iterations arbitrate, and every departure cycle is compared with the reference.
+  // The iteration-2 accept rounds below come next, still with the credits held back. Then bursts of single-flit
+  // packets from many inputs to a few outputs of each column make both iterations arbitrate, first with one to
+  // four credits per output VC and then with enough credits everywhere, and every departure cycle is compared with
+  // the reference.
   localparam int ACCEPT_INPUTS = 5;
   localparam int ACCEPT_STEPS = 10;
   localparam int NEIGHBOUR_STEPS = 40;
@@ -1360,6 +1376,35 @@ module xbar_tb;
     end
   endtask
 
+  // Start the credit count of both references from what the downstreams gave. Every flit before has left, so
+  // the plane's counters hold exactly that once the last pulses arrive, which is before any new packet requests.
+  function automatic void capture_credits();
+    foreach (columns[column]) begin
+      columns[column].clear_credits();
+      for (int o = 0; o < 16; o++)
+        for (int vc = 0; vc < VCS; vc++)
+          columns[column].credit_start[o][vc] = egress[output_port(column, o)].held[vc];
+    end
+    pulse_port.delete();
+    pulse_vc.delete();
+    pulse_cycle.delete();
+    pulse_logging = 1'b1;
+  endfunction
+
+  function automatic void predict_columns(Packet packets[$]);
+    Packet column_packets[$];
+    pulse_logging = 1'b0;
+    foreach (pulse_port[i])
+      columns[pulse_port[i] / 16].add_pulse(scheduler_output(pulse_port[i]), pulse_vc[i], pulse_cycle[i]);
+    for (int column = 0; column < 2; column++) begin
+      column_packets.delete();
+      foreach (packets[i])
+        if (packets[i].destination / 16 == column)
+          column_packets.push_back(packets[i]);
+      columns[column].predict(column_packets);
+    end
+  endfunction
+
   function automatic void check_departures(Packet packets[$], string what);
     foreach (packets[i]) begin
       Packet packet = packets[i];
@@ -1373,10 +1418,11 @@ module xbar_tb;
     burst_packets += packets.size();
   endfunction
 
-  // Up to three flits per input and column, at most two of one VC, which its row-buffer slots hold at once
-  task automatic arbitration_burst(int index);
+  // Up to three flits per input and column, at most two of one VC, which its row-buffer slots hold at once. With
+  // scarce credits every downstream keeps only one to four credits per VC, so that the iterations meet outputs
+  // with one, two and three credits left.
+  task automatic arbitration_burst(int index, bit scarce);
     Packet burst[$];
-    Packet column_packets[$];
     int outputs[$];
     int sources[$];
     int load[PORTS];
@@ -1384,6 +1430,11 @@ module xbar_tb;
     int start = now + 2;
     int spread = $urandom_range(5);
 
+    if (scarce)
+      foreach (egress[p])
+        foreach (egress[p].limit[v])
+          egress[p].set_budget(v, $urandom_range(1, 4), 0);
+    capture_credits();
     case_packets.delete();
     burst.delete();
     for (int column = 0; column < 2; column++) begin
@@ -1415,16 +1466,9 @@ module xbar_tb;
         end
       end
     end
-    wait_case(300, $sformatf("arbitration burst %0d", index));
-
-    for (int column = 0; column < 2; column++) begin
-      column_packets.delete();
-      foreach (burst[i])
-        if (burst[i].destination / 16 == column)
-          column_packets.push_back(burst[i]);
-      columns[column].predict(column_packets);
-    end
-    check_departures(burst, $sformatf("burst %0d", index));
+    wait_case(400, $sformatf("arbitration burst %0d", index));
+    predict_columns(burst);
+    check_departures(burst, $sformatf("%s %0d", scarce ? "scarce burst" : "burst", index));
     wait_cycles(12);
   endtask
 
@@ -1470,7 +1514,6 @@ module xbar_tb;
 
   task automatic second_iteration_sweep(int rounds);
     Packet burst[$];
-    Packet column_packets[$];
     int outputs[$];
     int choices[$];
     bit used[32];
@@ -1482,6 +1525,7 @@ module xbar_tb;
 
     for (int round = 0; round < rounds && errors == 0; round++) begin
       int start = now + 2;
+      capture_credits();
       case_packets.delete();
       burst.delete();
       for (int column = 0; column < 2; column++) begin
@@ -1522,14 +1566,7 @@ module xbar_tb;
       if (burst.size() == 0)
         break;
       wait_case(300, $sformatf("iteration-2 sweep round %0d", round));
-
-      for (int column = 0; column < 2; column++) begin
-        column_packets.delete();
-        foreach (burst[i])
-          if (burst[i].destination / 16 == column)
-            column_packets.push_back(burst[i]);
-        columns[column].predict(column_packets);
-      end
+      predict_columns(burst);
       check_departures(burst, $sformatf("sweep %0d", round));
       sweep_rounds++;
       wait_cycles(12);
@@ -1541,12 +1578,208 @@ module xbar_tb;
     $display("FIGURE sweep_cases_missing %0d", missing);
   endtask
 
+  // Iteration-2 accept
+  //
+  // A target input holds entries for three outputs of a column, written into its slots in a chosen order, and a
+  // partner input holds entries for the same outputs on the same VCs. None of these output VCs has a credit until
+  // all entries wait in the scheduler, and then each gets one credit per entry, one a cycle. With one credit only
+  // iteration 1 can pick, and it grants all three outputs to the partner, which comes first from their grant
+  // pointers, and the partner accepts one. In the next cycle the two other outputs hold two credits and were left
+  // unmatched, so iteration 2 grants both to the target, which must accept the first at or after its accept
+  // pointer + 8. A case is the slot left to the partner together with the places of the two others: both at or
+  // after that pointer, both below it, or one on each side, in both orders.
+  localparam int ACCEPT_CASES = 18;
+  localparam int ACCEPT_GROUPS = 5;
+
+  bit second_accepted[2][32][ACCEPT_CASES];
+  int second_accept_rounds;
+
+  // Input first comes before input second from the grant pointer of iteration 1 (offset 0) or 2 (offset 16)
+  function automatic bit ahead(int column, int o, int first, int second, int offset = 0);
+    int pointer = (columns[column].grant_pointer[o] + offset) % 32;
+    return (first - pointer + 32) % 32 < (second - pointer + 32) % 32;
+  endfunction
+
+  // Outputs of the two slots that iteration 2 grants, lower slot first, where the accept pointer leaves room
+  function automatic bit accept_outputs(int case_number, int pointer, bit free[16], output int first_output,
+                                        output int second_output);
+    int pattern = case_number % 6;
+    int below[$];
+    int above[$];
+    int picks[$];
+    for (int o = 0; o < 16; o++)
+      if (free[o]) begin
+        if (o >= pointer)
+          above.push_back(o);
+        else
+          below.push_back(o);
+      end
+    above.shuffle();
+    below.shuffle();
+    if (pattern < 4) begin
+      if (pattern < 2 && above.size() >= 2)
+        picks = '{above[0], above[1]};
+      else if (pattern >= 2 && below.size() >= 2)
+        picks = '{below[0], below[1]};
+      else
+        return 1'b0;
+      picks.sort();
+      first_output = pattern % 2 == 0 ? picks[0] : picks[1];
+      second_output = pattern % 2 == 0 ? picks[1] : picks[0];
+    end else begin
+      if (above.size() == 0 || below.size() == 0)
+        return 1'b0;
+      first_output = pattern == 4 ? above[0] : below[0];
+      second_output = pattern == 4 ? below[0] : above[0];
+    end
+    return 1'b1;
+  endfunction
+
+  task automatic second_accept_round(output bit found);
+    Packet round_packets[$];
+    bit port_used[PORTS];
+    int start = now + 2;
+    found = 1'b0;
+    port_used = '{default: 1'b0};
+    capture_credits();
+    case_packets.delete();
+
+    for (int column = 0; column < 2; column++) begin
+      bit free[16];
+      int targets[$];
+      int groups = 0;
+      for (int o = 0; o < 16; o++)
+        free[o] = egress[output_port(column, o)].held[0] == 0 && egress[output_port(column, o)].held[1] == 0;
+      for (int n = 0; n < 32; n++)
+        foreach (second_accepted[column][n][k])
+          if (!second_accepted[column][n][k] && !(n inside {targets}))
+            targets.push_back(n);
+      targets.shuffle();
+
+      foreach (targets[i]) begin
+        int n = targets[i];
+        int pointer = (columns[column].accept_pointer[n] + 8) % 16;
+        int cases[$];
+        bit placed = 1'b0;
+        if (groups == ACCEPT_GROUPS || port_used[input_port(n)])
+          continue;
+        foreach (second_accepted[column][n][k])
+          if (!second_accepted[column][n][k])
+            cases.push_back(k);
+        cases.shuffle();
+        foreach (cases[c]) begin
+          int partner_slot = cases[c] / 6;
+          int slots[$];
+          for (int slot = 0; slot < 3; slot++)
+            if (slot != partner_slot)
+              slots.push_back(slot);
+          for (int attempt = 0; attempt < 6 && !placed; attempt++) begin
+            int first_output;
+            int second_output;
+            int partners[$];
+            if (!accept_outputs(cases[c], pointer, free, first_output, second_output))
+              break;
+            for (int m = 0; m < 32; m++)
+              if (m != n && !port_used[input_port(m)] && ahead(column, first_output, m, n) &&
+                  ahead(column, second_output, m, n))
+                partners.push_back(m);
+            partners.shuffle();
+            foreach (partners[j]) begin
+              int m = partners[j];
+              int first_pointer = columns[column].accept_pointer[m];
+              int winner = (first_output - pointer + 16) % 16 < (second_output - pointer + 16) % 16 ? first_output :
+                                                                                                    second_output;
+              int loser = winner == first_output ? second_output : first_output;
+              int others[$];
+              for (int o = 0; o < 16; o++)
+                if (free[o] && o != first_output && o != second_output && ahead(column, o, m, n) &&
+                    (o - first_pointer + 16) % 16 < (first_output - first_pointer + 16) % 16 &&
+                    (o - first_pointer + 16) % 16 < (second_output - first_pointer + 16) % 16)
+                  others.push_back(o);
+              if (others.size() > 0) begin
+                int outputs[3];
+                int vcs[3];
+                int order[$] = '{0, 1, 2};
+                int lone = $urandom_range(2);
+                bit lone_vc = 1'($urandom_range(1));
+                outputs[partner_slot] = others[$urandom_range(others.size() - 1)];
+                outputs[slots[0]] = first_output;
+                outputs[slots[1]] = second_output;
+                foreach (vcs[k])
+                  vcs[k] = k == lone ? lone_vc : !lone_vc;
+                order.shuffle();
+                foreach (outputs[k]) begin
+                  free[outputs[k]] = 1'b0;
+                  round_packets.push_back(schedule_packet(input_port(n), output_port(column, outputs[k]), vcs[k], 1,
+                                                          start + k));
+                end
+                foreach (order[k])
+                  round_packets.push_back(schedule_packet(input_port(m), output_port(column, outputs[order[k]]),
+                                                          vcs[order[k]], 1, start + k));
+                port_used[input_port(n)] = 1'b1;
+                port_used[input_port(m)] = 1'b1;
+
+                // A bystander at the target's output leaves that output VC three credits. Iteration 2 takes the
+                // target's entry with two and, when the partner takes the other output in iteration 1, must take
+                // the bystander's entry in the next cycle with the two that remain.
+                if ((loser - first_pointer + 16) % 16 < (winner - first_pointer + 16) % 16 && $urandom_range(1)) begin
+                  int bystanders[$];
+                  for (int k = 0; k < 32; k++)
+                    if (k != n && k != m && !port_used[input_port(k)] && ahead(column, winner, m, k) &&
+                        ahead(column, winner, n, k, 16))
+                      bystanders.push_back(k);
+                  if (bystanders.size() > 0) begin
+                    int k = bystanders[$urandom_range(bystanders.size() - 1)];
+                    int vc = vcs[winner == first_output ? slots[0] : slots[1]];
+                    round_packets.push_back(schedule_packet(input_port(k), output_port(column, winner), vc, 1,
+                                                            start + $urandom_range(2)));
+                    port_used[input_port(k)] = 1'b1;
+                  end
+                end
+                second_accepted[column][n][cases[c]] = 1'b1;
+                placed = 1'b1;
+                groups++;
+                break;
+              end
+            end
+          end
+          if (placed)
+            break;
+        end
+      end
+    end
+    if (round_packets.size() == 0)
+      return;
+    found = 1'b1;
+
+    // one credit for every entry, all output VCs starting in one cycle
+    wait_cycles(start + 14 - now);
+    foreach (round_packets[i]) begin
+      Egress downstream = egress[round_packets[i].destination];
+      downstream.set_quota(round_packets[i].vc, downstream.quota[round_packets[i].vc] + 1);
+    end
+    wait_case(200, $sformatf("iteration-2 accept round %0d", second_accept_rounds));
+    predict_columns(round_packets);
+    check_departures(round_packets, $sformatf("iteration-2 accept %0d", second_accept_rounds));
+    second_accept_rounds++;
+    hold_credits(0);
+    wait_cycles(4);
+  endtask
+
   task automatic run_arbitration();
     int bursts = 60;
+    int scarce_bursts = 30;
+    int accept_rounds = 80;
+    int missing = 0;
     void'($value$plusargs("bursts=%d", bursts));
+    void'($value$plusargs("scarce_bursts=%d", scarce_bursts));
+    void'($value$plusargs("accept_rounds=%d", accept_rounds));
     accept_checks = 0;
     burst_packets = 0;
     sweep_rounds = 0;
+    second_accept_rounds = 0;
+    foreach (second_accepted[column, n, k])
+      second_accepted[column][n][k] = 1'b0;
     foreach (columns[c])
       columns[c] = new();
 
@@ -1560,14 +1793,29 @@ module xbar_tb;
       foreach (columns[c])
         columns[c].reset();
       accept_steps(1'(round));
+      for (int i = 0; i < accept_rounds && errors == 0; i++) begin
+        bit found;
+        second_accept_round(found);
+        if (!found)
+          break;
+      end
 
       hold_credits(-1);
+      for (int i = 0; i < scarce_bursts && errors == 0; i++)
+        arbitration_burst(i, 1'b1);
+      foreach (egress[p])
+        foreach (egress[p].limit[v])
+          egress[p].set_budget(v, EGRESS_CREDIT_MAX, 0);
       wait_cycles(30);
       if (round == 1)
         second_iteration_sweep(160);
       for (int i = 0; i < bursts && errors == 0; i++)
-        arbitration_burst(i);
+        arbitration_burst(i, 1'b0);
     end
+    foreach (second_accepted[column, n, k])
+      missing += !second_accepted[column][n][k];
+    $display("FIGURE second_accept_rounds %0d", second_accept_rounds);
+    $display("FIGURE second_accept_cases_missing %0d", missing);
     $display("FIGURE accept_checks %0d", accept_checks);
     $display("FIGURE sweep_rounds %0d", sweep_rounds);
     $display("FIGURE arbitration_packets %0d", burst_packets);
@@ -1694,6 +1942,7 @@ module xbar_tb;
     reset_release_cycle = 1 << 30;
     reset_end_cycle = 0;
     measuring = 1'b0;
+    pulse_logging = 1'b0;
     port_enable_model = '1;
     scratch_model = '0;
     drops_model = 0;

@@ -150,12 +150,20 @@ package xbar_tb_pkg;
     endfunction
   endclass
 
-  // Reference of one column allocator for single-flit packets, with enough egress credits at every output.
-  // Iteration 1 of allocation a+1 and iteration 2 of allocation a run in one cycle on the same state. Iteration 2
-  // starts half way round from the pointers and skips the inputs and outputs that iteration 1 of its allocation
-  // picked. An iteration-1 pick holds its entry and commits at the end of the next cycle, unless iteration 2 took
-  // the same entry, and only that commit moves the pointers. A packet whose flit is on the rx pins in cycle t
-  // requests from cycle t + 4 when its ingress is otherwise idle, and leaves 4 cycles after its commit.
+  // Reference of one column allocator for single-flit packets. Iteration 1 of allocation a+1 and iteration 2 of
+  // allocation a run in one cycle on the same state. Iteration 2 starts half way round from the pointers and skips
+  // the inputs and outputs that iteration 1 of its allocation picked. An iteration-1 pick holds its entry and
+  // commits at the end of the next cycle, unless iteration 2 took the same entry, and only that commit moves the
+  // pointers. A packet whose flit is on the rx pins in cycle t requests from cycle t + 4 when its ingress is
+  // otherwise idle, and leaves 4 cycles after its commit.
+  //
+  // Egress credits are counted per output VC from the number that the plane holds when the packets start, plus
+  // the tx_credit pulses after that. A pulse on the pins in cycle t reaches the counter two cycles later and can be
+  // spent from cycle t + 3. Every pick spends its credit at the end of its cycle and a cancel gives it back at the
+  // end of the next, so the picks of one cycle never see each other's credits. Iteration 1 needs one credit left
+  // and iteration 2 two.
+  localparam int CREDIT_USE_DELAY = 3;
+
   class ColumnModel;
     localparam int INPUTS = 32;
     localparam int OUTPUTS = 16;
@@ -163,8 +171,14 @@ package xbar_tb_pkg;
     int grant_pointer[OUTPUTS];
     int accept_pointer[INPUTS];
 
+    int credit_start[OUTPUTS][2];
+    int pulse_output[$];
+    int pulse_vc[$];
+    int pulse_cycle[$];
+
     function new();
       reset();
+      clear_credits();
     endfunction
 
     function void reset();
@@ -172,6 +186,20 @@ package xbar_tb_pkg;
         grant_pointer[o] = 0;
       foreach (accept_pointer[n])
         accept_pointer[n] = 0;
+    endfunction
+
+    function void clear_credits();
+      foreach (credit_start[o, v])
+        credit_start[o][v] = 0;
+      pulse_output.delete();
+      pulse_vc.delete();
+      pulse_cycle.delete();
+    endfunction
+
+    function void add_pulse(int output_number, int vc, int cycle);
+      pulse_output.push_back(output_number);
+      pulse_vc.push_back(vc);
+      pulse_cycle.push_back(cycle);
     endfunction
 
     function void predict(Packet packets[$]);
@@ -183,6 +211,8 @@ package xbar_tb_pkg;
       int first_pick[OUTPUTS];
       bit first_input[INPUTS];
       int second_pick[OUTPUTS];
+      int credit[OUTPUTS][2];
+      int next_pulse = 0;
       int left = count;
       int cycle;
       int limit;
@@ -204,17 +234,28 @@ package xbar_tb_pkg;
       end
       foreach (first_input[n])
         first_input[n] = 1'b0;
+      foreach (credit[o, v])
+        credit[o][v] = credit_start[o][v];
       limit = cycle + 20 * count + 100;
+      if (pulse_cycle.size() > 0 && pulse_cycle[pulse_cycle.size() - 1] + 100 > limit)
+        limit = pulse_cycle[pulse_cycle.size() - 1] + 100;
 
       while ((left > 0 || pending(first_pick)) && cycle < limit) begin
         int oldest[INPUTS][OUTPUTS][2];
         int wanted[INPUTS][OUTPUTS];
+        int second_wanted[INPUTS][OUTPUTS];
         int first_grant[OUTPUTS];
         int second_grant[OUTPUTS];
         int first_take[INPUTS];
         int second_take[INPUTS];
 
-        // oldest live entry per input and output VC, VC 1 first
+        // credits that reach the counters
+        while (next_pulse < pulse_cycle.size() && pulse_cycle[next_pulse] + CREDIT_USE_DELAY <= cycle) begin
+          credit[pulse_output[next_pulse]][pulse_vc[next_pulse]]++;
+          next_pulse++;
+        end
+
+        // oldest live entry per input and output VC, VC 1 first among those with credits
         foreach (oldest[n, o, v])
           oldest[n][o][v] = -1;
         foreach (packets[e])
@@ -226,8 +267,16 @@ package xbar_tb_pkg;
             else if (packets[e].rx_cycle[0] < packets[older].rx_cycle[0])
               oldest[entry_input[e]][entry_output[e]][v] = e;
           end
-        foreach (wanted[n, o])
-          wanted[n][o] = oldest[n][o][1] >= 0 ? oldest[n][o][1] : oldest[n][o][0];
+        foreach (wanted[n, o]) begin
+          wanted[n][o] = -1;
+          second_wanted[n][o] = -1;
+          for (int v = 1; v >= 0; v--) begin
+            if (wanted[n][o] < 0 && oldest[n][o][v] >= 0 && credit[o][v] >= 1)
+              wanted[n][o] = oldest[n][o][v];
+            if (second_wanted[n][o] < 0 && oldest[n][o][v] >= 0 && credit[o][v] >= 2)
+              second_wanted[n][o] = oldest[n][o][v];
+          end
+        end
 
         // request, grant, accept
         foreach (first_grant[o]) begin
@@ -243,7 +292,7 @@ package xbar_tb_pkg;
           if (first_pick[o] < 0)
             for (int k = 0; k < INPUTS; k++) begin
               int n = (grant_pointer[o] + INPUTS / 2 + k) % INPUTS;
-              if (wanted[n][o] >= 0 && !first_input[n]) begin
+              if (second_wanted[n][o] >= 0 && !first_input[n]) begin
                 second_grant[o] = n;
                 break;
               end
@@ -262,7 +311,7 @@ package xbar_tb_pkg;
           for (int k = 0; k < OUTPUTS; k++) begin
             int o = (accept_pointer[n] + OUTPUTS / 2 + k) % OUTPUTS;
             if (second_grant[o] == n) begin
-              second_take[n] = wanted[n][o];
+              second_take[n] = second_wanted[n][o];
               break;
             end
           end
@@ -282,6 +331,8 @@ package xbar_tb_pkg;
             grant_pointer[o] = (entry_input[e] + 1) % INPUTS;
             accept_pointer[entry_input[e]] = (o + 1) % OUTPUTS;
           end
+          if (cancelled)
+            credit[o][packets[e].vc]++;
         end
         foreach (second_pick[o])
           second_pick[o] = -1;
@@ -292,6 +343,7 @@ package xbar_tb_pkg;
             left--;
             packets[e].expected_tx = cycle + 4;
             second_pick[entry_output[e]] = e;
+            credit[entry_output[e]][packets[e].vc]--;
           end
         foreach (first_pick[o])
           first_pick[o] = -1;
@@ -302,6 +354,7 @@ package xbar_tb_pkg;
             if (state[e] == 0)
               state[e] = 1;
             first_pick[entry_output[e]] = e;
+            credit[entry_output[e]][packets[e].vc]--;
           end
         end
         cycle++;

@@ -1,10 +1,11 @@
 # Supply vias kept out of the RAM access lanes
 #
-# The core grid drops M2 to M5 via stacks onto every rail under each M5 strap. In the RAM
-# access channel a strap pair stood 1.3 um from the west-facing pins of the second RAM
-# column, and the M3 and M4 pads of its stacks, one every 0.27 um, left the router no way
-# onto those pins (DRT-0255 on every RAM of that column). The stacks within 2 um of a RAM's
-# pin edge are removed. The rails there stay fed from the next strap pair, 5.4 um away.
+# The core grid drops M2 to M5 via stacks, with M3 and M4 pads, onto every rail under each
+# M5 strap, one every 0.27 um. In the RAM access channel a strap pair stands 1.3 um from the
+# pins of the second RAM column, where the router must reach each pin on M4. The stacks
+# within 2 um of a RAM's pin edge are removed with their pads, and the rails there stay fed
+# from the next strap pair, 5.4 um away. This alone did not end DRT-0255 on those pins; the
+# RAM columns' offset from the M5 tracks in the floorplan did, with the lanes cleared.
 
 proc clear_ram_access_lanes {{lane 2.0}} {
   set block [ord::get_db_block]
@@ -28,9 +29,12 @@ proc clear_ram_access_lanes {{lane 2.0}} {
   foreach name {VDD VSS} {
     foreach swire [[$block findNet $name] getSWires] {
       foreach sbox [$swire getWires] {
-        if {![$sbox isVia]} continue
-        set via [expr {[$sbox getTechVia] ne "NULL" ? [$sbox getTechVia] : [$sbox getBlockVia]}]
-        if {[[$via getTopLayer] getRoutingLevel] > [$m5 getRoutingLevel]} continue
+        if {[$sbox isVia]} {
+          set via [expr {[$sbox getTechVia] ne "NULL" ? [$sbox getTechVia] : [$sbox getBlockVia]}]
+          if {[[$via getTopLayer] getRoutingLevel] > [$m5 getRoutingLevel]} continue
+        } elseif {[[$sbox getTechLayer] getName] ni {M3 M4}} {
+          continue
+        }
         set x [expr {([$sbox xMin] + [$sbox xMax]) / 2}]
         set y [expr {([$sbox yMin] + [$sbox yMax]) / 2}]
         foreach area $lanes {
@@ -44,6 +48,6 @@ proc clear_ram_access_lanes {{lane 2.0}} {
       }
     }
   }
-  puts "ram_access: $removed supply vias removed from [llength $lanes] RAM access lanes"
+  puts "ram_access: $removed supply vias and pads removed from [llength $lanes] RAM access lanes"
   return $removed
 }

@@ -85,24 +85,33 @@ column names the test or run that covers the fix.
      - medium
      - The floorplan document derives the RAM arrangement and the layers on which port nets cross
        it.
-     - Tile floorplan run; macro checks of ``signoff run --early``; CI floorplan check
+     - Tile floorplan run; macro checks of ``signoff run --early``; CI floorplan check. The
+       routed tile (tile-route-2, ``runs/xbar_tile_route.rst``) showed two more faults at the RAMs:
+       pins under an M5 track could not be reached (DRT-0255), and 784 port pins on every track
+       overflowed global routing at the port edge. Both are fixed in the floorplan.
    * - R10
      - Tile 3's 784 port nets planned on M7 over the scheduler need 50 to 74 um of its width and
        crowd out the straps that feed it.
      - high
      - Ports of tiles 2 and 3 run in top-level area on every layer (corridor and band below the
        notch); M7 over partitions carries supply straps only, and the scheduler moves below the band.
-     - Top global route in the first full pass
+     - Top global route (plane-place-2): 30,732 overflows, most in the band and east of the
+       scheduler, on the planned scheduler abstract. Open until the scheduler's real size is
+       known; the top has not been routed on the routed tile.
    * - R11
      - Each tile's 220 scheduler wires left from its outer horizontal edge and could reach the
        scheduler only lengthwise through a 12 um channel.
      - high
      - Top-level strips of about 10 um along the array's north and south sides carry these buses.
-     - Top global route; channel script
+     - Top global route (plane-place-2): under 400 of the overflows lie in the channels, strips
+       and corridor together. ``make targets-plane`` measures 8.64 to 8.67 um between tiles and
+       11.88 um from tile 2 to the scheduler.
    * - R12
      - Area recomputed with SDFHx1 scan flops, real cell sizes, repair growth and RAM hold buffers:
        a tile needs about 10,500 um2, not 8,500, and the scheduler about 5,600.
      - medium
      - Budgets corrected; outline, channels, strips, corridor and band are derived from the first
        synthesis.
-     - First synthesis record under ``runs/``
+     - First synthesis record under ``runs/``. Later runs: the tile has 45,918 cells (50,302
+       with the late-credit rework) and uses 53% of its core after the clock tree; the scheduler
+       has 109,571 cells, far over its plan (``runs/xbar_sched_place.rst``).

@@ -198,8 +198,8 @@ top's tracks.
      - Pins
      - Layer
    * - West
-     - ports, port 7 at the south end, 1.08 to 51.76
-     - M6, every track
+     - ports, port 7 at the south end, 1.58 to 101.93
+     - M6, every other track
    * - East
      - row bus, out and in bits alternating, centred
      - M6, every track
@@ -245,8 +245,15 @@ M4 blocked. In one column they would need 8 x 16.8 = 134 of edge, more than the 
 core. The tile therefore stacks them in two columns of four at the port edge, against the north
 edge, 4 x 16.8 + 3 x 0.54 = 68.8 tall. The west column is mirrored so that both pin rows face
 a shared 12 um access channel, which makes the stack 2 x 6.08 + 12 = 24.2 wide. The write and
-read logic and the RAM hold buffers sit in that channel. Port pins run below the stack, from
-1.08 to 51.76, on M6, which also passes over the RAMs.
+read logic and the RAM hold buffers sit in that channel. Port pins run from 1.58 to 101.93 on
+every other M6 track, below the stack and on past its foot at 59.13, since M6 also passes over
+the RAMs. With a pin on every track they ended at 51.76, and the 784 port nets and their buffers
+overflowed global routing within 10 um of the edge (see ``runs/xbar_tile_route.rst``).
+
+The RAM pins are 24 nm squares on M4 at the RAM's edge. Each column is moved east by the least
+amount that keeps every M5 track off its pins (0 for the mirrored column, 8 nm for the other),
+so that the router reaches them on M4 from the channel. The grid leaves out its M2 to M5 via
+stacks within 2 um of each RAM's pin edge.
 
 Pins
 ----

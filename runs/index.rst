@@ -120,3 +120,58 @@ working tree ahead of that commit says so.
      - not run
      - 2,797 (top cells)
      - ``xbar_plane_place.rst``
+   * - tile-route-1
+     - tile
+     - tile-place-2, flow of ``0aa050a``
+     - global route (4 chains, port pins on every M6 track)
+     - -0.130
+     - -22.6
+     - met at FF after repair (8 ps margin)
+     - 4,676 at 0.25 adjustment, 2 at 0.20 / 0.10
+     - not run
+     - 8,607
+     - ``xbar_tile_route.rst``
+   * - tile-route-2
+     - tile
+     - ``0aa050a`` (before ``3150a8a``)
+     - detailed routing, stopped in its second iteration
+     - -0.100 at global route
+     - -17.05 at global route
+     - met at FF after repair (8 ps margin)
+     - 0
+     - 35,473 in iteration 1 (54,046 after iteration 0)
+     - 8,588
+     - ``xbar_tile_route.rst``
+   * - sched-cts-1
+     - scheduler
+     - sched-place-2, flow of ``0aa050a``
+     - clock tree; global route stopped
+     - -1.193
+     - -1,420
+     - met at FF after repair (8 ps margin)
+     - not reached
+     - not run
+     - 13,302
+     - ``xbar_sched_place.rst``
+   * - sched-place-3
+     - scheduler
+     - ``0aa050a``
+     - detailed placement, no setup repair
+     - -1.408
+     - -1,354
+     - not run
+     - not run
+     - not run
+     - 14,163
+     - ``xbar_sched_place.rst``
+   * - tile-place-3
+     - tile
+     - ``153c5a5``
+     - global route; detailed routing started
+     - 0.000 placed, -0.0004 after the tree, 0.000 at global route
+     - 0.00 placed, -0.001 after the tree, 0.00 at global route
+     - met at FF after repair (8 ps margin)
+     - 0
+     - not run
+     - 8,838
+     - ``xbar_tile_route.rst``

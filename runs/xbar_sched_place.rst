@@ -81,3 +81,80 @@ cell area, furthest cell 22.5 um away, SLVT 30.0% of 109,805 cells by its own co
 sdc passed in both modes.
 
 Not run: setup repair, clock tree, hold, routing and extraction.
+
+Clock tree on the second placement
+----------------------------------
+
+The second placement went through ``flow/cts.tcl`` (sched-cts-1) with the same stage as the
+tile: the ``scan_en`` tree (125 buffers in 12 nets after its 5,375-pin net was split), the tree
+from LVT buffers, the port budgets against the built tree, and hold repair at FF (311 endpoints,
+429 buffers). Setup is not repaired on the scheduler. The tree spreads its arrivals from 160 ps
+(fast corner, earliest) to 337 ps (slow corner, latest), which ``report_clock_skew`` counts as
+177 ps, and the worst setup path is the allocation loop as before::
+
+    tns max -1419690.25
+    wns max -1193.39
+
+A first global route of that database, with the stock layer adjustment of 0.25, was still
+ripping up after 35 of its 50 extra rounds (about 100 minutes) and was stopped. A second, at the
+tile's adjustments, was stopped too, because the scheduler's RTL was replaced (below) and its
+routing would no longer describe the design. Neither gave an overflow figure.
+
+Third restructuring pass
+------------------------
+
+The allocation loop of the RTL above is 1.188 ns at SS without wires. The third pass moved
+every output VC's readiness for the next cycle (credits still pending, owner and drain state, a
+disabled output, the rule-2 block) into registers at the end of the cycle, gave the grant
+arbiters their pointers as a thermometer mask decoded once per output for both iterations,
+moved the block of a withdrawn pick from the requests to the grants, and merged both iterations
+into the column module (``xbar_sched_iteration`` is gone). The bench and its figures are the same
+cycle for cycle, and a scheduler-only bench gave the same output hash in 24 runs at
+``ROW_DEPTH`` 2, 3 and 4, with ``alloc_grant_en`` forced low at random.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Synthesis (SS, no wires)
+     - Before
+     - After
+   * - Cells
+     - 104,317
+     - 109,571
+   * - Flops
+     - 5,325
+     - 5,357
+   * - Worst register-to-register path (ns)
+     - 1.188
+     - 1.015
+   * - Setup slack / TNS (ps)
+     - -55 / -1,422
+     - +111 / 0
+
+Keeping each iteration in a module of its own gave 1.257 ns, because hierarchical synthesis gives
+every module a full period and builds the loop between them from small, slow gates. Merging
+them costs the extra 5,000 cells. The scheduler stays far above its size bar of 66,000 cells.
+Scratch syntheses of its parts count about 10,700 cells for one iteration (four in all), 9,700
+for the request logic of a column and 10,000 for a column's mirror, owners and registers: about
+80,000 to 85,000 cells for this allocator before mapping for speed. Getting under the bar needs
+a change to the allocator that the plan fixes (window scheduling, the entries visible per input,
+two iterations, or the arbitration).
+
+Third placement
+---------------
+
+The restructured netlist was placed with the same stages and settings (sched-place-3, commit
+``0aa050a``): no timing-driven placement and no setup repair. Its core is 162.00 um square at
+50%, and it ends at 54% with 14,163 um2 of cells. The loop that met the clock at synthesis loses
+it again once the wires are in: the worst path runs through BUFx2 cells driving 40 fF with slews
+over 200 ps, which is what an unrepaired placement of this size looks like, and the result is
+worse than the second placement's::
+
+    tns max -1353920.38
+    wns max -1408.11
+    Startpoint: g_alloc[1].u_column/ready_first_q[62]$_SDFF_PN0_
+    Endpoint: g_alloc[1].u_column/first_in_drop[31]$_DFF_P_
+
+The SLVT step could take the share down only to 32.9% (33.4% after synthesis), above the 32%
+limit, because without setup repair few SLVT cells have 100 ps to spare. Whether setup repair
+can now close the loop, and at what cost in time, has not been run.

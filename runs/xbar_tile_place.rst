@@ -11,6 +11,7 @@ current pins and budgets.
 
    Placed tile: ingress in blue, row buffer in orange, subswitch in red, merge in yellow, spare
    clusters in purple, other cells in grey, RAMs in pale green. North is up, the port edge west.
+   The picture is now that of tile-place-3 (``runs/xbar_tile_route.rst``).
 
 First run
 ---------

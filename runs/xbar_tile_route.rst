@@ -1,0 +1,235 @@
+Tile: clock tree and routing
+============================
+
+The tile went from its placed database through the clock tree (``flow/cts.tcl``), global
+routing with repair (``flow/global_route.tcl``), detailed routing (``flow/detail_route.tcl``),
+fill (``flow/finish.tcl``), extraction (``flow/final_report.tcl``) and the GDS (``make
+final-tile``). Timing in this record is setup at SS and hold at FF with 5% OCV, the RAM's
+10%, 35 ps setup and 8 ps hold uncertainty, and propagated clocks. Wires are estimated from
+placement after the tree, from the global routes after global routing, and extracted after
+detailed routing.
+
+Two passes were made. Pass 1 (tile-route-1) used the placement of tile-place-2, with four scan
+chains and a port pin on every M6 track. Pass 2 (tile-route-2) was placed again with five
+chains and the port pins on every other track, for the reasons below.
+
+Clock tree
+----------
+
+The first tree hung each RAM's ``wclk`` and ``rclk`` on the register leaf nearest to it. A RAM
+clock pin is 25 fF, so those leaves slowed down and the RAMs were clocked 45 to 85 ps after the
+flops around them (341 to 384 ps against 299 to 314 ps at SS). Every RAM write pin then missed
+hold at FF by up to 73 ps::
+
+    g_port[0].u_ingress/u_ram/u_mem/wdata_in[1] (fakeregfile_32x46)  275.62  202.20  -73.42 (VIOLATED)
+
+Hold repair with a 15 ps margin then ran into the buffer limit after 8,057 buffers (RSZ-0060),
+and the stage stopped. A BUFx8 of its own for each RAM, fed from the leaf's parent, still gave
+341 to 345 ps, because it drove both 25 fF pins with an 87 ps slew. The stage now gives every
+RAM clock pin a BUFx12f of its own, fed from two levels above the nearest leaf. The RAMs then
+arrive at 287 to 294 ps, about 15 ps ahead of the flops, and the hold margin is 8 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock arrival at SS (ps)
+     - RAM on a leaf
+     - RAM on its own buffer
+   * - Flops outside the row buffer, 10th to 90th percentile
+     - 301.8 to 314.3
+     - 301.5 to 322.3
+   * - Row-buffer flops behind the clock gates
+     - 293.4 to 305.2
+     - 292.2 to 305.3
+   * - RAM clock pins
+     - 341.6 to 384.3
+     - 287.3 to 294.1
+   * - Hold violators at FF before repair
+     - 1,947, worst -73.4
+     - 2,127, worst -59.5, before the RAM buffers moved up a level
+
+The first global route also showed that ``scan_en`` had never been buffered: case analysis holds
+it in the func constraints, so repair after placement skipped its net (5,375 pins on the
+scheduler). The clock tree stage now lifts the case analysis for one ``repair_design``, which put
+151 buffers on it in the tile.
+
+Global routing
+--------------
+
+With the stock layer adjustment of 0.25 on M2 to M6, pass 1 ended fifty rounds of rip-up with
+4,676 overflows and stopped (GRT-0116)::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2              385329        208711           54.16%            19 /  0 / 953
+    M3              544504        332582           61.08%             0 / 17 / 843
+    M4              418703        192403           45.95%            28 /  0 / 1716
+    M5              411523        131161           31.87%             1 / 12 / 606
+    M6              269426         78268           29.05%            11 /  0 / 558
+    Total          2029485        943125           46.47%            59 / 29 / 4676
+
+Binned by 10 um, 4,382 of the 4,675 overflows in the congestion report lie within 10 um of the
+west edge, below 50 um: the 784 port pins stood on every M6 track from 1.58 to 51.76 um, and each
+port net and its buffer turned east there. Pass 1 was routed again with 0.20 on M2 and 0.10 on M3
+to M6, which left 2 overflows on M6. Pass 2 spreads the port pins over every other track up to
+101.93 um, past the foot of the RAM stack, and routed with no overflow at the same adjustments.
+
+Timing
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Pass 1 WNS (ns)
+     - Pass 1 TNS (ns)
+     - Pass 2 WNS (ns)
+     - Pass 2 TNS (ns)
+   * - Placement, clocks ideal
+     - -0.051
+     - -2.22
+     - -0.049
+     - -4.91
+   * - Clock tree and repair
+     - -0.079
+     - -9.19
+     - -0.078
+     - -11.89
+   * - Global route and repair
+     - -0.130
+     - -22.59
+     - -0.100
+     - -17.05
+
+Every failing path of pass 2 at global route starts at a row-buffer credit input (``rbc_valid``,
+``rbc_slot``, budget 650 ps after the mean clock arrival) and ends at a launch descriptor register
+of the ingress (``desc_output``, ``desc_head``, ``desc_valid``), through the slot select, the launch
+arbiter and the read of the launched entry's head, tail and output out of 32 entries::
+
+    Startpoint: rbc_slot[15] (input port clocked by clk)
+    Endpoint: g_port[3].u_ingress/desc_output[0]$_DFF_P_
+                      322.8  322.8   clock network delay (propagated)
+                      650.0  972.8 v input external delay
+     5   18.6   12.1   20.2  999.1 v input6833/Y (BUFx12f_ASAP7_75t_SL)
+     1    0.8   22.9   94.7 1093.7 v g_port[3].u_ingress/_3249_/Y (OA211x2_ASAP7_75t_SL)
+     ...
+                      288.8 1464.8   clock network delay (propagated)
+                             -99.6   slack (VIOLATED)
+
+Timing repair cannot shorten this path much: it has 16 stages, and the credit must be used in
+the cycle it arrives because the slot loop sets the plane's throughput. The fix is in the RTL:
+everything that does not depend on the credit must be ready before it, so that the credit only
+selects among prepared descriptors. The capture registers also sit 34 ps ahead of the mean
+clock arrival that the budget counts from.
+
+Detailed routing
+----------------
+
+The first detailed route of pass 2 stopped in its first iteration with DRT-0255 on one pin of
+each of the four RAMs of the second column, in the work boxes between x = 15.96 and 19.95 um::
+
+    Failed to find a path between pin g_port\[7\].u_ingress/u_ram/u_mem/rdata_out[3] and source aps:
+    ( 648 701 5 ) (Idx) / ( 19950 59536 ) (coords)
+    [ERROR DRT-0255] Maze Route cannot find path of net g_port\[7\].u_ingress/read_flit\[3\] in
+    worker of routeBox ( 15960 55860 ) ( 19950 59850 ).
+
+That column is unmirrored, with its pins on its west edge at x = 19.16 um, where an M5 track
+(19.164 um) crosses every pin. The first column is mirrored and its pins at 7.136 to 7.160 um lie
+between two M5 tracks; none of them failed. A strap pair of the core grid also stands 1.3 um from
+the failing pins, with an M2 to M5 via stack on every rail. We first removed the stacks within 2 um
+of each RAM's pin edge (777 vias) and routed again: the same nine nets failed. We then moved the
+four RAMs of that column 24 nm east, so that no M5 track crosses their pins, and the route went
+through its first iteration without the error. Both edits were made on the global-route database
+by short scripts, outside the committed flow. The floorplan now offsets each RAM column from the M5
+tracks by the same rule (8 nm for the second column), and the grid stage clears the lanes, with
+the via stacks' M3 and M4 pads, which had been left unconnected (PSM-0069 in the floorplan check).
+That committed flow has not yet been run to detailed routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - Violations
+   * - 0
+     - 54,046
+   * - 1, at 60% of its work
+     - 41,954
+   * - 1, at 90% of its work
+     - 35,473
+
+Most of the first iteration's violations were end-of-line keep-outs and shorts on M2 and M3
+(15,198 and 5,364 on M2). The run used 8 threads and 18 GB and took 33 minutes for its first
+iteration. It was converging slowly, and it was stopped in its second iteration once pass 3
+(below) met timing at global route, because pass 3 replaces it.
+
+Pass 3: the late credit selected last
+-------------------------------------
+
+The ingress was then reworked so that the row-buffer credit only selects among launch results
+prepared from the ingress's own state (commit ``3150a8a``). The tile was placed again from a clean
+clone of ``153c5a5`` with the committed flow, RAM offsets and lanes included (tile-place-3). The
+floorplan check passed and refused its bad case. With clocks ideal, placement now meets the
+clock::
+
+    tns max 0.00
+    wns max 0.00
+    worst slack max 0.41
+    Startpoint: rbc_slot[1] (input port clocked by clk)
+    Endpoint: g_port[0].u_ingress/u_ram/u_mem
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Pass 2 (tile-route-2)
+     - Pass 3 (tile-place-3)
+   * - Cells at synthesis
+     - 45,918
+     - 50,302
+   * - Core (um)
+     - 126.90
+     - 130.14
+   * - Placed WNS / TNS (ns), clocks ideal
+     - -0.049 / -4.91
+     - 0.000 / 0.00
+   * - Cell area (um2), utilization
+     - 7,816, 49%
+     - 8,138, 48%
+   * - SLVT share
+     - 27.9%
+     - 22.6%
+
+The clock tree and global routing of pass 3 then ran with the same stages (tile-place-3 in the
+run table):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - WNS (ns)
+     - TNS (ns)
+     - Hold at FF
+     - Utilization
+   * - Placement, clocks ideal
+     - 0.000 (+0.41 ps)
+     - 0.00
+     - not timed
+     - 48%
+   * - Clock tree and repair
+     - -0.0004
+     - -0.001
+     - met, 4,329 buffers
+     - 52%
+   * - Global route and repair
+     - 0.000 (+0.35 ps)
+     - 0.00
+     - met, 265 more buffers
+     - 52%
+
+Global routing had no overflow. ``make targets-tile`` on the database after the tree measured an
+SLVT share of 21.4%, spares at 2.21% of the cell area in 36 clusters with the furthest cell 21.8 um
+from one (by x plus y), and clock arrivals at the registers from 269.2 to 304.9 ps at SS (mean
+283.6 ps) and from 153.8 to 182.6 ps at FF. The five chains hold 1,608 or 1,609 flops each.
+
+Detailed routing of pass 3 was started from this database, with fill, extraction, the GDS, the
+hand-off views and a full ``signoff run`` chained after it. It had not finished when this record
+was written, so the tile has no GDS and no full sign-off run yet.

@@ -17,35 +17,42 @@ findings.
 
 ## Status
 
-The design is not signed off. It has been placed at every level, but the scheduler misses its
-size and its clock by a wide margin, and the plane misses its throughput target. Nothing has been
-routed except a first global route of the top, and no full `signoff run` has been made. The figures
-below come from the runs named in `runs/index.rst`, on the commits that table gives; the bench
-figures come from `signoff run --only lock,design,bench,mutants` on commit `123daee`.
+The design is not signed off. The tile meets its clock through its clock tree and global
+routing, but its detailed routing has not finished, so no level has a GDS or a full `signoff
+run` yet. The scheduler has been taken through its clock tree on the RTL before its last
+restructuring and placed again after it; the top has not been rebuilt on the routed partitions.
+The scheduler misses its size bar and its clock, and the plane misses its throughput target.
+RTL freeze has not been declared. The figures below come from the runs named in
+`runs/index.rst`, on the commits that table gives; the bench and mutant figures come from
+`signoff run --only lock,design,bench,mutants` on commit `09fdcd3`.
 
 | Target (specification) | Measured | Run | State |
 |---|---|---|---|
-| 850 MHz at SS, 5% OCV, 35 ps setup uncertainty | tile WNS -0.051 ns placed, clocks ideal | tile-place-2 | open: within the placement target of -0.059 ns, not routed |
-| | scheduler WNS -1.178 ns placed | sched-place-2 | open: the allocation loop does not close |
-| | top WNS -0.098 ns placed, -0.461 ns at global route | plane-place-2 | open |
+| 850 MHz at SS, 5% OCV, 35 ps setup uncertainty | tile WNS 0.000 ns at global route, no overflow, hold met at FF (after the late-credit rework); -0.100 ns at global route before it | tile-place-3, tile-route-2 | open: met at global route, detailed routing not finished |
+| | scheduler WNS -1.193 ns after its clock tree (RTL before `0aa050a`); -1.408 ns placed on the restructured RTL, without setup repair | sched-cts-1, sched-place-3 | open: the allocation loop does not close after placement |
+| | top WNS -0.098 ns placed, -0.461 ns at global route, on placed views | plane-place-2 | open: not rebuilt on the routed tile |
 | Every output busy 9 cycles in 10 under uniform load | 56.9% (mixed), 41.5% (one VC) | bench `test=workload`, model-2 | open: the micro-architecture falls short, see `runs/model_throughput.rst` |
 | Latency at most 14 cycles without contention | 10 cycles (8 for a head) | bench `test=idle_latency` | met in RTL simulation |
-| About 127,000 cells | tile 45,998, scheduler 104,317, top 16,426 (304,000 in all) | synth-1, sched-place-2, plane-place-2 | open: scheduler over its size bar of 66,000 |
-| Starting utilization: tile 46%, scheduler 50% | tile 46% at floorplan, 48.7% placed; scheduler 53% placed | tile-place-2, sched-place-2 | met at floorplan |
+| About 127,000 cells | tile 50,302, scheduler 109,571, top 16,426 (327,000 in all) | tile-place-3, sched-place-3, plane-place-2 | open: scheduler over its size bar of 66,000 |
+| Starting utilization: tile 46%, scheduler 50% | tile 46% at floorplan, 52% after the tree; scheduler 50% at floorplan, 54% placed | tile-place-3, sched-place-3 | met at floorplan |
 | Channels between partitions at most 12 um | 8.64 um | plane-place-2 | met in the floorplan |
-| Routing layers: partitions M1 to M6, top M1 to M7 | set in the flow; only the top is globally routed | plane-place-2 | open |
-| SLVT at most 32% of cells | tile 29.7%, scheduler 30.0% | tile-place-2, sched-place-2 | met after placement |
-| Static IR drop at most 2.5% (1.0% per partition, 1.5% top) | not run | | open |
-| Spares at least 2%, no cell beyond 30 um | tile 2.46% and 25.7 um; scheduler 2.41% and 22.5 um; top 3.4% and 25.1 um | tile-place-2, sched-place-2, plane-place-2 | met after placement |
-| Scan chains of about 1,500 flops in each partition | tile 4 x 2,010; scheduler 2 x 2,687; top chain not stitched | tile-place-2, sched-place-2 | open |
+| Routing layers: partitions M1 to M6, top M1 to M7 | tile globally routed on M2 to M6 | tile-place-3 | open: no level is routed to the end |
+| SLVT at most 32% of cells | tile 20.6% at global route; scheduler 32.9% placed | tile-place-3, sched-place-3 | open on the scheduler |
+| Static IR drop at most 2.5% (1.0% per partition, 1.5% top) | not run: no level is routed to the end | | open |
+| Spares at least 2%, no cell beyond 30 um | tile 2.21% and 21.8 um after the tree; scheduler 2.41% and 22.5 um placed; top 3.4% and 35.5 um by x plus y | tile-place-3, sched-place-2, plane-place-2 | open at the top |
+| Scan chains of about 1,500 flops in each partition | tile 5 chains of 1,608 and 1,609 flops; scheduler 2 x 2,687; top chain not stitched | tile-place-3, sched-place-2 | open on the scheduler and the top |
 | Input 470 ps, output 530 and 590 ps | in the SDC; `signoff run --early` passes the constraints | CI | constraints met; slack not judged |
 
 Closed so far: the interface and plan documents, the reference model and the Murphi model of the
-allocator, the RTL of every unit at full size, the testbench (eleven runs, all passing on the RTL;
-coverage passed on the first seven runs, 98.5% of lines and 96.8% of branches), the constraints of both modes at every level, and the flow through placement of
-every level with a layout picture each. Mutants pass at the tile and top levels. Open, besides the table: mutants at the scheduler level
-(20 of 30 caught, listed in `signoff/pending`), the clock trees, routing, GDS, hand-off views and the full
-sign-off runs, the respin, and RTL freeze.
+allocator, the RTL of every unit at full size, the testbench (twelve runs, all passing on the
+RTL at every level), the constraints of both modes at every level, the flow of the partitions
+through clock tree and global routing, with the later stages written, and the project's own checks (scan shift through
+every chain, the four-state reset simulation, the targets that sign-off does not measure and
+flat timing), each with a bad case that it refuses. Mutants pass at every level (scheduler 28
+of 30). Open, besides the table: detailed routing,
+GDS and full sign-off at every level, the scheduler's setup repair and routing, the top's
+floorplan on the real scheduler size with its clock tree, routing and scan chain, the respin,
+and RTL freeze.
 
 ## Layout of the repository
 
@@ -57,14 +64,15 @@ sign-off runs, the respin, and RTL freeze.
 | `constraints/` | SDC per level and mode |
 | `flow/` | ORFS synthesis settings and the project's own Tcl stages per level |
 | `designs/`, `signoff/` | Design descriptions and sign-off configurations per level |
-| `scripts/` | CI script and the floorplan check |
+| `scripts/` | CI script, release script, the floorplan check and the own checks (scan shift, reset, targets, flat timing) |
 | `runs/` | Run table, run records and layout pictures |
 | `tests/cases/` | Inputs written for the project's own checks |
 
 ## Tools
 
 The flow needs the machine's installed tools: OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`),
-Yosys with `read_slang`, Verilator, the ASAP7 platform of ORFS, and the `signoff` command, which
+Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout, OpenSTA, the ASAP7 platform of ORFS,
+and the `signoff` command, which
 is the project's sign-off. `make model` also needs Debian's `rumur`.
 
 ## Commands
@@ -77,3 +85,11 @@ is the project's sign-off. `make model` also needs Debian's `rumur`.
 | `make place-tile`, `make place-sched` | Partition flow through detailed placement |
 | `make place-plane` | Top-level flow through placement (`make views-tile` first) |
 | `make route-plane` | First global route of the top |
+| `make final-tile`, `make final-sched` | Partition flow on to the routed, filled and extracted database and its GDS |
+| `make views-tile`, `make views-sched` | Hand-off views of a routed partition: abstract, and Liberty at SS, TT and FF |
+| `make scan-shift-tile`, `make scan-shift-sched` | Scan shift simulation through every chain of a partition's final netlist |
+| `make reset-x` | Four-state reset simulation in Icarus |
+| `make targets-tile`, `targets-sched`, `targets-plane` | Targets that sign-off does not measure |
+| `make flat-timing` | Flat timing of the plane in both modes at SS and FF |
+| `make targets-bad`, `scan-shift-bad`, `reset-x-bad` | The own checks on their bad cases, each of which must be refused |
+| `make signoff` | Every level to GDS, `signoff run` in full, and the own checks (outside CI) |

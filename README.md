@@ -49,7 +49,11 @@ RTL at every level), the constraints of both modes at every level, the flow of t
 through clock tree and global routing, with the later stages written, and the project's own checks (scan shift through
 every chain, the four-state reset simulation, the targets that sign-off does not measure and
 flat timing), each with a bad case that it refuses. Mutants pass at every level (scheduler 28
-of 30). Open, besides the table: detailed routing,
+of 30). The four-state reset simulation fails on the current RTL: Icarus 13 cannot compile two
+loops that index arrays of nets by a loop variable (`rtl/xbar_sched_column.sv` line 342 and
+`rtl/xbar_tile_ingress.sv` lines 313 to 316), both from the last two restructurings; it passed
+on the tile before them. The scan shift simulation passes on the five chains of tile-place-3.
+Open, besides the table: detailed routing,
 GDS and full sign-off at every level, the scheduler's setup repair and routing, the top's
 floorplan on the real scheduler size with its clock tree, routing and scan chain, the respin,
 and RTL freeze.

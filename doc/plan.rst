@@ -457,7 +457,7 @@ DFT
 
 Scan is inserted by the project's own scripts: flops are swapped for scan flops after the
 floorplan, and stitched by location after global placement into chains of about 1,500 flops, each
-inside one partition. Each tile has 5 chains of about 1,620 flops, the scheduler 2 and the top 1,
+inside one partition. Each tile has 5 chains of about 1,610 flops, the scheduler 2 and the top 1,
 which makes 23 chains on ``scan_in[22:0]`` and ``scan_out[22:0]``. The scan ports are declared in the RTL. Clock gates are
 ``ICGx1`` behind ``xbar_clock_gate``, with their test enable on ``scan_en``.
 

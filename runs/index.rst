@@ -122,7 +122,7 @@ working tree ahead of that commit says so.
      - ``xbar_plane_place.rst``
    * - tile-route-1
      - tile
-     - tile-place-2, flow of ``0aa050a``
+     - tile-place-2, flow of the tree before ``0aa050a``
      - global route (4 chains, port pins on every M6 track)
      - -0.130
      - -22.6

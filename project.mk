@@ -1,7 +1,7 @@
 # Project-level targets: CI and models
 
 
-.PHONY: ci model model-perf
+.PHONY: ci model model-bad model-perf
 
 # The test command: what CI runs on every landing
 ci:
@@ -14,6 +14,10 @@ model-perf:
 # Murphi model of the allocation pipeline, outside CI
 model:
 	$(MAKE) -C model/murphi model
+
+# Slot rules that the Murphi models must find deadlocking, outside CI
+model-bad:
+	$(MAKE) -C model/murphi model-bad
 
 # Release: every level to GDS, full sign-off and the own checks, outside CI
 .PHONY: signoff

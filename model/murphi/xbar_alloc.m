@@ -10,12 +10,27 @@ const
   LAUNCH_CHOICES: 8;    -- one per VC, output and tail bit, 0 is no launch
   STALL_LIMIT: 3;       -- cycles without a commit while a flit could leave
   RESPONSES: true;      -- VC 1 carries traffic
+  RESPONSE_FLITS: 1;    -- longest response packet, 1 or 2
+  REQUEST_OUTPUTS: 2;   -- requests go to outputs below this, from the credited output 0
+  ITERATION_TWO: true;
+  STALL_CHECK: true;
+
+  -- ingress slot rules
+  SLOT_SHARED: 0;          -- the other VC keeps a slot, held or free
+  SLOT_KEPT_AT_LAUNCH: 1;  -- and an open packet a free one from the launch of its head
+  SLOT_KEPT_AT_GRANT: 2;   -- or from the grant of its head
+  SLOT_RULE: SLOT_KEPT_AT_GRANT;
+
+  -- The downstream of the credited output returns a request credit only for a response packet
+  -- delivered to it since its last request credit.
+  REQUEST_CREDITS_AFTER_RESPONSES: false;
 
 type
   input_t: 0..INPUTS-1;
   output_t: 0..OUTPUTS-1;
   vc_t: 0..VCS-1;
-  slot_t: 0..ROW_DEPTH-1;
+  slot_t: scalarset(ROW_DEPTH);
+  age_t: 0..ROW_DEPTH-1;
   count_t: 0..ROW_DEPTH;
   credit_t: 0..DOWNSTREAM_CREDITS;
   iteration_t: 1..2;
@@ -32,7 +47,7 @@ type
   entry_t: record
     valid: boolean;
     granted: boolean;
-    age: slot_t;
+    age: age_t;
     flit: flit_t;
   end;
 
@@ -64,6 +79,8 @@ type
   open_packet_t: record
     valid: boolean;
     output: output_t;
+    left: boolean;      -- last flit granted, its slot returned
+    slot: slot_t;       -- slot of the last flit while it waits
   end;
 
   delivery_t: record
@@ -92,6 +109,7 @@ var
 
   -- downstream and checks
   held: array [vc_t] of credit_t;
+  response_delivered: boolean;
   delivery: array [output_t] of array [vc_t] of delivery_t;
   stall: stall_t;
 
@@ -115,7 +133,8 @@ begin
   return !ingress[n][s].busy | (slot_credit[n].valid & slot_credit[n].slot = s);
 end;
 
-function lowest_free_slot(n: input_t): slot_t;
+-- The slots are a scalarset: an input takes any free slot, since no rule depends on which.
+function free_slot(n: input_t): slot_t;
 begin
   for s: slot_t do
     if slot_free(n, s) then
@@ -125,41 +144,80 @@ begin
   error "no free slot";
 end;
 
+-- An open packet of VC u whose next flit must find a free slot. Under the grant rule the keep
+-- starts when the slot of the packet's last flit comes back, in the cycle its credit arrives.
+function kept(n: input_t; u: vc_t): boolean;
+begin
+  if !source[n][u].valid then
+    return false;
+  end;
+  switch SLOT_RULE
+    case SLOT_KEPT_AT_LAUNCH:
+      return true;
+    case SLOT_KEPT_AT_GRANT:
+      if source[n][u].left then
+        return true;
+      end;
+      return slot_credit[n].valid & slot_credit[n].slot = source[n][u].slot;
+  else
+    return false;
+  end;
+end;
+
+-- VC v may take a slot if afterwards every other VC still holds a slot or finds a free one,
+-- and every other VC with a kept slot still finds a free one.
+function slot_allowed(n: input_t; v: vc_t): boolean;
+var
+  free: count_t;
+  held_by: array [vc_t] of count_t;
+begin
+  free := 0;
+  for u: vc_t do
+    held_by[u] := 0;
+  end;
+  for s: slot_t do
+    if slot_free(n, s) then
+      free := free + 1;
+    else
+      held_by[ingress[n][s].vc] := held_by[ingress[n][s].vc] + 1;
+    end;
+  end;
+  if free = 0 then
+    return false;
+  end;
+  for u: vc_t do
+    if u != v & (held_by[u] = 0 | kept(n, u)) & free = 1 then
+      return false;
+    end;
+  end;
+  return true;
+end;
+
 function can_launch(n: input_t; choice: launch_t): boolean;
 var
   v: vc_t;
-  free: count_t;
-  other: count_t;
+  tail: boolean;
 begin
   if choice = 0 then
     return true;
   end;
   v := (choice - 1) / (OUTPUTS * 2);
+  tail := (choice - 1) % 2 = 1;
 
-  -- a request has one or two flits, a response one
-  if v = 1 & (!RESPONSES | (choice - 1) % 2 = 0) then
+  -- a request has one or two flits, a response up to RESPONSE_FLITS
+  if v = 1 & (!RESPONSES | (RESPONSE_FLITS = 1 & !tail)) then
+    return false;
+  end;
+  if v = 0 & ((choice - 1) / 2) % OUTPUTS >= REQUEST_OUTPUTS then
     return false;
   end;
   if source[n][v].valid then
-    if source[n][v].output != ((choice - 1) / 2) % OUTPUTS | (choice - 1) % 2 = 0 then
+    if source[n][v].output != ((choice - 1) / 2) % OUTPUTS | !tail then
       return false;
     end;
   end;
 
-  -- slot reservation
-  free := 0;
-  other := 0;
-  for s: slot_t do
-    if slot_free(n, s) then
-      free := free + 1;
-    elsif ingress[n][s].vc != v then
-      other := other + 1;
-    end;
-  end;
-  if other = 0 then
-    return free > 1;
-  end;
-  return free > 0;
+  return slot_allowed(n, v);
 end;
 
 -- Entry order
@@ -245,6 +303,11 @@ begin
 end;
 
 -- VC arbitration
+
+function request_credit_withheld(v: vc_t): boolean;
+begin
+  return REQUEST_CREDITS_AFTER_RESPONSES & v = 0 & !response_delivered;
+end;
 
 -- Only one output's downstream runs short of credits, the other always has room.
 function credit_for(o: output_t; v: vc_t; k: iteration_t): boolean;
@@ -383,6 +446,9 @@ begin
 
   if o = CREDITED_OUTPUT then
     held[v] := held[v] + 1;
+    if REQUEST_CREDITS_AFTER_RESPONSES & v = 1 & pick.flit.tail then
+      response_delivered := true;
+    end;
   end;
 
   -- free the entry
@@ -423,6 +489,54 @@ begin
   return delivery[o][v].valid & delivery[o][v].input = n;
 end;
 
+-- Deadlock check
+
+function credit_possible(o: output_t; v: vc_t): boolean;
+begin
+  if o != CREDITED_OUTPUT | credit[v] > 0 then
+    return true;
+  end;
+  return held[v] > 0 & !request_credit_withheld(v);
+end;
+
+-- An entry that could commit once the downstream has returned what it may
+function could_leave(n: input_t; s: slot_t): boolean;
+var
+  o: output_t;
+  v: vc_t;
+begin
+  if !oldest_valid(n, s) then
+    return false;
+  end;
+  o := mirror[n][s].flit.output;
+  v := mirror[n][s].flit.vc;
+  if !credit_possible(o, v) then
+    return false;
+  end;
+  if mirror[n][s].flit.head then
+    return !delivery[o][v].valid;
+  end;
+  return delivery[o][v].valid & delivery[o][v].input = n;
+end;
+
+-- The next flit of an open packet, or a head for a free output VC with credit to come
+function useful_launch(n: input_t; choice: launch_t): boolean;
+var
+  flit: flit_t;
+begin
+  if choice = 0 then
+    return false;
+  end;
+  if !can_launch(n, choice) then
+    return false;
+  end;
+  flit := launch_flit(n, choice);
+  if !flit.head then
+    return true;
+  end;
+  return !delivery[flit.output][flit.vc].valid & credit_possible(flit.output, flit.vc);
+end;
+
 -- Allocation half of a cycle
 
 procedure allocate();
@@ -441,7 +555,14 @@ begin
   end;
   waiting := exists n: input_t do exists s: slot_t do servable(n, s) end end;
   iterate(1, first);
-  iterate(2, second_picks);
+  if ITERATION_TWO then
+    iterate(2, second_picks);
+  else
+    for n: input_t do
+      undefine second_picks[n];
+      second_picks[n].valid := false;
+    end;
+  end;
 
   -- the cancel compares input, output and VC, which must name one entry
   for n: input_t do
@@ -540,7 +661,7 @@ begin
   end;
 
   -- cycles in a row in which a flit could leave and nothing commits
-  if committed | !waiting then
+  if committed | !waiting | !STALL_CHECK then
     stall := 0;
   else
     stall := stall + 1;
@@ -557,9 +678,26 @@ var
   s: slot_t;
   age: count_t;
 begin
+  -- the credit that arrives now frees its slot for this launch
+  if slot_credit[n].valid then
+    assert ingress[n][slot_credit[n].slot].busy "row-buffer credit for a free slot";
+    undefine ingress[n][slot_credit[n].slot];
+    ingress[n][slot_credit[n].slot].busy := false;
+    if SLOT_RULE = SLOT_KEPT_AT_GRANT then
+      for u: vc_t do
+        if source[n][u].valid & !source[n][u].left then
+          if source[n][u].slot = slot_credit[n].slot then
+            source[n][u].left := true;
+            undefine source[n][u].slot;
+          end;
+        end;
+      end;
+    end;
+  end;
+
   if choice != 0 then
     flit := launch_flit(n, choice);
-    s := lowest_free_slot(n);
+    s := free_slot(n);
     assert !mirror[n][s].valid "launch overwrites a waiting entry";
     age := 0;
     for t: slot_t do
@@ -573,25 +711,20 @@ begin
     mirror[n][s].granted := false;
     mirror[n][s].age := age;
     mirror[n][s].flit := flit;
-    if flit.tail then
-      undefine source[n][flit.vc];
-      source[n][flit.vc].valid := false;
-    else
-      source[n][flit.vc].valid := true;
+    ingress[n][s].busy := true;
+    ingress[n][s].vc := flit.vc;
+
+    undefine source[n][flit.vc];
+    source[n][flit.vc].valid := !flit.tail;
+    if !flit.tail then
       source[n][flit.vc].output := flit.output;
+      source[n][flit.vc].left := false;
+      if SLOT_RULE = SLOT_KEPT_AT_GRANT then
+        source[n][flit.vc].slot := s;
+      end;
     end;
   end;
 
-  -- the credit that this launch could use is spent now, the new one is registered
-  if slot_credit[n].valid then
-    assert ingress[n][slot_credit[n].slot].busy "row-buffer credit for a free slot";
-    undefine ingress[n][slot_credit[n].slot];
-    ingress[n][slot_credit[n].slot].busy := false;
-  end;
-  if choice != 0 then
-    ingress[n][s].busy := true;
-    ingress[n][s].vc := flit.vc;
-  end;
   slot_credit[n] := slot_credit_next[n];
   undefine slot_credit_next[n];
 end;
@@ -623,6 +756,7 @@ begin
     credit[v] := 0;
     held[v] := DOWNSTREAM_CREDITS;
   end;
+  response_delivered := false;
   for o: output_t do
     undefine second[o];
     second[o].valid := false;
@@ -663,11 +797,14 @@ end;
 -- rule, because held starts at the full count.
 ruleset v: vc_t do
   rule "credit return"
-    !launch_pending & held[v] > 0
+    !launch_pending & held[v] > 0 & !request_credit_withheld(v)
   ==>
   begin
     held[v] := held[v] - 1;
     credit[v] := credit[v] + 1;
+    if REQUEST_CREDITS_AFTER_RESPONSES & v = 0 then
+      response_delivered := false;
+    end;
   end;
 end;
 
@@ -704,6 +841,16 @@ invariant "owner matches the packets on the output"
         first_picks[n].valid & first_picks[n].flit.output = o & first_picks[n].flit.vc = v end)
     -> owned[o][v] = delivery[o][v].valid
   end end;
+
+-- No flit can ever commit again, whatever the sources and the downstream do: no pick or slot
+-- credit is on its way, every entry waits for an output VC that another packet holds or for a
+-- request credit that the downstream withholds, and no input can launch the next flit of an
+-- open packet or a head for an output VC that could take it.
+invariant "no deadlock"
+  launch_pending
+  | (exists n: input_t do first_picks[n].valid | slot_credit[n].valid end)
+  | (exists n: input_t do exists s: slot_t do could_leave(n, s) end end)
+  | (exists n: input_t do exists choice: launch_t do useful_launch(n, choice) end end);
 
 -- This replaces a liveness property, because rumur runs the liveness pass on one thread and it
 -- never finished on a seeded fault. It is also stricter: a scheduler that waits for the

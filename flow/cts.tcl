@@ -50,7 +50,7 @@ save_stage 10_cts_tree
 # Setup, then hold at the fast corner with a margin for the routed wires
 estimate_parasitics -placement
 if {$repair_setup} {
-  repair_timing -setup -repair_tns 100 -setup_margin 0
+  repair_timing -setup -setup_margin 0 {*}$setup_repair_args
 }
 repair_timing -hold -hold_margin $hold_margin
 connect_supplies

@@ -26,7 +26,7 @@ global_route -end_incremental -allow_congestion -congestion_report_file $build/r
 
 estimate_parasitics -global_routing
 if {$repair_setup} {
-  repair_timing -setup -repair_tns 100 -setup_margin 0
+  repair_timing -setup -setup_margin 0 {*}$setup_repair_args
 }
 repair_timing -hold -hold_margin $hold_margin
 global_route -start_incremental

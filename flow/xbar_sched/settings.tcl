@@ -7,12 +7,14 @@ set place_density 0.62
 # with two threads, so the scheduler is placed for wire length and routability alone
 set place_timing_driven 0
 
-# Setup repair after placement
+# Setup repair
 #
-# The allocation paths fail by about 1.8 ns on 3,700 endpoints, which repair cannot close.
-# Repair of the worst path alone had not finished its first pass after fifteen minutes, so
-# the scheduler is reported after electrical repair only until its RTL is shorter.
-set repair_setup 0
+# The allocation paths fail by about 1.4 ns on 3,500 endpoints after placement. Repair of
+# every endpoint does not end in useful time, so each stage repairs the worst paths alone
+# for a bounded number of passes. On the placement of sched-place-3, 60 passes took the
+# worst path from -1.408 to -0.956 ns in ten minutes with three threads.
+set repair_setup 1
+set setup_repair_args {-repair_tns 0 -max_passes 200 -skip_pin_swap}
 
 # Spare clusters
 #

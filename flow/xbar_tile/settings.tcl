@@ -6,6 +6,7 @@ set place_timing_driven 1
 
 # Setup repair after placement
 set repair_setup 1
+set setup_repair_args {-repair_tns 100}
 
 # Spare clusters
 #

@@ -43,7 +43,11 @@ set top [expr {$margin + $side}]
 # pitch 0.048) crossed them, the router took them from above through the one M5 track at
 # the RAM's edge, which a column of pins 96 nm apart could not share (DRT-0255 on every RAM
 # of the second column). Each column is moved east until no M5 track crosses its pins, so
-# they are reached on M4 from the channel.
+# they are reached on M4 from the channel. The pins must also sit on M4 tracks (offset
+# 0.012, pitch 0.048), or every wire that reaches one overlaps it in part and breaks the
+# rectangle-only and end-of-line rules (1,180 rect-only faults on M4 after the first
+# routing iteration). A RAM bottom on a multiple of 2.16 um lies on both the row grid
+# (0.27) and the M4 grid.
 proc clear_of_m5_tracks {x pin_offset} {
   while {1} {
     set left [expr {$x + $pin_offset}]
@@ -63,7 +67,7 @@ foreach ram $rams {
   set row [expr {$port % 4}]
   set x [lindex $column_x $column]
   set y [expr {$top - ($row + 1) * $ram_height - $row * $stack_gap}]
-  set y [expr {floor($y / 0.27) * 0.27}]
+  set y [expr {floor($y / 2.16) * 2.16}]
   set orientation [expr {$column == 0 ? "MY" : "R0"}]
   place_macro -macro_name $ram -location [list $x $y] -orientation $orientation -exact
   [$block findInst $ram] setPlacementStatus FIRM

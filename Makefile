@@ -57,7 +57,7 @@ build/%/7_spares.odb: build/%/6_global_place.odb flow/spares.tcl flow/%/settings
 build/%/8_scan_chains.odb: build/%/7_spares.odb flow/scan_chains.tcl flow/%/settings.tcl $(COMMON)
 	$(call run,$*,flow/scan_chains.tcl,8_scan_chains)
 
-build/%/9_detail_place.odb: build/%/8_scan_chains.odb flow/detail_place.tcl $(COMMON) $(SDC)
+build/%/9_detail_place.odb: build/%/8_scan_chains.odb flow/detail_place.tcl flow/slvt.tcl $(COMMON) $(SDC)
 	$(call run,$*,flow/detail_place.tcl,9_detail_place)
 
 CLOCK = flow/clock.tcl
@@ -65,7 +65,7 @@ CLOCK = flow/clock.tcl
 build/%/10_cts.odb: build/%/9_detail_place.odb flow/cts.tcl $(CLOCK) $(COMMON) $(SDC)
 	$(call run,$*,flow/cts.tcl,10_cts)
 
-build/%/11_global_route.odb: build/%/10_cts.odb flow/global_route.tcl $(CLOCK) $(COMMON) $(SDC)
+build/%/11_global_route.odb: build/%/10_cts.odb flow/global_route.tcl flow/slvt.tcl $(CLOCK) $(COMMON) $(SDC)
 	$(call run,$*,flow/global_route.tcl,11_global_route)
 
 build/%/12_detail_route.odb: build/%/11_global_route.odb flow/detail_route.tcl $(CLOCK) $(COMMON)

@@ -27,6 +27,8 @@ global_route -end_incremental -allow_congestion -congestion_report_file $build/r
 estimate_parasitics -global_routing
 if {$repair_setup} {
   repair_timing -setup -setup_margin 0 {*}$setup_repair_args
+  source flow/slvt.tcl
+  limit_slvt 0.31
 }
 repair_timing -hold -hold_margin $hold_margin
 global_route -start_incremental

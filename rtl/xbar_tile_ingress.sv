@@ -302,26 +302,31 @@ module xbar_tile_ingress #(
     end
   end
 
-  // A column passes a source in a credit case when no source ahead of it may take a
-  // slot there and, in the source's own column, the source itself may take one
-  always_comb begin
-    for (int source = 0; source < SOURCES; source++) begin
-      for (int slot_column = 0; slot_column < 2; slot_column++) begin
-        for (int case_index = 0; case_index < 5; case_index++) begin
-          pass[source][slot_column][case_index] = !NEEDS_SLOT[source]
-                                               || SLOT_COLUMN[source] != 1'(slot_column)
-                                               || slot_allow_case[slot_column][case_index][SOURCE_VC[source]];
-          for (int other = 0; other < SOURCES; other++) begin
-            if (ahead[source][other] && NEEDS_SLOT[other] && SLOT_COLUMN[other] == 1'(slot_column)
-             && slot_allow_case[slot_column][case_index][SOURCE_VC[other]])
-              pass[source][slot_column][case_index] = 1'b0;
-          end
-        end
+  // Sources that need a slot in each column and whose VC may take one there, per credit case
+  logic [SOURCES-1:0] column_allow [2][5];
+
+  for (genvar slot_column = 0; slot_column < 2; slot_column++) begin : g_column_allow
+    for (genvar case_index = 0; case_index < 5; case_index++) begin : g_case
+      for (genvar source = 0; source < SOURCES; source++) begin : g_source
+        assign column_allow[slot_column][case_index][source] = NEEDS_SLOT[source]
+                                                            && SLOT_COLUMN[source] == 1'(slot_column)
+                                                            && slot_allow_case[slot_column][case_index][SOURCE_VC[source]];
       end
     end
   end
 
+  // A column passes a source in a credit case when no source ahead of it may take a
+  // slot there and, in the source's own column, the source itself may take one
   for (genvar source = 0; source < SOURCES; source++) begin : g_launch
+    for (genvar slot_column = 0; slot_column < 2; slot_column++) begin : g_column
+      for (genvar case_index = 0; case_index < 5; case_index++) begin : g_case
+        assign pass[source][slot_column][case_index] = (!NEEDS_SLOT[source]
+                                                     || SLOT_COLUMN[source] != 1'(slot_column)
+                                                     || column_allow[slot_column][case_index][source])
+                                                    && !(|(ahead[source] & column_allow[slot_column][case_index]));
+      end
+    end
+
     assign launch[source] = ready[source]
                          && !(|(ahead[source] & ~NEEDS_SLOT))
                          && |(pass[source][0] & slot_credit_case[0])

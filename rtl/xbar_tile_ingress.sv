@@ -446,7 +446,7 @@ module xbar_tile_ingress #(
     logic [4:0] owed_kept;
 
     assign discard_return = port_valid && packet_discard && flit_vc == 1'(vc);
-    assign credit_pulse[vc] = owed[vc] != 5'd0 && input_enable && !hold_credits;
+    assign credit_pulse[vc] = owed[vc] != 5'd0 && !hold_credits;
     assign owed_kept = owed[vc] + 5'(discard_return) - 5'(credit_pulse[vc]);
 
     // Advertised entries after reset, two fewer on VC 1 of the configuration port

@@ -105,6 +105,24 @@ module xbar_tile #(
       port_enable <= bus_data;
   end
 
+  // Credit advertisement after reset
+  // An adapter may leave its own reset as late as cycle 16 of the plane's release, so the
+  // first rx_credit pulse is held back. Our reset register lets go in cycle 2, and the wait
+  // and the ingress's pulse register then put the first pulse on the pins in cycle 20.
+  localparam logic [4:0] ADVERTISE_WAIT = 5'd17;
+
+  logic [4:0] advertise_wait;
+  logic       advertise;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n)
+      advertise_wait <= ADVERTISE_WAIT;
+    else if (!advertise)
+      advertise_wait <= advertise_wait - 5'd1;
+  end
+
+  assign advertise = advertise_wait == 5'd0;
+
   // Inputs and egress credits are ignored until the first credits go out after reset
   logic live;
 
@@ -139,6 +157,7 @@ module xbar_tile #(
       .cfg_divert        (cfg_divert),
       .column            (column),
       .live              (live),
+      .advertise         (advertise),
       .input_enable      (port_enable[global_port]),
       .port_enable       (port_enable),
       .rx_valid          (rx_valid[port]),

@@ -14,6 +14,7 @@ module xbar_tile_ingress #(
   input  logic        cfg_divert,
   input  logic        column,
   input  logic        live,
+  input  logic        advertise,
   input  logic        input_enable,
   input  logic [31:0] port_enable,
 
@@ -446,7 +447,7 @@ module xbar_tile_ingress #(
     logic [4:0] owed_kept;
 
     assign discard_return = port_valid && packet_discard && flit_vc == 1'(vc);
-    assign credit_pulse[vc] = owed[vc] != 5'd0 && !hold_credits;
+    assign credit_pulse[vc] = owed[vc] != 5'd0 && advertise && !hold_credits;
     assign owed_kept = owed[vc] + 5'(discard_return) - 5'(credit_pulse[vc]);
 
     // Advertised entries after reset, two fewer on VC 1 of the configuration port

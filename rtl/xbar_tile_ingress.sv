@@ -231,6 +231,7 @@ module xbar_tile_ingress #(
   logic [1:0]      slot_free [2];
   logic [1:0]      slot_take;
   logic            launch_vc;
+  logic            launch_tail;
 
   for (genvar slot_column = 0; slot_column < 2; slot_column++) begin : g_slots
     xbar_tile_slots #(
@@ -242,6 +243,7 @@ module xbar_tile_ingress #(
       .credit_slot  (slot_credit_slot[2*slot_column +: 2]),
       .take         (slot_take[slot_column]),
       .take_vc      (launch_vc),
+      .take_tail    (launch_tail),
       .credit_case  (slot_credit_case[slot_column]),
       .allow_case   (slot_allow_case[slot_column]),
       .free_slot    (slot_free[slot_column])
@@ -368,7 +370,6 @@ module xbar_tile_ingress #(
   // In a cycle without a launch the address is 0, and the descriptor loads the
   // metadata of entry 0 with desc_valid low.
   logic       launch_head;
-  logic       launch_tail;
   logic [3:0] launch_output;
   logic       launch_column;
 

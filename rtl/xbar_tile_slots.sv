@@ -1,10 +1,10 @@
 // Row-buffer slots that one ingress port holds in one column.
 // A slot is taken at launch and freed by the scheduler's row-buffer credit, which
-// we use in the cycle it arrives. Either VC may take a slot only if the other VC
-// is then still left a slot, either a free one or one that it already holds, so
-// responses never wait behind requests for space in the row buffer. The allow bits
-// are handed out for every case of the credit, so that the launch arbiter can
-// apply the credit last.
+// we use in the cycle it arrives. Either VC may take a slot only if the other VC is
+// then still left one, free or held, and a VC whose open packet has no flit left in
+// the row buffer is left a free one, so that the packet's next flit never waits
+// behind the other VC. The allow bits are worked out for every case of the credit,
+// so that the launch arbiter can apply the credit last.
 
 module xbar_tile_slots #(
   parameter int ROW_DEPTH = 3
@@ -15,15 +15,22 @@ module xbar_tile_slots #(
   input  logic [1:0]      credit_slot,
   input  logic            take,
   input  logic            take_vc,
+  input  logic            take_tail,
   output logic [4:0]      credit_case,
   output logic [4:0][1:0] allow_case,
   output logic [1:0]      free_slot
 );
 
+  localparam int SLOT_BITS = $clog2(ROW_DEPTH);
+
   logic [ROW_DEPTH-1:0] busy;
   logic [ROW_DEPTH-1:0] slot_vc;
   logic [ROW_DEPTH-1:0] busy_now;
   logic [ROW_DEPTH-1:0] take_mask;
+
+  // Open packet per VC and the slot of its last launched flit
+  logic [1:0]      open;
+  logic [1:0][1:0] open_slot;
 
   // The credit arrives late from the scheduler, so we work out the outcome for
   // every slot it might free from our own state and let the credit pick one.
@@ -34,6 +41,7 @@ module xbar_tile_slots #(
     logic [ROW_DEPTH-1:0] busy_case;
     logic [2:0]           free_count;
     logic [1:0]           held;
+    logic [1:0]           keep;
 
     always_comb begin
       for (int slot = 0; slot < ROW_DEPTH; slot++) begin
@@ -51,9 +59,18 @@ module xbar_tile_slots #(
     assign held[0] = |(busy_case & ~slot_vc);
     assign held[1] = |(busy_case & slot_vc);
 
+    // A VC keeps a slot while its open packet has no flit left in the row buffer. A
+    // slot that another VC took over since then no longer counts as that flit.
+    for (genvar vc = 0; vc < 2; vc++) begin : g_keep
+      logic [SLOT_BITS-1:0] last_slot;
+
+      assign last_slot = open_slot[vc][SLOT_BITS-1:0];
+      assign keep[vc] = open[vc] && !(busy_case[last_slot] && slot_vc[last_slot] == 1'(vc));
+    end
+
     // Reservation rule
-    assign allow_case[freed][0] = (free_count >= 3'd2) || (free_count == 3'd1 && held[1]);
-    assign allow_case[freed][1] = (free_count >= 3'd2) || (free_count == 3'd1 && held[0]);
+    assign allow_case[freed][0] = (free_count >= 3'd2) || (free_count == 3'd1 && held[1] && !keep[1]);
+    assign allow_case[freed][1] = (free_count >= 3'd2) || (free_count == 3'd1 && held[0] && !keep[0]);
 
     // Lowest free slot
     always_comb begin
@@ -105,6 +122,20 @@ module xbar_tile_slots #(
       if (take_mask[slot])
         slot_vc[slot] <= take_vc;
     end
+  end
+
+  // A VC launches its packets to one column in order, so its next launch here is
+  // always the next flit of its open packet.
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      open <= 2'b00;
+    else if (take)
+      open[take_vc] <= !take_tail;
+  end
+
+  always_ff @(posedge clk) begin
+    if (take)
+      open_slot[take_vc] <= free_slot;
   end
 
 endmodule

@@ -27,6 +27,7 @@ struct Config {
     bool pointer_update_lag = true;
     bool second_pointer_offset = true; // iteration 2 starts half way round from the pointers
     bool slot_reservation = true;
+    bool keep_open_slot = true; // an open packet that has left the row buffer keeps a free slot
     bool clash_on_single_flit = false; // a head-and-tail flit of iteration 2 also cancels
     bool block_cancelled_output = true; // iteration 1 skips the output of a head it cancels
     bool block_other_heads_only = false; // no block when iteration 2 took that very head

@@ -16,7 +16,17 @@ int Ingress::busy_slots(int column) const
     return count_ones(busy_[column]);
 }
 
-// VC v may take a slot only if the other VC is still left a slot afterwards
+// An open packet whose last flit has left the row buffer keeps a free slot for its next flit
+bool Ingress::keeps_slot(int column, int vc) const
+{
+    if (!open_[column][vc])
+        return false;
+    int slot = open_slot_[column][vc];
+    return !(((busy_[column] >> slot) & 1) && slot_vc_[column][slot] == vc);
+}
+
+// VC v may take a slot only if the other VC is still left a slot afterwards, and a free one
+// if it keeps one
 bool Ingress::slot_allowed(int column, int vc) const
 {
     int depth = config_.row_depth;
@@ -29,7 +39,8 @@ bool Ingress::slot_allowed(int column, int vc) const
     for (int slot = 0; slot < depth; slot++)
         if (((busy_[column] >> slot) & 1) && slot_vc_[column][slot] != vc)
             other_held++;
-    return free_slots > (other_held == 0 ? 1 : 0);
+    bool other_needs_free = other_held == 0 || (config_.keep_open_slot && keeps_slot(column, 1 - vc));
+    return free_slots > (other_needs_free ? 1 : 0);
 }
 
 Launch Ingress::step(int rx_flit, const std::array<unsigned, 2> &freed_slots, LaunchStats &stats)
@@ -41,9 +52,11 @@ Launch Ingress::step(int rx_flit, const std::array<unsigned, 2> &freed_slots, La
         busy_[column] &= ~freed_slots[column];
     }
 
-    // credit pulse register
+    // credit pulse register, first on the pins in cycle 20
+    if (advertise_wait_ > 0)
+        advertise_wait_--;
     for (int vc = 0; vc < 2; vc++) {
-        credit_register_[vc] = owed_[vc] > 0;
+        credit_register_[vc] = owed_[vc] > 0 && advertise_wait_ == 0;
         if (credit_register_[vc])
             owed_[vc]--;
     }
@@ -76,6 +89,8 @@ Launch Ingress::step(int rx_flit, const std::array<unsigned, 2> &freed_slots, La
         int slot = lowest_one(~busy_[column]);
         busy_[column] |= 1u << slot;
         slot_vc_[column][slot] = vc;
+        open_[column][vc] = !pool_[queue_[column][vc].front()].tail;
+        open_slot_[column][vc] = slot;
         launch.valid = true;
         launch.flit = queue_[column][vc].front();
         launch.column = column;

@@ -34,6 +34,7 @@ public:
     int buffered(int vc) const { return used_[vc]; }
 
 private:
+    bool keeps_slot(int column, int vc) const;
     bool slot_allowed(int column, int vc) const;
 
     const Config &config_;
@@ -48,6 +49,9 @@ private:
 
     std::array<unsigned, 2> busy_{};                   // per column, bit per slot
     std::array<std::array<int, max_depth>, 2> slot_vc_{};
+    std::array<std::array<bool, 2>, 2> open_{};        // [column][vc]: a non-tail flit launched, tail not yet
+    std::array<std::array<int, 2>, 2> open_slot_{};    // slot of that VC's last launch to the column
+    int advertise_wait_ = 20; // cycle 0 of the model is cycle 0 of the release
 
     std::array<int, 2> owed_{};
     std::array<bool, 2> credit_register_{};

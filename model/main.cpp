@@ -134,7 +134,7 @@ void usage()
                  "                  [--hold-behind-pick] [--no-output-block] [--block-other-heads]\n"
                  "                  [--owner-input] [--same-pointers] [--second-skips-new]\n"
                  "                  [--continuing-first] [--pointer-now] [--vc response|oldest]\n"
-                 "                  [--no-reservation] [--long-packet N] [--egress-delay N]\n"
+                 "                  [--no-reservation] [--no-open-slot] [--long-packet N] [--egress-delay N]\n"
                  "                  [--downstream-credits N] [--warmup N] [--measure N] [--seed N]\n"
                  "                  [--diagnostics]\n");
     std::exit(2);
@@ -212,6 +212,8 @@ int main(int argc, char **argv)
             config.continuing_first = true;
         else if (option == "--no-reservation")
             config.slot_reservation = false;
+        else if (option == "--no-open-slot")
+            config.keep_open_slot = false;
         else if (option == "--egress-delay")
             config.egress_credit_delay = std::stoi(value());
         else if (option == "--downstream-credits")

@@ -151,9 +151,10 @@ Both sides of every port keep one credit counter per VC, and both start at zero 
 
 On the ingress side the plane owns a 32-entry buffer per port, 16 entries per VC. After reset
 the plane advertises every entry with ``rx<p>_credit`` pulses, at most one pulse per VC per
-cycle, and then returns one pulse each time an entry is freed. The adapter may send a flit on VC
-v only while it holds a credit of VC v, and the flit uses up that credit. Port 0 advertises 14
-entries of VC 1, because two entries are kept for configuration replies.
+cycle, and then returns one pulse for each entry that is freed and for each flit that it
+discards. The adapter may send a flit on VC v only while it holds a credit of VC v, and the flit
+uses up that credit. Port 0 advertises 14 entries of VC 1, because two entries are kept for
+configuration replies.
 
 On the egress side the adapter advertises its own buffer with ``tx<p>_credit`` pulses, and the
 plane sends a flit on VC v only while it holds a credit of VC v. The adapter may return its first
@@ -190,8 +191,12 @@ While the plane is in reset, and until its first ``rx<p>_credit`` pulse after re
 cycles later) until the reset ends. Credits of a flit that was in flight when reset was asserted
 are lost on both sides, as the adapters forget theirs.
 
-Reset ends at the plane's first ``rx<p>_credit`` pulse. All ports send their first pulse in the
-same cycle, within eight cycles of the release of ``rst_n``. An adapter may send a flit, or a
+Cycles of the release are counted in rising edges of ``clk``. Cycle 0 is the edge at which the
+plane first sees ``rst_n`` high, and cycle n is the n-th edge after it. Every adapter must leave
+its own reset, and count ``rx<p>_credit`` pulses, no later than cycle 16. The plane drives the
+first ``rx<p>_credit`` pulse of every port at the same edge, no earlier than cycle 17 and no later
+than cycle 24, so an adapter released at the latest permitted cycle still counts every entry (16
+per VC, 14 for VC 1 of port 0). Reset ends with that pulse. An adapter may send a flit, or a
 ``tx<p>_credit`` pulse, in the very next cycle.
 
 Configuration packets
@@ -283,14 +288,14 @@ Port enable
 
 A port whose bit in ``PORT_ENABLE`` is clear is disabled in both directions.
 
-As an input, a disabled port accepts no new packet. A packet whose head arrived before the port
-was disabled is accepted to its tail, so that no packet is left open inside the plane. Software
-must disable an input only while its adapter is between packets on both VCs, because the port
-returns no credits while it is disabled and an adapter that runs out of credit inside a packet
-could never send its tail. A flit
-that starts a packet on a disabled input is discarded with the rest of its packet. The port
-returns no ``rx<p>_credit`` pulses while it is disabled. It keeps count of the entries that it
-owes, and advertises them all once it is enabled again, so the adapter's count stays exact.
+As an input, a disabled port keeps accepting flits and returns their credits as usual, so an
+adapter never runs out of credit inside a packet. On each VC the port first completes the packet
+that was open when it was disabled, which is forwarded to its tail as normal. It then discards
+every later packet whole and returns the credit of every discarded flit.
+
+The plane never ends a packet by itself. An output VC stays owned until the tail of its packet has
+been allocated, so an adapter must finish every packet that it starts, whether its port is enabled
+or not. Only a reset frees an output VC whose tail never arrives.
 
 As an output, a disabled port receives no new packet. A packet whose head names a disabled output
 is discarded whole at its ingress, and its credits are returned. Flits that were already queued
@@ -325,6 +330,9 @@ Where requests meet
      - The adapter may use the returned credit from the next cycle on.
    * - A transfer in the first cycle after reset ends
      - Taken like any other.
+   * - Input disabled while its adapter is inside a packet
+     - The open packet is delivered whole. Later packets on that input are discarded whole, and
+       their credits are returned.
    * - ``PORT_ENABLE`` write while grants are in flight
      - See Port enable: in-flight flits to that port may still leave.
    * - Back-to-back configuration packets

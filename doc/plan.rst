@@ -188,6 +188,37 @@ One slot is kept for each VC, so a response never waits behind requests for a sl
 a slot only if, after taking it, the other VC still has a slot of its own or a free one. At
 ``ROW_DEPTH`` 3 a single VC can therefore hold two slots, and the two VCs together three.
 
+A VC also keeps a slot for its open packet. Per column and VC the ingress keeps an open bit, set
+when it launches a flit without a tail and cleared when it launches the tail, and the slot of that
+launch. Once that flit has left the row buffer, its VC keeps a free slot for the packet's next
+flit, and the other VC may take a slot only if a free one is still left after the take. A VC's
+flits to one column leave its VOQ in order, so the VC's next launch to that column is always that
+next flit.
+
+Without the kept slot, responses can deadlock behind requests when a downstream returns request
+credits only after its responses have come in. Take ``ROW_DEPTH`` 3 and two inputs of one column.
+Input 1 holds a request, a single-flit response S1 for output 4 and the head of a 3-flit response
+A for output 3. Input 2 holds a request, a single-flit response S2 for output 3 and the head of a
+3-flit response B for output 4. A and B win their outputs in the same allocation, and each frees
+its slot. With the reservation alone a second request takes each freed slot, because S1 and S2
+still hold a slot for VC 1. A's next flit then waits for S1's slot, S1 waits for B's packet to end
+on output 4, B's next flit waits for S2's slot, and S2 waits for A's packet. With the kept slot,
+A's and B's second flits take the freed slots and both packets finish.
+
+The two rules keep the number of free slots at least equal to the number of VCs that need one. A
+VC needs one when it holds no slot, or when it keeps one for its open packet. A take is allowed
+only if the count still holds after it, and a flit that leaves the row buffer adds one free slot
+and at most one VC that needs it. A VC that needs a slot can therefore always launch at once. In
+particular, the next flit of a packet that owns an output VC reaches the row buffer as soon as the
+flit before it has left, and it waits only for egress credit from then on.
+
+The slot is kept from the moment that the open packet's flit leaves the row buffer, not from its
+launch. Kept from the launch, a packet whose head still waits for its output would hold a second
+slot, and at ``ROW_DEPTH`` 2 or 3 a response could then wait behind that request head, which is
+the dependency that the slot kept per VC is there to remove. The open bits and the kept slots come
+from flops and the busy bits, so they enter the allow bits of every credit case from state, and the
+late row-buffer credit still only selects among them.
+
 The scheduler returns the slot with the first committed grant of its flit, not when the tile
 reads it. The loop from a launch to the next launch into the same slot is 4 cycles: launch in
 cycle 2, iteration 1 in cycle 4, cancel check and credit register in cycle 5, and a new launch in
@@ -200,7 +231,14 @@ Credits on the ingress side
 The ingress keeps, per VC, a count of the entries that it owes the adapter. Reset sets it to 16
 (14 for VC 1 of port 0 on tile 0, whose other two entries are kept for configuration replies),
 so the advertisement after reset uses the same path as any later credit. One ``rx_credit`` pulse
-per VC leaves per cycle while the count is not zero and the port is enabled.
+per VC leaves per cycle while the count is not zero, whether the port is enabled or not. A launch
+adds one to the count, and so does a flit that the ingress discards.
+
+After reset the first pulse is held back, because an adapter may leave its own reset as late as
+cycle 16 of the release. The top's synchronizer and the tile's reset register take cycles 0 to 2,
+a 5-bit counter in each tile then waits 17 cycles, and the ingress registers the pulse, so every
+port sends its first pulse in cycle 20. That is inside the window of cycles 17 to 24 that the
+interface allows, and leaves room for a register that timing might still add on the reset path.
 
 Row buffer and subswitch
 ------------------------
@@ -377,8 +415,14 @@ A disabled output must not stall the plane. A packet whose head names a disabled
 discarded whole at the ingress, with its credits returned. Flits already queued inside the plane
 for that output are drained: the scheduler admits a head to a disabled output without a credit,
 marks the output VC as draining, and grants the packet's flits with the drop bit. The tile then
-reads and frees their entries without driving the output. A disabled input accepts no new packet
-and returns no credits, but keeps count of what it owes and pays it back when it is enabled again.
+reads and frees their entries without driving the output.
+
+A disabled input keeps accepting flits and returning their credits. The ingress decides at each
+head. A packet that is open on a VC when the input is disabled goes on to its tail, and every
+packet whose head arrives while the input is disabled is discarded whole, each of its flits giving
+its credit back at once. An adapter therefore never runs short of credit inside a packet, and it
+can always send the tail that frees the output VC that its packet owns. The plane never closes a
+packet by itself, so only a reset frees an output VC whose tail never comes.
 
 The ingress and the scheduler each keep a copy of ``PORT_ENABLE``, written by the same bus cycle.
 Allocations already running when the enable changes may still send a flit to the port. Stepping B
@@ -412,7 +456,8 @@ asynchronous reset. Datapath flops are not reset. In ``scan_mode`` the synchroni
 Credit counters start at zero on both sides of every port. After reset the plane advertises its
 ingress buffers with ``rx_credit`` pulses, and an adapter returns ``tx_credit`` pulses only after it
 has seen the plane's first ``rx_credit`` pulse, so no flit or credit can reach logic that is still
-in reset.
+in reset. The tiles hold that first pulse back for a fixed number of cycles, as described under
+Credits on the ingress side.
 
 .. list-table::
    :header-rows: 1

@@ -188,12 +188,14 @@ One slot is kept for each VC, so a response never waits behind requests for a sl
 a slot only if, after taking it, the other VC still has a slot of its own or a free one. At
 ``ROW_DEPTH`` 3 a single VC can therefore hold two slots, and the two VCs together three.
 
-A VC also keeps a slot for its open packet. Per column and VC the ingress keeps an open bit, set
-when it launches a flit without a tail and cleared when it launches the tail, and the slot of that
-launch. Once that flit has left the row buffer, its VC keeps a free slot for the packet's next
-flit, and the other VC may take a slot only if a free one is still left after the take. A VC's
-flits to one column leave its VOQ in order, so the VC's next launch to that column is always that
-next flit.
+A VC also keeps a slot for its open packet, which is a packet whose flit without a tail has been
+launched to the column and whose tail has not. Once the packet's last launched flit has left the
+row buffer, its VC keeps a free slot for the packet's next flit, and the other VC may take a slot
+only if a free one is still left after the take. A VC's flits to one column leave its VOQ in
+order, so the VC's next launch to that column is always that next flit. Per column and VC the
+ingress marks the slot of the open packet's last flit while that flit is in the row buffer, and
+sets a kept bit when the slot's credit comes back. The VC's next launch to the column clears the
+kept bit and moves the mark to its own slot, or drops it for a tail.
 
 Without the kept slot, responses can deadlock behind requests when a downstream returns request
 credits only after its responses have come in. Take ``ROW_DEPTH`` 3 and two inputs of one column.
@@ -215,9 +217,9 @@ flit before it has left, and it waits only for egress credit from then on.
 The slot is kept from the moment that the open packet's flit leaves the row buffer, not from its
 launch. Kept from the launch, a packet whose head still waits for its output would hold a second
 slot, and at ``ROW_DEPTH`` 2 or 3 a response could then wait behind that request head, which is
-the dependency that the slot kept per VC is there to remove. The open bits and the kept slots come
-from flops and the busy bits, so they enter the allow bits of every credit case from state, and the
-late row-buffer credit still only selects among them.
+the dependency that the slot kept per VC is there to remove. The marks and kept bits are flops, so
+they enter the allow bits of every credit case from state, and the late row-buffer credit still
+only selects among them.
 
 The scheduler returns the slot with the first committed grant of its flit, not when the tile
 reads it. The loop from a launch to the next launch into the same slot is 4 cycles: launch in

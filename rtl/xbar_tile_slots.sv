@@ -21,16 +21,17 @@ module xbar_tile_slots #(
   output logic [1:0]      free_slot
 );
 
-  localparam int SLOT_BITS = $clog2(ROW_DEPTH);
-
   logic [ROW_DEPTH-1:0] busy;
   logic [ROW_DEPTH-1:0] slot_vc;
   logic [ROW_DEPTH-1:0] busy_now;
   logic [ROW_DEPTH-1:0] take_mask;
 
-  // Open packet per VC and the slot of its last launched flit
-  logic [1:0]      open;
-  logic [1:0][1:0] open_slot;
+  // Open packets per VC
+  // A VC's waiting bits mark the slot of its open packet's last flit while that flit is
+  // still in the row buffer. Once the flit has left, kept holds until the packet's next
+  // flit is launched. Both are flops, so that each credit case reads them directly.
+  logic [1:0][ROW_DEPTH-1:0] waiting;
+  logic [1:0]                kept;
 
   // The credit arrives late from the scheduler, so we work out the outcome for
   // every slot it might free from our own state and let the credit pick one.
@@ -59,13 +60,13 @@ module xbar_tile_slots #(
     assign held[0] = |(busy_case & ~slot_vc);
     assign held[1] = |(busy_case & slot_vc);
 
-    // A VC keeps a slot while its open packet has no flit left in the row buffer. A
-    // slot that another VC took over since then no longer counts as that flit.
+    // A VC keeps a slot while its open packet has no flit left in the row buffer
     for (genvar vc = 0; vc < 2; vc++) begin : g_keep
-      logic [SLOT_BITS-1:0] last_slot;
-
-      assign last_slot = open_slot[vc][SLOT_BITS-1:0];
-      assign keep[vc] = open[vc] && !(busy_case[last_slot] && slot_vc[last_slot] == 1'(vc));
+      if (freed < ROW_DEPTH) begin : g_freed
+        assign keep[vc] = kept[vc] || waiting[vc][freed];
+      end else begin : g_kept
+        assign keep[vc] = kept[vc];
+      end
     end
 
     // Reservation rule
@@ -127,15 +128,20 @@ module xbar_tile_slots #(
   // A VC launches its packets to one column in order, so its next launch here is
   // always the next flit of its open packet.
   always_ff @(posedge clk) begin
-    if (!rst_n)
-      open <= 2'b00;
-    else if (take)
-      open[take_vc] <= !take_tail;
-  end
-
-  always_ff @(posedge clk) begin
-    if (take)
-      open_slot[take_vc] <= free_slot;
+    if (!rst_n) begin
+      waiting <= '0;
+      kept <= 2'b00;
+    end else begin
+      for (int vc = 0; vc < 2; vc++) begin
+        if (take && take_vc == 1'(vc)) begin
+          waiting[vc] <= take_tail ? '0 : take_mask;
+          kept[vc] <= 1'b0;
+        end else begin
+          waiting[vc] <= waiting[vc] & busy_now;
+          kept[vc] <= kept[vc] || |(waiting[vc] & ~busy_now);
+        end
+      end
+    end
   end
 
 endmodule

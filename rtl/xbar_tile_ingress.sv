@@ -14,6 +14,7 @@ module xbar_tile_ingress #(
   input  logic        cfg_divert,
   input  logic        column,
   input  logic        live,
+  input  logic        advertise,
   input  logic        input_enable,
   input  logic [31:0] port_enable,
 
@@ -230,6 +231,7 @@ module xbar_tile_ingress #(
   logic [1:0]      slot_free [2];
   logic [1:0]      slot_take;
   logic            launch_vc;
+  logic            launch_tail;
 
   for (genvar slot_column = 0; slot_column < 2; slot_column++) begin : g_slots
     xbar_tile_slots #(
@@ -241,6 +243,7 @@ module xbar_tile_ingress #(
       .credit_slot  (slot_credit_slot[2*slot_column +: 2]),
       .take         (slot_take[slot_column]),
       .take_vc      (launch_vc),
+      .take_tail    (launch_tail),
       .credit_case  (slot_credit_case[slot_column]),
       .allow_case   (slot_allow_case[slot_column]),
       .free_slot    (slot_free[slot_column])
@@ -302,26 +305,31 @@ module xbar_tile_ingress #(
     end
   end
 
-  // A column passes a source in a credit case when no source ahead of it may take a
-  // slot there and, in the source's own column, the source itself may take one
-  always_comb begin
-    for (int source = 0; source < SOURCES; source++) begin
-      for (int slot_column = 0; slot_column < 2; slot_column++) begin
-        for (int case_index = 0; case_index < 5; case_index++) begin
-          pass[source][slot_column][case_index] = !NEEDS_SLOT[source]
-                                               || SLOT_COLUMN[source] != 1'(slot_column)
-                                               || slot_allow_case[slot_column][case_index][SOURCE_VC[source]];
-          for (int other = 0; other < SOURCES; other++) begin
-            if (ahead[source][other] && NEEDS_SLOT[other] && SLOT_COLUMN[other] == 1'(slot_column)
-             && slot_allow_case[slot_column][case_index][SOURCE_VC[other]])
-              pass[source][slot_column][case_index] = 1'b0;
-          end
-        end
+  // Sources that need a slot in each column and whose VC may take one there, per credit case
+  logic [SOURCES-1:0] column_allow [2][5];
+
+  for (genvar slot_column = 0; slot_column < 2; slot_column++) begin : g_column_allow
+    for (genvar case_index = 0; case_index < 5; case_index++) begin : g_case
+      for (genvar source = 0; source < SOURCES; source++) begin : g_source
+        assign column_allow[slot_column][case_index][source] = NEEDS_SLOT[source]
+                                                            && SLOT_COLUMN[source] == 1'(slot_column)
+                                                            && slot_allow_case[slot_column][case_index][SOURCE_VC[source]];
       end
     end
   end
 
+  // A column passes a source in a credit case when no source ahead of it may take a
+  // slot there and, in the source's own column, the source itself may take one
   for (genvar source = 0; source < SOURCES; source++) begin : g_launch
+    for (genvar slot_column = 0; slot_column < 2; slot_column++) begin : g_column
+      for (genvar case_index = 0; case_index < 5; case_index++) begin : g_case
+        assign pass[source][slot_column][case_index] = (!NEEDS_SLOT[source]
+                                                     || SLOT_COLUMN[source] != 1'(slot_column)
+                                                     || column_allow[slot_column][case_index][source])
+                                                    && !(|(ahead[source] & column_allow[slot_column][case_index]));
+      end
+    end
+
     assign launch[source] = ready[source]
                          && !(|(ahead[source] & ~NEEDS_SLOT))
                          && |(pass[source][0] & slot_credit_case[0])
@@ -362,7 +370,6 @@ module xbar_tile_ingress #(
   // In a cycle without a launch the address is 0, and the descriptor loads the
   // metadata of entry 0 with desc_valid low.
   logic       launch_head;
-  logic       launch_tail;
   logic [3:0] launch_output;
   logic       launch_column;
 
@@ -441,7 +448,7 @@ module xbar_tile_ingress #(
     logic [4:0] owed_kept;
 
     assign discard_return = port_valid && packet_discard && flit_vc == 1'(vc);
-    assign credit_pulse[vc] = owed[vc] != 5'd0 && input_enable && !hold_credits;
+    assign credit_pulse[vc] = owed[vc] != 5'd0 && advertise && !hold_credits;
     assign owed_kept = owed[vc] + 5'(discard_return) - 5'(credit_pulse[vc]);
 
     // Advertised entries after reset, two fewer on VC 1 of the configuration port

@@ -326,6 +326,8 @@ module xbar_sched_column #(
         end
       end
 
+      logic [OUTPUTS-1:0] accepted_here;
+
       for (genvar o = 0; o < OUTPUTS; o++) begin : g_accepted
         logic [ROW_DEPTH-1:0] taken;
 
@@ -334,14 +336,10 @@ module xbar_sched_column #(
         end
 
         assign accepted[o][n] = |taken;
+        assign accepted_here[o] = accepted[o][n];
       end
 
-      always_comb begin
-        match_in_drop[it][n] = 1'b0;
-        for (int o = 0; o < OUTPUTS; o++) begin
-          match_in_drop[it][n] = match_in_drop[it][n] | (accepted[o][n] & match_drop[it][o]);
-        end
-      end
+      assign match_in_drop[it][n] = |(accepted_here & match_drop[it]);
     end
 
     // Output side that waits for the accept

@@ -227,8 +227,8 @@ Scheduler
 
 The scheduler mirrors every row-buffer entry (valid, VC, head, tail, output and the age order
 among the entries of one input in one column). It also holds, per output and VC, the egress
-credit counter (6 bits), an owned bit and a drain flag, and the grant and accept pointers and the
-scheduler's copy of ``PORT_ENABLE``.
+credit counter (6 bits), an owned bit, a drain flag and a grant pointer, per output a VC pointer,
+per input an accept pointer, and the scheduler's copy of ``PORT_ENABLE``.
 
 VC arbitration
 ~~~~~~~~~~~~~~
@@ -255,16 +255,36 @@ for its (output, VC), and when the output VC can take it.
 
 The owner keeps no input number. A body or tail can only be the oldest live entry of its input
 for that output VC once its own head has been picked, and that head then owns the VC. The one
-case in which the head's pick is withdrawn is covered by the output block below. Where both VCs of
-one input request the same output, VC 1 goes first, so responses cannot be held up by requests.
+case in which the head's pick is withdrawn is covered by the output block below. An input whose
+oldest entries of both VCs wait for one output requests that output on both VCs, and the output
+chooses between them.
 
 Allocation
 ~~~~~~~~~~
 
 Each column is allocated on its own, 32 inputs to 16 outputs, by request, grant and accept. Every
-output grants one requesting input, round-robin from its grant pointer, and every input accepts
-one granting output, round-robin from its accept pointer. Pointers move one past the match only
-when an iteration-1 pick commits, which desynchronizes them under load as in iSLIP.
+output VC runs its own round-robin arbiter over the 32 inputs from its own grant pointer, and the
+output passes on the grant of one VC. When both VCs have requests, iteration 1 takes the VC that
+the output's VC pointer names and iteration 2 takes the other one. Every input then accepts one
+granting output, round-robin from its accept pointer. The pointers move only when an iteration-1
+pick commits: the grant pointer of the pick's VC moves one past its input, the VC pointer turns to
+the other VC, and the accept pointer moves one past the output. Iteration 2 moves no pointer. As
+in iSLIP this desynchronizes the pointers under load.
+
+A grant pointer per VC keeps a slow VC from starving one of its inputs. Say scheduler inputs 30,
+31 and 0 of a column keep output 5 busy with responses, inputs 1 and 2 wait there with single-flit
+requests, and the downstream returns one request credit every 20 cycles. With one pointer for
+both VCs, the response grants move it round from input 31 to 0 to 1 between two request credits,
+so every request credit finds input 1 first and input 2 is never served. With a pointer per VC
+only the request grants move the request pointer, so inputs 1 and 2 take turns, and the VC
+pointer gives the request VC the next iteration-1 grant after a response once it holds a credit.
+
+Both arbiters of an output run side by side, and the VC is chosen from the OR of each VC's
+requests at the same time, so the choice adds one select after the arbiters rather than a stage
+in front of them. The worst register-to-register path stays at 1.02 ns at SS without wires, but
+the second arbiter per output and iteration costs about 31,000 cells (140,649 against 109,571 in
+synthesis). Choosing the VC in front of a single arbiter would put the OR of 32 requests and a
+select into the loop instead.
 
 A new allocation starts every cycle. Iteration 2 of allocation a runs in the cycle after its
 iteration 1, for the same crossbar cycle, on the inputs and outputs that iteration 1 of a left
@@ -272,8 +292,10 @@ unmatched. It shares that cycle with iteration 1 of allocation a+1, and both wor
 registered state, which shows neither one's picks of that cycle. That state includes entries that
 reached the mirror at the end of the cycle before, so on an idle plane a head is granted by
 iteration 2 in its first cycle in the mirror. Iteration 2 starts half way round from the pointers
-(grant pointer + 16, accept pointer + 8). With the same pointers it would often take what iteration
-1 of a+1 takes in the same cycle, and one of the two picks would then be cancelled.
+(grant pointer + 16, accept pointer + 8) and on the other VC. With the same pointers it would often
+take what iteration 1 of a+1 takes in the same cycle, and one of the two picks would then be
+cancelled. Taking the other VC first avoids more of those cancels: the reference model gives 60.0%
+on the mixed workload at ``ROW_DEPTH`` 3 this way and 58.4% with the same VC first.
 
 .. list-table::
    :header-rows: 1
@@ -289,7 +311,7 @@ iteration 2 in its first cycle in the mirror. Iteration 2 starts half way round 
      - Spends the credit, writes the owned bit, commits
    * - Commit of an iteration-1 pick
      - The next cycle, unless cancelled
-     - Frees the mirror entry, moves both pointers, returns the row-buffer slot
+     - Frees the mirror entry, moves the pointers, returns the row-buffer slot
    * - Cancel of an iteration-1 pick
      - The next cycle
      - Returns the credit and the entry, moves no pointer

@@ -9,9 +9,11 @@ enum class CreditReturn {
     EarlyFinal, // at the end of the pick cycle for every pick that is not cancelled
 };
 
+// Where both VCs of an output have requests
 enum class VcChoice {
-    ResponseFirst,
-    Oldest,
+    OutputPointer, // each output VC has its own grant pointer, and a VC pointer per output chooses
+    ResponseFirst, // the input asks on VC 1 first, one grant pointer per output
+    Oldest,        // the input asks for its older entry, one grant pointer per output
 };
 
 // Depths above 4 only serve to find where the window stops limiting
@@ -22,7 +24,8 @@ struct Config {
 
     // microarchitecture, as built in the scheduler RTL
     CreditReturn credit_return = CreditReturn::Commit;
-    VcChoice vc_choice = VcChoice::ResponseFirst;
+    VcChoice vc_choice = VcChoice::OutputPointer;
+    bool second_other_vc = true; // iteration 2 takes the other VC first
     bool second_iteration_sees_new = true;
     bool pointer_update_lag = true;
     bool second_pointer_offset = true; // iteration 2 starts half way round from the pointers

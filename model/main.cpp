@@ -133,7 +133,8 @@ void usage()
                  "                  [--plan] [--proposed] [--credit commit|early] [--clash-all-heads]\n"
                  "                  [--hold-behind-pick] [--no-output-block] [--block-other-heads]\n"
                  "                  [--owner-input] [--same-pointers] [--second-skips-new]\n"
-                 "                  [--continuing-first] [--pointer-now] [--vc response|oldest]\n"
+                 "                  [--continuing-first] [--pointer-now] [--vc output|response|oldest]\n"
+                 "                  [--second-same-vc]\n"
                  "                  [--no-reservation] [--long-packet N] [--egress-delay N]\n"
                  "                  [--downstream-credits N] [--warmup N] [--measure N] [--seed N]\n"
                  "                  [--diagnostics]\n");
@@ -166,6 +167,7 @@ int main(int argc, char **argv)
             config.hold_behind_first_pick = true;
             config.block_cancelled_output = false;
             config.owner_keeps_input = true;
+            config.vc_choice = VcChoice::ResponseFirst;
         } else if (option == "--proposed") {
             config.credit_return = CreditReturn::EarlyFinal;
             config.clash_on_single_flit = false;
@@ -189,10 +191,17 @@ int main(int argc, char **argv)
             config.credit_return = mode == "early" ? CreditReturn::EarlyFinal : CreditReturn::Commit;
         } else if (option == "--vc") {
             std::string mode = value();
-            if (mode != "response" && mode != "oldest")
+            if (mode == "output")
+                config.vc_choice = VcChoice::OutputPointer;
+            else if (mode == "response")
+                config.vc_choice = VcChoice::ResponseFirst;
+            else if (mode == "oldest")
+                config.vc_choice = VcChoice::Oldest;
+            else
                 usage();
-            config.vc_choice = mode == "oldest" ? VcChoice::Oldest : VcChoice::ResponseFirst;
-        } else if (option == "--second-skips-new")
+        } else if (option == "--second-same-vc")
+            config.second_other_vc = false;
+        else if (option == "--second-skips-new")
             config.second_iteration_sees_new = false;
         else if (option == "--pointer-now")
             config.pointer_update_lag = false;

@@ -37,10 +37,13 @@ void ColumnScheduler::build_requests(long cycle, int iteration, unsigned input_f
                                      AllocationStats &stats, bool count) const
 {
     int depth = config_.row_depth;
-    requests.inputs.fill(0);
-    requests.continuing.fill(0);
+    for (auto &output : requests.inputs)
+        output.fill(0);
+    for (auto &output : requests.continuing)
+        output.fill(0);
     for (auto &input : requests.slot)
-        input.fill(-1);
+        for (auto &output : input)
+            output.fill(-1);
 
     for (int input = 0; input < 32; input++) {
         if (!((input_free >> input) & 1))
@@ -87,21 +90,26 @@ void ColumnScheduler::build_requests(long cycle, int iteration, unsigned input_f
                 continue;
             }
 
-            int &chosen = requests.slot[input][entry.output];
-            if (chosen >= 0) {
-                const Entry &current = entry_[input][chosen];
-                bool replace = config_.vc_choice == VcChoice::ResponseFirst
-                                   ? entry.vc > current.vc
-                                   : entry.age < current.age;
-                if (!replace)
-                    continue;
+            unsigned bit = 1u << input;
+            auto &slots = requests.slot[input][entry.output];
+            if (config_.vc_choice != VcChoice::OutputPointer) {
+                int other = 1 - entry.vc;
+                if (slots[other] >= 0) {
+                    const Entry &current = entry_[input][slots[other]];
+                    bool replace = config_.vc_choice == VcChoice::ResponseFirst
+                                       ? entry.vc > current.vc
+                                       : entry.age < current.age;
+                    if (!replace)
+                        continue;
+                    slots[other] = -1;
+                    requests.inputs[entry.output][other] &= ~bit;
+                    requests.continuing[entry.output][other] &= ~bit;
+                }
             }
-            chosen = slot;
-            requests.inputs[entry.output] |= 1u << input;
-            if (entry.head)
-                requests.continuing[entry.output] &= ~(1u << input);
-            else
-                requests.continuing[entry.output] |= 1u << input;
+            slots[entry.vc] = slot;
+            requests.inputs[entry.output][entry.vc] |= bit;
+            if (!entry.head)
+                requests.continuing[entry.output][entry.vc] |= bit;
         }
     }
 }
@@ -118,16 +126,37 @@ void ColumnScheduler::allocate(const Requests &requests, int iteration, Picks &p
         accept_offset = 8;
     }
 
-    // grant: each output picks an input round-robin
+    // grant: each output chooses a VC and picks an input round-robin
     std::array<unsigned, 32> granted_outputs{};
+    std::array<int, 16> granted_vc{};
     for (int output = 0; output < 16; output++) {
-        unsigned inputs = requests.inputs[output];
-        if (!inputs)
+        const auto &asking = requests.inputs[output];
+        if (!asking[0] && !asking[1])
             continue;
-        if (config_.continuing_first && requests.continuing[output])
-            inputs = requests.continuing[output];
-        int input = first_from(inputs, (grant_pointer_[output] + grant_offset) & 31, 32);
+        int vc = 0;
+        int pointer;
+        unsigned inputs;
+        unsigned continuing;
+        if (config_.vc_choice == VcChoice::OutputPointer) {
+            int preferred = vc_pointer_[output];
+            if (iteration == 2 && config_.second_other_vc)
+                preferred = 1 - preferred;
+            vc = asking[preferred] ? preferred : 1 - preferred;
+            pointer = grant_pointer_[output][vc];
+            inputs = asking[vc];
+            continuing = requests.continuing[output][vc];
+        } else {
+            pointer = grant_pointer_[output][0];
+            inputs = asking[0] | asking[1];
+            continuing = requests.continuing[output][0] | requests.continuing[output][1];
+        }
+        if (config_.continuing_first && continuing)
+            inputs = continuing;
+        int input = first_from(inputs, (pointer + grant_offset) & 31, 32);
+        if (config_.vc_choice != VcChoice::OutputPointer)
+            vc = (asking[1] >> input) & 1;
         granted_outputs[input] |= 1u << output;
+        granted_vc[output] = vc;
     }
 
     // accept: each input picks a granting output round-robin
@@ -137,17 +166,20 @@ void ColumnScheduler::allocate(const Requests &requests, int iteration, Picks &p
             continue;
         if (config_.continuing_first) {
             unsigned continuing = 0;
-            for (unsigned rest = outputs; rest; rest &= rest - 1)
-                if ((requests.continuing[lowest_one(rest)] >> input) & 1)
+            for (unsigned rest = outputs; rest; rest &= rest - 1) {
+                int output = lowest_one(rest);
+                if ((requests.continuing[output][granted_vc[output]] >> input) & 1)
                     continuing |= rest & -rest;
+            }
             if (continuing)
                 outputs = continuing;
         }
         int output = first_from(outputs, (accept_pointer_[input] + accept_offset) & 15, 16);
-        const Entry &entry = entry_[input][requests.slot[input][output]];
+        int slot = requests.slot[input][output][granted_vc[output]];
+        const Entry &entry = entry_[input][slot];
         Pick &pick = picks[input];
         pick.valid = true;
-        pick.slot = requests.slot[input][output];
+        pick.slot = slot;
         pick.output = output;
         pick.vc = entry.vc;
         pick.head = entry.head;
@@ -202,7 +234,12 @@ void ColumnScheduler::take(const Pick &pick, int input, bool update_owner, long 
 
 void ColumnScheduler::move_pointers(const Pick &pick, int input)
 {
-    grant_pointer_[pick.output] = (input + 1) & 31;
+    if (config_.vc_choice == VcChoice::OutputPointer) {
+        grant_pointer_[pick.output][pick.vc] = (input + 1) & 31;
+        vc_pointer_[pick.output] = 1 - pick.vc;
+    } else {
+        grant_pointer_[pick.output][0] = (input + 1) & 31;
+    }
     accept_pointer_[input] = (pick.output + 1) & 15;
 }
 
@@ -210,7 +247,8 @@ int ColumnScheduler::maximum_matching(const Requests &requests)
 {
     std::array<unsigned, 32> outputs_of{};
     for (int output = 0; output < 16; output++)
-        for (unsigned inputs = requests.inputs[output]; inputs; inputs &= inputs - 1)
+        for (unsigned inputs = requests.inputs[output][0] | requests.inputs[output][1]; inputs;
+             inputs &= inputs - 1)
             outputs_of[lowest_one(inputs)] |= 1u << output;
 
     std::array<int, 16> matched_input;
@@ -262,7 +300,7 @@ void ColumnScheduler::step(long cycle, bool diagnostics, std::vector<Grant> &gra
     allocate(requests, 1, first);
     if (diagnostics) {
         for (int output = 0; output < 16; output++)
-            if (requests.inputs[output])
+            if (requests.inputs[output][0] | requests.inputs[output][1])
                 stats.requested_outputs++;
         stats.maximum_matching += maximum_matching(requests);
         for (int input = 0; input < 32; input++)

@@ -78,10 +78,11 @@ private:
 
     using Picks = std::array<Pick, 32>;
 
+    // Indexed by VC last. With a VC choice at the input, an input asks for an output on one VC only.
     struct Requests {
-        std::array<std::array<int, 16>, 32> slot;
-        std::array<unsigned, 16> inputs;     // per output, mask of requesting inputs
-        std::array<unsigned, 16> continuing; // those whose request is a body or tail flit
+        std::array<std::array<std::array<int, 2>, 16>, 32> slot;
+        std::array<std::array<unsigned, 2>, 16> inputs;     // per output VC, mask of requesting inputs
+        std::array<std::array<unsigned, 2>, 16> continuing; // those whose request is a body or tail flit
     };
 
     void build_requests(long cycle, int iteration, unsigned input_free, unsigned output_free,
@@ -100,7 +101,8 @@ private:
     std::array<std::array<int, 2>, 16> credit_{};
     std::array<std::array<int, 2>, 16> owner_;
     std::array<std::array<long, 2>, 16> owned_since_{};
-    std::array<int, 16> grant_pointer_{};
+    std::array<std::array<int, 2>, 16> grant_pointer_{}; // VC 0 only with a VC choice at the input
+    std::array<int, 16> vc_pointer_{};
     std::array<int, 32> accept_pointer_{};
 
     Picks first_;  // iteration 1 of the previous cycle's allocation

@@ -52,8 +52,9 @@ module xbar_sched_column #(
   logic [OUT_VCS-1:0][1:0] ready_second_q;
   logic [OUTPUTS-1:0]      same_owner;
 
-  logic [OUTPUTS-1:0][4:0] grant_pointer;
-  logic [INPUTS-1:0][3:0]  accept_pointer;
+  logic [OUTPUTS-1:0][1:0][4:0] grant_pointer;
+  logic [OUTPUTS-1:0]           vc_pointer;
+  logic [INPUTS-1:0][3:0]       accept_pointer;
 
   // Picks of iteration 1, not yet committed
   logic [INPUTS-1:0]       first_in_valid;
@@ -77,9 +78,8 @@ module xbar_sched_column #(
   logic [INPUTS-1:0][ROW_DEPTH-1:0][OUTPUTS-1:0] entry_select;
 
   // Inputs and results of the two iterations, iteration 1 at index 0
-  logic [1:0][OUTPUTS-1:0][INPUTS-1:0]                request;
-  logic [1:0][INPUTS-1:0][OUTPUTS-1:0]                request_vc;
-  logic [1:0][OUTPUTS-1:0][INPUTS-1:0]                grant_mask;
+  logic [1:0][1:0][OUTPUTS-1:0][INPUTS-1:0]           request;
+  logic [1:0][1:0][OUTPUTS-1:0][INPUTS-1:0]           grant_mask;
   logic [1:0][OUTPUTS-1:0]                            grant_enable;
   logic [1:0][INPUTS-1:0][3:0]                        pointer;
   logic [1:0][INPUTS-1:0]                             match_in;
@@ -177,10 +177,11 @@ module xbar_sched_column #(
     assign commit_in[n] = first_in_valid[n] & ~cancel_in[n];
   end
 
-  // Requests. An input holds at most one oldest entry for an output VC. A head there
-  // may ask for the VC while it is free and a body while it is owned, and the
-  // registered readiness of the output VC already says which of the two may go and
-  // whether the credits, drain flag or disabled output allow it. VC 1 goes before VC 0.
+  // Requests per output VC. An input holds at most one oldest entry for an output VC.
+  // A head there may ask for the VC while it is free and a body while it is owned, and
+  // the registered readiness of the output VC already says which of the two may go and
+  // whether the credits, drain flag or disabled output allow it. An input can ask for
+  // one output on both VCs, and the output chooses the VC.
   for (genvar n = 0; n < INPUTS; n++) begin : g_request
     for (genvar o = 0; o < OUTPUTS; o++) begin : g_output
       logic [1:0][1:0] waiting;
@@ -200,26 +201,25 @@ module xbar_sched_column #(
 
         assign first_vc[v] = |(waiting[v] & ready_first_q[2*o+v]);
         assign second_vc[v] = |(waiting[v] & ready_second_q[2*o+v]);
+        assign request[0][v][o][n] = first_vc[v];
+        assign request[1][v][o][n] = second_vc[v] & ~first_in_valid[n];
       end
-
-      assign request[0][o][n] = |first_vc;
-      assign request[1][o][n] = |second_vc & ~first_in_valid[n];
-      assign request_vc[0][n][o] = first_vc[1];
-      assign request_vc[1][n][o] = second_vc[1];
     end
   end
 
-  // Grant pointers as masks. Iteration 2 starts half way round from the pointers. With
-  // the same pointers it would often pick what iteration 1 of allocation a+1 picks in
-  // the same cycle, and that pick would then be cancelled.
+  // Grant pointers as masks, one per output VC. Iteration 2 starts half way round from
+  // the pointers. With the same pointers it would often pick what iteration 1 of
+  // allocation a+1 picks in the same cycle, and that pick would then be cancelled.
   for (genvar o = 0; o < OUTPUTS; o++) begin : g_mask
-    for (genvar i = 0; i < INPUTS - 1; i++) begin : g_bit
-      assign grant_mask[0][o][i] = 5'(i) >= grant_pointer[o];
+    for (genvar v = 0; v < 2; v++) begin : g_vc
+      for (genvar i = 0; i < INPUTS - 1; i++) begin : g_bit
+        assign grant_mask[0][v][o][i] = 5'(i) >= grant_pointer[o][v];
+      end
+
+      assign grant_mask[0][v][o][INPUTS-1] = 1'b1;
+
+      assign grant_mask[1][v][o] = grant_pointer[o][v][4] ? {16'hffff, grant_mask[0][v][o][31:16]} : {grant_mask[0][v][o][15:0], 16'h0000};
     end
-
-    assign grant_mask[0][o][INPUTS-1] = 1'b1;
-
-    assign grant_mask[1][o] = grant_pointer[o][4] ? {16'hffff, grant_mask[0][o][31:16]} : {grant_mask[0][o][15:0], 16'h0000};
   end
 
   // Iteration 1 grants nothing at the output of a pick withdrawn for a low grant
@@ -234,37 +234,48 @@ module xbar_sched_column #(
     assign pointer[1][n] = accept_pointer[n] + 4'd8;
   end
 
-  // Iterations. Each output grants one requesting input, the first at or after its
-  // grant pointer. A grant for an output belongs to the input's oldest entry there on
-  // the VC that the input asked for, so each input accepts among its own granted
-  // entries, the one whose output comes first at or after the accept pointer. The VC,
-  // drop flag and input number of an output's pick are read from the grant, and only
-  // the match and tail flags wait for the accept.
+  // Iterations. Each output VC grants the first requesting input at or after its own
+  // grant pointer, and the output passes on the grant of one VC. Where both VCs ask,
+  // iteration 1 takes the VC that the VC pointer names and iteration 2 the other one.
+  // The VC is chosen from the OR of each VC's requests beside the arbiters, to keep it
+  // off their inputs. A grant belongs to the input's oldest entry for that output VC,
+  // so each input accepts among its own granted entries, the one whose output comes
+  // first at or after the accept pointer. The VC, drop flag and input number of an
+  // output's pick are read from the grant, and only the match and tail flags wait for
+  // the accept.
   for (genvar it = 0; it < 2; it++) begin : g_iteration
-    logic [OUTPUTS-1:0][INPUTS-1:0] arbiter_grant;
-    logic [OUTPUTS-1:0][INPUTS-1:0] grant;
-    logic [OUTPUTS-1:0][INPUTS-1:0] accepted;
-    logic [INPUTS-1:0]              in_tail;
+    localparam logic OTHER_VC_FIRST = 1'(it);
+
+    logic [1:0][OUTPUTS-1:0][INPUTS-1:0] vc_grant;
+    logic [OUTPUTS-1:0][INPUTS-1:0]      grant;
+    logic [OUTPUTS-1:0][INPUTS-1:0]      accepted;
+    logic [INPUTS-1:0]                   in_tail;
 
     // Grant
     for (genvar o = 0; o < OUTPUTS; o++) begin : g_grant
-      logic [INPUTS-1:0] asked_vc;
+      logic [1:0][INPUTS-1:0] arbiter_grant;
+      logic [1:0]             requested;
+      logic                   preferred_vc;
 
-      xbar_rr_arbiter #(
-        .WIDTH(INPUTS)
-      ) u_grant (
-        .request(request[it][o]),
-        .mask   (grant_mask[it][o]),
-        .grant  (arbiter_grant[o])
-      );
+      for (genvar v = 0; v < 2; v++) begin : g_vc
+        xbar_rr_arbiter #(
+          .WIDTH(INPUTS)
+        ) u_grant (
+          .request(request[it][v][o]),
+          .mask   (grant_mask[it][v][o]),
+          .grant  (arbiter_grant[v])
+        );
 
-      assign grant[o] = arbiter_grant[o] & {INPUTS{grant_enable[it][o]}};
-
-      for (genvar n = 0; n < INPUTS; n++) begin : g_input
-        assign asked_vc[n] = request_vc[it][n][o];
+        assign requested[v] = |request[it][v][o];
       end
 
-      assign match_vc[it][o] = |(grant[o] & asked_vc);
+      assign preferred_vc = vc_pointer[o] ^ OTHER_VC_FIRST;
+      assign match_vc[it][o] = requested[1] & (~requested[0] | preferred_vc);
+
+      assign vc_grant[0][o] = arbiter_grant[0] & {INPUTS{grant_enable[it][o] & ~match_vc[it][o]}};
+      assign vc_grant[1][o] = arbiter_grant[1] & {INPUTS{grant_enable[it][o] & match_vc[it][o]}};
+      assign grant[o] = vc_grant[0][o] | vc_grant[1][o];
+
       assign match_drop[it][o] = match_vc[it][o] ? drop_if_picked[2*o+1] : drop_if_picked[2*o];
 
       for (genvar b = 0; b < 5; b++) begin : g_index
@@ -281,19 +292,18 @@ module xbar_sched_column #(
     // Accept. The order of two entries depends only on their outputs and the pointer,
     // so it is settled before the grants arrive.
     for (genvar n = 0; n < INPUTS; n++) begin : g_accept
-      logic [OUTPUTS-1:0]   grant_here;
-      logic [ROW_DEPTH-1:0] granted;
-      logic [ROW_DEPTH-1:0] past_pointer;
+      logic [1:0][OUTPUTS-1:0] grant_here;
+      logic [ROW_DEPTH-1:0]    granted;
+      logic [ROW_DEPTH-1:0]    past_pointer;
 
-      for (genvar o = 0; o < OUTPUTS; o++) begin : g_output
-        assign grant_here[o] = grant[o][n];
+      for (genvar v = 0; v < 2; v++) begin : g_vc
+        for (genvar o = 0; o < OUTPUTS; o++) begin : g_output
+          assign grant_here[v][o] = vc_grant[v][o][n];
+        end
       end
 
       for (genvar s = 0; s < ROW_DEPTH; s++) begin : g_slot
-        logic asked_vc;
-
-        assign asked_vc = |(entry_select[n][s] & request_vc[it][n]);
-        assign granted[s] = (entry_vc[n][s] == asked_vc) & |(entry_select[n][s] & grant_here);
+        assign granted[s] = entry_vc[n][s] ? |(entry_select[n][s] & grant_here[1]) : |(entry_select[n][s] & grant_here[0]);
         assign past_pointer[s] = entry_out[n][s] >= pointer[it][n];
       end
 
@@ -552,13 +562,24 @@ module xbar_sched_column #(
   end
 
 
-  // Pointers move one past the match of a committed iteration-1 pick
+  // Pointers move on a committed iteration-1 pick only. The grant pointer of the pick's
+  // VC moves one past its input, and the VC pointer turns to the other VC.
   for (genvar o = 0; o < OUTPUTS; o++) begin : g_grant_pointer
+    for (genvar v = 0; v < 2; v++) begin : g_vc
+      always_ff @(posedge clk) begin
+        if (!reset_n) begin
+          grant_pointer[o][v] <= '0;
+        end else if (commit_out[o] && first_out_vc[o] == 1'(v)) begin
+          grant_pointer[o][v] <= first_out_input[o] + 5'd1;
+        end
+      end
+    end
+
     always_ff @(posedge clk) begin
       if (!reset_n) begin
-        grant_pointer[o] <= '0;
+        vc_pointer[o] <= 1'b0;
       end else if (commit_out[o]) begin
-        grant_pointer[o] <= first_out_input[o] + 5'd1;
+        vc_pointer[o] <= ~first_out_vc[o];
       end
     end
   end

@@ -298,10 +298,23 @@ inside the plane for that output are drained without leaving the plane. A packet
 or delivered whole, never in part. The plane keeps counting ``tx<p>_credit`` pulses of a disabled
 output, and a drained flit uses no credit.
 
-A write to ``PORT_ENABLE`` takes effect in the ingress and in the scheduler in the same cycle.
-Allocations that are already running at that time can still send a flit to a port that is being
-disabled, for up to two cycles of allocation after the write. Software that needs a clean cut
-must stop the traffic to the port first.
+A write to ``PORT_ENABLE`` takes effect in the ingress and in the scheduler in the same cycle, W,
+which comes before the reply to the write leaves ``tx0``. A packet whose head was granted before W
+is delivered whole. What happens to the packets granted in W and W+1 depends on the stepping.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stepping
+     - Packets for a port that is being disabled
+   * - A
+     - Heads granted in W and W+1 were allocated on the old enables and are still delivered, so a
+       new packet can start on ``tx<p>`` up to cycle W+5. Software that needs a clean cut must
+       stop the traffic to the port first.
+   * - B
+     - The plane grants nothing in W and W+1, for any port. Every packet for the port whose head
+       was not granted before W is discarded, so the last packet to start on ``tx<p>`` starts by
+       cycle W+3. Packets for other ports wait two cycles and are not lost.
 
 Disabling port 0 also stops configuration packets, and the reply to the write that disables it
 is discarded with other packets for output 0. Only a reset enables port 0 again.
@@ -326,7 +339,8 @@ Where requests meet
    * - A transfer in the first cycle after reset ends
      - Taken like any other.
    * - ``PORT_ENABLE`` write while grants are in flight
-     - See Port enable: in-flight flits to that port may still leave.
+     - See Port enable: packets granted before the write still leave, and in stepping B every
+       later packet for the port is discarded.
    * - Back-to-back configuration packets
      - Performed in order, replies in order.
    * - Bad configuration packet

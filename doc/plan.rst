@@ -379,10 +379,44 @@ undone, and iteration 1 takes no request at its output in that cycle. Gating the
 removes whole allocations together with their state updates, which is what stepping B's change 1
 needs.
 
-The first committed grant of an entry also returns its slot to the source ingress (row-buffer
-credit), and the merged matching is registered and sent to the two tiles of the column as grants.
-A drained flit takes its output in the matching like any other flit, and its grant carries the
-drop bit.
+The merged matching is registered and sent to the two tiles of the column as grants, and the same
+register returns the slot of each granted entry to its source ingress (row-buffer credit). An
+iteration-1 pick loads it only at its commit, once the cancel rules have been checked, so a
+cancelled or withdrawn pick never returns a slot. Its entry stays valid in the mirror and in the
+row buffer and requests again. The 4-cycle slot loop of the ingress section already counts the
+commit cycle, and so does the reference model. A drained flit takes its output in the matching
+like any other flit, and its grant carries the drop bit.
+
+Change 1 of stepping B gates the net with the scheduler's own decode of a ``PORT_ENABLE`` write,
+``port_enable_write``, which is high in the cycle W in which the scheduler's registered bus holds
+the write, one cycle before its copy of ``PORT_ENABLE`` changes. A spare flop delays it by one
+cycle, and ``alloc_grant_en`` becomes the old enable and not (``port_enable_write`` or its delayed
+copy): one flop and three gates. Take port 9, disabled by a write that the scheduler holds in
+cycle W.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - What the scheduler does with the enable gated
+   * - W-1
+     - Iteration 1 picks head F for port 9 and holds its entry and credit. Nothing is sent.
+   * - W
+     - F's pick and every other iteration-1 pick of W-1 are withdrawn, iteration 2 commits
+       nothing, and the grant register is loaded with nothing. The new enables reach the
+       readiness registered at the end of the cycle.
+   * - W+1
+     - The picks of W, made on the old enables, are withdrawn in the same way.
+   * - W+2
+     - The first commit, of picks made in W+1 on state that shows port 9 disabled. F is picked
+       again as a drained head.
+
+Grants registered at the end of W-1 and earlier were committed before the write, and their flits
+reach the ``tx`` pins by cycle W+3. Nothing commits in W and W+1, and every head that commits from
+W+2 on was picked on state that shows the port disabled, so it is drained. Nothing is lost,
+because a withdrawn pick has sent neither a grant nor a row-buffer credit. Without the change the
+commits of W and W+1 still send new heads to the port, the last of them on the ``tx`` pins in
+cycle W+5.
 
 Egress credits
 ~~~~~~~~~~~~~~
@@ -489,8 +523,9 @@ Spare cells and the respin
 Spare clusters (NAND2, NOR2, INV, AOI22, MUX2, a spare flop on the clock tree and in a chain, and
 tie cells) are placed after global placement on a grid fine enough that no cell is more than 30 um
 from a cluster, and they make up at least 2% of the cell area of each partition and of the top.
-Two nets are kept for the metal-only respin: ``alloc_grant_en`` in the scheduler and
-``drop_event`` in ``xbar_cfg``.
+Three nets are kept for the metal-only respin: ``alloc_grant_en`` and ``port_enable_write`` in the
+scheduler, and ``drop_event`` in ``xbar_cfg``. Change 1 takes a spare flop and three spare gates
+of the scheduler (Commit and grant enable).
 
 Sizes from the first synthesis
 ------------------------------

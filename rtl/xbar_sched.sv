@@ -101,7 +101,7 @@ module xbar_sched #(
   logic        bus_rd;
   logic [7:0]  bus_addr;
   logic [31:0] bus_wdata;
-  logic        port_enable_write;
+  (* keep *) logic port_enable_write;
   logic        port_enable_read;
   logic [31:0] port_enable;
   logic [31:0] port_enable_next;
@@ -187,7 +187,9 @@ module xbar_sched #(
     reset_n <= rst_n;
   end
 
-  // The grant enable comes from a flop, so that a metal change can gate it
+  // The grant enable comes from a flop, so that a metal change can gate it. Stepping B
+  // holds it low while port_enable_write or its copy one cycle later is high, so both
+  // nets are kept through synthesis.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       grant_enable <= 1'b0;

@@ -23,6 +23,20 @@ scan-shift-sched:
 reset-x:
 	RESET_WORK=$(CHECKS_HOME)/reset_x scripts/reset_x.sh
 
+# Stepping B's change 1 tried on the RTL, and the same runs without it
+.PHONY: grant-gate grant-gate-bad
+grant-gate:
+	GRANT_GATE_WORK=$(CHECKS_HOME)/grant_gate scripts/grant_gate.sh
+
+grant-gate-bad:
+	mkdir -p $(CHECKS_HOME)
+	if GRANT_GATE=0 GRANT_GATE_RUNS=drain GRANT_GATE_WORK=$(CHECKS_HOME)/grant_gate \
+	  scripts/grant_gate.sh > $(CHECKS_HOME)/grant_gate_bad.log 2>&1; then \
+	  echo "the bench saw no head at a disabled port without the gate"; exit 1; \
+	fi
+	grep '^drain: BENCH FAIL' $(CHECKS_HOME)/grant_gate_bad.log
+	echo "without the gate the bench sees heads at a disabled port"
+
 # Bad cases: each passes only when the check refuses its input for the planted fault.
 # A chain that skips a flop must stop the trace. A clock gate without its test enable
 # traces cleanly, so the shift simulation must fail the chains behind it.

@@ -11,6 +11,13 @@ module xbar_tb;
   localparam int IDLE_LATENCY = 8;
   localparam int LONE_PACKET_LATENCY = 14;
 
+  // Cycle c of a release starts at the c-th clock edge after the one at which rst_n is first seen high (cycle 0).
+  // A pulse sent in cycle c is on the pins from edge c to edge c + 1, and the bench sees it at its cycle
+  // reset_release_cycle + c + 1.
+  localparam int FIRST_CREDIT_EARLIEST = 17;
+  localparam int FIRST_CREDIT_LATEST = 24;
+  localparam int ADAPTER_RELEASE_LATEST = 16;
+
   // Pins
   logic clk;
   logic rst_n;
@@ -243,6 +250,8 @@ module xbar_tb;
   logic rst_level;
   bit in_reset;
   bit garbage;
+  logic [PORTS-1:0] late_adapters;
+  int adapter_release[PORTS];
   bit check_first_transfer;
   int reset_low_cycle;
   int reset_release_cycle;
@@ -255,6 +264,9 @@ module xbar_tb;
   logic [31:0] port_enable_model;
   logic [31:0] scratch_model;
   int drops_model;
+
+  // Packets of the directed case under way
+  Packet case_packets[$];
 
   // tx_credit pulses, kept for the allocator reference
   bit pulse_logging;
@@ -313,8 +325,8 @@ module xbar_tb;
       return;
     end
     if (!any_pulse) begin
-      if (now == reset_release_cycle + 9)
-        fail("no rx_credit pulse within 8 cycles of the release of rst_n");
+      if (release_cycle() == FIRST_CREDIT_LATEST + 1)
+        fail($sformatf("no rx_credit pulse by cycle %0d of the release of rst_n", FIRST_CREDIT_LATEST));
       return;
     end
 
@@ -322,14 +334,24 @@ module xbar_tb;
       foreach (rx_credit[p])
         if (rx_credit[p] == '0)
           fail($sformatf("rx%0d_credit: no first pulse in the cycle when the other ports sent theirs", p));
-    if (now > reset_release_cycle + 8)
-      fail($sformatf("first rx_credit pulse %0d cycles after the release of rst_n", now - reset_release_cycle));
+    if (release_cycle() < FIRST_CREDIT_EARLIEST || release_cycle() > FIRST_CREDIT_LATEST)
+      fail($sformatf("first rx_credit pulse in cycle %0d of the release of rst_n, expected %0d to %0d",
+                     release_cycle(), FIRST_CREDIT_EARLIEST, FIRST_CREDIT_LATEST));
     in_reset = 1'b0;
     reset_end_cycle = now;
-    foreach (ingress[p]) begin
-      ingress[p].ready = 1'b1;
-      egress[p].start(now);
-    end
+    foreach (ingress[p])
+      if (now >= adapter_release[p])
+        start_adapter(p);
+  endfunction
+
+  // Pulses sent in this cycle of the release
+  function automatic int release_cycle();
+    return now - reset_release_cycle - 1;
+  endfunction
+
+  function automatic void start_adapter(int port);
+    ingress[port].ready = 1'b1;
+    egress[port].start(now);
   endfunction
 
   function automatic void drive();
@@ -340,6 +362,8 @@ module xbar_tb;
         reset_models();
       end else begin
         reset_release_cycle = now;
+        foreach (adapter_release[p])
+          adapter_release[p] = late_adapters[p] ? now + ADAPTER_RELEASE_LATEST + 1 : 0;
       end
       rst_n = rst_level;
     end
@@ -360,13 +384,15 @@ module xbar_tb;
       rx_flit[p] = flit;
     end
 
-    foreach (rx_credit[p]) begin
-      if (rx_credit[p] != '0 && board.state[p] == DISABLED)
-        fail($sformatf("rx%0d_credit pulse while port %0d is disabled", p, p));
-      for (int vc = 0; vc < VCS; vc++)
-        if (rx_credit[p][vc])
-          ingress[p].take_credit(vc);
-    end
+    // An adapter still in its own reset counts nothing, and it starts at the first pulse it sees
+    foreach (rx_credit[p])
+      if (rx_credit[p] != '0 && now >= adapter_release[p]) begin
+        if (!ingress[p].ready)
+          start_adapter(p);
+        for (int vc = 0; vc < VCS; vc++)
+          if (rx_credit[p][vc])
+            ingress[p].take_credit(vc);
+      end
 
     foreach (tx_credit[p]) begin
       tx_credit[p] = egress[p].pulses();
@@ -472,18 +498,13 @@ module xbar_tb;
   endfunction
 
   function automatic bit drained();
-    foreach (ingress[p]) begin
-      if (!ingress[p].idle())
+    foreach (ingress[p])
+      if (!ingress[p].idle() || !ingress[p].full())
         return 1'b0;
-      if (board.state[p] == ENABLED)
-        foreach (ingress[p].credits[v])
-          if (ingress[p].credits[v] != ingress[p].limit[v])
-            return 1'b0;
-    end
     return !board.busy();
   endfunction
 
-  // Everything sent must come out, and every ingress entry must be advertised again
+  // Everything sent must come out, and every ingress entry must be advertised again, on disabled inputs too
   task automatic drain(int bound);
     int start = now;
     stop_traffic();
@@ -496,11 +517,10 @@ module xbar_tb;
     foreach (ingress[p]) begin
       if (!ingress[p].idle())
         fail($sformatf("rx%0d: adapter still holds packets that it had no credit to send", p));
-      if (board.state[p] == ENABLED)
-        foreach (ingress[p].credits[v])
-          if (ingress[p].credits[v] != ingress[p].limit[v])
-            fail($sformatf("rx%0d_credit: adapter holds %0d credits of VC %0d after the drain, expected %0d", p,
-                           ingress[p].credits[v], v, ingress[p].limit[v]));
+      foreach (ingress[p].credits[v])
+        if (ingress[p].credits[v] != ingress[p].limit[v])
+          fail($sformatf("rx%0d_credit: adapter holds %0d credits of VC %0d after the drain, expected %0d", p,
+                         ingress[p].credits[v], v, ingress[p].limit[v]));
     end
   endtask
 
@@ -620,10 +640,10 @@ module xbar_tb;
     return destination;
   endfunction
 
-  // The plane returns no credit to a disabled input, so an adapter that ran out of credit inside a packet could
-  // never send its tail. The inputs are therefore stopped between packets before they are disabled. One packet on
-  // each is held after its head across the write, and its tail must still be taken. Data on port 0 stops too, so
-  // that flits queued behind a held packet cannot take the entries that the write needs.
+  // The inputs are stopped between packets before they are disabled, and one packet on each is held after its head
+  // across the write, so that its tail arrives after the write and must still be taken. Data on port 0 stops too,
+  // so that flits queued behind a held packet cannot take the entries that the write needs. An input disabled in
+  // the middle of a packet that has run out of credit is the case of disable_open_packet.
   task automatic disable_ports(logic [PORTS-1:0] ports);
     Packet open_packets[$];
     Packet packet;
@@ -806,8 +826,82 @@ module xbar_tb;
       fail($sformatf("tx%0d busy in only %0d of %0d cycles while other ports are disabled", port, busy[port], hold));
   endtask
 
+  // An input disabled in the middle of a packet. Its adapter first fills the port's VC 0 entries with packets for
+  // an output in the other column that has no credit, until it holds a single credit. It then starts a 3-flit
+  // packet for the destination with that credit and holds the rest back. The head is granted and its input owns the
+  // output VC when the port is disabled. A disabled input keeps returning credits, so the adapter must be able to
+  // finish the packet, the tail must free the output VC for a packet from another input, and packets that start on
+  // the disabled input later are discarded whole with their credits returned.
+  localparam int DISABLED_INPUT_WAIT = 200;
+
+  task automatic disable_open_packet(int port, int destination, int blocker, int other);
+    Packet open_packet;
+    Packet behind;
+    int start = now;
+
+    while (!ingress[port].full() && now - start < 40)
+      wait_cycles(1);
+    dry_output(blocker, 0);
+    case_packets.delete();
+    for (int i = 0; i < 20 && ingress[port].credits[0] > 1; i++) begin
+      void'(schedule_packet(port, blocker, 0, ingress[port].credits[0] > 3 ? 3 : 1, now));
+      start = now;
+      while (!ingress[port].idle() && now - start < 20)
+        wait_cycles(1);
+      wait_cycles(8);
+    end
+    if (ingress[port].credits[0] != 1)
+      fail($sformatf("rx%0d: adapter holds %0d credits of VC 0 behind the dry output tx%0d, expected 1", port,
+                     ingress[port].credits[0], blocker));
+
+    open_packet = schedule_packet(port, destination, 0, 3, now);
+    open_packet.earliest[1] = now + 100000;
+    open_packet.earliest[2] = now + 100000;
+    start = now;
+    while (open_packet.delivered == 0 && now - start < 100)
+      wait_cycles(1);
+    if (open_packet.delivered == 0)
+      fail($sformatf("tx%0d: head from rx%0d not delivered before the port was disabled", destination, port));
+
+    set_enables(port_enable_model & ~(32'(1) << port));
+    open_packet.earliest[1] = now;
+    open_packet.earliest[2] = now;
+    behind = schedule_packet(other, destination, 0, 1, now);
+    start = now;
+    while ((open_packet.delivered < open_packet.length || behind.delivered == 0) && now - start < DISABLED_INPUT_WAIT)
+      wait_cycles(1);
+    if (open_packet.delivered < open_packet.length)
+      fail($sformatf("rx%0d disabled in a packet to tx%0d: %0d of %0d flits sent and %0d out after %0d cycles",
+                     port, destination, open_packet.sent, open_packet.length, open_packet.delivered,
+                     DISABLED_INPUT_WAIT));
+    if (behind.delivered == 0)
+      fail($sformatf("tx%0d VC 0: packet from rx%0d still waits %0d cycles after rx%0d was disabled in its packet",
+                     destination, other, DISABLED_INPUT_WAIT, port));
+
+    // the blocked packets leave, and later packets on the disabled input are discarded
+    egress[blocker].set_budget(0, EGRESS_CREDIT_MAX, 0);
+    for (int vc = 0; vc < VCS; vc++)
+      repeat (2)
+        ingress[port].queue[vc].push_back(data_packet(port, destination, vc, 3));
+    start = now;
+    while (!(ingress[port].idle() && ingress[port].full()) && now - start < DISABLED_INPUT_WAIT)
+      wait_cycles(1);
+    if (!ingress[port].idle())
+      fail($sformatf("rx%0d: adapter could not send its packets while the port was disabled", port));
+    foreach (ingress[port].credits[v])
+      if (ingress[port].credits[v] != ingress[port].limit[v])
+        fail($sformatf("rx%0d VC %0d: adapter holds %0d of %0d credits while the port is disabled", port, v,
+                       ingress[port].credits[v], ingress[port].limit[v]));
+    wait_case(DISABLED_INPUT_WAIT, "packets queued before the input was disabled");
+
+    set_enables(port_enable_model | (32'(1) << port));
+  endtask
+
   task automatic run_port_enable();
     logic [31:0] ports;
+    disable_open_packet(5, 9, 22, 13);
+    wait_cycles(20);
+
     uniform_traffic(1'b1, 1'b1, 100);
     wait_cycles(200);
 
@@ -919,6 +1013,40 @@ module xbar_tb;
     drain(400);
   endtask
 
+  // An adapter may leave its own reset as late as cycle 16 of the release and must still see every credit of its
+  // port. The late ports keep quiet until their credits are counted, and then carry packets both ways.
+  task automatic late_adapter_reset(logic [PORTS-1:0] ports);
+    foreach (ingress[p])
+      if (ports[p])
+        ingress[p].traffic = '{0, 0};
+    late_adapters = ports;
+    pulse_reset(4);
+    late_adapters = '0;
+    wait_cycles(reset_release_cycle + FIRST_CREDIT_LATEST + 40 - now);
+
+    foreach (ingress[p])
+      if (ports[p])
+        foreach (ingress[p].credits[v])
+          if (ingress[p].credits[v] != ingress[p].limit[v])
+            fail($sformatf("rx%0d VC %0d: adapter out of reset in cycle %0d of the release counted %0d of %0d credits",
+                           p, v, ADAPTER_RELEASE_LATEST, ingress[p].credits[v], ingress[p].limit[v]));
+
+    case_packets.delete();
+    foreach (ingress[p])
+      if (ports[p])
+        for (int vc = 0; vc < VCS; vc++) begin
+          int taken[$];
+          taken.push_back(p);
+          taken.push_back(0);
+          void'(schedule_packet(p, random_port_except(taken), vc, 3, now));
+          void'(schedule_packet(random_port_except(taken), p, vc, 3, now));
+        end
+    wait_case(200, $sformatf("adapter out of reset in cycle %0d of the release", ADAPTER_RELEASE_LATEST));
+    foreach (ingress[p])
+      if (ports[p])
+        ingress[p].traffic = '{1, 1};
+  endtask
+
   task automatic run_reset();
     uniform_traffic(1'b1, 1'b1, 100);
     wait_cycles(200);
@@ -952,7 +1080,10 @@ module xbar_tb;
     for (int address = 0; address < 4; address++)
       read_register(8'(address));
     wait_replies();
-    wait_cycles(200);
+    wait_cycles(100);
+
+    late_adapter_reset((32'(1) << 0) | (32'(1) << 21));
+    wait_cycles(100);
     drain(600);
   endtask
 
@@ -961,7 +1092,6 @@ module xbar_tb;
   // Two inputs send to one output at a chosen offset, so that their heads reach the scheduler in the same cycle
   // or a few cycles apart. The sweep covers the cancel and output-block cases of the allocation pipeline, with
   // pointer state left random by the cases before.
-  Packet case_packets[$];
   int race_cases;
 
   function automatic Packet schedule_packet(int source, int destination, int vc, int length, int first_cycle);
@@ -1107,6 +1237,118 @@ module xbar_tb;
     drain(600);
   endtask
 
+  // Set the grant pointer of an output VC by one iteration-1 commit. The output gets a single credit, which
+  // iteration 2 cannot use, and the pointer then stands one past the given scheduler input.
+  task automatic set_grant_pointer(int column, int output_number, int vc, int input_number);
+    int destination = output_port(column, output_number);
+    dry_output(destination, vc);
+    egress[destination].set_budget(vc, EGRESS_CREDIT_MAX, 0);
+    egress[destination].set_quota(vc, 1);
+    case_packets.delete();
+    void'(schedule_packet(input_port(input_number), destination, vc, 1, now + 1));
+    wait_case(100, $sformatf("grant pointer of tx%0d VC %0d", destination, vc));
+  endtask
+
+  // Cancelled head
+  //
+  // Heads H1 and H2 of 3-flit packets for one output VC that is free and holds two credits reach the scheduler in
+  // the same cycle, from inputs on opposite halves of the grant pointer. Iteration 2 of allocation a starts half
+  // way round and takes H1, and iteration 1 of a+1 takes H2 from the pointer. H1 opens its packet, so the pick of
+  // H2 is cancelled. H2's input keeps its slots of that column busy with the rest of its packet, so a slot given
+  // back with the cancelled pick would take H2's tail over H2 before H2 is read. Heads 1 to 3 cycles apart cover
+  // the cases around it.
+  task automatic cancelled_head(int column, int output_number, int vc, int offset);
+    int destination = output_port(column, output_number);
+    int pointer = $urandom_range(31);
+    int second_input = (pointer + $urandom_range(15)) % 32;
+    int first_input = (pointer + 16 + $urandom_range(14)) % 32;
+    Packet first_packet;
+
+    set_grant_pointer(column, output_number, vc, (pointer + 31) % 32);
+    egress[destination].set_quota(vc, 2);
+    wait_cycles(8);
+
+    case_packets.delete();
+    first_packet = schedule_packet(input_port(first_input), destination, vc, 3, now + 2);
+    void'(schedule_packet(input_port(second_input), destination, vc, 3, now + 2 + offset));
+    wait_cycles(14 + offset);
+    egress[destination].set_quota(vc, -1);
+    wait_case(200, $sformatf("cancelled head at tx%0d VC %0d, inputs %0d and %0d, offset %0d", destination, vc,
+                             first_input, second_input, offset));
+    if (first_packet.delivered > 0 && first_packet.tx_cycle[0] - first_packet.rx_cycle[0] != IDLE_LATENCY)
+      fail($sformatf("rx%0d to tx%0d on VC %0d: head for iteration 2 took %0d cycles, expected %0d",
+                     first_packet.source, destination, vc, first_packet.tx_cycle[0] - first_packet.rx_cycle[0],
+                     IDLE_LATENCY));
+    race_cases++;
+  endtask
+
+  task automatic cancelled_heads();
+    for (int column = 0; column < 2; column++)
+      for (int vc = 0; vc < VCS; vc++)
+        for (int offset = 0; offset <= 3; offset++)
+          cancelled_head(column, $urandom_range(15), vc, offset);
+    $display("FIGURE cancelled_head_cases %0d", race_cases);
+    race_cases = 0;
+  endtask
+
+  // Crossed responses
+  //
+  // Each of two inputs holds a request, a single-flit response S for the other input's output and the head of a
+  // 2-flit response L for its own output, which fills its three slots in the column. Request credits of both
+  // outputs are held back until every response has left. The grant pointers are set so that both L heads are
+  // granted first, and each L then owns its output VC while the S waiting there belongs to the other input. A
+  // second request of each input waits for the slot that L gives back. Unless the slot is kept for L's tail,
+  // the request takes it, each tail waits for a slot held by an S, and each S waits for the other input's tail.
+  localparam int CROSSED_WAIT = 300;
+
+  task automatic crossed_responses(int first, int second, int first_output, int second_output);
+    int inputs[2];
+    int outputs[2];
+    int column = first_output / 16;
+    Packet responses[$];
+    int start;
+
+    inputs[0] = first;
+    inputs[1] = second;
+    outputs[0] = first_output;
+    outputs[1] = second_output;
+    foreach (outputs[k])
+      dry_output(outputs[k], 0);
+    set_grant_pointer(column, scheduler_output(first_output), 1, scheduler_input(second));
+    set_grant_pointer(column, scheduler_output(second_output), 1, scheduler_input(first));
+
+    case_packets.delete();
+    start = now + 2;
+    foreach (inputs[k]) begin
+      void'(schedule_packet(inputs[k], outputs[k], 0, 1, start));
+      responses.push_back(schedule_packet(inputs[k], outputs[1 - k], 1, 1, start + 1));
+      responses.push_back(schedule_packet(inputs[k], outputs[k], 1, 2, start + 2));
+      void'(schedule_packet(inputs[k], outputs[1 - k], 0, 1, start + 4));
+    end
+    wait_cycles(start + 16 - now);
+    foreach (outputs[k])
+      egress[outputs[k]].set_quota(1, -1);
+
+    start = now;
+    while (now - start < CROSSED_WAIT) begin
+      bit through = 1'b1;
+      foreach (responses[i])
+        through &= responses[i].delivered == responses[i].length;
+      if (through)
+        break;
+      wait_cycles(1);
+    end
+    foreach (responses[i])
+      if (responses[i].delivered < responses[i].length)
+        fail($sformatf("rx%0d to tx%0d on VC 1: %0d of %0d flits out after %0d cycles, with request credits held back",
+                       responses[i].source, responses[i].destination, responses[i].delivered, responses[i].length,
+                       CROSSED_WAIT));
+
+    foreach (outputs[k])
+      egress[outputs[k]].set_budget(0, EGRESS_CREDIT_MAX, 0);
+    wait_case(CROSSED_WAIT, "crossed responses");
+  endtask
+
   // Round-robin fairness
   //
   // Several inputs keep a backlog for the same outputs on both VCs, so every output VC is oversubscribed. Round
@@ -1202,6 +1444,76 @@ module xbar_tb;
     wait_cycles(20);
   endtask
 
+  // Requests behind a response backlog
+  //
+  // Scheduler inputs 30, 31 and 0 of a column keep a backlog of single-flit responses for output 5, and inputs 1
+  // and 2 keep two single-flit requests each outstanding for it. The downstream returns one request credit every
+  // 20 cycles and never holds two, so only iteration 1 can spend it. Between request credits the response grants
+  // leave the grant pointer of VC 1 at 31, 0 or 1, and a pointer shared by both VCs would then always reach input 1
+  // before input 2 when a request credit comes. Every request must be delivered within the stated wait.
+  localparam int REQUEST_CREDIT_INTERVAL = 20;
+  localparam int REQUEST_WAIT_MAX = 400;
+
+  task automatic request_starvation(int column, int window);
+    int destination = output_port(column, 5);
+    int responders[3];
+    int requesters[2];
+    Packet requests[$];
+    int served[2] = '{0, 0};
+    bit reported[2] = '{0, 0};
+    int worst = 0;
+    int stop;
+
+    responders[0] = input_port(30);
+    responders[1] = input_port(31);
+    responders[2] = input_port(0);
+    requesters[0] = input_port(1);
+    requesters[1] = input_port(2);
+    dry_output(destination, 0);
+    egress[destination].interval[0] = REQUEST_CREDIT_INTERVAL;
+    egress[destination].set_budget(0, 1, 0);
+    case_packets.delete();
+    stop = now + window;
+    while ((now < stop || requests.size() > 0) && now < stop + REQUEST_WAIT_MAX) begin
+      if (now < stop) begin
+        foreach (responders[i])
+          while (ingress[responders[i]].queue[1].size() < 2)
+            void'(schedule_packet(responders[i], destination, 1, 1, now));
+        foreach (requesters[i]) begin
+          int outstanding = 0;
+          foreach (requests[r])
+            outstanding += int'(requests[r].source == requesters[i]);
+          repeat (2 - outstanding)
+            requests.push_back(schedule_packet(requesters[i], destination, 0, 1, now));
+        end
+      end
+      wait_cycles(1);
+
+      for (int r = requests.size() - 1; r >= 0; r--) begin
+        Packet request = requests[r];
+        int i = request.source == requesters[0] ? 0 : 1;
+        if (request.delivered > 0) begin
+          if (request.tx_cycle[0] - request.rx_cycle[0] > worst)
+            worst = request.tx_cycle[0] - request.rx_cycle[0];
+          served[i]++;
+          requests.delete(r);
+        end else if (request.sent > 0 && !reported[i] && now - request.rx_cycle[0] > REQUEST_WAIT_MAX) begin
+          fail($sformatf("tx%0d VC 0: request from rx%0d waits %0d cycles, served so far rx%0d %0d and rx%0d %0d",
+                         destination, request.source, REQUEST_WAIT_MAX, requesters[0], served[0], requesters[1],
+                         served[1]));
+          reported[i] = 1'b1;
+        end
+      end
+    end
+    $display("tx%0d VC 0: %0d requests from rx%0d and %0d from rx%0d served, longest wait %0d cycles", destination,
+             served[0], requesters[0], served[1], requesters[1], worst);
+    $display("FIGURE request_wait_max_cycles %0d", worst);
+
+    egress[destination].interval[0] = 1;
+    egress[destination].set_budget(0, EGRESS_CREDIT_MAX, 0);
+    wait_case(REQUEST_WAIT_MAX, "requests behind a response backlog");
+  endtask
+
   // The sets mix rows, columns and mirrored tiles. In the later phases each input has two or three outputs, so
   // that its accept pointer takes part as well.
   task automatic run_fairness();
@@ -1213,6 +1525,7 @@ module xbar_tb;
     fair_phase('{0, 6, 12, 23, 28}, '{3, 14}, 100, window);
     fair_phase('{5, 9, 16, 24, 28, 29}, '{18, 21, 23}, 100, window);
     fair_phase('{7, 10, 19, 25, 28, 31}, '{10, 31}, 100, window);
+    request_starvation(0, 1200);
     drain(600);
   endtask
 
@@ -1308,7 +1621,8 @@ module xbar_tb;
           released.push_back(packet);
           released_group.push_back(column * ACCEPT_INPUTS + i);
           waiting[column][i][order[r]] = null;
-          columns[column].grant_pointer[output_number] = (scheduler_input(packet.source) + 1) % 32;
+          columns[column].grant_pointer[output_number][packet.vc] = (scheduler_input(packet.source) + 1) % 32;
+          columns[column].vc_pointer[output_number] = 1 - packet.vc;
           columns[column].accept_pointer[scheduler_input(packet.source)] = (output_number + 1) % 16;
         end
       end
@@ -1476,7 +1790,8 @@ module xbar_tb;
   // round-robin search: at or after the iteration-2 pointer, and wrapped round below it. A second input placed
   // after the winner and before that pointer, where there is room, must lose. It also takes the iteration-1 pick,
   // so its commit sets the grant pointer for the next round, and it is chosen to bring the pointer where the
-  // cases still missing need it. All heads of a column arrive in one cycle.
+  // cases still missing need it. All heads of a column arrive in one cycle. Each output is swept on one VC, VC 0
+  // on even outputs and VC 1 on odd ones, so that every round moves the same grant pointer.
   bit swept[2][16][32][2];
   int sweep_rounds;
 
@@ -1536,7 +1851,8 @@ module xbar_tb;
         outputs.shuffle();
         foreach (outputs[k]) begin
           int o = outputs[k];
-          int pointer = (columns[column].grant_pointer[o] + 16) % 32;
+          int vc = o % 2;
+          int pointer = (columns[column].grant_pointer[o][vc] + 16) % 32;
           int winner;
           int loser;
           // with nothing left to find from this pointer, a pair only moves the pointer on
@@ -1553,13 +1869,11 @@ module xbar_tb;
           winner = choices[$urandom_range(choices.size() - 1)];
           used[winner] = 1'b1;
           swept[column][o][winner][winner >= pointer] = 1'b1;
-          burst.push_back(schedule_packet(input_port(winner), output_port(column, o), $urandom_range(1), 1,
-                                          start + column));
+          burst.push_back(schedule_packet(input_port(winner), output_port(column, o), vc, 1, start + column));
           loser = sweep_loser(column, o, winner, pointer, used);
           if (loser >= 0) begin
             used[loser] = 1'b1;
-            burst.push_back(schedule_packet(input_port(loser), output_port(column, o), $urandom_range(1), 1,
-                                            start + column));
+            burst.push_back(schedule_packet(input_port(loser), output_port(column, o), vc, 1, start + column));
           end
         end
       end
@@ -1594,9 +1908,9 @@ module xbar_tb;
   bit second_accepted[2][32][ACCEPT_CASES];
   int second_accept_rounds;
 
-  // Input first comes before input second from the grant pointer of iteration 1 (offset 0) or 2 (offset 16)
-  function automatic bit ahead(int column, int o, int first, int second, int offset = 0);
-    int pointer = (columns[column].grant_pointer[o] + offset) % 32;
+  // Input first comes before input second from the VC's grant pointer of iteration 1 (offset 0) or 2 (offset 16)
+  function automatic bit ahead(int column, int o, int vc, int first, int second, int offset = 0);
+    int pointer = (columns[column].grant_pointer[o][vc] + offset) % 32;
     return (first - pointer + 32) % 32 < (second - pointer + 32) % 32;
   endfunction
 
@@ -1677,11 +1991,16 @@ module xbar_tb;
             int first_output;
             int second_output;
             int partners[$];
+            int vcs[3];
+            int lone = $urandom_range(2);
+            bit lone_vc = 1'($urandom_range(1));
+            foreach (vcs[k])
+              vcs[k] = k == lone ? lone_vc : !lone_vc;
             if (!accept_outputs(cases[c], pointer, free, first_output, second_output))
               break;
             for (int m = 0; m < 32; m++)
-              if (m != n && !port_used[input_port(m)] && ahead(column, first_output, m, n) &&
-                  ahead(column, second_output, m, n))
+              if (m != n && !port_used[input_port(m)] && ahead(column, first_output, vcs[slots[0]], m, n) &&
+                  ahead(column, second_output, vcs[slots[1]], m, n))
                 partners.push_back(m);
             partners.shuffle();
             foreach (partners[j]) begin
@@ -1692,21 +2011,17 @@ module xbar_tb;
               int loser = winner == first_output ? second_output : first_output;
               int others[$];
               for (int o = 0; o < 16; o++)
-                if (free[o] && o != first_output && o != second_output && ahead(column, o, m, n) &&
+                if (free[o] && o != first_output && o != second_output &&
+                    ahead(column, o, vcs[partner_slot], m, n) &&
                     (o - first_pointer + 16) % 16 < (first_output - first_pointer + 16) % 16 &&
                     (o - first_pointer + 16) % 16 < (second_output - first_pointer + 16) % 16)
                   others.push_back(o);
               if (others.size() > 0) begin
                 int outputs[3];
-                int vcs[3];
                 int order[$] = '{0, 1, 2};
-                int lone = $urandom_range(2);
-                bit lone_vc = 1'($urandom_range(1));
                 outputs[partner_slot] = others[$urandom_range(others.size() - 1)];
                 outputs[slots[0]] = first_output;
                 outputs[slots[1]] = second_output;
-                foreach (vcs[k])
-                  vcs[k] = k == lone ? lone_vc : !lone_vc;
                 order.shuffle();
                 foreach (outputs[k]) begin
                   free[outputs[k]] = 1'b0;
@@ -1724,13 +2039,13 @@ module xbar_tb;
                 // the bystander's entry in the next cycle with the two that remain.
                 if ((loser - first_pointer + 16) % 16 < (winner - first_pointer + 16) % 16 && $urandom_range(1)) begin
                   int bystanders[$];
+                  int vc = vcs[winner == first_output ? slots[0] : slots[1]];
                   for (int k = 0; k < 32; k++)
-                    if (k != n && k != m && !port_used[input_port(k)] && ahead(column, winner, m, k) &&
-                        ahead(column, winner, n, k, 16))
+                    if (k != n && k != m && !port_used[input_port(k)] && ahead(column, winner, vc, m, k) &&
+                        ahead(column, winner, vc, n, k, 16))
                       bystanders.push_back(k);
                   if (bystanders.size() > 0) begin
                     int k = bystanders[$urandom_range(bystanders.size() - 1)];
-                    int vc = vcs[winner == first_output ? slots[0] : slots[1]];
                     round_packets.push_back(schedule_packet(input_port(k), output_port(column, winner), vc, 1,
                                                             start + $urandom_range(2)));
                     port_used[input_port(k)] = 1'b1;
@@ -1938,6 +2253,9 @@ module xbar_tb;
     in_reset = 1'b1;
     garbage = 1'b0;
     check_first_transfer = 1'b0;
+    late_adapters = '0;
+    foreach (adapter_release[p])
+      adapter_release[p] = 0;
     reset_low_cycle = 0;
     reset_release_cycle = 1 << 30;
     reset_end_cycle = 0;
@@ -1980,8 +2298,15 @@ module xbar_tb;
       "port_enable": run_port_enable();
       "config": run_config();
       "reset": run_reset();
-      "alloc_races": run_races(0, 2, 1'b1, "alloc_race_cases");
-      "credit_edge": run_races(3, 1, 1'b0, "credit_edge_cases");
+      "alloc_races": begin
+        cancelled_heads();
+        run_races(0, 2, 1'b1, "alloc_race_cases");
+      end
+      "credit_edge": begin
+        crossed_responses(4, 12, 2, 3);
+        crossed_responses(27, 19, 17, 30);
+        run_races(3, 1, 1'b0, "credit_edge_cases");
+      end
       "fairness": run_fairness();
       "drain": run_drain();
       "arbitration": run_arbitration();

@@ -154,8 +154,11 @@ package xbar_tb_pkg;
   // allocation a run in one cycle on the same state. Iteration 2 starts half way round from the pointers and skips
   // the inputs and outputs that iteration 1 of its allocation picked. An iteration-1 pick holds its entry and
   // commits at the end of the next cycle, unless iteration 2 took the same entry, and only that commit moves the
-  // pointers. A packet whose flit is on the rx pins in cycle t requests from cycle t + 4 when its ingress is
-  // otherwise idle, and leaves 4 cycles after its commit.
+  // pointers. An output keeps a grant pointer per VC and a VC pointer, and an input may ask for one output on both
+  // VCs. Where both VCs ask, iteration 1 takes the VC that the VC pointer names and iteration 2 the other one, and
+  // the grant goes round that VC's requests only. A commit moves the grant pointer of its VC one past its input and
+  // turns the VC pointer to the other VC. A packet whose flit is on the rx pins in cycle t requests from cycle t + 4
+  // when its ingress is otherwise idle, and leaves 4 cycles after its commit.
   //
   // Egress credits are counted per output VC from the number that the plane holds when the packets start, plus
   // the tx_credit pulses after that. A pulse on the pins in cycle t reaches the counter two cycles later and can be
@@ -168,7 +171,8 @@ package xbar_tb_pkg;
     localparam int INPUTS = 32;
     localparam int OUTPUTS = 16;
 
-    int grant_pointer[OUTPUTS];
+    int grant_pointer[OUTPUTS][2];
+    int vc_pointer[OUTPUTS];
     int accept_pointer[INPUTS];
 
     int credit_start[OUTPUTS][2];
@@ -182,8 +186,10 @@ package xbar_tb_pkg;
     endfunction
 
     function void reset();
-      foreach (grant_pointer[o])
-        grant_pointer[o] = 0;
+      foreach (grant_pointer[o, v])
+        grant_pointer[o][v] = 0;
+      foreach (vc_pointer[o])
+        vc_pointer[o] = 0;
       foreach (accept_pointer[n])
         accept_pointer[n] = 0;
     endfunction
@@ -242,10 +248,12 @@ package xbar_tb_pkg;
 
       while ((left > 0 || pending(first_pick)) && cycle < limit) begin
         int oldest[INPUTS][OUTPUTS][2];
-        int wanted[INPUTS][OUTPUTS];
-        int second_wanted[INPUTS][OUTPUTS];
+        int wanted[INPUTS][OUTPUTS][2];
+        int second_wanted[INPUTS][OUTPUTS][2];
         int first_grant[OUTPUTS];
         int second_grant[OUTPUTS];
+        int first_vc[OUTPUTS];
+        int second_vc[OUTPUTS];
         int first_take[INPUTS];
         int second_take[INPUTS];
 
@@ -255,7 +263,7 @@ package xbar_tb_pkg;
           next_pulse++;
         end
 
-        // oldest live entry per input and output VC, VC 1 first among those with credits
+        // oldest live entry per input and output VC
         foreach (oldest[n, o, v])
           oldest[n][o][v] = -1;
         foreach (packets[e])
@@ -267,32 +275,37 @@ package xbar_tb_pkg;
             else if (packets[e].rx_cycle[0] < packets[older].rx_cycle[0])
               oldest[entry_input[e]][entry_output[e]][v] = e;
           end
-        foreach (wanted[n, o]) begin
-          wanted[n][o] = -1;
-          second_wanted[n][o] = -1;
-          for (int v = 1; v >= 0; v--) begin
-            if (wanted[n][o] < 0 && oldest[n][o][v] >= 0 && credit[o][v] >= 1)
-              wanted[n][o] = oldest[n][o][v];
-            if (second_wanted[n][o] < 0 && oldest[n][o][v] >= 0 && credit[o][v] >= 2)
-              second_wanted[n][o] = oldest[n][o][v];
-          end
+        foreach (wanted[n, o, v]) begin
+          wanted[n][o][v] = credit[o][v] >= 1 ? oldest[n][o][v] : -1;
+          second_wanted[n][o][v] = credit[o][v] >= 2 && !first_input[n] ? oldest[n][o][v] : -1;
         end
 
         // request, grant, accept
         foreach (first_grant[o]) begin
+          bit asked[2][2];
+          foreach (asked[i, v])
+            asked[i][v] = 1'b0;
+          foreach (wanted[n]) begin
+            for (int v = 0; v < 2; v++) begin
+              asked[0][v] |= wanted[n][o][v] >= 0;
+              asked[1][v] |= second_wanted[n][o][v] >= 0;
+            end
+          end
+          first_vc[o] = asked[0][1] && (!asked[0][0] || vc_pointer[o] == 1);
+          second_vc[o] = asked[1][1] && (!asked[1][0] || vc_pointer[o] == 0);
           first_grant[o] = -1;
           second_grant[o] = -1;
           for (int k = 0; k < INPUTS; k++) begin
-            int n = (grant_pointer[o] + k) % INPUTS;
-            if (wanted[n][o] >= 0) begin
+            int n = (grant_pointer[o][first_vc[o]] + k) % INPUTS;
+            if (wanted[n][o][first_vc[o]] >= 0) begin
               first_grant[o] = n;
               break;
             end
           end
           if (first_pick[o] < 0)
             for (int k = 0; k < INPUTS; k++) begin
-              int n = (grant_pointer[o] + INPUTS / 2 + k) % INPUTS;
-              if (second_wanted[n][o] >= 0 && !first_input[n]) begin
+              int n = (grant_pointer[o][second_vc[o]] + INPUTS / 2 + k) % INPUTS;
+              if (second_wanted[n][o][second_vc[o]] >= 0) begin
                 second_grant[o] = n;
                 break;
               end
@@ -304,14 +317,14 @@ package xbar_tb_pkg;
           for (int k = 0; k < OUTPUTS; k++) begin
             int o = (accept_pointer[n] + k) % OUTPUTS;
             if (first_grant[o] == n) begin
-              first_take[n] = wanted[n][o];
+              first_take[n] = wanted[n][o][first_vc[o]];
               break;
             end
           end
           for (int k = 0; k < OUTPUTS; k++) begin
             int o = (accept_pointer[n] + OUTPUTS / 2 + k) % OUTPUTS;
             if (second_grant[o] == n) begin
-              second_take[n] = second_wanted[n][o];
+              second_take[n] = second_wanted[n][o][second_vc[o]];
               break;
             end
           end
@@ -328,7 +341,8 @@ package xbar_tb_pkg;
             state[e] = 2;
             left--;
             packets[e].expected_tx = cycle + 4;
-            grant_pointer[o] = (entry_input[e] + 1) % INPUTS;
+            grant_pointer[o][packets[e].vc] = (entry_input[e] + 1) % INPUTS;
+            vc_pointer[o] = 1 - packets[e].vc;
             accept_pointer[entry_input[e]] = (o + 1) % OUTPUTS;
           end
           if (cancelled)
@@ -615,6 +629,10 @@ package xbar_tb_pkg;
 
     function bit idle();
       return queue[0].size() == 0 && queue[1].size() == 0;
+    endfunction
+
+    function bit full();
+      return credits[0] == limit[0] && credits[1] == limit[1];
     endfunction
 
     function int pick_destination(int vc);

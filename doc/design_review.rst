@@ -3,7 +3,9 @@ Design review
 
 The plan was reviewed against the requirements before design work started. Each finding below
 came with a failing case worked through the plan, and the plan was fixed before the RTL. The last
-column names the test or run that covers the fix.
+column names the test or run that covers the fix. R13 to R18 came from a second review of the
+plan, made once the RTL and the first layouts existed. Each case was built as a directed test and
+run on the design as it stood, and the design was changed only where the test failed.
 
 .. list-table::
    :header-rows: 1
@@ -115,3 +117,61 @@ column names the test or run that covers the fix.
      - First synthesis record under ``runs/``. Later runs: the tile has 45,918 cells (50,302
        with the late-credit rework) and uses 53% of its core after the clock tree; the scheduler
        has 109,571 cells, far over its plan (``runs/xbar_sched_place.rst``).
+   * - R13
+     - ``ROW_DEPTH`` 3 with one slot kept per VC and one shared. Inputs 0 and 1 each hold a
+       request, a single-flit response and the head of a two-flit response, crossed over
+       outputs 2 and 3, and the downstreams hold back request credits until responses arrive.
+       Both heads are granted and a second request takes each freed slot, so neither tail finds
+       a slot and the responses wait behind requests for ever.
+     - high
+     - While a VC's open packet has no flit left in the row buffer, the ingress keeps a free
+       slot for that VC in that column, counting the credit in the cycle it arrives. Keeping the
+       slot from the head's launch instead deadlocks at ``ROW_DEPTH`` 2.
+     - Murphi slot and pipeline models at ``ROW_DEPTH`` 2 to 4 (``make model``; ``make
+       model-bad`` finds the old rule's deadlock); testbench run ``test=credit_edge``
+       (crossed responses, both columns)
+   * - R14
+     - Iteration 2 of allocation a and iteration 1 of a+1 pick heads for one output VC with two
+       credits. If the row-buffer credit left with the pick, the cancelled head's slot would be
+       reused and the head overwritten.
+     - high
+     - Already handled: a pick holds its entry, and the grant and its row-buffer credit are
+       registered only when the pick commits at the start of the next cycle.
+     - Testbench run ``test=alloc_races`` (cancelled heads, both columns and VCs, offsets 0 to
+       3); seen to fail on a copy of the RTL that returns the credit with the pick
+   * - R15
+     - Port 5 is disabled after the head of a three-flit packet to port 9 is granted. The port
+       refused the rest and returned no credits, so output 9 VC 0 stayed owned and the adapter
+       could not finish the packet.
+     - high
+     - A disabled input completes the packet open on each VC, discards later packets whole and
+       returns every credit as usual. Only a reset frees an output VC whose tail never comes.
+     - Testbench run ``test=port_enable`` (input disabled in mid-packet); run ``test=drain``
+       checks full credits on every port, disabled ones included
+   * - R16
+     - Inputs 30, 31 and 0 keep a response backlog for output 5, inputs 1 and 2 send single-flit
+       requests to it, and the downstream returns one request credit every 20 cycles. With one
+       grant pointer for both VCs, input 2 was served twice while input 1 was served 62 times.
+     - high
+     - Each output keeps a grant pointer per VC and a VC pointer, moved only by surviving
+       iteration-1 accepts.
+     - Testbench runs ``test=fairness`` (starvation phase, every request within 400 cycles) and
+       ``test=arbitration`` (reference allocator with the same pointers)
+   * - R17
+     - Change 1 of stepping B gates the grant enable in the cycle of a ``PORT_ENABLE`` write and
+       the next. If a pick of the cycle before had already sent its row-buffer credit, removing
+       its allocation would lose the flit, and leaving it would let the flit reach the port.
+     - high
+     - Already handled: the pick made in the cycle before the write commits only in the write
+       cycle, so the gate withdraws it before its credit leaves and no head reaches the port.
+     - Separate bench ``tb/xbar_grant_gate_tb.sv`` (forces the grant enable low in both cycles in
+       runs ``drain``, ``config``, ``port_enable`` and ``reset``); without the gate it sees heads
+       at the disabled port four cycles after the write
+   * - R18
+     - The plane advertised its credits three cycles after the release of ``rst_n``. An adapter
+       that left its own reset 16 cycles later counted 3 of 16 credits per VC, for good.
+     - high
+     - The first ``rx<p>_credit`` pulse comes in cycles 17 to 24 of the release, and every
+       adapter must count pulses from cycle 16 on.
+     - Testbench run ``test=reset`` (adapters of ports 0 and 21 released in cycle 16, and the
+       window checked at every reset)

@@ -283,8 +283,8 @@ Both arbiters of an output run side by side, and the VC is chosen from the OR of
 requests at the same time, so the choice adds one select after the arbiters rather than a stage
 in front of them. The worst register-to-register path stays at 1.02 ns at SS without wires, but
 the second arbiter per output and iteration costs about 31,000 cells (140,649 against 109,571 in
-synthesis). Choosing the VC in front of a single arbiter would put the OR of 32 requests and a
-select into the loop instead.
+synthesis). Choosing the VC in front of a single arbiter puts the OR of 32 requests and a select
+into the loop, and its synthesis came out worse on both counts (145,418 cells, 1.105 ns).
 
 A new allocation starts every cycle. Iteration 2 of allocation a runs in the cycle after its
 iteration 1, for the same crossbar cycle, on the inputs and outputs that iteration 1 of a left

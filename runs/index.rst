@@ -142,6 +142,28 @@ working tree ahead of that commit says so.
      - 35,473 in iteration 1 (54,046 after iteration 0)
      - 8,588
      - ``xbar_tile_route.rst``
+   * - tile-route-3
+     - tile
+     - ``12ae5c2``
+     - detailed routing, stopped in its third iteration
+     - 0.000 at global route
+     - 0.00 at global route
+     - met at FF after repair (8 ps margin)
+     - 0
+     - 24,505 in iteration 2 (47,867 after iteration 1), 1,180 rect-only at the RAM pins
+     - 8,838
+     - ``xbar_tile_route.rst``
+   * - tile-route-4
+     - tile
+     - ``c3621c7`` (RTL of ``12ae5c2``)
+     - detailed routing, running at this record
+     - -0.011 at global route
+     - -0.160 at global route
+     - met at FF after repair (8 ps margin)
+     - 0
+     - 15,754 in iteration 2 (40,972 after iteration 1)
+     - 8,843
+     - ``xbar_tile_route.rst``
    * - sched-cts-1
      - scheduler
      - sched-place-2, flow of ``0aa050a``
@@ -163,6 +185,17 @@ working tree ahead of that commit says so.
      - not run
      - not run
      - 14,163
+     - ``xbar_sched_place.rst``
+   * - sched-cts-2
+     - scheduler
+     - ``719b309`` (RTL of ``0aa050a``)
+     - clock tree; global route stopped in overflow
+     - -0.823 placed, -0.711 after the tree
+     - -1,010 placed, -941 after the tree
+     - met at FF after repair (8 ps margin)
+     - 72,390 (three extra iterations)
+     - not run
+     - 14,489
      - ``xbar_sched_place.rst``
    * - tile-place-3
      - tile

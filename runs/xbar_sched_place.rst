@@ -158,3 +158,55 @@ worse than the second placement's::
 The SLVT step could take the share down only to 32.9% (33.4% after synthesis), above the 32%
 limit, because without setup repair few SLVT cells have 100 ps to spare. Whether setup repair
 can now close the loop, and at what cost in time, has not been run.
+
+Clock tree and global route on the third netlist
+------------------------------------------------
+
+The netlist of sched-place-3 was taken on through the clock tree with a bounded setup repair
+(sched-cts-2, settings of commit ``719b309``, RTL as ``0aa050a``). Repair of every failing
+endpoint had not ended in fifteen minutes before, so each stage now repairs the worst paths
+alone for 200 passes (``-repair_tns 0 -max_passes 200``). On the placed database, 60 passes had
+taken the worst path from -1.408 to -0.956 ns in ten minutes with three threads, mostly by
+sizing up single drivers of 20 to 40 fF. A trial that instead tightened the slew limit to 60 ps
+for ``repair_design`` inserted 86,468 buffers (+56% area) and was stopped. SLVT cells with the
+most slack go back to LVT after repair until the share is 31%, whatever their slack.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - WNS (ns)
+     - TNS (ns)
+     - SLVT
+     - Utilization
+   * - Placement, 200 passes of repair
+     - -0.823
+     - -1,010
+     - 31.0%
+     - 54%
+   * - Clock tree, 200 more passes, hold at FF
+     - -0.711
+     - -941
+     - 33.5%
+     - 55%
+
+The tree has a setup skew of 88.5 ps, and hold repair inserted 349 buffers for 238 endpoints.
+The worst path after placement still runs 30 cells from an iteration-2 readiness flop through
+the grant arbiter and the accept to a grant register; at its end an AO21x1 drives 23 fF and an
+INVx1 20 fF (100 and 177 ps).
+
+Global routing of that database did not end: it was still removing overflow after 17 extra
+iterations (about 55 minutes) and was stopped. A global route of the same database with three
+extra iterations, run to measure the overflow, ended with 72,390 overflows, an average use of
+71.6% of the routing resources on M2 to M6 (M2 80.3%, M4 75.8%) and 2.02 m of wire for 114,743
+nets::
+
+    M2              744877        598102           80.30%             7 /  1 / 28867
+    M4              804366        609428           75.77%             7 /  1 / 25511
+    Total          3988247       2855641           71.60%            22 / 15 / 72390
+
+The scheduler therefore cannot be routed in a core sized for 50% utilization of its cells. Its
+wires, not its cells, set its area: the two column allocators connect every input's mirror to
+every output's arbiters twice per column. It was not taken on to detailed routing. Since then
+the scheduler gained a grant pointer per output VC (140,649 cells at synthesis, loop unchanged
+at 1.019 ns), which this run does not include.

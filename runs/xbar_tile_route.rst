@@ -233,3 +233,64 @@ from one (by x plus y), and clock arrivals at the registers from 269.2 to 304.9 
 Detailed routing of pass 3 was started from this database, with fill, extraction, the GDS, the
 hand-off views and a full ``signoff run`` chained after it. It had not finished when this record
 was written, so the tile has no GDS and no full sign-off run yet.
+
+Passes 4 and 5: RAM pins off the M4 grid
+----------------------------------------
+
+Pass 3's chain was started again from a clean build on commit ``12ae5c2`` (pass 4, tile-route-3
+in the run table). Placement, the clock tree and global routing gave the same figures as pass 3
+to a fraction of a picosecond. Detailed routing then ended its first iteration with 47,867
+violations and its second with 24,505::
+
+    [INFO DRT-0199]   Number of violations = 47867.
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6
+    Rect Only            0      0      0      0      0    674      0      0      0      0
+    eolKeepOut           0  13554      0   3337      0   2763      0   2683      0     36
+
+The rect-only count on M4 (1,180 after the second iteration) is about the number of RAM pins
+(8 RAMs with 153 pins each). The RAM pins are 24 nm squares on M4, 96 nm apart, and each RAM
+bottom stood on the 0.27 um row grid alone, which left every pin centre 18 nm off the M4
+track grid (offset 0.012, pitch 0.048). Each wire into a pin therefore overlapped the pin in
+part, which the rect-only and end-of-line rules forbid, and the router could not mend it by
+any choice of its own. Pass 4 was stopped in its third iteration.
+
+Commit ``c3621c7`` puts each RAM bottom on a multiple of 2.16 um, which lies on both grids. Pass 5
+(tile-route-4) ran on it with the same RTL and settings:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Pass 4 (``12ae5c2``)
+     - Pass 5 (``c3621c7``)
+   * - WNS after placement / tree / global route (ns)
+     - 0.000 / -0.0004 / 0.000
+     - 0.000 / 0.000 / -0.011 (TNS -0.160)
+   * - Hold at FF after global route
+     - met
+     - met, 1,282 hold buffers from the tree stage
+   * - Utilization after global route
+     - 52%
+     - 52%
+   * - Violations after detailed-route iteration 1
+     - 47,867
+     - 40,972
+   * - Violations after iteration 2
+     - 24,505
+     - 15,754
+   * - Rect-only on M4 after iteration 2
+     - 1,180
+     - 0
+   * - End-of-line keep-out on M5 after iteration 2
+     - 2,736
+     - 303
+
+Most of what is left lies on M2 and M3 (end-of-line keep-out 4,803 and 1,531, shorts 1,166
+and 959, after the second iteration). A count of signal pins in 5 um bins of the routed
+database puts the densest bins in the RAM access channel, at 74 to 90% of the bin's area in
+cells and about 600 pins each, against a mean of 303 pins. Of the 3,911 cells between the RAM
+columns, 2,510 belong to the ingress ports, 690 are hold buffers and 89 are clock buffers. A
+trial with the channel widened from 12 to 18 um (working tree only, not committed) left the
+bins next to the RAM pins at 85 to 90%, so it was not routed. The placer packs the ingress
+logic against the RAM pins whatever the room, so the next change to try is a density limit
+in the channel (a partial placement blockage) rather than a wider one.

@@ -17,46 +17,52 @@ findings.
 
 ## Status
 
-The design is not signed off. The tile meets its clock through its clock tree and global
-routing, but its detailed routing has not finished, so no level has a GDS or a full `signoff
-run` yet. The scheduler has been taken through its clock tree on the RTL before its last
-restructuring and placed again after it; the top has not been rebuilt on the routed partitions.
-The scheduler misses its size bar and its clock, and the plane misses its throughput target.
-RTL freeze has not been declared. The figures below come from the runs named in
-`runs/index.rst`, on the commits that table gives; the bench and mutant figures come from
-`signoff run --only lock,design,bench,mutants` on commit `09fdcd3`.
+The design is not signed off, and no level has a GDS or a full `signoff run` yet. The tile
+meets its clock at global routing within 11 ps, and its detailed routing was still running at
+this record, its violations falling from 40,972 to 15,754 over two iterations once its RAM
+pins were put on the M4 tracks. The scheduler misses its clock by 0.71 ns after its clock tree
+and its global route overflows 72,390 times, so it was not routed; it is also twice its size
+bar. The top has not been rebuilt on the real partition sizes. The plane misses its throughput
+target. RTL freeze has not been declared.
+
+The six cases of a second review of the plan (R13 to R18 in `doc/design_review.rst`) each have a
+directed test. Four of them failed on the RTL and were fixed: a row-buffer slot is kept for a VC
+whose open packet has left the row buffer, a disabled input returns its credits and completes
+its open packets, each output VC has its own grant pointer, and the first credit pulse after
+reset waits for cycle 17 of the release. The physical runs below predate these RTL changes,
+which are in commit `7e4f85f` and add about 1,000 cells to the tile and 31,000 to the scheduler.
+
+The figures below come from the runs named in `runs/index.rst`, on the commits that table
+gives; the bench figures come from `signoff run --only lock,design,bench` on commit `7e4f85f`.
 
 | Target (specification) | Measured | Run | State |
 |---|---|---|---|
-| 850 MHz at SS, 5% OCV, 35 ps setup uncertainty | tile WNS 0.000 ns at global route, no overflow, hold met at FF (after the late-credit rework); -0.100 ns at global route before it | tile-place-3, tile-route-2 | open: met at global route, detailed routing not finished |
-| | scheduler WNS -1.193 ns after its clock tree (RTL before `0aa050a`); -1.408 ns placed on the restructured RTL, without setup repair | sched-cts-1, sched-place-3 | open: the allocation loop does not close after placement |
+| 850 MHz at SS, 5% OCV, 35 ps setup uncertainty | tile WNS -0.011 ns, TNS -0.160 ns at global route, no overflow, hold met at FF | tile-route-4 | open: detailed routing not finished |
+| | scheduler WNS -0.823 ns placed, -0.711 ns after its clock tree, with 200 passes of repair at each stage | sched-cts-2 | open: the allocation loop does not close, and global routing overflows |
 | | top WNS -0.098 ns placed, -0.461 ns at global route, on placed views | plane-place-2 | open: not rebuilt on the routed tile |
-| Every output busy 9 cycles in 10 under uniform load | 56.9% (mixed), 41.5% (one VC) | bench `test=workload`, model-2 | open: the micro-architecture falls short, see `runs/model_throughput.rst` |
+| Every output busy 9 cycles in 10 under uniform load | 59% (mixed), 42% (one VC) | bench `test=workload` on `7e4f85f`, model-2 | open: the micro-architecture falls short, see `runs/model_throughput.rst` |
 | Latency at most 14 cycles without contention | 10 cycles (8 for a head) | bench `test=idle_latency` | met in RTL simulation |
-| About 127,000 cells | tile 50,302, scheduler 109,571, top 16,426 (327,000 in all) | tile-place-3, sched-place-3, plane-place-2 | open: scheduler over its size bar of 66,000 |
-| Starting utilization: tile 46%, scheduler 50% | tile 46% at floorplan, 52% after the tree; scheduler 50% at floorplan, 54% placed | tile-place-3, sched-place-3 | met at floorplan |
+| About 127,000 cells | tile 51,278, scheduler 140,649 at synthesis on `7e4f85f`; top 16,426 (362,000 in all) | synthesis, plane-place-2 | open: scheduler over its size bar of 66,000 |
+| Starting utilization: tile 46%, scheduler 50% | tile 46% at floorplan, 52% after the tree; scheduler 50% at floorplan, 55% after the tree | tile-route-4, sched-cts-2 | met at floorplan |
 | Channels between partitions at most 12 um | 8.64 um | plane-place-2 | met in the floorplan |
-| Routing layers: partitions M1 to M6, top M1 to M7 | tile globally routed on M2 to M6 | tile-place-3 | open: no level is routed to the end |
-| SLVT at most 32% of cells | tile 20.6% at global route; scheduler 32.9% placed | tile-place-3, sched-place-3 | open on the scheduler |
+| Routing layers: partitions M1 to M6, top M1 to M7 | tile globally routed on M2 to M6, detailed routing running | tile-route-4 | open: no level is routed to the end |
+| SLVT at most 32% of cells | tile 22.6% placed; scheduler 31.0% placed, 33.5% after its clock tree (held to 31% after the repair of global routing from `c934b3f` on, not yet run) | tile-route-4, sched-cts-2 | open on the scheduler |
 | Static IR drop at most 2.5% (1.0% per partition, 1.5% top) | not run: no level is routed to the end | | open |
 | Spares at least 2%, no cell beyond 30 um | tile 2.21% and 21.8 um after the tree; scheduler 2.41% and 22.5 um placed; top 3.4% and 35.5 um by x plus y | tile-place-3, sched-place-2, plane-place-2 | open at the top |
-| Scan chains of about 1,500 flops in each partition | tile 5 chains of 1,608 and 1,609 flops; scheduler 2 x 2,687; top chain not stitched | tile-place-3, sched-place-2 | open on the scheduler and the top |
+| Scan chains of about 1,500 flops in each partition | tile 5 chains of 1,608 and 1,609 flops; scheduler 2 x 2,703; top chain not stitched | tile-place-3, sched-cts-2 | open on the scheduler and the top |
 | Input 470 ps, output 530 and 590 ps | in the SDC; `signoff run --early` passes the constraints | CI | constraints met; slack not judged |
 
-Closed so far: the interface and plan documents, the reference model and the Murphi model of the
-allocator, the RTL of every unit at full size, the testbench (twelve runs, all passing on the
-RTL at every level), the constraints of both modes at every level, the flow of the partitions
-through clock tree and global routing, with the later stages written, and the project's own checks (scan shift through
-every chain, the four-state reset simulation, the targets that sign-off does not measure and
-flat timing), each with a bad case that it refuses. Mutants pass at every level (scheduler 28
-of 30). The four-state reset simulation fails on the current RTL: Icarus 13 cannot compile two
-loops that index arrays of nets by a loop variable (`rtl/xbar_sched_column.sv` line 342 and
-`rtl/xbar_tile_ingress.sv` lines 313 to 316), both from the last two restructurings; it passed
-on the tile before them. The scan shift simulation passes on the five chains of tile-place-3.
-Open, besides the table: detailed routing,
-GDS and full sign-off at every level, the scheduler's setup repair and routing, the top's
-floorplan on the real scheduler size with its clock tree, routing and scan chain, the respin,
-and RTL freeze.
+Closed so far: the interface and plan documents, the reference model and the Murphi models of the
+allocation pipeline and of the row-buffer slots, the RTL of every unit at full size, the
+testbench (twelve runs, all passing on the RTL at the plane level on `7e4f85f`), the
+constraints of both modes at every level, the flow of the partitions through clock tree and
+global routing, with the later stages written, and the project's own checks (scan shift through
+every chain, the four-state reset simulation, the targets that sign-off does not measure, flat
+timing, and the change-1 bench), each with a bad case that it refuses. The four-state reset
+simulation passes at every level on `7e4f85f`. The scan shift simulation passes on the five
+chains of tile-place-3. Open, besides the table: detailed routing, GDS and full sign-off at
+every level, the scheduler's area and routing, the top's floorplan on the real scheduler size
+with its clock tree, routing and scan chain, the respin, and RTL freeze.
 
 ## Layout of the repository
 
@@ -85,7 +91,7 @@ is the project's sign-off. `make model` also needs Debian's `rumur`.
 |---|---|
 | `make ci` | The test command: the checks that CI runs on every landing (about 45 minutes on 15 cores) |
 | `make model-perf` | Reference model figures at `ROW_DEPTH` 2, 3 and 4 |
-| `make model` | Murphi model of the allocation pipeline (outside CI, about 3 minutes) |
+| `make model` | Murphi models of the allocation pipeline and the row-buffer slots (outside CI, about 6 minutes) |
 | `make place-tile`, `make place-sched` | Partition flow through detailed placement |
 | `make place-plane` | Top-level flow through placement (`make views-tile` first) |
 | `make route-plane` | First global route of the top |
@@ -95,5 +101,7 @@ is the project's sign-off. `make model` also needs Debian's `rumur`.
 | `make reset-x` | Four-state reset simulation in Icarus |
 | `make targets-tile`, `targets-sched`, `targets-plane` | Targets that sign-off does not measure |
 | `make flat-timing` | Flat timing of the plane in both modes at SS and FF |
-| `make targets-bad`, `scan-shift-bad`, `reset-x-bad` | The own checks on their bad cases, each of which must be refused |
+| `make grant-gate` | The plane's bench with the grant enable held low in the cycle of each `PORT_ENABLE` write and the next (change 1 of the respin, on the RTL; outside CI, about 10 minutes) |
+| `make targets-bad`, `scan-shift-bad`, `reset-x-bad`, `grant-gate-bad` | The own checks on their bad cases, each of which must be refused |
+| `make model-bad` | The slot rules that the Murphi models must find deadlocking |
 | `make signoff` | Every level to GDS, `signoff run` in full, and the own checks (outside CI) |

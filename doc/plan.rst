@@ -606,8 +606,11 @@ the launch arbiter reads before the RAM (2,560 flops), and the subswitch about 1
 15 cycles against the limit of 14 (one slot per VC and a 4-cycle slot loop), so ``ROW_DEPTH`` stays
 at 3, the smallest depth that meets the latency limit. The scheduler runs four request-grant-accept
 iterations at once (two per column), each with 16 round-robin arbiters over 32 inputs, and its
-mirror holds about 2,600 flops per column. It is 1.6 times the size bar of 66,000 cells and its
-allocation loop does not close, so its request logic is still being restructured.
+mirror holds about 2,600 flops per column. It was 1.6 times the size bar of 66,000 cells at this
+synthesis. After the restructured allocation loop (109,571 cells) and a grant pointer for each
+output VC (140,649 cells, both on the SS libraries without wires) it is 2.1 times the bar, and its
+global route overflows at 50% utilization, so its area is set by its wires and the allocator
+needs a smaller structure.
 
 Floorplan, power and budgets
 ----------------------------

@@ -1004,6 +1004,8 @@ module xbar_tb;
     read_register(8'h03);
     wait_replies();
 
+    config_beside_data();
+
     // drop count stops at 255
     repeat (250)
       read_register(8'h10);
@@ -1349,6 +1351,135 @@ module xbar_tb;
     wait_case(CROSSED_WAIT, "crossed responses");
   endtask
 
+  // Kept slot
+  //
+  // Input A holds a filler F on the other VC for output X, a single-flit S on VC v for output Y and a request R on
+  // the other VC for output Z, in its slots 0, 1 and 2 of the column. Y's VC v is owned by a packet of input B whose
+  // tail is held back, and Z has no credit on the other VC, so S and R stay. F leaves, and the head of a 2-flit
+  // packet L on VC v for X takes slot 0. A second request waits for that slot when L's head leaves, and L's tail
+  // comes 16 cycles after its head. The slot must be kept for the tail, which otherwise waits behind S and so
+  // behind B's tail. A third of the inputs takes part in each round, each with its own X.
+  localparam int HELD_BACK = 1 << 30;
+  localparam int KEPT_WAIT = 80;
+
+  task automatic kept_slot_round(int column, int vc, int group);
+    int y = output_port(column, 14);
+    int z = output_port(column, 15);
+    int other = 1 - vc;
+    int output_number = 0;
+    int start;
+    Packet holder;
+    Packet opens[$];
+
+    for (int o = 0; o < 16; o++)
+      for (int v = 0; v < VCS; v++)
+        egress[output_port(column, o)].set_budget(v, EGRESS_CREDIT_MAX, 0);
+    wait_cycles(20);
+    dry_output(z, other);
+
+    case_packets.delete();
+    start = now + 2;
+    holder = schedule_packet(input_port((group + 1) % 3), y, vc, 2, start);
+    holder.earliest[1] = HELD_BACK;
+    for (int n = group; n < 32; n += 3) begin
+      int source = input_port(n);
+      int x = output_port(column, output_number);
+      Packet open;
+
+      void'(schedule_packet(source, x, other, 1, start + 8));
+      void'(schedule_packet(source, y, vc, 1, start + 10));
+      void'(schedule_packet(source, z, other, 1, start + 12));
+      open = schedule_packet(source, x, vc, 2, start + 30);
+      open.earliest[1] = start + 46;
+      void'(schedule_packet(source, z, other, 1, start + 31));
+      opens.push_back(open);
+      output_number++;
+    end
+
+    wait_cycles(start + 46 + KEPT_WAIT - now);
+    foreach (opens[i])
+      if (opens[i].delivered < opens[i].length)
+        fail($sformatf("rx%0d to tx%0d on VC %0d: tail not out %0d cycles after it was due, with its slot taken",
+                       opens[i].source, opens[i].destination, vc, KEPT_WAIT));
+
+    holder.earliest[1] = now;
+    egress[z].set_budget(other, EGRESS_CREDIT_MAX, 0);
+    wait_case(CROSSED_WAIT, "kept slot");
+  endtask
+
+  task automatic kept_slots();
+    for (int column = 0; column < 2; column++)
+      for (int vc = 0; vc < 2; vc++)
+        for (int group = 0; group < 3; group++)
+          kept_slot_round(column, vc, group);
+  endtask
+
+  // Entries of the other VC
+  //
+  // Every input holds a flit on VC 1 for output Z of each column, which has no VC 1 credit, and then sends a flit
+  // on VC 0 for Z, which has credit. The VC 1 entry must not hold the VC 0 entry back. Fillers for outputs W and
+  // V, which have no VC 0 credit, place the VC 1 entry in slot 0, 1 or 2, and V gets its credits back once the
+  // VC 1 entries are written, so that the VC 0 entry takes the slot of V's filler. Three rounds give every input
+  // each slot.
+  localparam int OTHER_VC_WAIT = 150;
+
+  task automatic other_vc_round(int round);
+    int start;
+    Packet fresh[$];
+
+    for (int column = 0; column < 2; column++) begin
+      egress[output_port(column, 15)].set_budget(0, EGRESS_CREDIT_MAX, 0);
+      egress[output_port(column, 15)].set_budget(1, EGRESS_CREDIT_MAX, 0);
+      egress[output_port(column, 13)].set_budget(0, EGRESS_CREDIT_MAX, 0);
+      egress[output_port(column, 12)].set_budget(0, EGRESS_CREDIT_MAX, 0);
+    end
+    wait_cycles(20);
+    for (int column = 0; column < 2; column++) begin
+      dry_output(output_port(column, 15), 1);
+      dry_output(output_port(column, 13), 0);
+      dry_output(output_port(column, 12), 0);
+    end
+
+    case_packets.delete();
+    start = now + 2;
+    for (int n = 0; n < 32; n++) begin
+      int source = input_port(n);
+      int place = (n + round) % 3;
+
+      for (int column = 0; column < 2; column++) begin
+        if (place >= 1)
+          void'(schedule_packet(source, output_port(column, 13), 0, 1, start + column));
+        if (place == 2)
+          void'(schedule_packet(source, output_port(column, 12), 0, 1, start + 2 + column));
+        void'(schedule_packet(source, output_port(column, 15), 1, 1, start + 6 + column));
+        fresh.push_back(schedule_packet(source, output_port(column, 15), 0, 1, start + 9 + column));
+      end
+    end
+
+    wait_cycles(start + 30 - now);
+    for (int column = 0; column < 2; column++)
+      egress[output_port(column, 12)].set_budget(0, EGRESS_CREDIT_MAX, 0);
+    start = now;
+    while (now - start < OTHER_VC_WAIT) begin
+      bit through = 1'b1;
+      foreach (fresh[i])
+        through &= fresh[i].delivered == 1;
+      if (through)
+        break;
+      wait_cycles(1);
+    end
+    foreach (fresh[i])
+      if (fresh[i].delivered == 0)
+        fail($sformatf("rx%0d to tx%0d on VC 0: not out after %0d cycles, behind a VC 1 entry for the same output",
+                       fresh[i].source, fresh[i].destination, OTHER_VC_WAIT));
+
+    for (int column = 0; column < 2; column++) begin
+      egress[output_port(column, 15)].set_budget(1, EGRESS_CREDIT_MAX, 0);
+      egress[output_port(column, 13)].set_budget(0, EGRESS_CREDIT_MAX, 0);
+    end
+    wait_case(CROSSED_WAIT, "entries of the other VC");
+  endtask
+
   // Round-robin fairness
   //
   // Several inputs keep a backlog for the same outputs on both VCs, so every output VC is oversubscribed. Round
@@ -1526,6 +1657,7 @@ module xbar_tb;
     fair_phase('{5, 9, 16, 24, 28, 29}, '{18, 21, 23}, 100, window);
     fair_phase('{7, 10, 19, 25, 28, 31}, '{10, 31}, 100, window);
     request_starvation(0, 1200);
+    queue_turns();
     drain(600);
   endtask
 
@@ -2229,6 +2361,8 @@ module xbar_tb;
     drain(600);
   endtask
 
+  `include "xbar_tb_slots.svh"
+
   // Main sequence
   initial begin
     board = new();
@@ -2305,6 +2439,9 @@ module xbar_tb;
       "credit_edge": begin
         crossed_responses(4, 12, 2, 3);
         crossed_responses(27, 19, 17, 30);
+        kept_slots();
+        for (int round = 0; round < 3; round++)
+          other_vc_round(round);
         run_races(3, 1, 1'b0, "credit_edge_cases");
       end
       "fairness": run_fairness();

@@ -156,14 +156,14 @@ working tree ahead of that commit says so.
    * - tile-route-4
      - tile
      - ``c3621c7`` (RTL of ``12ae5c2``)
-     - detailed routing, running at this record
-     - -0.011 at global route
-     - -0.160 at global route
-     - met at FF after repair (8 ps margin)
+     - GDS and a full sign-off run (``c934b3f``)
+     - -0.011 at global route, -0.0106 at sign-off
+     - -0.160 at global route, -0.028 at sign-off
+     - met at FF (+1.9 ps extracted)
      - 0
-     - 15,754 in iteration 2 (40,972 after iteration 1)
+     - 0 after 22 iterations; sign-off drc passed
      - 8,843
-     - ``xbar_tile_route.rst``
+     - ``xbar_tile_route.rst``, ``xbar_tile_signoff.rst``
    * - sched-cts-1
      - scheduler
      - sched-place-2, flow of ``0aa050a``

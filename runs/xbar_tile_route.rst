@@ -284,6 +284,9 @@ Commit ``c3621c7`` puts each RAM bottom on a multiple of 2.16 um, which lies on 
    * - End-of-line keep-out on M5 after iteration 2
      - 2,736
      - 303
+   * - Detailed routing
+     - stopped in iteration 3
+     - clean after 22 iterations (2 h 20 min at 8 threads)
 
 Most of what is left lies on M2 and M3 (end-of-line keep-out 4,803 and 1,531, shorts 1,166
 and 959, after the second iteration). A count of signal pins in 5 um bins of the routed
@@ -294,3 +297,16 @@ trial with the channel widened from 12 to 18 um (working tree only, not committe
 bins next to the RAM pins at 85 to 90%, so it was not routed. The placer packs the ingress
 logic against the RAM pins whatever the room, so the next change to try is a density limit
 in the channel (a partial placement blockage) rather than a wider one.
+
+Pass 5 went on to a clean route. Its violations by iteration were 40,972, 15,754, 14,505, 2,636,
+866 and then fewer than 400, reaching 0 in the 22nd; antenna checks found nothing, and fill,
+extraction and the GDS followed (``make final-tile``, 533,736 um of wire and 769,511 vias).
+The extracted report of ``flow/final_report.tcl`` gives::
+
+    tns max -27.77
+    wns max -10.90
+
+and a worst hold slack of +1.9 ps at FF, on a column-channel input into the merge register.
+The views were written from it one corner a session, and ``signoff run`` was started on the
+routed tile from a clone at ``c934b3f`` (the commit whose RTL and scripts built it). Its
+results are in ``runs/xbar_tile_signoff.rst``.

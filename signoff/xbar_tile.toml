@@ -31,6 +31,13 @@ scheme = "static"
 from = ["tile_id", "cfg_divert"]
 reason = "straps that the top ties to constants, one value for each placed copy"
 
+# The tile answers a register read from the address alone, so the read strobe of the shared
+# configuration bus is not used here
+[[allow]]
+what = "unread_input"
+names = ["cfg_rd"]
+reason = "register reads in the tile return the addressed register every cycle; the strobe stays on the port so that every partition has the same configuration bus"
+
 # Port budgets of the partition, derived in doc/budgets.rst
 [[timing.port]]
 name = "rx_valid*"

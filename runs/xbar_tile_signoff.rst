@@ -1,0 +1,51 @@
+Tile sign-off run on the routed tile
+====================================
+
+The routed, filled and extracted tile of tile-route-4 (``runs/xbar_tile_route.rst``, pass 5)
+was given to ``signoff run`` with every check but ``mutants``, ``coverage`` and ``faults``, from a
+clone at commit ``c934b3f``, whose RTL, testbench and scripts built that tile. The views were
+written one corner a session from the extracted database. Mutants ran in CI on the newer RTL
+instead. The verdict was ``SIGNOFF FAIL xbar_tile``: 21 checks passed, and structure, ir,
+slack, electrical and record failed::
+
+    FAIL  structure    5 of 6 items passed, 56 s
+            fail unread_input: 1 unread inputs not listed under [[allow]] what = "unread_input": cfg_rd
+    FAIL  electrical   7 of 13 items passed, 229 s
+            fail slew/func/SS: 19 pins over; worst u_subswitch/_13339_/B 0.3363 ns (at most 0.32)
+    FAIL  slack        34 of 36 items passed, 234 s
+            fail output_setup/func/SS: -0.010564 ns (at least 0), g_port[6].u_ingress/rx_credit[0]$_SDFF_PN0_/QN to rx_credit[12]; 4 of 1317 endpoints miss
+            fail setup/func/SS: -0.001635 ns (at least 0), rbc_slot[15] to g_port[3].u_ingress/_6655_/D; 3 of 16564 endpoints miss
+    FAIL  ir           0 of 2 items passed, 1406 s
+            fail drop/VDD: 1.9059 % (at most 1), 13.3 mV at g_port[4].u_ingress/u_ram/u_mem (22.208, 120.864)
+            fail drop/VSS: 1.7759 % (at most 1), 12.4 mV at g_port[5].u_ingress/u_ram/u_mem (22.208, 102.816)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - lock, design, size, placement, macros, grid, routing, drc, lvs
+     - passed (asap7 has no LVS deck: metal and vias were traced to the cells' pins)
+   * - bench, gatesim, equiv, rtl, crossings
+     - passed (the bench on the tile through the plane, equivalence with ``scan_en`` at 0)
+   * - corners, parasitics, clocks, sdc, constrained, exceptions, power
+     - passed
+   * - slack
+     - 34 of 36: -10.6 ps on 4 ``rx_credit`` outputs and -1.6 ps on 3 internal endpoints at SS,
+       hold met; paths through the RAM rest on its typical-only view and are estimates
+   * - electrical
+     - slew over 0.32 ns on 19 pins at SS (worst 0.336 ns), in the subswitch
+   * - ir
+     - 1.91% on VDD and 1.78% on VSS against 1.0%, worst at the RAMs of ports 4 and 5
+   * - structure
+     - ``cfg_rd`` unread: the tile reads its registers from the address alone. It is now listed
+       under ``[[allow]]`` with that reason in ``signoff/xbar_tile.toml``
+   * - record
+     - no row in ``runs/signoff.csv``: the run was made without ``--record``
+
+The timing and slew misses are small and no repair ran after detailed routing, so an ECO stage
+on the routed database (``repair_design`` and ``repair_timing`` with the extracted parasitics,
+then an incremental route) is the next step for them. The drop is twice the partition's share
+and sits at the RAM column next to the port edge, so the grid over the RAMs needs rework. The
+remaining misses stand in ``signoff/pending``. The tile's RTL has since changed (the review fixes
+of ``7e4f85f``), so this run will be repeated on the new netlist.

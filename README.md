@@ -17,13 +17,13 @@ findings.
 
 ## Status
 
-The design is not signed off, and no level has a GDS or a full `signoff run` yet. The tile
-meets its clock at global routing within 11 ps, and its detailed routing was still running at
-this record, its violations falling from 40,972 to 15,754 over two iterations once its RAM
-pins were put on the M4 tracks. The scheduler misses its clock by 0.71 ns after its clock tree
-and its global route overflows 72,390 times, so it was not routed; it is also twice its size
-bar. The top has not been rebuilt on the real partition sizes. The plane misses its throughput
-target. RTL freeze has not been declared.
+The design is not signed off. The tile is routed clean, has a GDS and has had a full `signoff
+run` (tile-route-4, `runs/xbar_tile_signoff.rst`): it misses setup by 10.6 ps on four outputs,
+slew on 19 pins, and its IR-drop share (1.91% against 1.0%), all listed in `signoff/pending`.
+The scheduler misses its clock by 0.71 ns after its clock tree and its global route overflows
+72,390 times, so it was not routed; it is also twice its size bar. The top has not been rebuilt
+on the real partition sizes. The plane misses its throughput target. RTL freeze has not been
+declared.
 
 The six cases of a second review of the plan (R13 to R18 in `doc/design_review.rst`) each have a
 directed test. Four of them failed on the RTL and were fixed: a row-buffer slot is kept for a VC
@@ -32,12 +32,23 @@ its open packets, each output VC has its own grant pointer, and the first credit
 reset waits for cycle 17 of the release. The physical runs below predate these RTL changes,
 which are in commit `7e4f85f` and add about 1,000 cells to the tile and 31,000 to the scheduler.
 
+Known weaknesses of the testbench: mutants pass at every level but some survive. At the tile,
+survivors 2, 24 and 29 act only on a row-buffer credit for slot 3, which the scheduler never
+sends at `ROW_DEPTH` 3, and survivor 26 (the launch order of the configuration queue) is alive.
+At the scheduler, survivors act on the reset of a grant register and on one arbiter bit. At the
+plane, a survivor in the withdrawn-pick restore of the column acts only when the grant enable
+is gated (stepping B), one in the tile's slot logic is alive, and one in the mirror's block of a
+new entry is killed only in one of its three slot forms. The kept-slot phase of `credit_edge`
+has not been seen to fail on a mutant. With `+verilator+rand+reset+2` (random values in every
+register at start) the bench stops at 1 ns on the merge assertion of tile 3, before reset
+takes hold; the bench's own runs use the default start values and pass.
+
 The figures below come from the runs named in `runs/index.rst`, on the commits that table
 gives; the bench figures come from `signoff run --only lock,design,bench` on commit `7e4f85f`.
 
 | Target (specification) | Measured | Run | State |
 |---|---|---|---|
-| 850 MHz at SS, 5% OCV, 35 ps setup uncertainty | tile WNS -0.011 ns, TNS -0.160 ns at global route, no overflow, hold met at FF | tile-route-4 | open: detailed routing not finished |
+| 850 MHz at SS, 5% OCV, 35 ps setup uncertainty | tile WNS -0.0106 ns, TNS -0.028 ns at sign-off (7 endpoints), hold met at FF | tile-route-4 | open: small misses, no ECO yet |
 | | scheduler WNS -0.823 ns placed, -0.711 ns after its clock tree, with 200 passes of repair at each stage | sched-cts-2 | open: the allocation loop does not close, and global routing overflows |
 | | top WNS -0.098 ns placed, -0.461 ns at global route, on placed views | plane-place-2 | open: not rebuilt on the routed tile |
 | Every output busy 9 cycles in 10 under uniform load | 59% (mixed), 42% (one VC) | bench `test=workload` on `7e4f85f`, model-2 | open: the micro-architecture falls short, see `runs/model_throughput.rst` |
@@ -45,9 +56,9 @@ gives; the bench figures come from `signoff run --only lock,design,bench` on com
 | About 127,000 cells | tile 51,278, scheduler 140,649 at synthesis on `7e4f85f`; top 16,426 (362,000 in all) | synthesis, plane-place-2 | open: scheduler over its size bar of 66,000 |
 | Starting utilization: tile 46%, scheduler 50% | tile 46% at floorplan, 52% after the tree; scheduler 50% at floorplan, 55% after the tree | tile-route-4, sched-cts-2 | met at floorplan |
 | Channels between partitions at most 12 um | 8.64 um | plane-place-2 | met in the floorplan |
-| Routing layers: partitions M1 to M6, top M1 to M7 | tile globally routed on M2 to M6, detailed routing running | tile-route-4 | open: no level is routed to the end |
+| Routing layers: partitions M1 to M6, top M1 to M7 | tile routed on M2 to M6 with no violation, sign-off drc and lvs passed | tile-route-4 | met on the tile; scheduler and top not routed |
 | SLVT at most 32% of cells | tile 22.6% placed; scheduler 31.0% placed, 33.5% after its clock tree (held to 31% after the repair of global routing from `c934b3f` on, not yet run) | tile-route-4, sched-cts-2 | open on the scheduler |
-| Static IR drop at most 2.5% (1.0% per partition, 1.5% top) | not run: no level is routed to the end | | open |
+| Static IR drop at most 2.5% (1.0% per partition, 1.5% top) | tile 1.91% (VDD) and 1.78% (VSS) at the RAMs | tile-route-4 | open: the tile is over its share |
 | Spares at least 2%, no cell beyond 30 um | tile 2.21% and 21.8 um after the tree; scheduler 2.41% and 22.5 um placed; top 3.4% and 35.5 um by x plus y | tile-place-3, sched-place-2, plane-place-2 | open at the top |
 | Scan chains of about 1,500 flops in each partition | tile 5 chains of 1,608 and 1,609 flops; scheduler 2 x 2,703; top chain not stitched | tile-place-3, sched-cts-2 | open on the scheduler and the top |
 | Input 470 ps, output 530 and 590 ps | in the SDC; `signoff run --early` passes the constraints | CI | constraints met; slack not judged |
@@ -60,8 +71,8 @@ global routing, with the later stages written, and the project's own checks (sca
 every chain, the four-state reset simulation, the targets that sign-off does not measure, flat
 timing, and the change-1 bench), each with a bad case that it refuses. The four-state reset
 simulation passes at every level on `7e4f85f`. The scan shift simulation passes on the five
-chains of tile-place-3. Open, besides the table: detailed routing, GDS and full sign-off at
-every level, the scheduler's area and routing, the top's floorplan on the real scheduler size
+chains of tile-place-3. Open, besides the table: the tile's ECO and a sign-off run on its
+new RTL, GDS and full sign-off of the scheduler and the top, the scheduler's area and routing, the top's floorplan on the real scheduler size
 with its clock tree, routing and scan chain, the respin, and RTL freeze.
 
 ## Layout of the repository
@@ -89,7 +100,7 @@ is the project's sign-off. `make model` also needs Debian's `rumur`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: the checks that CI runs on every landing (about 45 minutes on 15 cores) |
+| `make ci` | The test command: the checks that CI runs on every landing (about 95 minutes on 15 cores, most of it the scheduler's synthesis) |
 | `make model-perf` | Reference model figures at `ROW_DEPTH` 2, 3 and 4 |
 | `make model` | Murphi models of the allocation pipeline and the row-buffer slots (outside CI, about 6 minutes) |
 | `make place-tile`, `make place-sched` | Partition flow through detailed placement |

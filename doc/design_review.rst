@@ -90,7 +90,9 @@ run on the design as it stood, and the design was changed only where the test fa
      - Tile floorplan run; macro checks of ``signoff run --early``; CI floorplan check. The
        routed tile (tile-route-2, ``runs/xbar_tile_route.rst``) showed two more faults at the RAMs:
        pins under an M5 track could not be reached (DRT-0255), and 784 port pins on every track
-       overflowed global routing at the port edge. Both are fixed in the floorplan.
+       overflowed global routing at the port edge. Both are fixed in the floorplan. Later, RAM pins
+       18 nm off the M4 tracks gave 1,180 rect-only faults (tile-route-3); with the RAMs on the
+       M4 grid the tile routed clean (tile-route-4).
    * - R10
      - Tile 3's 784 port nets planned on M7 over the scheduler need 50 to 74 um of its width and
        crowd out the straps that feed it.

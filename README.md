@@ -37,8 +37,7 @@ survivors 2, 24 and 29 act only on a row-buffer credit for slot 3, which the sch
 sends at `ROW_DEPTH` 3, and survivor 26 (the launch order of the configuration queue) is alive.
 At the scheduler, survivors act on the reset of a grant register and on one arbiter bit. At the
 plane, a survivor in the withdrawn-pick restore of the column acts only when the grant enable
-is gated (stepping B), one in the tile's slot logic is alive, and one in the mirror's block of a
-new entry is killed only in one of its three slot forms. The kept-slot phase of `credit_edge`
+is gated (stepping B), and one in the tile's slot logic is alive. The kept-slot phase of `credit_edge`
 has not been seen to fail on a mutant. With `+verilator+rand+reset+2` (random values in every
 register at start) the bench stops at 1 ns on the merge assertion of tile 3, before reset
 takes hold; the bench's own runs use the default start values and pass.

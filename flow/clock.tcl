@@ -85,6 +85,9 @@ proc attach_macro_clocks {detached} {
     lassign $entry inst_name pin net_name
     dict lappend pins_of [list $inst_name $net_name] $pin
   }
+  # The supply vias are cleared 2 um out from a RAM's pin edge, so a buffer of this size
+  # legalized there read 1.2% of drop over the thin rails. It goes 3 um out instead.
+  set buffer_reach [expr {3 * $dbu}]
   set count 0
   dict for {key pins} $pins_of {
     lassign $key inst_name net_name
@@ -127,7 +130,13 @@ proc attach_macro_clocks {detached} {
       [$buffer findITerm Y] connect $net
       [$inst findITerm $pin] connect $net
       lassign [[$inst findITerm $pin] getAvgXY] ok px py
-      $buffer setLocation [expr {int($px) - [$master getWidth]}] [expr {int($py)}]
+      set ram_box [$inst getBBox]
+      if {$px > ([$ram_box xMin] + [$ram_box xMax]) / 2} {
+        set bx [expr {int($px) + $buffer_reach}]
+      } else {
+        set bx [expr {int($px) - $buffer_reach - [$master getWidth]}]
+      }
+      $buffer setLocation $bx [expr {int($py)}]
       $buffer setPlacementStatus PLACED
       puts [format "clock: %s/%s on %s from %s, %.1f um from the leaf" $inst_name $pin [$buffer getName] \
         [$parent getName] [expr {$best_distance / double($dbu)}]]

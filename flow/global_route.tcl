@@ -17,8 +17,10 @@ global_route -congestion_iterations 30 -congestion_report_file $build/reports/11
   -allow_congestion -verbose
 
 # Repair on the routed wires
+# The extracted tile read slews up to 5% above these estimates (0.336 ns on a 0.32 limit),
+# so the repair aims 10% below the limit.
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin 10
 global_route -start_incremental
 connect_supplies
 detailed_placement
@@ -26,7 +28,7 @@ global_route -end_incremental -allow_congestion -congestion_report_file $build/r
 
 estimate_parasitics -global_routing
 if {$repair_setup} {
-  repair_timing -setup -setup_margin 0 {*}$setup_repair_args
+  repair_timing -setup -setup_margin $route_setup_margin {*}$setup_repair_args
   source flow/slvt.tcl
   limit_slvt 0.31
 }

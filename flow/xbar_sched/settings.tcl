@@ -15,6 +15,8 @@ set place_timing_driven 0
 # worst path from -1.408 to -0.956 ns in ten minutes with three threads.
 set repair_setup 1
 set setup_repair_args {-repair_tns 0 -max_passes 200 -skip_pin_swap}
+set route_setup_margin 0
+set eco_setup_margin 0
 
 # Spare clusters
 #

@@ -8,6 +8,15 @@ set place_timing_driven 1
 set repair_setup 1
 set setup_repair_args {-repair_tns 100}
 
+# Setup margin at global route
+#
+# The extracted tile of tile-route-4 missed by 10.9 ps where global route had read -11 ps,
+# so global route repairs to 10 ps of positive slack. Margins are in the SDC's unit, ps.
+set route_setup_margin 10
+
+# Setup margin of the ECO on extracted wires
+set eco_setup_margin 5
+
 # Spare clusters
 #
 # 2.5% of the cell area at placement keeps spares above the required 2% once the clock

@@ -34,7 +34,7 @@ build/%/1_synth.v: flow/%/config.mk $$(RTL_$$*)
 # Own stages, each from the database of the one before
 COMMON = flow/common.tcl
 SDC = constraints/%_func.sdc constraints/%_io.tcl
-run = mkdir -p build/$(1)/logs && LEVEL=$(1) $(OPENROAD) $(2) 2>&1 | tee build/$(1)/logs/$(3).log
+run = mkdir -p build/$(1)/logs && $(4) LEVEL=$(1) $(OPENROAD) $(2) 2>&1 | tee build/$(1)/logs/$(3).log
 
 build/%/2_floorplan.odb: build/%/1_synth.v flow/%/floorplan.tcl $(COMMON)
 	$(call run,$*,flow/$*/floorplan.tcl,2_floorplan)
@@ -75,16 +75,23 @@ build/%/13_final.odb: build/%/12_detail_route.odb flow/finish.tcl $(CLOCK) $(COM
 	$(call run,$*,flow/finish.tcl,13_final)
 
 build/%/13_final.spef: build/%/13_final.odb flow/final_report.tcl $(CLOCK) $(COMMON) $(SDC)
-	$(call run,$*,flow/final_report.tcl,13_final_report)
+	$(call run,$*,flow/final_report.tcl,13_final_report,STAGE=13_final)
 
-# GDS, merged with the kit's cell layouts by the flow's KLayout script. The DEF is copied
-# into the flow's results folder, because the layer file finds the LEFs relative to it.
-build/%/13_final.gds: build/%/13_final.odb
+build/%/14_eco.odb: build/%/13_final.odb build/%/13_final.spef flow/eco.tcl $(CLOCK) $(COMMON) $(SDC)
+	$(call run,$*,flow/eco.tcl,14_eco)
+
+build/%/14_eco.spef: build/%/14_eco.odb flow/final_report.tcl $(CLOCK) $(COMMON) $(SDC)
+	$(call run,$*,flow/final_report.tcl,14_eco_report,STAGE=14_eco)
+
+# GDS of the ECO database, merged with the kit's cell layouts by the flow's KLayout script.
+# The DEF is copied into the flow's results folder, because the layer file finds the LEFs
+# relative to it.
+build/%/14_eco.gds: build/%/14_eco.odb
 	mkdir -p build/$*/orfs/results/asap7/$*/base build/$*/orfs/logs/asap7/$*/base
-	cp build/$*/13_final.def build/$*/orfs/results/asap7/$*/base/6_final.def
+	cp build/$*/14_eco.def build/$*/orfs/results/asap7/$*/base/6_final.def
 	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	  DESIGN_CONFIG=$(CURDIR)/flow/$*/config.mk WORK_HOME=$(CURDIR)/build/$*/orfs do-gds \
-	  2>&1 | tee build/$*/logs/13_gds.log
+	  2>&1 | tee build/$*/logs/14_gds.log
 	cp build/$*/orfs/results/asap7/$*/base/6_final.gds $@
 
 runs/%_place.png: build/%/9_detail_place.odb flow/image.tcl
@@ -106,7 +113,7 @@ define level_targets
 synth-$(1): build/xbar_$(1)/1_synth.v
 cts-$(1): build/xbar_$(1)/10_cts.odb
 route-$(1): build/xbar_$(1)/12_detail_route.odb
-final-$(1): build/xbar_$(1)/13_final.odb build/xbar_$(1)/13_final.spef build/xbar_$(1)/13_final.gds
+final-$(1): build/xbar_$(1)/14_eco.odb build/xbar_$(1)/14_eco.spef build/xbar_$(1)/14_eco.gds
 floorplan-$(1): build/xbar_$(1)/2_floorplan.odb
 pdn-$(1): build/xbar_$(1)/4_pdn.odb
 place-$(1): build/xbar_$(1)/9_detail_place.odb runs/xbar_$(1)_place.png

@@ -255,6 +255,15 @@ amount that keeps every M5 track off its pins (0 for the mirrored column, 8 nm f
 so that the router reaches them on M4 from the channel. The grid leaves out its M2 to M5 via
 stacks within 2 um of each RAM's pin edge.
 
+The core grid's M5 straps are 5.4 um apart, so a RAM crossed only one VDD strap and drew its
+0.5 mW through that strap's vias. That gave 13.3 mV (1.9%) at the RAMs on the routed tile of
+tile-route-4, against the partition's 1.0%. Each RAM now has three M5 pairs of its own, 1.44 um
+apart and at least 0.9 um inside its pin edge, joined to its M4 rails and to the M6 straps
+above. An OpenROAD drop analysis (analyze_power_grid) of the next placement, with the same RAM
+power and an assumed input activity, put the worst RAM at 4.5 mV. The RAM's clock buffers are placed 3 um out from
+the pin edge, beyond the lane without via stacks, where a buffer of that size had read 8.5 mV
+over the thin rails.
+
 Pins
 ----
 

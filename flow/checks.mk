@@ -7,7 +7,7 @@ CHECKS_HOME ?= build/checks
 # The database is not a prerequisite, so that a check never starts the flow. A missing one
 # fails the check. SCAN_STAGE=9_detail_place checks the chains as stitched, before the
 # clock tree.
-SCAN_STAGE ?= 13_final
+SCAN_STAGE ?= 14_eco
 SCAN_DATABASE_xbar_tile ?= build/xbar_tile/$(SCAN_STAGE).odb
 SCAN_DATABASE_xbar_sched ?= build/xbar_sched/$(SCAN_STAGE).odb
 

@@ -41,8 +41,8 @@ step signoff_plane verdict xbar_plane
 step scan_shift_tile make scan-shift-tile
 step scan_shift_sched make scan-shift-sched
 step reset_x make reset-x
-step targets_tile make targets-tile TARGETS_DATABASE_tile=build/xbar_tile/13_final.odb
-step targets_sched make targets-sched TARGETS_DATABASE_sched=build/xbar_sched/13_final.odb
+step targets_tile make targets-tile TARGETS_DATABASE_tile=build/xbar_tile/14_eco.odb
+step targets_sched make targets-sched TARGETS_DATABASE_sched=build/xbar_sched/14_eco.odb
 step targets_plane make targets-plane
 step flat_timing make flat-timing FLAT_FROM=signoff
 

@@ -51,10 +51,10 @@ output_ns = [0.0, 0.53]
 name = "xbar_tile"
 lef = "$tile_views/xbar_tile.lef"
 lib = { SS = "$tile_views/xbar_tile_SS.lib", TT = "$tile_views/xbar_tile_TT.lib", FF = "$tile_views/xbar_tile_FF.lib" }
-gds = "build/xbar_tile/13_final.gds"
+gds = "build/xbar_tile/14_eco.gds"
 
 [[macro]]
 name = "xbar_sched"
 lef = "$sched_views/xbar_sched.lef"
 lib = { SS = "$sched_views/xbar_sched_SS.lib", TT = "$sched_views/xbar_sched_TT.lib", FF = "$sched_views/xbar_sched_FF.lib" }
-gds = "build/xbar_sched/13_final.gds"
+gds = "build/xbar_sched/14_eco.gds"

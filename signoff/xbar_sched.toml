@@ -3,8 +3,8 @@ design = "designs/xbar_sched.json"
 
 [files]
 synth = "build/xbar_sched/1_synth.v"
-odb = "build/xbar_sched/13_final.odb"
-gds = "build/xbar_sched/13_final.gds"
+odb = "build/xbar_sched/14_eco.odb"
+gds = "build/xbar_sched/14_eco.gds"
 
 [[macro]]
 name = "fakeregfile_32x46"

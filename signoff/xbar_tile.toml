@@ -3,8 +3,8 @@ design = "designs/xbar_tile.json"
 
 [files]
 synth = "build/xbar_tile/1_synth.v"
-odb = "build/xbar_tile/13_final.odb"
-gds = "build/xbar_tile/13_final.gds"
+odb = "build/xbar_tile/14_eco.odb"
+gds = "build/xbar_tile/14_eco.gds"
 
 [[macro]]
 name = "fakeregfile_32x46"

@@ -18,8 +18,8 @@ views_of = $(VIEWS)/$(1)/$(1).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(1)
 
 # The views come from the routed partition with its extracted wires, or, with
 # VIEW_STAGE=9_detail_place, from its placement.
-VIEW_STAGE ?= 13_final
-view_spef = $(if $(filter 13_final,$(VIEW_STAGE)),build/$(1)/13_final.spef)
+VIEW_STAGE ?= 14_eco
+view_spef = $(if $(filter 14_eco,$(VIEW_STAGE)),build/$(1)/14_eco.spef)
 
 define partition_views
 $(call views_of,$(1)) &: build/$(1)/$(VIEW_STAGE).odb $(call view_spef,$(1)) flow/views.tcl constraints/$(1)_func.sdc

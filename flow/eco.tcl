@@ -1,0 +1,107 @@
+# Timing and slew ECO on the routed, extracted partition
+
+set multi_corner 1
+set ::clock_tree_built 1
+source flow/common.tcl
+source flow/clock.tcl
+open_stage 13_final
+set_propagated_clock [all_clocks]
+read_spef -corner slow $build/13_final.spef
+read_spef -corner fast $build/13_final.spef
+set block [ord::get_db_block]
+
+report_tns
+report_wns
+report_worst_slack -max
+report_worst_slack -min
+report_check_types -max_slew -violators
+
+# Cells as routed
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+
+remove_fillers
+global_route -start_incremental
+
+# Repairs on the extracted wires
+#
+# Slew first, aiming 10% under the limit, then setup at the slow corner and hold at the
+# fast one. The clock tree is left as built.
+repair_design -slew_margin 10
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_pin_swap
+repair_timing -hold -hold_margin $hold_margin
+
+# Only new and resized cells move in legalization
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED" \
+      && [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+connect_supplies
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+
+# Nets whose pins changed or moved are routed again
+set touched {}
+set added 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} {
+    incr added
+  } elseif {[dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [dict values $touched] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "eco: $added cells added, [dict size $touched] nets to route again"
+global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/14_eco_congestion.rpt
+
+set_routing_layers -signal M2-M6 -clock M4-M6
+set route_args [list -output_drc $build/reports/14_eco_route_drc.rpt -verbose 1]
+detailed_route {*}$route_args
+set round 0
+while {[check_antennas -report_file $build/reports/14_eco_antennas.rpt] > 0 && $round < 3} {
+  repair_antennas -iterations 3 -ratio_margin 10
+  detailed_route {*}$route_args
+  incr round
+}
+
+# Fill and the final views, as in the finish stage
+set fillers {}
+foreach vt {L R SL} {
+  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fillers ${cell}_ASAP7_75t_$vt
+  }
+}
+filler_placement $fillers
+check_placement
+connect_supplies
+
+save_stage 14_eco
+write_def $build/14_eco.def
+set physical_only {}
+foreach vt {L R SL} {
+  foreach cell {TAPCELL FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend physical_only ${cell}_ASAP7_75t_$vt
+  }
+}
+write_verilog -remove_cells $physical_only $build/14_eco.v

@@ -2365,6 +2365,13 @@ module xbar_tb;
 
   // Main sequence
   initial begin
+    // rst_n falls just after time 0 instead of starting low. A start value that is already 0 gives no falling edge,
+    // so the reset synchronizer would keep its power-up value until the first clock edge and could let the
+    // partitions run on theirs for that edge.
+    rst_n = 1'b1;
+    #0.1;
+    rst_n = 1'b0;
+
     board = new();
     foreach (ingress[p]) begin
       ingress[p] = new(p, board);
@@ -2382,7 +2389,6 @@ module xbar_tb;
     end
     now = 0;
     errors = 0;
-    rst_n = 1'b0;
     rst_level = 1'b0;
     in_reset = 1'b1;
     garbage = 1'b0;

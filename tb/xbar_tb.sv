@@ -27,13 +27,14 @@ module xbar_tb;
   logic tx_valid[PORTS];
   flit_t tx_flit[PORTS];
   logic [1:0] tx_credit[PORTS];
+  logic scan_mode;
   logic [22:0] scan_out;
 
   xbar_plane dut (
     .clk(clk),
     .rst_n(rst_n),
     .scan_en(1'b0),
-    .scan_mode(1'b0),
+    .scan_mode(scan_mode),
     .scan_in(23'd0),
     .scan_out(scan_out),
     .rx0_valid(rx_valid[0]),
@@ -256,6 +257,7 @@ module xbar_tb;
   int reset_low_cycle;
   int reset_release_cycle;
   int reset_end_cycle;
+  int first_credit_cycle;
 
   bit measuring;
   int busy[PORTS];
@@ -339,6 +341,7 @@ module xbar_tb;
                      release_cycle(), FIRST_CREDIT_EARLIEST, FIRST_CREDIT_LATEST));
     in_reset = 1'b0;
     reset_end_cycle = now;
+    first_credit_cycle = release_cycle();
     foreach (ingress[p])
       if (now >= adapter_release[p])
         start_adapter(p);
@@ -1049,7 +1052,10 @@ module xbar_tb;
         ingress[p].traffic = '{1, 1};
   endtask
 
+  localparam int SYNCHRONIZER_STAGES = 2;
+
   task automatic run_reset();
+    int functional_credit_cycle;
     uniform_traffic(1'b1, 1'b1, 100);
     wait_cycles(200);
 
@@ -1082,6 +1088,17 @@ module xbar_tb;
     for (int address = 0; address < 4; address++)
       read_register(8'(address));
     wait_replies();
+    wait_cycles(100);
+
+    // A reset in test mode bypasses the two flops of the reset synchronizer, so the first credits come two cycles
+    // sooner than after a reset in functional operation
+    functional_credit_cycle = first_credit_cycle;
+    scan_mode = 1'b1;
+    pulse_reset(3);
+    scan_mode = 1'b0;
+    if (first_credit_cycle != functional_credit_cycle - SYNCHRONIZER_STAGES)
+      fail($sformatf("first rx_credit pulse in cycle %0d of a release in test mode, expected %0d", first_credit_cycle,
+                     functional_credit_cycle - SYNCHRONIZER_STAGES));
     wait_cycles(100);
 
     late_adapter_reset((32'(1) << 0) | (32'(1) << 21));
@@ -2390,6 +2407,7 @@ module xbar_tb;
     now = 0;
     errors = 0;
     rst_level = 1'b0;
+    scan_mode = 1'b0;
     in_reset = 1'b1;
     garbage = 1'b0;
     check_first_transfer = 1'b0;

@@ -1497,6 +1497,71 @@ module xbar_tb;
     wait_case(CROSSED_WAIT, "entries of the other VC");
   endtask
 
+  // Credit counter ceiling
+  //
+  // The downstream of one output advertises three credits more than the 63 that a counter of the plane holds on
+  // each VC, and then returns none. Of 66 single-flit packets on each VC exactly 63 may leave, and the other three
+  // follow once the downstream is back to its usual size and returns credits again.
+  localparam int CEILING_EXCESS = 3;
+  localparam int CEILING_SOURCES = 6;
+  localparam int CEILING_WAIT = 400;
+
+  task automatic credit_ceiling(int destination);
+    int advertised = EGRESS_CREDIT_MAX + CEILING_EXCESS;
+    int taken[$] = '{destination};
+    int delivered[VCS];
+    int start;
+
+    for (int vc = 0; vc < VCS; vc++) begin
+      dry_output(destination, vc);
+      egress[destination].owe_at_least(vc, advertised);
+      egress[destination].set_quota(vc, advertised);
+      egress[destination].set_budget(vc, advertised, 0);
+    end
+    wait_cycles(advertised + 10);
+
+    // the plane keeps 63 of them
+    for (int vc = 0; vc < VCS; vc++) begin
+      if (egress[destination].held[vc] != advertised)
+        fail($sformatf("tx%0d: downstream gave %0d of %0d credits of VC %0d", destination,
+                       egress[destination].held[vc], advertised, vc));
+      egress[destination].held[vc] = EGRESS_CREDIT_MAX;
+      egress[destination].set_budget(vc, EGRESS_CREDIT_MAX, 0);
+    end
+
+    case_packets.delete();
+    repeat (CEILING_SOURCES) begin
+      int source = random_port_except(taken);
+      taken.push_back(source);
+      for (int vc = 0; vc < VCS; vc++)
+        repeat (advertised / CEILING_SOURCES)
+          void'(schedule_packet(source, destination, vc, 1, now));
+    end
+
+    start = now;
+    do begin
+      wait_cycles(1);
+      delivered = '{0, 0};
+      foreach (case_packets[i])
+        delivered[case_packets[i].vc] += case_packets[i].delivered;
+    end while ((delivered[0] < EGRESS_CREDIT_MAX || delivered[1] < EGRESS_CREDIT_MAX) && now - start < CEILING_WAIT);
+    wait_cycles(30);
+    delivered = '{0, 0};
+    foreach (case_packets[i])
+      delivered[case_packets[i].vc] += case_packets[i].delivered;
+    foreach (delivered[v])
+      if (delivered[v] != EGRESS_CREDIT_MAX)
+        fail($sformatf("tx%0d VC %0d: %0d packets left on %0d advertised credits, expected %0d", destination, v,
+                       delivered[v], advertised, EGRESS_CREDIT_MAX));
+
+    // back to the advertised entries once the plane holds none
+    for (int vc = 0; vc < VCS; vc++) begin
+      egress[destination].owe_at_most(vc, egress[destination].advertise[vc]);
+      egress[destination].set_quota(vc, -1);
+    end
+    wait_case(CEILING_WAIT, "packets beyond the credit ceiling");
+  endtask
+
   // Round-robin fairness
   //
   // Several inputs keep a backlog for the same outputs on both VCs, so every output VC is oversubscribed. Round
@@ -2422,10 +2487,10 @@ module xbar_tb;
     port_enable_model = '1;
     scratch_model = '0;
     drops_model = 0;
-    watchdog_cycles = 60000;
-    void'($value$plusargs("watchdog=%d", watchdog_cycles));
     test = "workload";
     void'($value$plusargs("test=%s", test));
+    watchdog_cycles = test == "credit_edge" ? 80000 : 60000;
+    void'($value$plusargs("watchdog=%d", watchdog_cycles));
 
     case (test)
       "slow_downstream": configure_slow_downstream();
@@ -2466,6 +2531,7 @@ module xbar_tb;
         kept_slots();
         for (int round = 0; round < 3; round++)
           other_vc_round(round);
+        credit_ceiling(11);
         run_races(3, 1, 1'b0, "credit_edge_cases");
       end
       "fairness": run_fairness();

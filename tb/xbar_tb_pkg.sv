@@ -750,6 +750,17 @@ package xbar_tb_pkg;
       opens[vc] = cycle;
     endfunction
 
+    // A downstream that grows beyond the entries it advertised at the start, and back
+    function void owe_at_least(int vc, int credits);
+      while (due[vc].size() < credits)
+        due[vc].push_back(now);
+    endfunction
+
+    function void owe_at_most(int vc, int credits);
+      while (due[vc].size() > credits)
+        void'(due[vc].pop_back());
+    endfunction
+
     // A quota of n lets exactly n more pulses out, and -1 lifts it
     function void set_quota(int vc, int pulses);
       quota[vc] = pulses;

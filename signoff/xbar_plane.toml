@@ -58,3 +58,17 @@ name = "xbar_sched"
 lef = "$sched_views/xbar_sched.lef"
 lib = { SS = "$sched_views/xbar_sched_SS.lib", TT = "$sched_views/xbar_sched_TT.lib", FF = "$sched_views/xbar_sched_FF.lib" }
 gds = "build/xbar_sched/13_final.gds"
+
+# Coverage
+#
+# The grant enable of stepping A is low only in the cycle after the scheduler's reset register lets go, and
+# no iteration-1 pick is held then, because the picks were reset and the mirror is empty. A pick is therefore
+# never withdrawn, and the restore of its output VC acts only once change 1 of stepping B gates the enable.
+[[coverage.exclude]]
+module = "xbar_sched_column"
+text = [
+  "if (undo_out[O] && first_out_vc[O] == V) begin",
+  "if (first_out_head[O] && !first_out_tail[O]) begin",
+  "if (!first_out_head[O] && first_out_tail[O]) begin",
+]
+reason = "the withdrawn-pick restore needs alloc_grant_en low while an iteration-1 pick is held, which only stepping B's gating on PORT_ENABLE writes brings about; in stepping A the enable is low only in the first cycle after reset, when no pick is held"

@@ -1371,15 +1371,17 @@ module xbar_tb;
   // Kept slot
   //
   // Input A holds a filler F on the other VC for output X, a single-flit S on VC v for output Y and a request R on
-  // the other VC for output Z, in its slots 0, 1 and 2 of the column. Y's VC v is owned by a packet of input B whose
-  // tail is held back, and Z has no credit on the other VC, so S and R stay. F leaves, and the head of a 2-flit
-  // packet L on VC v for X takes slot 0. A second request waits for that slot when L's head leaves, and L's tail
-  // comes 16 cycles after its head. The slot must be kept for the tail, which otherwise waits behind S and so
-  // behind B's tail. A third of the inputs takes part in each round, each with its own X.
+  // the other VC for output Z, one in each of its three slots of the column. Y's VC v is owned by a packet of input
+  // B whose tail is held back, and Z has no credit on the other VC, so S and R stay. F leaves, and the head of a
+  // 2-flit packet L on VC v for X takes F's slot. A second request waits for that slot when L's head leaves, and L's
+  // tail comes 16 cycles after its head. The slot must be kept for the tail, which otherwise waits behind S and so
+  // behind B's tail. A third of the inputs takes part in each round, each with its own X, and F is written into
+  // the slot that the round names, which the fillers take in the order of their arrival.
   localparam int HELD_BACK = 1 << 30;
   localparam int KEPT_WAIT = 80;
+  localparam int KEPT_SLOTS = 3;
 
-  task automatic kept_slot_round(int column, int vc, int group);
+  task automatic kept_slot_round(int column, int vc, int group, int place);
     int y = output_port(column, 14);
     int z = output_port(column, 15);
     int other = 1 - vc;
@@ -1402,10 +1404,16 @@ module xbar_tb;
       int source = input_port(n);
       int x = output_port(column, output_number);
       Packet open;
+      int stayers = 0;
 
-      void'(schedule_packet(source, x, other, 1, start + 8));
-      void'(schedule_packet(source, y, vc, 1, start + 10));
-      void'(schedule_packet(source, z, other, 1, start + 12));
+      for (int slot = 0; slot < KEPT_SLOTS; slot++) begin
+        if (slot == place) begin
+          void'(schedule_packet(source, x, other, 1, start + 8 + slot));
+        end else begin
+          void'(schedule_packet(source, stayers == 0 ? y : z, stayers == 0 ? vc : other, 1, start + 8 + slot));
+          stayers++;
+        end
+      end
       open = schedule_packet(source, x, vc, 2, start + 30);
       open.earliest[1] = start + 46;
       void'(schedule_packet(source, z, other, 1, start + 31));
@@ -1428,7 +1436,8 @@ module xbar_tb;
     for (int column = 0; column < 2; column++)
       for (int vc = 0; vc < 2; vc++)
         for (int group = 0; group < 3; group++)
-          kept_slot_round(column, vc, group);
+          for (int place = 0; place < KEPT_SLOTS; place++)
+            kept_slot_round(column, vc, group, place);
   endtask
 
   // Entries of the other VC

@@ -933,6 +933,8 @@ module xbar_tb;
     Packet look_write;
     Packet look_read;
 
+    config_behind_backlog();
+
     uniform_traffic(1'b1, 1'b1, 30);
     ingress[0].traffic[0] = 1'b0;
     ingress[0].traffic[1] = 1'b0;

@@ -114,3 +114,29 @@
     wait_replies(3000);
     wait_case(3000, "configuration beside data");
   endtask
+
+  // Configuration packet behind data for the other column
+  //
+  // Port 0 sends a burst of single-flit VC 0 packets for outputs of column 1 on an idle plane, with one read or
+  // write of ID after a chosen number of them. The VC 0 queue of column 1 launches in pairs, as its two slots come
+  // back every four cycles, and at some offsets the configuration packet becomes ready in a cycle in which that
+  // queue has just launched and gets a slot back. The launch arbiter must then take the two in turn. Every data
+  // flit and every reply must come out unchanged.
+  localparam int BACKLOG_PACKETS = 10;
+
+  task automatic config_behind_backlog();
+    for (int offset = 0; offset < BACKLOG_PACKETS; offset++)
+      for (int write = 0; write < 2; write++) begin
+        case_packets.delete();
+        for (int i = 0; i < BACKLOG_PACKETS; i++) begin
+          if (i == offset && write)
+            write_register(8'h00, $urandom);
+          else if (i == offset)
+            read_register(8'h00);
+          void'(schedule_packet(0, output_port(1, i), 0, 1, now));
+        end
+        wait_replies();
+        wait_case(200, $sformatf("configuration packet behind %0d packets for column 1", offset));
+        wait_cycles(10);
+      end
+  endtask

@@ -27,13 +27,14 @@ module xbar_tb;
   logic tx_valid[PORTS];
   flit_t tx_flit[PORTS];
   logic [1:0] tx_credit[PORTS];
+  logic scan_mode;
   logic [22:0] scan_out;
 
   xbar_plane dut (
     .clk(clk),
     .rst_n(rst_n),
     .scan_en(1'b0),
-    .scan_mode(1'b0),
+    .scan_mode(scan_mode),
     .scan_in(23'd0),
     .scan_out(scan_out),
     .rx0_valid(rx_valid[0]),
@@ -256,6 +257,7 @@ module xbar_tb;
   int reset_low_cycle;
   int reset_release_cycle;
   int reset_end_cycle;
+  int first_credit_cycle;
 
   bit measuring;
   int busy[PORTS];
@@ -339,6 +341,7 @@ module xbar_tb;
                      release_cycle(), FIRST_CREDIT_EARLIEST, FIRST_CREDIT_LATEST));
     in_reset = 1'b0;
     reset_end_cycle = now;
+    first_credit_cycle = release_cycle();
     foreach (ingress[p])
       if (now >= adapter_release[p])
         start_adapter(p);
@@ -930,6 +933,8 @@ module xbar_tb;
     Packet look_write;
     Packet look_read;
 
+    config_behind_backlog();
+
     uniform_traffic(1'b1, 1'b1, 30);
     ingress[0].traffic[0] = 1'b0;
     ingress[0].traffic[1] = 1'b0;
@@ -1049,7 +1054,10 @@ module xbar_tb;
         ingress[p].traffic = '{1, 1};
   endtask
 
+  localparam int SYNCHRONIZER_STAGES = 2;
+
   task automatic run_reset();
+    int functional_credit_cycle;
     uniform_traffic(1'b1, 1'b1, 100);
     wait_cycles(200);
 
@@ -1082,6 +1090,17 @@ module xbar_tb;
     for (int address = 0; address < 4; address++)
       read_register(8'(address));
     wait_replies();
+    wait_cycles(100);
+
+    // A reset in test mode bypasses the two flops of the reset synchronizer, so the first credits come two cycles
+    // sooner than after a reset in functional operation
+    functional_credit_cycle = first_credit_cycle;
+    scan_mode = 1'b1;
+    pulse_reset(3);
+    scan_mode = 1'b0;
+    if (first_credit_cycle != functional_credit_cycle - SYNCHRONIZER_STAGES)
+      fail($sformatf("first rx_credit pulse in cycle %0d of a release in test mode, expected %0d", first_credit_cycle,
+                     functional_credit_cycle - SYNCHRONIZER_STAGES));
     wait_cycles(100);
 
     late_adapter_reset((32'(1) << 0) | (32'(1) << 21));
@@ -1354,15 +1373,17 @@ module xbar_tb;
   // Kept slot
   //
   // Input A holds a filler F on the other VC for output X, a single-flit S on VC v for output Y and a request R on
-  // the other VC for output Z, in its slots 0, 1 and 2 of the column. Y's VC v is owned by a packet of input B whose
-  // tail is held back, and Z has no credit on the other VC, so S and R stay. F leaves, and the head of a 2-flit
-  // packet L on VC v for X takes slot 0. A second request waits for that slot when L's head leaves, and L's tail
-  // comes 16 cycles after its head. The slot must be kept for the tail, which otherwise waits behind S and so
-  // behind B's tail. A third of the inputs takes part in each round, each with its own X.
+  // the other VC for output Z, one in each of its three slots of the column. Y's VC v is owned by a packet of input
+  // B whose tail is held back, and Z has no credit on the other VC, so S and R stay. F leaves, and the head of a
+  // 2-flit packet L on VC v for X takes F's slot. A second request waits for that slot when L's head leaves, and L's
+  // tail comes 16 cycles after its head. The slot must be kept for the tail, which otherwise waits behind S and so
+  // behind B's tail. A third of the inputs takes part in each round, each with its own X, and F is written into
+  // the slot that the round names, which the fillers take in the order of their arrival.
   localparam int HELD_BACK = 1 << 30;
   localparam int KEPT_WAIT = 80;
+  localparam int KEPT_SLOTS = 3;
 
-  task automatic kept_slot_round(int column, int vc, int group);
+  task automatic kept_slot_round(int column, int vc, int group, int place);
     int y = output_port(column, 14);
     int z = output_port(column, 15);
     int other = 1 - vc;
@@ -1385,10 +1406,16 @@ module xbar_tb;
       int source = input_port(n);
       int x = output_port(column, output_number);
       Packet open;
+      int stayers = 0;
 
-      void'(schedule_packet(source, x, other, 1, start + 8));
-      void'(schedule_packet(source, y, vc, 1, start + 10));
-      void'(schedule_packet(source, z, other, 1, start + 12));
+      for (int slot = 0; slot < KEPT_SLOTS; slot++) begin
+        if (slot == place) begin
+          void'(schedule_packet(source, x, other, 1, start + 8 + slot));
+        end else begin
+          void'(schedule_packet(source, stayers == 0 ? y : z, stayers == 0 ? vc : other, 1, start + 8 + slot));
+          stayers++;
+        end
+      end
       open = schedule_packet(source, x, vc, 2, start + 30);
       open.earliest[1] = start + 46;
       void'(schedule_packet(source, z, other, 1, start + 31));
@@ -1411,7 +1438,8 @@ module xbar_tb;
     for (int column = 0; column < 2; column++)
       for (int vc = 0; vc < 2; vc++)
         for (int group = 0; group < 3; group++)
-          kept_slot_round(column, vc, group);
+          for (int place = 0; place < KEPT_SLOTS; place++)
+            kept_slot_round(column, vc, group, place);
   endtask
 
   // Entries of the other VC
@@ -1478,6 +1506,71 @@ module xbar_tb;
       egress[output_port(column, 13)].set_budget(0, EGRESS_CREDIT_MAX, 0);
     end
     wait_case(CROSSED_WAIT, "entries of the other VC");
+  endtask
+
+  // Credit counter ceiling
+  //
+  // The downstream of one output advertises three credits more than the 63 that a counter of the plane holds on
+  // each VC, and then returns none. Of 66 single-flit packets on each VC exactly 63 may leave, and the other three
+  // follow once the downstream is back to its usual size and returns credits again.
+  localparam int CEILING_EXCESS = 3;
+  localparam int CEILING_SOURCES = 6;
+  localparam int CEILING_WAIT = 400;
+
+  task automatic credit_ceiling(int destination);
+    int advertised = EGRESS_CREDIT_MAX + CEILING_EXCESS;
+    int taken[$] = '{destination};
+    int delivered[VCS];
+    int start;
+
+    for (int vc = 0; vc < VCS; vc++) begin
+      dry_output(destination, vc);
+      egress[destination].owe_at_least(vc, advertised);
+      egress[destination].set_quota(vc, advertised);
+      egress[destination].set_budget(vc, advertised, 0);
+    end
+    wait_cycles(advertised + 10);
+
+    // the plane keeps 63 of them
+    for (int vc = 0; vc < VCS; vc++) begin
+      if (egress[destination].held[vc] != advertised)
+        fail($sformatf("tx%0d: downstream gave %0d of %0d credits of VC %0d", destination,
+                       egress[destination].held[vc], advertised, vc));
+      egress[destination].held[vc] = EGRESS_CREDIT_MAX;
+      egress[destination].set_budget(vc, EGRESS_CREDIT_MAX, 0);
+    end
+
+    case_packets.delete();
+    repeat (CEILING_SOURCES) begin
+      int source = random_port_except(taken);
+      taken.push_back(source);
+      for (int vc = 0; vc < VCS; vc++)
+        repeat (advertised / CEILING_SOURCES)
+          void'(schedule_packet(source, destination, vc, 1, now));
+    end
+
+    start = now;
+    do begin
+      wait_cycles(1);
+      delivered = '{0, 0};
+      foreach (case_packets[i])
+        delivered[case_packets[i].vc] += case_packets[i].delivered;
+    end while ((delivered[0] < EGRESS_CREDIT_MAX || delivered[1] < EGRESS_CREDIT_MAX) && now - start < CEILING_WAIT);
+    wait_cycles(30);
+    delivered = '{0, 0};
+    foreach (case_packets[i])
+      delivered[case_packets[i].vc] += case_packets[i].delivered;
+    foreach (delivered[v])
+      if (delivered[v] != EGRESS_CREDIT_MAX)
+        fail($sformatf("tx%0d VC %0d: %0d packets left on %0d advertised credits, expected %0d", destination, v,
+                       delivered[v], advertised, EGRESS_CREDIT_MAX));
+
+    // back to the advertised entries once the plane holds none
+    for (int vc = 0; vc < VCS; vc++) begin
+      egress[destination].owe_at_most(vc, egress[destination].advertise[vc]);
+      egress[destination].set_quota(vc, -1);
+    end
+    wait_case(CEILING_WAIT, "packets beyond the credit ceiling");
   endtask
 
   // Round-robin fairness
@@ -2365,6 +2458,13 @@ module xbar_tb;
 
   // Main sequence
   initial begin
+    // rst_n falls just after time 0 instead of starting low. A start value that is already 0 gives no falling edge,
+    // so the reset synchronizer would keep its power-up value until the first clock edge and could let the
+    // partitions run on theirs for that edge.
+    rst_n = 1'b1;
+    #0.1;
+    rst_n = 1'b0;
+
     board = new();
     foreach (ingress[p]) begin
       ingress[p] = new(p, board);
@@ -2382,8 +2482,8 @@ module xbar_tb;
     end
     now = 0;
     errors = 0;
-    rst_n = 1'b0;
     rst_level = 1'b0;
+    scan_mode = 1'b0;
     in_reset = 1'b1;
     garbage = 1'b0;
     check_first_transfer = 1'b0;
@@ -2398,10 +2498,10 @@ module xbar_tb;
     port_enable_model = '1;
     scratch_model = '0;
     drops_model = 0;
-    watchdog_cycles = 60000;
-    void'($value$plusargs("watchdog=%d", watchdog_cycles));
     test = "workload";
     void'($value$plusargs("test=%s", test));
+    watchdog_cycles = test == "credit_edge" ? 80000 : 60000;
+    void'($value$plusargs("watchdog=%d", watchdog_cycles));
 
     case (test)
       "slow_downstream": configure_slow_downstream();
@@ -2442,6 +2542,7 @@ module xbar_tb;
         kept_slots();
         for (int round = 0; round < 3; round++)
           other_vc_round(round);
+        credit_ceiling(11);
         run_races(3, 1, 1'b0, "credit_edge_cases");
       end
       "fairness": run_fairness();

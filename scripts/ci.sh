@@ -1,6 +1,7 @@
 #!/bin/bash
-# Landing checks: bench and mutants at every level, the tile's flow through placement with its
-# floorplan check, and early sign-off at every level. One line per check, a count at the end.
+# Landing checks: bench, mutants and coverage at every level, the tile's flow through placement
+# with its floorplan check, and early sign-off at every level. One line per check, a count at
+# the end.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -30,10 +31,10 @@ signoff_run() {
   [ $status -eq 0 ] && tail -n 1 "$out" | grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)'
 }
 
-# Benches and mutants, one level after the other
+# Benches, mutants and coverage, one level after the other
 bench_track() {
   for level in xbar_plane xbar_tile xbar_sched; do
-    check "bench_$level" signoff_run -j 4 "signoff/$level.toml" --only lock,design,bench,mutants \
+    check "bench_$level" signoff_run -j 4 "signoff/$level.toml" --only lock,design,bench,mutants,coverage \
       --out "build/signoff/ci_bench_$level"
   done
 }

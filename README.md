@@ -32,15 +32,14 @@ its open packets, each output VC has its own grant pointer, and the first credit
 reset waits for cycle 17 of the release. The physical runs below predate these RTL changes,
 which are in commit `7e4f85f` and add about 1,000 cells to the tile and 31,000 to the scheduler.
 
-Known weaknesses of the testbench: mutants pass at every level but some survive. At the tile,
-survivors 2, 24 and 29 act only on a row-buffer credit for slot 3, which the scheduler never
-sends at `ROW_DEPTH` 3, and survivor 26 (the launch order of the configuration queue) is alive.
-At the scheduler, survivors act on the reset of a grant register and on one arbiter bit. At the
-plane, a survivor in the withdrawn-pick restore of the column acts only when the grant enable
-is gated (stepping B), and one in the tile's slot logic is alive. The kept-slot phase of `credit_edge`
-has not been seen to fail on a mutant. With `+verilator+rand+reset+2` (random values in every
-register at start) the bench stops at 1 ns on the merge assertion of tile 3, before reset
-takes hold; the bench's own runs use the default start values and pass.
+Known weaknesses of the testbench: mutants pass at every level but some survive. At the tile
+(27 of 30 caught on `ee2b2f7`), survivors 2, 24 and 29 act only on a row-buffer credit for slot
+3, which the scheduler never sends at `ROW_DEPTH` 3. At the plane (29 of 30), survivor 14 sits
+in the withdrawn-pick restore of the column, which acts only when the grant enable is gated
+(stepping B) and is excluded from coverage for that reason. At the scheduler, survivors act on
+the reset of a grant register and on one arbiter bit (last run on `7e4f85f`). Coverage of lines
+and branches is 100% at every level on `ee2b2f7`, with that restore excluded. The bench takes
+29 to 37 s of simulation in all, near its 40 s budget.
 
 The figures below come from the runs named in `runs/index.rst`, on the commits that table
 gives; the bench figures come from `signoff run --only lock,design,bench` on commit `7e4f85f`.

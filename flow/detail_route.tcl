@@ -4,7 +4,9 @@ source flow/common.tcl
 open_stage 11_global_route
 
 set_routing_layers -signal M2-M6 -clock M4-M6
-set route_args [list -output_drc $build/reports/12_route_drc.rpt -verbose 1]
+# A report every fourth pass shows where a stalled route stands, since the database is only
+# written at the end
+set route_args [list -output_drc $build/reports/12_route_drc.rpt -drc_report_iter_step 4 -verbose 1]
 
 detailed_route {*}$route_args
 

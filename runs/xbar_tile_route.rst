@@ -310,3 +310,54 @@ and a worst hold slack of +1.9 ps at FF, on a column-channel input into the merg
 The views were written from it one corner a session, and ``signoff run`` was started on the
 routed tile from a clone at ``c934b3f`` (the commit whose RTL and scripts built it). Its
 results are in ``runs/xbar_tile_signoff.rst``.
+
+Pass 6: RTL of the review fixes, RAM supply pairs
+-------------------------------------------------
+
+Pass 6 (tile-route-5) is the first on the RTL of ``7e4f85f`` (the fixes of R13 to R18), with the
+flow of ``0fa09d2``: three M5 supply pairs over each RAM, the RAM clock buffers 3 um out from the
+pin edge, and repair at global route aimed 10% under the slew limit. Global route was run on a
+working tree where the setup margin was still written as 0.010, which the repair read as
+0.01 ps, so this pass repaired setup to zero slack. The margin is 10 ps from ``0fa09d2`` on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Pass 5 (``c3621c7``)
+     - Pass 6 (``0fa09d2``)
+   * - Cells at synthesis
+     - 50,295
+     - 51,278
+   * - WNS after placement / tree / global route (ps)
+     - 0.0 / 0.0 / -11
+     - +0.9 / -0.8 / -4.7 (TNS -7.8)
+   * - Hold buffers, tree and global route
+     - 4,624
+     - 4,590
+   * - Utilization after global route
+     - 52%
+     - 52%
+   * - Global-route overflow
+     - 0
+     - 0
+   * - SLVT share after global route
+     - 22.6%
+     - 21.7%
+   * - Violations after detailed-route iterations 1, 2, 3
+     - 40,972, 15,754, 14,505
+     - 43,081, 18,559, 17,781
+   * - Violations after iterations 10 to 13
+     - 102, 48, 28, 23
+     - 306, 258, 250, 250
+
+Detailed routing did not converge as pass 5 did. It fell to 250 violations by the twelfth
+iteration and then stood there, with iterations taking 10 to 18 minutes. The router writes its
+database and its report only at the end, so where the 250 lie is not known. A check of the
+fixed shapes alone (``drt::check_drc`` on the global-route database, no signal wires) found no
+violation, so the new RAM supply pairs are not themselves at fault. The run was then lost in its
+thirteenth iteration: two such checks, started side by side to compare the old and new grids,
+took 23 GB each, and the kernel killed the router for memory. Detailed routing was started again
+from the same global route, with a report every fourth iteration (``-drc_report_iter_step 4``),
+and had not ended when this record was written. Pass 6 has no routed database yet, and the ECO
+stage, the GDS and the sign-off run on it are still to come.

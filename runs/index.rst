@@ -164,6 +164,17 @@ working tree ahead of that commit says so.
      - 0 after 22 iterations; sign-off drc passed
      - 8,843
      - ``xbar_tile_route.rst``, ``xbar_tile_signoff.rst``
+   * - tile-route-5
+     - tile
+     - ``0fa09d2`` (RTL of ``7e4f85f``)
+     - global route; detailed route stalled at 250 and was lost, then restarted
+     - -0.0047 at global route
+     - -0.0078 at global route
+     - repaired at FF with an 8 ps margin
+     - 0
+     - 250 after 13 iterations
+     - 8,967
+     - ``xbar_tile_route.rst`` (pass 6)
    * - sched-cts-1
      - scheduler
      - sched-place-2, flow of ``0aa050a``

@@ -4,10 +4,10 @@
 // credits, owners and drain flags of its 16 outputs. Every cycle iteration 1 of
 // allocation a+1 and iteration 2 of allocation a run side by side on the registered
 // state, and each iteration-1 pick is committed or cancelled in the next cycle. The
-// oldest entries and the readiness of every output VC for the next cycle are worked
-// out at the end of the cycle from that cycle's picks and registered, so the requests
-// start from flops. Both iterations sit in this module rather than in blocks of their
-// own, so that synthesis sees the whole allocation loop from register to register.
+// oldest entries are worked out at the end of the cycle and registered. The owners,
+// drain flags and readiness of the output VCs are instead rebuilt at the start of the
+// next cycle from their base state and the registered picks, because they are needed
+// only after the grant arbiters, while the picks arrive at the very end of the cycle.
 module xbar_sched_column #(
   parameter int ROW_DEPTH = 3
 ) (
@@ -45,11 +45,15 @@ module xbar_sched_column #(
 
   // Output VC state, indexed by {output, vc}, as seen by this cycle's iterations
   logic [OUT_VCS-1:0][5:0] credit;
+  logic [OUT_VCS-1:0]      owned_base;
+  logic [OUT_VCS-1:0]      drain_base;
+  logic [OUTPUTS-1:0]      out_enable;
   logic [OUT_VCS-1:0]      owned;
   logic [OUT_VCS-1:0]      drain;
   logic [OUT_VCS-1:0]      drop_if_picked;
   logic [OUT_VCS-1:0][1:0] ready_first_q;
   logic [OUT_VCS-1:0][1:0] ready_second_q;
+  logic [1:0][OUT_VCS-1:0] ready_any;
   logic [OUTPUTS-1:0]      same_owner;
 
   logic [OUTPUTS-1:0][1:0][4:0] grant_pointer;
@@ -72,6 +76,8 @@ module xbar_sched_column #(
   logic [OUTPUTS-1:0]      second_out_valid;
   logic [OUTPUTS-1:0][4:0] second_out_input;
   logic [OUTPUTS-1:0]      second_out_vc;
+  logic [OUTPUTS-1:0]      second_out_head;
+  logic [OUTPUTS-1:0]      second_out_tail;
   logic [OUTPUTS-1:0]      second_out_drop;
 
   logic [INPUTS-1:0][ROW_DEPTH-1:0]              oldest;
@@ -126,17 +132,11 @@ module xbar_sched_column #(
 
   logic [INPUTS-1:0]  second_take_in;
   logic [OUTPUTS-1:0] second_take_out;
-  logic [OUTPUTS-1:0] same_owner_next;
 
   logic [OUT_VCS-1:0][5:0] credit_next;
   logic [OUT_VCS-1:0][3:0] credit_above;
   logic [OUT_VCS-1:0]      owned_kept;
   logic [OUT_VCS-1:0]      drain_kept;
-  logic [OUT_VCS-1:0]      owned_next;
-  logic [OUT_VCS-1:0]      drain_next;
-  logic [OUT_VCS-1:0]      drop_next;
-  logic [OUT_VCS-1:0][1:0] ready_first_next;
-  logic [OUT_VCS-1:0][1:0] ready_second_next;
 
   // Oldest entries by output
   for (genvar n = 0; n < INPUTS; n++) begin : g_select
@@ -178,17 +178,16 @@ module xbar_sched_column #(
   end
 
   // Requests per output VC. An input holds at most one oldest entry for an output VC.
-  // A head there may ask for the VC while it is free and a body while it is owned, and
-  // the registered readiness of the output VC already says which of the two may go and
-  // whether the credits, drain flag or disabled output allow it. An input can ask for
-  // one output on both VCs, and the output chooses the VC.
+  // A head there may ask for the VC while it is free and a body while it is owned. The
+  // credits, drain flag and disabled output only gate the arbiter's grant, since they
+  // are the same for every input of the output VC. An input can ask for one output on
+  // both VCs, and the output chooses the VC.
   for (genvar n = 0; n < INPUTS; n++) begin : g_request
     for (genvar o = 0; o < OUTPUTS; o++) begin : g_output
-      logic [1:0][1:0] waiting;
-      logic [1:0]      first_vc;
-      logic [1:0]      second_vc;
-
       for (genvar v = 0; v < 2; v++) begin : g_vc
+        logic [1:0] waiting;
+        logic       kind_waiting;
+
         for (genvar h = 0; h < 2; h++) begin : g_head
           logic [ROW_DEPTH-1:0] here;
 
@@ -196,15 +195,20 @@ module xbar_sched_column #(
             assign here[s] = entry_select[n][s][o] & (entry_vc[n][s] == 1'(v)) & (entry_head[n][s] == 1'(h));
           end
 
-          assign waiting[v][h] = |here;
+          assign waiting[h] = |here;
         end
 
-        assign first_vc[v] = |(waiting[v] & ready_first_q[2*o+v]);
-        assign second_vc[v] = |(waiting[v] & ready_second_q[2*o+v]);
-        assign request[0][v][o][n] = first_vc[v];
-        assign request[1][v][o][n] = second_vc[v] & ~first_in_valid[n];
+        assign kind_waiting = owned[2*o+v] ? waiting[0] : waiting[1];
+        assign request[0][v][o][n] = kind_waiting;
+        assign request[1][v][o][n] = kind_waiting & ~first_in_valid[n];
       end
     end
+  end
+
+  // A head is ready only while its VC is free and a body only while it is owned
+  for (genvar ov = 0; ov < OUT_VCS; ov++) begin : g_ready_any
+    assign ready_any[0][ov] = |ready_first_q[ov];
+    assign ready_any[1][ov] = |ready_second_q[ov];
   end
 
   // Grant pointers as masks, one per output VC. Iteration 2 starts half way round from
@@ -266,13 +270,13 @@ module xbar_sched_column #(
           .grant  (arbiter_grant[v])
         );
 
-        assign requested[v] = |request[it][v][o];
+        assign requested[v] = |request[it][v][o] & ready_any[it][2*o+v];
       end
 
       assign preferred_vc = vc_pointer[o] ^ OTHER_VC_FIRST;
       assign match_vc[it][o] = requested[1] & (~requested[0] | preferred_vc);
 
-      assign vc_grant[0][o] = arbiter_grant[0] & {INPUTS{grant_enable[it][o] & ~match_vc[it][o]}};
+      assign vc_grant[0][o] = arbiter_grant[0] & {INPUTS{grant_enable[it][o] & requested[0] & ~match_vc[it][o]}};
       assign vc_grant[1][o] = arbiter_grant[1] & {INPUTS{grant_enable[it][o] & match_vc[it][o]}};
       assign grant[o] = vc_grant[0][o] | vc_grant[1][o];
 
@@ -386,9 +390,6 @@ module xbar_sched_column #(
     assign first_match_head[o] = first_match_vc[o] ? ~owned[2*o+1] : ~owned[2*o];
     assign second_match_head[o] = second_match_vc[o] ? ~owned[2*o+1] : ~owned[2*o];
 
-    // A head of iteration 2 that leaves its packet open on the output VC of an
-    // iteration-1 head takes the VC, and the iteration-1 head will be cancelled
-    assign same_owner_next[o] = first_match_out[o] & first_match_head[o] & second_take_out[o] & second_match_head[o] & ~second_match_tail[o] & (first_match_vc[o] == second_match_vc[o]);
   end
 
   assign second_take_in = second_match_in & {INPUTS{alloc_grant_en}};
@@ -477,9 +478,9 @@ module xbar_sched_column #(
   end
 
   // Egress credits, owners, drain flags and readiness. The counter takes a pick's
-  // credit when the pick commits, and a cancelled pick has nothing to return. Owners
-  // and drain flags hold the last cycle's picks already, and a pick withdrawn for a
-  // low grant enable is taken out again before this cycle's picks are laid over them.
+  // credit when the pick commits, and a cancelled pick has nothing to return. The base
+  // owners and drain flags hold everything up to the picks of the last cycle, and a pick
+  // withdrawn for a low grant enable is taken out of them again.
   for (genvar ov = 0; ov < OUT_VCS; ov++) begin : g_out_vc
     localparam int O = ov / 2;
     localparam logic V = 1'(ov % 2);
@@ -501,7 +502,17 @@ module xbar_sched_column #(
     assign spend_second = second_out_valid[O] & (second_out_vc[O] == V) & ~second_out_drop[O];
     assign credit_sum = 7'(credit[ov]) + 7'(egress_credit[ov]) - 7'(spend) - 7'(spend_second);
     assign credit_next[ov] = (credit_sum > 7'd63) ? 6'd63 : credit_sum[5:0];
-    assign credit_above[ov] = {credit_next[ov] > 6'd3, credit_next[ov] > 6'd2, credit_next[ov] > 6'd1, credit_next[ov] > 6'd0};
+
+    // Last cycle's picks over the base state, iteration 2 laid last. A pick leaves the VC
+    // owned unless it is a tail, since a body is only picked while its VC is owned. A
+    // single-flit head of iteration 2 leaves the VC as it was.
+    assign first_here = first_out_valid[O] & (first_out_vc[O] == V);
+    assign second_here = second_out_valid[O] & (second_out_vc[O] == V);
+    assign owned_first = first_here ? ~first_out_tail[O] : owned_base[ov];
+    assign drain_first = first_here ? ~first_out_tail[O] & first_out_drop[O] : drain_base[ov];
+    assign owned[ov] = (second_here & ~second_out_tail[O]) | (owned_first & ~(second_here & second_out_tail[O] & ~second_out_head[O]));
+    assign drain[ov] = second_here ? (second_out_tail[O] ? second_out_head[O] & drain_first : second_out_drop[O]) : drain_first;
+    assign drop_if_picked[ov] = owned[ov] ? drain[ov] : ~out_enable[O];
 
     // Withdrawn pick
     always_comb begin
@@ -519,45 +530,43 @@ module xbar_sched_column #(
       end
     end
 
-    // This cycle's picks, iteration 2 laid last. A pick leaves the VC owned unless it
-    // is a tail, since a body is only picked while its VC is owned. A single-flit head
-    // of iteration 2 leaves the VC as it was.
-    assign first_here = first_match_out[O] & (first_match_vc[O] == V);
-    assign second_here = second_take_out[O] & (second_match_vc[O] == V);
-    assign owned_first = first_here ? ~first_match_tail[O] : owned_kept[ov];
-    assign drain_first = first_here ? ~first_match_tail[O] & first_match_drop[O] : drain_kept[ov];
-    assign owned_next[ov] = (second_here & ~second_match_tail[O]) | (owned_first & ~(second_here & second_match_tail[O] & ~second_match_head[O]));
-    assign drain_next[ov] = second_here ? (second_match_tail[O] ? second_match_head[O] & drain_first : second_match_drop[O]) : drain_first;
-    assign drop_next[ov] = owned_next[ov] ? drain_next[ov] : ~out_enable_next[O];
-
-    // Readiness of the next cycle for a head (VC free) and for a body (VC owned). The
-    // credits of this cycle's picks count as spent.
-    assign first_spends = first_here & ~first_match_drop[O];
-    assign second_spends = second_here & ~second_match_drop[O];
+    // Readiness for a head (VC free) and for a body (VC owned). The credits of last
+    // cycle's picks count as spent until they commit.
+    assign credit_above[ov] = {credit[ov] > 6'd3, credit[ov] > 6'd2, credit[ov] > 6'd1, credit[ov] > 6'd0};
+    assign first_spends = first_here & ~first_out_drop[O];
+    assign second_spends = second_here & ~second_out_drop[O];
     assign credit_first = credit_above[ov][2] | (credit_above[ov][1] & ~(first_spends & second_spends)) | (credit_above[ov][0] & ~first_spends & ~second_spends);
     assign credit_second = credit_above[ov][3] | (credit_above[ov][2] & ~(first_spends & second_spends)) | (credit_above[ov][1] & ~first_spends & ~second_spends);
 
-    assign ready_first_next[ov][1] = ~owned_next[ov] & (~out_enable_next[O] | credit_first) & ~same_owner_next[O];
-    assign ready_first_next[ov][0] = owned_next[ov] & (drain_next[ov] | credit_first) & ~same_owner_next[O];
-    assign ready_second_next[ov][1] = ~owned_next[ov] & (~out_enable_next[O] | credit_second) & ~first_match_out[O];
-    assign ready_second_next[ov][0] = owned_next[ov] & (drain_next[ov] | credit_second) & ~first_match_out[O];
+    assign ready_first_q[ov][1] = ~owned[ov] & (~out_enable[O] | credit_first) & ~same_owner[O];
+    assign ready_first_q[ov][0] = owned[ov] & (drain[ov] | credit_first) & ~same_owner[O];
+    assign ready_second_q[ov][1] = ~owned[ov] & (~out_enable[O] | credit_second) & ~first_out_valid[O];
+    assign ready_second_q[ov][0] = owned[ov] & (drain[ov] | credit_second) & ~first_out_valid[O];
 
     always_ff @(posedge clk) begin
       if (!reset_n) begin
         credit[ov] <= '0;
-        owned[ov] <= 1'b0;
-        drain[ov] <= 1'b0;
-        drop_if_picked[ov] <= 1'b0;
-        ready_first_q[ov] <= '0;
-        ready_second_q[ov] <= '0;
+        owned_base[ov] <= 1'b0;
+        drain_base[ov] <= 1'b0;
       end else begin
         credit[ov] <= credit_next[ov];
-        owned[ov] <= owned_next[ov];
-        drain[ov] <= drain_next[ov];
-        drop_if_picked[ov] <= drop_next[ov];
-        ready_first_q[ov] <= ready_first_next[ov];
-        ready_second_q[ov] <= ready_second_next[ov];
+        owned_base[ov] <= owned_kept[ov];
+        drain_base[ov] <= drain_kept[ov];
       end
+    end
+  end
+
+  // A head of iteration 2 that left its packet open on the output VC of an iteration-1
+  // head took the VC, and the iteration-1 head is cancelled
+  for (genvar o = 0; o < OUTPUTS; o++) begin : g_same_owner
+    assign same_owner[o] = first_out_valid[o] & first_out_head[o] & second_out_valid[o] & second_out_head[o] & ~second_out_tail[o] & (first_out_vc[o] == second_out_vc[o]);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      out_enable <= '1;
+    end else begin
+      out_enable <= out_enable_next;
     end
   end
 
@@ -600,12 +609,10 @@ module xbar_sched_column #(
       first_in_valid <= '0;
       first_out_valid <= '0;
       second_out_valid <= '0;
-      same_owner <= '0;
     end else begin
       first_in_valid <= first_match_in;
       first_out_valid <= first_match_out;
       second_out_valid <= second_take_out;
-      same_owner <= same_owner_next;
     end
   end
 
@@ -620,6 +627,8 @@ module xbar_sched_column #(
     first_out_drop <= first_match_drop;
     second_out_input <= second_match_input;
     second_out_vc <= second_match_vc;
+    second_out_head <= second_match_head;
+    second_out_tail <= second_match_tail;
     second_out_drop <= second_match_drop;
   end
 

@@ -321,10 +321,22 @@ pointer gives the request VC the next iteration-1 grant after a response once it
 
 Both arbiters of an output run side by side, and the VC is chosen from the OR of each VC's
 requests at the same time, so the choice adds one select after the arbiters rather than a stage
-in front of them. The worst register-to-register path stays at 1.02 ns at SS without wires, but
-the second arbiter per output and iteration costs about 31,000 cells (140,649 against 109,571 in
-synthesis). Choosing the VC in front of a single arbiter puts the OR of 32 requests and a select
-into the loop, and its synthesis came out worse on both counts (145,418 cells, 1.105 ns).
+in front of them. The second arbiter per output and iteration costs about 31,000 cells (140,649
+against 109,571 in synthesis). Choosing the VC in front of a single arbiter puts the OR of 32
+requests and a select into the loop, and its synthesis came out worse on both counts (145,418
+cells, 1.105 ns).
+
+The readiness of an output VC (credits, owner, drain flag, disabled output and the rule-2 block)
+depends on the picks of the cycle before, and those are known only at the very end of a cycle,
+after the accept and an OR over 32 inputs. It is therefore not registered. Each output VC keeps a
+base owned bit and drain flag that hold every pick up to the cycle before last, and the pick
+registers hold the last cycle's picks. At the start of a cycle the owner, drain and drop flags
+and the readiness are rebuilt from these, the credit counter and a register of the output
+enables. The owned bit chooses which kind of entry may ask, a head while the VC is free and a
+body while it is owned. The rest of the readiness is the same for every input of the output VC,
+so it gates the arbiter's grant and the VC choice rather than the 32 requests, and it has the
+time of the arbiter to settle. This took the loop from 1.02 to 0.93 ns at SS without wires and
+the scheduler from 140,649 to 127,147 cells, with the same behaviour at the ports.
 
 A new allocation starts every cycle. Iteration 2 of allocation a runs in the cycle after its
 iteration 1, for the same crossbar cycle, on the inputs and outputs that iteration 1 of a left
@@ -443,8 +455,8 @@ cycle W.
      - Iteration 1 picks head F for port 9 and holds its entry and credit. Nothing is sent.
    * - W
      - F's pick and every other iteration-1 pick of W-1 are withdrawn, iteration 2 commits
-       nothing, and the grant register is loaded with nothing. The new enables reach the
-       readiness registered at the end of the cycle.
+       nothing, and the grant register is loaded with nothing. The new enables are registered
+       at the end of the cycle, and the readiness of W+1 is built from them.
    * - W+1
      - The picks of W, made on the old enables, are withdrawn in the same way.
    * - W+2
@@ -610,7 +622,12 @@ mirror holds about 2,600 flops per column. It was 1.6 times the size bar of 66,0
 synthesis. After the restructured allocation loop (109,571 cells) and a grant pointer for each
 output VC (140,649 cells, both on the SS libraries without wires) it is 2.1 times the bar, and its
 global route overflows at 50% utilization, so its area is set by its wires and the allocator
-needs a smaller structure.
+needs a smaller structure. Rebuilding the output VC state at the start of the cycle brought it to
+127,147 cells (116,236 without buffers and ties), still 1.8 times the bar. Under the allocation
+rules above a column needs 64 round-robin arbiters over 32 inputs, 2,048 request bits and a
+32-way grant select for each of its 96 entries in both iterations, and mapped for speed these
+parts alone take about 50,000 cells a column, so the bar cannot be met without a change of
+those rules.
 
 Floorplan, power and budgets
 ----------------------------

@@ -6,8 +6,9 @@
 // state, and each iteration-1 pick is committed or cancelled in the next cycle. The
 // oldest entries are worked out at the end of the cycle and registered. The owners,
 // drain flags and readiness of the output VCs are instead rebuilt at the start of the
-// next cycle from their base state and the registered picks, because they are needed
-// only after the grant arbiters, while the picks arrive at the very end of the cycle.
+// next cycle from their base state and the registered picks. The picks arrive at the
+// very end of a cycle, and apart from the owned bit this state is needed only after
+// the grant arbiters.
 module xbar_sched_column #(
   parameter int ROW_DEPTH = 3
 ) (

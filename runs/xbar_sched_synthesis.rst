@@ -139,6 +139,46 @@ now starts at a pick register and rebuilds the owned bit that chooses which kind
 
 ORFS took 46 minutes for this netlist, against 77 before.
 
+Checks on the change
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``signoff run ... --only lock,design,bench`` at the scheduler, the plane and the tile
+     - pass, 15 of 15 bench items at each level, the same figures as before
+       (``bench_output_busy_min_pct`` 59, ``bench_idle_latency_max_cycles`` 10)
+   * - ``--only mutants``, scheduler
+     - pass; survivors on the reset of a grant register, on one arbiter bit, and on
+       ``second_out_drop`` stuck at 0 in the rebuilt drain flag
+   * - ``--only mutants``, plane
+     - pass; survivors in the withdrawn-pick restore of the drain flag and in the tile's slot
+       logic
+   * - ``make reset-x``
+     - pass at the plane, the tile and the scheduler
+   * - Equivalence of ``xbar_sched_column`` before and after, ``ROW_DEPTH`` 3
+     - not proven, see below
+
+The rebuilt drain flag takes ``second_out_drop`` when iteration 2 picked a flit that is not a
+tail. The surviving mutant shows that no run of the bench makes this visible at the ports, for
+example with the head of a multi-flit packet for a disabled output picked by iteration 2 and its
+body flits then drained without credits. The same logic sat at the end of the cycle before the
+change.
+
+The equivalence of the column was run in Yosys on the flattened modules of ``d42c7de`` and of
+the change (``equiv_make``, ``equiv_struct``, ``equiv_induct -seq 2``, ``equiv_status -assert``).
+The rebuilt owner, drain and drop flags and readiness carry the names of the registers they
+replace, so they are paired with them, and the local signals whose meaning moved by a cycle were
+renamed in the copy under proof so that they are not. The induction step had not ended after
+65 minutes and was stopped, so the change is not proven equivalent. A second attempt in ABC
+(``dprove`` on a miter of both columns, reset in the first cycle) stopped at its 50-minute limit,
+and a bounded check found no difference in the first four cycles from reset, which is not enough
+for a grant to pass through the changed state. The same Yosys script on a copy with
+``~first_out_valid`` left out of the head readiness of iteration 2 fails on exactly those 32
+bits, and ABC's bounded check finds that copy different in cycle 4.
+
 Tried and dropped
 -----------------
 
@@ -175,3 +215,7 @@ the VC chosen in front of it (measured before at 145,418 cells and 1.105 ns with
 formed in the same cycle, so the choice would have to come from registered state), or arbiters
 shared between the two iterations. The bench compares every departure with a reference of the
 present rules, so any such change needs that reference changed with it.
+
+Not run: placement and routing of the new netlist, ORFS synthesis of the variants that were
+dropped (their figures are estimates), the equivalence at ``ROW_DEPTH`` 2 and 4, and the Murphi
+and reference models, since no allocation rule changed.

@@ -17,20 +17,30 @@ findings.
 
 ## Status
 
-The design is not signed off. The tile is routed clean, has a GDS and has had a full `signoff
-run` (tile-route-4, `runs/xbar_tile_signoff.rst`): it misses setup by 10.6 ps on four outputs,
-slew on 19 pins, and its IR-drop share (1.91% against 1.0%), all listed in `signoff/pending`.
-The scheduler misses its clock by 0.71 ns after its clock tree and its global route overflows
-72,390 times, so it was not routed; it is also twice its size bar. The top has not been rebuilt
-on the real partition sizes. The plane misses its throughput target. RTL freeze has not been
-declared.
+The design is not signed off. The last full `signoff run` of the tile (tile-route-4,
+`runs/xbar_tile_signoff.rst`, RTL before the review fixes) missed setup by 10.6 ps on four
+outputs, slew on 19 pins, and its IR-drop share (1.91% against 1.0%), all listed in
+`signoff/pending`. Since then each RAM has three M5 supply pairs of its own (an OpenROAD drop
+analysis of the next placement put the worst RAM at 4.5 mV, 0.6%), and an ECO stage on the routed,
+extracted database repairs slew, setup and hold and routes the changed nets again. The tile on
+the fixed RTL (tile-route-5) routes globally with no overflow and a WNS of -4.7 ps, but its
+detailed route stalled at 250 faults and was lost, so the grid and the ECO have not been judged
+by sign-off on it yet (`runs/xbar_tile_route.rst`, pass 6).
+
+The scheduler's output VC state is now rebuilt at the start of the cycle, which took it from
+140,649 to 127,147 cells and its loop from 1.019 to 0.927 ns at synthesis
+(`runs/xbar_sched_synthesis.rst`). It is still 1.8 times its size bar in logic cells: the
+requests, grant arbiters and grant selects that the allocation rules call for take about 50,000
+cells a column, against 33,000 allowed, so the bar needs a change of those rules. It missed its
+clock by 0.71 ns after its clock tree and overflowed global routing on the netlist before this
+change, so it has not been routed. The top has not been rebuilt on the real partition sizes. The
+plane misses its throughput target. RTL freeze has not been declared.
 
 The six cases of a second review of the plan (R13 to R18 in `doc/design_review.rst`) each have a
-directed test. Four of them failed on the RTL and were fixed: a row-buffer slot is kept for a VC
-whose open packet has left the row buffer, a disabled input returns its credits and completes
-its open packets, each output VC has its own grant pointer, and the first credit pulse after
-reset waits for cycle 17 of the release. The physical runs below predate these RTL changes,
-which are in commit `7e4f85f` and add about 1,000 cells to the tile and 31,000 to the scheduler.
+directed test. Four of them failed on the RTL and were fixed in commit `7e4f85f`: a row-buffer
+slot is kept for a VC whose open packet has left the row buffer, a disabled input returns its
+credits and completes its open packets, each output VC has its own grant pointer, and the first
+credit pulse after reset waits for cycle 17 of the release.
 
 Known weaknesses of the testbench: mutants pass at every level but some survive. At the tile
 (27 of 30 caught on `ee2b2f7`), survivors 2, 24 and 29 act only on a row-buffer credit for slot
@@ -46,32 +56,33 @@ gives; the bench figures come from `signoff run --only lock,design,bench` on com
 
 | Target (specification) | Measured | Run | State |
 |---|---|---|---|
-| 850 MHz at SS, 5% OCV, 35 ps setup uncertainty | tile WNS -0.0106 ns, TNS -0.028 ns at sign-off (7 endpoints), hold met at FF | tile-route-4 | open: small misses, no ECO yet |
-| | scheduler WNS -0.823 ns placed, -0.711 ns after its clock tree, with 200 passes of repair at each stage | sched-cts-2 | open: the allocation loop does not close, and global routing overflows |
+| 850 MHz at SS, 5% OCV, 35 ps setup uncertainty | tile WNS -0.0106 ns, TNS -0.028 ns at sign-off (7 endpoints), hold met at FF; -0.0047 ns at global route on the fixed RTL | tile-route-4, tile-route-5 | open: the ECO stage has not run on a routed tile of the fixed RTL |
+| | scheduler WNS -0.823 ns placed, -0.711 ns after its clock tree, with 200 passes of repair at each stage; loop 0.927 ns at synthesis on `6e50163`, not yet placed | sched-cts-2 | open: the allocation loop does not close, and global routing overflows |
 | | top WNS -0.098 ns placed, -0.461 ns at global route, on placed views | plane-place-2 | open: not rebuilt on the routed tile |
 | Every output busy 9 cycles in 10 under uniform load | 59% (mixed), 42% (one VC) | bench `test=workload` on `7e4f85f`, model-2 | open: the micro-architecture falls short, see `runs/model_throughput.rst` |
 | Latency at most 14 cycles without contention | 10 cycles (8 for a head) | bench `test=idle_latency` | met in RTL simulation |
-| About 127,000 cells | tile 51,278, scheduler 140,649 at synthesis on `7e4f85f`; top 16,426 (362,000 in all) | synthesis, plane-place-2 | open: scheduler over its size bar of 66,000 |
+| About 127,000 cells | tile 51,278 at synthesis on `7e4f85f`, scheduler 127,147 (116,236 logic cells) on `6e50163`; top 16,426 (349,000 in all) | synthesis, plane-place-2 | open: scheduler over its size bar of 66,000 |
 | Starting utilization: tile 46%, scheduler 50% | tile 46% at floorplan, 52% after the tree; scheduler 50% at floorplan, 55% after the tree | tile-route-4, sched-cts-2 | met at floorplan |
 | Channels between partitions at most 12 um | 8.64 um | plane-place-2 | met in the floorplan |
 | Routing layers: partitions M1 to M6, top M1 to M7 | tile routed on M2 to M6 with no violation, sign-off drc and lvs passed | tile-route-4 | met on the tile; scheduler and top not routed |
 | SLVT at most 32% of cells | tile 22.6% placed; scheduler 31.0% placed, 33.5% after its clock tree (held to 31% after the repair of global routing from `c934b3f` on, not yet run) | tile-route-4, sched-cts-2 | open on the scheduler |
-| Static IR drop at most 2.5% (1.0% per partition, 1.5% top) | tile 1.91% (VDD) and 1.78% (VSS) at the RAMs | tile-route-4 | open: the tile is over its share |
+| Static IR drop at most 2.5% (1.0% per partition, 1.5% top) | tile 1.91% (VDD) and 1.78% (VSS) at the RAMs; RAM supply pairs added since, not yet judged by sign-off | tile-route-4 | open: the tile is over its share |
 | Spares at least 2%, no cell beyond 30 um | tile 2.21% and 21.8 um after the tree; scheduler 2.41% and 22.5 um placed; top 3.4% and 35.5 um by x plus y | tile-place-3, sched-place-2, plane-place-2 | open at the top |
 | Scan chains of about 1,500 flops in each partition | tile 5 chains of 1,608 and 1,609 flops; scheduler 2 x 2,703; top chain not stitched | tile-place-3, sched-cts-2 | open on the scheduler and the top |
 | Input 470 ps, output 530 and 590 ps | in the SDC; `signoff run --early` passes the constraints | CI | constraints met; slack not judged |
 
 Closed so far: the interface and plan documents, the reference model and the Murphi models of the
 allocation pipeline and of the row-buffer slots, the RTL of every unit at full size, the
-testbench (twelve runs, all passing on the RTL at the plane level on `7e4f85f`), the
-constraints of both modes at every level, the flow of the partitions through clock tree and
-global routing, with the later stages written, and the project's own checks (scan shift through
-every chain, the four-state reset simulation, the targets that sign-off does not measure, flat
-timing, and the change-1 bench), each with a bad case that it refuses. The four-state reset
-simulation passes at every level on `7e4f85f`. The scan shift simulation passes on the five
-chains of tile-place-3. Open, besides the table: the tile's ECO and a sign-off run on its
-new RTL, GDS and full sign-off of the scheduler and the top, the scheduler's area and routing, the top's floorplan on the real scheduler size
-with its clock tree, routing and scan chain, the respin, and RTL freeze.
+testbench (twelve runs, all passing at every level on `db5a047`, with mutants and full line and
+branch coverage checked in CI), the constraints of both modes at every level, the flow of the
+partitions through clock tree, routing and an ECO stage, and the project's own checks (scan
+shift through every chain, the four-state reset simulation, the targets that sign-off does not
+measure, flat timing, and the change-1 bench), each with a bad case that it refuses. The
+four-state reset simulation passes at every level on `6e50163`. The scan shift simulation passes
+on the five chains of tile-place-3. Open, besides the table: a routed tile of the fixed RTL with
+its ECO and sign-off run, GDS and full sign-off of the scheduler and the top, the scheduler's
+area and routing, the top's floorplan on the real scheduler size with its clock tree, routing
+and scan chain, the respin, and RTL freeze.
 
 ## Layout of the repository
 
@@ -98,13 +109,13 @@ is the project's sign-off. `make model` also needs Debian's `rumur`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: the checks that CI runs on every landing (about 95 minutes on 15 cores, most of it the scheduler's synthesis) |
+| `make ci` | The test command: the checks that CI runs on every landing (66 minutes on 15 cores for the last landing, most of it the scheduler's synthesis) |
 | `make model-perf` | Reference model figures at `ROW_DEPTH` 2, 3 and 4 |
 | `make model` | Murphi models of the allocation pipeline and the row-buffer slots (outside CI, about 6 minutes) |
 | `make place-tile`, `make place-sched` | Partition flow through detailed placement |
 | `make place-plane` | Top-level flow through placement (`make views-tile` first) |
 | `make route-plane` | First global route of the top |
-| `make final-tile`, `make final-sched` | Partition flow on to the routed, filled and extracted database and its GDS |
+| `make final-tile`, `make final-sched` | Partition flow on to the routed, filled and extracted database, its ECO stage, and the GDS |
 | `make views-tile`, `make views-sched` | Hand-off views of a routed partition: abstract, and Liberty at SS, TT and FF |
 | `make scan-shift-tile`, `make scan-shift-sched` | Scan shift simulation through every chain of a partition's final netlist |
 | `make reset-x` | Four-state reset simulation in Icarus |

@@ -92,7 +92,9 @@ run on the design as it stood, and the design was changed only where the test fa
        pins under an M5 track could not be reached (DRT-0255), and 784 port pins on every track
        overflowed global routing at the port edge. Both are fixed in the floorplan. Later, RAM pins
        18 nm off the M4 tracks gave 1,180 rect-only faults (tile-route-3); with the RAMs on the
-       M4 grid the tile routed clean (tile-route-4).
+       M4 grid the tile routed clean (tile-route-4). Its sign-off run found 1.9% of drop at the
+       RAMs, fed by one M5 strap each; each RAM now has three M5 supply pairs (tile-route-5, not
+       yet routed in detail).
    * - R10
      - Tile 3's 784 port nets planned on M7 over the scheduler need 50 to 74 um of its width and
        crowd out the straps that feed it.
@@ -118,7 +120,10 @@ run on the design as it stood, and the design was changed only where the test fa
        synthesis.
      - First synthesis record under ``runs/``. Later runs: the tile has 45,918 cells (50,302
        with the late-credit rework) and uses 53% of its core after the clock tree; the scheduler
-       has 109,571 cells, far over its plan (``runs/xbar_sched_place.rst``).
+       has 109,571 cells, far over its plan (``runs/xbar_sched_place.rst``), 140,649 with the
+       per-VC grant pointers of R16 and 127,147 with its output VC state rebuilt at the start of
+       the cycle (``runs/xbar_sched_synthesis.rst``). Open: the scheduler's allocation rules
+       take more cells than its bar allows.
    * - R13
      - ``ROW_DEPTH`` 3 with one slot kept per VC and one shared. Inputs 0 and 1 each hold a
        request, a single-flit response and the head of a two-flit response, crossed over

@@ -2437,6 +2437,47 @@ module xbar_tb;
     wait_case(100, "packet after the drain");
   endtask
 
+  // Drop heads of iteration 2
+  //
+  // Every output but 0 is dried on one VC and holds the head of a 3-flit packet from an input of its own, and one
+  // write disables them all. Each head is then alone at its output and at its input, so both iterations pick it in
+  // the first cycle on the new enables and rule 1 cancels the pick of iteration 1. The drop head of iteration 2
+  // must leave its output VC draining. The downstreams return their credits while the outputs are still disabled,
+  // so a body or tail that is granted without the drop bit shows up on a disabled tx port.
+  task automatic second_iteration_drops(int vc);
+    logic [PORTS-1:0] outputs = ~PORTS'(1);
+    int sources[$];
+    int budget[PORTS];
+
+    for (int p = 1; p < PORTS; p++) begin
+      sources.push_back(p);
+      budget[p] = egress[p].limit[vc];
+      dry_output(p, vc);
+    end
+    sources.shuffle();
+
+    case_packets.delete();
+    for (int p = 1; p < PORTS; p++)
+      void'(schedule_packet(sources[p - 1], p, vc, 3, now + 1));
+    wait_cycles(20);
+    set_enables(port_enable_model & ~outputs);
+    for (int p = 1; p < PORTS; p++)
+      egress[p].set_budget(vc, budget[p], 0);
+    wait_cycles(40);
+    foreach (case_packets[i])
+      if (case_packets[i].sent < case_packets[i].length || case_packets[i].delivered > 0)
+        fail($sformatf("tx%0d VC %0d: waiting packet from rx%0d has %0d of %0d flits sent and %0d out, expected 0 out",
+                       case_packets[i].destination, vc, case_packets[i].source, case_packets[i].sent,
+                       case_packets[i].length, case_packets[i].delivered));
+
+    // the output VCs must be free again, with their credits
+    set_enables(port_enable_model | outputs);
+    case_packets.delete();
+    for (int p = 1; p < PORTS; p++)
+      void'(schedule_packet(sources[p - 1], p, vc, 3, now));
+    wait_case(200, $sformatf("packet on VC %0d after the drop heads of iteration 2", vc));
+  endtask
+
   task automatic run_drain();
     int cases = 160;
     void'($value$plusargs("cases=%d", cases));
@@ -2447,6 +2488,9 @@ module xbar_tb;
       for (int vc = 0; vc < VCS; vc++)
         void'(schedule_packet(p, (p + 7 + 9 * vc) % PORTS, vc, 3, now));
     wait_case(600, "first packets after reset");
+
+    for (int vc = 0; vc < VCS; vc++)
+      second_iteration_drops(vc);
 
     for (int i = 0; i < cases && errors == 0; i++)
       drain_case($urandom_range(2, 6));

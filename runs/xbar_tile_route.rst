@@ -358,6 +358,7 @@ fixed shapes alone (``drt::check_drc`` on the global-route database, no signal w
 violation, so the new RAM supply pairs are not themselves at fault. The run was then lost in its
 thirteenth iteration: two such checks, started side by side to compare the old and new grids,
 took 23 GB each, and the kernel killed the router for memory. Detailed routing was started again
-from the same global route, with a report every fourth iteration (``-drc_report_iter_step 4``),
-and had not ended when this record was written. Pass 6 has no routed database yet, and the ECO
+from the same global route, with a report every fourth iteration (``-drc_report_iter_step 4``).
+It repeated the first attempt's counts exactly (43,081, 18,559, 17,781 and 798 after the eighth
+iteration) and had not ended when this record was written. Pass 6 has no routed database yet, and the ECO
 stage, the GDS and the sign-off run on it are still to come.

@@ -46,10 +46,10 @@ Known weaknesses of the testbench: mutants pass at every level but some survive.
 (27 of 30 caught on `ee2b2f7`), survivors 2, 24 and 29 act only on a row-buffer credit for slot
 3, which the scheduler never sends at `ROW_DEPTH` 3. At the plane (29 of 30), survivor 14 sits
 in the withdrawn-pick restore of the column, which acts only when the grant enable is gated
-(stepping B) and is excluded from coverage for that reason. At the scheduler, survivors act on
-the reset of a grant register and on one arbiter bit (last run on `7e4f85f`). Coverage of lines
+(stepping B) and is excluded from coverage for that reason. At the scheduler (28 of 30 on
+`cc302a4`), survivors act on the reset of a grant register and on one arbiter bit. Coverage of lines
 and branches is 100% at every level on `ee2b2f7`, with that restore excluded. The bench takes
-29 to 37 s of simulation in all, near its 40 s budget.
+about 34 s of simulation in all, near its 40 s budget.
 
 The figures below come from the runs named in `runs/index.rst`, on the commits that table
 gives; the bench figures come from `signoff run --only lock,design,bench` on commit `7e4f85f`.
@@ -73,7 +73,7 @@ gives; the bench figures come from `signoff run --only lock,design,bench` on com
 
 Closed so far: the interface and plan documents, the reference model and the Murphi models of the
 allocation pipeline and of the row-buffer slots, the RTL of every unit at full size, the
-testbench (twelve runs, all passing at every level on `db5a047`, with mutants and full line and
+testbench (twelve runs, all passing at every level on `2a71a4b`, with mutants and full line and
 branch coverage checked in CI), the constraints of both modes at every level, the flow of the
 partitions through clock tree, routing and an ECO stage, and the project's own checks (scan
 shift through every chain, the four-state reset simulation, the targets that sign-off does not

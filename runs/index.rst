@@ -172,7 +172,7 @@ working tree ahead of that commit says so.
      - -0.0078 at global route
      - repaired at FF with an 8 ps margin
      - 0
-     - 250 after 13 iterations
+     - 250 after 13 passes
      - 8,967
      - ``xbar_tile_route.rst`` (pass 6)
    * - sched-cts-1

@@ -344,21 +344,21 @@ working tree where the setup margin was still written as 0.010, which the repair
    * - SLVT share after global route
      - 22.6%
      - 21.7%
-   * - Violations after detailed-route iterations 1, 2, 3
+   * - Violations after detailed-route passes 1, 2, 3
      - 40,972, 15,754, 14,505
      - 43,081, 18,559, 17,781
-   * - Violations after iterations 10 to 13
-     - 102, 48, 28, 23
-     - 306, 258, 250, 250
+   * - Violations after passes 11, 12, 13
+     - 102, 48, 28
+     - 306, 258, 250
 
-Detailed routing did not converge as pass 5 did. It fell to 250 violations by the twelfth
-iteration and then stood there, with iterations taking 10 to 18 minutes. The router writes its
+Detailed routing did not converge as pass 5 did. It fell to 250 violations by its thirteenth
+pass and was still there well into the fourteenth, with passes taking 10 to 18 minutes. The router writes its
 database and its report only at the end, so where the 250 lie is not known. A check of the
 fixed shapes alone (``drt::check_drc`` on the global-route database, no signal wires) found no
 violation, so the new RAM supply pairs are not themselves at fault. The run was then lost in its
-thirteenth iteration: two such checks, started side by side to compare the old and new grids,
+fourteenth pass: two such checks, started side by side to compare the old and new grids,
 took 23 GB each, and the kernel killed the router for memory. Detailed routing was started again
 from the same global route, with a report every fourth iteration (``-drc_report_iter_step 4``).
-It repeated the first attempt's counts exactly (43,081, 18,559, 17,781 and 798 after the eighth
-iteration) and had not ended when this record was written. Pass 6 has no routed database yet, and the ECO
+It repeated the first attempt's counts exactly (43,081, 18,559, 17,781 and on to 587 after the
+ninth pass) and had not ended when this record was written. Pass 6 has no routed database yet, and the ECO
 stage, the GDS and the sign-off run on it are still to come.

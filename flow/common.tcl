@@ -156,3 +156,30 @@ proc slvt_share {} {
   }
   return [expr {double($slvt) / $cells}]
 }
+
+# Fillers and decaps in every free site of the rows
+proc fill_rows {} {
+  set fillers {}
+  foreach vt {L R SL} {
+    foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+      lappend fillers ${cell}_ASAP7_75t_$vt
+    }
+  }
+  filler_placement $fillers
+  check_placement
+  connect_supplies
+}
+
+# Database, DEF and netlist of a routed stage, the netlist without physical-only cells
+proc save_final_stage {name} {
+  global build
+  save_stage $name
+  write_def $build/$name.def
+  set physical_only {}
+  foreach vt {L R SL} {
+    foreach cell {TAPCELL FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+      lappend physical_only ${cell}_ASAP7_75t_$vt
+    }
+  }
+  write_verilog -remove_cells $physical_only $build/$name.v
+}

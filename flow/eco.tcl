@@ -85,23 +85,6 @@ while {[check_antennas -report_file $build/reports/14_eco_antennas.rpt] > 0 && $
   incr round
 }
 
-# Fill and the final views, as in the finish stage
-set fillers {}
-foreach vt {L R SL} {
-  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
-    lappend fillers ${cell}_ASAP7_75t_$vt
-  }
-}
-filler_placement $fillers
-check_placement
-connect_supplies
-
-save_stage 14_eco
-write_def $build/14_eco.def
-set physical_only {}
-foreach vt {L R SL} {
-  foreach cell {TAPCELL FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
-    lappend physical_only ${cell}_ASAP7_75t_$vt
-  }
-}
-write_verilog -remove_cells $physical_only $build/14_eco.v
+# Fill and the final views
+fill_rows
+save_final_stage 14_eco

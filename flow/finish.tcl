@@ -8,15 +8,7 @@ open_stage 12_detail_route
 set_propagated_clock [all_clocks]
 
 # Fillers and decaps
-set fillers {}
-foreach vt {L R SL} {
-  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
-    lappend fillers ${cell}_ASAP7_75t_$vt
-  }
-}
-filler_placement $fillers
-check_placement
-connect_supplies
+fill_rows
 
 # Checks on the routed database
 check_antennas -report_file $build/reports/13_antennas.rpt
@@ -30,12 +22,4 @@ foreach net [[ord::get_db_block] getNets] {
 }
 puts "finish: $unrouted nets without wires"
 
-save_stage 13_final
-write_def $build/13_final.def
-set physical_only {}
-foreach vt {L R SL} {
-  foreach cell {TAPCELL FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
-    lappend physical_only ${cell}_ASAP7_75t_$vt
-  }
-}
-write_verilog -remove_cells $physical_only $build/13_final.v
+save_final_stage 13_final

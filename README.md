@@ -42,14 +42,14 @@ slot is kept for a VC whose open packet has left the row buffer, a disabled inpu
 credits and completes its open packets, each output VC has its own grant pointer, and the first
 credit pulse after reset waits for cycle 17 of the release.
 
-Known weaknesses of the testbench: mutants pass at every level but some survive. At the tile
-(27 of 30 caught on `ee2b2f7`), survivors 2, 24 and 29 act only on a row-buffer credit for slot
-3, which the scheduler never sends at `ROW_DEPTH` 3. At the plane (29 of 30 on `2a71a4b`), survivor 16 sits
-in the withdrawn-pick restore of the column, which acts only when the grant enable is gated
-(stepping B) and is excluded from coverage for that reason. At the scheduler (28 of 30 on
-`cc302a4`), survivors act on the reset of a grant register and on one arbiter bit. Coverage of lines
-and branches is 100% at every level on `ee2b2f7`, with that restore excluded. The bench takes
-about 34 s of simulation in all, near its 40 s budget.
+Known weaknesses of the testbench: mutants pass at every level but some survive. At the tile (27
+of 30 caught on `ee2b2f7`), survivors 2, 24 and 29 act only on a row-buffer credit for slot 3,
+which the scheduler never sends at `ROW_DEPTH` 3. At the plane (29 of 30 on `2a71a4b`), survivor
+16 sits in the withdrawn-pick restore of the column, which acts only when the grant enable is
+gated (stepping B) and is excluded from coverage for that reason. At the scheduler (28 of 30 on
+`cc302a4`), survivors act on the reset of a grant register and on one arbiter bit. Coverage of
+lines and branches is 100% at every level on `ee2b2f7`, with that restore excluded. The bench
+takes about 34 s of simulation in all, near its 40 s budget.
 
 The figures below come from the runs named in `runs/index.rst`, on the commits that table
 gives; the bench figures come from `signoff run --only lock,design,bench` on commit `7e4f85f`.

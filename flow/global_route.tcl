@@ -12,6 +12,36 @@ set_routing_layers -signal M2-M6 -clock M4-M6
 set_global_routing_layer_adjustment M2 0.20
 set_global_routing_layer_adjustment M3-M6 0.10
 
+# Crowded modules
+#
+# A module given here loses part of M2 and M3 over the middle 90% of its cells, so that
+# global route lifts its longer wires to M4 and M5 before detailed routing meets them.
+set block [ord::get_db_block]
+foreach {prefix adjustments} $route_crowded_modules {
+  set xs {}
+  set ys {}
+  foreach inst [$block getInsts] {
+    if {[string match $prefix/* [$inst getName]]} {
+      lassign [$inst getLocation] x y
+      lappend xs [expr {$x / 1000.0}]
+      lappend ys [expr {$y / 1000.0}]
+    }
+  }
+  set count [llength $xs]
+  if {$count == 0} {
+    error "no cells under $prefix"
+  }
+  set xs [lsort -real $xs]
+  set ys [lsort -real $ys]
+  set low [expr {int(0.05 * $count)}]
+  set high [expr {int(0.95 * $count)}]
+  set box [list [lindex $xs $low] [lindex $ys $low] [lindex $xs $high] [lindex $ys $high]]
+  puts "crowded module $prefix: $count cells, box $box"
+  foreach {layer adjustment} $adjustments {
+    set_global_routing_region_adjustment $box -layer $layer -adjustment $adjustment
+  }
+}
+
 # Overflow is left for the detailed router or for the next floorplan, and always reported
 global_route -congestion_iterations 30 -congestion_report_file $build/reports/11_congestion.rpt \
   -allow_congestion -verbose

@@ -18,6 +18,9 @@ set setup_repair_args {-repair_tns 0 -max_passes 200 -skip_pin_swap}
 set route_setup_margin 0
 set eco_setup_margin 0
 
+# Crowded modules at global route
+set route_crowded_modules {}
+
 # Spare clusters
 #
 # 2.5% of the cell area at placement keeps spares above the required 2% once the clock

@@ -14,6 +14,12 @@ set setup_repair_args {-repair_tns 100}
 # so global route repairs to 10 ps of positive slack. Margins are in the SDC's unit, ps.
 set route_setup_margin 10
 
+# Crowded modules at global route
+#
+# Detailed routing of tile-route-5 stalled at 250 faults, all on M2 to M4 over the subswitch,
+# whose crossbar wiring global route had packed into M2 and M3 there without overflow.
+set route_crowded_modules {u_subswitch {M2 0.55 M3 0.45}}
+
 # Setup margin of the ECO on extracted wires
 set eco_setup_margin 5
 

@@ -13,6 +13,9 @@ enum class CreditReturn {
 enum class VcChoice {
     OutputPointer, // each output VC has its own grant pointer, and a VC pointer per output chooses
     ResponseFirst, // the input asks on VC 1 first, one grant pointer per output
+    Offered,       // the input offers one entry per output, VC 1 first if it could go in the
+                   // cycle before; one arbiter per output ranks each input by the grant pointer
+                   // of its VC, and a VC block keeps the VCs apart
     Oldest,        // the input asks for its older entry, one grant pointer per output
 };
 
@@ -28,6 +31,8 @@ struct Config {
     bool second_other_vc = true; // iteration 2 takes the other VC first
     bool second_iteration_sees_new = true;
     bool pointer_update_lag = true;
+    bool pointer_at_pick = false; // pointers move at every iteration-1 pick, cancelled or not
+    bool second_shares_grants = false; // with offers, iteration 2 takes the grants of iteration 1
     bool second_pointer_offset = true; // iteration 2 starts half way round from the pointers
     bool slot_reservation = true;
     bool keep_open_slot = true; // an open packet that has left the row buffer keeps a free slot

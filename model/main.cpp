@@ -133,7 +133,8 @@ void usage()
                  "                  [--plan] [--proposed] [--credit commit|early] [--clash-all-heads]\n"
                  "                  [--hold-behind-pick] [--no-output-block] [--block-other-heads]\n"
                  "                  [--owner-input] [--same-pointers] [--second-skips-new]\n"
-                 "                  [--continuing-first] [--pointer-now] [--vc output|response|oldest]\n"
+                 "                  [--continuing-first] [--pointer-now] [--pointer-at-pick]\n"
+                 "                  [--vc output|response|oldest|offered] [--second-shares-grants]\n"
                  "                  [--second-same-vc]\n"
                  "                  [--no-reservation] [--no-open-slot] [--long-packet N] [--egress-delay N]\n"
                  "                  [--downstream-credits N] [--warmup N] [--measure N] [--seed N]\n"
@@ -197,6 +198,8 @@ int main(int argc, char **argv)
                 config.vc_choice = VcChoice::ResponseFirst;
             else if (mode == "oldest")
                 config.vc_choice = VcChoice::Oldest;
+            else if (mode == "offered")
+                config.vc_choice = VcChoice::Offered;
             else
                 usage();
         } else if (option == "--second-same-vc")
@@ -205,6 +208,10 @@ int main(int argc, char **argv)
             config.second_iteration_sees_new = false;
         else if (option == "--pointer-now")
             config.pointer_update_lag = false;
+        else if (option == "--pointer-at-pick")
+            config.pointer_at_pick = true;
+        else if (option == "--second-shares-grants")
+            config.second_shares_grants = true;
         else if (option == "--same-pointers")
             config.second_pointer_offset = false;
         else if (option == "--clash-all-heads")

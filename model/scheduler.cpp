@@ -114,10 +114,95 @@ void ColumnScheduler::build_requests(long cycle, int iteration, unsigned input_f
     }
 }
 
-void ColumnScheduler::allocate(const Requests &requests, int iteration, Picks &picks) const
+// Each input offers one entry per output: its oldest live entry for the output on VC 1 if
+// that entry could go at the start of the cycle before or reached the mirror since, else its
+// oldest live entry on VC 0, else the one on VC 1. The offer then asks only if its output VC
+// can take it.
+void ColumnScheduler::build_offers(long cycle, int iteration, unsigned input_free,
+                                   unsigned output_free, Requests &requests,
+                                   AllocationStats &stats, bool count) const
+{
+    int depth = config_.row_depth;
+    for (auto &output : requests.inputs)
+        output.fill(0);
+    for (auto &output : requests.continuing)
+        output.fill(0);
+    for (auto &input : requests.slot)
+        for (auto &output : input)
+            output.fill(-1);
+
+    for (int input = 0; input < 32; input++) {
+        if (!((input_free >> input) & 1))
+            continue;
+        std::array<std::array<int, 2>, 16> oldest;
+        for (auto &output : oldest)
+            output.fill(-1);
+        for (int slot = 0; slot < depth; slot++) {
+            const Entry &entry = entry_[input][slot];
+            if (!entry.valid || entry.granted)
+                continue;
+            if (iteration == 2 && !config_.second_iteration_sees_new && entry.visible == cycle)
+                continue;
+            bool older_waiting = false;
+            for (int other = 0; other < depth; other++) {
+                const Entry &before = entry_[input][other];
+                if (before.valid && !before.granted && before.output == entry.output &&
+                    before.vc == entry.vc && before.age < entry.age)
+                    older_waiting = true;
+            }
+            if (!older_waiting)
+                oldest[entry.output][entry.vc] = slot;
+        }
+
+        for (int output = 0; output < 16; output++) {
+            int chosen = oldest[output][0];
+            int response = oldest[output][1];
+            if (response >= 0) {
+                const Entry &entry = entry_[input][response];
+                if (chosen < 0 || entry.visible == cycle || offer_ready_[output][entry.head])
+                    chosen = response;
+            }
+            if (chosen < 0)
+                continue;
+
+            // Behind a head that rule 2 cancels in this cycle, its body is offered at an output
+            // that neither iteration may take
+            if (!((output_free >> output) & 1))
+                continue;
+            const Entry &entry = entry_[input][chosen];
+            int owner = owner_[output][entry.vc];
+            if (!entry.head && owner != input)
+                throw std::logic_error("body offered on an output VC that its input does not own");
+            if (entry.head && owner >= 0) {
+                if (count)
+                    stats.blocked_head_owner++;
+                continue;
+            }
+            // iteration 2 leaves an output where either VC is down to its last credit
+            if (credit_[output][entry.vc] < 1 ||
+                (iteration == 2 && (credit_[output][0] == 1 || credit_[output][1] == 1))) {
+                if (count)
+                    stats.blocked_credit++;
+                continue;
+            }
+            if (iteration == 1 && vc_block_[output] && vc_block_vc_[output] == entry.vc)
+                continue;
+            unsigned bit = 1u << input;
+            requests.slot[input][output][entry.vc] = chosen;
+            requests.inputs[output][entry.vc] |= bit;
+            if (!entry.head)
+                requests.continuing[output][entry.vc] |= bit;
+        }
+    }
+}
+
+void ColumnScheduler::allocate(const Requests &requests, int iteration, unsigned output_free,
+                               Picks &picks) const
 {
     for (auto &pick : picks)
         pick = Pick();
+    if (iteration == 1)
+        first_grant_.fill(-1);
 
     int grant_offset = 0;
     int accept_offset = 0;
@@ -133,6 +218,26 @@ void ColumnScheduler::allocate(const Requests &requests, int iteration, Picks &p
         const auto &asking = requests.inputs[output];
         if (!asking[0] && !asking[1])
             continue;
+        if (!((output_free >> output) & 1))
+            continue;
+        if (config_.vc_choice == VcChoice::Offered) {
+            // each input ranked by the grant pointer of the VC that it asks on
+            unsigned masked = 0;
+            for (int vc = 0; vc < 2; vc++)
+                masked |= asking[vc] & (~0u << ((grant_pointer_[output][vc] + grant_offset) & 31));
+            int input = lowest_one(masked ? masked : asking[0] | asking[1]);
+            if (iteration == 1)
+                first_grant_[output] = input;
+            if (iteration == 2 && config_.second_shares_grants) {
+                // iteration 2 takes the grant of iteration 1 where that input is still free
+                input = first_grant_[output];
+                if (input < 0 || !(((asking[0] | asking[1]) >> input) & 1))
+                    continue;
+            }
+            granted_outputs[input] |= 1u << output;
+            granted_vc[output] = (asking[1] >> input) & 1;
+            continue;
+        }
         int vc = 0;
         int pointer;
         unsigned inputs;
@@ -185,6 +290,7 @@ void ColumnScheduler::allocate(const Requests &requests, int iteration, Picks &p
         pick.head = entry.head;
         pick.tail = entry.tail;
         pick.flit = entry.flit;
+        pick.other_asked = requests.inputs[output][1 - entry.vc] != 0;
     }
 }
 
@@ -234,7 +340,11 @@ void ColumnScheduler::take(const Pick &pick, int input, bool update_owner, long 
 
 void ColumnScheduler::move_pointers(const Pick &pick, int input)
 {
-    if (config_.vc_choice == VcChoice::OutputPointer) {
+    if (config_.vc_choice == VcChoice::Offered) {
+        grant_pointer_[pick.output][pick.vc] = (input + 1) & 31;
+        vc_block_[pick.output] = pick.other_asked;
+        vc_block_vc_[pick.output] = pick.vc;
+    } else if (config_.vc_choice == VcChoice::OutputPointer) {
         grant_pointer_[pick.output][pick.vc] = (input + 1) & 31;
         vc_pointer_[pick.output] = 1 - pick.vc;
     } else {
@@ -294,10 +404,20 @@ void ColumnScheduler::step(long cycle, bool diagnostics, std::vector<Grant> &gra
             continue;
         output_blocked |= 1u << pick.output;
     }
+    bool offered = config_.vc_choice == VcChoice::Offered;
+    std::array<std::array<bool, 2>, 16> ready_now;
+    for (int output = 0; output < 16; output++) {
+        ready_now[output][0] = credit_[output][1] >= 1;
+        ready_now[output][1] = owner_[output][1] < 0 && credit_[output][1] >= 1;
+    }
     Requests requests;
-    build_requests(cycle, 1, ~0u, 0xffff & ~output_blocked, requests, stats, true);
+    if (offered)
+        build_offers(cycle, 1, ~0u, 0xffff & ~output_blocked, requests, stats, true);
+    else
+        build_requests(cycle, 1, ~0u, 0xffff & ~output_blocked, requests, stats, true);
     Picks first;
-    allocate(requests, 1, first);
+    allocate(requests, 1, 0xffff & ~output_blocked, first);
+    std::array<std::array<unsigned, 2>, 16> first_asking = requests.inputs;
     if (diagnostics) {
         for (int output = 0; output < 16; output++)
             if (requests.inputs[output][0] | requests.inputs[output][1])
@@ -317,9 +437,12 @@ void ColumnScheduler::step(long cycle, bool diagnostics, std::vector<Grant> &gra
             input_taken |= 1u << input;
             output_taken |= 1u << first_[input].output;
         }
-    build_requests(cycle, 2, ~input_taken, 0xffff & ~output_taken, requests, stats, false);
+    if (offered)
+        build_offers(cycle, 2, ~input_taken, 0xffff & ~output_taken, requests, stats, false);
+    else
+        build_requests(cycle, 2, ~input_taken, 0xffff & ~output_taken, requests, stats, false);
     Picks second;
-    allocate(requests, 2, second);
+    allocate(requests, 2, 0xffff & ~output_taken, second);
 
     // picks of this cycle take their entries, credits and owners
     mark_cancels(first, second);
@@ -347,13 +470,16 @@ void ColumnScheduler::step(long cycle, bool diagnostics, std::vector<Grant> &gra
     }
 
     // commit of last cycle's allocation
+    unsigned moved_outputs = 0;
     for (int input = 0; input < 32; input++) {
         const Pick &pick = first_[input];
         if (!pick.valid || pick.same_entry || pick.head_clash)
             continue;
         entry_[input][pick.slot].valid = false;
-        if (config_.pointer_update_lag)
+        if (config_.pointer_update_lag && !config_.pointer_at_pick) {
             move_pointers(pick, input);
+            moved_outputs |= 1u << pick.output;
+        }
         if (!pick.credited)
             credits[input] |= 1u << pick.slot;
         grants.push_back({input, pick.slot, pick.output, pick.flit});
@@ -369,12 +495,25 @@ void ColumnScheduler::step(long cycle, bool diagnostics, std::vector<Grant> &gra
         stats.matched_second++;
     }
 
+    // every iteration-1 pick of this cycle, cancelled or not
+    if (config_.pointer_at_pick)
+        for (int input = 0; input < 32; input++)
+            if (first[input].valid) {
+                move_pointers(first[input], input);
+                moved_outputs |= 1u << first[input].output;
+            }
+
+    // a VC block lasts while the other VC asks and the pointers of the output stay put
+    for (int output = 0; output < 16; output++)
+        if (!((moved_outputs >> output) & 1) && !first_asking[output][1 - vc_block_vc_[output]])
+            vc_block_[output] = false;
+
     // picks of this cycle that will stand
     for (int input = 0; input < 32; input++) {
         Pick &pick = first[input];
         if (!pick.valid || pick.same_entry || pick.head_clash)
             continue;
-        if (!config_.pointer_update_lag)
+        if (!config_.pointer_update_lag && !config_.pointer_at_pick)
             move_pointers(pick, input);
         if (config_.credit_return == CreditReturn::EarlyFinal) {
             credits[input] |= 1u << pick.slot;
@@ -384,4 +523,5 @@ void ColumnScheduler::step(long cycle, bool diagnostics, std::vector<Grant> &gra
 
     first_ = first;
     second_ = second;
+    offer_ready_ = ready_now;
 }

@@ -74,6 +74,7 @@ private:
         bool same_entry = false;
         bool head_clash = false;
         bool credited = false;
+        bool other_asked = false; // iteration 1: the other VC also asked at the output
     };
 
     using Picks = std::array<Pick, 32>;
@@ -87,7 +88,9 @@ private:
 
     void build_requests(long cycle, int iteration, unsigned input_free, unsigned output_free,
                         Requests &requests, AllocationStats &stats, bool count) const;
-    void allocate(const Requests &requests, int iteration, Picks &picks) const;
+    void build_offers(long cycle, int iteration, unsigned input_free, unsigned output_free,
+                      Requests &requests, AllocationStats &stats, bool count) const;
+    void allocate(const Requests &requests, int iteration, unsigned output_free, Picks &picks) const;
     void mark_cancels(Picks &first, const Picks &second) const;
     void take(const Pick &pick, int input, bool update_owner, long cycle, AllocationStats &stats);
     void move_pointers(const Pick &pick, int input);
@@ -103,6 +106,10 @@ private:
     std::array<std::array<long, 2>, 16> owned_since_{};
     std::array<std::array<int, 2>, 16> grant_pointer_{}; // VC 0 only with a VC choice at the input
     std::array<int, 16> vc_pointer_{};
+    std::array<std::array<bool, 2>, 16> offer_ready_{}; // VC 1 body and head could go last cycle
+    mutable std::array<int, 16> first_grant_{}; // grants of this cycle's iteration 1
+    std::array<bool, 16> vc_block_{};
+    std::array<int, 16> vc_block_vc_{};
     std::array<int, 32> accept_pointer_{};
 
     Picks first_;  // iteration 1 of the previous cycle's allocation

@@ -245,6 +245,85 @@ As a bound, the proposed set at a depth of 8 (outside the accepted range) gives 
 75.4% on one VC. No change that we tried within the structure reaches 90% at ``ROW_DEPTH`` 2 to
 4.
 
+VC arbitration at the input
+---------------------------
+
+To bring the scheduler under its size bar we measured rules in which each input chooses its VC
+before it asks (``--vc offered``, the trial of the same name in the record of the scheduler's
+synthesis). For each
+output an input offers one entry, its oldest live entry on VC 1 if that entry could go at the
+start of the cycle before or has just reached the mirror, else its oldest live entry on VC 0. One
+arbiter per output and iteration ranks each requesting input by the grant pointer of the VC that
+it asks on, and a VC block per output bars the VC of the last committed iteration-1 pick while
+the other VC keeps asking. Iteration 2 takes no output at which either VC is down to its last
+credit. ``--pointer-at-pick`` moves the pointers (and sets the VC block) at every iteration-1
+pick, cancelled or not, instead of at the commit, and ``--second-shares-grants`` lets iteration
+2 take only the grants that iteration 1 of the next allocation makes in the same cycle.
+
+The figures are means over seeds 1 to 16 at ``ROW_DEPTH`` 3 and over seeds 1 to 4 at depths 2
+and 4, in percent. One seed alone moves by about half a point. The default rules give the
+figures of ``make model-perf`` for seed 1 (62.2% mixed and 43.8% on one VC at depth 3).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rules (model options)
+     - Mixed, depth 3
+     - Single VC, depth 3
+     - Mixed, depth 2
+     - Mixed, depth 4
+     - Idle latency (cycles)
+   * - Present rules (default)
+     - 61.75
+     - 43.73
+     - 48.80
+     - 69.10
+     - 10
+   * - Present rules, ``--second-same-vc``
+     - 60.68
+     - 43.73
+     - 47.90
+     - 68.20
+     - 10
+   * - Present rules, ``--pointer-at-pick``
+     - 61.89
+     - 43.81
+     - 48.67
+     - 69.80
+     - 10
+   * - ``--vc offered``
+     - 60.96
+     - 43.73
+     - 48.47
+     - 67.22
+     - 10
+   * - ``--vc offered --pointer-at-pick``
+     - 61.29
+     - 43.81
+     - 48.60
+     - 68.53
+     - 10
+   * - ``--vc offered --second-shares-grants``
+     - 59.03
+     - 43.58
+     - 47.58
+     - 64.62
+     - 10
+
+The offered rules lose 0.8 points on the mixed workload at depth 3 and 1.9 at depth 4, and leave
+the single-VC workload as it is. The present rules lose about as much when iteration 2 starts on
+the same VC as iteration 1, so the loss comes from that start: with one offer per input and output
+both iterations see the same entry, and iteration 2 can no longer take the other VC of an output
+from the same input. Moving the pointers at the pick gains a few tenths under both rules. Since
+the size gained was under 10% and throughput must not fall, the rules were not changed.
+
+Two offers that do not look at the output VC were measured on the way and not kept as options.
+A packet in progress first and VC 1 next gave about the same figures (60.8% mixed over seeds 1 to
+8), but it lets a VC 1 entry without credit hold back the VC 0 entry of the same input for the
+same output, and the scheduler's bench refused an RTL of it (run ``credit_edge``). The older of
+the two entries first deadlocked the mixed workload (0%), because a response could then wait
+behind a request.
+
 Not modelled
 ------------
 

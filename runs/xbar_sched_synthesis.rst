@@ -202,6 +202,126 @@ A round-robin arbiter with both prefix ORs side by side, instead of a select in 
 came to 237 cells and 0.271 ns against 170 cells and 0.300 ns, so 64 of them would cost a column
 about 4,300 cells for 30 ps.
 
+Trial: VC arbitration at the input
+----------------------------------
+
+The parts listed under Not reached suggested changing the rules so that each input chooses its
+VC before it asks. We wrote a column on those rules and measured it with the one-column estimate
+above. Each input offers one entry per output, chosen at the end of the cycle before: its oldest
+live entry for the output on VC 1, else the one on VC 0. An output then sees one request bit per
+input whatever the VC, so a column has 512 request bits per iteration, one round-robin arbiter
+per output and iteration (32 in place of 64), and a 16-way grant select per entry in the accept.
+Each output VC keeps its grant pointer, and an input is ranked by the pointer of the VC that it
+asks on. Because both VCs now share one arbiter, a VC block per output bars the VC of the last
+committed iteration-1 pick while the other VC keeps asking. Without it the case of review R16
+starves the requests: the response pointer cycles through inputs 31, 0 and 1 and always leaves a
+response input at or after it, while the request inputs 1 and 2 sit below the request pointer
+once it has passed them.
+
+In the second version iteration 2 also shares the readiness of iteration 1 and takes no output at
+which either VC is down to its last credit, and the offer is kept as three bits per input and
+output (present, VC 1, body) instead of four.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Estimate, one column
+     - Cells
+     - Logic cells (no buffers or ties)
+     - Area (um2)
+     - Worst path (ns)
+   * - ``6e50163``, present rules
+     - 60,431
+     - 55,167
+     - 6,716
+     - 0.889
+   * - Offer at the input, first version
+     - 55,062
+     - 50,070
+     - 6,248
+     - 0.908
+   * - Offer at the input, second version
+     - 58,162
+     - 53,027
+     - 6,452
+     - 0.908
+   * - First version with the ORFS area script
+     - 79,963
+     - 75,251
+     - 8,524
+     - 0.892
+
+The column shrinks by at most 9%. The second version has fewer generic gates than the first
+(53,237 against 57,465) but mapped to about 3,000 more cells, so the speed script of ABC moves the
+count by a few thousand cells either way. The worst
+path of the first version starts at a credit counter and runs through the readiness of the
+output VC (200 ps with its fanout), the requests, the arbiter, the accept and the drop flag of
+the grant register::
+
+    Startpoint: credit[59]$_SDFF_PN0_
+    Endpoint: grant_drop[29]$_SDFF_PN0_
+      71.3   71.3 ^ credit[59]$_SDFF_PN0_/QN (DFFHQNx1_ASAP7_75t_L)
+      ...
+      26.5  195.5 v _067927_/Y (BUFx2_ASAP7_75t_SL)
+      ...
+      24.1  469.7 ^ _068756_/Y (BUFx4f_ASAP7_75t_SL)
+      ...
+      28.2  716.7 v _093879_/Y (AO211x2_ASAP7_75t_SL)
+      ...
+      18.5  908.1 ^ _097428_/Y (OA21x2_ASAP7_75t_SL)
+     908.1   data arrival time
+
+To see where the cells now go we counted generic gates (Yosys ``abc -g``, before mapping) of the
+first version with one part at a time removed. On this column the generic count of the logic is
+about 9% above the mapped count without buffers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - First version of the column
+     - Generic gates
+     - Part
+   * - Whole column (2,784 flops)
+     - 57,465
+     -
+   * - Iteration 2 asks nothing
+     - 42,437
+     - 15,000 for one iteration
+   * - Arbiters replaced by request and mask
+     - 54,467
+     - 3,000 for 32 arbiters
+   * - No tail or drop flag taken from the accept
+     - 53,528
+     - 3,900
+   * - Offer bits by input, output and kind replaced by stand-ins
+     - 46,588
+     - 10,900
+
+Halving the arbiters and the grant select therefore saves little, because what an iteration
+costs lies mostly in logic that every rule needs once per input and output: the request gated by
+the readiness of its output VC, the pointer mask, the grant, the accept and the output side of
+the match. The offers by input, output and kind are needed whenever the readiness differs by VC
+and by head or body. At about 50,000 logic cells a column the scheduler would still be near
+100,000, against 66,000.
+
+The first version offered the entry without looking at its output VC, and the scheduler's bench
+failed on that in run ``credit_edge`` (20 errors)::
+
+    ERROR cycle 7798: rx0 to tx8 on VC 0: not out after 150 cycles, behind a VC 1 entry for the same output
+
+A VC 1 entry without credit hid the VC 0 entry of the same input for the same output. The bench
+refuses that, and rightly, because a downstream that returns response credits only after it has
+seen requests would then never get them. Run ``arbitration`` failed as well, as expected, since
+its reference follows the present rules. An offer that takes its VC 1 entry only if that entry could go at the
+start of the cycle before removes the stall, and it was modelled but not built. In the reference
+model the trial loses throughput on the mixed workload at ``ROW_DEPTH`` 3, 61.0% against 61.8%
+over 16 seeds (see the throughput record, section VC arbitration at the input). The present rules lose the same when iteration 2
+starts on the same VC as iteration 1 (60.7%), so the loss is the other-VC start of iteration 2,
+which one offer per input and output cannot copy.
+
+The trial was not adopted, and the RTL, the plan and the bench keep the present rules. The model
+keeps it as ``--vc offered``.
+
 Not reached
 -----------
 
@@ -209,13 +329,17 @@ The scheduler is still 1.8 times the size bar in logic cells, and its loop is 0.
 0.80 ns aimed for. Under the present allocation rules a column needs 64 arbiters over 32 inputs,
 2,048 request bits and a 32-way grant select for each of its 96 entries in both iterations.
 Mapped for speed these parts alone take about 50,000 cells, against a bar of 33,000 for the
-whole column, so restructuring without a change of rules cannot reach the bar. A smaller
-allocator needs fewer of these parts, for example a single arbiter per output and iteration with
-the VC chosen in front of it (measured before at 145,418 cells and 1.105 ns with the requests
-formed in the same cycle, so the choice would have to come from registered state), or arbiters
-shared between the two iterations. The bench compares every departure with a reference of the
-present rules, so any such change needs that reference changed with it.
+whole column, so restructuring without a change of rules cannot reach the bar. The trial above
+shows that a VC choice at the input does not reach it either: it takes the column to about
+50,000 logic cells, since each iteration costs about 15,000 generic gates whatever the VC rule
+and the offers by input, output and kind another 11,000. The bar needs roughly one iteration's
+worth of logic gone, or the two iterations sharing their request and grant logic, and the
+throughput of the plane must not fall with it. The one such sharing that we modelled, iteration 2
+taking the grants that iteration 1 of the next allocation makes in the same cycle, lost about two
+points of throughput. The bench compares every departure with a reference of the present rules,
+so any change of rules needs that reference changed with it.
 
 Not run: placement and routing of the new netlist, ORFS synthesis of the variants that were
-dropped (their figures are estimates), the equivalence at ``ROW_DEPTH`` 2 and 4, and the Murphi
-and reference models, since no allocation rule changed.
+dropped and of the trial (their figures are estimates), the equivalence at ``ROW_DEPTH`` 2 and
+4, the bench on an RTL of the trial with the offer that looks at readiness, and the Murphi model
+of the trial's rules. The Murphi models were not rerun, since no rule of the design changed.

@@ -314,8 +314,10 @@ The offered rules lose 0.8 points on the mixed workload at depth 3 and 1.9 at de
 the single-VC workload as it is. The present rules lose about as much when iteration 2 starts on
 the same VC as iteration 1, so the loss comes from that start: with one offer per input and output
 both iterations see the same entry, and iteration 2 can no longer take the other VC of an output
-from the same input. Moving the pointers at the pick gains a few tenths under both rules. Since
-the size gained was under 10% and throughput must not fall, the rules were not changed.
+from the same input. Moving the pointers at the pick gains a few tenths under both rules. An RTL
+of the ``--vc offered`` rules passed the scheduler's and the plane's benches except the
+``arbitration`` run, whose reference follows the present rules, but it synthesized larger than
+the present RTL, and throughput must not fall, so the rules were not changed.
 
 Two offers that do not look at the output VC were measured on the way and not kept as options.
 A packet in progress first and VC 1 next gave about the same figures (60.8% mixed over seeds 1 to

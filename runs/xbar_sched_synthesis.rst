@@ -220,7 +220,10 @@ once it has passed them.
 
 In the second version iteration 2 also shares the readiness of iteration 1 and takes no output at
 which either VC is down to its last credit, and the offer is kept as three bits per input and
-output (present, VC 1, body) instead of four.
+output (present, VC 1, body) instead of four. The first two versions offer a packet in progress
+first and VC 1 next without looking at the output VC. The third offers the VC 1 entry only if it
+could go in the cycle before or has just been written, else the VC 0 entry, which needs the
+readiness of the VC 1 output VC looked up for every entry.
 
 .. list-table::
    :header-rows: 1
@@ -245,18 +248,23 @@ output (present, VC 1, body) instead of four.
      - 53,027
      - 6,452
      - 0.908
+   * - Offer at the input, third version
+     - 62,690
+     - 56,672
+     - 6,880
+     - 0.929
    * - First version with the ORFS area script
      - 79,963
      - 75,251
      - 8,524
      - 0.892
 
-The column shrinks by at most 9%. The second version has fewer generic gates than the first
-(53,237 against 57,465) but mapped to about 3,000 more cells, so the speed script of ABC moves the
-count by a few thousand cells either way. The worst
-path of the first version starts at a credit counter and runs through the readiness of the
-output VC (200 ps with its fanout), the requests, the arbiter, the accept and the drop flag of
-the grant register::
+The column shrinks by at most 9%, and the third version, the only one that works, is larger and
+slower than the present rules. The second version has fewer generic gates than the first (53,237
+against 57,465) but mapped to about 3,000 more cells, so the speed script of ABC moves the count
+by a few thousand cells either way. The worst path of the first version starts at a credit counter
+and runs through the readiness of the output VC (200 ps with its fanout), the requests, the
+arbiter, the accept and the drop flag of the grant register::
 
     Startpoint: credit[59]$_SDFF_PN0_
     Endpoint: grant_drop[29]$_SDFF_PN0_
@@ -304,7 +312,7 @@ the match. The offers by input, output and kind are needed whenever the readines
 and by head or body. At about 50,000 logic cells a column the scheduler would still be near
 100,000, against 66,000.
 
-The first version offered the entry without looking at its output VC, and the scheduler's bench
+The second version offered the entry without looking at its output VC, and the scheduler's bench
 failed on that in run ``credit_edge`` (20 errors)::
 
     ERROR cycle 7798: rx0 to tx8 on VC 0: not out after 150 cycles, behind a VC 1 entry for the same output
@@ -312,15 +320,17 @@ failed on that in run ``credit_edge`` (20 errors)::
 A VC 1 entry without credit hid the VC 0 entry of the same input for the same output. The bench
 refuses that, and rightly, because a downstream that returns response credits only after it has
 seen requests would then never get them. Run ``arbitration`` failed as well, as expected, since
-its reference follows the present rules. An offer that takes its VC 1 entry only if that entry could go at the
-start of the cycle before removes the stall, and it was modelled but not built. In the reference
-model the trial loses throughput on the mixed workload at ``ROW_DEPTH`` 3, 61.0% against 61.8%
-over 16 seeds (see the throughput record, section VC arbitration at the input). The present rules lose the same when iteration 2
-starts on the same VC as iteration 1 (60.7%), so the loss is the other-VC start of iteration 2,
-which one offer per input and output cannot copy.
+its reference follows the present rules. The third version removes the stall. It passed 14 of 15
+bench items at the scheduler and at the plane, all but ``arbitration``, with 58.9% in the workload
+run against 59%. In the reference model the trial loses throughput on the mixed workload at
+``ROW_DEPTH`` 3, 61.0% against 61.8% over 16 seeds (see the throughput record, section VC
+arbitration at the input). The present rules lose the same when iteration 2 starts on the same VC
+as iteration 1 (60.7%), so the loss is the other-VC start of iteration 2, which one offer per
+input and output cannot copy.
 
-The trial was not adopted, and the RTL, the plan and the bench keep the present rules. The model
-keeps it as ``--vc offered``.
+The trial was not adopted: in the one form that works it is larger and slower than the present
+rules, and it lowers throughput. The RTL, the plan and the bench keep the present rules, and the
+model keeps the trial as ``--vc offered``.
 
 Not reached
 -----------
@@ -328,18 +338,20 @@ Not reached
 The scheduler is still 1.8 times the size bar in logic cells, and its loop is 0.13 ns above the
 0.80 ns aimed for. Under the present allocation rules a column needs 64 arbiters over 32 inputs,
 2,048 request bits and a 32-way grant select for each of its 96 entries in both iterations.
-Mapped for speed these parts alone take about 50,000 cells, against a bar of 33,000 for the
-whole column, so restructuring without a change of rules cannot reach the bar. The trial above
-shows that a VC choice at the input does not reach it either: it takes the column to about
-50,000 logic cells, since each iteration costs about 15,000 generic gates whatever the VC rule
-and the offers by input, output and kind another 11,000. The bar needs roughly one iteration's
-worth of logic gone, or the two iterations sharing their request and grant logic, and the
-throughput of the plane must not fall with it. The one such sharing that we modelled, iteration 2
-taking the grants that iteration 1 of the next allocation makes in the same cycle, lost about two
-points of throughput. The bench compares every departure with a reference of the present rules,
-so any change of rules needs that reference changed with it.
+Measured each in a wrapper of flops, these parts came to about 50,000 cells, against a bar of
+33,000 for the whole column, so restructuring without a change of rules cannot reach the bar. The
+trial above shows that a VC choice at the input does not reach it either. Inside the column the
+arbiters take far less than the wrapped count suggested (3,000 generic gates for 32), while each
+iteration costs about 15,000 generic gates whatever the VC rule and the offers by input, output
+and kind another 11,000, and the working form of the trial takes a column to 56,672 logic cells
+against 55,167. The bar needs roughly one iteration's worth of logic gone, or the two iterations
+sharing their request and grant logic, and the throughput of the plane must not fall with it. The
+one such sharing that we modelled, iteration 2 taking the grants that iteration 1 of the next
+allocation makes in the same cycle, lost about two points of throughput. The bench compares every
+departure with a reference of the present rules, so any change of rules needs that reference
+changed with it.
 
 Not run: placement and routing of the new netlist, ORFS synthesis of the variants that were
-dropped and of the trial (their figures are estimates), the equivalence at ``ROW_DEPTH`` 2 and
-4, the bench on an RTL of the trial with the offer that looks at readiness, and the Murphi model
-of the trial's rules. The Murphi models were not rerun, since no rule of the design changed.
+dropped and of the trial (their figures are estimates), the equivalence at ``ROW_DEPTH`` 2 and 4,
+the tile's bench and the mutants on the trial, and the Murphi model of the trial's rules. The
+Murphi models were not rerun, since no rule of the design changed.

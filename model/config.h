@@ -19,6 +19,17 @@ enum class VcChoice {
     Oldest,        // the input asks for its older entry, one grant pointer per output
 };
 
+// Form of iteration 2
+enum class SecondIteration {
+    Full,         // its own request, grant and accept over every request
+    Single,       // each free input asks once, for its first requested output from its accept
+                  // pointer + 8; one arbiter per output grants, and the grant is the accept
+    SingleOldest, // as Single, with the input's oldest requesting entry
+    None,         // no iteration 2, for a bound
+    SharesGrants, // takes the grants that iteration 1 of the next allocation makes in the same
+                  // cycle where both ports are still free, and accepts among them
+};
+
 // Depths above 4 only serve to find where the window stops limiting
 constexpr int max_depth = 8;
 
@@ -32,7 +43,8 @@ struct Config {
     bool second_iteration_sees_new = true;
     bool pointer_update_lag = true;
     bool pointer_at_pick = false; // pointers move at every iteration-1 pick, cancelled or not
-    bool second_shares_grants = false; // with offers, iteration 2 takes the grants of iteration 1
+    SecondIteration second_iteration = SecondIteration::Full;
+    bool first_single = false; // iteration 1 also takes one request per input
     bool second_pointer_offset = true; // iteration 2 starts half way round from the pointers
     bool slot_reservation = true;
     bool keep_open_slot = true; // an open packet that has left the row buffer keeps a free slot

@@ -135,7 +135,8 @@ void usage()
                  "                  [--owner-input] [--same-pointers] [--second-skips-new]\n"
                  "                  [--continuing-first] [--pointer-now] [--pointer-at-pick]\n"
                  "                  [--vc output|response|oldest|offered] [--second-shares-grants]\n"
-                 "                  [--second-same-vc]\n"
+                 "                  [--second-same-vc] [--second full|single|single-oldest|shares-grants|none]\n"
+                 "                  [--first-single]\n"
                  "                  [--no-reservation] [--no-open-slot] [--long-packet N] [--egress-delay N]\n"
                  "                  [--downstream-credits N] [--warmup N] [--measure N] [--seed N]\n"
                  "                  [--diagnostics]\n");
@@ -211,7 +212,24 @@ int main(int argc, char **argv)
         else if (option == "--pointer-at-pick")
             config.pointer_at_pick = true;
         else if (option == "--second-shares-grants")
-            config.second_shares_grants = true;
+            config.second_iteration = SecondIteration::SharesGrants;
+        else if (option == "--first-single")
+            config.first_single = true;
+        else if (option == "--second") {
+            std::string mode = value();
+            if (mode == "full")
+                config.second_iteration = SecondIteration::Full;
+            else if (mode == "single")
+                config.second_iteration = SecondIteration::Single;
+            else if (mode == "single-oldest")
+                config.second_iteration = SecondIteration::SingleOldest;
+            else if (mode == "none")
+                config.second_iteration = SecondIteration::None;
+            else if (mode == "shares-grants")
+                config.second_iteration = SecondIteration::SharesGrants;
+            else
+                usage();
+        }
         else if (option == "--same-pointers")
             config.second_pointer_offset = false;
         else if (option == "--clash-all-heads")
@@ -248,6 +266,10 @@ int main(int argc, char **argv)
             usage();
     }
     if (config.row_depth < 2 || config.row_depth > max_depth)
+        usage();
+    bool single = config.first_single || config.second_iteration == SecondIteration::Single ||
+                  config.second_iteration == SecondIteration::SingleOldest;
+    if (single && config.vc_choice != VcChoice::OutputPointer)
         usage();
 
     try {

@@ -203,6 +203,14 @@ void ColumnScheduler::allocate(const Requests &requests, int iteration, unsigned
         pick = Pick();
     if (iteration == 1)
         first_grant_.fill(-1);
+    bool single = config_.second_iteration == SecondIteration::Single ||
+                  config_.second_iteration == SecondIteration::SingleOldest;
+    if (iteration == 2 && config_.second_iteration == SecondIteration::None)
+        return;
+    if (iteration == 2 && single) {
+        allocate_single(requests, picks);
+        return;
+    }
 
     int grant_offset = 0;
     int accept_offset = 0;
@@ -211,11 +219,37 @@ void ColumnScheduler::allocate(const Requests &requests, int iteration, unsigned
         accept_offset = 8;
     }
 
+    // With one request per input, each input first keeps only the output that comes first
+    // from its accept pointer, on the VC that the output's VC pointer names if it asks on both
+    Requests single_requests;
+    const Requests *asked = &requests;
+    if (iteration == 1 && config_.first_single) {
+        single_requests = requests;
+        for (auto &output : single_requests.inputs)
+            output.fill(0);
+        for (int input = 0; input < 32; input++) {
+            unsigned bit = 1u << input;
+            unsigned outputs = 0;
+            for (int output = 0; output < 16; output++)
+                if (((requests.inputs[output][0] | requests.inputs[output][1]) & bit) &&
+                    ((output_free >> output) & 1))
+                    outputs |= 1u << output;
+            if (!outputs)
+                continue;
+            int output = first_from(outputs, accept_pointer_[input] & 15, 16);
+            int vc = vc_pointer_[output];
+            if (!((requests.inputs[output][vc] >> input) & 1))
+                vc = 1 - vc;
+            single_requests.inputs[output][vc] |= bit;
+        }
+        asked = &single_requests;
+    }
+
     // grant: each output chooses a VC and picks an input round-robin
     std::array<unsigned, 32> granted_outputs{};
     std::array<int, 16> granted_vc{};
     for (int output = 0; output < 16; output++) {
-        const auto &asking = requests.inputs[output];
+        const auto &asking = asked->inputs[output];
         if (!asking[0] && !asking[1])
             continue;
         if (!((output_free >> output) & 1))
@@ -228,7 +262,7 @@ void ColumnScheduler::allocate(const Requests &requests, int iteration, unsigned
             int input = lowest_one(masked ? masked : asking[0] | asking[1]);
             if (iteration == 1)
                 first_grant_[output] = input;
-            if (iteration == 2 && config_.second_shares_grants) {
+            if (iteration == 2 && config_.second_iteration == SecondIteration::SharesGrants) {
                 // iteration 2 takes the grant of iteration 1 where that input is still free
                 input = first_grant_[output];
                 if (input < 0 || !(((asking[0] | asking[1]) >> input) & 1))
@@ -260,6 +294,17 @@ void ColumnScheduler::allocate(const Requests &requests, int iteration, unsigned
         int input = first_from(inputs, (pointer + grant_offset) & 31, 32);
         if (config_.vc_choice != VcChoice::OutputPointer)
             vc = (asking[1] >> input) & 1;
+        if (iteration == 1) {
+            first_grant_[output] = input;
+            first_grant_vc_[output] = vc;
+        }
+        if (iteration == 2 && config_.second_iteration == SecondIteration::SharesGrants) {
+            // the grant of iteration 1, where its input and output VC can still take it
+            input = first_grant_[output];
+            vc = first_grant_vc_[output];
+            if (input < 0 || !((asking[vc] >> input) & 1))
+                continue;
+        }
         granted_outputs[input] |= 1u << output;
         granted_vc[output] = vc;
     }
@@ -280,17 +325,77 @@ void ColumnScheduler::allocate(const Requests &requests, int iteration, unsigned
                 outputs = continuing;
         }
         int output = first_from(outputs, (accept_pointer_[input] + accept_offset) & 15, 16);
-        int slot = requests.slot[input][output][granted_vc[output]];
-        const Entry &entry = entry_[input][slot];
-        Pick &pick = picks[input];
-        pick.valid = true;
-        pick.slot = slot;
-        pick.output = output;
-        pick.vc = entry.vc;
-        pick.head = entry.head;
-        pick.tail = entry.tail;
-        pick.flit = entry.flit;
-        pick.other_asked = requests.inputs[output][1 - entry.vc] != 0;
+        set_pick(requests, input, output, granted_vc[output], picks[input]);
+    }
+}
+
+void ColumnScheduler::set_pick(const Requests &requests, int input, int output, int vc,
+                               Pick &pick) const
+{
+    int slot = requests.slot[input][output][vc];
+    const Entry &entry = entry_[input][slot];
+    pick.valid = true;
+    pick.slot = slot;
+    pick.output = output;
+    pick.vc = entry.vc;
+    pick.head = entry.head;
+    pick.tail = entry.tail;
+    pick.flit = entry.flit;
+    pick.other_asked = requests.inputs[output][1 - entry.vc] != 0;
+}
+
+// Iteration 2 with one request per input. Every free input asks for one output VC, each
+// output grants one input round-robin, and an input never holds two grants, so its accept
+// is the grant.
+void ColumnScheduler::allocate_single(const Requests &requests, Picks &picks) const
+{
+    bool by_age = config_.second_iteration == SecondIteration::SingleOldest;
+    std::array<int, 16> preferred_vc;
+    for (int output = 0; output < 16; output++)
+        preferred_vc[output] = config_.second_other_vc ? 1 - vc_pointer_[output] : vc_pointer_[output];
+
+    // request: one output VC per input
+    std::array<unsigned, 16> asking{};
+    std::array<int, 32> asked_vc{};
+    for (int input = 0; input < 32; input++) {
+        unsigned bit = 1u << input;
+        int chosen = -1;
+        if (by_age) {
+            long age = 0;
+            for (int output = 0; output < 16; output++)
+                for (int vc = 0; vc < 2; vc++) {
+                    int slot = requests.slot[input][output][vc];
+                    if (!((requests.inputs[output][vc] >> input) & 1) ||
+                        (chosen >= 0 && entry_[input][slot].age >= age))
+                        continue;
+                    chosen = output;
+                    asked_vc[input] = vc;
+                    age = entry_[input][slot].age;
+                }
+        } else {
+            unsigned outputs = 0;
+            for (int output = 0; output < 16; output++)
+                if ((requests.inputs[output][0] | requests.inputs[output][1]) & bit)
+                    outputs |= 1u << output;
+            if (outputs) {
+                chosen = first_from(outputs, (accept_pointer_[input] + 8) & 15, 16);
+                int vc = preferred_vc[chosen];
+                asked_vc[input] = ((requests.inputs[chosen][vc] >> input) & 1) ? vc : 1 - vc;
+            }
+        }
+        if (chosen >= 0)
+            asking[chosen] |= bit;
+    }
+
+    // grant, which is also the accept
+    for (int output = 0; output < 16; output++) {
+        if (!asking[output])
+            continue;
+        int pointer = grant_pointer_[output][preferred_vc[output]];
+        if (config_.second_pointer_offset)
+            pointer += 16;
+        int input = first_from(asking[output], pointer & 31, 32);
+        set_pick(requests, input, output, asked_vc[input], picks[input]);
     }
 }
 

@@ -91,6 +91,8 @@ private:
     void build_offers(long cycle, int iteration, unsigned input_free, unsigned output_free,
                       Requests &requests, AllocationStats &stats, bool count) const;
     void allocate(const Requests &requests, int iteration, unsigned output_free, Picks &picks) const;
+    void allocate_single(const Requests &requests, Picks &picks) const;
+    void set_pick(const Requests &requests, int input, int output, int vc, Pick &pick) const;
     void mark_cancels(Picks &first, const Picks &second) const;
     void take(const Pick &pick, int input, bool update_owner, long cycle, AllocationStats &stats);
     void move_pointers(const Pick &pick, int input);
@@ -108,6 +110,7 @@ private:
     std::array<int, 16> vc_pointer_{};
     std::array<std::array<bool, 2>, 16> offer_ready_{}; // VC 1 body and head could go last cycle
     mutable std::array<int, 16> first_grant_{}; // grants of this cycle's iteration 1
+    mutable std::array<int, 16> first_grant_vc_{};
     std::array<bool, 16> vc_block_{};
     std::array<int, 16> vc_block_vc_{};
     std::array<int, 32> accept_pointer_{};

@@ -26,6 +26,8 @@ enum class SecondIteration {
                   // pointer + 8; one arbiter per output grants, and the grant is the accept
     SingleOldest, // as Single, with the input's oldest requesting entry
     None,         // no iteration 2, for a bound
+    Promotes,     // takes the picks of iteration 1 of the next allocation, made in the same cycle,
+                  // whose ports are still free, and they leave that allocation
     SharesGrants, // takes the grants that iteration 1 of the next allocation makes in the same
                   // cycle where both ports are still free, and accepts among them
 };

@@ -135,7 +135,7 @@ void usage()
                  "                  [--owner-input] [--same-pointers] [--second-skips-new]\n"
                  "                  [--continuing-first] [--pointer-now] [--pointer-at-pick]\n"
                  "                  [--vc output|response|oldest|offered] [--second-shares-grants]\n"
-                 "                  [--second-same-vc] [--second full|single|single-oldest|shares-grants|none]\n"
+                 "                  [--second-same-vc] [--second full|single|single-oldest|shares-grants|promotes|none]\n"
                  "                  [--first-single]\n"
                  "                  [--no-reservation] [--no-open-slot] [--long-packet N] [--egress-delay N]\n"
                  "                  [--downstream-credits N] [--warmup N] [--measure N] [--seed N]\n"
@@ -223,6 +223,8 @@ int main(int argc, char **argv)
                 config.second_iteration = SecondIteration::Single;
             else if (mode == "single-oldest")
                 config.second_iteration = SecondIteration::SingleOldest;
+            else if (mode == "promotes")
+                config.second_iteration = SecondIteration::Promotes;
             else if (mode == "none")
                 config.second_iteration = SecondIteration::None;
             else if (mode == "shares-grants")

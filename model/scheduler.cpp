@@ -205,7 +205,8 @@ void ColumnScheduler::allocate(const Requests &requests, int iteration, unsigned
         first_grant_.fill(-1);
     bool single = config_.second_iteration == SecondIteration::Single ||
                   config_.second_iteration == SecondIteration::SingleOldest;
-    if (iteration == 2 && config_.second_iteration == SecondIteration::None)
+    if (iteration == 2 && (config_.second_iteration == SecondIteration::None ||
+                           config_.second_iteration == SecondIteration::Promotes))
         return;
     if (iteration == 2 && single) {
         allocate_single(requests, picks);
@@ -549,6 +550,18 @@ void ColumnScheduler::step(long cycle, bool diagnostics, std::vector<Grant> &gra
     Picks second;
     allocate(requests, 2, 0xffff & ~output_taken, second);
 
+    // A promoted pick commits at once in the earlier crossbar cycle. Both allocations hold
+    // one matching between them, so nothing is cancelled.
+    bool promotes = config_.second_iteration == SecondIteration::Promotes;
+    if (promotes)
+        for (int input = 0; input < 32; input++) {
+            Pick &pick = first[input];
+            if (pick.valid && !((input_taken >> input) & 1) && !((output_taken >> pick.output) & 1)) {
+                second[input] = pick;
+                pick = Pick();
+            }
+        }
+
     // picks of this cycle take their entries, credits and owners
     mark_cancels(first, second);
     for (int input = 0; input < 32; input++)
@@ -574,8 +587,14 @@ void ColumnScheduler::step(long cycle, bool diagnostics, std::vector<Grant> &gra
         }
     }
 
-    // commit of last cycle's allocation
+    // commit of last cycle's allocation. Promoted picks committed in their own cycle, and
+    // their pointers move now, as an iteration-1 pick's would at its commit.
     unsigned moved_outputs = 0;
+    for (int input = 0; input < 32; input++)
+        if (promoted_[input].valid) {
+            move_pointers(promoted_[input], input);
+            moved_outputs |= 1u << promoted_[input].output;
+        }
     for (int input = 0; input < 32; input++) {
         const Pick &pick = first_[input];
         if (!pick.valid || pick.same_entry || pick.head_clash)
@@ -628,5 +647,7 @@ void ColumnScheduler::step(long cycle, bool diagnostics, std::vector<Grant> &gra
 
     first_ = first;
     second_ = second;
+    if (promotes)
+        promoted_ = second;
     offer_ready_ = ready_now;
 }

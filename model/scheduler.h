@@ -117,4 +117,5 @@ private:
 
     Picks first_;  // iteration 1 of the previous cycle's allocation
     Picks second_; // iteration 2 made in the previous cycle
+    Picks promoted_; // promoted picks of the previous cycle, whose pointers move now
 };

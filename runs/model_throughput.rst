@@ -326,6 +326,135 @@ same output, and the scheduler's bench refused an RTL of it (run ``credit_edge``
 the two entries first deadlocked the mixed workload (0%), because a response could then wait
 behind a request.
 
+A smaller second iteration
+--------------------------
+
+The scheduler is still well above its size bar, so we also measured forms of iteration 2 that
+need less logic, and one form of iteration 1 (the record of the scheduler's synthesis gives their
+sizes, section Third attempt). All of them keep the present VC arbitration, with a grant pointer
+per output VC and a VC pointer per output.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Option
+     - Rule
+   * - ``--second single``
+     - Every input that iteration 1 left unmatched asks for one output VC, the first output at or
+       after its accept pointer + 8 that it requests and that can take it, on the VC that
+       iteration 2 prefers there if it asks on both. One arbiter per output grants from the grant
+       pointer + 16 of that VC, and an input that asked once accepts its grant.
+   * - ``--second single-oldest``
+     - As ``single``, but the input asks for its oldest requesting entry.
+   * - ``--second shares-grants``
+     - Iteration 2 takes the grant that iteration 1 of the next allocation makes at an output in
+       the same cycle, where the input and the output VC are still free for it, and accepts among
+       those grants as now.
+   * - ``--second promotes``
+     - Iteration 2 takes the picks of iteration 1 of the next allocation, made in the same cycle,
+       whose input and output are still free. They commit at once and leave that allocation.
+   * - ``--second none``
+     - No iteration 2, as a bound.
+   * - ``--first-single``
+     - Iteration 1 also takes one request per input, the first output at or after its accept
+       pointer, on the VC that the output's VC pointer names if it asks on both.
+
+The figures are means over seeds 1 to 16, in percent, with the idle latency at depths 3 and 2.
+``--block-other-heads`` is the change to the output block described under Idle latency at
+depth 4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rules (model options)
+     - Mixed, depth 3
+     - Single VC, depth 3
+     - Mixed, depth 2
+     - Single VC, depth 2
+     - Idle latency (cycles)
+   * - Present rules (default)
+     - 61.75
+     - 43.73
+     - 48.94
+     - 27.67
+     - 10, 12
+   * - ``--block-other-heads``
+     - 61.83
+     - 43.83
+     - 48.96
+     - 27.67
+     - 9, 12
+   * - ``--second single``
+     - 61.16
+     - 43.77
+     - 48.27
+     - 27.67
+     - 10, 12
+   * - ``--second single --block-other-heads``
+     - 61.58
+     - 43.77
+     - 48.72
+     - 27.67
+     - 9, 12
+   * - ``--second single-oldest``
+     - 61.32
+     - 43.74
+     - 48.26
+     - 27.67
+     - 10, 12
+   * - ``--second shares-grants``
+     - 59.58
+     - 43.58
+     - 47.54
+     - 27.60
+     - 10, 12
+   * - ``--first-single``
+     - 61.68
+     - 43.74
+     - 48.77
+     - 27.67
+     - 10, 12
+   * - ``--first-single --second single``
+     - 61.05
+     - 43.80
+     - 48.41
+     - 27.67
+     - 10, 12
+   * - ``--second promotes``
+     - 64.58
+     - 50.98
+     - 53.86
+     - 30.66
+     - 9, 12
+   * - ``--second none``
+     - 58.37
+     - 42.11
+     - 44.79
+     - 23.96
+     - 11, 15
+
+Iteration 2 is worth 3.4 points on the mixed workload at depth 3. With one request per input it
+keeps 2.8 of them, and with ``--block-other-heads`` on both sides it is within 0.3 points of the
+present rules. It does not matter much which entry the input offers. Sharing the grants of
+iteration 1 loses 2.2 points, because iteration 2 then mostly picks what iteration 1 of the next
+allocation also picks, and rule 1 cancels that pick. At depth 2 every form stays at least 8
+points below the present rules at depth 3 on the mixed workload, and 13 points on one VC. Even the
+3-cycle slot loop does not bring it back there (``--second single --credit early`` gives 54.3 and
+30.7, ``--second single --proposed`` 55.4 and 30.8).
+
+Promotion turns into one iteration per cycle. At reset no port is matched, so every pick of
+iteration 1 is promoted into the allocation before it, which leaves the next allocation with no
+iteration-1 pick either. The diagnostics at depth 3 show 10.62 matches per column and cycle, all of
+them promoted, and no cancels. The gain over the present rules comes from the slot loop. A pick
+commits and returns its slot in the cycle in which it is made, as ``--credit early`` does, and
+with no cancel to undo it, since the two allocations of a cycle hold one matching between them. Its
+slot credit is then as safe as an iteration-2 credit today: it leaves with a committed grant, and
+the model's check that no entry is overwritten before it is read holds in every run. The same
+loop under the present rules (``--credit early``) would send the credit of an iteration-1 pick
+before the cycle in which the grant enable can still withdraw that pick, which is the case of
+review R17, so it is not safe as the plan stands. Promotion meets the wording of a second iteration
+on unmatched ports only in form, because no allocation has iteration-1 picks left in steady state.
+
 Not modelled
 ------------
 

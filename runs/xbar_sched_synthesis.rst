@@ -355,3 +355,310 @@ Not run: placement and routing of the new netlist, ORFS synthesis of the variant
 dropped and of the trial (their figures are estimates), the equivalence at ``ROW_DEPTH`` 2 and 4,
 the tile's bench and the mutants on the trial, and the Murphi model of the trial's rules. The
 Murphi models were not rerun, since no rule of the design changed.
+
+Third attempt: a smaller second iteration
+-----------------------------------------
+
+The bar needs about one iteration's worth of logic gone, or the two iterations sharing their
+logic, so we rewrote iteration 2 in the ways listed below and measured each column with the
+one-column estimate above, at ``ROW_DEPTH`` 3 and 2. The throughput figures come from the
+reference model, as means over seeds 1 to 16 (throughput record, section A smaller second
+iteration). For the bench we copied the tree with the candidate column in it and ran ``signoff
+run signoff/xbar_sched.toml --only design,bench`` at the scheduler.
+
+The bar first has to be put on the scale of the estimate. The ORFS netlist of ``6e50163`` has
+116,236 logic cells against twice 55,167 at the estimate, so ORFS and the scheduler's own logic
+outside the columns add about 5%. A scheduler of 66,000 logic cells is therefore about 31,300 per
+column at the estimate, a little below the plain half of 33,000.
+
+A bound
+~~~~~~~
+
+With the requests of iteration 2 tied to zero, synthesis removes iteration 2 from the present
+column. What is left is iteration 1 with the mirror, the output VC state, the cancels and the
+pointers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Estimate, one column
+     - ``ROW_DEPTH``
+     - Cells
+     - Logic cells (no buffers or ties)
+     - Area (um2)
+     - Worst path (ns)
+   * - Present rules, ``6e50163``
+     - 3
+     - 60,431
+     - 55,167
+     - 6,716
+     - 0.889
+   * - Present rules
+     - 2
+     - 54,575
+     - 49,564
+     - 5,981
+     - 0.820
+   * - No iteration 2
+     - 3
+     - 43,062
+     - 39,325
+     - 4,858
+     - 0.822
+   * - No iteration 2
+     - 2
+     - 32,031
+     - 29,079
+     - 3,613
+     - 0.793
+
+A full iteration 2 costs about 15,800 logic cells at depth 3, but iteration 1 alone is already
+8,000 cells (26%) above the bar there. At depth 3 no form of iteration 2 can bring the column
+under the bar while iteration 1 stays as it is.
+
+Candidate 1: one request per input in iteration 2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Iteration 1 is unchanged. In the next cycle, every input that iteration 1 left unmatched asks for
+one output VC. It takes the first output at or after its accept pointer + 8 among those that it
+requests, that iteration 1 left unmatched and whose output VC is ready for iteration 2 (two
+credits). Where it asks on both VCs it takes the one that iteration 2 prefers at that output.
+The choice uses only registered state: the pick registers of iteration 1, the mirror and the
+readiness rebuilt at the start of the cycle. One round-robin arbiter per output grants from the
+grant pointer + 16 of that VC. An input that asked once holds at most one grant, so its accept
+takes it. Oldest entries, cancels, credits, owners, drain flags and ``alloc_grant_en`` are as
+today (model option ``--second single``).
+
+This keeps the wording of the requirements. Iteration 1 is still a separable request, grant and
+accept, iteration 2 still runs the next cycle on the ports left unmatched, with a request per
+input, a grant per output and an accept, and the pointers move only on committed iteration-1
+accepts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``ROW_DEPTH``
+     - Cells
+     - Logic cells
+     - Area (um2)
+     - Worst path (ns)
+     - Mixed (%)
+     - Single VC (%)
+   * - 3
+     - 57,867
+     - 52,840
+     - 6,382
+     - 0.964
+     - 61.16
+     - 43.77
+   * - 3, ``--block-other-heads``
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 61.58
+     - 43.77
+   * - 2
+     - 48,611
+     - 44,437
+     - 5,342
+     - 0.965
+     - 48.27
+     - 27.67
+
+The column is 2,300 cells smaller than today's and its loop is 75 ps longer. Choosing the output
+at the input is a second arbiter in series in front of the output's arbiter, and finding the chosen
+entry again costs about what the accept did. In generic gates the column has 57,611 against
+58,180. A first version that took the drop flag of an input from the output's grant instead of
+its own choice reached 1.035 ns. Every guarantee of the present rules is kept, since only the
+choice among the requests of iteration 2 changes. The bench passed 14 of 15 items. Run
+``arbitration`` failed with 2 errors, both at accepts of iteration 2, as its reference allocator
+follows the present iteration 2.
+
+Candidate 2: iteration 2 takes the grants of iteration 1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The present RTL already forms the requests of iteration 2 from those of iteration 1 with one gate
+for the unmatched input, so there was no request logic left to share. The candidate shares the
+grant side instead. At each output that iteration 1 of allocation a left unmatched, iteration 2 of
+a takes the grant that iteration 1 of a+1 makes there in the same cycle, if its input was left
+unmatched too and its output VC is ready for iteration 2, and accepts among these grants from the
+accept pointer + 8. It has no arbiters, pointer masks or VC choice of its own (model option
+``--second shares-grants``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``ROW_DEPTH``
+     - Cells
+     - Logic cells
+     - Area (um2)
+     - Worst path (ns)
+     - Mixed (%)
+     - Single VC (%)
+   * - 3
+     - 53,298
+     - 48,315
+     - 6,006
+     - 0.884
+     - 59.58
+     - 43.58
+   * - 2
+     - 43,495
+     - 39,285
+     - 4,786
+     - 0.836
+     - 47.54
+     - 27.60
+
+It saves 6,900 cells (12%) and loses 2.2 points, because iteration 2 then mostly picks what
+iteration 1 of the next allocation picks too, and rule 1 cancels that pick. It keeps the
+guarantees of the present rules. The bench passed 13 of 15 items. Besides ``arbitration`` (14
+errors), run ``alloc_races`` failed with 4 errors of the kind::
+
+    ERROR cycle 77: rx12 to tx9 on VC 0: head for iteration 2 took 21 cycles, expected 8
+
+That case places two heads on either side of the grant pointer so that iteration 2, starting
+half way round, takes the far one at once. Here iteration 2 can take only the near one that
+iteration 1 grants, so the far head waits for the other packet. The case assumes the present
+rules. The run stops at its errors, so the 896 race cases that follow it were not run.
+
+Depth 2
+~~~~~~~
+
+Both tables above give depth 2 as well. Depth 2 takes 5,600 to 9,000 logic cells off a column,
+but it costs about 13 points or more on the mixed workload under each of these rule sets. The only rule that we found
+safe to add is ``--block-other-heads`` (Murphi passes with it, and it changes only when iteration 1
+skips an output), and it moves the figures by a few tenths. The 3-cycle slot loop of ``--credit
+early`` would add 5 to 6 points, but it sends the slot of an iteration-1 pick before the cycle in
+which the grant enable may still withdraw that pick, which is the case of review R17. It would
+also need the cancels settled in the pick cycle, at the end of the loop.
+
+Two forms beyond the list
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Because the bound above leaves iteration 1 too large on its own, we also measured two changes to
+it. With one request per input in both iterations (model ``--first-single --second single``), the
+accept of iteration 1 has nothing left to choose, and the column grew to 61,891 cells (56,580
+logic, 6,743 um2, 1.107 ns) for 61.05% and 43.80%. The bench passed 14 of 15 items, all but
+``arbitration``.
+
+In the second form, iteration 2 of allocation a takes the picks of iteration 1 of a+1 whose input
+and output a left unmatched, and those picks commit at once (model ``--second promotes``). From
+reset on, every pick finds its ports free, so this is one iteration per cycle, committed in its
+own cycle like an iteration-2 pick today. No cancel can arise, since the two allocations of a cycle
+hold one matching between them, and a slot returns in the cycle of its pick. For the estimate,
+iteration 1's picks were routed into the commit path of iteration 2, and the pointers move on the
+registered picks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``ROW_DEPTH``
+     - Cells
+     - Logic cells
+     - Area (um2)
+     - Worst path (ns)
+     - Mixed (%)
+     - Single VC (%)
+   * - 3
+     - 39,460
+     - 36,064
+     - 4,594
+     - 0.856
+     - 64.58
+     - 50.98
+   * - 2
+     - 34,023
+     - 30,754
+     - 3,860
+     - 0.794
+     - 53.86
+     - 30.66
+
+It is the smallest of the candidates at each depth and the only one under the bar, at depth 2. It also gives
+more throughput than the present rules at depth 3, and an idle latency of 9 cycles. The bench
+passed 13 of 15 items, with ``workload`` at 62.9% and ``single_vc`` at 48.3% against 59% and 42%
+for the present RTL over the bench's short window. ``alloc_races`` failed on the same case as
+candidate 2 (20 cycles against 8), so its race cases were not run either, and ``arbitration``
+failed with 62 errors. The grant enable gates these commits as it gates those of iteration 2 now, so the
+stepping-B sequence of review R17 still holds, with the picks of W-1 committed before the write.
+But there is no second iteration on unmatched ports except in form, so it does not meet the
+requirements as written.
+
+Generic gates of the one-iteration column at depth 3 show where the rest goes. Each figure is the
+drop when one part alone is replaced by a stand-in (request or pick bits taken from ports), so the
+drops overlap and do not add up.
+
+.. list-table::
+   :header-rows: 1
+
+   * - One-iteration column, depth 3
+     - Generic gates
+     - Part
+   * - Whole column (2,272 flops)
+     - 37,274
+     -
+   * - Requests (1,024 bits) from a stand-in
+     - 28,682
+     - 8,600
+   * - Arbiters replaced by request and mask
+     - 34,406
+     - 2,900
+   * - Accept picks from a stand-in
+     - 22,828
+     - 14,400
+
+Most of an iteration is the two crossbars between the 96 mirror entries and the 32 output VCs,
+one that forms the requests and one that carries the grants back to the entries. They scale with
+``ROW_DEPTH`` and are needed by every rule that asks per entry, which is what window scheduling
+requires.
+
+Recommendation
+~~~~~~~~~~~~~~
+
+No rule set that we measured reaches 33,000 logic cells a column (31,300 at the estimate) with
+throughput no lower than today's. The candidates miss the bar at the estimate by:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rules
+     - ``ROW_DEPTH``
+     - Logic cells over 31,300
+     - Mixed against today's 61.75%
+   * - Candidate 1, one request per input in iteration 2
+     - 3
+     - 21,540 (69%)
+     - -0.6 (-0.2 with ``--block-other-heads``)
+   * - Candidate 1
+     - 2
+     - 13,137 (42%)
+     - -13.5
+   * - Candidate 2, iteration 2 takes the grants of iteration 1
+     - 3
+     - 17,015 (54%)
+     - -2.2
+   * - Candidate 2
+     - 2
+     - 7,985 (26%)
+     - -14.2
+   * - One iteration, committed in its own cycle
+     - 3
+     - 4,764 (15%)
+     - +2.8
+   * - One iteration, committed in its own cycle
+     - 2
+     - under by 546
+     - -7.9
+
+Of the rules that keep a second iteration, candidate 1 loses the least throughput and candidate 2
+the most cells, and neither comes near the bar. The one rule set under the bar drops the second
+iteration and depth 3. It needs the requirement of a second iteration changed, and it gives up 8
+points of throughput. At depth 3 the same single iteration would need about 4,800 more cells taken out, and
+the breakdown above shows no part of that size outside the two crossbars. The RTL, the plan and
+the bench therefore keep the present rules. The model keeps the candidates as options.
+
+Not run: ORFS synthesis of any candidate (every figure above is an estimate), the benches of the
+plane and the tile, mutants and equivalence on the candidates, and the Murphi models of the new
+rules. The RTL of each candidate was written only for these estimates and is not in the tree.

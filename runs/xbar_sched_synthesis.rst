@@ -526,13 +526,13 @@ rules. The run stops at its errors, so the 896 race cases that follow it were no
 Depth 2
 ~~~~~~~
 
-Both tables above give depth 2 as well. Depth 2 takes 5,600 to 9,000 logic cells off a column,
-but it costs about 13 points or more on the mixed workload under each of these rule sets. The only rule that we found
-safe to add is ``--block-other-heads`` (Murphi passes with it, and it changes only when iteration 1
-skips an output), and it moves the figures by a few tenths. The 3-cycle slot loop of ``--credit
-early`` would add 5 to 6 points, but it sends the slot of an iteration-1 pick before the cycle in
-which the grant enable may still withdraw that pick, which is the case of review R17. It would
-also need the cancels settled in the pick cycle, at the end of the loop.
+Both tables above give depth 2 as well. Depth 2 takes 5,600 to 9,000 logic cells off a column, but
+it costs about 13 points or more on the mixed workload under each of these rule sets. The only rule
+that we found safe to add is ``--block-other-heads`` (Murphi passes with it, and it changes only
+when iteration 1 skips an output), and it moves the figures by a few tenths. The 3-cycle slot loop
+of ``--credit early`` would add 5 to 6 points, but it sends the slot of an iteration-1 pick before
+the cycle in which the grant enable may still withdraw that pick, which is the case of review R17.
+It would also need the cancels settled in the pick cycle, at the end of the loop.
 
 Two forms beyond the list
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -576,14 +576,14 @@ registered picks.
      - 53.86
      - 30.66
 
-It is the smallest of the candidates at each depth and the only one under the bar, at depth 2. It also gives
-more throughput than the present rules at depth 3, and an idle latency of 9 cycles. The bench
-passed 13 of 15 items, with ``workload`` at 62.9% and ``single_vc`` at 48.3% against 59% and 42%
-for the present RTL over the bench's short window. ``alloc_races`` failed on the same case as
+It is the smallest of the candidates at each depth and the only one under the bar, at depth 2. It
+also gives more throughput than the present rules at depth 3, and an idle latency of 9 cycles. The
+bench passed 13 of 15 items, with ``workload`` at 62.9% and ``single_vc`` at 48.3% against 59% and
+42% for the present RTL over the bench's short window. ``alloc_races`` failed on the same case as
 candidate 2 (20 cycles against 8), so its race cases were not run either, and ``arbitration``
-failed with 62 errors. The grant enable gates these commits as it gates those of iteration 2 now, so the
-stepping-B sequence of review R17 still holds, with the picks of W-1 committed before the write.
-But there is no second iteration on unmatched ports except in form, so it does not meet the
+failed with 62 errors. The grant enable gates these commits as it gates those of iteration 2 now,
+so the stepping-B sequence of review R17 still holds, with the picks of W-1 committed before the
+write. But there is no second iteration on unmatched ports except in form, so it does not meet the
 requirements as written.
 
 Generic gates of the one-iteration column at depth 3 show where the rest goes. Each figure is the
@@ -653,11 +653,11 @@ throughput no lower than today's. The candidates miss the bar at the estimate by
      - -7.9
 
 Of the rules that keep a second iteration, candidate 1 loses the least throughput and candidate 2
-the most cells, and neither comes near the bar. The one rule set under the bar drops the second
+saves the most cells, and neither comes near the bar. The one rule set under the bar drops the second
 iteration and depth 3. It needs the requirement of a second iteration changed, and it gives up 8
-points of throughput. At depth 3 the same single iteration would need about 4,800 more cells taken out, and
-the breakdown above shows no part of that size outside the two crossbars. The RTL, the plan and
-the bench therefore keep the present rules. The model keeps the candidates as options.
+points of throughput. At depth 3 the same single iteration would need about 4,800 more cells taken
+out, and the breakdown above shows no part of that size outside the two crossbars. The RTL, the
+plan and the bench therefore keep the present rules. The model keeps the candidates as options.
 
 Not run: ORFS synthesis of any candidate (every figure above is an estimate), the benches of the
 plane and the tile, mutants and equivalence on the candidates, and the Murphi models of the new

@@ -444,7 +444,7 @@ points below the present rules at depth 3 on the mixed workload, and 13 points o
 
 Promotion turns into one iteration per cycle. At reset no port is matched, so every pick of
 iteration 1 is promoted into the allocation before it, which leaves the next allocation with no
-iteration-1 pick either. The diagnostics at depth 3 show 10.62 matches per column and cycle, all of
+iteration-1 pick either. The diagnostics at depth 3 show 10.61 matches per column and cycle, all of
 them promoted, and no cancels. The gain over the present rules comes from the slot loop. A pick
 commits and returns its slot in the cycle in which it is made, as ``--credit early`` does, and
 with no cancel to undo it, since the two allocations of a cycle hold one matching between them. Its

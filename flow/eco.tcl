@@ -72,8 +72,17 @@ foreach net [dict values $touched] {
     odb::dbWire_destroy [$net getWire]
   }
 }
-puts "eco: $added cells added, [dict size $touched] nets to route again"
+puts "eco: $added cells added, [dict size $touched] nets with new pins"
 global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/14_eco_congestion.rpt
+
+# Every signal net is routed again on its guide, the clock tree stays. With only the touched
+# nets taken up, the tile's route stopped in its third pass with DRT-1231 on the scan input of
+# an untouched flop beside a new hold buffer.
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
 
 set_routing_layers -signal M2-M6 -clock M4-M6
 set route_args [list -output_drc $build/reports/14_eco_route_drc.rpt -verbose 1]

@@ -167,12 +167,12 @@ working tree ahead of that commit says so.
    * - tile-route-5
      - tile
      - ``0fa09d2`` (RTL of ``7e4f85f``)
-     - global route; detailed route stalled at 250 and was lost, then restarted
+     - global route; detailed route stalled at 250 and was lost, then restarted and stopped
      - -0.0047 at global route
      - -0.0078 at global route
      - repaired at FF with an 8 ps margin
      - 0
-     - 250 after 13 passes
+     - 250 after 13 passes; 306 after 11 on the restart
      - 8,967
      - ``xbar_tile_route.rst`` (pass 6)
    * - sched-cts-1

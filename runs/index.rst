@@ -219,3 +219,26 @@ working tree ahead of that commit says so.
      - not run
      - 8,838
      - ``xbar_tile_route.rst``
+   * - plane-place-3
+     - top
+     - working tree on ``12ae5c2``; tile and scheduler views placed, then from their clock trees
+     - global route of the placed top (scheduler at its placed size, 164.16 um)
+     - -0.115 placed, -0.169 at global route (ideal clock)
+     - -5.35 placed, -10.9 at global route
+     - not run
+     - 18,805 on the first outline, 352 on the last
+     - not run
+     - 3,667 (top cells)
+     - ``xbar_plane_route.rst``
+   * - plane-route-1
+     - top
+     - working tree on ``12ae5c2``; routed tile views, scheduler's views from its clock tree
+       with estimated wires
+     - @@STAGE@@
+     - @@WNS@@
+     - @@TNS@@
+     - @@HOLD@@
+     - @@OVF@@
+     - @@DRC@@
+     - @@AREA@@
+     - ``xbar_plane_route.rst``

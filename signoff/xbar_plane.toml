@@ -1,6 +1,9 @@
 include = "signoff/xbar_plane.limits.toml"
 design = "designs/xbar_plane.json"
 
+# The top level is large: every tool gets three times its usual time
+patience = 3
+
 [vars]
 tile_views = "build/views/xbar_tile"
 sched_views = "build/xbar_plane/estimate"
@@ -19,6 +22,16 @@ sdc = ["constraints/xbar_plane_shift.sdc"]
 
 [files]
 synth = "build/xbar_plane/1_synth.v"
+odb = "build/xbar_plane/9_final.odb"
+gds = "build/xbar_plane/9_final.gds"
+
+# The top's flops are swapped for scan flops after the floorplan and stitched into chain
+# 22 after placement, with the spare flops
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the top's flops are swapped for scan flops after the floorplan and chain 22 is stitched after placement"
 
 # Port drivers and loads, as the SDC sets them
 [[timing.port]]
@@ -44,9 +57,9 @@ output_ns = [0.0, 0.53]
 
 # Hardened partitions
 #
-# Their views are written from the routed databases. Until the scheduler is routed,
-# sched_views points at its planned abstract and budget model: give -D
-# sched_views=build/views/xbar_sched once make views-sched has run.
+# Their views are written by make views-tile and views-sched, each corner in a session of
+# its own. CI checks the netlist against the scheduler's planned abstract and budget model;
+# the layout is checked with -D sched_views=build/views/xbar_sched.
 [[macro]]
 name = "xbar_tile"
 lef = "$tile_views/xbar_tile.lef"

@@ -3,16 +3,14 @@
 set output [lindex $argv 0]
 file mkdir $output
 
-# Planned outline
+# Outline of the placed scheduler
 #
-# About 55,000 cells at the 0.107 um2 per cell of the scheduler's first synthesis, with
-# 370 um2 of scan swap and 15% of repair growth, make 7,200 um2, or 14,400 um2 of core at
-# 50% (120 um square). The band below the notch leaves the scheduler 105.7 um of height,
-# so the same core is drawn 140.40 wide and 102.60 tall.
+# The scheduler's floorplan makes its core square at 50% utilization. Its netlist of
+# 109,571 cells gave a core of 162.00 um and 14,163 um2 of cells when placed.
 set margin 1.08
-set width [expr {140.40 + 2 * $margin}]
-set height [expr {102.60 + 2 * $margin}]
-set cell_area 7200.0
+set width [expr {162.00 + 2 * $margin}]
+set height $width
+set cell_area 14163.0
 
 proc bits {name width {first 0}} {
   set names {}
@@ -53,10 +51,10 @@ proc tile_pins {tile} {
 
 # Pins
 #
-# Tiles 0 and 3 come down the corridor and along the band to the north edge, followed by
-# the register bus, clock, reset and scan. Tiles 1 and 2 enter the west edge, tile 1 from
-# the south end. The pitch spreads each edge's pins over its core, on the tracks of the
-# layer (M5 and M4 at 0.048 from 0.012).
+# Tiles 0 and 3, then the register bus, clock, reset and scan on the north edge (M5),
+# tiles 1 and 2 on the west edge from the south end (M4). Each edge's pins are spread over
+# its core from 1 um in, on the tracks of the layer (0.048 from 0.012), as the scheduler's
+# floorplan places them.
 set north_pins [concat [tile_pins 0] [tile_pins 3]]
 foreach name [list cfg_wr cfg_rd {*}[bits cfg_addr 8] {*}[bits cfg_wdata 32]] {
   lappend north_pins [list $name INPUT]

@@ -95,6 +95,19 @@ proc port_nets {name} {
   return $count
 }
 
+# Lowest and highest port pin of the tile, in um from its R0 origin
+proc port_span {master} {
+  set low 1e9
+  set high 0
+  foreach pin [edge_pins $master west] {
+    set box [[$master findMTerm $pin] getBBox]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set low [expr {min($low, $y)}]
+    set high [expr {max($high, $y)}]
+  }
+  return [list [um $low] [um $high]]
+}
+
 # Routing capacity
 #
 # Usable tracks per um of a strip or corridor. M2 and M3 give up most of their tracks to
@@ -106,32 +119,57 @@ set vertical_tracks [expr {0.5 / 0.036 + 0.7 / 0.048 + 0.63 / 0.064}]
 #
 # The channels hold only hold buffers on the row-bus and column-channel crossings. The
 # strips carry each tile's scheduler, configuration, clock, reset and scan pins from its
-# outer horizontal edge, the corridor carries tile 3's ports and everything from the north
-# strip, and the band carries the ports of tiles 2 and 3.
+# outer horizontal edge. The band carries the ports of tiles 2 and 3 east, and above the
+# scheduler also the north strip's buses, which come down the corridor and spread along
+# the scheduler's north edge. The west margin holds the port buffers of ports 0 to 15 and
+# the register bus, reset and scan nets that come down past tile 0 to tile 1's outer edge.
 set channel 8.64
-set west_margin 6.48
+set west_margin 10.80
 set sched_gap 11.88
 
 set north_nets [leaving_nets {u_tile0 u_tile3} north]
 set south_nets [leaving_nets {u_tile1 u_tile2} north]
 set north_strip [snap_up [expr {$north_nets / $horizontal_tracks}] 1.08]
 set south_strip [snap_up [expr {$south_nets / $horizontal_tracks}] 1.08]
-set corridor_nets [expr {[port_nets u_tile3] + $north_nets}]
-set corridor [snap_up [expr {$corridor_nets / $vertical_tracks}] 1.08]
-set band_nets [expr {[port_nets u_tile2] + [port_nets u_tile3]}]
-set band_needed [expr {$band_nets / $horizontal_tracks}]
+set tile2_ports [port_nets u_tile2]
+set tile3_ports [port_nets u_tile3]
+set band_nets [expr {$tile2_ports + $tile3_ports + $north_nets}]
+set band [snap_up [expr {$band_nets / $horizontal_tracks}] 0.27]
 
 # Outline
 #
 # The notch is exactly the northeast quarter of the bounding box, so its corner sits at
-# half the width and half the height, both kept on the row and site grid. The core keeps
-# one margin inside every edge of the die, the notch's included, so that the rails on
-# its outer rows stay inside.
+# half the width and half the height, both kept on the row and site grid. The scheduler is
+# taller than half the array, so the southeast quarter sets the height: the scheduler on
+# the south edge and the band above it. The core keeps one margin inside every edge of
+# the die, the notch's included, so that the rails on its outer rows stay inside.
 set core_margin 1.08
-set half_width [snap_up [expr {$west_margin + 2 * $tile_width + $channel + $corridor + $core_margin}] 0.108]
-set height [snap_up [expr {2 * $core_margin + $north_strip + $south_strip + 2 * $tile_height + $channel}] 0.54]
-set width [expr {2 * $half_width}]
+set array_height [expr {2 * $tile_height + $channel}]
+set west_height [expr {2 * $core_margin + $north_strip + $south_strip + $array_height}]
+set half_height [snap_up [expr {2 * $core_margin + $sched_height + $band}] 0.27]
+set height [expr {max(2 * $half_height, [snap_up $west_height 0.54])}]
 set half_height [expr {$height / 2}]
+
+# The array stands as high as puts tile 2's top port pin level with the band's top, so
+# that tile 2's ports run straight east into the band and only its lowest rise beside the
+# scheduler. Higher would lengthen the crossings from tiles 0 and 3 down the corridor.
+lassign [port_span $tile_master] port_low port_high
+set band_top [expr {$half_height - $core_margin}]
+set south_row [expr {$band_top - ($tile_height - $port_low)}]
+set south_row [expr {floor(max($south_row, $core_margin + $south_strip) / 0.27) * 0.27}]
+set north_row [expr {$south_row + $tile_height + $channel}]
+if {$north_row + $tile_height + $north_strip + $core_margin > $height} {
+  error "the array does not fit below the north edge"
+}
+set tile2_port_low [expr {$south_row + $tile_height - $port_high}]
+set gap_nets [expr {round($tile2_ports * max(0.0, ($core_margin + $sched_height - $tile2_port_low) / ($port_high - $port_low)))}]
+
+# The corridor carries tile 3's ports and the north strip's buses down beside the notch
+set corridor_nets [expr {$tile3_ports + $north_nets}]
+set corridor [snap_up [expr {$corridor_nets / $vertical_tracks}] 1.08]
+
+set half_width [snap_up [expr {$west_margin + 2 * $tile_width + $channel + $corridor + $core_margin}] 0.108]
+set width [expr {2 * $half_width}]
 set outline [list 0 0 $width 0 $width $half_height $half_width $half_height $half_width $height 0 $height]
 set core [list $core_margin $core_margin [expr {$width - $core_margin}] $core_margin \
   [expr {$width - $core_margin}] [expr {$half_height - $core_margin}] \
@@ -249,11 +287,8 @@ proc place_partition {name x y orientation} {
 
 # Tile pins face their partners across the channels: tile 0 keeps R0, tile 1 is mirrored
 # about the row channel, tile 3 about the column channel, tile 2 about both. The
-# scheduler stands on the south edge east of tile 2, with the configuration engine's gap
-# between them.
+# scheduler stands on the south edge east of tile 2, across the gap.
 set east_column [expr {$west_margin + $tile_width + $channel}]
-set south_row [expr {$core_margin + $south_strip}]
-set north_row [expr {$south_row + $tile_height + $channel}]
 set sched_x [snap_up [expr {$east_column + $tile_width + $sched_gap}] 0.054]
 set placements {}
 foreach {name x y orientation} [list \
@@ -265,8 +300,7 @@ foreach {name x y orientation} [list \
   lappend placements [place_partition $name $x $y $orientation]
 }
 
-set band [expr {$half_height - 2 * $core_margin - $sched_height}]
-set sched_height_allowed [expr {$half_height - 2 * $core_margin - $band_needed}]
+set band_left [expr {$half_height - 2 * $core_margin - $sched_height}]
 
 # Rows and taps
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
@@ -364,21 +398,25 @@ set report [open $build/reports/2_floorplan.rpt w]
 puts $report [format "outline          %.3f x %.3f um, notch from (%.3f, %.3f)" $width $height $half_width $half_height]
 puts $report [format "die area         %.0f um2 (bounding box %.0f um2)" \
   [expr {0.75 * $width * $height}] [expr {$width * $height}]]
-puts $report [format "tile             %.3f x %.3f um" $tile_width $tile_height]
+puts $report [format "tile             %.3f x %.3f um, ports from %.2f to %.2f um" $tile_width $tile_height $port_low $port_high]
 puts $report [format "scheduler        %.3f x %.3f um" $sched_width $sched_height]
 puts $report [format "channels         %.2f um, scheduler gap %.2f um, west margin %.2f um" $channel $sched_gap $west_margin]
 puts $report [format "north strip      %.2f um for %d nets" $north_strip $north_nets]
-puts $report [format "south strip      %.2f um for %d nets" $south_strip $south_nets]
+puts $report [format "south strip      %.2f um for %d nets, array from %.2f um" $south_strip $south_nets $south_row]
 puts $report [format "corridor         %.2f um for %d nets" $corridor $corridor_nets]
-puts $report [format "band             %.2f um for %d nets (%.1f um needed, so the scheduler may be %.1f um tall)" \
-  $band $band_nets $band_needed $sched_height_allowed]
+puts $report [format "band             %.2f um for %d nets (%d port nets of tiles 2 and 3, %d of the north strip), %.2f um left" \
+  $band $band_nets [expr {$tile2_ports + $tile3_ports}] $north_nets $band_left]
+puts $report [format "gap              %d port nets of tile 2 rise beside the scheduler" $gap_nets]
 puts $report [format "south port pins  %.3f to %.3f um" $start [expr {$start + $span}]]
 puts $report [join $placements "\n"]
 close $report
 puts [read [open $build/reports/2_floorplan.rpt]]
 
-if {$band < $band_needed} {
-  error [format "band %.1f um below the notch, %.1f um needed" $band $band_needed]
+if {$band_left < $band - 0.01} {
+  error [format "band %.1f um below the notch, %.1f um needed" $band_left $band]
+}
+if {$gap_nets > $sched_gap * $vertical_tracks} {
+  error [format "%d port nets rise in the %.2f um gap" $gap_nets $sched_gap]
 }
 
 write_db $build/2_floorplan.odb

@@ -1,32 +1,71 @@
-# xbar_plane global route, congestion and setup on routed estimates
+# xbar_plane global route, repair on routed parasitics at SS and FF, antennas
 
-set previous_stage 5_place
+set previous_stage 6_cts
+set multi_corner 1
 source flow/xbar_plane/open.tcl
+source flow/xbar_plane/clock.tcl
+set_propagated_clock [all_clocks]
+unset_case_analysis [get_ports scan_en]
 
 # Layers
 #
 # M2 and M3 keep only part of their capacity, as the track count of the floorplan assumes,
 # because the top's rows are full of rails, pins and repeaters there. M4 to M7 keep 90%,
 # since the partitions' edge pins stand on every M6 track and their crossings need each one.
-set_routing_layers -signal M2-M7 -clock M2-M7
+set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2 0.7
 set_global_routing_layer_adjustment M3 0.5
 set_global_routing_layer_adjustment M4-M7 0.1
 
-# Ten rounds of rip-up bound the run, and what overflows after them is reported
-global_route -congestion_report_file $build/reports/6_congestion.rpt -congestion_iterations 10 \
+# Fifteen rounds of rip-up bound the run, and what overflows after them is reported
+global_route -congestion_report_file $build/reports/7_congestion.rpt -congestion_iterations 15 \
   -allow_congestion -verbose
 
-# Setup at SS on global-route parasitics
 estimate_parasitics -global_routing
-sta::redirect_file_begin $build/reports/6_global_route_timing.rpt
 report_tns
 report_wns
+
+# Repair on the routed wires
+repair_design
+global_route -start_incremental
+global_connect
+leave_notch
+detailed_placement
+global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/7_congestion_repair_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -repair_tns 100 -skip_buffer_removal -setup_margin 0
+repair_timing -hold -hold_margin 8
+global_route -start_incremental
+global_connect
+leave_notch
+detailed_placement
+global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/7_congestion_repair_timing.rpt
+
+# Reports at both corners on routed estimates
+estimate_parasitics -global_routing
+report_partition_clocks 7_global_route
+sta::redirect_file_begin $build/reports/7_global_route_timing.rpt
+report_tns
+report_wns
+report_worst_slack -max
+report_worst_slack -min
 report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
   -fields {slew cap fanout} -digits 1
+report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -sort_by_slack -digits 1
 sta::redirect_file_end
 report_tns
 report_wns
+report_worst_slack -min
+report_design_area
 
-write_db $build/6_global_route.odb
-write_guides $build/6_global_route.guide
+# Antennas
+#
+# The report above comes first, because estimate_parasitics -global_routing refuses to run
+# after repair_antennas (EST-0005).
+repair_antennas -iterations 5 -ratio_margin 30
+check_placement
+check_antennas -report_file $build/reports/7_antennas.rpt
+
+write_db $build/7_global_route.odb
+write_guides $build/7_global_route.guide

@@ -1,19 +1,32 @@
-# Slow-corner views, the database of the stage before, constraints and wire RC of a top-level stage
+# Views, the database of the stage before, constraints and wire RC of a top-level stage
 
 set build build/xbar_plane
 set platform $::env(FLOW_HOME)/platforms/asap7
 
+# Cell and partition views
+#
+# Placement loads the slow corner alone. The clock tree and routing stages set
+# multi_corner first and load the slow and fast corners, so that hold is repaired at the
+# fast one. Each partition's view of a corner was written in a session of its own.
 source $platform/liberty_suppressions.tcl
-foreach vt {L R SL} {
-  foreach group {AO INVBUF OA SIMPLE SEQ} {
-    foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_SS_nldm_*] {
-      read_liberty $lib
+if {[info exists multi_corner] && $multi_corner} {
+  define_corners slow fast
+  set corner_names {slow SS fast FF}
+} else {
+  set corner_names {{} SS}
+}
+foreach {corner_name corner_tag} $corner_names {
+  set corner_arg [expr {$corner_name eq "" ? {} : [list -corner $corner_name]}]
+  foreach vt {L R SL} {
+    foreach group {AO INVBUF OA SIMPLE SEQ} {
+      foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${corner_tag}_nldm_*] {
+        read_liberty {*}$corner_arg $lib
+      }
     }
   }
+  read_liberty {*}$corner_arg $::env(PLANE_TILE_VIEWS)/xbar_tile_${corner_tag}.lib
+  read_liberty {*}$corner_arg $::env(PLANE_SCHED_VIEWS)/xbar_sched_${corner_tag}.lib
 }
-
-read_liberty $::env(PLANE_TILE_VIEWS)/xbar_tile_SS.lib
-read_liberty $::env(PLANE_SCHED_VIEWS)/xbar_sched_SS.lib
 
 read_db $build/$previous_stage.odb
 read_sdc $::env(PLANE_SDC)
@@ -21,3 +34,30 @@ source $platform/setRC.tcl
 set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*}]
 
 set block [ord::get_db_block]
+
+proc um {value} {
+  return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+# Moves every cell that repair left in the notch, where there are no rows, to the nearer
+# of the notch's two inner edges, so that legalization finds a site close by
+proc leave_notch {} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set margin [expr {round(1.08 * [$block getDbUnitsPerMicron])}]
+  set left [expr {[$die xMax] / 2 - $margin}]
+  set bottom [expr {[$die yMax] / 2 - $margin}]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] ni {PLACED SUGGESTED}} continue
+    set box [$inst getBBox]
+    if {[$box xMax] <= $left || [$box yMax] <= $bottom} continue
+    if {[$box xMax] - $left < [$box yMax] - $bottom} {
+      $inst setLocation [expr {$left - [$box getDX]}] [$box yMin]
+    } else {
+      $inst setLocation [$box xMin] [expr {$bottom - [$box getDY]}]
+    }
+    incr moved
+  }
+  puts "notch: $moved cells moved out"
+}

@@ -54,4 +54,5 @@ while not entry.at_end():
 
 view.max_hier()
 view.zoom_fit()
-view.save_image(picture, 1200, 620)
+box = top.dbbox()
+view.save_image(picture, 1200, round(1200 * box.height() / box.width()))

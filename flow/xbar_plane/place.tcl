@@ -3,10 +3,6 @@
 set previous_stage 4_global_place
 source flow/xbar_plane/open.tcl
 
-proc um {value} {
-  return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
-}
-
 # Spare clusters
 #
 # A cluster holds one of each gate below, a scan flop on the clock and scan enable and a
@@ -86,11 +82,12 @@ foreach row [$block getRows] {
   }
 }
 
-# Clusters on a 40 um grid, each at the sample nearest its square's centre, then more
-# wherever a sample is still further than the reach from every cluster. The reach keeps
-# 5 um in hand for legalization and the cluster's own width.
-set pitch 40.0
-set reach 25.0
+# Clusters on a 26 um grid, each at the sample nearest its square's centre, then more
+# wherever a sample is still further than the reach from every cluster. Distances are
+# taken along x plus y, as a reroute runs, and the reach keeps 6 um in hand for
+# legalization and the cluster's own width.
+set pitch 26.0
+set reach 24.0
 set die [$block getDieArea]
 set clusters {}
 for {set gx 0} {$gx * $pitch < [um [$die xMax]]} {incr gx} {
@@ -120,7 +117,7 @@ proc nearest_cluster {x y} {
   global clusters
   set nearest 1e9
   foreach cluster $clusters {
-    set distance [expr {hypot([lindex $cluster 0] - $x, [lindex $cluster 1] - $y)}]
+    set distance [expr {abs([lindex $cluster 0] - $x) + abs([lindex $cluster 1] - $y)}]
     if {$distance < $nearest} {
       set nearest $distance
     }
@@ -164,6 +161,109 @@ foreach row [$block getRows] {
   }
 }
 
+# Scan chain 22
+#
+# The top's own flops and the spare flops form one chain from scan_in[22] on the north
+# edge. Each next flop is the nearest one, along x plus y, whose straight link crosses no
+# partition and not the notch, because repair buffers a link on that line. The chain
+# starts behind the buffer of scan_in[22], which had no load before, and ends on the net
+# that held scan_out[22] low in the RTL.
+set chain 22
+set obstacles {}
+foreach name {u_tile0 u_tile1 u_tile2 u_tile3 u_sched} {
+  set box [[$block findInst $name] getBBox]
+  lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+lappend obstacles [list [expr {[$die xMax] / 2}] [expr {[$die yMax] / 2}] [$die xMax] [$die yMax]]
+
+proc link_crosses {x1 y1 x2 y2} {
+  global obstacles
+  set steps [expr {max(1, int((abs($x2 - $x1) + abs($y2 - $y1)) / 4000))}]
+  for {set step 1} {$step < $steps} {incr step} {
+    set x [expr {$x1 + ($x2 - $x1) * $step / double($steps)}]
+    set y [expr {$y1 + ($y2 - $y1) * $step / double($steps)}]
+    foreach box $obstacles {
+      lassign $box left bottom right top
+      if {$x > $left && $x < $right && $y > $bottom && $y < $top} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+set left_flops {}
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    lassign [$inst getLocation] x y
+    lappend left_flops [list $inst $x $y]
+  }
+}
+lassign [[$block findBTerm "scan_in\[$chain\]"] getFirstPinLocation] ok x y
+set flops {}
+while {[llength $left_flops]} {
+  set ranked [lsort -integer -index 0 [lmap flop $left_flops {
+    list [expr {abs([lindex $flop 1] - $x) + abs([lindex $flop 2] - $y)}] {*}$flop
+  }]]
+  set pick 0
+  foreach candidate [lrange $ranked 0 40] {
+    if {![link_crosses $x $y [lindex $candidate 2] [lindex $candidate 3]]} break
+    incr pick
+  }
+  if {$pick >= [llength $ranked] || $pick > 40} {
+    set pick 0
+  }
+  lassign [lindex $ranked $pick] distance inst x y
+  lappend flops [list $inst]
+  set left_flops [lsearch -all -inline -not -exact -index 0 $left_flops $inst]
+}
+
+set input [$block findBTerm "scan_in\[$chain\]"]
+if {[$input getNet] eq "NULL"} {
+  $input connect [odb::dbNet_create $block "scan_in_$chain"]
+}
+set port_buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [[$input getNet] getName] \
+  -buffer_name scan_in_${chain}_port_buffer]
+set net [[[$block findInst [get_full_name $port_buffer]] findITerm Y] getNet]
+foreach flop $flops {
+  set inst [lindex $flop 0]
+  [$inst findITerm SI] disconnect
+  [$inst findITerm SI] connect $net
+  set output [$inst findITerm QN]
+  set net [$output getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block "[$inst getName]_scan"]
+    $output connect $net
+  }
+}
+
+# The last QN takes over the port buffer's input. The buffers and the tie cell that held
+# the port low are then left without a load and are removed.
+set port [$block findBTerm "scan_out\[$chain\]"]
+set sink {}
+foreach iterm [[$port getNet] getITerms] {
+  if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+    set sink [[$iterm getInst] findITerm A]
+  }
+}
+if {$sink eq ""} {
+  error "scan_out\[$chain\] has no port buffer"
+}
+set tied [$sink getNet]
+$sink disconnect
+$sink connect $net
+while {$tied ne "NULL" && [llength [$tied getBTerms]] == 0 && [llength [$tied getITerms]] == 1} {
+  set driver [[lindex [$tied getITerms] 0] getInst]
+  set next "NULL"
+  if {[string match BUF* [[$driver getMaster] getName]]} {
+    set next [[$driver findITerm A] getNet]
+  }
+  odb::dbInst_destroy $driver
+  odb::dbNet_destroy $tied
+  set tied $next
+}
+puts "scan chain $chain: [llength $flops] flops"
+
 global_connect
 foreach inst [$block getInsts] {
   if {[regexp {^spare_\d+_(nand|nor|inverter|second_inverter|aoi|ao)$} [$inst getName]]} {
@@ -173,11 +273,14 @@ foreach inst [$block getInsts] {
 
 # Legalization
 #
-# Spares and decap push repeaters aside by up to 60 um, so timing repair runs once more on
-# the legal placement.
+# Spares and decap push repeaters aside by up to 60 um, and the chain's nets are new, so
+# repeaters and timing repair run once more on the legal placement.
+leave_notch
 detailed_placement
 estimate_parasitics -placement
-repair_timing -setup -repair_tns 100
+repair_design -max_wire_length 100
+repair_timing -setup -repair_tns 100 -skip_buffer_removal
+leave_notch
 detailed_placement
 optimize_mirroring
 check_placement -verbose
@@ -222,7 +325,7 @@ set report [open $build/reports/5_place.rpt w]
 puts $report [format "top cells          %d, %.1f um2 without taps and decap" $cells $cell_area]
 puts $report [format "spare clusters     %d (%d on the grid), %.1f um2, %.1f%% of the top's cell area" \
   [llength $clusters] $grid_clusters $spare_area [expr {100 * $spare_area / $cell_area}]]
-puts $report [format "furthest cell      %.1f um from a spare cluster" $furthest]
+puts $report [format "furthest cell      %.1f um from a spare cluster, by x plus y" $furthest]
 puts $report [format "decap              %d DECAPx10 in (%.1f, %.1f) to (%.1f, %.1f)" $decaps {*}$decap_box]
 puts $report [format "timing views       %s, %s" $::env(PLANE_TILE_VIEWS) $::env(PLANE_SCHED_VIEWS)]
 close $report

@@ -80,23 +80,60 @@ $(PLANE)/4_global_place.odb: $(PLANE)/3_pdn.odb flow/xbar_plane/global_place.tcl
 $(PLANE)/5_place.odb: $(PLANE)/4_global_place.odb flow/xbar_plane/place.tcl flow/xbar_plane/open.tcl
 	$(call plane_run,place)
 
-$(PLANE)/6_global_route.odb: $(PLANE)/5_place.odb flow/xbar_plane/global_route.tcl flow/xbar_plane/open.tcl
+# Clock tree and routing, at SS and FF, on the views of both corners
+PLANE_FAST_VIEWS = $(PLANE_TILE_VIEWS)/xbar_tile_FF.lib $(PLANE_SCHED_VIEWS)/xbar_sched_FF.lib
+PLANE_CLOCK = flow/xbar_plane/clock.tcl flow/xbar_plane/open.tcl
+
+$(PLANE)/6_cts.odb: $(PLANE)/5_place.odb flow/xbar_plane/cts.tcl $(PLANE_CLOCK) $(PLANE_FAST_VIEWS)
+	$(call plane_run,cts)
+
+$(PLANE)/7_global_route.odb: $(PLANE)/6_cts.odb flow/xbar_plane/global_route.tcl $(PLANE_CLOCK)
 	$(call plane_run,global_route)
+
+$(PLANE)/8_detail_route.odb: $(PLANE)/7_global_route.odb flow/xbar_plane/detail_route.tcl flow/xbar_plane/open.tcl
+	$(call plane_run,detail_route)
+
+$(PLANE)/9_final.odb: $(PLANE)/8_detail_route.odb flow/xbar_plane/finish.tcl flow/xbar_plane/open.tcl
+	$(call plane_run,finish)
+
+$(PLANE)/9_final.spef: $(PLANE)/9_final.odb flow/xbar_plane/final_report.tcl $(PLANE_CLOCK)
+	$(call plane_run,final_report)
+
+# GDS
+#
+# The flow's KLayout script merges the partitions' own GDS into the top's cells. The DEF is
+# copied into the flow's results folder, because the layer file finds the LEFs relative to
+# it, and the LEF paths are given whole.
+PLANE_PARTITION_GDS = build/xbar_tile/13_final.gds build/xbar_sched/13_final.gds
+
+$(PLANE)/9_final.gds: $(PLANE)/9_final.odb $(PLANE_PARTITION_GDS)
+	mkdir -p $(PLANE)/orfs/results/asap7/xbar_plane/base $(PLANE)/orfs/logs/asap7/xbar_plane/base
+	cp $(PLANE)/9_final.def $(PLANE)/orfs/results/asap7/xbar_plane/base/6_final.def
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	  DESIGN_CONFIG=$(CURDIR)/flow/xbar_plane/config.mk WORK_HOME=$(CURDIR)/$(PLANE)/orfs \
+	  ADDITIONAL_LEFS="$(abspath $(PLANE_VIEWS))" ADDITIONAL_GDS="$(abspath $(PLANE_PARTITION_GDS))" \
+	  GDS_ALLOW_EMPTY="fake.*" do-gds 2>&1 | tee $(PLANE)/logs/9_gds.log
+	cp $(PLANE)/orfs/results/asap7/xbar_plane/base/6_final.gds $@
 
 runs/xbar_plane_place.png: $(PLANE)/5_place.odb flow/xbar_plane/picture.tcl flow/xbar_plane/picture.py
 	mkdir -p runs
 	$(PLANE_OPENROAD) flow/xbar_plane/picture.tcl 2>&1 | tee $(PLANE)/logs/picture.log
 	$(PYTHON_EXE) flow/xbar_plane/picture.py $(PLANE)/picture.txt $@
 
-.PHONY: synth-plane floorplan-plane pdn-plane place-plane route-plane image-plane early-plane clean-plane
+.PHONY: synth-plane floorplan-plane pdn-plane place-plane cts-plane route-plane final-plane image-plane early-plane signoff-plane clean-plane
 synth-plane: $(PLANE)/1_synth.v
 floorplan-plane: $(PLANE)/2_floorplan.odb
 pdn-plane: $(PLANE)/3_pdn.odb
 place-plane: $(PLANE)/5_place.odb
-route-plane: $(PLANE)/6_global_route.odb
+cts-plane: $(PLANE)/6_cts.odb
+route-plane: $(PLANE)/8_detail_route.odb
+final-plane: $(PLANE)/9_final.odb $(PLANE)/9_final.spef $(PLANE)/9_final.gds
 image-plane: runs/xbar_plane_place.png
 early-plane: $(PLANE)/5_place.odb
 	signoff run -j $(NUM_CORES) signoff/xbar_plane.toml --early $(PLANE)/5_place.odb \
 	  -D sched_views=$(PLANE_SCHED_VIEWS) --out build/signoff/plane_early
+signoff-plane: $(PLANE)/9_final.odb $(PLANE)/9_final.gds
+	signoff run -j $(NUM_CORES) signoff/xbar_plane.toml -D tile_views=$(PLANE_TILE_VIEWS) \
+	  -D sched_views=$(PLANE_SCHED_VIEWS) --out build/signoff/xbar_plane
 clean-plane:
 	rm -rf $(PLANE)

@@ -1,0 +1,168 @@
+# xbar_plane clock tree, balanced to the partitions' insertion delay, then setup and hold repair
+
+set previous_stage 5_place
+set multi_corner 1
+source flow/xbar_plane/open.tcl
+source flow/xbar_plane/clock.tcl
+
+# Scan enable
+#
+# Case analysis holds scan_en in func, so repair after placement left its net unbuffered.
+# It stays lifted through hold repair below, so that the shift paths of chain 22 are
+# repaired too.
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+repair_design
+global_connect
+leave_notch
+detailed_placement
+
+# Tree
+#
+# The platform estimates clock wires at 51 ohm/um. The tree is routed on M4 and above, and
+# M5 has 19 ohm/um, so the tree is estimated on M5.
+set_wire_rc -clock -layer M5
+clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+  -root_buf BUFx12_ASAP7_75t_L -sink_clustering_enable -balance_levels -repair_clock_nets
+set_propagated_clock [all_clocks]
+global_connect
+leave_notch
+detailed_placement
+estimate_parasitics -placement
+report_partition_clocks 6_cts_tree
+
+# Balance
+#
+# A partition's registers are clocked at its pin's arrival plus the insertion delay of
+# its view, and the top's registers must meet them there, because the crossings between
+# partitions and the port budgets count from both. The tree builder balances the two only
+# roughly, so the early side is delayed by buffers until every partition and the mean of
+# the top's registers lie within 10 ps of the latest, at SS.
+set balance_buffer BUFx2_ASAP7_75t_L
+set tolerance 10.0
+
+proc balance_state {} {
+  global partitions
+  estimate_parasitics -placement
+  set inside [dict get [report_partition_clocks 6_cts_balance] slow]
+  set registers [register_arrival slow]
+  set latest [tcl::mathfunc::max $registers {*}[dict values $inside]]
+  return [list $latest $registers $inside]
+}
+
+# Top-level nets of the tree whose sinks are all of one kind (registers or partitions)
+# below a net that has both
+proc register_subtrees {} {
+  set block [ord::get_db_block]
+  set root [[$block findBTerm clk] getNet]
+  set found {}
+  set queue [list $root]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    lassign [sink_kinds $net] registers partitions
+    if {$partitions == 0} {
+      if {$registers > 0} {
+        lappend found $net
+      }
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+        set below [[$inst findITerm Y] getNet]
+        if {$below ne "NULL"} {
+          lappend queue $below
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# Count of registers and of partition pins below a net of the tree. The tree builder's
+# dummy loads are buffers without an output net.
+proc sink_kinds {net} {
+  set registers 0
+  set partitions 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock]} {
+      incr partitions
+    } elseif {[string match BUF* [$master getName]]} {
+      set below [[[$iterm getInst] findITerm Y] getNet]
+      if {$below eq "NULL"} continue
+      lassign [sink_kinds $below] below_registers below_partitions
+      incr registers $below_registers
+      incr partitions $below_partitions
+    } else {
+      incr registers
+    }
+  }
+  return [list $registers $partitions]
+}
+
+set added 0
+for {set round 0} {$round < 40} {incr round} {
+  lassign [balance_state] latest registers inside
+  set early {}
+  dict for {name time} $inside {
+    if {$time < $latest - $tolerance} {
+      lappend early $name
+    }
+  }
+  set registers_early [expr {$registers < $latest - $tolerance}]
+  if {![llength $early] && !$registers_early} break
+  foreach name $early {
+    insert_buffer -buffer_cell $balance_buffer -load_pins [get_pins $name/clk] -buffer_name clock_balance
+    incr added
+  }
+  if {$registers_early} {
+    foreach net [register_subtrees] {
+      insert_buffer -buffer_cell $balance_buffer -net [$net getName] -buffer_name clock_balance
+      incr added
+    }
+  }
+  global_connect
+  leave_notch
+  detailed_placement
+}
+puts "clock balance: $added buffers in $round rounds"
+report_partition_clocks 6_cts_balanced
+
+# Port budgets now count from the mean arrival of the built tree
+set ::clock_tree_built 1
+read_sdc $::env(PLANE_SDC)
+set_propagated_clock [all_clocks]
+unset_case_analysis [get_ports scan_en]
+
+# Setup, then hold at the fast corner with 8 ps of margin for the routed wires and for
+# flat timing across the hierarchy
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100 -skip_buffer_removal -setup_margin 0
+repair_timing -hold -hold_margin 8
+global_connect
+leave_notch
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+report_partition_clocks 6_cts
+sta::redirect_file_begin $build/reports/6_cts.rpt
+report_clock_skew -setup
+report_clock_skew -hold
+report_tns
+report_wns
+report_worst_slack -max
+report_worst_slack -min
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
+  -fields {slew cap fanout} -digits 1
+report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -sort_by_slack -digits 1
+sta::redirect_file_end
+report_tns
+report_wns
+report_worst_slack -min
+report_design_area
+
+write_db $build/6_cts.odb

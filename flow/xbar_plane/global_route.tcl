@@ -10,14 +10,16 @@ unset_case_analysis [get_ports scan_en]
 # Layers
 #
 # M2 and M3 keep only part of their capacity, as the track count of the floorplan assumes,
-# because the top's rows are full of rails, pins and repeaters there. M4 to M7 keep 90%,
-# since the partitions' edge pins stand on every M6 track and their crossings need each one.
+# because the top's rows are full of rails, pins and repeaters there. M4 to M7 keep all of
+# theirs, because the band's M6 overflowed by 309 at 90%.
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2 0.7
 set_global_routing_layer_adjustment M3 0.5
-set_global_routing_layer_adjustment M4-M7 0.1
+set_global_routing_layer_adjustment M4-M7 0.0
 
-# Fifteen rounds of rip-up bound the run, and what overflows after them is reported
+# Fifteen rounds of rip-up bound the run, and what overflows after them is reported.
+# Resistance-aware routing is left off. With it the route was still in its tenth round
+# after 13 minutes, where without it the overflow was gone in 6.
 global_route -congestion_report_file $build/reports/7_congestion.rpt -congestion_iterations 15 \
   -allow_congestion -verbose
 

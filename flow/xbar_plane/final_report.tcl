@@ -4,7 +4,6 @@ set previous_stage 9_final
 set multi_corner 1
 source flow/xbar_plane/open.tcl
 source flow/xbar_plane/clock.tcl
-set_propagated_clock [all_clocks]
 
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
@@ -12,6 +11,7 @@ write_spef $build/9_final.spef
 file delete xbar_plane.totCap
 read_spef -corner slow $build/9_final.spef
 read_spef -corner fast $build/9_final.spef
+read_constraints
 
 report_partition_clocks 9_final
 sta::redirect_file_begin $build/reports/9_final.rpt

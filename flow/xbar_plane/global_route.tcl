@@ -4,8 +4,6 @@ set previous_stage 6_cts
 set multi_corner 1
 source flow/xbar_plane/open.tcl
 source flow/xbar_plane/clock.tcl
-set_propagated_clock [all_clocks]
-unset_case_analysis [get_ports scan_en]
 
 # Layers
 #
@@ -23,7 +21,12 @@ set_global_routing_layer_adjustment M4-M7 0.0
 global_route -congestion_report_file $build/reports/7_congestion.rpt -congestion_iterations 15 \
   -allow_congestion -verbose
 
+# Port budgets from the built tree on the routed wires, with scan_en lifted as in the clock
+# tree stage. As first read, they count from an ideal clock and every port path fails by its
+# clock latency.
 estimate_parasitics -global_routing
+read_constraints
+unset_case_analysis [get_ports scan_en]
 report_tns
 report_wns
 

@@ -29,9 +29,23 @@ foreach {corner_name corner_tag} $corner_names {
 }
 
 read_db $build/$previous_stage.odb
-read_sdc $::env(PLANE_SDC)
 source $platform/setRC.tcl
 set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*}]
+
+read_sdc $::env(PLANE_SDC)
+
+# Port budgets after the tree
+#
+# Once the tree is built, the port budgets count from the register nearest the mean clock
+# arrival, which is chosen when the SDC is read. Stages after the tree therefore read it
+# again once their parasitics are in. Read without them, the choice fell on a register 51 ps
+# after the mean. OpenSTA refuses a second read of those budgets, so the first read stays
+# ideal, and it is still needed because global routing finds the clock nets by it.
+proc read_constraints {} {
+  set ::clock_tree_built 1
+  read_sdc $::env(PLANE_SDC)
+  set_propagated_clock [all_clocks]
+}
 
 set block [ord::get_db_block]
 

@@ -89,7 +89,8 @@ proc spread {span index count} {
 }
 
 # Puts the given loads of a net behind two waypoint inverters at the given places, listed
-# from the driver's side
+# from the driver's side. A net may not share its name with a cell, because the written
+# netlist then declares both and Yosys refuses it.
 set routed 0
 proc route_through {net loads stops} {
   global inverter routed
@@ -104,7 +105,7 @@ proc route_through {net loads stops} {
     $stop setLocation [expr {round($x * 1000)}] [expr {round($y * 1000)}]
     $stop setPlacementStatus FIRM
     [$stop findITerm A] connect $net
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_out]
     [$stop findITerm Y] connect $net
     incr routed
   }

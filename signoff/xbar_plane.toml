@@ -7,6 +7,8 @@ patience = 3
 [vars]
 tile_views = "build/views/xbar_tile"
 sched_views = "build/xbar_plane/estimate"
+tile_gds = "build/xbar_tile/14_eco.gds"
+sched_gds = "build/xbar_sched/14_eco.gds"
 
 [[macro]]
 name = "fakeregfile_32x46"
@@ -59,18 +61,19 @@ output_ns = [0.0, 0.53]
 #
 # Their views are written by make views-tile and views-sched, each corner in a session of
 # its own. CI checks the netlist against the scheduler's planned abstract and budget model;
-# the layout is checked with -D sched_views=build/views/xbar_sched.
+# the layout is checked with -D sched_views=build/views/xbar_sched. Their GDS is that of each
+# partition's ECO stage, and tile_gds and sched_gds name another build's.
 [[macro]]
 name = "xbar_tile"
 lef = "$tile_views/xbar_tile.lef"
 lib = { SS = "$tile_views/xbar_tile_SS.lib", TT = "$tile_views/xbar_tile_TT.lib", FF = "$tile_views/xbar_tile_FF.lib" }
-gds = "build/xbar_tile/14_eco.gds"
+gds = "$tile_gds"
 
 [[macro]]
 name = "xbar_sched"
 lef = "$sched_views/xbar_sched.lef"
 lib = { SS = "$sched_views/xbar_sched_SS.lib", TT = "$sched_views/xbar_sched_TT.lib", FF = "$sched_views/xbar_sched_FF.lib" }
-gds = "build/xbar_sched/14_eco.gds"
+gds = "$sched_gds"
 
 # Coverage
 #

@@ -103,15 +103,19 @@ $(PLANE)/9_final.spef: $(PLANE)/9_final.odb flow/xbar_plane/final_report.tcl $(P
 #
 # The flow's KLayout script merges the partitions' own GDS into the top's cells. The DEF is
 # copied into the flow's results folder, because the layer file finds the LEFs relative to
-# it, and the LEF paths are given whole.
-PLANE_PARTITION_GDS = build/xbar_tile/13_final.gds build/xbar_sched/13_final.gds
+# it, and the LEF paths are given whole. A LEF list on the command line replaces the
+# platform's own, which brings the RVT and SLVT cells, so those are named again here.
+# Without them KLayout made 88 dummy cells.
+PLANE_PARTITION_GDS = build/xbar_tile/14_eco.gds build/xbar_sched/14_eco.gds
+PLANE_GDS_LEFS = $(foreach vt,R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(abspath $(PLANE_VIEWS))
 
 $(PLANE)/9_final.gds: $(PLANE)/9_final.odb $(PLANE_PARTITION_GDS)
 	mkdir -p $(PLANE)/orfs/results/asap7/xbar_plane/base $(PLANE)/orfs/logs/asap7/xbar_plane/base
 	cp $(PLANE)/9_final.def $(PLANE)/orfs/results/asap7/xbar_plane/base/6_final.def
 	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	  DESIGN_CONFIG=$(CURDIR)/flow/xbar_plane/config.mk WORK_HOME=$(CURDIR)/$(PLANE)/orfs \
-	  ADDITIONAL_LEFS="$(abspath $(PLANE_VIEWS))" ADDITIONAL_GDS="$(abspath $(PLANE_PARTITION_GDS))" \
+	  ADDITIONAL_LEFS="$(PLANE_GDS_LEFS)" ADDITIONAL_GDS="$(abspath $(PLANE_PARTITION_GDS))" \
 	  GDS_ALLOW_EMPTY="fake.*" do-gds 2>&1 | tee $(PLANE)/logs/9_gds.log
 	cp $(PLANE)/orfs/results/asap7/xbar_plane/base/6_final.gds $@
 

@@ -35,6 +35,14 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the top's flops are swapped for scan flops after the floorplan and chain 22 is stitched after placement"
 
+# Reset synchronizer
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_sync.stages"]
+modes = ["func"]
+reason = "rst_n is asserted asynchronously and released through the two flops of the reset synchronizer, whose bypass is taken only in scan_mode"
+
 # Port drivers and loads, as the SDC sets them
 [[timing.port]]
 name = "*"

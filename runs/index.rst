@@ -232,13 +232,13 @@ working tree ahead of that commit says so.
      - ``xbar_plane_route.rst``
    * - plane-route-1
      - top
-     - working tree on ``12ae5c2``; routed tile views, scheduler's views from its clock tree
-       with estimated wires
-     - @@STAGE@@
-     - @@WNS@@
-     - @@TNS@@
-     - @@HOLD@@
-     - @@OVF@@
-     - @@DRC@@
-     - @@AREA@@
+     - placement and tree of ``b72bfef``, routing stages of ``b2e44ce``; tile views from
+       tile-route-4, scheduler's views from its clock tree with estimated wires
+     - global route; detailed route stopped at 8 GB in its first pass
+     - -0.179 after the tree, -0.248 at global route
+     - -14.0 after the tree, -16.9 at global route
+     - +8.0 ps at FF after repair, on routed estimates
+     - 0 (473 with M4 to M7 at 90%)
+     - not run
+     - 4,173 (top cells)
      - ``xbar_plane_route.rst``

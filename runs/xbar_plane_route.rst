@@ -11,7 +11,7 @@ later stage was run.
 The views changed on the way. The floorplan runs used the tile's placed views and the
 scheduler's placed views, both without a clock tree. The clock tree and routing runs used views
 written by ``flow/views.tcl`` with a propagated clock: the tile's from its routed and extracted
-database (tile-route-3), the scheduler's from its placement taken through ``flow/cts.tcl`` in
+database (tile-route-4), the scheduler's from its placement taken through ``flow/cts.tcl`` in
 this build, with a SPEF of wires estimated from placement. Every timing figure below rests on the
 scheduler's estimated view and is an estimate.
 
@@ -91,25 +91,370 @@ The tree builder put the partitions on a tree of their own. On the first run wit
 views the partitions' registers were clocked 46 ps before to 43 ps after the top's registers at
 SS (626 to 719 ps against 676). The balancing step brought them within 10 ps with 12 buffers.
 The routed tile's insertion delay is 257 ps at SS against the 169 ps of its estimated view, so
-the tree was built again on the routed view:
+the tree was built again on the routed view. As built, that tree clocked the partitions'
+registers from 142 ps before the top's registers (the scheduler) to 113 ps after them (tile 0),
+and the balancing step then delayed the early side with 39 buffers in 14 rounds. The second
+column is the run whose database (``6_cts.odb``) the routing stages below start from.
 
 .. list-table::
    :header-rows: 1
 
-   * - Clock at SS (ps)
+   * - Clock tree stage
      - Tile views from the tree
      - Routed tile views
-   * - Top's registers, mean
+   * - Top's registers at SS, mean (ps)
      - 716
-     - 912
-   * - Partitions' registers
+     - 789
+   * - Partitions' registers at SS (ps)
      - 717 to 724
-     - 905 to 920
+     - 788 to 798
+   * - Top's registers at FF, mean (ps)
+     -
+     - 511
    * - Balance buffers
      - 13
-     - 80
+     - 39
    * - Hold buffers
      - 357
-     - 753
+     - 209
+   * - Setup at SS after repair (ns)
+     -
+     - WNS -0.179, TNS -14.0
+   * - Hold at FF after repair (ps)
+     -
+     - +8.0
 
-@@CTSROUTE@@
+Global route
+------------
+
+The first global route took the stage's committed settings (M4 to M7 at 90% of their tracks,
+fifteen rounds of rip-up) and ended after 21 minutes with overflow, most of it on M6::
+
+    M4             3977744        802488           20.17%             1 /  0 / 77
+    M6             2998026        403877           13.47%             4 /  0 / 309
+    M7             2812267         54610            1.94%             0 /  2 / 38
+    Total         18045143       2721974           15.08%             6 /  5 / 473
+
+The congestion report put the overflowing gcells in the band just below the notch (x 300 to
+400 um, y 200 to 235 um), where the north strip's buses and the ports of tiles 2 and 3 run east
+together, and at the foot of the corridor (x 280 to 300 um, y 240 to 250 um). Giving M4 to M7
+all of their tracks cleared it in 12 rounds and 6 minutes. The routed database has no guide
+inside a partition, so the partitions' obstructions still hold. Resistance-aware layer
+assignment was tried as well. At 90% it overflowed by 434, and at 100% it was still in its
+tenth round after 13 minutes, so it was stopped and is not used.
+
+That first run also read a WNS of -1.098 ns and a TNS of -1,226 ns, because the stage read the
+SDC as before the tree. Every port budget then counted from an ideal clock at 0 ps, while the
+partitions launch about 600 ps later::
+
+    Startpoint: u_tile3 (rising edge-triggered flip-flop clocked by clk)
+    Endpoint: tx30_flit[42] (output port clocked by clk)
+                          592.6  592.6   clock network delay (propagated)
+                            0.0 1176.0   clock network delay (propagated)
+                         -530.0  611.0   output external delay
+                                 -907.4   slack (VIOLATED)
+
+The routing stages now read the SDC a second time, with ``clock_tree_built`` set, once their
+parasitics are in (``read_constraints`` in ``flow/xbar_plane/open.tcl``). The budgets then
+count from the register nearest the mean arrival of the routed clock. Read before any
+parasitics, they counted from a register whose arrival on the routed wires was 991.8 ps, 51 ps
+after the mean. The first read stays, because global routing finds the clock nets by it. A
+version that skipped it routed the clock as signal wires (``Found 0 clock nets``) and is not
+used.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Committed settings
+     - M4 to M7 at 100%
+     - And the SDC read again on the routed wires
+   * - Total overflow
+     - 473
+     - 0
+     - 0
+   * - WNS at SS before repair (ns)
+     - -1.098 (budgets from an ideal clock)
+     - -0.257
+     - -0.248
+   * - TNS at SS before repair (ns)
+     - -1,226
+     - -45.3
+     - -53.4
+   * - WNS at SS after repair (ns)
+     - not run
+     - -0.255
+     - -0.248
+   * - TNS at SS after repair (ns)
+     - not run
+     - -14.7
+     - -16.9
+   * - Failing endpoints after repair
+     - not run
+     - 229
+     - 328
+   * - Hold at FF after repair (ps)
+     - not run
+     - +8.0, 65 buffers
+     - +8.0, 69 buffers
+
+Repair on the routed wires resized 5,854 cells and added 28 buffers, which took TNS from -53.4
+to -16.9 ns but left the worst path where it was. On the routed clock the partitions' registers
+no longer meet the top's, and every partition is now early:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers against the top's mean (ps)
+     - After the tree, SS
+     - Global route, SS
+     - Global route, FF
+   * - Top's registers, mean
+     - 789.0
+     - 947.8
+     - 648.6
+   * - ``u_tile0``
+     - +1.5
+     - -49.4
+     - -28.0
+   * - ``u_tile1``
+     - +3.5
+     - -39.2
+     - -27.2
+   * - ``u_tile2``
+     - +6.6
+     - -41.9
+     - -40.3
+   * - ``u_tile3``
+     - -0.8
+     - -53.5
+     - -38.4
+   * - ``u_sched``
+     - +8.5
+     - -8.0
+     - -30.9
+
+The tree was balanced on wires estimated on M5. The top's registers sit 11 or 12 buffers down
+the tree and the partitions' pins 3 before balancing, and the longer paths gained more on the
+routed wires. The balancing step therefore has to run again on the routed clock, either in this
+stage or with a wire estimate that matches the routed layers.
+
+Timing at global route
+----------------------
+
+The failing endpoints at SS fall into two groups, the crossings between the scheduler and tile
+0 and the ports of tile 3. The breakdown below comes from a second global route, with the same
+settings, of the repaired database of the run before (WNS -0.251 ns, TNS -13.9 ns, 318
+failing endpoints).
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - Failing endpoints
+     - Worst slack (ns)
+   * - ``u_sched`` (row-buffer credits)
+     - ``u_tile0``
+     - 42
+     - -0.251
+   * - ``u_tile0``
+     - ``u_sched``
+     - 27
+     - -0.091
+   * - ``u_tile3``
+     - ``u_sched``
+     - 5
+     - -0.117
+   * - ``rx24`` to ``rx31`` inputs and ``tx24`` to ``tx31`` credit inputs
+     - ``u_tile3``
+     - 187
+     - -0.131
+   * - ``u_tile3``
+     - ``tx24`` to ``tx31`` outputs and ``rx`` credit outputs
+     - 37
+     - -0.084
+   * - ``scan_in[16]``, ``scan_in[17]``
+     - ``u_sched``
+     - 2
+     - -0.162
+   * - ``u_cfg``, tile 2's ports, ``scan_out``, ``u_sched`` to ``u_tile3``
+     - various
+     - 18
+     - -0.024 or better
+
+The worst path is a row-buffer credit from the scheduler to tile 0, the crossing that the plan
+allows about 450 um. Its wire takes 582 ps, where the port budget document leaves the top 374
+ps, and the scheduler's registers are clocked 41 ps after tile 0's on the routed clock::
+
+    Startpoint: u_sched (rising edge-triggered flip-flop clocked by clk)
+    Endpoint: u_tile0 (rising edge-triggered flip-flop clocked by clk)
+                          815.6  815.6   clock network delay (propagated)
+         1    3.3   21.8  457.0 1272.6 ^ u_sched/rbc_slot0[10] (xbar_sched)
+                    28.4    7.6 1854.5 ^ u_tile0/rbc_slot[10] (xbar_tile)
+                          604.3 1780.3   clock network delay (propagated)
+                         -177.4 1606.8   library setup time
+                                -247.6   slack (VIOLATED)
+
+Counted from their registers, the scheduler's clock-to-output is 286 ps (budget 241) and tile
+0's setup 434 ps (budget 491), so most of the miss is the top's wire. Fifteen repeater stages
+carry it up the corridor and west along the north strip. The ports of tile 3 miss the same way,
+on the longest port nets of the die, from the south edge up the east side of the scheduler,
+along the band and up the corridor. Repair cannot close either group. The crossing needs a
+shorter way from the scheduler to tile 0 or a register on the credit path. A register lengthens
+the row-buffer loop that the throughput rests on, so it is a change of the plan and needs the
+plan's review.
+
+Detailed route
+--------------
+
+The detailed route could not be run within the 8 GB that this run was given, because a tile's
+detailed route of 20 GB was running beside it. The router's memory rose with the work done in
+its first pass, not with its threads::
+
+    [INFO DRT-0195] Start 0th optimization iteration.
+        Completing 10% with 289 violations.
+        elapsed time = 00:02:06, memory = 8466.99 (MB).
+        Completing 20% with 6520 violations.
+        elapsed time = 00:05:46, memory = 10462.52 (MB).
+        Completing 30% with 7348 violations.
+        elapsed time = 00:08:59, memory = 11882.59 (MB).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - Memory
+     - Where it was stopped
+   * - 3 threads
+     - 11.9 GB
+     - 30% of the first pass, after 9 minutes
+   * - 3 threads, ``MALLOC_ARENA_MAX=2``
+     - 7.9 GB
+     - before 10% of the first pass, after 2 minutes
+   * - 1 thread
+     - 7.6 GB
+     - before 10% of the first pass, after 4 minutes
+
+For comparison, the tile's own route of tile-route-4 held 17.8 GB at the end of its first pass.
+The top's route must therefore run when at least 20 GB can be given to it. The router refused
+the ``-bottom_routing_layer`` and ``-top_routing_layer`` arguments of the committed script
+(DRT-0509), so the layers now come from ``set_routing_layers`` alone, M2 to M7 for signals and
+M4 to M7 for the clock, with M1 for pin access.
+
+Finish, extraction and GDS
+--------------------------
+
+With no detailed route, the finish, report and GDS stages were run on a copy of the globally
+routed database in a scratch folder, to show that their scripts work before the rebuild needs
+them. No figure of these runs is a result.
+
+- ``finish.tcl`` placed 428,072 fillers and decaps, found no antenna violation and wrote the
+  database, DEF and netlist. It counted 34,883 nets without wires, as it must here.
+- ``final_report.tcl`` stopped at ``write_spef``, because extraction found no wires
+  (``RCX-0107 Nothing is extracted out of 34882 nets``). Its reports after extraction did not
+  run.
+- The GDS merge took the tile's GDS of tile-route-4 and gave a 157 MB GDS in 30 seconds. The
+  scheduler's placed view has no GDS. The flow's merge clears every LEF cell and fills it from
+  a GDS, so it has no way to stream an abstract, and ``GDS_ALLOW_EMPTY`` was set to
+  ``fake.*|xbar_sched`` to leave the scheduler's cell empty. The plane's GDS therefore lacks
+  the scheduler until its route gives a GDS.
+
+The first merge made 88 dummy cells (``Macro not found in LEF file: AND2x2_ASAP7_75t_SL``),
+because the LEF list that ``plane.mk`` gives on the command line replaces the platform's own,
+which brings the RVT and SLVT cells. ``plane.mk`` now names those LEFs with the views, and the
+merge then made no dummy cell. It also took the partitions' GDS from ``13_final.gds``, which
+the partitions' flow no longer writes, and now takes ``14_eco.gds``.
+
+The tile's views were written from the routed database of tile-route-4, whose GDS was merged.
+A KLayout listing of the GDS's pin shapes and labels was compared with the view's LEF. Both
+have 2,754 signal pins (1,186 on M5, 1,570 on M6) and 49 supply straps on M6, every LEF pin
+rectangle has a pin shape of exactly its size and place on the same layer in the GDS, and every
+label lies on its pin. The view and the GDS therefore agree. Both are of the tile's older RTL,
+so they must be written again from the tile's current route.
+
+Scan chain and spares
+---------------------
+
+The committed flow already swaps the top's flops for scan flops after the floorplan (178 flops)
+and stitches chain 22 from ``scan_in[22]`` to ``scan_out[22]`` after placement, with the 236
+spare flops, so the chain holds 414 flops. The spare clusters take 234 um2, 6.4% of the top's
+cell area at placement and 5.6% of the 4,173 um2 after repair at global route. The furthest
+top cell was 26.7 um from a cluster at placement. That distance was not measured again after
+repair, which moved no cell by more than 15.2 um in legalization.
+
+Sign-off
+--------
+
+There is no routed top to sign off. To check the configuration and all that does not rest on
+wires, ``signoff run -j 3 signoff/xbar_plane.toml`` was run with every group but drc (``--only
+project,function,logic,layout,timing,lvs``, with ``-D sched_views=build/views/xbar_sched`` and
+``-D tile_gds=build/xbar_tile/13_final.gds``), from a copy of the project, on the database and
+GDS of the scratch finish run above::
+
+    PASS  structure    6 of 6 items passed, 42 s
+    PASS  equiv        6 of 6 items passed, 48 s
+    FAIL  crossings    1 of 2 items passed, 65 s
+    ERROR lvs          0 of 1 items passed, 88 s
+    FAIL  routing      4 of 6 items passed, 211 s
+    PASS  placement    4 of 4 items passed, 324 s
+    PASS  grid         7 of 7 items passed, 612 s
+    PASS  macros       11 of 11 items passed, 788 s
+    PASS  gatesim      24 of 24 items passed, 933 s
+    PASS  mutants      2 of 2 items passed, 1436 s
+    FAIL  goals        1 of 2 items passed, 0 s
+    SIGNOFF FAIL xbar_plane (not signed off): 13 passed; failed: crossings, routing, power, ir,
+    lvs, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions, levels,
+    goals, record; not applicable: frozen, antenna, rebuilt, faults; not run: drc
+
+.. list-table::
+   :header-rows: 1
+
+   * - Checks
+     - Verdict
+     - Cause
+   * - lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure,
+       placement, macros, grid
+     - pass
+     - The macros check also shows that the LEF, the Liberty views and the RTL of both
+       partitions agree on every pin.
+   * - routing, parasitics, corners, slack, clocks, electrical, sdc, constrained, exceptions,
+       power, ir
+     - fail
+     - No detailed route, so 34,880 of 34,893 signal nets are open and extraction finds no
+       routed net.
+   * - lvs, levels
+     - fail
+     - The scheduler has no GDS (``build/xbar_sched/14_eco.gds``).
+   * - crossings
+     - fail
+     - The reset synchronizer had no ``[[crossing]]`` entry. It is now listed, and a run of
+       crossings alone passes (3 of 3).
+   * - goals
+     - fail
+     - ``bench_output_busy_min_pct`` is 59 against 90, from the bench on the RTL.
+   * - record
+     - fail
+     - ``runs/signoff.csv`` has no row for the plane yet.
+
+The first attempt stopped earlier, because Yosys refused the netlist written from the
+database::
+
+    layout/final.v:76556: ERROR: Failed to detect width for identifier \route_03139!
+
+Each waypoint inverter and its output net had the same name (7,036 of them), and a netlist may
+not declare one name twice. ``global_place.tcl`` now names the net apart, and for this run the
+nets of the scratch database were renamed.
+
+What was not run
+----------------
+
+No detailed route was run, so there is no extraction, no final timing at SS and FF, no DRC
+count, no IR drop and no LVS of the top, and the merged GDS has no wires and no scheduler.
+The reports of ``final_report.tcl`` after extraction have not run since they were changed to
+read the SDC again. The clock was not balanced again on the routed wires. The scan shift
+simulation was not run on chain 22, since ``scripts/scan_shift.sh`` has no target for the top,
+and sign-off's equivalence check compares only with ``scan_en`` at 0. The M6 to M7 via arrays
+of the grid are judged only by DRC, which was left out. Every timing figure rests on the
+scheduler's view from its clock tree with estimated wires and on the tile's view of its older
+RTL, so all of them are estimates.

@@ -1,9 +1,14 @@
 include = "signoff/xbar_plane.limits.toml"
 design = "designs/xbar_plane.json"
 
+# The top level is large: every tool gets three times its usual time
+patience = 3
+
 [vars]
 tile_views = "build/views/xbar_tile"
 sched_views = "build/xbar_plane/estimate"
+tile_gds = "build/xbar_tile/14_eco.gds"
+sched_gds = "build/xbar_sched/14_eco.gds"
 
 [[macro]]
 name = "fakeregfile_32x46"
@@ -19,6 +24,24 @@ sdc = ["constraints/xbar_plane_shift.sdc"]
 
 [files]
 synth = "build/xbar_plane/1_synth.v"
+odb = "build/xbar_plane/9_final.odb"
+gds = "build/xbar_plane/9_final.gds"
+
+# The top's flops are swapped for scan flops after the floorplan and stitched into chain
+# 22 after placement, with the spare flops
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the top's flops are swapped for scan flops after the floorplan and chain 22 is stitched after placement"
+
+# Reset synchronizer
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_sync.stages"]
+modes = ["func"]
+reason = "rst_n is asserted asynchronously and released through the two flops of the reset synchronizer, whose bypass is taken only in scan_mode"
 
 # Port drivers and loads, as the SDC sets them
 [[timing.port]]
@@ -44,20 +67,21 @@ output_ns = [0.0, 0.53]
 
 # Hardened partitions
 #
-# Their views are written from the routed databases. Until the scheduler is routed,
-# sched_views points at its planned abstract and budget model: give -D
-# sched_views=build/views/xbar_sched once make views-sched has run.
+# Their views are written by make views-tile and views-sched, each corner in a session of
+# its own. CI checks the netlist against the scheduler's planned abstract and budget model;
+# the layout is checked with -D sched_views=build/views/xbar_sched. Their GDS is that of each
+# partition's ECO stage, and tile_gds and sched_gds name another build's.
 [[macro]]
 name = "xbar_tile"
 lef = "$tile_views/xbar_tile.lef"
 lib = { SS = "$tile_views/xbar_tile_SS.lib", TT = "$tile_views/xbar_tile_TT.lib", FF = "$tile_views/xbar_tile_FF.lib" }
-gds = "build/xbar_tile/14_eco.gds"
+gds = "$tile_gds"
 
 [[macro]]
 name = "xbar_sched"
 lef = "$sched_views/xbar_sched.lef"
 lib = { SS = "$sched_views/xbar_sched_SS.lib", TT = "$sched_views/xbar_sched_TT.lib", FF = "$sched_views/xbar_sched_FF.lib" }
-gds = "build/xbar_sched/14_eco.gds"
+gds = "$sched_gds"
 
 # Coverage
 #

@@ -93,8 +93,9 @@ run on the design as it stood, and the design was changed only where the test fa
        overflowed global routing at the port edge. Both are fixed in the floorplan. Later, RAM pins
        18 nm off the M4 tracks gave 1,180 rect-only faults (tile-route-3); with the RAMs on the
        M4 grid the tile routed clean (tile-route-4). Its sign-off run found 1.9% of drop at the
-       RAMs, fed by one M5 strap each; each RAM now has three M5 supply pairs (tile-route-5, not
-       yet routed in detail).
+       RAMs, fed by one M5 strap each; with three M5 supply pairs on each RAM the routed tile of
+       tile-route-6 read 0.92% on VDD and 1.12% on VSS at sign-off, the worst now beside the
+       RAM access channel, so the partition's 1.0% is still missed on VSS.
    * - R10
      - Tile 3's 784 port nets planned on M7 over the scheduler need 50 to 74 um of its width and
        crowd out the straps that feed it.

@@ -260,7 +260,9 @@ The core grid's M5 straps are 5.4 um apart, so a RAM crossed only one VDD strap 
 tile-route-4, against the partition's 1.0%. Each RAM now has three M5 pairs of its own, 1.44 um
 apart and at least 0.9 um inside its pin edge, joined to its M4 rails and to the M6 straps
 above. An OpenROAD drop analysis (analyze_power_grid) of the next placement, with the same RAM
-power and an assumed input activity, put the worst RAM at 4.5 mV. The RAM's clock buffers are placed 3 um out from
+power and an assumed input activity, put the worst RAM at 4.5 mV, and sign-off of the routed tile
+(tile-route-6) read 0.92% on VDD and 1.12% on VSS, worst at a cell beside the RAM access channel
+rather than at a RAM. The RAM's clock buffers are placed 3 um out from
 the pin edge, beyond the lane without via stacks, where a buffer of that size had read 8.5 mV
 over the thin rails.
 

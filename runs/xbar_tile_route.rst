@@ -360,5 +360,119 @@ fourteenth pass: two such checks, started side by side to compare the old and ne
 took 23 GB each, and the kernel killed the router for memory. Detailed routing was started again
 from the same global route, with a report every fourth iteration (``-drc_report_iter_step 4``).
 It repeated the first attempt's counts exactly (43,081, 18,559, 17,781 and on to 587 after the
-ninth pass) and had not ended when this record was written. Pass 6 has no routed database yet, and the ECO
-stage, the GDS and the sign-off run on it are still to come.
+ninth pass and 306 after the eleventh) and was stopped in its twelfth pass. Pass 6 has no routed
+database.
+
+Pass 7: the subswitch's wires lifted at global route
+----------------------------------------------------
+
+The report of the ninth pass placed every one of its 587 faults over the subswitch
+(``u_subswitch``, 11,918 cells between x 48 and 109 um and y 4 and 56 um), 258 of them in one
+10 um square, and 1,062 of the 1,174 nets named in them belong to it::
+
+    violation type: Lef58SpacingEndOfLine
+        srcs: net:u_subswitch/_08771_ net:u_subswitch/net4856
+        bbox = (71.8070, 40.8780) - (71.8150, 40.8960) on Layer M2
+
+    258 Lef58EolKeepOut, 144 Short, 78 Metal Spacing, 64 Lef58SpacingEndOfLine,
+    35 Lef58CutSpacingTable, 8 Cut Short; 265 on M2, 180 on M3, 88 on M4
+
+The cells there are not packed: the subswitch's 10 um squares hold 44 to 49% cell area against
+52% for the tile and up to 84% along the RAM columns, and their pin counts are those of the rest
+of the tile. The crossbar's wires are the load. Global route had put them in M2 and M3 at 48%
+of those layers' capacity over the whole tile, with no overflow anywhere, and left M4 and M5 at
+33% and 23%, so the detailed router met a local M2 and M3 demand that global route had not
+seen as a shortage.
+
+Global route now withholds 55% of M2 and 45% of M3 over the middle 90% of the subswitch's cells
+(``route_crowded_modules`` in the tile's settings, commit ``1dcb9d9``), on top of the tile's 20%
+and 10%. Everything else is as in pass 6.
+
+Pass 7 (tile-route-6) ran from pass 6's clock tree (``10_cts.odb``, commit ``0fa09d2``) with
+the flow of ``1dcb9d9``, on ten threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Pass 6 (``0fa09d2``)
+     - Pass 7 (``1dcb9d9``)
+   * - M2 and M3 demand at global route
+     - 210,330 and 326,457
+     - 177,308 and 318,915
+   * - M4 and M5 demand at global route
+     - 164,782 and 115,531
+     - 215,523 and 156,300
+   * - Global-route overflow
+     - 0
+     - 1 (one gcell on M6, beside port 0's RAM)
+   * - Worst setup slack after global route (ps)
+     - -4.7
+     - +10.0
+   * - Hold buffers added at global route
+     - not counted
+     - 139 (4,638 in the routed tile)
+   * - Violations after detailed-route passes 1 to 5
+     - 43,081, 18,559, 17,781, 4,532, 2,526
+     - 30,295, 6,634, 5,719, 234, 7
+   * - Passes to a clean route
+     - not reached (250 after 13)
+     - 8, in 71 minutes
+   * - Setup at SS, extracted, before the ECO (ps)
+     - not reached
+     - WNS -22.5, TNS -129
+   * - Hold at FF, extracted, before the ECO (ps)
+     - not reached
+     - -0.1
+
+The worst setup paths after extraction leave the tile on the row bus: a flop in port 6's
+ingress, an inverter and a BUFx3 that drives 40 fF of wire across the tile to the output
+buffer at the east edge (162 ps), against the 800 ps output budget of ``rb_out_flit``.
+
+The ECO stage (``flow/eco.tcl``) repaired 99 slew nets with 65 buffers, 25 setup endpoints
+by resizing 30 cells (its own estimate +5.1 ps), and 422 hold endpoints at FF with 306 buffers.
+Its detailed route, over the nets whose pins had changed, went from 4,727 to 676 violations in
+two passes and then stopped::
+
+    [ERROR DRT-1231] Pin u_row_buffer/g_input\[12\].g_slot\[1\].entry\[37\]$_DFF_P_/SI does not have access point
+
+The flop was not touched by the ECO; a new hold buffer beside it took its access point. The
+ECO now takes up every signal net's wires after the incremental global route and routes them
+again on their guides, leaving the clock tree as it was.
+
+The second ECO run made the same repairs (371 cells added, 796 nets with new pins) and routed
+clean in nine passes (30,672, 4,109, 2,885, 189, 19, 18, 9, 9, 0), about an hour on ten threads.
+Extracted again, the tile is close but not met at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Extracted timing (ps)
+     - Before the ECO (``13_final``)
+     - After the ECO (``14_eco``)
+   * - Setup WNS at SS
+     - -22.5
+     - -5.3
+   * - Setup TNS at SS
+     - -129
+     - -8.6
+   * - Hold at FF
+     - -0.1
+     - +4.7
+   * - Utilization
+     - 52%
+     - 52% (9,040 um2)
+
+The two remaining endpoints are row-bus outputs of port 7's ingress (``rb_out_flit[325]`` at
+-5.3 ps and ``rb_out_flit[358]`` at -3.3 ps). The ECO's own estimate had put them at +5.1 ps, so
+its setup margin of 5 ps was about 10 ps short on these long wires. The row-bus launch registers
+sit with their ingress at the west side and drive across the tile to the east edge, so the
+lasting fix is to place them nearer that edge; a second ECO round with a larger margin would
+also serve. The scan shift simulation passes on the five chains of the ECO database (1,635 and
+1,636 flops each).
+
+``runs/xbar_tile_route.png`` shows the ECO database, drawn by ``flow/image.tcl``. The full
+sign-off run of this database is recorded in ``runs/xbar_tile_signoff.rst``, section
+Sign-off of tile-route-6: setup and hold met, drc, lvs and routing passed, static IR drop
+0.92% on VDD and 1.12% on VSS, and 110 pins over the slew limit after the ECO's route.
+

@@ -49,3 +49,62 @@ then an incremental route) is the next step for them. The drop is twice the part
 and sits at the RAM column next to the port edge, so the grid over the RAMs needs rework. The
 remaining misses stand in ``signoff/pending``. The tile's RTL has since changed (the review fixes
 of ``7e4f85f``), so this run will be repeated on the new netlist.
+
+Sign-off of tile-route-6
+------------------------
+
+The ECO database of tile-route-6 (``runs/xbar_tile_route.rst``, pass 7, commit ``fed067d``) was
+given to ``signoff run -j 8 signoff/xbar_tile.toml --record`` in full, mutants and coverage
+included, in 20 minutes. ``runs/signoff.csv`` is the file that this run wrote. The verdict was
+``SIGNOFF FAIL xbar_tile``: 24 checks passed, ir and electrical were open under their pending
+rows, and slack and record failed only because three pending rows had nothing left to fail
+under them (setup, output setup and the missing record)::
+
+    FAIL  slack        36 of 38 items passed, 224 s
+            fail pending/output_setup/func/SS: nothing fails under the pending row ...: remove the row
+            fail pending/setup/func/SS: nothing fails under the pending row ...: remove the row
+    OPEN  electrical   7 of 13 items passed, 221 s
+            fail slew/func/SS: 110 pins over; worst u_subswitch/_12858_/A 0.6647 ns (at most 0.32)
+    OPEN  ir           1 of 2 items passed, 1142 s
+            fail drop/VSS: 1.1203 % (at most 1), 7.84 mV at g_port[2].u_ingress/_5951_ (17.496, 78.3)
+
+Those three rows are removed, and the ir and slew rows carry the new figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - tile-route-4
+     - tile-route-6
+   * - Setup at SS, worst internal
+     - -1.6 ps
+     - +7.4 ps
+   * - Setup at SS, worst output
+     - -10.6 ps (``rx_credit``)
+     - +0.04 ps (``rb_out_flit[325]``)
+   * - Hold at FF
+     - met
+     - +5.9 ps
+   * - Slew over 0.32 ns at SS
+     - 19 pins, worst 0.336 ns
+     - 110 pins, worst 0.665 ns, most in the subswitch
+   * - Static IR drop, VDD and VSS
+     - 1.91% and 1.78%
+     - 0.92% and 1.12%
+   * - drc, lvs, routing, power, equiv, rtl, gatesim
+     - passed
+     - passed
+   * - bench, mutants, coverage
+     - not run in this run
+     - passed
+
+Setup now meets by 0.04 ps on the row-bus output that our own report read at -5.3 ps, so it rests
+on the difference between the two extractions and must get margin in the next round. The slew
+misses are new: the ECO repaired 99 slew nets on the old routes, then routed every signal net
+again, and nothing repaired the new routes. Our own timer reads the same pins on the ECO's SPEF
+(0.665 ns at ``u_subswitch/_12858_/A``), so a repair after the ECO's route, or an ECO that keeps
+the untouched routes, is the next step. The RAM supply pairs took VDD under the partition's 1.0%
+and VSS from 1.78% to 1.12%, now worst on a cell beside the RAM access channel, where the supply
+vias were cleared for the pins (``flow/ram_access.tcl``). The project's own targets on the same
+database: utilization 50.1%, SLVT 22.7%, spares 2.15% with no cell beyond 22.1 um, skew 21.5 ps
+and insertion 285.7 ps at SS (17.1 and 168.1 ps at FF), all within their targets.

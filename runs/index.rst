@@ -175,6 +175,17 @@ working tree ahead of that commit says so.
      - 250 after 13 passes; 306 after 11 on the restart
      - 8,967
      - ``xbar_tile_route.rst`` (pass 6)
+   * - tile-route-6
+     - tile
+     - ``fed067d`` (clock tree of tile-route-5)
+     - ECO stage, GDS and a full sign-off run
+     - +0.010 at global route, -0.0225 extracted, -0.0053 after the ECO
+     - -0.129 extracted, -0.0086 after the ECO
+     - +4.7 ps at FF after the ECO
+     - 1 (one gcell on M6)
+     - 0 after 8 passes, and 0 after 9 in the ECO
+     - 9,040
+     - ``xbar_tile_route.rst`` (pass 7)
    * - sched-cts-1
      - scheduler
      - sched-place-2, flow of ``0aa050a``
@@ -207,6 +218,17 @@ working tree ahead of that commit says so.
      - 72,390 (three extra iterations)
      - not run
      - 14,489
+     - ``xbar_sched_place.rst``
+   * - sched-cts-3
+     - scheduler
+     - ``fed067d`` (RTL of ``6e50163``)
+     - clock tree
+     - -0.805 placed, -0.715 after the tree
+     - -1,016 placed, -1,002 after the tree
+     - met at FF after repair (8 ps margin, 381 buffers)
+     - not run
+     - not run
+     - 16,380
      - ``xbar_sched_place.rst``
    * - tile-place-3
      - tile

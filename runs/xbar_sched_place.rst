@@ -210,3 +210,38 @@ wires, not its cells, set its area: the two column allocators connect every inpu
 every output's arbiters twice per column. It was not taken on to detailed routing. Since then
 the scheduler gained a grant pointer per output VC (140,649 cells at synthesis, loop unchanged
 at 1.019 ns), which this run does not include.
+
+Clock tree on the rebuilt readiness
+-----------------------------------
+
+The netlist of ``6e50163`` (127,147 cells, the output VC state rebuilt at the start of the
+cycle, loop 0.927 ns at synthesis) was taken through placement and the clock tree with the flow
+of ``fed067d`` (sched-cts-3), three threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - sched-cts-2 (RTL of ``0aa050a``)
+     - sched-cts-3 (RTL of ``6e50163``)
+   * - WNS placed, after 200 passes (ns)
+     - -0.823
+     - -0.805
+   * - WNS after the tree (ns)
+     - -0.711
+     - -0.715
+   * - TNS after the tree (ns)
+     - -941
+     - -1,002
+   * - SLVT share after the tree
+     - 33.5%
+     - 31.4%
+   * - Cell area after the tree (um2), utilization
+     - 14,489, 55%
+     - 16,380, 56%
+
+The 90 ps that the change took off the loop at synthesis did not reach the placed design. The
+worst path after the tree runs from an iteration-2 pick register
+(``g_alloc[1].u_column/second_out_vc[9]``) to a grant register of iteration 1
+(``first_out_tail[12]``), as at synthesis, and wires across the 170 um core make up the rest.
+Global routing was not run on this database; at this size it overflowed before.

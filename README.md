@@ -17,24 +17,32 @@ findings.
 
 ## Status
 
-The design is not signed off. The last full `signoff run` of the tile (tile-route-4,
-`runs/xbar_tile_signoff.rst`, RTL before the review fixes) missed setup by 10.6 ps on four
-outputs, slew on 19 pins, and its IR-drop share (1.91% against 1.0%), all listed in
-`signoff/pending`. Since then each RAM has three M5 supply pairs of its own (an OpenROAD drop
-analysis of the next placement put the worst RAM at 4.5 mV, 0.6%), and an ECO stage on the routed,
-extracted database repairs slew, setup and hold and routes the changed nets again. The tile on
-the fixed RTL (tile-route-5) routes globally with no overflow and a WNS of -4.7 ps, but its
-detailed route stalled at 250 faults and was lost, so the grid and the ECO have not been judged
-by sign-off on it yet (`runs/xbar_tile_route.rst`, pass 6).
+The design is not signed off. The tile on the current RTL is routed and has had a full
+`signoff run` (tile-route-6, `runs/xbar_tile_signoff.rst`): setup is met at SS by 0.04 ps on its
+worst output and hold at FF by 5.9 ps, and drc, lvs, routing, equivalence, the bench, mutants
+and coverage pass. Two misses stand in `signoff/pending`: static IR drop on VSS (1.12% against
+the partition's 1.0%; VDD 0.92%), and 110 pins over the slew limit (worst 0.665 ns), which the
+ECO stage left when it routed every signal net again after its repairs. Its detailed route now
+converges in eight passes, since global route gives the subswitch's crossbar wiring less of M2
+and M3 (`runs/xbar_tile_route.rst`, pass 7).
 
-The scheduler's output VC state is now rebuilt at the start of the cycle, which took it from
-140,649 to 127,147 cells and its loop from 1.019 to 0.927 ns at synthesis
-(`runs/xbar_sched_synthesis.rst`). It is still 1.8 times its size bar in logic cells: the
-requests, grant arbiters and grant selects that the allocation rules call for take about 50,000
-cells a column, against 33,000 allowed, so the bar needs a change of those rules. It missed its
-clock by 0.71 ns after its clock tree and overflowed global routing on the netlist before this
-change, so it has not been routed. The top has not been rebuilt on the real partition sizes. The
-plane misses its throughput target. RTL freeze has not been declared.
+The scheduler is 1.8 times its size bar (116,236 logic cells against 66,000). Three attempts
+are recorded in `runs/xbar_sched_synthesis.rst`: a restructuring at the same rules (140,649 to
+127,147 cells, loop 1.019 to 0.927 ns at synthesis), VC arbitration at the input, and smaller
+second iterations. None reaches the bar while keeping the second iteration that the
+requirements ask for: with iteration 2 removed, a column still has 39,325 logic cells against
+31,300, because window scheduling needs a crossbar between the 96 mirror entries and the 32
+output VCs in each iteration. The only rule set under the bar at the estimate is a single
+iteration at `ROW_DEPTH` 2, which the requirements rule out and which loses 8 points of
+throughput. The size therefore stays a listed miss, and the scheduler goes on at this size. It
+missed its clock by 0.71 ns after its clock tree on the earlier netlist and has not been routed.
+
+The top's back end now runs through its clock tree and global route (plane-route-1,
+`runs/xbar_plane_route.rst`), on views of an older routed tile and of the placed scheduler with
+estimated wires: no overflow, WNS -0.248 ns at SS on the scheduler to tile 0 row-buffer credits
+and on tile 3's ports. Its detailed route needs about 20 GB and has not run, so the top has no
+routed database or GDS yet. The plane misses its throughput target. RTL freeze has not been
+declared.
 
 The six cases of a second review of the plan (R13 to R18 in `doc/design_review.rst`) each have a
 directed test. Four of them failed on the RTL and were fixed in commit `7e4f85f`: a row-buffer
@@ -56,19 +64,19 @@ gives; the bench figures come from `signoff run --only lock,design,bench` on com
 
 | Target (specification) | Measured | Run | State |
 |---|---|---|---|
-| 850 MHz at SS, 5% OCV, 35 ps setup uncertainty | tile WNS -0.0106 ns, TNS -0.028 ns at sign-off (7 endpoints), hold met at FF; -0.0047 ns at global route on the fixed RTL | tile-route-4, tile-route-5 | open: the ECO stage has not run on a routed tile of the fixed RTL |
+| 850 MHz at SS, 5% OCV, 35 ps setup uncertainty | tile setup slack +0.04 ps (worst output) and +7.4 ps (internal) at sign-off, hold +5.9 ps at FF | tile-route-6 | met on the tile, by a margin too small to keep |
 | | scheduler WNS -0.823 ns placed, -0.711 ns after its clock tree, with 200 passes of repair at each stage; loop 0.927 ns at synthesis on `6e50163`, not yet placed | sched-cts-2 | open: the allocation loop does not close, and global routing overflows |
-| | top WNS -0.098 ns placed, -0.461 ns at global route, on placed views | plane-place-2 | open: not rebuilt on the routed tile |
+| | top WNS -0.248 ns at global route after its clock tree, on an older routed tile's views and estimated scheduler views | plane-route-1 | open: scheduler to tile 0 credits and tile 3's ports; not detail-routed |
 | Every output busy 9 cycles in 10 under uniform load | 59% (mixed), 42% (one VC) | bench `test=workload` on `7e4f85f`, model-2 | open: the micro-architecture falls short, see `runs/model_throughput.rst` |
 | Latency at most 14 cycles without contention | 10 cycles (8 for a head) | bench `test=idle_latency` | met in RTL simulation |
 | About 127,000 cells | tile 51,278 at synthesis on `7e4f85f`, scheduler 127,147 (116,236 logic cells) on `6e50163`; top 16,426 (349,000 in all) | synthesis, plane-place-2 | open: scheduler over its size bar of 66,000 |
-| Starting utilization: tile 46%, scheduler 50% | tile 46% at floorplan, 52% after the tree; scheduler 50% at floorplan, 55% after the tree | tile-route-4, sched-cts-2 | met at floorplan |
+| Starting utilization: tile 46%, scheduler 50% | tile 46% at floorplan, 52% routed; scheduler 50% at floorplan, 55% after the tree | tile-route-6, sched-cts-2 | met at floorplan |
 | Channels between partitions at most 12 um | 8.64 um | plane-place-2 | met in the floorplan |
-| Routing layers: partitions M1 to M6, top M1 to M7 | tile routed on M2 to M6 with no violation, sign-off drc and lvs passed | tile-route-4 | met on the tile; scheduler and top not routed |
-| SLVT at most 32% of cells | tile 22.6% placed; scheduler 31.0% placed, 33.5% after its clock tree (held to 31% after the repair of global routing from `c934b3f` on, not yet run) | tile-route-4, sched-cts-2 | open on the scheduler |
-| Static IR drop at most 2.5% (1.0% per partition, 1.5% top) | tile 1.91% (VDD) and 1.78% (VSS) at the RAMs; RAM supply pairs added since, not yet judged by sign-off | tile-route-4 | open: the tile is over its share |
-| Spares at least 2%, no cell beyond 30 um | tile 2.21% and 21.8 um after the tree; scheduler 2.41% and 22.5 um placed; top 3.4% and 35.5 um by x plus y | tile-place-3, sched-place-2, plane-place-2 | open at the top |
-| Scan chains of about 1,500 flops in each partition | tile 5 chains of 1,608 and 1,609 flops; scheduler 2 x 2,703; top chain not stitched | tile-place-3, sched-cts-2 | open on the scheduler and the top |
+| Routing layers: partitions M1 to M6, top M1 to M7 | tile routed on M2 to M6 with no violation, sign-off drc and lvs passed | tile-route-6 | met on the tile; scheduler and top not routed |
+| SLVT at most 32% of cells | tile 22.7% routed; scheduler 31.0% placed, 33.5% after its clock tree (held to 31% after the repair of global routing from `c934b3f` on, not yet run) | tile-route-6, sched-cts-2 | open on the scheduler |
+| Static IR drop at most 2.5% (1.0% per partition, 1.5% top) | tile 0.92% (VDD) and 1.12% (VSS), worst beside the RAM access channel | tile-route-6 | open: the tile's VSS is over its share |
+| Spares at least 2%, no cell beyond 30 um | tile 2.15% and 22.1 um routed; scheduler 2.41% and 22.5 um placed; top 5.6% after repair and 26.7 um at placement | tile-route-6, sched-place-2, plane-route-1 | met at placement; the top's reach not measured after repair |
+| Scan chains of about 1,500 flops in each partition | tile 5 chains of 1,635 and 1,636 flops, shift simulation passed on the routed netlist; scheduler 2 x 2,703; top chain 22 of 414 flops, not simulated | tile-route-6, sched-cts-2, plane-route-1 | open on the scheduler |
 | Input 470 ps, output 530 and 590 ps | in the SDC; `signoff run --early` passes the constraints | CI | constraints met; slack not judged |
 
 Closed so far: the interface and plan documents, the reference model and the Murphi models of the
@@ -79,10 +87,11 @@ partitions through clock tree, routing and an ECO stage, and the project's own c
 shift through every chain, the four-state reset simulation, the targets that sign-off does not
 measure, flat timing, and the change-1 bench), each with a bad case that it refuses. The
 four-state reset simulation passes at every level on `6e50163`. The scan shift simulation passes
-on the five chains of tile-place-3. Open, besides the table: a routed tile of the fixed RTL with
-its ECO and sign-off run, GDS and full sign-off of the scheduler and the top, the scheduler's
-area and routing, the top's floorplan on the real scheduler size with its clock tree, routing
-and scan chain, the respin, and RTL freeze.
+on the five chains of the routed tile of tile-route-6. Open, besides the table: the tile's slew
+and VSS drop, placement, routing, GDS and full sign-off of the scheduler, the top's detailed
+route, GDS and sign-off on the final partition views, flat timing on final databases, the
+respin, and RTL freeze. The figures of tile-route-6 and its sign-off run come from commit
+`fed067d`; `runs/signoff.csv` was written by that run's `--record`.
 
 ## Layout of the repository
 
@@ -109,7 +118,7 @@ is the project's sign-off. `make model` also needs Debian's `rumur`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: the checks that CI runs on every landing (66 minutes on 15 cores for the last landing, most of it the scheduler's synthesis) |
+| `make ci` | The test command: the checks that CI runs on every landing (45 minutes on 15 cores for the last landing, most of it the scheduler's synthesis) |
 | `make model-perf` | Reference model figures at `ROW_DEPTH` 2, 3 and 4 |
 | `make model` | Murphi models of the allocation pipeline and the row-buffer slots (outside CI, about 6 minutes) |
 | `make place-tile`, `make place-sched` | Partition flow through detailed placement |

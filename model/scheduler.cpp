@@ -37,13 +37,7 @@ void ColumnScheduler::build_requests(long cycle, int iteration, unsigned input_f
                                      AllocationStats &stats, bool count) const
 {
     int depth = config_.row_depth;
-    for (auto &output : requests.inputs)
-        output.fill(0);
-    for (auto &output : requests.continuing)
-        output.fill(0);
-    for (auto &input : requests.slot)
-        for (auto &output : input)
-            output.fill(-1);
+    requests.clear();
 
     for (int input = 0; input < 32; input++) {
         if (!((input_free >> input) & 1))
@@ -123,13 +117,7 @@ void ColumnScheduler::build_offers(long cycle, int iteration, unsigned input_fre
                                    AllocationStats &stats, bool count) const
 {
     int depth = config_.row_depth;
-    for (auto &output : requests.inputs)
-        output.fill(0);
-    for (auto &output : requests.continuing)
-        output.fill(0);
-    for (auto &input : requests.slot)
-        for (auto &output : input)
-            output.fill(-1);
+    requests.clear();
 
     for (int input = 0; input < 32; input++) {
         if (!((input_free >> input) & 1))

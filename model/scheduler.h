@@ -84,6 +84,17 @@ private:
         std::array<std::array<std::array<int, 2>, 16>, 32> slot;
         std::array<std::array<unsigned, 2>, 16> inputs;     // per output VC, mask of requesting inputs
         std::array<std::array<unsigned, 2>, 16> continuing; // those whose request is a body or tail flit
+
+        void clear()
+        {
+            for (auto &output : inputs)
+                output.fill(0);
+            for (auto &output : continuing)
+                output.fill(0);
+            for (auto &input : slot)
+                for (auto &output : input)
+                    output.fill(-1);
+        }
     };
 
     void build_requests(long cycle, int iteration, unsigned input_free, unsigned output_free,

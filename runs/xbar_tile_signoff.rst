@@ -100,10 +100,15 @@ Those three rows are removed, and the ir and slew rows carry the new figures.
 
 Setup now meets by 0.04 ps on the row-bus output that our own report read at -5.3 ps, so it rests
 on the difference between the two extractions and must get margin in the next round. The slew
-misses are new: the ECO repaired 99 slew nets on the old routes, then routed every signal net
-again, and nothing repaired the new routes. Our own timer reads the same pins on the ECO's SPEF
-(0.665 ns at ``u_subswitch/_12858_/A``), so a repair after the ECO's route, or an ECO that keeps
-the untouched routes, is the next step. The RAM supply pairs took VDD under the partition's 1.0%
+misses came with the routes of this pass. Our own timer read 297 pins over on the extracted
+database before the ECO (worst 0.701 ns), the ECO's repair took that to 110, and sign-off reads
+the same 110. The worst net, ``read_flit[353]``, joins an OAI22x1 in the row buffer at
+(54, 31) um to two subswitch inputs at (90, 31) um, but its route in the DEF is about 220 um
+long (M2 59, M3 66, M4 37, M5 23, M6 35 um) and wanders up to y 74 um and x 118 um, so it
+carries 43.5 fF. That is the price of the M2 and M3 that global route now withholds over the
+subswitch: nets that end inside it are taken round it. Only this net was traced. The next round
+needs a smaller withheld share, or one that spares the subswitch's inputs, and a slew repair on
+the extracted wires that is checked again after the ECO's route. The RAM supply pairs took VDD under the partition's 1.0%
 and VSS from 1.78% to 1.12%, now worst on a cell beside the RAM access channel, where the supply
 vias were cleared for the pins (``flow/ram_access.tcl``). The project's own targets on the same
 database: utilization 50.1%, SLVT 22.7%, spares 2.15% with no cell beyond 22.1 um, skew 21.5 ps

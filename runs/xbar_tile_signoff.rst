@@ -105,10 +105,12 @@ database before the ECO (worst 0.701 ns), the ECO's repair took that to 110, and
 the same 110. The worst net, ``read_flit[353]``, joins an OAI22x1 in the row buffer at
 (54, 31) um to two subswitch inputs at (90, 31) um, but its route in the DEF is about 220 um
 long (M2 59, M3 66, M4 37, M5 23, M6 35 um) and wanders up to y 74 um and x 118 um, so it
-carries 43.5 fF. That is the price of the M2 and M3 that global route now withholds over the
-subswitch: nets that end inside it are taken round it. Only this net was traced. The next round
-needs a smaller withheld share, or one that spares the subswitch's inputs, and a slew repair on
-the extracted wires that is checked again after the ECO's route. The RAM supply pairs took VDD under the partition's 1.0%
+carries 43.5 fF. Global route does not send it round: a global route of the same clock-tree
+database, with the subswitch's withheld share and without it, keeps its guide within x 53 to 90
+and y 30 to 31 um. The detour is the detailed router's, made while it cleared the last faults
+in the crowded subswitch. Only this net was traced. The next round needs a slew repair on the
+extracted wires that is checked again after the ECO's route, and less crowding of the
+subswitch's inputs. The RAM supply pairs took VDD under the partition's 1.0%
 and VSS from 1.78% to 1.12%, now worst on a cell beside the RAM access channel, where the supply
 vias were cleared for the pins (``flow/ram_access.tcl``). The project's own targets on the same
 database: utilization 50.1%, SLVT 22.7%, spares 2.15% with no cell beyond 22.1 um, skew 21.5 ps

@@ -475,5 +475,6 @@ also serve. The scan shift simulation passes on the five chains of the ECO datab
 sign-off run of this database is recorded in ``runs/xbar_tile_signoff.rst``, section
 Sign-off of tile-route-6: setup and hold met, drc, lvs and routing passed, static IR drop
 0.92% on VDD and 1.12% on VSS, and 110 pins over the slew limit (297 before the ECO, on
-nets into the subswitch, some of which detailed routing took far outside their guides).
+nets into the subswitch, some of which the incremental global routes after the repairs sent
+round it).
 

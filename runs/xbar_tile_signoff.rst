@@ -105,10 +105,11 @@ database before the ECO (worst 0.701 ns), the ECO's repair took that to 110, and
 the same 110. The worst net, ``read_flit[353]``, joins an OAI22x1 in the row buffer at
 (54, 31) um to two subswitch inputs at (90, 31) um, but its route in the DEF is about 220 um
 long (M2 59, M3 66, M4 37, M5 23, M6 35 um) and wanders up to y 74 um and x 118 um, so it
-carries 43.5 fF. Global route does not send it round: a global route of the same clock-tree
-database, with the subswitch's withheld share and without it, keeps its guide within x 53 to 90
-and y 30 to 31 um. The detour is the detailed router's, made while it cleared the last faults
-in the crowded subswitch. Only this net was traced. The next round needs a slew repair on the
+carries 43.5 fF. The detour is in its global-route guide as saved after the incremental
+routes that follow the repairs (``11_global_route``: x 34 to 119, y 30 to 74 um), while a fresh
+global route of the clock-tree database keeps the guide within x 53 to 90 and y 30 to 31 um,
+with the subswitch's withheld share and without it. So an incremental route, with the
+subswitch's M2 and M3 already full, took it round. Only this net was traced. The next round needs a slew repair on the
 extracted wires that is checked again after the ECO's route, and less crowding of the
 subswitch's inputs. The RAM supply pairs took VDD under the partition's 1.0%
 and VSS from 1.78% to 1.12%, now worst on a cell beside the RAM access channel, where the supply

@@ -22,8 +22,8 @@ The design is not signed off. The tile on the current RTL is routed and has had 
 worst output and hold at FF by 5.9 ps, and drc, lvs, routing, equivalence, the bench, mutants
 and coverage pass. Two misses stand in `signoff/pending`: static IR drop on VSS (1.12% against
 the partition's 1.0%; VDD 0.92%), and 110 pins over the slew limit (worst 0.665 ns) on nets into the
-subswitch, down from 297 before the ECO. The worst of them was taken over about 220 um for a 36 um span
-by detailed routing, far outside its global-route guide. Its detailed route now
+subswitch, down from 297 before the ECO. The worst of them is routed over about 220 um for a 36 um span,
+on a guide that an incremental global route after the repairs sent round the crowded subswitch. Its detailed route now
 converges in eight passes, since global route gives the subswitch's crossbar wiring less of M2
 and M3 (`runs/xbar_tile_route.rst`, pass 7).
 

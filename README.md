@@ -21,11 +21,11 @@ The design is not signed off. The tile on the current RTL is routed and has had 
 `signoff run` (tile-route-6, `runs/xbar_tile_signoff.rst`): setup is met at SS by 0.04 ps on its
 worst output and hold at FF by 5.9 ps, and drc, lvs, routing, equivalence, the bench, mutants
 and coverage pass. Two misses stand in `signoff/pending`: static IR drop on VSS (1.12% against
-the partition's 1.0%; VDD 0.92%), and 110 pins over the slew limit (worst 0.665 ns) on nets into the
-subswitch, down from 297 before the ECO. The worst of them is routed over about 220 um for a 36 um span,
-on a guide that an incremental global route after the repairs sent round the crowded subswitch. Its detailed route now
-converges in eight passes, since global route gives the subswitch's crossbar wiring less of M2
-and M3 (`runs/xbar_tile_route.rst`, pass 7).
+the partition's 1.0%; VDD 0.92%), and 110 pins over the slew limit (worst 0.665 ns) on nets
+into the subswitch, down from 297 before the ECO. The worst of them is routed over about 220 um
+for a 36 um span, on a guide that an incremental global route after the repairs sent round the
+crowded subswitch. Its detailed route now converges in eight passes, since global route gives
+the subswitch's crossbar wiring less of M2 and M3 (`runs/xbar_tile_route.rst`, pass 7).
 
 The scheduler is 1.8 times its size bar (116,236 logic cells against 66,000). Three attempts
 are recorded in `runs/xbar_sched_synthesis.rst`: a restructuring at the same rules (140,649 to
@@ -35,8 +35,9 @@ requirements ask for: with iteration 2 removed, a column still has 39,325 logic 
 31,300, because window scheduling needs a crossbar between the 96 mirror entries and the 32
 output VCs in each iteration. The only rule set under the bar at the estimate is a single
 iteration at `ROW_DEPTH` 2, which the requirements rule out and which loses 8 points of
-throughput. The size therefore stays a listed miss, and the scheduler goes on at this size. It
-missed its clock by 0.71 ns after its clock tree on the earlier netlist and has not been routed.
+throughput. The size therefore stays a listed miss, and the scheduler goes on at this size. On
+the current netlist it misses its clock by 0.715 ns after its clock tree (sched-cts-3,
+`runs/xbar_sched_place.rst`), as the earlier netlist did, and it has not been routed.
 
 The top's back end now runs through its clock tree and global route (plane-route-1,
 `runs/xbar_plane_route.rst`), on views of an older routed tile and of the placed scheduler with
@@ -66,12 +67,12 @@ gives; the bench figures come from `signoff run --only lock,design,bench` on com
 | Target (specification) | Measured | Run | State |
 |---|---|---|---|
 | 850 MHz at SS, 5% OCV, 35 ps setup uncertainty | tile setup slack +0.04 ps (worst output) and +7.4 ps (internal) at sign-off, hold +5.9 ps at FF | tile-route-6 | met on the tile, by a margin too small to keep |
-| | scheduler WNS -0.823 ns placed, -0.711 ns after its clock tree, with 200 passes of repair at each stage; loop 0.927 ns at synthesis on `6e50163`, not yet placed | sched-cts-2 | open: the allocation loop does not close, and global routing overflows |
+| | scheduler WNS -0.805 ns placed, -0.715 ns after its clock tree, with 200 passes of repair at each stage, on the netlist of `6e50163` (loop 0.927 ns at synthesis) | sched-cts-3 | open: the allocation loop does not close, and global routing overflowed on the earlier netlist |
 | | top WNS -0.248 ns at global route after its clock tree, on an older routed tile's views and estimated scheduler views | plane-route-1 | open: scheduler to tile 0 credits and tile 3's ports; not detail-routed |
 | Every output busy 9 cycles in 10 under uniform load | 59% (mixed), 42% (one VC) | bench `test=workload` on `7e4f85f`, model-2 | open: the micro-architecture falls short, see `runs/model_throughput.rst` |
 | Latency at most 14 cycles without contention | 10 cycles (8 for a head) | bench `test=idle_latency` | met in RTL simulation |
 | About 127,000 cells | tile 51,278 at synthesis on `7e4f85f`, scheduler 127,147 (116,236 logic cells) on `6e50163`; top 16,426 (349,000 in all) | synthesis, plane-place-2 | open: scheduler over its size bar of 66,000 |
-| Starting utilization: tile 46%, scheduler 50% | tile 46% at floorplan, 52% routed; scheduler 50% at floorplan, 55% after the tree | tile-route-6, sched-cts-2 | met at floorplan |
+| Starting utilization: tile 46%, scheduler 50% | tile 46% at floorplan, 52% routed; scheduler 50% at floorplan, 56% after the tree | tile-route-6, sched-cts-3 | met at floorplan |
 | Channels between partitions at most 12 um | 8.64 um | plane-place-2 | met in the floorplan |
 | Routing layers: partitions M1 to M6, top M1 to M7 | tile routed on M2 to M6 with no violation, sign-off drc and lvs passed | tile-route-6 | met on the tile; scheduler and top not routed |
 | SLVT at most 32% of cells | tile 22.7% routed; scheduler 31.0% placed, 33.5% after its clock tree (held to 31% after the repair of global routing from `c934b3f` on, not yet run) | tile-route-6, sched-cts-2 | open on the scheduler |

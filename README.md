@@ -75,10 +75,10 @@ gives; the bench figures come from `signoff run --only lock,design,bench` on com
 | Starting utilization: tile 46%, scheduler 50% | tile 46% at floorplan, 52% routed; scheduler 50% at floorplan, 56% after the tree | tile-route-6, sched-cts-3 | met at floorplan |
 | Channels between partitions at most 12 um | 8.64 um | plane-place-2 | met in the floorplan |
 | Routing layers: partitions M1 to M6, top M1 to M7 | tile routed on M2 to M6 with no violation, sign-off drc and lvs passed | tile-route-6 | met on the tile; scheduler and top not routed |
-| SLVT at most 32% of cells | tile 22.7% routed; scheduler 31.0% placed, 33.5% after its clock tree (held to 31% after the repair of global routing from `c934b3f` on, not yet run) | tile-route-6, sched-cts-2 | open on the scheduler |
+| SLVT at most 32% of cells | tile 22.7% routed; scheduler 30.5% placed, 31.4% after its clock tree | tile-route-6, sched-cts-3 | met; the scheduler not yet routed |
 | Static IR drop at most 2.5% (1.0% per partition, 1.5% top) | tile 0.92% (VDD) and 1.12% (VSS), worst beside the RAM access channel | tile-route-6 | open: the tile's VSS is over its share |
 | Spares at least 2%, no cell beyond 30 um | tile 2.15% and 22.1 um routed; scheduler 2.41% and 22.5 um placed; top 5.6% after repair and 26.7 um at placement | tile-route-6, sched-place-2, plane-route-1 | met at placement; the top's reach not measured after repair |
-| Scan chains of about 1,500 flops in each partition | tile 5 chains of 1,635 and 1,636 flops, shift simulation passed on the routed netlist; scheduler 2 x 2,703; top chain 22 of 414 flops, not simulated | tile-route-6, sched-cts-2, plane-route-1 | open on the scheduler |
+| Scan chains of about 1,500 flops in each partition | tile 5 chains of 1,635 and 1,636 flops, shift simulation passed on the routed netlist; scheduler 2 x 2,671; top chain 22 of 414 flops, not simulated | tile-route-6, sched-cts-3, plane-route-1 | open on the scheduler (chains of 2,671) |
 | Input 470 ps, output 530 and 590 ps | in the SDC; `signoff run --early` passes the constraints | CI | constraints met; slack not judged |
 
 Closed so far: the interface and plan documents, the reference model and the Murphi models of the

@@ -179,9 +179,9 @@ working tree ahead of that commit says so.
      - tile
      - ``fed067d`` (clock tree of tile-route-5)
      - ECO stage, GDS and a full sign-off run
-     - +0.010 at global route, -0.0225 extracted, -0.0053 after the ECO
-     - -0.129 extracted, -0.0086 after the ECO
-     - +4.7 ps at FF after the ECO
+     - +0.010 at global route, -0.0225 extracted, -0.0053 after the ECO, +0.00004 at sign-off
+     - -0.129 extracted, -0.0086 after the ECO, 0 at sign-off
+     - +4.7 ps at FF after the ECO, +5.9 ps at sign-off
      - 1 (one gcell on M6)
      - 0 after 8 passes, and 0 after 9 in the ECO
      - 9,040

@@ -16,6 +16,13 @@ report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -violators
 
+# A level without an ECO keeps its routed database as it stands
+if {!$eco_repair} {
+  puts "eco: none on $level, the routed database is kept"
+  save_final_stage 14_eco
+  exit
+}
+
 # Cells as routed
 set before {}
 foreach inst [$block getInsts] {

@@ -9,8 +9,9 @@ set_propagated_clock [all_clocks]
 
 # Partition layers: signals M2 to M6, the clock tree from M4
 set_routing_layers -signal M2-M6 -clock M4-M6
-set_global_routing_layer_adjustment M2 0.20
-set_global_routing_layer_adjustment M3-M6 0.10
+foreach {layers adjustment} $route_layer_adjustments {
+  set_global_routing_layer_adjustment $layers $adjustment
+}
 
 # Crowded modules
 #
@@ -68,7 +69,26 @@ connect_supplies
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/11_congestion_repair_timing.rpt
 
+# A fresh global route after the repairs, where the level asks for it
+#
+# The incremental routes above place each repaired net on what capacity is left, and with
+# a crowded module that sent nets round it: on tile-route-6 a net of 36 um from driver to
+# loads at the subswitch got a guide 85 um by 44 um and was routed over about 220 um, the
+# worst of 110 slew misses at sign-off. A fresh route of the same database kept that net on
+# its span. Slew is repaired once more on the fresh wires.
+if {$route_fresh_after_repair} {
+  global_route -congestion_iterations 30 -congestion_report_file $build/reports/11_congestion_final.rpt \
+    -allow_congestion -verbose
+  estimate_parasitics -global_routing
+  repair_design -slew_margin 10
+  global_route -start_incremental
+  connect_supplies
+  detailed_placement
+  global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/11_congestion_final_repair.rpt
+}
+
 estimate_parasitics -global_routing
+report_check_types -max_slew -violators
 report_clock_latencies 11_global_route
 puts [format "SLVT share %.1f%%" [expr {100 * [slvt_share]}]]
 report_stage 11_global_route

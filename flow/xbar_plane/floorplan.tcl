@@ -168,7 +168,18 @@ set gap_nets [expr {round($tile2_ports * max(0.0, ($core_margin + $sched_height 
 set corridor_nets [expr {$tile3_ports + $north_nets}]
 set corridor [snap_up [expr {$corridor_nets / $vertical_tracks}] 1.08]
 
-set half_width [snap_up [expr {$west_margin + 2 * $tile_width + $channel + $corridor + $core_margin}] 0.108]
+# The width is set by the array and its corridor, or by the south edge, which must hold the
+# scheduler and, east of it, the pins of ports 16 to 31 with 6 um to spare on either side
+set south_pitch 0.096
+set south_count 0
+foreach bterm [$block getBTerms] {
+  if {[regexp {^[rt]x(\d+)_} [$bterm getName] -> port] && $port >= 16} {
+    incr south_count
+  }
+}
+set sched_east_planned [expr {[snap_up [expr {$west_margin + 2 * $tile_width + $channel + $sched_gap}] 0.054] + $sched_width}]
+set south_need [expr {$sched_east_planned + 2 * 6.0 + $south_count * $south_pitch + 2.0}]
+set half_width [snap_up [expr {max($west_margin + 2 * $tile_width + $channel + $corridor + $core_margin, $south_need / 2)}] 0.108]
 set width [expr {2 * $half_width}]
 set outline [list 0 0 $width 0 $width $half_height $half_width $half_height $half_width $height 0 $height]
 set core [list $core_margin $core_margin [expr {$width - $core_margin}] $core_margin \
@@ -350,7 +361,6 @@ foreach pin $west {
 }
 
 set south [lsort -real -index 1 $south]
-set south_pitch 0.096
 set sched_east [expr {$sched_x + $sched_width}]
 set span [expr {[llength $south] * $south_pitch}]
 set start [snap_up [expr {($sched_east + $width - $span) / 2}] 0.048]

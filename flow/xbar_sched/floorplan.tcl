@@ -5,14 +5,16 @@ source flow/common.tcl
 load_netlist
 set block [ord::get_db_block]
 
-# Square core at 50% once the flops carry scan
-set side [core_side 0.50]
+# Core: its utilization and shape are the level's settings, whose comments give the trials
+set area [expr {pow([core_side $core_utilization], 2)}]
+set width [expr {ceil(sqrt($area / $core_aspect) / 0.54) * 0.54}]
+set height [expr {ceil($area / $width / 0.27) * 0.27}]
 set margin 1.08
-set die [expr {$side + 2 * $margin}]
+puts [format "floorplan: core %.2f x %.2f um" $width $height]
 
 initialize_floorplan -site asap7sc7p5t \
-  -die_area [list 0 0 $die $die] \
-  -core_area [list $margin $margin [expr {$margin + $side}] [expr {$margin + $side}]]
+  -die_area [list 0 0 [expr {$width + 2 * $margin}] [expr {$height + 2 * $margin}]] \
+  -core_area [list $margin $margin [expr {$margin + $width}] [expr {$margin + $height}]]
 source $platform/openRoad/make_tracks.tcl
 
 # Buses of one tile, port by port and then row input by row input
@@ -43,7 +45,7 @@ set config_pins [list cfg_wr cfg_rd {*}[bus_bits cfg_addr 8] {*}[bus_bits cfg_wd
   cfg_rvalid {*}[bus_bits cfg_rdata 32]]
 set control_pins [list clk rst_n scan_en {*}[bus_bits scan_in 2] {*}[bus_bits scan_out 2]]
 set north_pins [concat [tile_pins 0] [tile_pins 3] $config_pins $control_pins]
-set pitch [expr {max(0.096, floor(($side - 2.0) / [llength $north_pins] / 0.048) * 0.048)}]
+set pitch [expr {max(0.096, floor(($width - 2.0) / [llength $north_pins] / 0.048) * 0.048)}]
 place_edge_pins $north_pins north M5 [expr {$margin + 1.0}] $pitch
 
 # West edge
@@ -51,7 +53,7 @@ place_edge_pins $north_pins north M5 [expr {$margin + 1.0}] $pitch
 # Tile 2 faces this edge across the gap and tile 1's buses turn in from the south strip,
 # so tile 1 takes the south part and tile 2 the north part.
 set west_pins [concat [tile_pins 1] [tile_pins 2]]
-set pitch [expr {max(0.096, floor(($side - 2.0) / [llength $west_pins] / 0.048) * 0.048)}]
+set pitch [expr {max(0.096, floor(($height - 2.0) / [llength $west_pins] / 0.048) * 0.048)}]
 place_edge_pins $west_pins west M4 [expr {$margin + 1.0}] $pitch
 
 # Every port must have a place

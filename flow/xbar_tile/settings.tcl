@@ -14,14 +14,28 @@ set setup_repair_args {-repair_tns 100}
 # so global route repairs to 10 ps of positive slack. Margins are in the SDC's unit, ps.
 set route_setup_margin 10
 
+# Global route
+#
+# Layer adjustments of M2 0.20 and M3 to M6 0.10 keep detailed routing short. The fresh
+# route after the repairs is described in flow/global_route.tcl.
+set route_layer_adjustments {M2 0.20 M3-M6 0.10}
+set route_fresh_after_repair 1
+
 # Crowded modules at global route
 #
 # Detailed routing of tile-route-5 stalled at 250 faults, all on M2 to M4 over the subswitch,
 # whose crossbar wiring global route had packed into M2 and M3 there without overflow.
 set route_crowded_modules {u_subswitch {M2 0.55 M3 0.45}}
 
+# ECO on the extracted wires
+set eco_repair 1
+
 # Setup margin of the ECO on extracted wires
-set eco_setup_margin 5
+#
+# With 5 ps, tile-route-6 met setup at sign-off by 0.04 ps on its worst output, and the
+# flow's own extraction after the ECO's route read -5.3 ps there: the route after the
+# repairs takes back about 10 ps.
+set eco_setup_margin 15
 
 # Spare clusters
 #

@@ -32,12 +32,21 @@ read_sdc constraints/${level}_func.sdc
 rename set_driving_cell {}
 rename port_driving_cell set_driving_cell
 
-# Wires: extracted on a routed database, estimated on a placed one
+# Wires: extracted on a routed database, estimated on a placed one. Clocks are propagated
+# wherever the database holds its clock tree, so that the view carries the tree's insertion
+# delay and the input capacitance of its root. A view of a placement without its tree gives
+# the top the whole clock net as the pin's load (2.5 pF on the scheduler) and no insertion.
 source $platform/setRC.tcl
+set clock_net [[$block findBTerm clk] getNet]
+set tree_built [expr {[llength [$clock_net getITerms]] < 64}]
+puts "views: clock tree [expr {$tree_built ? {built} : {not built}}], [llength [$clock_net getITerms]] pins on the clock port's net"
 if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
   set_propagated_clock [all_clocks]
   read_spef $::env(SPEF)
 } else {
+  if {$tree_built} {
+    set_propagated_clock [all_clocks]
+  }
   estimate_parasitics -placement
 }
 

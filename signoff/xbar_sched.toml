@@ -1,6 +1,10 @@
 include = "signoff/xbar_sched.limits.toml"
 design = "designs/xbar_sched.json"
 
+# The scheduler holds 127,000 cells, five times the tile: every tool gets three times its
+# usual time
+patience = 3
+
 [files]
 synth = "build/xbar_sched/1_synth.v"
 odb = "build/xbar_sched/14_eco.odb"

@@ -10,7 +10,7 @@ proc view_insertion {master corner_tag} {
   set text [read $file]
   close $file
   if {![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([-0-9.eE]+)"\)} $text -> value]} {
-    return 0.0
+    error "$views/${master}_${corner_tag}.lib has no clock tree path: write the views from a database with its clock tree"
   }
   return $value
 }

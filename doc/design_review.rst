@@ -104,7 +104,9 @@ run on the design as it stood, and the design was changed only where the test fa
        notch); M7 over partitions carries supply straps only, and the scheduler moves below the band.
      - Top global route (plane-place-2): 30,732 overflows, most in the band and east of the
        scheduler, on the planned scheduler abstract. Open until the scheduler's real size is
-       known; the top has not been routed on the routed tile.
+       known; the top has not been routed on the routed tile. With the scheduler at 248.94 um
+       (plane-route-2, ``runs/xbar_plane_route.rst``) the top's global route has no overflow,
+       and its detailed route has not been run to the end.
    * - R11
      - Each tile's 220 scheduler wires left from its outer horizontal edge and could reach the
        scheduler only lengthwise through a 12 um channel.
@@ -124,7 +126,9 @@ run on the design as it stood, and the design was changed only where the test fa
        has 109,571 cells, far over its plan (``runs/xbar_sched_place.rst``), 140,649 with the
        per-VC grant pointers of R16 and 127,147 with its output VC state rebuilt at the start of
        the cycle (``runs/xbar_sched_synthesis.rst``). Open: the scheduler's allocation rules
-       take more cells than its bar allows.
+       take more cells than its bar allows. Its wires set its area too: global route overflowed
+       on square cores at 50%, 33% and 27%, and had none at 23.5% (248.94 um, sched-route-1,
+       ``runs/xbar_sched_place.rst``).
    * - R13
      - ``ROW_DEPTH`` 3 with one slot kept per VC and one shared. Inputs 0 and 1 each hold a
        request, a single-flit response and the head of a two-flit response, crossed over

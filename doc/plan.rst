@@ -637,3 +637,19 @@ RAM arrangement and the tracks per layer from these sizes, and the budget docume
 crossing between the partitions. The static IR-drop limit of 2.5% is shared out as 1.0% in each
 partition, whose grid runs from M1 to M6 with its supply pins on M6, and 1.5% in the top, whose M7
 straps feed the partitions. Each RAM is taken at 0.5 mW.
+
+RTL freeze
+----------
+
+The RTL of the tile (``xbar_tile`` and its units), the configuration engine (``xbar_cfg``), the top
+(``xbar_plane``) and the wrappers (``xbar_ram_32x46``, ``xbar_clock_gate``, ``xbar_reset_sync``) is
+frozen as it stands at commit ``b5742a7``, the last that changed it. The tile on that RTL is routed,
+extracted and through a full sign-off run, and the bench, mutants and line and branch coverage run
+in CI at every level. From the commit that declares the freeze on, a change to these files needs a
+reason from a report, a review finding or a failing test, and the commit that makes it says which.
+
+The scheduler's RTL (``xbar_sched``, its units and ``xbar_rr_arbiter``) is not frozen. It is 1.8
+times its size bar, its allocation loop misses the clock by 0.855 ns after its clock tree
+(sched-route-1), and its wires set its area (sections "Sizes from the first synthesis" above and
+"Scheduler"), so it still needs a change to its allocation structure. The plane's throughput target,
+which the current allocator misses, points at the same unit.

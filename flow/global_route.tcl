@@ -43,6 +43,16 @@ foreach {prefix adjustments} $route_crowded_modules {
   }
 }
 
+# Legalizes the cells that a repair added or resized and routes their nets again,
+# writing the congestion report under the given name
+proc route_repairs {report} {
+  global build
+  global_route -start_incremental
+  connect_supplies
+  detailed_placement
+  global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/$report.rpt
+}
+
 # Overflow is left for the detailed router or for the next floorplan, and always reported
 global_route -congestion_iterations 30 -congestion_report_file $build/reports/11_congestion.rpt \
   -allow_congestion -verbose
@@ -52,10 +62,7 @@ global_route -congestion_iterations 30 -congestion_report_file $build/reports/11
 # so the repair aims 10% below the limit.
 estimate_parasitics -global_routing
 repair_design -slew_margin 10
-global_route -start_incremental
-connect_supplies
-detailed_placement
-global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/11_congestion_repair_design.rpt
+route_repairs 11_congestion_repair_design
 
 estimate_parasitics -global_routing
 if {$repair_setup} {
@@ -64,10 +71,7 @@ if {$repair_setup} {
   limit_slvt 0.31
 }
 repair_timing -hold -hold_margin $hold_margin
-global_route -start_incremental
-connect_supplies
-detailed_placement
-global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/11_congestion_repair_timing.rpt
+route_repairs 11_congestion_repair_timing
 
 # A fresh global route after the repairs, where the level asks for it
 #
@@ -81,10 +85,7 @@ if {$route_fresh_after_repair} {
     -allow_congestion -verbose
   estimate_parasitics -global_routing
   repair_design -slew_margin 10
-  global_route -start_incremental
-  connect_supplies
-  detailed_placement
-  global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/11_congestion_final_repair.rpt
+  route_repairs 11_congestion_final_repair
 }
 
 estimate_parasitics -global_routing

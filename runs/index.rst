@@ -186,6 +186,17 @@ working tree ahead of that commit says so.
      - 0 after 8 passes, and 0 after 9 in the ECO
      - 9,040
      - ``xbar_tile_route.rst`` (pass 7)
+   * - tile-route-7
+     - tile
+     - ``e81728c`` (clock tree of tile-route-5)
+     - ECO stage, GDS and a full sign-off run
+     - -0.031 at global route, -0.0258 extracted, +0.0114 after the ECO, +0.0083 at sign-off
+     - -0.189 extracted, 0 after the ECO, 0 at sign-off
+     - -13.3 ps at FF extracted, +6.0 ps after the ECO, +7.1 ps at sign-off
+     - 0
+     - 0 after 8 passes, and 0 after 8 in the ECO
+     - 9,065
+     - ``xbar_tile_route.rst`` (pass 8), ``xbar_tile_signoff.rst``
    * - sched-cts-1
      - scheduler
      - sched-place-2, flow of ``0aa050a``
@@ -264,3 +275,38 @@ working tree ahead of that commit says so.
      - not run
      - 4,173 (top cells)
      - ``xbar_plane_route.rst``
+   * - sched-core-trials
+     - scheduler
+     - copies of ``5a6c9da`` with the core and density edited (RTL of ``6e50163``)
+     - global route of three trial placements, five rounds of overflow removal
+     - not judged
+     - not judged
+     - not run
+     - 82,622 (square at 33%), 13,024 (square at 27%), 412,060 (1.5 times as high as wide at 28%)
+     - not run
+     - 16,264 to 17,121
+     - ``xbar_sched_place.rst`` (core size for routing)
+   * - sched-route-1
+     - scheduler
+     - ``e81728c`` (RTL of ``6e50163``)
+     - global route; detailed route not run
+     - -0.975 placed, -0.855 after the tree
+     - -1,411 after the tree
+     - met at FF after repair (674 buffers)
+     - 0
+     - not run
+     - 17,142 after the tree
+     - ``xbar_sched_place.rst`` (first route)
+   * - plane-route-2
+     - top
+     - ``e81728c``, and ``255b352`` from global placement on; tile views from tile-route-6, scheduler's from
+       sched-route-1's clock tree with estimated wires
+     - global route; detailed route stopped by a memory guard in its first pass
+     - -0.259 placed, -0.459 after the tree, -0.502 at global route (a scan input at the
+       functional clock; -0.277 on the scheduler to tile 0 crossings)
+     - -168 at global route
+     - +7.9 ps at FF after repair, on routed estimates
+     - 0
+     - not run
+     - 5,397 (top cells, without taps and decap)
+     - ``xbar_plane_route.rst`` (plane-route-2)

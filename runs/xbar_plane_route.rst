@@ -458,3 +458,70 @@ and sign-off's equivalence check compares only with ``scan_en`` at 0. The M6 to 
 of the grid are judged only by DRC, which was left out. Every timing figure rests on the
 scheduler's view from its clock tree with estimated wires and on the tile's view of its older
 RTL, so all of them are estimates.
+
+The scheduler at 248.94 um (plane-route-2)
+------------------------------------------
+
+The top was built again on the scheduler's core of sched-route-1 (248.94 um square) with the
+flow of commit ``e81728c``, four threads, each stage by hand as before. Its first synthesis on
+the current RTL came from ``make synth-plane``; the tile's views were those of tile-route-6
+(``14_eco`` with its extraction).
+
+The floorplan stopped at first on the south edge::
+
+    ports 16 to 31 do not fit on the south edge east of the scheduler
+
+The width had been set by the array and its corridor alone, and east of a scheduler 251 um wide
+the 1,568 pins of ports 16 to 31 (150.5 um at 0.096 um) no longer fit. The width is now also at
+least the scheduler's east edge, the pins and 6 um on either side (``flow/xbar_plane/floorplan.tcl``),
+which gives an outline of 713.88 x 643.68 um with the notch from (356.94, 321.84).
+
+The first clock tree stopped in hold repair::
+
+    [INFO RSZ-0032] Inserted 14121 hold buffers.
+    [ERROR RSZ-0060] Max buffer count reached.
+
+Its balance report read the top's registers at 3,100.7 ps and the scheduler's clock pin at
+8,790.4 ps at SS, with no insertion delay inside it. The scheduler's views had been written from
+its placement, before its clock tree, so its Liberty model gave the clock pin the whole clock net
+(2,492 fF) and no clock tree path. ``flow/views.tcl`` now propagates the clock wherever the
+database holds its tree, and ``flow/xbar_plane/clock.tcl`` stops on a view without a clock tree
+path instead of counting it as 0 ps (commit ``255b352``). With the views written from the scheduler's clock tree
+(``10_cts``, wires estimated), its insertion is 506.7 ps at SS and 367.3 ps at FF, and the run
+went on from global placement:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Figure
+   * - Placement
+     - 34,437 top cells, 5,397 um2 without taps and decap; scan chain 22 of 564 flops; 386 spare
+       clusters with 7.1% of the top's cell area, no cell beyond 26.7 um; WNS -0.259 ns (ideal
+       clock)
+   * - Clock tree
+     - registers at 1,208.0 ps at SS, partitions within -6.5 to +5.8 ps of them; at FF the
+       scheduler +88.5 ps; 1,215 hold buffers for 814 endpoints; WNS -0.459 ns
+   * - Global route
+     - no overflow on M2 to M7 (M3 21.6%, M4 13.0%, M7 1.0%); 79 hold buffers; WNS -0.502 ns,
+       TNS -168 ns; hold +7.9 ps at FF; at SS the partitions within -39.0 to -22.1 ps of the
+       top's registers, at FF the scheduler +67.9 ps
+
+The worst paths at global route::
+
+    scan_in[20] (input) -> u_sched                       -502.4 ps
+    u_sched rbc_slot0[0] -> u_tile0 rbc_slot[0]          -276.5 ps
+    tx31_credit[1] (input) -> u_tile3                    -264.1 ps
+    rx31_flit[17] (input) -> u_tile3                     -261.9 ps
+
+The scan input is timed at the functional clock, because the flow's SDC leaves ``scan_en``
+free; sign-off's functional mode holds it by case analysis. The row-buffer credit leaves the
+scheduler 767 ps after the clock by its view (its 506.7 ps insertion included) and crosses the
+die from its southeast corner to tile 0 in the northwest through 19 buffers and inverters (620 ps). Tile 3's
+ports now run from the northeast of the array to the south edge east of the scheduler.
+
+Detailed route started on four threads and was stopped by a memory guard in its first pass, at
+20% with 4,143 violations and 11.5 GB, while the tile's ECO route held 22 GB and the
+scheduler's global route 6 GB; it has not been run since. Not run: the detailed route, the
+finish, extraction, GDS and sign-off of the top, and the clock balance on routed wires.
+

@@ -245,3 +245,81 @@ worst path after the tree runs from an iteration-2 pick register
 (``g_alloc[1].u_column/second_out_vc[9]``) to a grant register of iteration 1
 (``first_out_tail[12]``), as at synthesis, and wires across the 170 um core make up the rest.
 Global routing was not run on this database; at this size it overflowed before.
+
+Core size for routing
+---------------------
+
+The netlist of ``6e50163`` was placed on three trial cores with the stages of ``5a6c9da`` (four
+threads each, run side by side), and each placement was routed globally with five rounds of
+overflow removal and the tile's layer adjustments (M2 0.20, M3 to M6 0.10). The trials were run
+from copies of the flow with the core and density edited, and are not kept as commits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Core
+     - Placement density
+     - Placed utilization
+     - Where the placer put the columns
+     - Overflows
+     - Wire (m)
+   * - square, 210.06 um, 33%
+     - 0.45
+     - 37%
+     - stacked, column 0 south
+     - 82,622 (M2 41,685, M4 29,560, M6 10,498)
+     - 2.81
+   * - square, 232.20 um, 27%
+     - 0.38
+     - 31%
+     - stacked, each about 200 um wide and 116 um high; the east 30 um left empty
+     - 13,024 (12,792 horizontal; all but 5 between x = 60 and 140 um)
+     - 2.91
+   * - 186.84 um wide, 279.45 um high, 28%
+     - 0.35
+     - 33%
+     - side by side, each about 93 um wide and 270 um high
+     - 412,060 (M3 313,977 at 92% use, M5 97,688), in a band from y = 80 to 200 um
+     - 3.33
+
+Overflow sits where a column's own wires cross the middle of its strip: across a vertical line
+in a column that is wider than high, across a horizontal line in one that is higher than wide.
+The core that was taller than wide was meant to give each stacked column a height nearer its
+width, but the placer put the columns side by side instead, and the vertical layers (M3 and M5
+only) have less capacity than the horizontal ones (M2, M4 and M6). Fences that stack the columns
+in such a core were not tried: repair buffers join no fence, and every stage after placement
+would have to add them to their column's fence.
+
+Overflow fell six times from the 210 um core to the 232 um core, so the scheduler's core is now
+square at 23.5% (248.94 um, commit ``e81728c``), with a placement density of 0.33 and lighter
+layer adjustments at global route (M2 0.15, M3 to M6 0.05). Its detailed route ends after its
+sixteenth pass, faults and all, so that the database reaches extraction, GDS and sign-off. Its
+placement ended at 27% utilization, with the worst path at -0.975 ns after 200 passes of setup
+repair (-0.805 ns on the 170 um core of sched-cts-3): the longer wires cost the allocation
+loop 0.17 ns.
+
+First route (sched-route-1)
+---------------------------
+
+The netlist of ``6e50163`` on the core of commit ``e81728c`` (248.94 um square at 23.5%), through
+``make build/xbar_sched/11_global_route.odb`` with six threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Figure
+   * - Placement
+     - 27% utilization, 16,768 um2; WNS -0.975 ns after 200 passes of repair; SLVT 30.5%
+   * - Clock tree
+     - 6,095 sinks, 823 leaf buffers; setup skew 128 ps; 674 hold buffers; WNS -0.855 ns,
+       TNS -1,411 ns; SLVT 31.4%; 28% utilization, 17,142 um2
+   * - Scan chains
+     - 2,696 and 2,697 flops
+   * - Global route, 30 rounds of overflow removal (1 h 17 min)
+     - no overflow; 3.10 m of wire; use M2 56.9%, M3 52.1%, M4 48.2%, M5 32.9%, M6 39.0%
+
+The core of 248.94 um is the first on which the scheduler routes globally without overflow. The
+allocation loop still sets the clock: the worst path after the tree runs from an iteration-2
+pick register (``g_alloc[1].u_column/second_out_vc[9]``) to a grant register
+(``second_out_tail[12]``), as on the smaller core, with longer wires.

@@ -478,3 +478,56 @@ Sign-off of tile-route-6: setup and hold met, drc, lvs and routing passed, stati
 nets into the subswitch, some of which the incremental global routes after the repairs sent
 round it).
 
+
+Pass 8: a fresh global route after the repairs
+----------------------------------------------
+
+The worst slew net of tile-route-6 had been sent round the subswitch by the incremental global
+routes that follow the repairs. The global-route stage now routes the whole tile again once the
+repairs are in, and repairs slew once more on those wires (``route_fresh_after_repair``, commit
+``e81728c``), and the ECO aims at 15 ps of setup margin instead of 5. Pass 8 (tile-route-7) ran
+from pass 7's clock tree (``10_cts.odb`` of ``0fa09d2``) on eight threads, beside the
+scheduler's and the top's runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Pass 7 (tile-route-6)
+     - Pass 8 (tile-route-7)
+   * - Global route before and after the repairs
+     - incremental only
+     - fresh route: no overflow, 701,959 um against 700,912 um, 40 slew nets repaired on it
+   * - Worst setup slack at the end of global route (ps)
+     - +10.0
+     - -31.2 (``rb_out_flit[326]``; setup is not repaired after the fresh route)
+   * - Violations after detailed-route passes
+     - 30,295, 6,634, 5,719, 234, 7, 1, 1, 0
+     - 29,641, 6,531, 5,778, 293, 5, 1, 1, 0 (70 minutes)
+   * - Extracted before the ECO: setup WNS / TNS at SS (ps)
+     - -22.5 / -129
+     - -25.8 / -189
+   * - Extracted before the ECO: hold at FF (ps)
+     - -0.1
+     - -13.3
+   * - Extracted before the ECO: pins over the slew limit, worst
+     - 297, 0.701 ns
+     - 73, 0.359 ns (``u_subswitch/_22485_/A2``)
+   * - ECO repairs
+     - 65 slew buffers, 30 cells resized, 306 hold buffers
+     - 40 slew buffers on 58 nets, 65 cells resized for 64 setup endpoints, 463 hold buffers
+       for 568 endpoints; 503 cells added, 1,129 nets with new pins
+   * - ECO detailed-route passes
+     - 30,672, 4,109, 2,885, 189, 19, 18, 9, 9, 0
+     - 30,627, 4,180, 2,889, 154, 6, 3, 3, 0 (about 80 minutes)
+   * - Extracted after the ECO: setup WNS at SS, hold at FF (ps)
+     - -5.3, met
+     - +11.4, +6.0
+   * - Utilization after the ECO
+     - 52%
+     - 53%
+
+The fresh route took the slew misses before the ECO from 297 to 73 pins and the worst from
+0.701 to 0.359 ns, and all 73 are still on subswitch inputs. Its cost is setup: the fresh route
+was not followed by a setup repair, and the tile reached detailed routing 31 ps short, which the
+ECO then recovered on the extracted wires.

@@ -116,3 +116,52 @@ and VSS from 1.78% to 1.12%, now worst on a cell beside the RAM access channel, 
 vias were cleared for the pins (``flow/ram_access.tcl``). The project's own targets on the same
 database: utilization 50.1%, SLVT 22.7%, spares 2.15% with no cell beyond 22.1 um, skew 21.5 ps
 and insertion 285.7 ps at SS (17.1 and 168.1 ps at FF), all within their targets.
+
+Sign-off of tile-route-7
+------------------------
+
+The ECO database of tile-route-7 (``runs/xbar_tile_route.rst``, pass 8, commit ``e81728c``) was
+given to ``signoff run -j 8 signoff/xbar_tile.toml --record`` in full, beside the top's
+detailed route and the scheduler's global route, in about 28 minutes. ``runs/signoff.csv`` is
+the file that this run wrote. The verdict::
+
+    SIGNOFF OPEN xbar_tile (not signed off): 25 passed; open: ir, electrical; not applicable:
+    frozen, antenna, rebuilt, levels, goals, faults, record
+    OPEN  electrical   7 of 13 items passed, 418 s
+            fail slew/func/SS: 52 pins over; worst u_subswitch/place3802/A 0.5242 ns (at most 0.32),
+            u_subswitch/place3800/A 0.408 ns (at most 0.32)
+    OPEN  ir           1 of 2 items passed, 1336 s
+            fail drop/VSS: 1.1259 % (at most 1), 7.88 mV at g_port[2].u_ingress/_5951_ (17.496, 78.3)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - tile-route-6
+     - tile-route-7
+   * - Setup at SS, worst internal
+     - +7.4 ps
+     - +8.3 ps (``rbc_valid[14]`` to an ingress list head)
+   * - Setup at SS, worst output
+     - +0.04 ps (``rb_out_flit[325]``)
+     - +18.7 ps (``desc_slot[3]``)
+   * - Hold at FF
+     - +5.9 ps
+     - +7.1 ps
+   * - Slew over 0.32 ns at SS
+     - 110 pins, worst 0.665 ns
+     - 52 pins, worst 0.524 ns, all in the subswitch
+   * - Static IR drop, VSS
+     - 1.12%
+     - 1.13%, at the same cell
+   * - drc, lvs, routing, power, equiv, rtl, gatesim, bench, mutants, coverage
+     - passed
+     - passed
+
+Setup now has margin at both the outputs and inside, and the slew misses halved. The worst slew
+pin is the input of a BUFx6f on a subswitch net of 11 loads spread over about 30 um
+(``u_subswitch/net12870``), driven by one BUFx3 (``u_subswitch/wire13263``); the flow's own
+extraction had read 73 pins over before the ECO, worst 0.359 ns, and the ECO repairs to 10% under
+the limit on that extraction, so sign-off's extraction reads this net's slews higher than the
+flow's by more than that margin. Not yet tried: a larger slew margin in the ECO, or a fanout
+limit inside the subswitch. The VSS drop did not move, since the grid is unchanged.

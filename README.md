@@ -18,14 +18,13 @@ findings.
 ## Status
 
 The design is not signed off. The tile on the current RTL is routed and has had a full
-`signoff run` (tile-route-6, `runs/xbar_tile_signoff.rst`): setup is met at SS by 0.04 ps on its
-worst output and hold at FF by 5.9 ps, and drc, lvs, routing, equivalence, the bench, mutants
-and coverage pass. Two misses stand in `signoff/pending`: static IR drop on VSS (1.12% against
-the partition's 1.0%; VDD 0.92%), and 110 pins over the slew limit (worst 0.665 ns) on nets
-into the subswitch, down from 297 before the ECO. The worst of them is routed over about 220 um
-for a 36 um span, on a guide that an incremental global route after the repairs sent round the
-crowded subswitch. Its detailed route now converges in eight passes, since global route gives
-the subswitch's crossbar wiring less of M2 and M3 (`runs/xbar_tile_route.rst`, pass 7).
+`signoff run` (tile-route-7, `runs/xbar_tile_signoff.rst`), with the verdict SIGNOFF OPEN: setup
+is met at SS by 8.3 ps inside and 18.7 ps at the outputs, hold at FF by 7.1 ps, and drc, lvs,
+routing, equivalence, the bench, mutants and coverage pass. Two misses stand in
+`signoff/pending`: static IR drop on VSS (1.13% against the partition's 1.0%; VDD 0.92%), worst
+beside the RAM access channel, and 52 pins over the slew limit (worst 0.524 ns), all inside the
+subswitch. The global route now routes the tile afresh after its repairs, which took the slew
+misses from 110 to 52 and the worst from 0.665 to 0.524 ns (`runs/xbar_tile_route.rst`, pass 8).
 
 The scheduler is 1.8 times its size bar (116,236 logic cells against 66,000). Three attempts
 are recorded in `runs/xbar_sched_synthesis.rst`: a restructuring at the same rules (140,649 to
@@ -35,16 +34,29 @@ requirements ask for: with iteration 2 removed, a column still has 39,325 logic 
 31,300, because window scheduling needs a crossbar between the 96 mirror entries and the 32
 output VCs in each iteration. The only rule set under the bar at the estimate is a single
 iteration at `ROW_DEPTH` 2, which the requirements rule out and which loses 8 points of
-throughput. The size therefore stays a listed miss, and the scheduler goes on at this size. On
-the current netlist it misses its clock by 0.715 ns after its clock tree (sched-cts-3,
-`runs/xbar_sched_place.rst`), as the earlier netlist did, and it has not been routed.
+throughput. The size therefore stays a listed miss, and the scheduler goes on at this size.
+Its wires set its area: trial placements on square cores at 33% and 27% overflowed global route
+by 82,622 and 13,024 (each column allocator takes a strip of the core, and its wires cross the
+strip's middle), and a core taller than wide overflowed by 412,060. On a square core at 23.5%
+(248.94 um, against the specification's starting utilization of 50%) it routes globally without
+overflow (sched-route-1, `runs/xbar_sched_place.rst`). It misses its clock by 0.855 ns after its
+clock tree, and its detailed route, GDS and sign-off run have not been run.
 
-The top's back end now runs through its clock tree and global route (plane-route-1,
-`runs/xbar_plane_route.rst`), on views of an older routed tile and of the placed scheduler with
-estimated wires: no overflow, WNS -0.248 ns at SS on the scheduler to tile 0 row-buffer credits
-and on tile 3's ports. Its detailed route needs about 20 GB and has not run, so the top has no
-routed database or GDS yet. The plane misses its throughput target. RTL freeze has not been
-declared.
+The top's back end was run again on the scheduler at that size (plane-route-2,
+`runs/xbar_plane_route.rst`). Its outline grows to 713.88 x 643.68 um, since its width must now
+hold the scheduler and, east of it, the pins of ports 16 to 31. At global route the partitions'
+registers are clocked within 39 ps of the top's at SS (the scheduler's 68 ps late at FF), and
+there is no overflow, but the crossings between the scheduler and tile 0, across the die, miss
+by 0.28 ns at SS and tile 3's ports by 0.26 ns. The flow's worst path, `scan_in[20]` into the
+scheduler at -0.50 ns, is a scan path that the flow's SDC times at the functional clock. Its first detailed route was stopped in its first pass at 11.5 GB, to
+keep memory for the tile's ECO, and has not been run since. The top has no routed database or
+GDS yet. The plane misses its throughput target.
+
+RTL freeze is declared for the tile, the configuration engine, the top and the wrappers, as
+they stand at `b5742a7` (`doc/plan.rst`, "RTL freeze"); since that declaration a change to them
+needs a reason from a report, a review finding or a failing test, written in its commit. The
+scheduler's RTL is not frozen, because its size, its allocation loop and the plane's throughput
+all call for a change to it.
 
 The six cases of a second review of the plan (R13 to R18 in `doc/design_review.rst`) each have a
 directed test. Four of them failed on the RTL and were fixed in commit `7e4f85f`: a row-buffer
@@ -66,19 +78,19 @@ gives; the bench figures come from `signoff run --only lock,design,bench` on com
 
 | Target (specification) | Measured | Run | State |
 |---|---|---|---|
-| 850 MHz at SS, 5% OCV, 35 ps setup uncertainty | tile setup slack +0.04 ps (worst output) and +7.4 ps (internal) at sign-off, hold +5.9 ps at FF | tile-route-6 | met on the tile, by a margin too small to keep |
-| | scheduler WNS -0.805 ns placed, -0.715 ns after its clock tree, with 200 passes of repair at each stage, on the netlist of `6e50163` (loop 0.927 ns at synthesis) | sched-cts-3 | open: the allocation loop does not close, and global routing overflowed on the earlier netlist |
-| | top WNS -0.248 ns at global route after its clock tree, on an older routed tile's views and estimated scheduler views | plane-route-1 | open: scheduler to tile 0 credits and tile 3's ports; not detail-routed |
+| 850 MHz at SS, 5% OCV, 35 ps setup uncertainty | tile setup slack +8.3 ps (internal) and +18.7 ps (worst output) at sign-off, hold +7.1 ps at FF | tile-route-7 | met on the tile |
+| | scheduler WNS -0.975 ns placed, -0.855 ns after its clock tree, with 200 passes of repair at each stage, on the netlist of `6e50163` and the 248.94 um core | sched-route-1 | open: the allocation loop does not close; not detail-routed |
+| | top WNS -0.277 ns at global route on the scheduler to tile 0 crossings, -0.264 ns on tile 3's ports, on tile-route-6's views and the scheduler's clock-tree views with estimated wires | plane-route-2 | open: crossings across the larger die; not detail-routed |
 | Every output busy 9 cycles in 10 under uniform load | 59% (mixed), 42% (one VC) | bench `test=workload` on `7e4f85f`, model-2 | open: the micro-architecture falls short, see `runs/model_throughput.rst` |
 | Latency at most 14 cycles without contention | 10 cycles (8 for a head) | bench `test=idle_latency` | met in RTL simulation |
 | About 127,000 cells | tile 51,278 at synthesis on `7e4f85f`, scheduler 127,147 (116,236 logic cells) on `6e50163`; top 16,426 (349,000 in all) | synthesis, plane-place-2 | open: scheduler over its size bar of 66,000 |
-| Starting utilization: tile 46%, scheduler 50% | tile 46% at floorplan, 52% routed; scheduler 50% at floorplan, 56% after the tree | tile-route-6, sched-cts-3 | met at floorplan |
+| Starting utilization: tile 46%, scheduler 50% | tile 46% at floorplan, 53% routed; scheduler 23.5% at floorplan, 27.7% after the tree | tile-route-7, sched-route-1 | met on the tile; open on the scheduler, which overflowed global route at 50% and at 27%, and routes globally at 23.5% |
 | Channels between partitions at most 12 um | 8.64 um | plane-place-2 | met in the floorplan |
-| Routing layers: partitions M1 to M6, top M1 to M7 | tile routed on M2 to M6 with no violation, sign-off drc and lvs passed | tile-route-6 | met on the tile; scheduler and top not routed |
-| SLVT at most 32% of cells | tile 22.7% routed; scheduler 30.5% placed, 31.4% after its clock tree | tile-route-6, sched-cts-3 | met; the scheduler not yet routed |
-| Static IR drop at most 2.5% (1.0% per partition, 1.5% top) | tile 0.92% (VDD) and 1.12% (VSS), worst beside the RAM access channel | tile-route-6 | open: the tile's VSS is over its share |
-| Spares at least 2%, no cell beyond 30 um | tile 2.15% and 22.1 um routed; scheduler 2.41% and 22.5 um placed; top 5.6% after repair and 26.7 um at placement | tile-route-6, sched-place-2, plane-route-1 | met at placement; the top's reach not measured after repair |
-| Scan chains of about 1,500 flops in each partition | tile 5 chains of 1,635 and 1,636 flops, shift simulation passed on the routed netlist; scheduler 2 x 2,671; top chain 22 of 414 flops, not simulated | tile-route-6, sched-cts-3, plane-route-1 | open on the scheduler (chains of 2,671) |
+| Routing layers: partitions M1 to M6, top M1 to M7 | tile routed on M2 to M6 with no violation, sign-off drc and lvs passed; scheduler routed globally on M2 to M6 without overflow; top routed globally on M2 to M7 without overflow | tile-route-7, sched-route-1, plane-route-2 | met on the tile; scheduler and top not detail-routed |
+| SLVT at most 32% of cells | tile 22.6% routed; scheduler 32.8% after its clock tree by the own count (31.4% by the flow's own count, whose total also takes in the tap cells) | tile-route-7, sched-route-1 | met on the tile; open on the scheduler |
+| Static IR drop at most 2.5% (1.0% per partition, 1.5% top) | tile 0.92% (VDD) and 1.13% (VSS), worst beside the RAM access channel | tile-route-7 | open: the tile's VSS is over its share |
+| Spares at least 2%, no cell beyond 30 um | tile 2.15% and 22.1 um routed; scheduler 2.29% and 24.9 um after its tree; top 7.1% and 26.7 um at placement | tile-route-7, sched-route-1, plane-route-2 | met; the top's reach not measured after repair |
+| Scan chains of about 1,500 flops in each partition | tile 5 chains of 1,635 and 1,636 flops, shift simulation passed on the routed netlist of tile-route-7; scheduler 2,696 and 2,697; top chain 22 of 564 flops, not simulated | tile-route-7, sched-route-1, plane-route-2 | open on the scheduler (two chains, near twice the length) |
 | Input 470 ps, output 530 and 590 ps | in the SDC; `signoff run --early` passes the constraints | CI | constraints met; slack not judged |
 
 Closed so far: the interface and plan documents, the reference model and the Murphi models of the
@@ -89,11 +101,13 @@ partitions through clock tree, routing and an ECO stage, and the project's own c
 shift through every chain, the four-state reset simulation, the targets that sign-off does not
 measure, flat timing, and the change-1 bench), each with a bad case that it refuses. The
 four-state reset simulation passes at every level on `6e50163`. The scan shift simulation passes
-on the five chains of the routed tile of tile-route-6. Open, besides the table: the tile's slew
-and VSS drop, placement, routing, GDS and full sign-off of the scheduler, the top's detailed
-route, GDS and sign-off on the final partition views, flat timing on final databases, the
-respin, and RTL freeze. The figures of tile-route-6 and its sign-off run come from commit
-`fed067d`; `runs/signoff.csv` was written by that run's `--record`.
+on the five chains of the routed tile of tile-route-7. Open, besides the table: the tile's slew
+and VSS drop; the scheduler's detailed route, GDS and full sign-off; the top's detailed route,
+GDS and sign-off on the final partition views; flat timing on final databases; the respin; the
+scheduler's RTL, which is not frozen; and the duplicated procedures between the top's flow
+scripts and the partitions' (the `duplicates` tool lists seven pairs in `flow/`). The figures of
+tile-route-7 and its sign-off run come from commit `e81728c`; `runs/signoff.csv` was written by
+that run's `--record`.
 
 ## Layout of the repository
 

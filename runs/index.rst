@@ -289,13 +289,13 @@ working tree ahead of that commit says so.
    * - sched-route-1
      - scheduler
      - ``e81728c`` (RTL of ``6e50163``)
-     - global route; detailed route not run
-     - -0.975 placed, -0.855 after the tree
-     - -1,411 after the tree
-     - met at FF after repair (674 buffers)
+     - global route; detailed route started
+     - -0.975 placed, -0.855 after the tree, -1.155 at global route
+     - -1,411 after the tree, -1,547 at global route
+     - met at FF after repair (674 buffers at the tree, 17 at global route)
      - 0
      - not run
-     - 17,142 after the tree
+     - 17,836 at global route
      - ``xbar_sched_place.rst`` (first route)
    * - plane-route-2
      - top

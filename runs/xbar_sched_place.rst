@@ -318,8 +318,20 @@ The netlist of ``6e50163`` on the core of commit ``e81728c`` (248.94 um square a
      - 2,696 and 2,697 flops
    * - Global route, 30 rounds of overflow removal (1 h 17 min)
      - no overflow; 3.10 m of wire; use M2 56.9%, M3 52.1%, M4 48.2%, M5 32.9%, M6 39.0%
+   * - Repairs at global route, incremental routes
+     - 1,547 slew violations repaired; 200 passes of setup repair; 17 hold buffers; no
+       overflow after the incremental routes; WNS -1.155 ns, TNS -1,547 ns on global-route
+       wires; SLVT 31.0% by the flow's count; 29% utilization, 17,836 um2
 
 The core of 248.94 um is the first on which the scheduler routes globally without overflow. The
 allocation loop still sets the clock: the worst path after the tree runs from an iteration-2
 pick register (``g_alloc[1].u_column/second_out_vc[9]``) to a grant register
-(``second_out_tail[12]``), as on the smaller core, with longer wires.
+(``second_out_tail[12]``), as on the smaller core, with longer wires, and on global-route wires
+it is 0.3 ns worse again (``second_out_tail[1]`` to ``second_out_valid[2]``, -1.155 ns).
+
+Its detailed route was started on six threads with the route ending after pass 16, and stopped
+during pin access when it was clear that it could not end before this record was written. The
+route now ends after its first pass (commit of this record), so that a dirty database reaches
+extraction, GDS and sign-off; that run was started on four threads and its result is not part of
+this record.
+

@@ -50,9 +50,10 @@ set route_crowded_modules {}
 
 # Detailed route
 #
-# The scheduler's first route is taken as far as its sixteenth pass, faults and all, with
-# one round of antenna repair, so that its database reaches the later stages and sign-off.
-set route_end_iteration 16
+# The scheduler's first route ends after its first pass, faults and all, with one round of
+# antenna repair, so that its database reaches extraction, GDS and sign-off, and the top's
+# GDS, while a longer route is judged by its violation counts.
+set route_end_iteration 1
 set antenna_rounds 1
 
 # Spare clusters

@@ -40,7 +40,8 @@ by 82,622 and 13,024 (each column allocator takes a strip of the core, and its w
 strip's middle), and a core taller than wide overflowed by 412,060. On a square core at 23.5%
 (248.94 um, against the specification's starting utilization of 50%) it routes globally without
 overflow (sched-route-1, `runs/xbar_sched_place.rst`). It misses its clock by 0.855 ns after its
-clock tree, and its detailed route, GDS and sign-off run have not been run.
+clock tree and by 1.155 ns on global-route wires, and its detailed route, GDS and sign-off run
+have not been run to the end.
 
 The top's back end was run again on the scheduler at that size (plane-route-2,
 `runs/xbar_plane_route.rst`). Its outline grows to 713.88 x 643.68 um, since its width must now
@@ -79,7 +80,7 @@ gives; the bench figures come from `signoff run --only lock,design,bench` on com
 | Target (specification) | Measured | Run | State |
 |---|---|---|---|
 | 850 MHz at SS, 5% OCV, 35 ps setup uncertainty | tile setup slack +8.3 ps (internal) and +18.7 ps (worst output) at sign-off, hold +7.1 ps at FF | tile-route-7 | met on the tile |
-| | scheduler WNS -0.975 ns placed, -0.855 ns after its clock tree, with 200 passes of repair at each stage, on the netlist of `6e50163` and the 248.94 um core | sched-route-1 | open: the allocation loop does not close; not detail-routed |
+| | scheduler WNS -0.975 ns placed, -0.855 ns after its clock tree, -1.155 ns at global route, with 200 passes of repair at each stage, on the netlist of `6e50163` and the 248.94 um core | sched-route-1 | open: the allocation loop does not close; not detail-routed |
 | | top WNS -0.277 ns at global route on the scheduler to tile 0 crossings, -0.264 ns on tile 3's ports, on tile-route-6's views and the scheduler's clock-tree views with estimated wires | plane-route-2 | open: crossings across the larger die; not detail-routed |
 | Every output busy 9 cycles in 10 under uniform load | 59% (mixed), 42% (one VC) | bench `test=workload` on `7e4f85f`, model-2 | open: the micro-architecture falls short, see `runs/model_throughput.rst` |
 | Latency at most 14 cycles without contention | 10 cycles (8 for a head) | bench `test=idle_latency` | met in RTL simulation |

@@ -301,12 +301,12 @@ working tree ahead of that commit says so.
      - top
      - ``e81728c``, and ``255b352`` from global placement on; tile views from tile-route-6, scheduler's from
        sched-route-1's clock tree with estimated wires
-     - global route; detailed route stopped by a memory guard in its first pass
+     - global route; detailed route stopped after its first pass (8,411 violations)
      - -0.259 placed, -0.459 after the tree, -0.502 at global route (a scan input at the
        functional clock; -0.277 on the scheduler to tile 0 crossings)
      - -168 at global route
      - +7.9 ps at FF after repair, on routed estimates
      - 0
-     - not run
+     - 8,411 after the first pass, then stopped
      - 5,397 (top cells, without taps and decap)
      - ``xbar_plane_route.rst`` (plane-route-2)

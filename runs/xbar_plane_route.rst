@@ -522,6 +522,9 @@ ports now run from the northeast of the array to the south edge east of the sche
 
 Detailed route started on four threads and was stopped by a memory guard in its first pass, at
 20% with 4,143 violations and 11.5 GB, while the tile's ECO route held 22 GB and the
-scheduler's global route 6 GB; it has not been run since. Not run: the detailed route, the
-finish, extraction, GDS and sign-off of the top, and the clock balance on routed wires.
+scheduler's global route 6 GB. Started again once the ECO had ended, its first pass took 57
+minutes and left 8,411 violations at 16.9 GB (8,127 at 10% of the second pass, 17.3 GB). It was
+then stopped, to give the memory to the scheduler's route, since the top has to be routed again
+on the partitions' final views in any case. Not run: the rest of the detailed route, the finish,
+extraction, GDS and sign-off of the top, and the clock balance on routed wires.
 

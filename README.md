@@ -49,9 +49,10 @@ hold the scheduler and, east of it, the pins of ports 16 to 31. At global route 
 registers are clocked within 39 ps of the top's at SS (the scheduler's 68 ps late at FF), and
 there is no overflow, but the crossings between the scheduler and tile 0, across the die, miss
 by 0.28 ns at SS and tile 3's ports by 0.26 ns. The flow's worst path, `scan_in[20]` into the
-scheduler at -0.50 ns, is a scan path that the flow's SDC times at the functional clock. Its first detailed route was stopped in its first pass at 11.5 GB, to
-keep memory for the tile's ECO, and has not been run since. The top has no routed database or
-GDS yet. The plane misses its throughput target.
+scheduler at -0.50 ns, is a scan path that the flow's SDC times at the functional clock. Its
+first detailed route was stopped after its first pass (8,411 violations, 17 GB on four threads),
+to give the memory to the scheduler's route. The top has no routed database or GDS yet. The
+plane misses its throughput target.
 
 RTL freeze is declared for the tile, the configuration engine, the top and the wrappers, as
 they stand at `b5742a7` (`doc/plan.rst`, "RTL freeze"); since that declaration a change to them
@@ -135,7 +136,7 @@ is the project's sign-off. `make model` also needs Debian's `rumur`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: the checks that CI runs on every landing (45 minutes on 15 cores for the last landing, most of it the scheduler's synthesis) |
+| `make ci` | The test command: the checks that CI runs on every landing (3,626 s on 15 cores for the last landing) |
 | `make model-perf` | Reference model figures at `ROW_DEPTH` 2, 3 and 4 |
 | `make model` | Murphi models of the allocation pipeline and the row-buffer slots (outside CI, about 6 minutes) |
 | `make place-tile`, `make place-sched` | Partition flow through detailed placement |

@@ -297,6 +297,17 @@ working tree ahead of that commit says so.
      - not run
      - 17,836 at global route
      - ``xbar_sched_place.rst`` (first route)
+   * - sched-route-2
+     - scheduler
+     - working tree after ``9aa809a`` (route to pass 7), on sched-route-1's global route
+     - detailed route, stopped at 30% of pass 0 at 39 GB
+     - -1.155 at global route
+     - -1,547 at global route
+     - not judged
+     - 0 (42.0% of the full track capacity used, against the tile's 33.2%)
+     - 75,599 at 30% of pass 0
+     - 17,836 at global route
+     - ``xbar_sched_place.rst`` (detailed route)
    * - plane-route-2
      - top
      - ``e81728c``, and ``255b352`` from global placement on; tile views from tile-route-6, scheduler's from

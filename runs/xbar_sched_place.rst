@@ -335,3 +335,127 @@ route now ends after its first pass (commit of this record), so that a dirty dat
 extraction, GDS and sign-off; that run was started on four threads and its result is not part of
 this record.
 
+
+Detailed route (sched-route-2)
+------------------------------
+
+The global route of sched-route-1 was routed in detail on six threads, with the route ending
+after pass 7 (flow of this record). The first attempt on four threads, ending after pass 1, had
+been stopped by the end of a session at 10% of pass 0 and 18 GB. This time pass 0 grew as
+follows, and the run was stopped at 30%, with 8 GB of the machine's 47 GB left:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Time into the route
+     - Pass 0
+     - Violations
+     - Memory (GB)
+   * - 8 min
+     -
+     -
+     - 16
+   * - 14 min
+     - 10%
+     - 0
+     -
+   * - 21 min
+     -
+     -
+     - 25
+   * - 24 min
+     - 30%
+     - 75,599
+     - 39
+
+The tile's pass 0 ends at 29,641 violations and about 18 GB, with a fifth of the scheduler's
+nets. The scheduler's route is not running into a few hot spots, it is short of tracks
+everywhere. Global route had no overflow only because its layer adjustments left it nearly every
+track. Against each layer's full capacity, before adjustment, the two global routes used:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Tile, tile-route-7 (routed clean)
+     - Scheduler, sched-route-1
+   * - M2
+     - 30.6%
+     - 47.6%
+   * - M3
+     - 40.5%
+     - 48.7%
+   * - M4
+     - 35.7%
+     - 44.1%
+   * - M5
+     - 26.3%
+     - 29.9%
+   * - M6
+     - 29.7%
+     - 34.2%
+   * - All
+     - 33.2%
+     - 42.0%
+
+The scheduler's detailed route cannot end on this machine at this demand. Reaching the tile's
+33% needs about 1.6 times the core area if the wire grows as the square root of the area while
+the tracks grow with it.
+
+Larger cores
+~~~~~~~~~~~~
+
+Two more cores were placed with the stages of this record (one thread each, from copies of the
+flow with the core and density edited), keeping the ratio of density to utilization of the
+249 um core, and routed globally with five rounds of overflow removal and the tile's
+adjustments. The figures are at placement, before the tree and the repairs of global route,
+which added about five points of use on the 249 um core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Core
+     - Density
+     - Placed
+     - WNS placed (ns)
+     - Wire (m)
+     - M2
+     - M3
+     - M4
+     - M5
+     - M6
+     - All
+   * - 290.52 um, 17.3%
+     - 0.243
+     - 21%, 17,680 um2
+     - -1.100
+     - 3.37
+     - 39.4%
+     - 39.8%
+     - 36.8%
+     - 22.4%
+     - 29.5%
+     - 34.4%
+   * - 314.82 um, 14.7%
+     - 0.206
+     - 18%, 18,163 um2
+     - -1.178
+     - 3.58
+     - 38.6%
+     - 37.5%
+     - 34.6%
+     - 17.9%
+     - 23.1%
+     - 31.4%
+
+Use is demand against each layer's full capacity. The 314.82 um core routed without overflow,
+the 290.52 um core with two overflows on M4. The wire grew only 16% for 60% more area, so the use fell
+faster than the square root would have it. M2 hardly falls with the area, because it carries
+the cells' own connections, while M5 and M6 stay well below the others.
+
+The scheduler's core is now square at 14.7% (314.82 um), with the global-route adjustments
+raised on M2 to 0.35 and on M3 to 0.15, so that global route moves wires from M2 and M3 up to the
+free capacity of M4 to M6, and the fresh global route after the repairs that the tile has
+(commit of this record). It costs the allocation loop another 0.08 to 0.2 ns of wire, which
+changes nothing, since the loop misses by more than 1 ns on any of these cores. The top's outline
+grows with it.

@@ -5,18 +5,23 @@
 # Wires, not cells, set the scheduler's area. Each column allocator connects its 96 mirror
 # entries to its 32 output VCs in both iterations, and the placer gives each column a strip
 # of the core, whose middle its wires then cross. Placement and a five-round global route
-# were tried on three cores of the netlist of commit 6e50163 (runs/xbar_sched_place.rst):
+# were tried on cores of the netlist of commit 6e50163 (runs/xbar_sched_place.rst):
 #   square, 210 um at 33%, density 0.45: columns stacked; 82,622 overflows
-#   square, 232 um at 27%, density 0.38: columns stacked, each about 200 um wide and 116 um
-#     high; 13,024 overflows, all but 5 between x = 60 and 140 um, 12,792 horizontal
-#   187 um by 279 um at 28%, density 0.35: columns side by side, each about 93 um wide and
-#     270 um high; 412,060 overflows on M3 and M5 across the middle
-# Overflow fell six times from 210 to 232 um, so the core is now square at 23.5%.
-set core_utilization 0.235
+#   square, 232 um at 27%, density 0.38: 13,024 overflows, across the columns' middles
+#   187 um by 279 um at 28%, density 0.35: columns side by side; 412,060 overflows
+#   square, 249 um at 23.5%, density 0.33: no overflow, but 42% of the full track capacity
+#     used after the tree and repairs, and the detailed route grew to 39 GB at 30% of its
+#     first pass with 75,599 violations (sched-route-2)
+#   square, 315 um at 14.7%, density 0.206: 31% of the full capacity at placement, against
+#     the tile's 33% after repairs, which routed clean
+# The core is now square at 14.7%.
+set core_utilization 0.147
 set core_aspect 1.0
 
 # Global placement
-set place_density 0.33
+# The same ratio of density to utilization as on the 249 um core, so that the cells spread
+# over the whole core
+set place_density 0.206
 
 # Each timing-driven pass repairs all 130,000 nets virtually, which took over half an hour
 # with two threads, so the scheduler is placed for wire length and routability alone
@@ -41,19 +46,21 @@ set eco_setup_margin 0
 
 # Global route
 #
-# The tile's layer adjustments (M2 0.20, M3 to M6 0.10) keep its detailed route short. The
-# scheduler's route is ended after a set pass anyway, so its global route gets more of
-# each layer, and no module loses a share.
-set route_layer_adjustments {M2 0.15 M3-M6 0.05}
-set route_fresh_after_repair 0
+# On the 315 um core at placement, with the tile's adjustments (M2 0.20, M3 to M6 0.10), global
+# route used M2 to 38.6% of its full capacity against the tile's 30.6%, and M5 and M6 to only
+# 18% and 23%. M2 and M3 are held back further, so that wires move up to M4 to M6. The
+# fresh route after the repairs is the tile's, which halved its slew misses.
+set route_layer_adjustments {M2 0.35 M3 0.15 M4-M6 0.10}
+set route_fresh_after_repair 1
 set route_crowded_modules {}
 
 # Detailed route
 #
-# The scheduler's first route ends after its first pass, faults and all, with one round of
-# antenna repair, so that its database reaches extraction, GDS and sign-off, and the top's
-# GDS, while a longer route is judged by its violation counts.
-set route_end_iteration 1
+# The first route (sched-route-1) was ended after its first pass so that the database would
+# reach extraction and GDS early; that run was stopped inside pass 0 at 18 GB with four
+# threads. The route now runs up to pass 7, where the tile's route had fallen from 29,641
+# violations to none by its seventh pass, with one round of antenna repair.
+set route_end_iteration 7
 set antenna_rounds 1
 
 # Spare clusters

@@ -33,7 +33,7 @@ build/%/1_synth.v: flow/%/config.mk $$(RTL_$$*)
 
 # Own stages, each from the database of the one before
 COMMON = flow/common.tcl
-SDC = constraints/%_func.sdc constraints/%_io.tcl
+SDC = constraints/%_func.sdc constraints/%_io.tcl constraints/xbar_common.tcl
 run = mkdir -p build/$(1)/logs && $(4) LEVEL=$(1) $(OPENROAD) $(2) 2>&1 | tee build/$(1)/logs/$(3).log
 
 build/%/2_floorplan.odb: build/%/1_synth.v flow/%/floorplan.tcl $(COMMON)

@@ -3,28 +3,7 @@
 # The budgets are derived in doc/budgets.rst. Each crossing to a tile is split so that
 # the two budgets and the top's wire add up to one cycle.
 
-# Clock margins
-set_clock_uncertainty -setup 35 [get_clocks clk]
-set_clock_uncertainty -hold 8 [get_clocks clk]
-
-# On-chip variation
-set_timing_derate -cell_delay -early 0.95
-set_timing_derate -cell_delay -late 1.05
-set_timing_derate -net_delay -early 0.95
-set_timing_derate -net_delay -late 1.05
-
-# Drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
-set_load 5 [all_outputs]
-
-source /opt/signoff/sdc.tcl
-set outside [at_mean_arrival clk]
-
-proc port_budget {direction max ports} {
-  global outside
-  set_${direction}_delay {*}$outside -max $max $ports
-  set_${direction}_delay {*}$outside -min 0 $ports
-}
+source constraints/xbar_common.tcl
 
 # Tiles
 foreach tile {0 1 2 3} {

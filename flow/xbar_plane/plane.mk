@@ -22,7 +22,8 @@ VIEW_STAGE ?= 14_eco
 view_spef = $(if $(filter 14_eco,$(VIEW_STAGE)),build/$(1)/14_eco.spef)
 
 define partition_views
-$(call views_of,$(1)) &: build/$(1)/$(VIEW_STAGE).odb $(call view_spef,$(1)) flow/views.tcl constraints/$(1)_func.sdc
+$(call views_of,$(1)) &: build/$(1)/$(VIEW_STAGE).odb $(call view_spef,$(1)) flow/views.tcl constraints/$(1)_func.sdc \
+  constraints/xbar_common.tcl
 	mkdir -p $(VIEWS)/$(1)/logs
 	for corner in $(VIEW_CORNERS); do \
 	  LEVEL=$(1) CORNER=$$$$corner DATABASE=build/$(1)/$(VIEW_STAGE).odb SPEF=$(call view_spef,$(1)) \
@@ -54,7 +55,8 @@ views-sched: $(call views_of,xbar_sched)
 PLANE_SDC ?= constraints/xbar_plane_func.sdc
 export PLANE_SDC
 
-$(PLANE)/1_synth.v: flow/xbar_plane/config.mk $(wildcard rtl/*.sv) $(PLANE_SDC) constraints/xbar_plane_io.sdc
+$(PLANE)/1_synth.v: flow/xbar_plane/config.mk $(wildcard rtl/*.sv) $(PLANE_SDC) constraints/xbar_plane_io.sdc \
+  constraints/xbar_common.tcl
 	mkdir -p $(PLANE)/logs $(PLANE)/reports
 	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	  DESIGN_CONFIG=$(CURDIR)/flow/xbar_plane/config.mk WORK_HOME=$(CURDIR)/$(PLANE)/orfs \
@@ -74,7 +76,8 @@ $(PLANE)/3_pdn.odb: $(PLANE)/2_floorplan.odb flow/xbar_plane/pdn.tcl
 	$(call plane_run,pdn)
 
 $(PLANE)/4_global_place.odb: $(PLANE)/3_pdn.odb flow/xbar_plane/global_place.tcl flow/xbar_plane/open.tcl $(PLANE_SDC) \
-  constraints/xbar_plane_io.sdc $(PLANE_TILE_VIEWS)/xbar_tile_SS.lib $(PLANE_SCHED_VIEWS)/xbar_sched_SS.lib
+  constraints/xbar_plane_io.sdc constraints/xbar_common.tcl $(PLANE_TILE_VIEWS)/xbar_tile_SS.lib \
+  $(PLANE_SCHED_VIEWS)/xbar_sched_SS.lib
 	$(call plane_run,global_place)
 
 $(PLANE)/5_place.odb: $(PLANE)/4_global_place.odb flow/xbar_plane/place.tcl flow/xbar_plane/open.tcl

@@ -32,7 +32,7 @@ build/%/1_synth.v: flow/%/config.mk $$(RTL_$$*)
 	cp build/$*/orfs/reports/asap7/$*/base/synth_stat.txt build/$*/reports/1_synth_stat.txt
 
 # Own stages, each from the database of the one before
-COMMON = flow/common.tcl
+COMMON = flow/common.tcl flow/procs.tcl
 SDC = constraints/%_func.sdc constraints/%_io.tcl constraints/xbar_common.tcl
 run = mkdir -p build/$(1)/logs && $(4) LEVEL=$(1) $(OPENROAD) $(2) 2>&1 | tee build/$(1)/logs/$(3).log
 

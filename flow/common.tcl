@@ -5,29 +5,15 @@ set build build/$level
 set platform $::env(FLOW_HOME)/platforms/asap7
 file mkdir $build/reports
 source flow/$level/settings.tcl
+source flow/procs.tcl
 suppress_message PPL 70
 
 # Cell views of the three Vt flavours and the RAM
 #
-# Placement stages load the slow corner alone. The clock tree and routing stages set
-# multi_corner before sourcing this file, and load the slow and fast corners, so that hold
-# is repaired at the fast one. The RAM has only a typical view, read at both corners.
+# The RAM has only a typical view, read at both corners.
 source $platform/liberty_suppressions.tcl
-if {[info exists multi_corner] && $multi_corner} {
-  define_corners slow fast
-  set corner_names {slow SS fast FF}
-} else {
-  set corner_names {{} SS}
-}
-foreach {corner_name corner_tag} $corner_names {
-  set corner_arg [expr {$corner_name eq "" ? {} : [list -corner $corner_name]}]
-  foreach vt {L R SL} {
-    foreach {group version} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123} {
-      read_liberty {*}$corner_arg [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${corner_tag}_nldm_${version}.lib*]
-    }
-  }
-  read_liberty {*}$corner_arg $platform/lib/NLDM/fakeregfile_32x46.lib
-}
+read_cell_views {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123} \
+  [list $platform/lib/NLDM/fakeregfile_32x46.lib]
 
 # Cells that the resizer must not pick
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*}

@@ -2,31 +2,14 @@
 
 set build build/xbar_plane
 set platform $::env(FLOW_HOME)/platforms/asap7
+source flow/procs.tcl
 
 # Cell and partition views
 #
-# Placement loads the slow corner alone. The clock tree and routing stages set
-# multi_corner first and load the slow and fast corners, so that hold is repaired at the
-# fast one. Each partition's view of a corner was written in a session of its own.
+# Each partition's view of a corner was written in a session of its own.
 source $platform/liberty_suppressions.tcl
-if {[info exists multi_corner] && $multi_corner} {
-  define_corners slow fast
-  set corner_names {slow SS fast FF}
-} else {
-  set corner_names {{} SS}
-}
-foreach {corner_name corner_tag} $corner_names {
-  set corner_arg [expr {$corner_name eq "" ? {} : [list -corner $corner_name]}]
-  foreach vt {L R SL} {
-    foreach group {AO INVBUF OA SIMPLE SEQ} {
-      foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${corner_tag}_nldm_*] {
-        read_liberty {*}$corner_arg $lib
-      }
-    }
-  }
-  read_liberty {*}$corner_arg $::env(PLANE_TILE_VIEWS)/xbar_tile_${corner_tag}.lib
-  read_liberty {*}$corner_arg $::env(PLANE_SCHED_VIEWS)/xbar_sched_${corner_tag}.lib
-}
+read_cell_views {AO * INVBUF * OA * SIMPLE * SEQ *} \
+  [list $::env(PLANE_TILE_VIEWS)/xbar_tile_CORNER.lib $::env(PLANE_SCHED_VIEWS)/xbar_sched_CORNER.lib]
 
 read_db $build/$previous_stage.odb
 source $platform/setRC.tcl

@@ -67,6 +67,7 @@ $(PLANE)/1_synth.v: flow/xbar_plane/config.mk $(wildcard rtl/*.sv) $(PLANE_SDC) 
 	cp $(PLANE)/orfs/reports/asap7/xbar_plane/base/synth_stat.txt $(PLANE)/reports/1_synth_stat.txt
 
 # Own stages, each from the database of the one before
+PLANE_COMMON = flow/xbar_plane/open.tcl flow/procs.tcl
 plane_run = mkdir -p $(PLANE)/logs && $(PLANE_OPENROAD) flow/xbar_plane/$(1).tcl 2>&1 | tee $(PLANE)/logs/$(1).log
 
 $(PLANE)/2_floorplan.odb: $(PLANE)/1_synth.v $(PLANE_VIEWS) flow/xbar_plane/floorplan.tcl
@@ -75,17 +76,17 @@ $(PLANE)/2_floorplan.odb: $(PLANE)/1_synth.v $(PLANE_VIEWS) flow/xbar_plane/floo
 $(PLANE)/3_pdn.odb: $(PLANE)/2_floorplan.odb flow/xbar_plane/pdn.tcl
 	$(call plane_run,pdn)
 
-$(PLANE)/4_global_place.odb: $(PLANE)/3_pdn.odb flow/xbar_plane/global_place.tcl flow/xbar_plane/open.tcl $(PLANE_SDC) \
+$(PLANE)/4_global_place.odb: $(PLANE)/3_pdn.odb flow/xbar_plane/global_place.tcl $(PLANE_COMMON) $(PLANE_SDC) \
   constraints/xbar_plane_io.sdc constraints/xbar_common.tcl $(PLANE_TILE_VIEWS)/xbar_tile_SS.lib \
   $(PLANE_SCHED_VIEWS)/xbar_sched_SS.lib
 	$(call plane_run,global_place)
 
-$(PLANE)/5_place.odb: $(PLANE)/4_global_place.odb flow/xbar_plane/place.tcl flow/xbar_plane/open.tcl
+$(PLANE)/5_place.odb: $(PLANE)/4_global_place.odb flow/xbar_plane/place.tcl $(PLANE_COMMON)
 	$(call plane_run,place)
 
 # Clock tree and routing, at SS and FF, on the views of both corners
 PLANE_FAST_VIEWS = $(PLANE_TILE_VIEWS)/xbar_tile_FF.lib $(PLANE_SCHED_VIEWS)/xbar_sched_FF.lib
-PLANE_CLOCK = flow/xbar_plane/clock.tcl flow/xbar_plane/open.tcl
+PLANE_CLOCK = flow/xbar_plane/clock.tcl $(PLANE_COMMON)
 
 $(PLANE)/6_cts.odb: $(PLANE)/5_place.odb flow/xbar_plane/cts.tcl $(PLANE_CLOCK) $(PLANE_FAST_VIEWS)
 	$(call plane_run,cts)
@@ -93,10 +94,10 @@ $(PLANE)/6_cts.odb: $(PLANE)/5_place.odb flow/xbar_plane/cts.tcl $(PLANE_CLOCK) 
 $(PLANE)/7_global_route.odb: $(PLANE)/6_cts.odb flow/xbar_plane/global_route.tcl $(PLANE_CLOCK)
 	$(call plane_run,global_route)
 
-$(PLANE)/8_detail_route.odb: $(PLANE)/7_global_route.odb flow/xbar_plane/detail_route.tcl flow/xbar_plane/open.tcl
+$(PLANE)/8_detail_route.odb: $(PLANE)/7_global_route.odb flow/xbar_plane/detail_route.tcl $(PLANE_COMMON)
 	$(call plane_run,detail_route)
 
-$(PLANE)/9_final.odb: $(PLANE)/8_detail_route.odb flow/xbar_plane/finish.tcl flow/xbar_plane/open.tcl
+$(PLANE)/9_final.odb: $(PLANE)/8_detail_route.odb flow/xbar_plane/finish.tcl $(PLANE_COMMON)
 	$(call plane_run,finish)
 
 $(PLANE)/9_final.spef: $(PLANE)/9_final.odb flow/xbar_plane/final_report.tcl $(PLANE_CLOCK)

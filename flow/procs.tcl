@@ -28,3 +28,16 @@ proc read_cell_views {versions views} {
     }
   }
 }
+
+# Every pin must have a place
+proc check_pins_placed {} {
+  set unplaced {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getFirstPinPlacementStatus] eq "NONE"} {
+      lappend unplaced [$bterm getName]
+    }
+  }
+  if {[llength $unplaced]} {
+    error "pins without a place: [lrange $unplaced 0 9]"
+  }
+}

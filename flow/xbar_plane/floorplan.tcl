@@ -2,6 +2,7 @@
 
 set build build/xbar_plane
 set platform $::env(FLOW_HOME)/platforms/asap7
+source flow/procs.tcl
 file mkdir $build/reports
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -393,15 +394,7 @@ foreach name $north {
   set x [expr {$x + $north_pitch}]
 }
 
-set unplaced {}
-foreach bterm [$block getBTerms] {
-  if {[$bterm getFirstPinPlacementStatus] eq "NONE"} {
-    lappend unplaced [$bterm getName]
-  }
-}
-if {[llength $unplaced]} {
-  error "pins without a place: [lrange $unplaced 0 9]"
-}
+check_pins_placed
 
 # Figures
 set report [open $build/reports/2_floorplan.rpt w]

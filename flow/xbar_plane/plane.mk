@@ -70,7 +70,7 @@ $(PLANE)/1_synth.v: flow/xbar_plane/config.mk $(wildcard rtl/*.sv) $(PLANE_SDC) 
 PLANE_COMMON = flow/xbar_plane/open.tcl flow/procs.tcl
 plane_run = mkdir -p $(PLANE)/logs && $(PLANE_OPENROAD) flow/xbar_plane/$(1).tcl 2>&1 | tee $(PLANE)/logs/$(1).log
 
-$(PLANE)/2_floorplan.odb: $(PLANE)/1_synth.v $(PLANE_VIEWS) flow/xbar_plane/floorplan.tcl
+$(PLANE)/2_floorplan.odb: $(PLANE)/1_synth.v $(PLANE_VIEWS) flow/xbar_plane/floorplan.tcl flow/procs.tcl
 	$(call plane_run,floorplan)
 
 $(PLANE)/3_pdn.odb: $(PLANE)/2_floorplan.odb flow/xbar_plane/pdn.tcl

@@ -56,15 +56,6 @@ set west_pins [concat [tile_pins 1] [tile_pins 2]]
 set pitch [expr {max(0.096, floor(($height - 2.0) / [llength $west_pins] / 0.048) * 0.048)}]
 place_edge_pins $west_pins west M4 [expr {$margin + 1.0}] $pitch
 
-# Every port must have a place
-set unplaced {}
-foreach bterm [$block getBTerms] {
-  if {[$bterm getFirstPinPlacementStatus] eq "NONE"} {
-    lappend unplaced [$bterm getName]
-  }
-}
-if {[llength $unplaced]} {
-  error "pins without a place: [lrange $unplaced 0 9]"
-}
+check_pins_placed
 
 save_stage 2_floorplan

@@ -169,15 +169,6 @@ set north_pins [concat $credit_pins $config_pins $descriptor_pins $control_pins 
 set start [expr {$margin + $ram_width + $halo + 0.5}]
 place_edge_pins $north_pins north M5 $start 0.096
 
-# Every port must have a place
-set unplaced {}
-foreach bterm [$block getBTerms] {
-  if {[$bterm getFirstPinPlacementStatus] eq "NONE"} {
-    lappend unplaced [$bterm getName]
-  }
-}
-if {[llength $unplaced]} {
-  error "pins without a place: [lrange $unplaced 0 9]"
-}
+check_pins_placed
 
 save_stage 2_floorplan

@@ -41,3 +41,43 @@ proc check_pins_placed {} {
     error "pins without a place: [lrange $unplaced 0 9]"
   }
 }
+
+# Scan flop swap
+#
+# Every DFFHQN becomes the SDFH of its drive and Vt, with SE on the scan enable net. The
+# scan flop has two pins more, so odb cannot swap the master in place, and each flop is
+# rebuilt under its own name on the nets of its old pins. Any other flop or latch has no
+# scan twin and stops the stage, unless it matches kept, because it would leave the chains
+# short.
+proc swap_scan_flops {scan_enable {kept {}}} {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set swapped 0
+  set left {}
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} $master -> drive vt]} {
+      set scan [$db findMaster SDFHx${drive}_ASAP7_75t_$vt]
+      set name [$inst getName]
+      set nets {}
+      foreach pin {D CLK QN} {
+        lappend nets $pin [[$inst findITerm $pin] getNet]
+      }
+      odb::dbInst_destroy $inst
+      set inst [odb::dbInst_create $block $scan $name]
+      foreach {pin net} $nets {
+        if {$net ne "NULL"} {
+          [$inst findITerm $pin] connect $net
+        }
+      }
+      [$inst findITerm SE] connect $scan_enable
+      incr swapped
+    } elseif {[regexp {^(DFF|DHL|DLL|SDFL)} $master] && ![string match $kept $master]} {
+      lappend left "[$inst getName] ($master)"
+    }
+  }
+  puts "scan swap: $swapped flops"
+  if {[llength $left]} {
+    error "flops without a scan twin: [lrange $left 0 9]"
+  }
+}

@@ -5,38 +5,8 @@ source flow/xbar_plane/open.tcl
 
 # Scan flops
 #
-# Every DFFHQN becomes the SDFH of its drive and Vt with SE on scan_en, rebuilt under its
-# own name because the scan flop has two pins more. The reset synchronizer keeps its
-# asynchronous flops and stays out of the chain.
-set db [ord::get_db]
-set scan_enable [[$block findBTerm scan_en] getNet]
-set swapped 0
-set left {}
-foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  if {[regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} $master -> drive vt]} {
-    set name [$inst getName]
-    set nets {}
-    foreach pin {D CLK QN} {
-      lappend nets $pin [[$inst findITerm $pin] getNet]
-    }
-    odb::dbInst_destroy $inst
-    set inst [odb::dbInst_create $block [$db findMaster SDFHx${drive}_ASAP7_75t_$vt] $name]
-    foreach {pin net} $nets {
-      if {$net ne "NULL"} {
-        [$inst findITerm $pin] connect $net
-      }
-    }
-    [$inst findITerm SE] connect $scan_enable
-    incr swapped
-  } elseif {[regexp {^(DFF|DHL|DLL|SDFL)} $master] && ![string match DFFASRHQN* $master]} {
-    lappend left "[$inst getName] ($master)"
-  }
-}
-puts "scan swap: $swapped flops"
-if {[llength $left]} {
-  error "flops without a scan twin: [lrange $left 0 9]"
-}
+# The reset synchronizer keeps its asynchronous flops and stays out of the chain.
+swap_scan_flops [[$block findBTerm scan_en] getNet] DFFASRHQN*
 global_connect
 
 # Port buffers

@@ -81,3 +81,21 @@ proc swap_scan_flops {scan_enable {kept {}}} {
     error "flops without a scan twin: [lrange $left 0 9]"
   }
 }
+
+# Links scan flops in the given order behind a net, each SI on the QN of the flop before,
+# and returns the net of the last QN. An SI still tied low, as on a spare flop, leaves its
+# net first, and a QN without a net gets a new one.
+proc link_scan_flops {net insts} {
+  set block [ord::get_db_block]
+  foreach inst $insts {
+    [$inst findITerm SI] disconnect
+    [$inst findITerm SI] connect $net
+    set output [$inst findITerm QN]
+    set net [$output getNet]
+    if {$net eq "NULL"} {
+      set net [odb::dbNet_create $block "[$inst getName]_scan"]
+      $output connect $net
+    }
+  }
+  return $net
+}

@@ -50,15 +50,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set net [odb::dbNet_create $block "scan_in_$chain"]
     $input connect $net
   }
-  foreach inst [lindex $chains $chain] {
-    [$inst findITerm SI] connect $net
-    set output [$inst findITerm QN]
-    set net [$output getNet]
-    if {$net eq "NULL"} {
-      set net [odb::dbNet_create $block "[$inst getName]_scan"]
-      $output connect $net
-    }
-  }
+  set net [link_scan_flops $net [lindex $chains $chain]]
   set port [$block findBTerm "scan_out\[$chain\]"]
   set tied [$port getNet]
   $port disconnect

@@ -214,7 +214,7 @@ while {[llength $left_flops]} {
     set pick 0
   }
   lassign [lindex $ranked $pick] distance inst x y
-  lappend flops [list $inst]
+  lappend flops $inst
   set left_flops [lsearch -all -inline -not -exact -index 0 $left_flops $inst]
 }
 
@@ -225,17 +225,7 @@ if {[$input getNet] eq "NULL"} {
 set port_buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [[$input getNet] getName] \
   -buffer_name scan_in_${chain}_port_buffer]
 set net [[[$block findInst [get_full_name $port_buffer]] findITerm Y] getNet]
-foreach flop $flops {
-  set inst [lindex $flop 0]
-  [$inst findITerm SI] disconnect
-  [$inst findITerm SI] connect $net
-  set output [$inst findITerm QN]
-  set net [$output getNet]
-  if {$net eq "NULL"} {
-    set net [odb::dbNet_create $block "[$inst getName]_scan"]
-    $output connect $net
-  }
-}
+set net [link_scan_flops $net $flops]
 
 # The last QN takes over the port buffer's input. The buffers and the tie cell that held
 # the port low are then left without a load and are removed.

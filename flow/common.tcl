@@ -143,19 +143,6 @@ proc slvt_share {} {
   return [expr {double($slvt) / $cells}]
 }
 
-# Fillers and decaps in every free site of the rows
-proc fill_rows {} {
-  set fillers {}
-  foreach vt {L R SL} {
-    foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
-      lappend fillers ${cell}_ASAP7_75t_$vt
-    }
-  }
-  filler_placement $fillers
-  check_placement
-  connect_supplies
-}
-
 # Database, DEF and netlist of a routed stage, the netlist without physical-only cells
 proc save_final_stage {name} {
   global build

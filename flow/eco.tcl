@@ -103,4 +103,5 @@ while {[check_antennas -report_file $build/reports/14_eco_antennas.rpt] > 0 && $
 
 # Fill and the final views
 fill_rows
+connect_supplies
 save_final_stage 14_eco

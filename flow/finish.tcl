@@ -9,6 +9,7 @@ set_propagated_clock [all_clocks]
 
 # Fillers and decaps
 fill_rows
+connect_supplies
 
 # Checks on the routed database
 check_antennas -report_file $build/reports/13_antennas.rpt

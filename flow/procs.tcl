@@ -99,3 +99,15 @@ proc link_scan_flops {net insts} {
   }
   return $net
 }
+
+# Fillers and decaps in every free site of the rows
+proc fill_rows {} {
+  set fillers {}
+  foreach vt {L R SL} {
+    foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+      lappend fillers ${cell}_ASAP7_75t_$vt
+    }
+  }
+  filler_placement $fillers
+  check_placement
+}

@@ -4,14 +4,7 @@ set previous_stage 8_detail_route
 source flow/xbar_plane/open.tcl
 
 # Fillers and decaps in every gap of the top's rows
-set fillers {}
-foreach vt {L R SL} {
-  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
-    lappend fillers ${cell}_ASAP7_75t_$vt
-  }
-}
-filler_placement $fillers
-check_placement
+fill_rows
 global_connect
 
 # Checks on the routed database

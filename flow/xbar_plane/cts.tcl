@@ -149,20 +149,6 @@ check_placement
 
 estimate_parasitics -placement
 report_partition_clocks 6_cts
-sta::redirect_file_begin $build/reports/6_cts.rpt
-report_clock_skew -setup
-report_clock_skew -hold
-report_tns
-report_wns
-report_worst_slack -max
-report_worst_slack -min
-report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
-  -fields {slew cap fanout} -digits 1
-report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -sort_by_slack -digits 1
-sta::redirect_file_end
-report_tns
-report_wns
-report_worst_slack -min
-report_design_area
+report_corners 6_cts -clock_skew
 
 write_db $build/6_cts.odb

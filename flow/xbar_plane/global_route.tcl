@@ -50,19 +50,7 @@ global_route -end_incremental -allow_congestion -congestion_report_file $build/r
 # Reports at both corners on routed estimates
 estimate_parasitics -global_routing
 report_partition_clocks 7_global_route
-sta::redirect_file_begin $build/reports/7_global_route_timing.rpt
-report_tns
-report_wns
-report_worst_slack -max
-report_worst_slack -min
-report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
-  -fields {slew cap fanout} -digits 1
-report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -sort_by_slack -digits 1
-sta::redirect_file_end
-report_tns
-report_wns
-report_worst_slack -min
-report_design_area
+report_corners 7_global_route_timing
 
 # Antennas
 #

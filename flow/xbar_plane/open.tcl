@@ -30,6 +30,29 @@ proc read_constraints {} {
   set_propagated_clock [all_clocks]
 }
 
+# Setup and hold at both corners into a report of the stage, and the totals in the log.
+# With -clock_skew the report begins with the skew of the tree.
+proc report_corners {name args} {
+  global build
+  sta::redirect_file_begin $build/reports/$name.rpt
+  if {"-clock_skew" in $args} {
+    report_clock_skew -setup
+    report_clock_skew -hold
+  }
+  report_tns
+  report_wns
+  report_worst_slack -max
+  report_worst_slack -min
+  report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
+    -fields {slew cap fanout} -digits 1
+  report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -sort_by_slack -digits 1
+  sta::redirect_file_end
+  report_tns
+  report_wns
+  report_worst_slack -min
+  report_design_area
+}
+
 set block [ord::get_db_block]
 
 proc um {value} {

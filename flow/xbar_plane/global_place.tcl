@@ -118,6 +118,21 @@ proc net_ends {net iterm} {
   return [list $driver $loads]
 }
 
+# Puts the net of a partition pin behind the waypoints for its direction, each list from
+# the driver's side: the loads of a driving pin, or the pin itself where it receives. A
+# driving pin without loads is left as it is.
+proc route_pin {iterm driving receiving} {
+  set net [$iterm getNet]
+  lassign [net_ends $net $iterm] driver loads
+  if {[$iterm isOutputSignal]} {
+    if {[llength $loads]} {
+      route_through $net $loads $driving
+    }
+  } else {
+    route_through $net [list $iterm] $receiving
+  }
+}
+
 # Nets of the outer edges of tiles 1 and 2 that come from the north, found before any
 # route changes them: all but the buses to the scheduler's west edge and the straps
 set south_buses {}
@@ -186,8 +201,6 @@ puts "routes: [llength $routes] port nets of tiles 2 and 3"
 set pins [edge_iterms u_sched north]
 set index 0
 foreach iterm $pins {
-  set net [$iterm getNet]
-  lassign [net_ends $net $iterm] driver loads
   lassign [$iterm getAvgXY] ok pin_x
   set count [llength $pins]
   set strip [waypoint_place corridor_strip [expr {$corridor_x + 4.0}] [spread $north_strip $index $count]]
@@ -195,13 +208,7 @@ foreach iterm $pins {
     [spread [list [expr {$notch_y - 8.0}] [expr {$notch_y + 12.0}]] $index $count]]
   set turn [waypoint_place corridor_foot [expr {$corridor_x - 14.0}] [lindex $foot 1]]
   set above [waypoint_place above_sched [um $pin_x] [spread [list [lindex $band 0] [expr {[lindex $band 0] + 6.0}]] $index $count]]
-  if {[$iterm isOutputSignal]} {
-    if {[llength $loads]} {
-      route_through $net $loads [list $above $turn $foot $strip]
-    }
-  } else {
-    route_through $net [list $iterm] [list $strip $foot $turn $above]
-  }
+  route_pin $iterm [list $above $turn $foot $strip] [list $strip $foot $turn $above]
   incr index
 }
 puts "routes: [llength $pins] nets of the scheduler's north edge"
@@ -212,18 +219,10 @@ puts "routes: [llength $pins] nets of the scheduler's north edge"
 set pins [edge_iterms u_sched west]
 set index 0
 foreach iterm $pins {
-  set net [$iterm getNet]
-  lassign [net_ends $net $iterm] driver loads
   set y [spread $south_strip $index [llength $pins]]
   set first [waypoint_place gap [expr {$array_right - 14.0}] $y]
   set second [waypoint_place gap [expr {$array_right - 14.0}] $y]
-  if {[$iterm isOutputSignal]} {
-    if {[llength $loads]} {
-      route_through $net $loads [list $first $second]
-    }
-  } else {
-    route_through $net [list $iterm] [list $first $second]
-  }
+  route_pin $iterm [list $first $second] [list $first $second]
   incr index
 }
 puts "routes: [llength $pins] nets of the scheduler's west edge"
@@ -235,17 +234,9 @@ puts "routes: [llength $pins] nets of the scheduler's west edge"
 # the south strip.
 set index 0
 foreach iterm $from_north {
-  set net [$iterm getNet]
-  lassign [net_ends $net $iterm] driver loads
   set top [waypoint_place row_top [expr {$row_x - 2.0}] [spread $north_strip $index [llength $from_north]]]
   set bottom [waypoint_place row_bottom [expr {$row_x - 2.0}] [spread $south_strip $index [llength $from_north]]]
-  if {[$iterm isOutputSignal]} {
-    if {[llength $loads]} {
-      route_through $net $loads [list $bottom $top]
-    }
-  } else {
-    route_through $net [list $iterm] [list $top $bottom]
-  }
+  route_pin $iterm [list $bottom $top] [list $top $bottom]
   incr index
 }
 puts "routes: [llength $from_north] nets from the north to tiles 1 and 2"

@@ -180,4 +180,5 @@ if {[info exists eco_slew_round] && $eco_slew_round} {
 
 # Fill and the final views
 fill_rows
+connect_supplies
 save_final_stage 14_eco

@@ -22,7 +22,8 @@ VIEW_STAGE ?= 14_eco
 view_spef = $(if $(filter 14_eco,$(VIEW_STAGE)),build/$(1)/14_eco.spef)
 
 define partition_views
-$(call views_of,$(1)) &: build/$(1)/$(VIEW_STAGE).odb $(call view_spef,$(1)) flow/views.tcl constraints/$(1)_func.sdc
+$(call views_of,$(1)) &: build/$(1)/$(VIEW_STAGE).odb $(call view_spef,$(1)) flow/views.tcl constraints/$(1)_func.sdc \
+  constraints/xbar_common.tcl
 	mkdir -p $(VIEWS)/$(1)/logs
 	for corner in $(VIEW_CORNERS); do \
 	  LEVEL=$(1) CORNER=$$$$corner DATABASE=build/$(1)/$(VIEW_STAGE).odb SPEF=$(call view_spef,$(1)) \
@@ -54,7 +55,8 @@ views-sched: $(call views_of,xbar_sched)
 PLANE_SDC ?= constraints/xbar_plane_func.sdc
 export PLANE_SDC
 
-$(PLANE)/1_synth.v: flow/xbar_plane/config.mk $(wildcard rtl/*.sv) $(PLANE_SDC) constraints/xbar_plane_io.sdc
+$(PLANE)/1_synth.v: flow/xbar_plane/config.mk $(wildcard rtl/*.sv) $(PLANE_SDC) constraints/xbar_plane_io.sdc \
+  constraints/xbar_common.tcl
 	mkdir -p $(PLANE)/logs $(PLANE)/reports
 	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	  DESIGN_CONFIG=$(CURDIR)/flow/xbar_plane/config.mk WORK_HOME=$(CURDIR)/$(PLANE)/orfs \
@@ -65,24 +67,26 @@ $(PLANE)/1_synth.v: flow/xbar_plane/config.mk $(wildcard rtl/*.sv) $(PLANE_SDC) 
 	cp $(PLANE)/orfs/reports/asap7/xbar_plane/base/synth_stat.txt $(PLANE)/reports/1_synth_stat.txt
 
 # Own stages, each from the database of the one before
+PLANE_COMMON = flow/xbar_plane/open.tcl flow/procs.tcl
 plane_run = mkdir -p $(PLANE)/logs && $(PLANE_OPENROAD) flow/xbar_plane/$(1).tcl 2>&1 | tee $(PLANE)/logs/$(1).log
 
-$(PLANE)/2_floorplan.odb: $(PLANE)/1_synth.v $(PLANE_VIEWS) flow/xbar_plane/floorplan.tcl
+$(PLANE)/2_floorplan.odb: $(PLANE)/1_synth.v $(PLANE_VIEWS) flow/xbar_plane/floorplan.tcl flow/procs.tcl
 	$(call plane_run,floorplan)
 
 $(PLANE)/3_pdn.odb: $(PLANE)/2_floorplan.odb flow/xbar_plane/pdn.tcl
 	$(call plane_run,pdn)
 
-$(PLANE)/4_global_place.odb: $(PLANE)/3_pdn.odb flow/xbar_plane/global_place.tcl flow/xbar_plane/open.tcl $(PLANE_SDC) \
-  constraints/xbar_plane_io.sdc $(PLANE_TILE_VIEWS)/xbar_tile_SS.lib $(PLANE_SCHED_VIEWS)/xbar_sched_SS.lib
+$(PLANE)/4_global_place.odb: $(PLANE)/3_pdn.odb flow/xbar_plane/global_place.tcl $(PLANE_COMMON) $(PLANE_SDC) \
+  constraints/xbar_plane_io.sdc constraints/xbar_common.tcl $(PLANE_TILE_VIEWS)/xbar_tile_SS.lib \
+  $(PLANE_SCHED_VIEWS)/xbar_sched_SS.lib
 	$(call plane_run,global_place)
 
-$(PLANE)/5_place.odb: $(PLANE)/4_global_place.odb flow/xbar_plane/place.tcl flow/xbar_plane/open.tcl
+$(PLANE)/5_place.odb: $(PLANE)/4_global_place.odb flow/xbar_plane/place.tcl $(PLANE_COMMON)
 	$(call plane_run,place)
 
 # Clock tree and routing, at SS and FF, on the views of both corners
 PLANE_FAST_VIEWS = $(PLANE_TILE_VIEWS)/xbar_tile_FF.lib $(PLANE_SCHED_VIEWS)/xbar_sched_FF.lib
-PLANE_CLOCK = flow/xbar_plane/clock.tcl flow/xbar_plane/open.tcl
+PLANE_CLOCK = flow/xbar_plane/clock.tcl $(PLANE_COMMON)
 
 $(PLANE)/6_cts.odb: $(PLANE)/5_place.odb flow/xbar_plane/cts.tcl $(PLANE_CLOCK) $(PLANE_FAST_VIEWS)
 	$(call plane_run,cts)
@@ -90,10 +94,10 @@ $(PLANE)/6_cts.odb: $(PLANE)/5_place.odb flow/xbar_plane/cts.tcl $(PLANE_CLOCK) 
 $(PLANE)/7_global_route.odb: $(PLANE)/6_cts.odb flow/xbar_plane/global_route.tcl $(PLANE_CLOCK)
 	$(call plane_run,global_route)
 
-$(PLANE)/8_detail_route.odb: $(PLANE)/7_global_route.odb flow/xbar_plane/detail_route.tcl flow/xbar_plane/open.tcl
+$(PLANE)/8_detail_route.odb: $(PLANE)/7_global_route.odb flow/xbar_plane/detail_route.tcl $(PLANE_COMMON)
 	$(call plane_run,detail_route)
 
-$(PLANE)/9_final.odb: $(PLANE)/8_detail_route.odb flow/xbar_plane/finish.tcl flow/xbar_plane/open.tcl
+$(PLANE)/9_final.odb: $(PLANE)/8_detail_route.odb flow/xbar_plane/finish.tcl $(PLANE_COMMON)
 	$(call plane_run,finish)
 
 $(PLANE)/9_final.spef: $(PLANE)/9_final.odb flow/xbar_plane/final_report.tcl $(PLANE_CLOCK)

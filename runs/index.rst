@@ -197,6 +197,17 @@ working tree ahead of that commit says so.
      - 0 after 8 passes, and 0 after 8 in the ECO
      - 9,065
      - ``xbar_tile_route.rst`` (pass 8), ``xbar_tile_signoff.rst``
+   * - tile-route-8
+     - tile
+     - ``68bab79`` (13_final of tile-route-7)
+     - ECO stage with a second slew round, GDS and a full sign-off run
+     - +0.0028 after the ECO, -0.0062 at sign-off
+     - 0 after the ECO, -0.050 at sign-off
+     - +6.2 ps at sign-off
+     - 0
+     - 0 after 8 passes, and 0 after 7 in the second round
+     - 9,070
+     - ``xbar_tile_route.rst`` (pass 9)
    * - sched-cts-1
      - scheduler
      - sched-place-2, flow of ``0aa050a``
@@ -321,3 +332,16 @@ working tree ahead of that commit says so.
      - 8,411 after the first pass, then stopped
      - 5,397 (top cells, without taps and decap)
      - ``xbar_plane_route.rst`` (plane-route-2)
+   * - plane-route-3
+     - top
+     - ``a8eec9f``; tile views from tile-route-7, scheduler's from sched-route-3's clock tree with
+       estimated wires
+     - global route with overflow; detailed route not started
+     - -0.424 placed, -0.660 after the tree, -0.663 at global route (a scan input at the
+       functional clock; -0.439 on tile 0 to the scheduler, -0.414 on tile 3's ports)
+     - -390 at global route
+     - +8.2 ps at FF after repair, on routed estimates
+     - 385, all on one clock net across tile 2
+     - not run
+     - 6,222.5 (top cells, without taps and decap)
+     - ``xbar_plane_route.rst`` (plane-route-3)

@@ -528,3 +528,58 @@ then stopped, to give the memory to the scheduler's route, since the top has to 
 on the partitions' final views in any case. Not run: the rest of the detailed route, the finish,
 extraction, GDS and sign-off of the top, and the clock balance on routed wires.
 
+
+On the 315 um scheduler (plane-route-3)
+---------------------------------------
+
+The scheduler's core grew to 314.82 um (``runs/xbar_sched_place.rst``, Larger cores), and the
+top was rebuilt from its floorplan on that scheduler's clock-tree views (estimated wires) and the
+tile's views of tile-route-7, with the files of commit ``a8eec9f`` and four threads. The floorplan sized
+itself from the new abstract:
+
+.. code-block:: text
+
+   outline          779.760 x 775.440 um, notch from (389.880, 387.720)
+   die area         453493 um2 (bounding box 604657 um2)
+   scheduler        316.980 x 316.980 um
+   gap              249 port nets of tile 2 rise beside the scheduler
+   south port pins  622.176 to 772.704 um
+
+The die is 27% larger than on the 249 um scheduler (713.88 x 643.68 um).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Figure
+   * - Placement
+     - 39,577 top cells, 6,222.5 um2 without taps and decap; scan chain 22 of 651 flops; 473
+       spare clusters with 7.5% of the top's cell area, no cell beyond 28.0 um; WNS -0.424 ns
+       (ideal clock)
+   * - Clock tree
+     - registers at 1,354.8 ps at SS, partitions within -5.8 to +8.1 ps of them; at FF the
+       scheduler +103.7 ps; 1,833 hold buffers; WNS -0.660 ns
+   * - Global route
+     - 385 overflows (M4 234, M6 150, M7 1) after 30 rounds; 106 hold buffers; WNS -0.663 ns,
+       TNS -390 ns; hold +8.2 ps at FF; at SS the partitions within -29.0 to -8.0 ps of the
+       top's registers, at FF the scheduler +88.9 ps
+
+Every overflowing gcell of the congestion report (234 listed) lies on one net,
+``clknet_5_0_0_clk_regs``, a clock net of the top's register tree, in a horizontal line at
+y = 349 um from x = 140 to 290 um, across tile 2. Over a partition the top has no horizontal
+layer, so each of those gcells has a capacity of 0. The tree builder gave one leaf net sinks on
+both sides of tile 2, and global route did not find a way round within the clock's layers (M4
+to M7). The next run must keep the top's clock leaves from spanning a partition, for example by
+clustering the sinks of each region between partitions before the tree is built. Detailed
+route was not started, because global route overflowed.
+
+The worst paths at global route::
+
+    scan_in[20] (input) -> u_sched                       -662.9 ps
+    u_tile0 -> u_sched                                   -438.8 ps
+    rx31_flit[6] (input) -> u_tile3                      -413.8 ps
+
+The scan input is timed at the functional clock, as before. The crossing from tile 0 in the
+northwest to the scheduler now runs about 600 um, and ports 16 to 31 sit 150 um further east
+than on the smaller die, so the ports of tile 3 miss by 0.41 ns against 0.26 ns. Both grow with
+the scheduler: a smaller scheduler is what brings them back, not the top's repair.

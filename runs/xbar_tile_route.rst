@@ -531,3 +531,57 @@ The fresh route took the slew misses before the ECO from 297 to 73 pins and the 
 0.701 to 0.359 ns, and all 73 are still on subswitch inputs. Its cost is setup: the fresh route
 was not followed by a setup repair, and the tile reached detailed routing 31 ps short, which the
 ECO then recovered on the extracted wires.
+
+Pass 9: a second slew repair after the ECO's route (tile-route-8)
+-----------------------------------------------------------------
+
+The 52 slew misses of tile-route-7's sign-off are not a difference of extraction. The flow's own
+timing of the ECO database, on its own SPEF, reads the same 0.524 ns at ``place3802/A`` as
+sign-off, and both SPEFs give the same net: ``u_subswitch/net12870``, 11 loads within a box of
+about 28 by 29 um, driven by a BUFx3, with 49.8 fF of wire and 11 kohm of resistance summed over
+its segments. The ECO repaired slew on the wires of the detailed route before it (worst
+0.359 ns there, at another pin), and then routed every signal net again, which brought this net
+back much longer.
+
+The ECO therefore got a second round after its own route (commit ``68bab79``): extract, repair
+slew with the same 10% margin and hold, legalize only the changed cells, and route again the nets
+of the changed cells and of every cell within 2 um of one. From tile-route-7's finished
+database (13_final, same thread count) the first round repeated tile-route-7 exactly, then:
+
+.. code-block:: text
+
+   [INFO RSZ-0034] Found 23 slew violations.
+   [INFO RSZ-0038] Inserted 4 buffers in 23 nets.
+   [INFO RSZ-0032] Inserted 69 hold buffers.
+   eco: 73 cells changed, 7137 nets to route again
+
+The second route took 51 minutes (14,052, 1,531, 965, 49, 3, 3, 0 violations) at up to 26 GB.
+Sign-off of the result (``signoff run -j 8 signoff/xbar_tile.toml``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - tile-route-7
+     - tile-route-8
+   * - Pins over the slew limit at SS, worst
+     - 52, 0.524 ns
+     - 64, 0.525 ns (``place3802/A``)
+   * - Setup at SS
+     - +8.3 ps
+     - -6.2 ps, 22 endpoints (``rbc_slot[3]`` into port 0's ingress)
+   * - Hold at FF
+     - +7.1 ps
+     - +6.2 ps
+   * - VSS drop
+     - 1.126%
+     - 1.125%
+
+The second round made things worse. ``repair_design`` reported all 23 nets repaired with four
+buffers and no resizing: once it changes a net, it judges the new nets on wires estimated from
+placement, which are far shorter than the routed detour, and the other 19 nets it passed on the
+same estimate. The route then gave the same detours back, and the 7,137 nets routed again moved
+enough to cost setup. The round was taken out of the flow again, and tile-route-7 stays the
+tile's database. The slew misses need either a repair that keeps the extracted wire of the net
+it changes, for example an upsized driver or a buffer placed by hand at the far loads of each
+failing net, or less crowding in the subswitch, so that its nets are not sent round it.

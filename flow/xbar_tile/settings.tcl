@@ -27,9 +27,8 @@ set route_fresh_after_repair 1
 # whose crossbar wiring global route had packed into M2 and M3 there without overflow.
 set route_crowded_modules {u_subswitch {M2 0.55 M3 0.45}}
 
-# ECO on the extracted wires, and a second slew repair on the wires of its own route
+# ECO on the extracted wires
 set eco_repair 1
-set eco_slew_round 1
 
 # Setup margin of the ECO on extracted wires
 #

@@ -106,7 +106,9 @@ run on the design as it stood, and the design was changed only where the test fa
        scheduler, on the planned scheduler abstract. Open until the scheduler's real size is
        known; the top has not been routed on the routed tile. With the scheduler at 248.94 um
        (plane-route-2, ``runs/xbar_plane_route.rst``) the top's global route has no overflow,
-       and its detailed route has not been run to the end.
+       and its detailed route has not been run to the end. With the scheduler at 314.82 um
+       (plane-route-3) the band and corridor route, and the 385 overflows are on one clock net
+       of the top across tile 2.
    * - R11
      - Each tile's 220 scheduler wires left from its outer horizontal edge and could reach the
        scheduler only lengthwise through a 12 um channel.
@@ -128,7 +130,9 @@ run on the design as it stood, and the design was changed only where the test fa
        the cycle (``runs/xbar_sched_synthesis.rst``). Open: the scheduler's allocation rules
        take more cells than its bar allows. Its wires set its area too: global route overflowed
        on square cores at 50%, 33% and 27%, and had none at 23.5% (248.94 um, sched-route-1,
-       ``runs/xbar_sched_place.rst``).
+       ``runs/xbar_sched_place.rst``), but there it used 42% of the full track capacity and its
+       detailed route ran out of memory in its first pass (sched-route-2). At 14.7% (314.82 um,
+       sched-route-3) it uses 32.3%, about what the tile routes clean with.
    * - R13
      - ``ROW_DEPTH`` 3 with one slot kept per VC and one shared. Inputs 0 and 1 each hold a
        request, a single-flit response and the head of a two-flit response, crossed over

@@ -459,3 +459,32 @@ free capacity of M4 to M6, and the fresh global route after the repairs that the
 (commit of this record). It costs the allocation loop another 0.08 to 0.2 ns of wire, which
 changes nothing, since the loop misses by more than 1 ns on any of these cores. The top's outline
 grows with it.
+
+Route on the 315 um core (sched-route-3)
+----------------------------------------
+
+The netlist of ``6e50163`` on the 314.82 um core, stage by stage with six threads, with the
+settings of commit ``a8eec9f``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Figure
+   * - Placement
+     - 18% utilization, 18,163 um2; WNS -1.178 ns after 200 passes of repair; SLVT 29.3%
+   * - Clock tree
+     - 6,272 sinks, 935 leaf buffers; setup skew 128 ps; 723 hold buffers; WNS -1.071 ns,
+       TNS -1,910 ns; SLVT 30.1%; 19%, 18,589 um2
+   * - Global route, 30 rounds of overflow removal (21 min)
+     - no overflow; 3.71 m of wire; 32.3% of the full track capacity used (M2 31.5%, M3 36.8%,
+       M4 39.0%, M5 22.3%, M6 29.4%)
+   * - Repairs at global route, then a fresh global route (15 min) and a second slew repair
+     - 2,139 buffers on 1,059 slew violations, 200 passes of setup repair, 118 hold buffers;
+       no overflow on the fresh route; 337 buffers on 181 slew violations after it; WNS
+       -1.109 ns, TNS -1,813 ns on global-route wires; SLVT 30.6%; 19%, 19,078 um2
+
+The held-back M2 and M3 did what they were for: M2 fell from 38.6% of its capacity in the trial
+to 31.5%, about the tile's 30.6%, and M4 took the difference. The whole stage took 2 h 40 min
+from the floorplan, against about four hours on the 249 um core, because global route found no
+overflow to remove.

@@ -118,12 +118,13 @@ set vertical_tracks [expr {0.5 / 0.036 + 0.7 / 0.048 + 0.63 / 0.064}]
 
 # Top-level areas
 #
-# The channels hold only hold buffers on the row-bus and column-channel crossings. The
-# strips carry each tile's scheduler, configuration, clock, reset and scan pins from its
-# outer horizontal edge. The band carries the ports of tiles 2 and 3 east, and above the
-# scheduler also the north strip's buses, which come down the corridor and spread along
-# the scheduler's north edge. The west margin holds the port buffers of ports 0 to 15 and
-# the register bus, reset and scan nets that come down past tile 0 to tile 1's outer edge.
+# The channels hold the hold buffers of the row-bus and column-channel crossings, and the
+# row channel also brings the register bus, reset and scan nets down to the outer edges of
+# tiles 1 and 2. The strips carry each tile's scheduler, configuration, clock, reset and
+# scan pins from its outer horizontal edge. The band carries the ports of tiles 2 and 3
+# east, and above the scheduler also the north strip's buses, which come down the corridor
+# and spread along the scheduler's north edge. The west margin holds the port buffers of
+# ports 0 to 15.
 set channel 8.64
 set west_margin 10.80
 set sched_gap 11.88

@@ -132,7 +132,9 @@ run on the design as it stood, and the design was changed only where the test fa
        on square cores at 50%, 33% and 27%, and had none at 23.5% (248.94 um, sched-route-1,
        ``runs/xbar_sched_place.rst``), but there it used 42% of the full track capacity and its
        detailed route ran out of memory in its first pass (sched-route-2). At 14.7% (314.82 um,
-       sched-route-3) it uses 32.3%, about what the tile routes clean with.
+       sched-route-3) it uses 32.3%, about what the tile routes clean with, but its detailed route
+       grew to 45 GB at 60% of its first pass and was stopped: at 147,000 nets it needs more
+       memory than the machine has, so the scheduler must become smaller.
    * - R13
      - ``ROW_DEPTH`` 3 with one slot kept per VC and one shared. Inputs 0 and 1 each hold a
        request, a single-flit response and the head of a two-flit response, crossed over

@@ -322,12 +322,12 @@ working tree ahead of that commit says so.
    * - sched-route-3
      - scheduler
      - ``a8eec9f`` (RTL of ``6e50163``), 314.82 um core
-     - global route; detailed route started
+     - global route; detailed route stopped at 60% of pass 0 at 45 GB
      - -1.178 placed, -1.071 after the tree, -1.109 at global route
      - -1,910 after the tree, -1,813 at global route
      - met at FF after repair (723 buffers at the tree, 118 at global route)
      - 0 (32.3% of the full track capacity used)
-     - see the record
+     - 46,230 at 60% of pass 0
      - 19,078 at global route
      - ``xbar_sched_place.rst`` (route on the 315 um core)
    * - plane-route-2

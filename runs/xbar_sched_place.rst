@@ -488,3 +488,54 @@ The held-back M2 and M3 did what they were for: M2 fell from 38.6% of its capaci
 to 31.5%, about the tile's 30.6%, and M4 took the difference. The whole stage took 2 h 40 min
 from the floorplan, against about four hours on the 249 um core, because global route found no
 overflow to remove.
+
+Its detailed route was then started on six threads (commit ``3f8738d``), alone on the machine.
+Pin access took 3 minutes and the first pass started at 5.3 GB, but it grew as on the smaller
+core, only with fewer violations, and a memory guard stopped it at 60%:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Time into the route
+     - Pass 0
+     - Violations
+     - Memory (GB)
+   * - 8 min
+     -
+     -
+     - 26
+   * - 9 min
+     - 10%
+     - 0
+     - 30
+   * - 11 min
+     - 10%
+     - 0
+     - 39
+   * - 14 min
+     - 20%
+     - 21,537
+     - 39
+   * - 17 min
+     - 30%
+     - 24,063
+     - 39
+   * - 23 min
+     - 40%
+     - 24,063
+     - 45
+   * - 27 min
+     - 50%
+     - 43,507
+     - 45
+   * - 35 min
+     - 60%
+     - 46,230
+     - 45, stopped with 2.5 GB of the machine's 47 GB left
+
+At 30% the route had a third of the violations of the 249 um core, so the larger core did ease
+the crowding, but memory, not crowding, now stops the route. The tile's route peaks at 22 to 24 GB
+for its 60,000 nets, and the scheduler's 147,000 nets need about twice that, more than this
+machine has. Fewer threads would save only the workers' share. The scheduler therefore has no
+detailed route, GDS or sign-off run, and none is possible here at this size: the scheduler must
+become smaller, which is a change of its RTL.

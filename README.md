@@ -25,6 +25,10 @@ routing, equivalence, the bench, mutants and coverage pass. Two misses stand in
 beside the RAM access channel, and 52 pins over the slew limit (worst 0.524 ns), all inside the
 subswitch. The global route now routes the tile afresh after its repairs, which took the slew
 misses from 110 to 52 and the worst from 0.665 to 0.524 ns (`runs/xbar_tile_route.rst`, pass 8).
+The flow's own timing of the routed tile reads the same slews as sign-off: the ECO routes every
+net again after its slew repair, and the worst net comes back round the crowded subswitch. A
+second slew repair after that route (tile-route-8, pass 9) left 64 misses and lost 6 ps of setup,
+so it was taken out again and tile-route-7 stays the tile's database.
 
 The scheduler is 1.8 times its size bar (116,236 logic cells against 66,000). Three attempts
 are recorded in `runs/xbar_sched_synthesis.rst`: a restructuring at the same rules (140,649 to
@@ -34,25 +38,34 @@ requirements ask for: with iteration 2 removed, a column still has 39,325 logic 
 31,300, because window scheduling needs a crossbar between the 96 mirror entries and the 32
 output VCs in each iteration. The only rule set under the bar at the estimate is a single
 iteration at `ROW_DEPTH` 2, which the requirements rule out and which loses 8 points of
-throughput. The size therefore stays a listed miss, and the scheduler goes on at this size.
-Its wires set its area: trial placements on square cores at 33% and 27% overflowed global route
-by 82,622 and 13,024 (each column allocator takes a strip of the core, and its wires cross the
-strip's middle), and a core taller than wide overflowed by 412,060. On a square core at 23.5%
-(248.94 um, against the specification's starting utilization of 50%) it routes globally without
-overflow (sched-route-1, `runs/xbar_sched_place.rst`). It misses its clock by 0.855 ns after its
-clock tree and by 1.155 ns on global-route wires, and its detailed route, GDS and sign-off run
-have not been run to the end.
+throughput. The size therefore stays a listed miss.
+Its wires set its area (`runs/xbar_sched_place.rst`). Square cores at 33% and 27% overflowed
+global route by 82,622 and 13,024, and a core taller than wide by 412,060. A square core at 23.5%
+(248.94 um, sched-route-1) routed globally without overflow, but only because the layer
+adjustments left the router nearly every track: it used 42% of the full track capacity, against
+the 33% with which the tile routes clean, and its detailed route grew to 39 GB at 30% of its first
+pass with 75,599 violations (sched-route-2) before it was stopped. The core is now square at
+14.7% (314.82 um, against the specification's starting utilization of 50%), with M2 and M3 held
+back at global route. There it uses 32.3% of the full capacity, with no overflow (sched-route-3).
+It misses its clock by 1.071 ns after its clock tree and by 1.109 ns on global-route wires.
+Its detailed route there had a third of the violations of the smaller core at 30% of its first
+pass, but it grew to 45 GB by 60% and was stopped with 2.5 GB of the machine left: the tile's
+route peaks at 24 GB for 60,000 nets, and the scheduler has 147,000. The scheduler therefore has
+no routed database, GDS or sign-off run, and cannot have one on this machine at its present size. A
+smaller scheduler needs other allocation rules, and so a change of its RTL, which is not frozen.
 
-The top's back end was run again on the scheduler at that size (plane-route-2,
-`runs/xbar_plane_route.rst`). Its outline grows to 713.88 x 643.68 um, since its width must now
-hold the scheduler and, east of it, the pins of ports 16 to 31. At global route the partitions'
-registers are clocked within 39 ps of the top's at SS (the scheduler's 68 ps late at FF), and
-there is no overflow, but the crossings between the scheduler and tile 0, across the die, miss
-by 0.28 ns at SS and tile 3's ports by 0.26 ns. The flow's worst path, `scan_in[20]` into the
-scheduler at -0.50 ns, is a scan path that the flow's SDC times at the functional clock. Its
-first detailed route was stopped after its first pass (8,411 violations, 17 GB on four threads),
-to give the memory to the scheduler's route. The top has no routed database or GDS yet. The
-plane misses its throughput target.
+The top was rebuilt on the 315 um scheduler (plane-route-3, `runs/xbar_plane_route.rst`). Its
+outline grows to 779.76 x 775.44 um, 27% more area than on the 249 um scheduler (713.88 x
+643.68 um, plane-route-2), because its width holds the scheduler and, east of it, the pins of
+ports 16 to 31. Global route overflows by 385, all on one clock net of the top's tree whose
+driver and repeater stand on either side of tile 2: over a partition the top has no horizontal
+track, and the channels around it are sized for the signal nets alone. Detailed routing was
+therefore not started. At global route the partitions' registers are clocked within 29 ps of the
+top's at SS (the scheduler's 89 ps late at FF). The crossing from tile 0 to the scheduler misses
+by 0.44 ns and tile 3's ports by 0.41 ns, both worse than on the smaller die. The flow's worst
+path, `scan_in[20]` into the scheduler at -0.66 ns, is a scan path that the flow's SDC times at
+the functional clock. The top has no routed database or GDS. The plane misses its throughput
+target.
 
 RTL freeze is declared for the tile, the configuration engine, the top and the wrappers, as
 they stand at `b5742a7` (`doc/plan.rst`, "RTL freeze"); since that declaration a change to them
@@ -81,18 +94,18 @@ gives; the bench figures come from `signoff run --only lock,design,bench` on com
 | Target (specification) | Measured | Run | State |
 |---|---|---|---|
 | 850 MHz at SS, 5% OCV, 35 ps setup uncertainty | tile setup slack +8.3 ps (internal) and +18.7 ps (worst output) at sign-off, hold +7.1 ps at FF | tile-route-7 | met on the tile |
-| | scheduler WNS -0.975 ns placed, -0.855 ns after its clock tree, -1.155 ns at global route, with 200 passes of repair at each stage, on the netlist of `6e50163` and the 248.94 um core | sched-route-1 | open: the allocation loop does not close; not detail-routed |
-| | top WNS -0.277 ns at global route on the scheduler to tile 0 crossings, -0.264 ns on tile 3's ports, on tile-route-6's views and the scheduler's clock-tree views with estimated wires | plane-route-2 | open: crossings across the larger die; not detail-routed |
+| | scheduler WNS -1.178 ns placed, -1.071 ns after its clock tree, -1.109 ns at global route, with 200 passes of repair at each stage, on the netlist of `6e50163` and the 314.82 um core | sched-route-3 | open: the allocation loop does not close; detailed route not finished |
+| | top WNS -0.439 ns at global route on the tile 0 to scheduler crossing, -0.414 ns on tile 3's ports, on tile-route-7's views and the scheduler's clock-tree views with estimated wires | plane-route-3 | open: crossings across the larger die; global route overflows on one clock net |
 | Every output busy 9 cycles in 10 under uniform load | 59% (mixed), 42% (one VC) | bench `test=workload` on `7e4f85f`, model-2 | open: the micro-architecture falls short, see `runs/model_throughput.rst` |
 | Latency at most 14 cycles without contention | 10 cycles (8 for a head) | bench `test=idle_latency` | met in RTL simulation |
 | About 127,000 cells | tile 51,278 at synthesis on `7e4f85f`, scheduler 127,147 (116,236 logic cells) on `6e50163`; top 16,426 (349,000 in all) | synthesis, plane-place-2 | open: scheduler over its size bar of 66,000 |
-| Starting utilization: tile 46%, scheduler 50% | tile 46% at floorplan, 53% routed; scheduler 23.5% at floorplan, 27.7% after the tree | tile-route-7, sched-route-1 | met on the tile; open on the scheduler, which overflowed global route at 50% and at 27%, and routes globally at 23.5% |
+| Starting utilization: tile 46%, scheduler 50% | tile 46% at floorplan, 53% routed; scheduler 14.7% at floorplan, 19.2% at global route | tile-route-7, sched-route-3 | met on the tile; open on the scheduler, whose detailed route ran out of memory at 23.5% and whose global route overflowed at 50% and at 27% |
 | Channels between partitions at most 12 um | 8.64 um | plane-place-2 | met in the floorplan |
-| Routing layers: partitions M1 to M6, top M1 to M7 | tile routed on M2 to M6 with no violation, sign-off drc and lvs passed; scheduler routed globally on M2 to M6 without overflow; top routed globally on M2 to M7 without overflow | tile-route-7, sched-route-1, plane-route-2 | met on the tile; scheduler and top not detail-routed |
-| SLVT at most 32% of cells | tile 22.6% routed; scheduler 32.8% after its clock tree by the own count (31.4% by the flow's own count, whose total also takes in the tap cells) | tile-route-7, sched-route-1 | met on the tile; open on the scheduler |
+| Routing layers: partitions M1 to M6, top M1 to M7 | tile routed on M2 to M6 with no violation, sign-off drc and lvs passed; scheduler routed globally on M2 to M6 without overflow; top routed globally on M2 to M7 with 385 overflows on one clock net | tile-route-7, sched-route-3, plane-route-3 | met on the tile; scheduler and top not detail-routed |
+| SLVT at most 32% of cells | tile 22.6% routed; scheduler 32.5% at global route by the own count (30.6% by the flow's own count, whose total also takes in the tap cells); top 28.1% at global route | tile-route-7, sched-route-3, plane-route-3 | met on the tile and the top; open on the scheduler |
 | Static IR drop at most 2.5% (1.0% per partition, 1.5% top) | tile 0.92% (VDD) and 1.13% (VSS), worst beside the RAM access channel | tile-route-7 | open: the tile's VSS is over its share |
-| Spares at least 2%, no cell beyond 30 um | tile 2.15% and 22.1 um routed; scheduler 2.29% and 24.9 um after its tree; top 7.1% and 26.7 um at placement | tile-route-7, sched-route-1, plane-route-2 | met; the top's reach not measured after repair |
-| Scan chains of about 1,500 flops in each partition | tile 5 chains of 1,635 and 1,636 flops, shift simulation passed on the routed netlist of tile-route-7; scheduler 2,696 and 2,697; top chain 22 of 564 flops, not simulated | tile-route-7, sched-route-1, plane-route-2 | open on the scheduler (two chains, near twice the length) |
+| Spares at least 2%, no cell beyond 30 um | tile 2.15% and 22.1 um routed; scheduler 2.15% and 24.3 um at global route; top 6.85% and 28.3 um at global route | tile-route-7, sched-route-3, plane-route-3 | met |
+| Scan chains of about 1,500 flops in each partition | tile 5 chains of 1,635 and 1,636 flops, shift simulation passed on the routed netlist of tile-route-7; scheduler 2 chains of 2,731; top chain 22 of 651 flops, not simulated | tile-route-7, sched-route-3, plane-route-3 | open on the scheduler (two chains, near twice the length) |
 | Input 470 ps, output 530 and 590 ps | in the SDC; `signoff run --early` passes the constraints | CI | constraints met; slack not judged |
 
 Closed so far: the interface and plan documents, the reference model and the Murphi models of the
@@ -101,13 +114,16 @@ testbench (twelve runs, all passing at every level on `2a71a4b`, with mutants an
 branch coverage checked in CI), the constraints of both modes at every level, the flow of the
 partitions through clock tree, routing and an ECO stage, and the project's own checks (scan
 shift through every chain, the four-state reset simulation, the targets that sign-off does not
-measure, flat timing, and the change-1 bench), each with a bad case that it refuses. The
+measure, flat timing, and the change-1 bench), each with a bad case that it refuses, and flow
+scripts in which the partitions and the top share their common procedures. The
 four-state reset simulation passes at every level on `6e50163`. The scan shift simulation passes
 on the five chains of the routed tile of tile-route-7. Open, besides the table: the tile's slew
 and VSS drop; the scheduler's detailed route, GDS and full sign-off; the top's detailed route,
-GDS and sign-off on the final partition views; flat timing on final databases; the respin; the
-scheduler's RTL, which is not frozen; and the duplicated procedures between the top's flow
-scripts and the partitions' (the `duplicates` tool lists seven pairs in `flow/`). The figures of
+GDS and sign-off on the final partition views, and the overflow of its clock across tile 2;
+flat timing on final databases; the release run (`make signoff`), which needs every level's
+detailed route in one go and more memory than this machine has beside other work; the respin;
+and the scheduler's RTL, which is not frozen and which sets the size of the scheduler, of the
+top and of the crossings. The figures of
 tile-route-7 and its sign-off run come from commit `e81728c`; `runs/signoff.csv` was written by
 that run's `--record`.
 
@@ -136,7 +152,7 @@ is the project's sign-off. `make model` also needs Debian's `rumur`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: the checks that CI runs on every landing (3,626 s on 15 cores for the last landing) |
+| `make ci` | The test command: the checks that CI runs on every landing (2,793 s on 15 cores for the last landing) |
 | `make model-perf` | Reference model figures at `ROW_DEPTH` 2, 3 and 4 |
 | `make model` | Murphi models of the allocation pipeline and the row-buffer slots (outside CI, about 6 minutes) |
 | `make place-tile`, `make place-sched` | Partition flow through detailed placement |

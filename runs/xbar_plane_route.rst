@@ -567,11 +567,14 @@ The die is 27% larger than on the 249 um scheduler (713.88 x 643.68 um).
 Every overflowing gcell of the congestion report (234 listed) lies on one net,
 ``clknet_5_0_0_clk_regs``, a clock net of the top's register tree, in a horizontal line at
 y = 349 um from x = 140 to 290 um, across tile 2. Over a partition the top has no horizontal
-layer, so each of those gcells has a capacity of 0. The tree builder gave one leaf net sinks on
-both sides of tile 2, and global route did not find a way round within the clock's layers (M4
-to M7). The next run must keep the top's clock leaves from spanning a partition, for example by
-clustering the sinks of each region between partitions before the tree is built. Detailed
-route was not started, because global route overflowed.
+layer, so each of those gcells has a capacity of 0. The net joins a branch buffer of the tree at
+(323.5, 318.9), east of tile 2, to a repeater that the tree's wire repair put at (150.4, 318.3),
+just west of it, and global route took the straight line across the tile rather than the
+detour through the channel between tiles 2 and 3. A probe of the first global route from the
+same clock-tree database with the clock's layers widened from M4 to M7 to M2 to M7 gave the
+same overflow on the same net, moved from M4 to M2 (384 in all). The net needs a waypoint in the
+channel, as the signal nets that cross a partition get at placement, or a tree that keeps its
+branches off the partitions. Detailed route was not started, because global route overflowed.
 
 The worst paths at global route::
 

@@ -70,8 +70,9 @@ target.
 RTL freeze is declared for the tile, the configuration engine, the top and the wrappers, as
 they stand at `b5742a7` (`doc/plan.rst`, "RTL freeze"); since that declaration a change to them
 needs a reason from a report, a review finding or a failing test, written in its commit. The
-scheduler's RTL is not frozen, because its size, its allocation loop and the plane's throughput
-all call for a change to it.
+scheduler's RTL is not frozen, because its size, its allocation loop, its detailed route (which
+needs more memory than this machine has at this size) and the plane's throughput all call for a
+change to it.
 
 The six cases of a second review of the plan (R13 to R18 in `doc/design_review.rst`) each have a
 directed test. Four of them failed on the RTL and were fixed in commit `7e4f85f`: a row-buffer

@@ -28,6 +28,129 @@ set_propagated_clock [all_clocks]
 global_connect
 leave_notch
 detailed_placement
+
+# Waypoints of the tree
+#
+# Over a partition the top has only M7, which is vertical, so a tree wire whose driver and
+# load lie east and west of a partition has no route of one bend (plane-route-3 overflowed by
+# 385 on such a net across tile 2, where global route would not take the channel). Each such
+# load is put behind a buffer at a corner of the partition, out in the channel, from which
+# both wires have a route of one bend.
+set blockers {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend blockers [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+  }
+}
+set die [$block getDieArea]
+set die_box [list 0 0 [um [$die xMax]] [um [$die yMax]]]
+set notch [list [expr {[lindex $die_box 2] / 2}] [expr {[lindex $die_box 3] / 2}] {*}[lrange $die_box 2 3]]
+
+# Whether a horizontal wire at y between x1 and x2 runs over a partition or the notch, or a
+# vertical one at x between y1 and y2 runs over the notch
+proc crosses_horizontal {y x1 x2} {
+  global blockers notch
+  foreach box [list {*}$blockers $notch] {
+    lassign $box left bottom right top
+    if {$y > $bottom + 0.5 && $y < $top - 0.5 && max($x1, $x2) > $left + 0.5 && min($x1, $x2) < $right - 0.5} {
+      return 1
+    }
+  }
+  return 0
+}
+proc crosses_vertical {x y1 y2} {
+  global notch
+  lassign $notch left bottom right top
+  return [expr {$x > $left + 0.5 && max($y1, $y2) > $bottom + 0.5}]
+}
+
+# Whether one of the two routes of one bend between two points is free
+proc one_bend {from to} {
+  lassign $from x1 y1
+  lassign $to x2 y2
+  set first [expr {![crosses_horizontal $y1 $x1 $x2] && ![crosses_vertical $x2 $y1 $y2]}]
+  set second [expr {![crosses_vertical $x1 $y1 $y2] && ![crosses_horizontal $y2 $x1 $x2]}]
+  return [expr {$first || $second}]
+}
+
+# Whether a point lies in a partition or the notch
+proc covered {point} {
+  global blockers notch
+  lassign $point x y
+  foreach box [list {*}$blockers $notch] {
+    lassign $box left bottom right top
+    if {$x > $left && $x < $right && $y > $bottom && $y < $top} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# The shortest waypoint, among the corners of every partition set out by half a channel,
+# from which both wires have a route of one bend
+proc clock_waypoint {from to} {
+  global blockers die_box
+  set best {}
+  set best_length 1e9
+  foreach box $blockers {
+    lassign $box left bottom right top
+    foreach x [list [expr {$left - 4.32}] [expr {$right + 4.32}]] {
+      foreach y [list [expr {$bottom - 4.32}] [expr {$top + 4.32}]] {
+        set point [list $x $y]
+        if {$x < 1.08 || $y < 1.08 || $x > [lindex $die_box 2] - 1.08 || $y > [lindex $die_box 3] - 1.08} continue
+        if {[covered $point] || ![one_bend $from $point] || ![one_bend $point $to]} continue
+        set length [expr {abs([lindex $from 0] - $x) + abs([lindex $from 1] - $y) +
+          abs($x - [lindex $to 0]) + abs($y - [lindex $to 1])}]
+        if {$length < $best_length} {
+          set best $point
+          set best_length $length
+        }
+      }
+    }
+  }
+  return $best
+}
+
+proc pin_point {iterm} {
+  lassign [$iterm getAvgXY] ok x y
+  return [list [um $x] [um $y]]
+}
+
+set waypoints 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq ""} continue
+  set from [pin_point $driver]
+  set groups {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set to [pin_point $iterm]
+    if {[one_bend $from $to]} continue
+    set point [clock_waypoint $from $to]
+    if {$point eq ""} {
+      puts "clock waypoint: none found for [$iterm getName] on [$net getName]"
+      continue
+    }
+    dict lappend groups $point [get_pins [$iterm getName]]
+  }
+  dict for {point pins} $groups {
+    insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins $pins -location $point \
+      -buffer_name clock_waypoint
+    puts "clock waypoint: [llength $pins] loads of [$net getName] through ($point)"
+    incr waypoints
+  }
+}
+puts "clock waypoints: $waypoints"
+global_connect
+leave_notch
+detailed_placement
 estimate_parasitics -placement
 report_partition_clocks 6_cts_tree
 

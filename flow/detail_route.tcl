@@ -13,6 +13,24 @@ if {[info exists route_end_iteration]} {
   lappend route_args -droute_end_iter $route_end_iteration
 }
 
+# GCell grid of the route
+#
+# A level may route on gcells coarser than those of its global route. The router's memory
+# grows with each area that it has routed in its first pass, and on the scheduler's 315 um
+# core that reached 45 GB at 60% of the pass on the global route's 0.57 um gcells, whatever the
+# thread count. Coarser gcells make fewer, larger routing windows, and the guides are read
+# onto the coarser grid.
+if {[info exists route_gcell_scale] && $route_gcell_scale > 1} {
+  set block [ord::get_db_block]
+  set grid [$block getGCellGrid]
+  set step [expr {[lindex [$grid getGridX] 1] * $route_gcell_scale}]
+  set die [$block getDieArea]
+  $grid resetGrid
+  $grid addGridPatternX 0 [expr {[$die xMax] / $step}] $step
+  $grid addGridPatternY 0 [expr {[$die yMax] / $step}] $step
+  puts "detailed route: gcells of [expr {$step / double([$block getDbUnitsPerMicron])}] um"
+}
+
 detailed_route {*}$route_args
 
 set rounds [expr {[info exists antenna_rounds] ? $antenna_rounds : 3}]

@@ -356,3 +356,28 @@ working tree ahead of that commit says so.
      - not run
      - 6,222.5 (top cells, without taps and decap)
      - ``xbar_plane_route.rst`` (plane-route-3)
+   * - sched-route-4
+     - scheduler
+     - ``d84d182``, sched-route-3's global route; detailed route alone
+     - detailed route, five trials of memory, each stopped (three thread counts, two malloc
+       settings, gcells twice and four times as wide)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 at 10% of pass 0 in every trial
+     - n/a
+     - ``xbar_sched_place.rst`` (memory of the detailed route)
+   * - plane-route-4
+     - top
+     - ``87d38e9`` (plane-route-3's placement); tile views from tile-route-7, scheduler's from
+       sched-route-3's clock tree with estimated wires
+     - finish, extraction and GDS, with an empty scheduler cell in the GDS
+     - -0.715 at global route; -0.518 extracted (a scan input at the functional clock;
+       -0.482 on tile 0 to the scheduler)
+     - -384 at global route, -438 extracted
+     - -81.3 ps at FF extracted, on the port inputs of tile 0
+     - 0
+     - 110 after 64 passes, all in the column channel east of tiles 0 and 1
+     - 6,222.5 (top cells, without taps and decap, at placement)
+     - ``xbar_plane_route.rst`` (plane-route-4)

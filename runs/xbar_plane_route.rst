@@ -586,3 +586,61 @@ The scan input is timed at the functional clock, as before. The crossing from ti
 northwest to the scheduler now runs about 600 um, and ports 16 to 31 sit 150 um further east
 than on the smaller die, so the ports of tile 3 miss by 0.41 ns against 0.26 ns. Both grow with
 the scheduler: a smaller scheduler is what brings them back, not the top's repair.
+
+
+Tree waypoints and the first routed top (plane-route-4)
+-------------------------------------------------------
+
+The clock-tree stage now finds every tree wire whose driver and load lie on opposite sides of a
+partition or of the notch with no route of one bend that stays off them, and puts that load
+behind a BUFx12 at the nearest corner of a partition, 4.32 um out in the channel. From
+plane-route-3's placement (commit ``87d38e9``, same views, four threads for the tree and global
+route, eight for the detailed route) it placed three::
+
+    clock waypoint: 1 loads of clknet_5_0_0_clk_regs through (290.52 250.3)
+    clock waypoint: 1 loads of net60839 through (148.5 250.3)
+    clock waypoint: 1 loads of net60839 through (148.5 392.32)
+
+The first takes the net of plane-route-3's overflow round the south side of tile 2, and the other
+two take the repeater's own net round tile 1. Global route then ended without overflow in 37 s,
+with 2.22 m of wire, and detailed route ran its 64 passes in 1 h 18 min at up to 21.8 GB.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - plane-route-3
+     - plane-route-4
+   * - Global route
+     - 385 overflows after 30 rounds (1 h)
+     - no overflow (37 s)
+   * - WNS, TNS at global route
+     - -0.663 ns, -390 ns
+     - -0.715 ns, -384 ns
+   * - Detailed route
+     - not started
+     - 11,085 violations after pass 0, 217 after pass 3, 110 after pass 63; no antenna
+       violation
+   * - Extracted, SS
+     - 
+     - WNS -0.518 ns (``scan_in[20]`` at the functional clock), -0.482 ns from tile 0 to the
+       scheduler; TNS -438 ns
+   * - Extracted, FF
+     - 
+     - hold -81.3 ps, on port inputs into tile 0
+
+Every one of the 110 remaining violations lies between x = 140 and 150 um, in the column channel
+east of tiles 0 and 1, and 81 of them are on M6 (69 shorts, 31 spacing faults). The tiles' row-bus
+pins there are on M6 at the tile's edge, and the top's M6 supply straps (10.8 um pitch) cross the
+channel at the height of some of them, so that those pins can only be left through the strap
+(``net:rb_flit[102] net:VDD``) or by crowding their neighbours. The passes after the third only
+moved the faults about. The top's M6 straps must leave the pin rows at the partitions' edges
+free, or the partitions' pins must avoid the straps' heights.
+
+On extracted wires the partitions' clock pins arrive later against the top's registers than the
+tree stage balanced them on estimates: at SS tile 0 by +102.4 ps and the others by +35 to +65 ps,
+at FF tile 0 by +74.8 ps and the scheduler by +121.8 ps. The port inputs of tile 0 miss hold by up
+to 81 ps at FF for that reason, since their budgets count from the top's tree. The balance has to
+be repeated on routed parasitics, as an ECO of the top. The top's GDS (``9_final.gds``) was
+written with the tile's layout of tile-route-7 and an empty scheduler cell, because the scheduler
+has no routed layout.

@@ -539,3 +539,54 @@ for its 60,000 nets, and the scheduler's 147,000 nets need about twice that, mor
 machine has. Fewer threads would save only the workers' share. The scheduler therefore has no
 detailed route, GDS or sign-off run, and none is possible here at this size: the scheduler must
 become smaller, which is a change of its RTL.
+
+Memory of the detailed route (sched-route-4)
+--------------------------------------------
+
+The same global-route database was routed again (commit ``d84d182``) to find what sets the
+router's memory, each run stopped once its trend was clear. Memory is the resident size that
+the router reports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Before pass 0
+     - Pass 0 at 10%
+     - Later
+   * - six threads (sched-route-3, above)
+     - 5.3 GB
+     - 25.3 GB after 4 min
+     - 45 GB at 60%
+   * - eight threads, two malloc arenas (``MALLOC_ARENA_MAX=2``)
+     - 4.7 GB
+     - 25.6 GB after 6 min
+     - 37.5 GB at about 12%, stopped
+   * - four threads
+     - 5.3 GB
+     - 24.9 GB after 4.5 min
+     - 30.3 GB soon after, stopped
+   * - eight threads, large blocks always mapped (``MALLOC_MMAP_THRESHOLD_``)
+     - 4.7 GB
+     - 25.6 GB after 3 min
+     - 36.0 GB at about 15%, stopped
+   * - gcells four times wider (2.28 um), two threads, pass 0 only
+     - 4.5 GB
+     - not reached after 40 min
+     - 8.8 GB, stopped for want of speed
+   * - gcells twice as wide (1.14 um), four threads, pass 0 only
+     - 4.8 GB
+     - 13.5 GB after 11 min
+     - 18.4 GB soon after, stopped
+
+Neither the thread count nor the allocator moves the growth, so it is not the workers' own
+memory or freed memory held back by malloc: the router keeps about 20 GB for each tenth of the
+core that it has routed. The tile shows the same per area (4.2 GB for the first tenth of its
+17,700 um2, against 20 GB for a tenth of the scheduler's 99,100 um2). What the router keeps
+per routing window falls with fewer, larger windows. The router works in windows of seven
+gcells, and the global route's gcells are 0.57 um, so the scheduler's core had 6,300 windows a
+pass. Wider gcells are written into the database's gcell grid just before the detailed route
+(``route_gcell_scale`` in ``flow/detail_route.tcl``), and the router reads the guides onto them.
+At twice the width the first tenth took half the memory and 2.4 times as long, and at four times
+the width the windows grew so large that the pass hardly moved. The scheduler is now routed on
+gcells twice as wide.

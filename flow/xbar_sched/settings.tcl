@@ -63,6 +63,11 @@ set route_crowded_modules {}
 set route_end_iteration 7
 set antenna_rounds 1
 
+# The route ran out of memory on the global route's 0.57 um gcells (sched-route-3 and
+# sched-route-4): 25 GB at 10% of the first pass with four, six or eight threads alike. On
+# gcells twice as wide it held 13.5 GB at 10%.
+set route_gcell_scale 2
+
 # Spare clusters
 #
 # 2.5% of the cell area at placement keeps spares above the required 2% once the clock

@@ -18,6 +18,14 @@ scan-shift-tile:
 scan-shift-sched:
 	SCAN_WORK=$(CHECKS_HOME)/scan_xbar_sched scripts/scan_shift.sh xbar_sched $(SCAN_DATABASE_xbar_sched)
 
+# The top's chain 22 and, through the top's ports, every partition's chains
+SCAN_DATABASE_xbar_plane ?= build/xbar_plane/9_final.odb
+
+.PHONY: scan-shift-plane
+scan-shift-plane:
+	SCAN_WORK=$(CHECKS_HOME)/scan_xbar_plane scripts/scan_shift.sh xbar_plane $(SCAN_DATABASE_xbar_plane) \
+	  $(SCAN_DATABASE_xbar_tile) $(SCAN_DATABASE_xbar_sched)
+
 # Reset with every flop unknown, at the top and in each partition
 .PHONY: reset-x
 reset-x:

@@ -644,3 +644,14 @@ to 81 ps at FF for that reason, since their budgets count from the top's tree. T
 be repeated on routed parasitics, as an ECO of the top. The top's GDS (``9_final.gds``) was
 written with the tile's layout of tile-route-7 and an empty scheduler cell, because the scheduler
 has no routed layout.
+
+The scan shift simulation now has a target for the top (``make scan-shift-plane``), which shifts
+through all 23 chains from the top's ports. On plane-route-4's final database, tile-route-7's ECO
+database and sched-route-3's global-route database (``SCAN_DATABASE_xbar_sched=
+build/xbar_sched/11_global_route.odb``) it traced 38,821 scan flops and passed::
+
+    scan_trace: chain 22: scan_in[22] to scan_out[22], 651 flops, inverting
+    scan_trace: 2 flops and latches without scan: u_reset_sync\/stages\[0\]$_DFF_PN0_, u_reset_sync\/stages\[1\]$_DFF_PN0_
+    scan_trace: 38821 scan flops on 23 chains
+    scan_shift: xbar_plane, 23 chains in 400 s
+    SCAN SHIFT PASS

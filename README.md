@@ -54,17 +54,20 @@ route peaks at 24 GB for 60,000 nets, and the scheduler has 147,000. The schedul
 no routed database, GDS or sign-off run, and cannot have one on this machine at its present size. A
 smaller scheduler needs other allocation rules, and so a change of its RTL, which is not frozen.
 
-The top was rebuilt on the 315 um scheduler (plane-route-3, `runs/xbar_plane_route.rst`). Its
-outline grows to 779.76 x 775.44 um, 27% more area than on the 249 um scheduler (713.88 x
-643.68 um, plane-route-2), because its width holds the scheduler and, east of it, the pins of
-ports 16 to 31. Global route overflows by 385, all on one clock net of the top's tree whose
-driver and repeater stand on either side of tile 2: over a partition the top has no horizontal
-track, and the channels around it are sized for the signal nets alone. Detailed routing was
-therefore not started. At global route the partitions' registers are clocked within 29 ps of the
-top's at SS (the scheduler's 89 ps late at FF). The crossing from tile 0 to the scheduler misses
-by 0.44 ns and tile 3's ports by 0.41 ns, both worse than on the smaller die. The flow's worst
-path, `scan_in[20]` into the scheduler at -0.66 ns, is a scan path that the flow's SDC times at
-the functional clock. The top has no routed database or GDS. The plane misses its throughput
+The top is built on the 315 um scheduler (`runs/xbar_plane_route.rst`). Its outline is
+779.76 x 775.44 um, 27% more area than on the 249 um scheduler (713.88 x 643.68 um,
+plane-route-2), because its width holds the scheduler and, east of it, the pins of ports 16 to 31.
+Its first global route (plane-route-3) overflowed by 385 on one clock net that crossed tile 2,
+since over a partition the top has only M7, which is vertical. The clock-tree stage now puts
+such a tree load behind a buffer in the channel at a corner of the partition. With three of
+them, global route ended without overflow, and the top was detail-routed for the first time
+(plane-route-4): 110 violations remain after 64 passes, all in the column channel east of tiles
+0 and 1, where the tiles' M6 row-bus pins meet the top's M6 supply straps. On extracted wires
+the partitions' clocks arrive 35 to 102 ps after the top's registers at SS, so the port inputs of
+tile 0 miss hold by 81 ps at FF, and the crossing from tile 0 to the scheduler misses setup by
+0.48 ns. The flow's worst path, `scan_in[20]` into the scheduler at -0.52 ns, is a scan path that
+the flow's SDC times at the functional clock. The top's GDS holds the tiles' layout and an empty
+scheduler cell, and the top has had no sign-off run on it. The plane misses its throughput
 target.
 
 RTL freeze is declared for the tile, the configuration engine, the top and the wrappers, as
@@ -96,17 +99,17 @@ gives; the bench figures come from `signoff run --only lock,design,bench` on com
 |---|---|---|---|
 | 850 MHz at SS, 5% OCV, 35 ps setup uncertainty | tile setup slack +8.3 ps (internal) and +18.7 ps (worst output) at sign-off, hold +7.1 ps at FF | tile-route-7 | met on the tile |
 | | scheduler WNS -1.178 ns placed, -1.071 ns after its clock tree, -1.109 ns at global route, with 200 passes of repair at each stage, on the netlist of `6e50163` and the 314.82 um core | sched-route-3 | open: the allocation loop does not close; detailed route not finished |
-| | top WNS -0.439 ns at global route on the tile 0 to scheduler crossing, -0.414 ns on tile 3's ports, on tile-route-7's views and the scheduler's clock-tree views with estimated wires | plane-route-3 | open: crossings across the larger die; global route overflows on one clock net |
+| | top WNS -0.482 ns extracted on the tile 0 to scheduler crossing, hold -81.3 ps at FF on tile 0's port inputs, on tile-route-7's views and the scheduler's clock-tree views with estimated wires | plane-route-4 | open: crossings across the larger die; the clock balance must be repeated on routed wires |
 | Every output busy 9 cycles in 10 under uniform load | 59% (mixed), 42% (one VC) | bench `test=workload` on `7e4f85f`, model-2 | open: the micro-architecture falls short, see `runs/model_throughput.rst` |
 | Latency at most 14 cycles without contention | 10 cycles (8 for a head) | bench `test=idle_latency` | met in RTL simulation |
 | About 127,000 cells | tile 51,278 at synthesis on `7e4f85f`, scheduler 127,147 (116,236 logic cells) on `6e50163`; top 16,426 (349,000 in all) | synthesis, plane-place-2 | open: scheduler over its size bar of 66,000 |
 | Starting utilization: tile 46%, scheduler 50% | tile 46% at floorplan, 53% routed; scheduler 14.7% at floorplan, 19.2% at global route | tile-route-7, sched-route-3 | met on the tile; open on the scheduler, whose detailed route ran out of memory at 23.5% and whose global route overflowed at 50% and at 27% |
 | Channels between partitions at most 12 um | 8.64 um | plane-place-2 | met in the floorplan |
-| Routing layers: partitions M1 to M6, top M1 to M7 | tile routed on M2 to M6 with no violation, sign-off drc and lvs passed; scheduler routed globally on M2 to M6 without overflow; top routed globally on M2 to M7 with 385 overflows on one clock net | tile-route-7, sched-route-3, plane-route-3 | met on the tile; scheduler and top not detail-routed |
+| Routing layers: partitions M1 to M6, top M1 to M7 | tile routed on M2 to M6 with no violation, sign-off drc and lvs passed; scheduler routed globally on M2 to M6 without overflow; top detail-routed on M2 to M7 with 110 violations in the column channel | tile-route-7, sched-route-3, plane-route-4 | met on the tile; open on the top; scheduler not detail-routed |
 | SLVT at most 32% of cells | tile 22.6% routed; scheduler 32.5% at global route by the own count (30.6% by the flow's own count, whose total also takes in the tap cells); top 28.1% at global route | tile-route-7, sched-route-3, plane-route-3 | met on the tile and the top; open on the scheduler |
 | Static IR drop at most 2.5% (1.0% per partition, 1.5% top) | tile 0.92% (VDD) and 1.13% (VSS), worst beside the RAM access channel | tile-route-7 | open: the tile's VSS is over its share |
 | Spares at least 2%, no cell beyond 30 um | tile 2.15% and 22.1 um routed; scheduler 2.15% and 24.3 um at global route; top 6.85% and 28.3 um at global route | tile-route-7, sched-route-3, plane-route-3 | met |
-| Scan chains of about 1,500 flops in each partition | tile 5 chains of 1,635 and 1,636 flops, shift simulation passed on the routed netlist of tile-route-7; scheduler 2 chains of 2,731; top chain 22 of 651 flops, not simulated | tile-route-7, sched-route-3, plane-route-3 | open on the scheduler (two chains, near twice the length) |
+| Scan chains of about 1,500 flops in each partition | tile 5 chains of 1,635 and 1,636 flops, shift simulation passed on the routed netlist of tile-route-7; scheduler 2 chains of 2,731; top chain 22 of 651 flops; shift simulation passed through all 23 chains from the top's ports | tile-route-7, sched-route-3, plane-route-4 | open on the scheduler (two chains, near twice the length) |
 | Input 470 ps, output 530 and 590 ps | in the SDC; `signoff run --early` passes the constraints | CI | constraints met; slack not judged |
 
 Closed so far: the interface and plan documents, the reference model and the Murphi models of the
@@ -118,7 +121,8 @@ shift through every chain, the four-state reset simulation, the targets that sig
 measure, flat timing, and the change-1 bench), each with a bad case that it refuses, and flow
 scripts in which the partitions and the top share their common procedures. The
 four-state reset simulation passes at every level on `6e50163`. The scan shift simulation passes
-on the five chains of the routed tile of tile-route-7. Open, besides the table: the tile's slew
+on the five chains of the routed tile of tile-route-7, and through all 23 chains of the plane from the
+top's ports (plane-route-4). Open, besides the table: the tile's slew
 and VSS drop; the scheduler's detailed route, GDS and full sign-off; the top's detailed route,
 GDS and sign-off on the final partition views, and the overflow of its clock across tile 2;
 flat timing on final databases; the release run (`make signoff`), which needs every level's
@@ -162,6 +166,7 @@ is the project's sign-off. `make model` also needs Debian's `rumur`.
 | `make final-tile`, `make final-sched` | Partition flow on to the routed, filled and extracted database, its ECO stage, and the GDS |
 | `make views-tile`, `make views-sched` | Hand-off views of a routed partition: abstract, and Liberty at SS, TT and FF |
 | `make scan-shift-tile`, `make scan-shift-sched` | Scan shift simulation through every chain of a partition's final netlist |
+| `make scan-shift-plane` | The same through all 23 chains from the top's ports, on the top's and the partitions' final netlists |
 | `make reset-x` | Four-state reset simulation in Icarus |
 | `make targets-tile`, `targets-sched`, `targets-plane` | Targets that sign-off does not measure |
 | `make flat-timing` | Flat timing of the plane in both modes at SS and FF |

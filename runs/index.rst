@@ -359,13 +359,14 @@ working tree ahead of that commit says so.
    * - sched-route-4
      - scheduler
      - ``d84d182``, sched-route-3's global route; detailed route alone
-     - detailed route, five trials of memory, each stopped (three thread counts, two malloc
-       settings, gcells twice and four times as wide)
+     - detailed route: five trials of memory, each stopped (three thread counts, two malloc
+       settings, gcells twice and four times as wide); then the route on gcells twice as wide
+       (``b369af0``) through pass 0 at 36.9 GB, stopped in pass 1 for time
      - n/a
      - n/a
      - n/a
      - n/a
-     - 0 at 10% of pass 0 in every trial
+     - 137,702 after pass 0 on gcells twice as wide
      - n/a
      - ``xbar_sched_place.rst`` (memory of the detailed route)
    * - plane-route-4

@@ -590,3 +590,36 @@ pass. Wider gcells are written into the database's gcell grid just before the de
 At twice the width the first tenth took half the memory and 2.4 times as long, and at four times
 the width the windows grew so large that the pass hardly moved. The scheduler is now routed on
 gcells twice as wide.
+
+The full route on those gcells (commit ``b369af0``, eight threads) then got through its first
+pass for the first time, in 57 minutes with a peak of 36.9 GB:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass 0
+     - Violations
+     - Memory (GB)
+   * - 10% after 5 min
+     - 0
+     - 15.0
+   * - 30% after 14 min
+     - 25,944
+     - 27.9
+   * - 60% after 32 min
+     - 55,248
+     - 32.0
+   * - 80% after 42 min
+     - 88,094
+     - 35.2
+   * - end, 57 min
+     - 137,702
+     - 34.5 (peak 36.9)
+
+The second pass held 38.4 GB at its first tenth, with 8.6 GB of the machine left. The first pass
+left six times the tile's violations (23,141), most of them end-of-line keep-outs on M2 and M4
+(29,649 and 21,159) and shorts (6,354 on M2, 5,495 on M4). At that count and the pace of the
+second pass (5 minutes a tenth, so about 50 minutes a pass), the seven passes of the scheduler's
+settings would have taken up to six more hours, more than the session had left, so the route was
+stopped there and no database was written. Memory no longer stops the route, but the crowding of M2 to M4 that the wider
+gcells leave to the detailed router is far beyond what seven passes clean on the tile.

@@ -48,11 +48,14 @@ pass with 75,599 violations (sched-route-2) before it was stopped. The core is n
 14.7% (314.82 um, against the specification's starting utilization of 50%), with M2 and M3 held
 back at global route. There it uses 32.3% of the full capacity, with no overflow (sched-route-3).
 It misses its clock by 1.071 ns after its clock tree and by 1.109 ns on global-route wires.
-Its detailed route there had a third of the violations of the smaller core at 30% of its first
-pass, but it grew to 45 GB by 60% and was stopped with 2.5 GB of the machine left: the tile's
-route peaks at 24 GB for 60,000 nets, and the scheduler has 147,000. The scheduler therefore has
-no routed database, GDS or sign-off run, and cannot have one on this machine at its present size. A
-smaller scheduler needs other allocation rules, and so a change of its RTL, which is not frozen.
+Its detailed route there grew to 45 GB by 60% of its first pass and was stopped. Thread count and
+malloc settings did not change that growth (sched-route-4): the router's memory grows with the
+part of the core that it has routed. On gcells twice as wide, which the flow now writes into
+the database before the detailed route, the first pass ended for the first time, in 57 minutes at
+36.9 GB, but with 137,702 violations, six times the tile's, and the second pass held 38.4 GB. The
+route was stopped there, since its seven passes would have needed hours more. The scheduler
+therefore still has no routed database, GDS or sign-off run. A smaller scheduler needs other
+allocation rules, and so a change of its RTL, which is not frozen.
 
 The top is built on the 315 um scheduler (`runs/xbar_plane_route.rst`). Its outline is
 779.76 x 775.44 um, 27% more area than on the 249 um scheduler (713.88 x 643.68 um,
@@ -123,8 +126,8 @@ scripts in which the partitions and the top share their common procedures. The
 four-state reset simulation passes at every level on `6e50163`. The scan shift simulation passes
 on the five chains of the routed tile of tile-route-7, and through all 23 chains of the plane from the
 top's ports (plane-route-4). Open, besides the table: the tile's slew
-and VSS drop; the scheduler's detailed route, GDS and full sign-off; the top's detailed route,
-GDS and sign-off on the final partition views, and the overflow of its clock across tile 2;
+and VSS drop; the scheduler's detailed route, GDS and full sign-off; the top's 110 routing
+violations, its clock balance on routed wires, and its sign-off on the final partition views;
 flat timing on final databases; the release run (`make signoff`), which needs every level's
 detailed route in one go and more memory than this machine has beside other work; the respin;
 and the scheduler's RTL, which is not frozen and which sets the size of the scheduler, of the

@@ -655,3 +655,34 @@ build/xbar_sched/11_global_route.odb``) it traced 38,821 scan flops and passed::
     scan_trace: 38821 scan flops on 23 chains
     scan_shift: xbar_plane, 23 chains in 400 s
     SCAN SHIFT PASS
+
+Sign-off of plane-route-4, stopped
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/xbar_plane.toml -j 4 -D sched_views=build/views/xbar_sched`` ran on the
+routed top while the tile's ECO route ran beside it. After 1,008 s the system's out-of-memory
+killer stopped it: the command's own process had reached 25.8 GB, with the tile's route at
+21.6 GB. Of its checks, 22 had reported, and the rest (routing, mutants, levels, goals, faults and
+the record) never ran. So this is no full sign-off run of the top, only a first look:
+
+.. code-block:: text
+
+    PASS  size, structure, design, crossings, placement, equiv, bench, coverage, rtl, parasitics,
+          corners, gatesim, grid, macros, exceptions, constrained, sdc
+    ERROR drc, lvs, power, ir   macro xbar_sched: there is no file build/xbar_sched/14_eco.gds
+    FAIL  electrical  slew/func/SS: 15 pins over; worst u_cfg/_1588_/Y 0.5041 ns (at most 0.32)
+                      slew/func/TT: 4 pins over; worst clock_waypoint60876/A 0.4258 ns
+    FAIL  slack       setup/func/SS: -0.51953 ns, scan_in[20] to u_sched/scan_in[0]; 1335 of 6860 endpoints miss
+                      output_setup/func/SS: -0.3654 ns, u_tile3/tx_flit[26] to tx31_flit[26]; 797 of 1591 miss
+                      hold/func/SS: -0.077922 ns, tx6_credit[0] to u_tile0/tx_credit[12]; 508 of 6859 miss
+                      hold/func/FF: -0.064274 ns, rx1_flit[20] to u_tile0/rx_flit[66]; 824 of 6859 miss
+    FAIL  clocks      port_skew/func/SS/clk: 0.14684 ns (at most 0.0588), spare_010_flop/CLK
+                      slew/func/TT: 189.4 ps (at most 60), spare_307_flop/CLK; 26 of 653 pins over
+
+The hold misses at tile 0's ports follow from the late clock of tile 0 on routed wires (above),
+and the setup misses are the crossings and ports of the larger die and the scan input at the
+functional clock. Two of the new clock waypoints have an input slew of 0.43 and 0.38 ns: the wire
+from their driver runs round a partition and needs a repeater of its own. The configuration
+engine's slew misses sit in its fence. The clock slew at the spare flops (189 ps at TT against the
+clock limit of 60 ps) comes from spare clusters hung on long leaf nets of the top's tree. The
+top's sign-off must run alone on this machine.

@@ -476,9 +476,11 @@ grow with the die (run record "Top level on the placed scheduler, to routing", s
 What was not run
 ----------------
 
-The top on this floorplan has been through placement, clock tree and global route, and no
-further. Detailed route was not started because global route overflowed, so there is no
-extraction, IR drop, DRC, LVS or sign-off of the top, and the widths above rest on the track
-count and that one global route. Scan chain 22 is stitched but not simulated. The scheduler's
-size, pins and timing come from its clock-tree database with estimated wires, and its own
-detailed route has not finished, so its size, and with it the outline, may still change.
+The top on this floorplan has been routed once (plane-route-4), with clock waypoints that took
+the overflow of plane-route-3 away. Its detailed route left 110 violations in the column channel
+east of tiles 0 and 1, where the tiles' M6 row-bus pins stand at the height of the top's M6
+straps: those straps must leave the pin rows at the partitions' edges free. Its sign-off was
+stopped by the machine's memory, and its DRC, LVS and IR drop cannot run until the scheduler has
+a routed layout. The scan shift simulation passes through all 23 chains, chain 22 included. The
+scheduler's size, pins and timing come from its clock-tree database with estimated wires, and its
+own detailed route has not finished, so its size, and with it the outline, may still change.

@@ -564,8 +564,16 @@ by case analysis in ``func``, so its net is buffered in the same stage with the 
 lifted. The clock gates of the row buffer are sinks of the main tree, and their gated branches come
 out within the spread of the other registers.
 
-The top's tree is not built yet. It must be balanced to the partitions' clock pins, which carry
-the insertion delay of their routed views (about 300 ps at SS on the tile).
+The top's tree (``flow/xbar_plane/cts.tcl``) is built from LVT buffers estimated on M5 and
+balanced to the partitions' clock pins, which carry the insertion delay of their views (about
+275 ps at SS on the routed tile): the early side is delayed by BUFx2 until every partition and
+the mean of the top's registers lie within 10 ps of the latest. Over a partition the top has
+only M7, which is vertical, so a tree wire cannot cross a partition from east to west. Once the
+tree is built, each load whose wire from its driver has no route of one bend that stays off the
+partitions and the notch is put behind a BUFx12 at the nearest corner of a partition, out in the
+channel. The balance is made on estimated wires, and on the routed top of plane-route-4 the
+partitions' pins came 35 to 102 ps later than the top's registers, so it must be repeated on
+routed wires.
 
 DFT
 ---

@@ -585,3 +585,21 @@ enough to cost setup. The round was taken out of the flow again, and tile-route-
 tile's database. The slew misses need either a repair that keeps the extracted wire of the net
 it changes, for example an upsized driver or a buffer placed by hand at the far loads of each
 failing net, or less crowding in the subswitch, so that its nets are not sent round it.
+
+Two probes of the slew misses (pass 10)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 52 pins over the limit in tile-route-7 hang on the nets of five drivers, all repair buffers in
+the subswitch (``wire13263`` BUFx3, ``wire13245`` BUFx2, ``wire13233`` and ``wire13231`` BUFx4f,
+``place3328`` BUFx2). In a probe on tile-route-7's ECO database with its own extraction, the four
+of them that were LVT or RVT were swapped for SLVT cells of the same footprint, which needs no new
+wires. The misses fell only from 52 to 41 pins and the worst from 0.524 to 0.504 ns, with setup
+and hold unchanged (+11.4 and +6.0 ps in the flow's timing). The worst net's slew therefore comes
+mostly from its own wire, which a stronger driver barely shortens: its far loads need a repeater
+of their own.
+
+A second probe swapped each of the five drivers for a size of its kind and Vt with at least twice
+its drive, in a round after the ECO's full route, and routed the tile again. The router rips up
+every window in its first pass even on a routed database, so that round costs a second full route
+(51 minutes in tile-route-8), and the run was stopped for time before it. Not run: the result of
+the upsizing, and a repeater at the far loads.

@@ -28,7 +28,9 @@ misses from 110 to 52 and the worst from 0.665 to 0.524 ns (`runs/xbar_tile_rout
 The flow's own timing of the routed tile reads the same slews as sign-off: the ECO routes every
 net again after its slew repair, and the worst net comes back round the crowded subswitch. A
 second slew repair after that route (tile-route-8, pass 9) left 64 misses and lost 6 ps of setup,
-so it was taken out again and tile-route-7 stays the tile's database.
+so it was taken out again and tile-route-7 stays the tile's database. The 52 pins hang on five
+drivers, and swapping those for SLVT in place left 41 pins and 0.504 ns (pass 10): the worst net's
+slew is mostly its wire, so its far loads need a repeater of their own.
 
 The scheduler is 1.8 times its size bar (116,236 logic cells against 66,000). Three attempts
 are recorded in `runs/xbar_sched_synthesis.rst`: a restructuring at the same rules (140,649 to

@@ -373,7 +373,8 @@ working tree ahead of that commit says so.
      - top
      - ``87d38e9`` (plane-route-3's placement); tile views from tile-route-7, scheduler's from
        sched-route-3's clock tree with estimated wires
-     - finish, extraction and GDS, with an empty scheduler cell in the GDS
+     - finish, extraction, GDS with an empty scheduler cell, and a full sign-off run (SIGNOFF
+       FAIL, 19 checks passed)
      - -0.715 at global route; -0.518 extracted (a scan input at the functional clock;
        -0.482 on tile 0 to the scheduler)
      - -384 at global route, -438 extracted

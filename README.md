@@ -72,7 +72,10 @@ the partitions' clocks arrive 35 to 102 ps after the top's registers at SS, so t
 tile 0 miss hold by 81 ps at FF, and the crossing from tile 0 to the scheduler misses setup by
 0.48 ns. The flow's worst path, `scan_in[20]` into the scheduler at -0.52 ns, is a scan path that
 the flow's SDC times at the functional clock. The top's GDS holds the tiles' layout and an empty
-scheduler cell, and the top has had no sign-off run on it. The plane misses its throughput
+scheduler cell. A full `signoff run` of this top passed 19 checks. DRC, LVS, power, IR drop and
+the hierarchy check cannot run without the scheduler's layout, and slack, clocks, slew, the route
+check (95 faults at those pins) and the throughput goal miss; all of them are now listed in
+`signoff/pending`. The plane misses its throughput
 target.
 
 RTL freeze is declared for the tile, the configuration engine, the top and the wrappers, as

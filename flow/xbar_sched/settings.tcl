@@ -59,9 +59,11 @@ set route_crowded_modules {}
 # The first route (sched-route-1) was ended after its first pass so that the database would
 # reach extraction and GDS early; that run was stopped inside pass 0 at 18 GB with four
 # threads. The route now runs up to pass 7, where the tile's route had fallen from 29,641
-# violations to none by its seventh pass, with one round of antenna repair.
+# violations to none by its seventh pass. Antenna repair is not run on the scheduler: each
+# round ends in a second detailed route, which rips up and routes every net again (about as
+# long as the first), so antenna faults stay in the check's report and are listed as misses.
 set route_end_iteration 7
-set antenna_rounds 1
+set antenna_rounds 0
 
 # The route ran out of memory on the global route's 0.57 um gcells (sched-route-3 and
 # sched-route-4): 25 GB at 10% of the first pass with four, six or eight threads alike. On

@@ -377,11 +377,11 @@ Power grid
      - top-level rows
    * - M5
      - 0.12
-     - 10.8
+     - 10.8, offset 6.73
      - top-level area
    * - M6
      - 0.288
-     - 10.8
+     - 10.8, offset 2.7
      - top-level area
    * - M7
      - 0.544
@@ -394,6 +394,16 @@ where the die's grid lands. Over the partitions it carries supply only, since gl
 puts an M7 obstruction over each partition for signals. The partitions' M6 supply pins are
 joined to the M7 straps that cross them. Vias from M6 to M7 take ``-cut_pitch {0.34 0.08}``,
 because pdngen's default array puts the cuts 34 nm apart against the deck's 45 nm.
+
+In the channels the M6 straps are cut back to short pieces that join the M5 pairs to the M7
+straps, and such a piece lies at the height of any partition pin that it meets. The M5 offset
+keeps every pair, and with it those pieces, 2.5 um or more from each partition edge that faces a
+channel: the pairs stand at 7.94 um in the west margin, at 148.34 um in the middle of the column
+channel, and at 288.74 um, 2.5 um east of tiles 2 and 3. With the platform-like offset of 2.7, one
+pair ran 0.13 um from the east edges of tiles 0 and 1, and its M6 pieces shorted the row-bus pins
+there (the 110 route violations of plane-route-4). Only the M5 straps that end above the
+scheduler's north edge come nearer, 0.76 um, over the scheduler's M5 pins there; with the same gap
+in plane-route-4, none of the router's violations lay on that edge.
 
 Placement
 ---------

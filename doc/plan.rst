@@ -564,16 +564,24 @@ by case analysis in ``func``, so its net is buffered in the same stage with the 
 lifted. The clock gates of the row buffer are sinks of the main tree, and their gated branches come
 out within the spread of the other registers.
 
-The top's tree (``flow/xbar_plane/cts.tcl``) is built from LVT buffers estimated on M5 and
-balanced to the partitions' clock pins, which carry the insertion delay of their views (about
-275 ps at SS on the routed tile): the early side is delayed by BUFx2 until every partition and
-the mean of the top's registers lie within 10 ps of the latest. Over a partition the top has
-only M7, which is vertical, so a tree wire cannot cross a partition from east to west. Once the
-tree is built, each load whose wire from its driver has no route of one bend that stays off the
-partitions and the notch is put behind a BUFx12 at the nearest corner of a partition, out in the
-channel. The balance is made on estimated wires, and on the routed top of plane-route-4 the
-partitions' pins came 35 to 102 ps later than the top's registers, so it must be repeated on
-routed wires.
+The top's tree (``flow/xbar_plane/cts.tcl``) is built from LVT buffers estimated on M5. Over a
+partition the top has only M7, which is vertical, so a tree wire cannot cross a partition from
+east to west. Once the tree is built, each load whose wire from its driver has no route of one
+bend that stays off the partitions and the notch is put behind a BUFx12 at the nearest corner of
+a partition, out in the channel.
+
+The scheduler's view has the largest insertion delay of the partitions, so its clock pin decides
+how late every other side must be clocked. The tree builder reached that pin, at the scheduler's
+north-east corner, from the far end of its macro tree. The pin is therefore taken off the built
+tree and fed from the tree's root net by a chain of BUFx12 of its own, which runs down to the
+channel between the scheduler and the notch and along it, a buffer every 90 um or less.
+
+The tree is then balanced to the partitions' clock pins, which carry the insertion delay of their
+views: each side (every partition, and the mean of the top's registers) that lies more than half
+a buffer's delay before the latest side is delayed by one more BUFx2 in each round, against a
+target fixed at the latest side as the tree left it. The balance is made at SS on estimated
+wires. The partitions' views scale differently from the top's buffers between SS and FF, so at FF
+the sides do not meet exactly, and hold repair at FF takes up the difference.
 
 DFT
 ---

@@ -151,6 +151,127 @@ puts "clock waypoints: $waypoints"
 global_connect
 leave_notch
 detailed_placement
+
+# The scheduler's own feed
+#
+# The scheduler's view has the largest insertion delay (592 ps at SS against the tile's
+# 274), so its pin sets the time that every other side is delayed to. The tree builder
+# reached it from the far end of its macro tree: its pin, at the scheduler's north-east
+# corner, had 689 ps at SS, and the balance then delayed the top's registers and the tiles
+# to 1,281 ps. The pin is now taken off that tree and fed from the tree's root net by a
+# chain of its own, which runs down to the channel between the scheduler and the notch
+# and along it, with a buffer every 90 um or less. Buffers left without a load on the old
+# path are removed.
+set feed_buffer BUFx12_ASAP7_75t_L
+set feed_spacing 90.0
+
+# The first net from the clock port with more than one load
+proc tree_root_net {} {
+  set net [[[ord::get_db_block] findBTerm clk] getNet]
+  while {1} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] != 1} {
+      return $net
+    }
+    set inst [[lindex $loads 0] getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      return $net
+    }
+    set net [[$inst findITerm Y] getNet]
+  }
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return {}
+}
+
+# Removes the buffers above a net that has lost its last load, up to a net that still has one
+proc remove_unloaded {net} {
+  while {1} {
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads > 0 || [llength [$net getBTerms]] > 0} {
+      return
+    }
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+      odb::dbNet_destroy $net
+      return
+    }
+    set inst [$driver getInst]
+    set above [[$inst findITerm A] getNet]
+    puts "clock feed: removed [$inst getName], which drove nothing"
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    set net $above
+  }
+}
+
+set sched_clk [[$block findInst u_sched] findITerm clk]
+set old_net [$sched_clk getNet]
+set root_net [tree_root_net]
+set root_point [pin_point [net_driver $root_net]]
+set sched_point [pin_point $sched_clk]
+set sched_box [[$block findInst u_sched] getBBox]
+set channel_y [expr {([um [$sched_box yMax]] + [lindex $notch 1]) / 2.0}]
+set corners [list $root_point [list [lindex $root_point 0] $channel_y] \
+  [list [lindex $sched_point 0] $channel_y] $sched_point]
+foreach {from to} [list {*}[lrange $corners 0 1] {*}[lrange $corners 1 2] {*}[lrange $corners 2 3]] {
+  if {![one_bend $from $to]} {
+    error "clock feed: the leg from $from to $to crosses a partition or the notch"
+  }
+}
+$sched_clk disconnect
+$sched_clk connect $root_net
+remove_unloaded $old_net
+
+# Buffer points every feed_spacing along the three legs, from the root towards the pin
+set points {}
+set length 0.0
+set legs {}
+for {set i 0} {$i < 3} {incr i} {
+  lappend legs [list {*}[lindex $corners $i] {*}[lindex $corners [expr {$i + 1}]]]
+}
+foreach leg $legs {
+  set length [expr {$length + abs([lindex $leg 2] - [lindex $leg 0]) + abs([lindex $leg 3] - [lindex $leg 1])}]
+}
+set count [expr {int(ceil($length / $feed_spacing)) - 1}]
+set step [expr {$length / ($count + 1)}]
+for {set k 1} {$k <= $count} {incr k} {
+  set at [expr {$k * $step}]
+  foreach leg $legs {
+    lassign $leg x1 y1 x2 y2
+    set leg_length [expr {abs($x2 - $x1) + abs($y2 - $y1)}]
+    if {$at <= $leg_length} {
+      set f [expr {$leg_length > 0 ? $at / $leg_length : 0}]
+      lappend points [list [expr {$x1 + $f * ($x2 - $x1)}] [expr {$y1 + $f * ($y2 - $y1)}]]
+      break
+    }
+    set at [expr {$at - $leg_length}]
+  }
+}
+foreach point $points {
+  insert_buffer -buffer_cell $feed_buffer -load_pins [get_pins u_sched/clk] -location $point \
+    -buffer_name clock_feed
+}
+puts [format "clock feed: u_sched/clk from [$root_net getName] over %.0f um through %d buffers" $length [llength $points]]
+global_connect
+leave_notch
+detailed_placement
 estimate_parasitics -placement
 report_partition_clocks 6_cts_tree
 
@@ -159,18 +280,22 @@ report_partition_clocks 6_cts_tree
 # A partition's registers are clocked at its pin's arrival plus the insertion delay of
 # its view, and the top's registers must meet them there, because the crossings between
 # partitions and the port budgets count from both. The tree builder balances the two only
-# roughly, so the early side is delayed by buffers until every partition and the mean of
-# the top's registers lie within 10 ps of the latest, at SS.
+# roughly, so the early sides are delayed by buffers towards the latest side, at SS.
+#
+# The target is the latest side as the tree left it, and it stays fixed. A side gets one
+# more buffer in a round only while it lies more than half a buffer's delay before the
+# target, so that no side passes the target by more than that. The first version moved
+# the target to the latest side of each round and added a buffer wherever a side lay 10 ps
+# before it. With a buffer of 16 ps that oscillated: in plane-route-4 it ended at its limit
+# of 40 rounds with 151 buffers, 25 or more in series on every side, and an insertion delay
+# of 1.36 ns at SS where the tree alone gave about 0.9 ns.
 set balance_buffer BUFx2_ASAP7_75t_L
-set tolerance 10.0
 
 proc balance_state {} {
-  global partitions
   estimate_parasitics -placement
   set inside [dict get [report_partition_clocks 6_cts_balance] slow]
   set registers [register_arrival slow]
-  set latest [tcl::mathfunc::max $registers {*}[dict values $inside]]
-  return [list $latest $registers $inside]
+  return [list $registers $inside]
 }
 
 # Top-level nets of the tree whose sinks are all of one kind (registers or partitions)
@@ -227,31 +352,48 @@ proc sink_kinds {net} {
 }
 
 set added 0
-for {set round 0} {$round < 40} {incr round} {
-  lassign [balance_state] latest registers inside
+lassign [balance_state] registers inside
+set target [tcl::mathfunc::max $registers {*}[dict values $inside]]
+set step 0.0
+for {set round 0} {$round < 60} {incr round} {
+  # Half a buffer's delay, as the last round measured it (16 ps or so), and 8 ps before
+  # the first round
+  set half [expr {$step > 0 ? $step / 2.0 : 8.0}]
   set early {}
   dict for {name time} $inside {
-    if {$time < $latest - $tolerance} {
+    if {$time < $target - $half} {
       lappend early $name
     }
   }
-  set registers_early [expr {$registers < $latest - $tolerance}]
+  set registers_early [expr {$registers < $target - $half}]
   if {![llength $early] && !$registers_early} break
+  set before [dict merge $inside [dict create registers $registers]]
   foreach name $early {
     insert_buffer -buffer_cell $balance_buffer -load_pins [get_pins $name/clk] -buffer_name clock_balance
     incr added
   }
+  set delayed $early
   if {$registers_early} {
     foreach net [register_subtrees] {
       insert_buffer -buffer_cell $balance_buffer -net [$net getName] -buffer_name clock_balance
       incr added
     }
+    lappend delayed registers
   }
   global_connect
   leave_notch
   detailed_placement
+  lassign [balance_state] registers inside
+  set after [dict merge $inside [dict create registers $registers]]
+  set steps {}
+  foreach name $delayed {
+    lappend steps [expr {[dict get $after $name] - [dict get $before $name]}]
+  }
+  set step [expr {[tcl::mathop::+ {*}$steps] / [llength $steps]}]
+  puts [format "clock balance: round %d, target %.1f ps, %d sides later by %.1f ps on average" \
+    $round $target [llength $steps] $step]
 }
-puts "clock balance: $added buffers in $round rounds"
+puts [format "clock balance: %d buffers in %d rounds, target %.1f ps" $added $round $target]
 report_partition_clocks 6_cts_balanced
 
 # Port budgets now count from the mean arrival of the built tree

@@ -18,7 +18,12 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name top -voltage_domains CORE -pins M7
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 2.7
+# The M5 pairs stand at least 2.5 um from every partition edge that faces a channel: with an
+# offset of 2.7 one pair ran 0.13 um from the east edges of tiles 0 and 1, and its M6 stubs
+# to M7 shorted the row-bus pins there (110 route violations in plane-route-4). An offset of
+# 6.73 puts the pairs at 7.94 um, in the middle of the column channel (148.34 um) and
+# 2.5 um east of tiles 2 and 3 (288.74 um).
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 6.73
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.7
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.48 -pitch 10.8 -offset 5.4
 add_pdn_connect -grid top -layers {M1 M2}

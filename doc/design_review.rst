@@ -108,7 +108,9 @@ run on the design as it stood, and the design was changed only where the test fa
        (plane-route-2, ``runs/xbar_plane_route.rst``) the top's global route has no overflow,
        and its detailed route has not been run to the end. With the scheduler at 314.82 um
        (plane-route-3) the band and corridor route, and the 385 overflows are on one clock net
-       of the top across tile 2.
+       of the top across tile 2. With clock waypoints the top routed in detail (plane-route-4),
+       and with its M5 straps clear of the partitions' edges it routed clean in three passes
+       (plane-route-5), the scheduler's routed layout in its GDS.
    * - R11
      - Each tile's 220 scheduler wires left from its outer horizontal edge and could reach the
        scheduler only lengthwise through a 12 um channel.
@@ -133,8 +135,10 @@ run on the design as it stood, and the design was changed only where the test fa
        ``runs/xbar_sched_place.rst``), but there it used 42% of the full track capacity and its
        detailed route ran out of memory in its first pass (sched-route-2). At 14.7% (314.82 um,
        sched-route-3) it uses 32.3%, about what the tile routes clean with, but its detailed route
-       grew to 45 GB at 60% of its first pass and was stopped: at 147,000 nets it needs more
-       memory than the machine has, so the scheduler must become smaller.
+       grew to 45 GB at 60% of its first pass and was stopped. On gcells twice as wide and with
+       the machine to itself, it routed clean after 7 passes at up to 44.3 GB (sched-route-5,
+       ``runs/xbar_sched_route.rst``). It stays open: the scheduler is still over its size bar,
+       and its allocation loop misses the clock by 1.312 ns.
    * - R13
      - ``ROW_DEPTH`` 3 with one slot kept per VC and one shared. Inputs 0 and 1 each hold a
        request, a single-flit response and the head of a two-flit response, crossed over

@@ -383,3 +383,29 @@ working tree ahead of that commit says so.
      - 110 after 64 passes, all in the column channel east of tiles 0 and 1
      - 6,222.5 (top cells, without taps and decap, at placement)
      - ``xbar_plane_route.rst`` (plane-route-4)
+   * - sched-route-5
+     - scheduler
+     - ``c9f9236``, sched-route-3's global route; twelve threads alone
+     - detailed route to the end on gcells twice as wide, finish, extraction, GDS, views at SS,
+       TT and FF; sign-off run stopped by the out-of-memory killer in its route check; of the 25
+       checks that had ended, 21 passed
+     - -1.312 extracted
+     - -2,055 extracted
+     - -3.6 ps at FF extracted
+     - 0 (sched-route-3)
+     - 0 after pass 6 (1 h 45 min, 44.3 GB); no antenna violation
+     - 19,078 (design area, flow's report)
+     - ``xbar_sched_route.rst``
+   * - plane-route-5
+     - top
+     - ``7b8601a``; plane-route-4's floorplan, new grid and placement; tile views from
+       tile-route-7, scheduler's from sched-route-5
+     - tree, global and detailed route, finish, extraction, GDS with both partitions' layouts,
+       full sign-off run
+     - -0.596 at global route; -0.453 extracted (tile 0 to the scheduler)
+     - -332 at global route, -388 extracted
+     - -32.9 ps at FF extracted, on the port inputs of tile 1
+     - 0
+     - 0 after pass 3 (57 min)
+     - 179,284 (design area with the partitions, flow's report)
+     - ``xbar_plane_route.rst`` (plane-route-5)

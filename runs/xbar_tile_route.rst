@@ -603,3 +603,15 @@ its drive, in a round after the ECO's full route, and routed the tile again. The
 every window in its first pass even on a routed database, so that round costs a second full route
 (51 minutes in tile-route-8), and the run was stopped for time before it. Not run: the result of
 the upsizing, and a repeater at the far loads.
+
+A probe of an incremental ECO route (pass 11)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO stage routes every signal net again after its repairs. A working copy of ``flow/eco.tcl``
+routed again only the nets of new, resized or moved cells and of every cell within a row and 1 um
+of them, so that the other nets would keep their extracted wires. On tile-route-7's database it
+added 503 cells (463 of them hold buffers), and routed 8,658 nets again. The router's first pass
+took 15 minutes at 22.5 GB and left 32,001 violations, against 21 minutes and 29,641 for the full
+route: the router still works over most of the tile. The run was stopped in its second pass to
+free memory for the scheduler's sign-off. The change was not landed, and the tile's ECO stage
+still routes every net again.

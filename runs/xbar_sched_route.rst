@@ -1,0 +1,116 @@
+Scheduler route (sched-route-5)
+===============================
+
+The scheduler's global route of sched-route-3 (commit ``d84d182``'s netlist, the 314.82 um core at
+14.7%) was routed in detail to the end for the first time, on gcells twice as wide as its global
+route's (``route_gcell_scale 2``), with twelve threads, alone on the machine. Finish, extraction,
+the ECO stage (none on the scheduler: ``eco_repair 0``), the GDS and the views at SS, TT and FF,
+each corner in a session of its own, followed. The files are those of commit ``c9f9236``, which
+also dropped the antenna repair round after the route: each round ends in a second detailed route
+of every net, about as long as the first, and the route left no antenna violation anyway.
+
+.. figure:: xbar_sched_route.png
+
+   Routed scheduler (``14_eco.odb``, drawn by ``flow/image.tcl``): column 0's allocator in blue,
+   column 1's in teal, spare clusters in purple, other cells in grey. North is up; the tiles'
+   buses enter on the north and west edges, and the cells keep to them, so the east fifth of the
+   core holds little more than spares and fill.
+
+Detailed route
+--------------
+
+Twelve threads were used because nothing else could run beside the route: its memory rose to
+44.3 GB in pass 1, against the machine's 47 GB. The thread count is pinned in the stage's
+command line; with eight threads pass 0 had taken 57 minutes (sched-route-4), with twelve it took
+39.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Violations after it
+     - Time
+     - Peak memory (GB)
+   * - 0
+     - 137,702
+     - 38 min 44 s
+     - 39.3
+   * - 1
+     - 28,595
+     - 29 min 33 s
+     - 44.3
+   * - 2
+     - 24,890
+     - 26 min 52 s
+     - 44.3
+   * - 3
+     - 436
+     - 8 min 6 s
+     - 44.3
+   * - 4
+     - 11
+     - 1 min 10 s
+     - 44.3
+   * - 5
+     - 2
+     - 9 s
+     - 44.3
+   * - 6
+     - 0
+     - 3 s
+     - 44.3
+
+The route ended clean after pass 6, in 1 h 44 min 45 s, with 3,372,178 um of wire and 2,488,508
+vias. ``check_antennas`` found no net and no pin violation, after the route and after finish.
+
+Timing on the flow's own extraction
+-----------------------------------
+
+``flow/final_report.tcl`` on ``14_eco`` (the routed database as it stands)::
+
+    tns max -2055441.00
+    wns max -1312.10
+
+The worst path runs from iteration 1's input valid flag of column 1 to iteration 2's output tail
+flag. About 0.9 ns of it is wire, buffered across the column by BUFx16f repeaters, and 1.3 ns is
+logic (AOI, AND4, OR3, OR4, AO221 and AO222 levels), against the period of 1.176 ns::
+
+    480.9  g_alloc[1].u_column/first_in_valid[24]$_SDFF_PN0_/CLK
+   1405.8  g_alloc[1].u_column/wire11304/Y (BUFx16f_ASAP7_75t_R)
+   2867.6  g_alloc[1].u_column/second_out_tail[8]$_DFF_P_/D
+  -1312.1  slack (VIOLATED)
+
+Hold at FF is -3.6 ps at worst, on seven endpoints (the report lists no more): four fed from the
+``desc_slot3`` inputs, three between registers of the columns. The clock tree's latency is 392 to 516 ps at SS, with a setup skew of 140.5 ps.
+
+The views written from the routed, extracted database give the scheduler's clock pin an insertion
+delay of 467.8 ps at SS and 317.2 ps at FF, against 592.0 and 441.2 ps in the views of its clock
+tree with estimated wires, on which the top had been balanced until now.
+
+Sign-off (sched-route-5)
+------------------------
+
+``signoff run -j 6 signoff/xbar_sched.toml --record`` ran on the routed scheduler. After 83
+minutes, in its route check, the system's out-of-memory killer stopped the command's own process
+(9.9 GB), because the top's sign-off had been started beside it and the two together needed more
+than the machine's 47 GB. The run wrote no ``report.json`` and no row of ``runs/signoff.csv``. Its
+log holds the verdicts of every check that had ended:
+
+.. code-block:: text
+
+    PASS  lock, design, structure, equiv, bench, rtl, coverage, gatesim, mutants, crossings,
+          placement, grid, parasitics, corners, lvs, power, drc, exceptions, constrained, sdc, ir
+    OPEN  size         cells: 1.1624e+05 cells (at most 66000), buffers and ties aside
+    FAIL  electrical   slew/func/SS: 1688 pins over; worst g_alloc[1].u_column/_079988_/A1 0.4248 ns (at most 0.32)
+                       capacitance/func/SS: 14 pins over; worst g_alloc[1].u_column/_116408_/Y 28.12 fF (at most 23.04)
+                       slew/func/FF: 20 pins over; worst ...preferred_vc$_SDFFE_PN0P_/SE 0.3618 ns
+    FAIL  slack        setup/func/SS: -1.3121 ns, first_in_valid[24] to second_out_tail[8]; 4364 of 10755 endpoints miss
+                       output_setup/func/SS: -0.26546 ns, grant_valid[15] to rbc_valid3[14]; 251 of 739 miss
+                       setup/func/FF: -0.45781 ns; hold/func/FF: -0.003377 ns, 3 of 10755 endpoints miss
+    FAIL  clocks       slew/func/TT: 88.209 ps (at most 60), spare_5_11_flop/CLK; 2 of 5462 pins over
+
+DRC and LVS pass on the scheduler's own GDS, and static IR drop is 0.24% on VDD and 0.26% on VSS
+against the partition's 1.0%. The route check, the goals and the record were not reached. The
+misses are the scheduler's size and its allocation loop, as before, and slew on the long wires
+of the columns that setup repair could not shorten; the clock slew sits at two spare flops on a
+long leaf net.

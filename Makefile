@@ -80,7 +80,10 @@ build/%/13_final.spef: build/%/13_final.odb flow/final_report.tcl $(CLOCK) $(COM
 build/%/14_eco_route.odb: build/%/13_final.odb build/%/13_final.spef flow/eco.tcl flow/eco_route.tcl flow/%/settings.tcl $(CLOCK) $(COMMON) $(SDC)
 	$(call run,$*,flow/eco.tcl,14_eco_route)
 
-build/%/14_eco.odb: build/%/14_eco_route.odb flow/eco_far_loads.tcl flow/eco_route.tcl flow/far_loads.tcl flow/%/settings.tcl $(CLOCK) $(COMMON) $(SDC)
+build/%/14_eco_route.spef: build/%/14_eco_route.odb flow/final_report.tcl $(CLOCK) $(COMMON) $(SDC)
+	$(call run,$*,flow/final_report.tcl,14_eco_route_report,STAGE=14_eco_route)
+
+build/%/14_eco.odb: build/%/14_eco_route.odb build/%/14_eco_route.spef flow/eco_far_loads.tcl flow/eco_route.tcl flow/far_loads.tcl flow/%/settings.tcl $(CLOCK) $(COMMON) $(SDC)
 	$(call run,$*,flow/eco_far_loads.tcl,14_eco)
 
 build/%/14_eco.spef: build/%/14_eco.odb flow/final_report.tcl $(CLOCK) $(COMMON) $(SDC)

@@ -23,12 +23,13 @@ if {!$eco_repair} {
   exit
 }
 
+# The first round's parasitics come from an extraction run in a session of its own
+# (flow/final_report.tcl, STAGE=14_eco_route). extract_parasitics re-encodes the wires that
+# it measures, and not shape for shape: with it run in this session, the partial route below
+# found over a million violations among the wires that it was meant to keep, and the saved
+# database would have carried those wires.
 if {[info exists eco_far_load_cell]} {
   remove_fillers
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $build/14_eco_route.spef
-  file delete $level.totCap
   read_spef -corner slow $build/14_eco_route.spef
   read_spef -corner fast $build/14_eco_route.spef
   report_tns
@@ -87,6 +88,13 @@ if {[info exists eco_far_load_cell]} {
   # file named after a net, which could not be opened (ODB-0269), and the stage stopped.
   global_route -end_incremental -allow_congestion \
     -congestion_report_file $build/reports/14_eco_far_loads_congestion.rpt
+  set unrouted 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "SIGNAL" && [$net getWire] eq "NULL" && [llength [$net getITerms]] > 1} {
+      incr unrouted
+    }
+  }
+  puts "eco: $unrouted signal nets without wires before the detailed route"
   if {[llength $new_boxes] > 0} {
     set_routing_layers -signal M2-M6 -clock M4-M6
     route_and_repair_antennas 14_eco_far_loads

@@ -4,11 +4,70 @@
 proc route_and_repair_antennas {stage} {
   global build
   set route_args [list -output_drc $build/reports/${stage}_drc.rpt -verbose 1]
-  detailed_route {*}$route_args
+  route_with_pin_access $route_args
   set round 0
   while {[check_antennas -report_file $build/reports/${stage}_antennas.rpt] > 0 && $round < 3} {
     repair_antennas -iterations 3 -ratio_margin 10
-    detailed_route {*}$route_args
+    route_with_pin_access $route_args
     incr round
   }
+}
+
+# A partial route keeps the wires of the nets that it does not route, and they can cover
+# every access point of a pin whose net it routes again: the router then stops with
+# DRT-1231 (in the far-load test, on the scan enable of a flop 60 um from the nearest new
+# cell, whose 57-pin net was routed again because another of its flops stood beside one).
+# Each such pin's neighbours are then routed again too: every signal net with a global
+# route guide over the pin on M1 to M3, the layers by which a pin on M1 is reached.
+proc route_with_pin_access {route_args} {
+  set block [ord::get_db_block]
+  for {set attempt 1} {$attempt <= 4} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route {*}$route_args} message]
+    set text [utl::teeStringEnd]
+    if {!$failed} {
+      return
+    }
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
+    if {![string match *DRT-1231* $message] || [llength $pins] == 0} {
+      error "eco: detailed route failed: $message"
+    }
+    foreach {line pin} $pins {
+      set cut [string last / $pin]
+      set inst [$block findInst [string range $pin 0 [expr {$cut - 1}]]]
+      if {$inst eq "NULL"} {
+        error "eco: no instance for pin $pin"
+      }
+      set iterm [$inst findITerm [string range $pin [expr {$cut + 1}] end]]
+      set freed [free_pin_access [$iterm getBBox]]
+      puts "eco: attempt $attempt, pin $pin had no access point, $freed nets over it routed again"
+    }
+  }
+  error "eco: pins still without access point after [expr {$attempt - 1}] attempts"
+}
+
+# Destroys the wires of every routed signal net with a guide over the box on M1 to M3, and
+# returns their number
+proc free_pin_access {box} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} {
+      continue
+    }
+    foreach guide [$net getGuides] {
+      if {[[$guide getLayer] getName] ni {M1 M2 M3}} {
+        continue
+      }
+      set g [$guide getBox]
+      if {[$g xMax] < [$box xMin] || [$g xMin] > [$box xMax] \
+          || [$g yMax] < [$box yMin] || [$g yMin] > [$box yMax]} {
+        continue
+      }
+      odb::dbWire_destroy [$net getWire]
+      incr count
+      break
+    }
+  }
+  return $count
 }

@@ -742,3 +742,36 @@ The markers listed in the log sit on M2 and M3 at the pins of a few nets (``net5
 and it was not read further. The far-load round is therefore not shown to work: its partial
 route has to be understood, or its repeaters routed in the first round's full route instead,
 before the tile's next ECO.
+
+Why the partial route failed, and two changes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The far-load stage of ``b2ddfd4`` ran ``extract_parasitics`` in its own session, ahead of the
+partial route. That command re-encodes the wires of every net that it measures
+(``odb::orderWires``). On the copy of tile-route-10's ``13_final.odb``, a probe counted 7,713,400
+wire entries on the signal nets before an extraction and 3,434,604 after it, in one session.
+OpenROAD's issue tracker records the same re-encoding turning a DRC-clean route into one with
+599 violations. The first round never showed it, because it reads its parasitics from the SPEF of an extraction
+run in a separate session and then destroys every signal wire before its route. The partial
+route keeps most wires, so it checked the re-encoded ones, and they would also have been
+saved in the final database. The far-load stage now reads ``14_eco_route.spef``, written by
+``flow/final_report.tcl`` in a session of its own (a new Makefile rule), and the stage logs how
+many signal nets are without wires before its route.
+
+The same test was run again on the same copy, with four threads beside the first round of the
+tile's next ECO. Its incremental global route destroyed no other wires (2,297 signal nets
+without wires, of the 2,326 marked), and the first pass counted 0 violations at 10% and at 20%
+of the tile, where the first test had counted 1,010,213 at 30%. It then stopped::
+
+    [ERROR DRT-1231] Pin g_port\[0\].u_ingress/cfgp_flit\[17\]$_DFFE_PP_/SE does not have access point
+    Error: eco_far_loads.tcl, 102 DRT-1231
+
+That flop stands at (14.7, 122.0) um, 60 um from the nearest new repeater. Its scan enable net
+(``net7696``, 57 pins) was marked to route again because another of its flops stands within
+2 um of a repeater, and the wires kept on the nets around the flop cover every access point of
+its pin. A query of the global route found 39 nets with a guide over that pin. The route now
+catches DRT-1231 (``route_with_pin_access`` in ``flow/eco_route.tcl``): the wires of every signal
+net with a guide over the named pin on M1 to M3 are destroyed, and the route starts again, at
+most four times. The second test was stopped by a memory guard before it reached the restart:
+the partial route grew to 15.5 GB by 10% of its first pass, and the first round's route beside
+it held 23 GB.

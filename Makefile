@@ -65,7 +65,7 @@ CLOCK = flow/clock.tcl
 build/%/10_cts.odb: build/%/9_detail_place.odb flow/cts.tcl $(CLOCK) $(COMMON) $(SDC)
 	$(call run,$*,flow/cts.tcl,10_cts)
 
-build/%/11_global_route.odb: build/%/10_cts.odb flow/global_route.tcl flow/slvt.tcl $(CLOCK) $(COMMON) $(SDC)
+build/%/11_global_route.odb: build/%/10_cts.odb flow/global_route.tcl flow/slvt.tcl flow/%/settings.tcl $(CLOCK) $(COMMON) $(SDC)
 	$(call run,$*,flow/global_route.tcl,11_global_route)
 
 build/%/12_detail_route.odb: build/%/11_global_route.odb flow/detail_route.tcl $(CLOCK) $(COMMON)

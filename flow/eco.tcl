@@ -1,12 +1,14 @@
 # Timing and slew ECO on the routed, extracted partition, first round
 #
-# Repairs on the extracted wires and a detailed route of every signal net, saved as
-# 14_eco_route. The far-load round (flow/eco_far_loads.tcl) starts from that database.
+# Repairs on the extracted wires and a detailed route of the nets that they changed (or of
+# every signal net, with eco_full_route), saved as 14_eco_route.
+# The far-load round (flow/eco_far_loads.tcl) starts from that database.
 
 set multi_corner 1
 set ::clock_tree_built 1
 source flow/common.tcl
 source flow/clock.tcl
+source flow/eco_route.tcl
 open_stage 13_final
 set_propagated_clock [all_clocks]
 read_spef -corner slow $build/13_final.spef
@@ -60,8 +62,10 @@ foreach inst $locked {
 }
 check_placement
 
-# Nets whose pins changed or moved are routed again
+# Nets whose pins changed or moved are routed again, with the nets of the cells within 2 um
+# of a new, resized or moved cell unless the level routes every net again
 set touched {}
+set changed_boxes {}
 set added 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -70,6 +74,7 @@ foreach inst [$block getInsts] {
   } elseif {[dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
     continue
   }
+  lappend changed_boxes [$inst getBBox]
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
@@ -77,24 +82,31 @@ foreach inst [$block getInsts] {
     }
   }
 }
+puts "eco: $added cells added, [llength $changed_boxes] cells new, resized or moved, [dict size $touched] nets with new pins"
+if {!$eco_full_route} {
+  set touched [add_neighbour_nets $touched $changed_boxes 2.0]
+  puts "eco: [dict size $touched] nets routed again with those of the cells within 2 um"
+}
 foreach net [dict values $touched] {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
-puts "eco: $added cells added, [dict size $touched] nets with new pins"
 global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/14_eco_congestion.rpt
 
-# Every signal net is routed again on its guide, the clock tree stays. With only the touched
-# nets taken up, the tile's route stopped in its third pass with DRT-1231 on the scan input of
-# an untouched flop beside a new hold buffer.
-foreach net [$block getNets] {
-  if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+# With eco_full_route, every signal net is routed again on its guide, the clock tree stays.
+# With only the touched nets taken up, the tile's route once stopped in its third pass with
+# DRT-1231 on the scan input of an untouched flop beside a new hold buffer; the route now
+# takes up the nets over such a pin and starts again (flow/eco_route.tcl).
+if {$eco_full_route} {
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
   }
 }
+puts "eco: [unrouted_signal_nets] signal nets without wires before the detailed route"
 
-source flow/eco_route.tcl
 set_routing_layers -signal M2-M6 -clock M4-M6
 route_and_repair_antennas 14_eco_route
 

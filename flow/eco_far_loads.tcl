@@ -48,7 +48,6 @@ if {[info exists eco_far_load_cell]} {
   global_route -start_incremental
   set changed [add_far_load_repeaters $eco_far_load_cell]
   detailed_placement
-  set reach [expr {2 * [$block getDbUnitsPerMicron]}]
   set new_boxes {}
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "LOCKED"} {
@@ -62,22 +61,7 @@ if {[info exists eco_far_load_cell]} {
   foreach name $changed {
     dict set reroute $name [$block findNet $name]
   }
-  foreach box $new_boxes {
-    set x0 [expr {[$box xMin] - $reach}]
-    set x1 [expr {[$box xMax] + $reach}]
-    set y0 [expr {[$box yMin] - $reach}]
-    set y1 [expr {[$box yMax] + $reach}]
-    foreach inst [$block getInsts] {
-      set other [$inst getBBox]
-      if {[$other xMax] < $x0 || [$other xMin] > $x1 || [$other yMax] < $y0 || [$other yMin] > $y1} continue
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-          dict set reroute [$net getName] $net
-        }
-      }
-    }
-  }
+  set reroute [add_neighbour_nets $reroute $new_boxes 2.0]
   foreach net [dict values $reroute] {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
@@ -88,12 +72,7 @@ if {[info exists eco_far_load_cell]} {
   # file named after a net, which could not be opened (ODB-0269), and the stage stopped.
   global_route -end_incremental -allow_congestion \
     -congestion_report_file $build/reports/14_eco_far_loads_congestion.rpt
-  set unrouted 0
-  foreach net [$block getNets] {
-    if {[$net getSigType] eq "SIGNAL" && [$net getWire] eq "NULL" && [llength [$net getITerms]] > 1} {
-      incr unrouted
-    }
-  }
+  set unrouted [unrouted_signal_nets]
   puts "eco: $unrouted signal nets without wires before the detailed route"
   if {[llength $new_boxes] > 0} {
     set_routing_layers -signal M2-M6 -clock M4-M6

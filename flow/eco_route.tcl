@@ -71,3 +71,39 @@ proc free_pin_access {box} {
   }
   return $count
 }
+
+# Adds to the dict of nets to route again, by name, every signal net of a cell within reach
+# um of one of the boxes, and returns the dict. A new cell's neighbours are routed again with
+# it, so that their kept wires do not hide the access points of its pins.
+proc add_neighbour_nets {reroute boxes reach} {
+  set block [ord::get_db_block]
+  set reach [expr {round($reach * [$block getDbUnitsPerMicron])}]
+  foreach box $boxes {
+    set x0 [expr {[$box xMin] - $reach}]
+    set x1 [expr {[$box xMax] + $reach}]
+    set y0 [expr {[$box yMin] - $reach}]
+    set y1 [expr {[$box yMax] + $reach}]
+    foreach inst [$block getInsts] {
+      set other [$inst getBBox]
+      if {[$other xMax] < $x0 || [$other xMin] > $x1 || [$other yMax] < $y0 || [$other yMin] > $y1} continue
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+          dict set reroute [$net getName] $net
+        }
+      }
+    }
+  }
+  return $reroute
+}
+
+# Number of signal nets of more than one pin that have no wires
+proc unrouted_signal_nets {} {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] eq "SIGNAL" && [$net getWire] eq "NULL" && [llength [$net getITerms]] > 1} {
+      incr count
+    }
+  }
+  return $count
+}

@@ -58,10 +58,15 @@ global_route -congestion_iterations 30 -congestion_report_file $build/reports/11
   -allow_congestion -verbose
 
 # Repair on the routed wires
-# The extracted tile read slews up to 5% above these estimates (0.336 ns on a 0.32 limit),
-# so the repair aims 10% below the limit.
+#
+# The repair aims route_slew_margin percent below the slew limit (10 unless the level sets
+# it): the extracted tile once read slews up to 5% above these estimates (0.336 ns on a 0.32
+# limit), and a level whose detailed route lengthens its nets more sets a wider margin.
+if {![info exists route_slew_margin]} {
+  set route_slew_margin 10
+}
 estimate_parasitics -global_routing
-repair_design -slew_margin 10
+repair_design -slew_margin $route_slew_margin
 route_repairs 11_congestion_repair_design
 
 estimate_parasitics -global_routing
@@ -84,7 +89,7 @@ if {$route_fresh_after_repair} {
   global_route -congestion_iterations 30 -congestion_report_file $build/reports/11_congestion_final.rpt \
     -allow_congestion -verbose
   estimate_parasitics -global_routing
-  repair_design -slew_margin 10
+  repair_design -slew_margin $route_slew_margin
   route_repairs 11_congestion_final_repair
 }
 

@@ -21,6 +21,14 @@ set route_setup_margin 10
 set route_layer_adjustments {M2 0.20 M3-M6 0.10}
 set route_fresh_after_repair 1
 
+# Slew margin of the repairs at global route
+#
+# tile-route-10's detailed route, repaired here 10% under the limit, read 101 pins over it on
+# its extraction, worst 0.376 ns against 0.32: the routed wires of those nets came out up to
+# about 30% slower than their global routes. A 25% margin puts such a net back under the
+# limit after the same lengthening.
+set route_slew_margin 25
+
 # Crowded modules at global route
 #
 # Detailed routing of tile-route-5 stalled at 250 faults, all on M2 to M4 over the subswitch,
@@ -29,6 +37,14 @@ set route_crowded_modules {u_subswitch {M2 0.55 M3 0.45}}
 
 # ECO on the extracted wires
 set eco_repair 1
+
+# Route of the ECO's first round
+#
+# 0 routes again only the nets of new, resized and moved cells and of the cells within 2 um
+# of them, and keeps every other net's extracted wires; 1 routes every signal net again.
+# tile-route-7 and -10 used the full route, and each time it sent a few subswitch nets that
+# had been routed on their span round the module (0.700 ns of slew in tile-route-10).
+set eco_full_route 0
 
 # Setup margin of the ECO on extracted wires
 #

@@ -43,8 +43,10 @@ set eco_repair 1
 # 0 routes again only the nets of new, resized and moved cells and of the cells within 2 um
 # of them, and keeps every other net's extracted wires; 1 routes every signal net again.
 # tile-route-7 and -10 used the full route, and each time it sent a few subswitch nets that
-# had been routed on their span round the module (0.700 ns of slew in tile-route-10).
-set eco_full_route 0
+# had been routed on their span round the module (0.700 ns of slew in tile-route-10). The
+# partial route of tile-route-11 (23,410 nets) stopped once with DRT-1231, and its restart
+# stalled at 3,855 violations for 58 passes, so the full route is used.
+set eco_full_route 1
 
 # Setup margin of the ECO on extracted wires
 #

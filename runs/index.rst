@@ -231,6 +231,19 @@ working tree ahead of that commit says so.
      - 0 after 6 passes (1 h 31 min)
      - 9,055
      - ``xbar_tile_route.rst`` (tile-route-9 and -10)
+   * - tile-route-11
+     - tile
+     - ``edd1e06`` from synthesis, alone, ten threads; ECO on ``f7a646c``
+     - full flow to GDS; partial ECO route stalled at 3,855 violations and was set aside; full
+       ECO route, far-load round with nothing to do, full sign-off run
+     - -9.4 at global route, -34.1 extracted before the ECO; +7.0 (internal) and +7.4
+       (outputs) at sign-off
+     - -30 at global route, -176 extracted before the ECO; 0 at sign-off
+     - +6.4 ps at FF at sign-off
+     - 3 in the first route, 0 in the fresh route
+     - 0 after 7 passes (45 min); ECO full route 0 after 7 passes (47 min)
+     - 9,118 (design area, flow's report)
+     - ``xbar_tile_route.rst`` (tile-route-11), ``xbar_tile_signoff.rst``
    * - sched-cts-1
      - scheduler
      - sched-place-2, flow of ``0aa050a``

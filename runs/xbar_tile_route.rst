@@ -775,3 +775,103 @@ net with a guide over the named pin on M1 to M3 are destroyed, and the route sta
 most four times. The second test was stopped by a memory guard before it reached the restart:
 the partial route grew to 15.5 GB by 10% of its first pass, and the first round's route beside
 it held 23 GB.
+
+A wider slew margin at global route, and the partial ECO route (tile-route-11)
+------------------------------------------------------------------------------
+
+The machine of tile-route-10 was replaced with its build folders, so the tile was built again
+from a clean checkout, from synthesis on, with ten threads and alone on the machine, on
+commit ``edd1e06``. Two changes went in:
+
+* The repairs at global route aim 25% under the slew limit (``route_slew_margin`` in
+  ``flow/xbar_tile/settings.tcl``), where they had aimed 10% under it. On tile-route-10's
+  extracted detailed route, the nets repaired 10% under the limit read up to 0.376 ns against
+  0.32, about 30% slower than their global routes.
+* The ECO's first round routes again only the nets of the cells that it adds, resizes or moves
+  and of the cells within 2 um of them (``eco_full_route 0``), so that every other net keeps the
+  wires that were extracted, and the DRT-1231 restart of ``flow/eco_route.tcl`` takes up the
+  nets over a pin that the router cannot reach.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - tile-route-10
+     - tile-route-11
+   * - Setup WNS / TNS after placement, after the clock tree (ps)
+     - 0.0 / 0, -0.8 / -2
+     - 0.0 / 0, -0.8 / -2
+   * - Global route
+     - slew repair: 49 nets before the fresh route; -16.0 / -92 at its end
+     - slew repair: 417 buffers on 202 nets in the first route, 103 on 54 nets in the fresh
+       one; 3 overflows in the first route, none in the fresh one; -9.4 / -30 at its end;
+       utilization 53%, SLVT share 21.6%
+   * - Detailed route
+     - 29,983, 6,939, 6,427, 216, 11, 0 (1 h 31 min with fourteen threads)
+     - 30,446, 6,940, 6,219, 204, 14, 3, 3, 0 (45 min with ten threads, 22.9 GB)
+   * - Extracted before the ECO: setup WNS / TNS at SS, hold at FF (ps)
+     - -39.2 / -309, -2.8
+     - -34.1 / -176, -2.4
+   * - Pins over the slew limit at SS, extracted before the ECO
+     - 101, worst 0.376 ns
+     - none (``report_check_types -max_slew -violators`` in the ECO's log printed no pin)
+
+With the wider margin, the detailed route came out with no pin over the slew limit, where
+tile-route-10's had 101.
+
+The ECO's first round added 351 cells (348 hold buffers, one slew buffer on five nets, and the
+setup repair of 102 endpoints) and changed 427 cells in all, which gave 863 nets with new pins
+and, with the nets of the cells within 2 um of those cells, 23,410 nets to route again (21,827
+without wires after the incremental global route). Its detailed route went 38,041 and 5,288
+violations in its first two passes and then stopped with DRT-1231 on
+``g_port\[3\].u_ingress/entry_next\[6\]\[1\]$_DFFE_PP_/D``; the restart took up the five nets
+with a guide over that pin and routed again from the start: 41,886, 9,162, 7,438, 4,014, 3,874,
+3,856, and then 3,855 for 58 more passes, each of which took under a second. It ended with 3,855
+violations (1,984 end-of-line keep-outs, 821 metal spacings, 569 shorts, mostly on M2); the
+stage took 1 h 17 min, the restarted route 39 min of it, at up to 27.1 GB. A probe compared the number of wire entries of every net with
+those of ``13_final``: 44,226 nets had kept theirs, and of the 3,855 violations, 3,051 lie
+between nets that had been routed again, or between such a net and the grid, 728 between a
+net routed again and a kept net, and 76 on kept nets only. The router therefore stalled on its
+own new wires. Whether the stall came from the restart inside the same session, or from the
+partial route itself, was not found out. The first round went back to the full route
+(``eco_full_route 1``, commit ``f7a646c``), on the same ``13_final``.
+
+The full route of the first round, on the same ``13_final``, went 30,894, 4,470, 3,054, 186,
+13, 1, 1 and 0 violations, in 47 min with ten threads at up to 25.3 GB, with no antenna
+violation. On its own extraction (``14_eco_route.spef``), setup was met at SS with 1.8 ps to
+spare and hold at FF with 6.4 ps, and no pin was over the slew limit, so the far-load round
+placed no repeater, routed nothing again and only filled the rows
+(``eco: 0 far-load repeaters, 0 nets routed again``). Unlike tile-route-7 and -10, the full
+route sent no subswitch net round the module far enough to fail: the nets that it routes again
+now leave global route with 25% of slew margin in hand.
+
+Sign-off of tile-route-11
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run -j 8 signoff/xbar_tile.toml --record`` on ``14_eco`` ran in 14 min. Its only
+failure was the pending row for the tile's slew, under which nothing failed any more:
+
+.. code-block:: text
+
+    FAIL  electrical   13 of 14 items passed, 196 s
+            fail pending/slew/*: nothing fails under the pending row xbar_tile:electrical:slew/*: remove the row
+    SIGNOFF FAIL xbar_tile (not signed off): 26 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+The figures of that run:
+
+.. code-block:: text
+
+    slack setup/func/SS         0.007004 ns, rbc_slot[10] to g_port[2].u_ingress/u_ram/u_mem/raddr_in[2]
+    slack output_setup/func/SS  0.007402 ns, g_port[7].u_ingress/row_bus_flit[2]$_DFF_P_/QN to rb_out_flit[324]
+    slack hold/func/FF          0.006388 ns, u_row_buffer/g_input[14].g_slot[2].entry[20]$_DFF_P_/QN to u_subswitch/lane_flit[166]$_DFF_P_/SI
+    electrical slew/func/SS     0 pins over; worst u_subswitch/_12861_/B 0.3072 ns (at most 0.32)
+    electrical capacitance/func/SS 0 pins over; worst _1387_/Y 15.33 fF (at most 23.04)
+    ir drop/VDD                 0.71057 % (at most 1), at g_port[1].u_ingress/hold12372 (8.505, 95.31)
+    ir drop/VSS                 0.81486 % (at most 1), at g_port[4].u_ingress/u_ram/u_mem (22.208, 122.256)
+    clocks port_skew/func/SS    0.040707 ns (at most 0.0588)
+    size cells                  45897 cells (at most 72000), buffers and ties aside
+
+The slew row was removed from ``signoff/pending`` and the sign-off run again on the same
+database; its verdict is in ``runs/xbar_tile_signoff.rst``. ``make scan-shift-tile`` on the same
+database passed all five chains in 54 s. The layout picture ``runs/xbar_tile_route.png`` is
+made by ``flow/image.tcl`` from ``14_eco.odb`` of this run.

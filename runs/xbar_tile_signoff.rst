@@ -165,3 +165,50 @@ extraction had read 73 pins over before the ECO, worst 0.359 ns, and the ECO rep
 the limit on that extraction, so sign-off's extraction reads this net's slews higher than the
 flow's by more than that margin. Not yet tried: a larger slew margin in the ECO, or a fanout
 limit inside the subswitch. The VSS drop did not move, since the grid is unchanged.
+
+Sign-off of tile-route-11
+-------------------------
+
+The ECO database of tile-route-11 (``runs/xbar_tile_route.rst``, tile-route-11; flow of commits
+``edd1e06`` and ``f7a646c``) was run with ``signoff run -j 8 signoff/xbar_tile.toml --record``.
+The first run failed only on the pending slew row, under which nothing failed any more (worst
+slew 0.3072 ns at ``u_subswitch/_12861_/B`` against 0.32). The row was removed and the same
+command run again on the same database, in 12.5 minutes:
+
+.. code-block:: text
+
+    SIGNOFF PASS xbar_tile: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - tile-route-7
+     - tile-route-11
+   * - Setup at SS, worst internal
+     - +8.3 ps
+     - +7.0 ps (``rbc_slot[10]`` to a RAM read address of port 2)
+   * - Setup at SS, worst output
+     - +18.7 ps
+     - +7.4 ps (``rb_out_flit[324]``)
+   * - Hold at FF
+     - +7.1 ps
+     - +6.4 ps
+   * - Slew over 0.32 ns at SS
+     - 52 pins, worst 0.524 ns
+     - none, worst 0.307 ns
+   * - Static IR drop, VDD and VSS
+     - 0.92%, 1.13%
+     - 0.71%, 0.81%
+   * - Port clock skew at SS
+     - n/a
+     - 40.7 ps (at most 58.8)
+   * - drc, lvs, routing, power, equiv, rtl, gatesim, bench, mutants, coverage
+     - passed
+     - passed
+
+The margins are small: 7 ps of setup and 6.4 ps of hold. Notes of the tool that stand with the
+pass: paths through the RAM are timed on its typical view only, its power is estimated, the DRC
+deck ran on 40 of the die's 196 windows, and 20,768 markers in 14 rules that stock blocks also
+break were not judged. Not applicable in this run: ``frozen``, ``antenna``, ``rebuilt``,
+``levels``, ``goals``, ``faults`` and ``record``.

@@ -17,26 +17,18 @@ findings.
 
 ## Status
 
-The design is not signed off. The tile on the current RTL was routed and had a full
-`signoff run` (tile-route-7, `runs/xbar_tile_signoff.rst`), with the verdict SIGNOFF OPEN: setup
-was met at SS by 8.3 ps inside and 18.7 ps at the outputs, hold at FF by 7.1 ps, and drc, lvs,
-routing, equivalence, the bench, mutants and coverage passed. Its two misses were static IR drop
-on VSS (1.13% against the partition's 1.0%) beside the RAM access channel, and 52 pins over the
-slew limit (worst 0.524 ns) inside the subswitch, on nets that the ECO's full route sends round
-the crowded module. Two changes answer them (`runs/xbar_tile_route.rst`, tile-route-9 and -10):
-a second via-stack feed for the rails between the RAM columns, and a second ECO round that puts a
-repeater at the centre of the failing loads of each net over the slew limit and routes again only
-the nets near it. The tile was built again with both from a clean checkout (tile-route-10,
-commit `8599dc3`). On its routed database `signoff run --only ir` passes: 0.71% on VDD and
-0.82% on VSS, so the IR row is gone from `signoff/pending`. Its ECO did not end: the first
-round's full route again sent five subswitch nets round the module (53 pins over the slew limit,
-worst 0.700 ns), and the second round stopped in its incremental global route on a missing report
-file, with nothing saved. The ECO is now two stages with a database between them, and the report
-file is named; a test of the second stage on the routed tile got past that route, but its partial
-detailed route counted over a million violations in its first pass, so the far-load round is not
-yet shown to work. The slew row stands until a full sign-off of the tile on that ECO, which is the
-tile's next step; tile-route-7 stays the tile's database of record until then, and its figures
-are the ones below.
+The design is not signed off. The tile was built again from a clean checkout, from synthesis
+to GDS, on a new machine (tile-route-11, commits `edd1e06` and `f7a646c`,
+`runs/xbar_tile_route.rst`). Its repairs at global route now aim 25% under the slew limit, and
+its detailed route then had no pin over the limit on extraction, where tile-route-10's had 101.
+A partial route in the ECO's first round stalled at 3,855 violations and was set aside; the
+full route of that round ended clean, and the far-load round found nothing to repair. On that
+database the full `signoff run` met every check (setup +7.0 ps inside and +7.4 ps at the
+outputs at SS, hold +6.4 ps at FF, worst slew 0.307 ns against 0.32, IR drop 0.71% on VDD and
+0.81% on VSS, drc, lvs, routing, equivalence, the bench, mutants and coverage passed) except
+that the pending row for the tile's slew had nothing left under it. That row is removed, and the
+same run on the same database then gave **SIGNOFF PASS xbar_tile** (27 checks passed,
+`runs/xbar_tile_signoff.rst`). The tile is signed off; the scheduler and the top are not.
 
 The scheduler is 1.8 times its size bar (116,236 logic cells against 66,000). Three attempts
 are recorded in `runs/xbar_sched_synthesis.rst`: a restructuring at the same rules (140,649 to
@@ -72,7 +64,7 @@ stopped after 64 minutes because the machine it ran on was replaced; drc, lvs, I
 route check, levels, goals and the record were not reached. The build folders of that machine,
 with every level's routed database, are lost, and the machines after it were replaced too, each
 with its build folders. Every level must be built again from the committed files before the top
-can be signed off: so far the tile has been (tile-route-10), and the scheduler's rebuild
+can be signed off: so far the tile has been (tile-route-11, signed off), and the scheduler's rebuild
 reproduced sched-route-3's placement, clock tree and global route before it was cut off
 (sched-route-6). A rebuild of every level takes more than one session.
 
@@ -103,7 +95,7 @@ gives; the bench figures come from `signoff run --only lock,design,bench` on com
 
 | Target (specification) | Measured | Run | State |
 |---|---|---|---|
-| 850 MHz at SS, 5% OCV, 35 ps setup uncertainty | tile setup slack +8.3 ps (internal) and +18.7 ps (worst output) at sign-off, hold +7.1 ps at FF | tile-route-7 | met on the tile |
+| 850 MHz at SS, 5% OCV, 35 ps setup uncertainty | tile setup slack +7.0 ps (internal) and +7.4 ps (worst output) at sign-off, hold +6.4 ps at FF | tile-route-11 | met on the tile (SIGNOFF PASS) |
 | | scheduler WNS -1.312 ns extracted on the allocation loop (first iteration's input valid to the second's output tail), hold -3.6 ps at FF, after a detailed route with no violation | sched-route-5 | open: the allocation loop does not close |
 | | top WNS -0.453 ns extracted on the tile 0 to scheduler crossing, hold -32.9 ps at FF on tile 1's port inputs, on tile-route-7's and sched-route-5's routed views | plane-route-5 | open: the crossing spans the die; the clock balance must be repeated on extracted wires |
 | Every output busy 9 cycles in 10 under uniform load | 59% (mixed), 42% (one VC) | bench `test=workload` on `7e4f85f`, model-2 | open: the micro-architecture falls short, see `runs/model_throughput.rst` |
@@ -113,7 +105,7 @@ gives; the bench figures come from `signoff run --only lock,design,bench` on com
 | Channels between partitions at most 12 um | 8.64 um | plane-place-2 | met in the floorplan |
 | Routing layers: partitions M1 to M6, top M1 to M7 | tile routed on M2 to M6 with no violation, sign-off drc and lvs passed; scheduler routed on M2 to M6 with no violation, sign-off drc and lvs passed; top detail-routed on M2 to M7 with no violation | tile-route-7, sched-route-5, plane-route-5 | met on the partitions; the top's sign-off drc was not reached |
 | SLVT at most 32% of cells | tile 22.6% routed; scheduler 32.5% at global route by the own count (30.6% by the flow's own count, whose total also takes in the tap cells); top 28.1% at global route | tile-route-7, sched-route-3, plane-route-3 | met on the tile and the top; open on the scheduler |
-| Static IR drop at most 2.5% (1.0% per partition, 1.5% top) | tile 0.71% (VDD) and 0.82% (VSS), worst at a RAM's pins, `signoff run --only ir` on the routed database; scheduler 0.24% (VDD) and 0.26% (VSS) at sign-off; top not reached | tile-route-10, sched-route-5 | met on the partitions; the top's not reached |
+| Static IR drop at most 2.5% (1.0% per partition, 1.5% top) | tile 0.71% (VDD) and 0.81% (VSS), worst at a RAM's pins, at sign-off; scheduler 0.24% (VDD) and 0.26% (VSS) at sign-off; top not reached | tile-route-11, sched-route-5 | met on the partitions; the top's not reached |
 | Spares at least 2%, no cell beyond 30 um | tile 2.15% and 22.1 um routed; scheduler 2.15% and 24.3 um at global route; top 6.85% and 28.3 um at global route | tile-route-7, sched-route-3, plane-route-3 | met |
 | Scan chains of about 1,500 flops in each partition | tile 5 chains of 1,635 and 1,636 flops, shift simulation passed on the routed netlist of tile-route-7; scheduler 2 chains of 2,731; top chain 22 of 651 flops; shift simulation passed through all 23 chains from the top's ports | tile-route-7, sched-route-3, plane-route-4 | open on the scheduler (two chains, near twice the length) |
 | Input 470 ps, output 530 and 590 ps | in the SDC; `signoff run --early` passes the constraints | CI | constraints met; slack not judged |
@@ -128,7 +120,7 @@ measure, flat timing, and the change-1 bench), each with a bad case that it refu
 scripts in which the partitions and the top share their common procedures. The
 four-state reset simulation passes at every level on `6e50163`. The scan shift simulation passes
 on the five chains of the routed tile of tile-route-7, and through all 23 chains of the plane from the
-top's ports (plane-route-4). Open, besides the table: the tile's slew; the scheduler's full sign-off (its route check, goals and record were not
+top's ports (plane-route-4). Open, besides the table: the scheduler's full sign-off (its route check, goals and record were not
 reached); the top's clock balance on extracted wires, and its full sign-off on the final
 partition views, which stopped when its machine was replaced; the rebuild of every level on a
 new machine;
@@ -136,8 +128,9 @@ flat timing on final databases; the release run (`make signoff`), which needs ev
 detailed route in one go and more memory than this machine has beside other work; the respin;
 and the scheduler's RTL, which is not frozen and which sets the size of the scheduler, of the
 top and of the crossings. The figures of
-tile-route-7 and its sign-off run come from commit `e81728c`; `runs/signoff.csv` was written by
-that run's `--record`.
+tile-route-11 and its sign-off run come from commits `edd1e06` (to the detailed route) and
+`f7a646c` (the ECO), with the tile's slew row removed from `signoff/pending`;
+`runs/signoff.csv` was written by that run's `--record`.
 
 ## Layout of the repository
 

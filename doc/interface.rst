@@ -116,7 +116,8 @@ A packet is one to three flits on one VC: a head flit, at most one body flit, an
 A single-flit packet has both ``head`` and ``tail`` set. Flits of one packet arrive on one port
 and one VC in consecutive order, but flits of the other VC may come between them. The plane
 assumes well-formed packets. Its behaviour for a body flit without a head, a head inside an open
-packet, or a packet longer than three flits is undefined, except on the configuration path.
+packet, or a packet longer than three flits is undefined on every port, except that a configuration
+packet may be longer than three flits. It ends at its tail and is dropped for its length.
 
 Every flit leaves the plane exactly as it arrived. The plane keeps order per input port, output
 port and VC. A packet holds its output VC from head to tail, so two packets meet on one output
@@ -161,19 +162,20 @@ plane sends a flit on VC v only while it holds a credit of VC v. The adapter may
 ``tx<p>_credit`` pulse only in the cycle after it has seen the first ``rx<p>_credit`` pulse of its
 port (of either VC) since reset. A credit counter in the plane holds at most 63 credits per VC.
 
-The loop from a flit on ``tx<p>_flit`` to the use of its returned credit is 10 cycles plus the
-adapter's own delay from accepting a flit to returning its credit. An output VC that is fed by
-several inputs can only run at full rate if its downstream advertises at least that many credits,
-12 for an adapter that returns each credit within two cycles.
+The credit loop is 8 cycles plus the adapter's own delay, counted from the cycle of the flit on
+``tx<p>_flit`` to the cycle of its ``tx<p>_credit`` pulse. An output VC that is fed by several
+inputs can only run at full rate if its downstream advertises at least that many credits, 10 for an
+adapter that returns each credit within two cycles.
 
 Timing and latency
 ------------------
 
-One input moves at most two flits of one VC, and three flits of both VCs together, toward the
-outputs of one column (outputs 0 to 15, or 16 to 31) in any four cycles. A lone stream from one
-input to one output on one VC therefore runs at half rate at most.
+One input moves at most two flits of one VC toward the outputs of one column (outputs 0 to 15, or
+16 to 31) in any three cycles, so a lone stream from one input to one output on one VC runs at two
+thirds of full rate at most.
 
-A flit that arrives at an idle plane leaves it 8 cycles later: a flit on ``rx<p>_flit`` in cycle
+A flit that arrives at an idle plane (one that holds no other flit, even if the flit's own packet
+is open) leaves it 8 cycles later: a flit on ``rx<p>_flit`` in cycle
 t appears on ``tx<q>_flit`` in cycle t + 8. Every flit of a lone packet of three flits leaves
 within 14 cycles of its arrival. Under load a flit can wait longer for its output.
 
@@ -242,9 +244,14 @@ the register map. Each drop counts in ``STATUS``.
 
 Packets are performed one at a time in arrival order, and replies leave in the same order.
 Back-to-back packets are allowed: the engine holds later packets in port 0's ingress buffer while
-it works. A reply takes a slot in the crossbar like any other packet on its way to ``tx0``. While
-a reply waits for port 0's buffer, port 0 returns no ``rx0_credit`` pulses, so an adapter that
-sends on port 0 without pause stalls for at most 32 flits.
+it works. A reply takes a slot in the crossbar like any other packet on its way to ``tx0``. It
+uses port 0's row-buffer slots for column 0 on VC 1, which port 0's own VC 1 packets to column 0
+also use, so it can wait behind them, and it is never sent inside one of their open packets.
+
+In a cycle in which a reply waits to be written into port 0's buffer and a flit arrives on
+``rx0``, port 0 returns no ``rx0_credit`` pulse on either VC. An adapter that sends on port 0
+without pause therefore runs out of credit within 30 flits, and the reply is written in a cycle
+without a flit once one of its two entries is free.
 
 Register map
 ------------
@@ -299,13 +306,18 @@ or not. Only a reset frees an output VC whose tail never arrives.
 
 As an output, a disabled port receives no new packet. A packet whose head names a disabled output
 is discarded whole at its ingress, and its credits are returned. Flits that were already queued
-inside the plane for that output are drained without leaving the plane. A packet is discarded
-or delivered whole, never in part. The plane keeps counting ``tx<p>_credit`` pulses of a disabled
-output, and a drained flit uses no credit.
+inside the plane for that output are drained without leaving the plane. A packet's fate is fixed by
+the enables when its head arrives or, for a packet already queued, when its output is disabled. It
+is discarded or drained even if the output is enabled again before the packet would have left. A
+packet is discarded or delivered whole, never in part. The plane keeps counting ``tx<p>_credit``
+pulses of a disabled output, and a drained flit uses no credit.
 
 A write to ``PORT_ENABLE`` takes effect in the ingress and in the scheduler in the same cycle, W,
-which comes before the reply to the write leaves ``tx0``. A packet whose head was granted before W
-is delivered whole. What happens to the packets granted in W and W+1 depends on the stepping.
+which comes before the reply to the write leaves ``tx0``. With the engine idle and no other traffic
+on port 0, W is 7 to 9 cycles after the cycle in which the write's tail is on ``rx0`` (9 when the
+tail directly follows its head). A head on ``rx<p>`` in cycle W or later is decided on the new
+enables. A packet whose head was granted before W is delivered whole. What happens to the packets
+granted in W and W+1 depends on the stepping.
 
 .. list-table::
    :header-rows: 1

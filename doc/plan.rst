@@ -222,10 +222,14 @@ they enter the allow bits of every credit case from state, and the late row-buff
 only selects among them.
 
 The scheduler returns the slot with the first committed grant of its flit, not when the tile
-reads it. The loop from a launch to the next launch into the same slot is 4 cycles: launch in
-cycle 2, iteration 1 in cycle 4, cancel check and credit register in cycle 5, and a new launch in
-cycle 6. The slot is read in cycle 7, and the new flit is written at the end of cycle 8 at the
-earliest, so an entry is never overwritten before it is read.
+reads it. When iteration 1 grants the flit, the loop from a launch to the next launch into the
+same slot is 4 cycles: launch in cycle 2, iteration 1 in cycle 4, cancel check and credit register
+in cycle 5, and a new launch in cycle 6. The slot is read in cycle 7, and the new flit is written
+at the end of cycle 8 at the earliest. When iteration 2 grants the flit in its first cycle in the
+mirror, the pick commits in cycle 4 and the loop is 3 cycles. The slot is then read in cycle 6,
+and the new flit is written at the end of cycle 7 at the earliest. In both cases an entry is never
+overwritten before it is read. With two slots for one VC, one input moves at most two flits of one
+VC toward one column in any three cycles.
 
 Credits on the ingress side
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -435,8 +439,8 @@ The merged matching is registered and sent to the two tiles of the column as gra
 register returns the slot of each granted entry to its source ingress (row-buffer credit). An
 iteration-1 pick loads it only at its commit, once the cancel rules have been checked, so a
 cancelled or withdrawn pick never returns a slot. Its entry stays valid in the mirror and in the
-row buffer and requests again. The 4-cycle slot loop of the ingress section already counts the
-commit cycle, and so does the reference model. A drained flit takes its output in the matching
+row buffer and requests again. The slot loop of an iteration-1 grant in the ingress section
+already counts the commit cycle, and so does the reference model. A drained flit takes its output in the matching
 like any other flit, and its grant carries the drop bit.
 
 Change 1 of stepping B gates the net with the scheduler's own decode of a ``PORT_ENABLE`` write,
@@ -474,9 +478,13 @@ Egress credits
 ~~~~~~~~~~~~~~
 
 ``tx_credit`` pulses are registered in the tile and again in the scheduler, so they reach the
-counters two cycles after the pins. The loop from a flit on the ``tx`` pins to its credit's next
-use is 10 cycles plus the downstream's own delay. A downstream that advertises 12 credits per VC
-and returns each within two cycles sees full rate on one VC.
+counters two cycles after the pins. The credit loop is 8 cycles plus the downstream's own delay,
+counted from the cycle of the flit on ``tx<p>_flit`` to the cycle of its ``tx<p>_credit`` pulse.
+The 8 cycles are the tile's and the scheduler's credit registers (2), the counter register (1), and
+5 cycles from an iteration-1 pick to the ``tx`` pins. A downstream that advertises 10 credits per VC
+and returns each within two cycles sees full rate on one VC when several inputs send it
+single-flit packets. Longer packets stay below full rate whatever the credits, because a packet
+holds its output VC from head to tail and its input feeds one VC at two flits in three cycles.
 
 Port disable
 ------------
@@ -507,7 +515,9 @@ Tile 0's ingress stores them in port 0's RAM like any packet but on a fifth queu
 arbiter sends them to ``xbar_cfg`` instead of to a row buffer. The engine checks the length and the
 address, performs the access on the register bus, and hands the reply back to tile 0, which writes
 it into the two VC 1 entries of port 0 that are kept for replies and queues it for output 0. The
-reply then takes a slot and a credit like any other packet. The engine takes one packet at a time.
+reply then takes a slot and a credit like any other packet. It uses port 0's row-buffer slots for
+column 0 on VC 1, which port 0's own VC 1 packets to column 0 also use, so it can wait behind them,
+and it is never sent inside one of their open packets. The engine takes one packet at a time.
 
 The register bus is registered at its source and at each receiver. The tiles take only writes of
 ``PORT_ENABLE``. The scheduler takes ``PORT_ENABLE`` writes and answers its reads. ``ID``,
@@ -630,20 +640,20 @@ record in the run table as synth-1, and sched-place-2 for the scheduler's curren
 Both partitions are over their estimates, and not because of the row buffer. In the tile the eight
 ingress ports take about 23,000 cells, most of them the per-entry metadata and next pointers that
 the launch arbiter reads before the RAM (2,560 flops), and the subswitch about 13,000. At
-``ROW_DEPTH`` 2 the tile would shrink by about 1,100 cells, but a lone 3-flit packet would then take
-15 cycles against the limit of 14 (one slot per VC and a 4-cycle slot loop), so ``ROW_DEPTH`` stays
-at 3, the smallest depth that meets the latency limit. The scheduler runs four request-grant-accept
-iterations at once (two per column), each with 16 round-robin arbiters over 32 inputs, and its
-mirror holds about 2,600 flops per column. It was 1.6 times the size bar of 66,000 cells at this
-synthesis. After the restructured allocation loop (109,571 cells) and a grant pointer for each
-output VC (140,649 cells, both on the SS libraries without wires) it is 2.1 times the bar, and its
-global route overflows at 50% utilization, so its area is set by its wires and the allocator
-needs a smaller structure. Rebuilding the output VC state at the start of the cycle brought it to
-127,147 cells (116,236 without buffers and ties), still 1.8 times the bar. Under the allocation
-rules above a column needs 64 round-robin arbiters over 32 inputs, 2,048 request bits and a
-32-way grant select for each of its 96 entries in both iterations, and mapped for speed these
-parts alone take about 50,000 cells a column, so the bar cannot be met without a change of
-those rules.
+``ROW_DEPTH`` 2 the tile would shrink by about 1,100 cells, but a lone 3-flit packet would then
+take 15 cycles against the limit of 14 (one slot per VC, so each flit waits for the slot loop of
+the one before), so ``ROW_DEPTH`` stays at 3, the smallest depth that meets the latency limit. The
+scheduler runs four request-grant-accept iterations at once (two per column), each with 16
+round-robin arbiters over 32 inputs, and its mirror holds about 2,600 flops per column. It was 1.6
+times the size bar of 66,000 cells at this synthesis. After the restructured allocation loop
+(109,571 cells) and a grant pointer for each output VC (140,649 cells, both on the SS libraries
+without wires) it is 2.1 times the bar, and its global route overflows at 50% utilization, so its
+area is set by its wires and the allocator needs a smaller structure. Rebuilding the output VC
+state at the start of the cycle brought it to 127,147 cells (116,236 without buffers and ties),
+still 1.8 times the bar. Under the allocation rules above a column needs 64 round-robin arbiters
+over 32 inputs, 2,048 request bits and a 32-way grant select for each of its 96 entries in both
+iterations, and mapped for speed these parts alone take about 50,000 cells a column, so the bar
+cannot be met without a change of those rules.
 
 Floorplan, power and budgets
 ----------------------------

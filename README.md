@@ -102,7 +102,7 @@ gives; the bench figures come from `signoff run --only lock,design,bench` on com
 | Latency at most 14 cycles without contention | 10 cycles (8 for a head) | bench `test=idle_latency` | met in RTL simulation |
 | About 127,000 cells | tile 51,278 at synthesis on `7e4f85f`, scheduler 127,147 (116,236 logic cells) on `6e50163`; top 16,426 (349,000 in all) | synthesis, plane-place-2 | open: scheduler over its size bar of 66,000 |
 | Starting utilization: tile 46%, scheduler 50% | tile 46% at floorplan, 53% routed; scheduler 14.7% at floorplan, 19.2% at global route | tile-route-7, sched-route-3 | met on the tile; open on the scheduler, whose detailed route ran out of memory at 23.5% and whose global route overflowed at 50% and at 27% |
-| Channels between partitions at most 12 um | 8.64 um | plane-place-2 | met in the floorplan |
+| Channels between partitions at most 12 um | widest 11.88 um (tile 2 to the scheduler; 8.64 um between tiles) | plane-place-2 | met in the floorplan |
 | Routing layers: partitions M1 to M6, top M1 to M7 | tile routed on M2 to M6 with no violation, sign-off drc and lvs passed; scheduler routed on M2 to M6 with no violation, sign-off drc and lvs passed; top detail-routed on M2 to M7 with no violation | tile-route-7, sched-route-5, plane-route-5 | met on the partitions; the top's sign-off drc was not reached |
 | SLVT at most 32% of cells | tile 22.6% routed; scheduler 32.5% at global route by the own count (30.6% by the flow's own count, whose total also takes in the tap cells); top 28.1% at global route | tile-route-7, sched-route-3, plane-route-3 | met on the tile and the top; open on the scheduler |
 | Static IR drop at most 2.5% (1.0% per partition, 1.5% top) | tile 0.71% (VDD) and 0.81% (VSS), worst at a RAM's pins, at sign-off; scheduler 0.24% (VDD) and 0.26% (VSS) at sign-off; top not reached | tile-route-11, sched-route-5 | met on the partitions; the top's not reached |

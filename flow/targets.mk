@@ -102,8 +102,27 @@ flat-timing: $(addprefix flat-session-,$(FLAT_SESSIONS))
 	echo "xbar_plane flat timing, parasitics $(FLAT_PARASITICS), clocks $(FLAT_CLOCKS)"
 	cat $(foreach session,$(FLAT_SESSIONS),$(FLAT_HOME)/$(FLAT_FROM)/$(session).summary) | sed 's/  (.*)$$//'
 
-flat-timing-bad:
+# Bad cases of flat timing
+#
+# The missing case points at a scheduler run that does not exist. The setup and hold cases
+# write small levels in the plane's hierarchy that miss only that side, and each must print
+# both summaries and then fail on that side alone.
+FLAT_BAD_CASES = missing setup hold
+
+flat-timing-bad: $(addprefix flat-timing-bad-,$(FLAT_BAD_CASES))
+
+flat-timing-bad-missing:
 	mkdir -p $(FLAT_HOME)/logs
 	if MODE=func CORNER=SS $(flat_environment) FLAT_CASE=tests/cases/flat_timing_missing.tcl \
 	  $(FLAT_STA) scripts/flat_timing.tcl > $(FLAT_HOME)/logs/missing.log 2>&1; then exit 1; fi
 	grep "^flat_timing: FAILED, missing .*no_scheduler_run" $(FLAT_HOME)/logs/missing.log
+
+flat-timing-bad-%:
+	mkdir -p $(FLAT_HOME)/logs
+	if MODE=func CORNER=SS $(flat_environment) REPORTS=$(FLAT_HOME)/bad/$* \
+	  FLAT_CASE=tests/cases/flat_timing_$*.tcl $(FLAT_STA) scripts/flat_timing.tcl \
+	  > $(FLAT_HOME)/logs/bad_$*.log 2>&1; then echo "passed: $*"; exit 1; fi
+	grep "^func  *setup  *SS  *WNS" $(FLAT_HOME)/logs/bad_$*.log
+	grep "^func  *hold  *SS  *WNS" $(FLAT_HOME)/logs/bad_$*.log
+	grep -x "flat_timing: FAILED, negative slack in func at SS: $* -[0-9.]* ps on [0-9]* endpoints" \
+	  $(FLAT_HOME)/logs/bad_$*.log || { echo "missed: $*"; exit 1; }

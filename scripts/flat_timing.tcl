@@ -95,11 +95,15 @@ sta::redirect_file_end
 
 # Summary in ps, one line a figure
 set lines {}
+set negative {}
 foreach {side word} {max setup min hold} {
   set worst [sta::time_sta_ui [sta::worst_slack_cmd $side]]
   set total [sta::time_sta_ui [sta::total_negative_slack_cmd $side]]
   set failing [sta::endpoint_violation_count $side]
   lappend lines [format "%-6s %-5s %-3s WNS %9.1f ps  TNS %12.1f ps  %6d endpoints failing" $mode $word $corner $worst $total $failing]
+  if {$worst < 0} {
+    lappend negative [format "%s %.1f ps on %d endpoints" $word $worst $failing]
+  }
 }
 set stream [open $stem.summary w]
 foreach line $lines {
@@ -107,3 +111,9 @@ foreach line $lines {
   puts $stream "$line  ($parasitics)"
 }
 close $stream
+
+# Verdict
+if {[llength $negative]} {
+  puts "flat_timing: FAILED, negative slack in $mode at $corner: [join $negative {, }]"
+  exit 1
+}

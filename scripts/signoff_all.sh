@@ -1,7 +1,7 @@
 #!/bin/bash
 # Release run: every level from a clean checkout to GDS, sign-off in full, then the own checks.
 # Runs outside CI. Each step is logged; the run goes on past a failing step and fails at the end.
-set -u
+set -u -o pipefail
 cd "$(dirname "$0")/.."
 
 jobs=${NUM_CORES:-8}
@@ -22,12 +22,14 @@ step() {
   fi
 }
 
-# signoff exits 0 on PASS and OPEN; the verdict line is kept in the log. The top is judged
-# on the partitions' final views and layouts.
+# signoff exits 0 on SIGNOFF OPEN too, so a level passes here only when its last line is
+# SIGNOFF PASS. Every line, the open items among them, still goes to the log. The top is
+# judged on the partitions' final views and layouts.
 verdict() {
   local level=$1
   shift
-  signoff run -j "$jobs" "signoff/$level.toml" "$@" --record --out "build/signoff/$level"
+  signoff run -j "$jobs" "signoff/$level.toml" "$@" --record --out "build/signoff/$level" 2>&1 |
+    awk '{ print; fflush(); last = $0 } END { exit last !~ /^SIGNOFF PASS/ }'
 }
 
 # One level at a time: the scheduler's detailed route and each sign-off run need most of the

@@ -104,10 +104,11 @@ flat-timing: $(addprefix flat-session-,$(FLAT_SESSIONS))
 
 # Bad cases of flat timing
 #
-# The missing case points at a scheduler run that does not exist. The setup and hold cases
+# The missing case points at a scheduler run that does not exist, and the untimed case
+# reads an empty SDC, so that no path is constrained. The setup and hold cases
 # write small levels in the plane's hierarchy that miss only that side, and each must print
 # both summaries and then fail on that side alone.
-FLAT_BAD_CASES = missing setup hold
+FLAT_BAD_CASES = missing untimed setup hold
 
 flat-timing-bad: $(addprefix flat-timing-bad-,$(FLAT_BAD_CASES))
 
@@ -116,6 +117,14 @@ flat-timing-bad-missing:
 	if MODE=func CORNER=SS $(flat_environment) FLAT_CASE=tests/cases/flat_timing_missing.tcl \
 	  $(FLAT_STA) scripts/flat_timing.tcl > $(FLAT_HOME)/logs/missing.log 2>&1; then exit 1; fi
 	grep "^flat_timing: FAILED, missing .*no_scheduler_run" $(FLAT_HOME)/logs/missing.log
+
+flat-timing-bad-untimed:
+	mkdir -p $(FLAT_HOME)/logs
+	if MODE=func CORNER=SS $(flat_environment) REPORTS=$(FLAT_HOME)/bad/untimed \
+	  FLAT_CASE=tests/cases/flat_timing_untimed.tcl $(FLAT_STA) scripts/flat_timing.tcl \
+	  > $(FLAT_HOME)/logs/bad_untimed.log 2>&1; then echo "passed: untimed"; exit 1; fi
+	grep -x "flat_timing: FAILED, nothing timed for setup and hold in func at SS" \
+	  $(FLAT_HOME)/logs/bad_untimed.log || { echo "missed: untimed"; exit 1; }
 
 flat-timing-bad-%:
 	mkdir -p $(FLAT_HOME)/logs

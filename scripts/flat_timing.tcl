@@ -24,7 +24,9 @@ dict for {level folder} $runs {
     }
   }
 }
-set sdc constraints/xbar_plane_$mode.sdc
+if {![info exists sdc]} {
+  set sdc constraints/xbar_plane_$mode.sdc
+}
 if {![file readable $sdc]} {
   lappend missing $sdc
 }
@@ -96,12 +98,15 @@ sta::redirect_file_end
 # Summary in ps, one line a figure
 set lines {}
 set negative {}
+set untimed {}
 foreach {side word} {max setup min hold} {
   set worst [sta::time_sta_ui [sta::worst_slack_cmd $side]]
   set total [sta::time_sta_ui [sta::total_negative_slack_cmd $side]]
   set failing [sta::endpoint_violation_count $side]
   lappend lines [format "%-6s %-5s %-3s WNS %9.1f ps  TNS %12.1f ps  %6d endpoints failing" $mode $word $corner $worst $total $failing]
-  if {$worst < 0} {
+  if {$worst > 1e9} {
+    lappend untimed $word
+  } elseif {$worst < 0} {
     lappend negative [format "%s %.1f ps on %d endpoints" $word $worst $failing]
   }
 }
@@ -113,6 +118,12 @@ foreach line $lines {
 close $stream
 
 # Verdict
+#
+# No constrained path leaves the worst slack infinite, which must not pass for a met one
+if {[llength $untimed]} {
+  puts "flat_timing: FAILED, nothing timed for [join $untimed { and }] in $mode at $corner"
+  exit 1
+}
 if {[llength $negative]} {
   puts "flat_timing: FAILED, negative slack in $mode at $corner: [join $negative {, }]"
   exit 1

@@ -6,7 +6,7 @@ set -euo pipefail
 
 work=${GRANT_GATE_WORK:-build/checks/grant_gate}
 gate=${GRANT_GATE:-1}
-runs=${GRANT_GATE_RUNS:-"drain config port_enable reset"}
+runs=${GRANT_GATE_RUNS:-"drain config port_enable reset reenable_drain"}
 mkdir -p "$work"
 export TMPDIR=/tmp
 

@@ -902,6 +902,7 @@ module xbar_tb;
 
   task automatic run_port_enable();
     logic [31:0] ports;
+    stale_packets();
     disable_open_packet(5, 9, 22, 13);
     wait_cycles(20);
 
@@ -2498,6 +2499,95 @@ module xbar_tb;
     drain(600);
   endtask
 
+  // Outputs enabled again around stale packets
+  //
+  // A packet that waits inside the plane for an output when the output is disabled is drained, even if the output
+  // is enabled again before the packet could leave. The stale packet waits either in its input's queue for its
+  // column and VC, behind flits for a neighbour output whose downstream returns no credit, or in the scheduler
+  // behind a packet of another input that owns the output VC and holds back its tail. Both writes are done before
+  // anything ahead of it can move. Packets whose heads arrive after the reply to the enabling write, which comes
+  // after the write takes effect, are delivered, and so is everything for the other outputs.
+  localparam int STALLED_FLITS = 6;
+  localparam int STALE_WAIT = 300;
+
+  task automatic wait_sent(int port, int bound);
+    int start = now;
+    while (!ingress[port].idle() && now - start < bound)
+      wait_cycles(1);
+    if (!ingress[port].idle())
+      fail($sformatf("rx%0d: adapter could not send its packets within %0d cycles", port, bound));
+  endtask
+
+  function automatic void show_stale(Packet stale);
+    $display("stale packet rx%0d to tx%0d on VC %0d: head on rx in cycle %0d, %0d of %0d flits out", stale.source,
+             stale.destination, stale.vc, stale.rx_cycle[0], stale.delivered, stale.length);
+  endfunction
+
+  task automatic disable_and_enable(int port);
+    int disabled;
+    set_enables(port_enable_model & ~(32'(1) << port));
+    disabled = now;
+    set_enables(port_enable_model | (32'(1) << port));
+    $display("tx%0d disabled by cycle %0d and enabled again by cycle %0d, replies seen", port, disabled, now);
+  endtask
+
+  // Two flits take the row-buffer slots that VC 0 may hold in the column, and the rest stay in the queue
+  task automatic stale_in_queue(int source, int destination, int stalled, int neighbour, int late_source);
+    Packet stale;
+
+    dry_output(stalled, 0);
+    case_packets.delete();
+    repeat (STALLED_FLITS)
+      void'(schedule_packet(source, stalled, 0, 1, now));
+    stale = schedule_packet(source, destination, 0, 3, now);
+    void'(case_packets.pop_back());
+    void'(schedule_packet(source, neighbour, 0, 1, now));
+    wait_sent(source, 40);
+    wait_cycles(IDLE_LATENCY);
+
+    disable_and_enable(destination);
+    void'(schedule_packet(source, destination, 0, 1, now));
+    void'(schedule_packet(late_source, destination, 0, 3, now));
+    egress[stalled].set_budget(0, EGRESS_CREDIT_MAX, 0);
+    wait_case(STALE_WAIT, $sformatf("tx%0d enabled again with a packet of rx%0d queued behind tx%0d", destination,
+                                    source, stalled));
+    wait_cycles(IDLE_LATENCY);
+    show_stale(stale);
+  endtask
+
+  task automatic stale_behind_owner(int owner, int source, int destination, int late_source);
+    Packet holder;
+    Packet stale;
+    int start;
+
+    case_packets.delete();
+    holder = schedule_packet(owner, destination, 1, 3, now);
+    holder.earliest[2] = HELD_BACK;
+    start = now;
+    while (holder.delivered < 2 && now - start < 40)
+      wait_cycles(1);
+    if (holder.delivered < 2)
+      fail($sformatf("tx%0d VC 1: head and body from rx%0d not out within 40 cycles", destination, owner));
+    stale = schedule_packet(source, destination, 1, 1, now);
+    void'(case_packets.pop_back());
+    wait_sent(source, 40);
+    wait_cycles(IDLE_LATENCY);
+
+    disable_and_enable(destination);
+    void'(schedule_packet(source, destination, 1, 1, now));
+    void'(schedule_packet(late_source, destination, 1, 3, now));
+    holder.earliest[2] = now;
+    wait_case(STALE_WAIT, $sformatf("tx%0d enabled again with a packet of rx%0d behind the open packet of rx%0d",
+                                    destination, source, owner));
+    wait_cycles(IDLE_LATENCY);
+    show_stale(stale);
+  endtask
+
+  task automatic stale_packets();
+    stale_in_queue(26, 13, 14, 12, 25);
+    stale_behind_owner(18, 27, 3, 9);
+  endtask
+
   `include "xbar_tb_slots.svh"
 
   // Main sequence
@@ -2574,6 +2664,10 @@ module xbar_tb;
       "idle_latency": run_idle_latency();
       "slow_downstream": run_slow_downstream();
       "port_enable": run_port_enable();
+      "reenable_drain": begin
+        stale_packets();
+        drain(600);
+      end
       "config": run_config();
       "reset": run_reset();
       "alloc_races": begin

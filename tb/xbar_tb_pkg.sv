@@ -11,7 +11,7 @@ package xbar_tb_pkg;
 
   typedef logic [45:0] flit_t;
   typedef enum int {ENABLED, CHANGING, DISABLED} port_state_t;
-  typedef enum int {DELIVER, EITHER, DISCARD} fate_t;
+  typedef enum int {DELIVER, EITHER, DISCARD, DRAIN} fate_t;
 
   int now;
   int errors;
@@ -449,6 +449,16 @@ package xbar_tb_pkg;
       state[port] = CHANGING;
     endfunction
 
+    // Heads granted in W and W+1 leave before the reply, so a packet for the output that has not started by then
+    // waits inside the plane and must be drained, even if the output is enabled again before it could leave
+    function void drain_output(int port);
+      for (int source = 0; source < PORTS; source++)
+        for (int vc = 0; vc < VCS; vc++)
+          foreach (lanes[lane(source, port, vc)][i])
+            if (lanes[lane(source, port, vc)][i].delivered == 0 && lanes[lane(source, port, vc)][i].fate == EITHER)
+              lanes[lane(source, port, vc)][i].fate = DRAIN;
+    endfunction
+
     function void deliver(int port, flit_t flit);
       bit vc = flit[39];
       bit reply;
@@ -486,8 +496,11 @@ package xbar_tb_pkg;
         // A port stays in change while a later write of it still waits for its reply
         if (reply.settles)
           foreach (state[p])
-            if (state[p] == CHANGING && !pending_change(p))
+            if (state[p] == CHANGING && !pending_change(p)) begin
               state[p] = reply.enable[p] ? ENABLED : DISABLED;
+              if (state[p] == DISABLED)
+                drain_output(p);
+            end
         if (reply.length > 1)
           open_reply = reply;
       end else begin
@@ -527,6 +540,9 @@ package xbar_tb_pkg;
       if (packet.fate == DISCARD)
         fail($sformatf("tx%0d: packet from port %0d was sent while the port was disabled and must be discarded",
                        port, source));
+      else if (packet.fate == DRAIN && state[port] != DISABLED && packet.delivered == 0)
+        fail($sformatf("tx%0d: packet from port %0d on VC %0d (head on rx in cycle %0d) waited inside the plane %s",
+                       port, source, vc, packet.rx_cycle[0], "when the output was disabled and must be drained"));
 
       // Heads granted by allocations that ran when the write took effect leave before its reply can, and a packet
       // that has started must finish

@@ -495,6 +495,22 @@ for that output are drained: the scheduler admits a head to a disabled output wi
 marks the output VC as draining, and grants the packet's flits with the drop bit. The tile then
 reads and frees their entries without driving the output.
 
+A packet that is queued when its output is disabled is drained even if the output is enabled
+again before its head would have been picked. Every ingress entry and every mirror entry
+therefore carries a stale flag, which is set while the head in it names a disabled output and
+stays set until the entry is written again. In the mirror each entry compares its own output's
+enable every cycle. A picked stale head is granted with the drop bit, whatever the enable is by
+then, and its output VC drains the rest of the packet as for a disabled output.
+
+The ingress would need 32 enable lookups a port to do the same, so it scans a quarter of its
+entries each cycle with eight lookups instead. The configuration engine writes the register bus
+at most once in four cycles (``make cfg-spacing`` proves it), so an output that is disabled stays
+disabled for a whole scan. At its turn in the launch arbiter a stale head leaves its queue
+without a slot or a descriptor, the rest of its packet follows it as it arrives, and their
+entries and credits are returned as for a launch. A head that is launched before its turn in the
+scan is caught by the scheduler, whose mirror write checks the output's enable in the launch
+cycle and in the cycle after it.
+
 A disabled input keeps accepting flits and returning their credits. The ingress decides at each
 head. A packet that is open on a VC when the input is disabled goes on to its tail, and every
 packet whose head arrives while the input is disabled is discarded whole, each of its flits giving

@@ -73,3 +73,18 @@ reset-x-bad:
 	fi
 	grep 'rx_credit: unknown in' $(CHECKS_HOME)/reset_x_bad.log
 	echo "reset_x.sh refused the bad case"
+
+# Bus write spacing of the configuration engine, which the ingress scan for stale heads
+# relies on: a proof that writes are at least four cycles apart, and a bounded search that
+# must find two writes five cycles apart
+.PHONY: cfg-spacing
+cfg-spacing:
+	mkdir -p $(CHECKS_HOME)
+	rm -rf $(CHECKS_HOME)/cfg_spacing_proof $(CHECKS_HOME)/cfg_spacing_bad
+	timeout 600 sby -f -d $(CHECKS_HOME)/cfg_spacing_proof scripts/cfg_spacing.sby proof \
+	  > $(CHECKS_HOME)/cfg_spacing_proof.log 2>&1 || true
+	timeout 600 sby -f -d $(CHECKS_HOME)/cfg_spacing_bad scripts/cfg_spacing.sby bad \
+	  > $(CHECKS_HOME)/cfg_spacing_bad.log 2>&1 || true
+	grep -q '^PASS' $(CHECKS_HOME)/cfg_spacing_proof/status || { echo "spacing of 4 not proved"; exit 1; }
+	grep -q '^FAIL' $(CHECKS_HOME)/cfg_spacing_bad/status || { echo "spacing of 5 not refuted"; exit 1; }
+	echo "bus writes proved at least 4 cycles apart; 5 refuted"

@@ -41,6 +41,7 @@ module xbar_sched_column #(
   logic [INPUTS-1:0][ROW_DEPTH-1:0]                entry_head;
   logic [INPUTS-1:0][ROW_DEPTH-1:0]                entry_tail;
   logic [INPUTS-1:0][ROW_DEPTH-1:0][3:0]           entry_out;
+  logic [INPUTS-1:0][ROW_DEPTH-1:0]                entry_stale;
   logic [INPUTS-1:0][ROW_DEPTH-1:0][ROW_DEPTH-1:0] entry_blocks;
   logic [INPUTS-1:0][ROW_DEPTH-1:0][ROW_DEPTH-1:0] entry_lower;
 
@@ -49,6 +50,7 @@ module xbar_sched_column #(
   logic [OUT_VCS-1:0]      owned_base;
   logic [OUT_VCS-1:0]      drain_base;
   logic [OUTPUTS-1:0]      out_enable;
+  logic [OUTPUTS-1:0]      out_enable_last;
   logic [OUT_VCS-1:0]      owned;
   logic [OUT_VCS-1:0]      drain;
   logic [OUT_VCS-1:0]      drop_if_picked;
@@ -86,6 +88,7 @@ module xbar_sched_column #(
 
   // Inputs and results of the two iterations, iteration 1 at index 0
   logic [1:0][1:0][OUTPUTS-1:0][INPUTS-1:0]           request;
+  logic [1:0][OUTPUTS-1:0][INPUTS-1:0]                stale_request;
   logic [1:0][1:0][OUTPUTS-1:0][INPUTS-1:0]           grant_mask;
   logic [1:0][OUTPUTS-1:0]                            grant_enable;
   logic [1:0][INPUTS-1:0][3:0]                        pointer;
@@ -99,6 +102,7 @@ module xbar_sched_column #(
   logic [1:0][OUTPUTS-1:0]                            match_vc;
   logic [1:0][OUTPUTS-1:0]                            match_tail;
   logic [1:0][OUTPUTS-1:0]                            match_drop;
+  logic [1:0][OUTPUTS-1:0]                            match_base_drop;
 
   logic [OUTPUTS-1:0] same_entry;
   logic [OUTPUTS-1:0] cancel_out;
@@ -197,6 +201,10 @@ module xbar_sched_column #(
           end
 
           assign waiting[h] = |here;
+
+          if (h == 1) begin : g_stale
+            assign stale_request[v][o][n] = |(here & entry_stale[n]);
+          end
         end
 
         assign kind_waiting = owned[2*o+v] ? waiting[0] : waiting[1];
@@ -276,12 +284,15 @@ module xbar_sched_column #(
 
       assign preferred_vc = vc_pointer[o] ^ OTHER_VC_FIRST;
       assign match_vc[it][o] = requested[1] & (~requested[0] | preferred_vc);
+      assign match_base_drop[it][o] = match_vc[it][o] ? drop_if_picked[2*o+1] : drop_if_picked[2*o];
 
       assign vc_grant[0][o] = arbiter_grant[0] & {INPUTS{grant_enable[it][o] & requested[0] & ~match_vc[it][o]}};
       assign vc_grant[1][o] = arbiter_grant[1] & {INPUTS{grant_enable[it][o] & match_vc[it][o]}};
       assign grant[o] = vc_grant[0][o] | vc_grant[1][o];
 
-      assign match_drop[it][o] = match_vc[it][o] ? drop_if_picked[2*o+1] : drop_if_picked[2*o];
+      assign match_drop[it][o] = match_base_drop[it][o]
+                               | |(vc_grant[0][o] & stale_request[0][o])
+                               | |(vc_grant[1][o] & stale_request[1][o]);
 
       for (genvar b = 0; b < 5; b++) begin : g_index
         logic [INPUTS-1:0] index_mask;
@@ -354,7 +365,8 @@ module xbar_sched_column #(
         assign accepted_here[o] = accepted[o][n];
       end
 
-      assign match_in_drop[it][n] = |(accepted_here & match_drop[it]);
+      // A picked stale head is dropped whatever its output's enable is now
+      assign match_in_drop[it][n] = |(accepted_here & match_base_drop[it]) | |(pick[it][n] & entry_head[n] & entry_stale[n]);
     end
 
     // Output side that waits for the accept
@@ -432,6 +444,20 @@ module xbar_sched_column #(
       end
 
       assign live_next[s] = valid_next[s] & ~held_next[s];
+
+      // A head whose output is disabled at any time while it waits in the mirror stays
+      // marked, so that it is drained even if the output is enabled again before its pick.
+      // The ingress scan may not have reached a head by its launch, so the write also
+      // checks the enables of the launch cycle.
+      always_ff @(posedge clk) begin
+        if (!reset_n) begin
+          entry_stale[n][s] <= 1'b0;
+        end else if (write_here[s]) begin
+          entry_stale[n][s] <= write_head[n] & ~(out_enable[write_out[n]] & out_enable_last[write_out[n]]);
+        end else begin
+          entry_stale[n][s] <= entry_stale[n][s] | (entry_head[n][s] & ~out_enable[entry_out[n][s]]);
+        end
+      end
 
       always_ff @(posedge clk) begin
         if (write_here[s]) begin
@@ -566,8 +592,10 @@ module xbar_sched_column #(
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       out_enable <= '1;
+      out_enable_last <= '1;
     end else begin
       out_enable <= out_enable_next;
+      out_enable_last <= out_enable;
     end
   end
 

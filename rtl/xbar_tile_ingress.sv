@@ -166,6 +166,7 @@ module xbar_tile_ingress #(
   logic [31:0] entry_head;
   logic [31:0] entry_tail;
   logic [3:0]  entry_output [32];
+  logic [31:0] entry_column;
   logic [3:0]  entry_next [32];
   logic        reply_select;
 
@@ -180,6 +181,52 @@ module xbar_tile_ingress #(
       entry_head[write_address] <= write_flit[40];
       entry_tail[write_address] <= write_flit[41];
       entry_output[write_address] <= write_output;
+      entry_column[write_address] <= !reply_select && packet_column;
+    end
+  end
+
+  // Stale heads
+  // A head whose output is disabled at any time while it waits here is purged at launch,
+  // with the rest of its packet, even if the output is enabled again first. A scan looks
+  // at a quarter of the entries each cycle to keep the enable lookups down to eight. That
+  // is enough because the configuration engine writes the bus at most once in four cycles,
+  // so an output stays disabled for a whole scan. A head launched before its turn in the
+  // scan is marked by the scheduler, which checks the enables of the launch cycle and the
+  // next.
+  logic [31:0] enable_by_output;
+  logic [31:0] entry_stale;
+  logic [1:0]  scan_phase;
+  logic [7:0]  scan_disabled;
+
+  for (genvar index = 0; index < 32; index++) begin : g_enable
+    localparam int COLUMN = index / 16;
+    localparam int OUTPUT = index % 16;
+    localparam int HIGH = (OUTPUT / 8) ^ COLUMN;
+    localparam int PORT = 16 * COLUMN + 8 * HIGH + ((OUTPUT % 8) ^ (7 * HIGH));
+
+    assign enable_by_output[index] = port_enable[PORT];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      scan_phase <= 2'd0;
+    else
+      scan_phase <= scan_phase + 2'd1;
+  end
+
+  for (genvar group = 0; group < 8; group++) begin : g_scan
+    logic [4:0] scanned;
+
+    assign scanned = {3'(group), scan_phase};
+    assign scan_disabled[group] = !enable_by_output[{entry_column[scanned], entry_output[scanned]}];
+  end
+
+  for (genvar entry = 0; entry < 32; entry++) begin : g_stale
+    always_ff @(posedge clk) begin
+      if (!rst_n || (write_enable && write_address == 5'(entry)))
+        entry_stale[entry] <= 1'b0;
+      else if (scan_phase == 2'(entry % 4) && scan_disabled[entry / 4])
+        entry_stale[entry] <= 1'b1;
     end
   end
 
@@ -269,6 +316,9 @@ module xbar_tile_ingress #(
   localparam logic [SOURCES-1:0] SOURCE_VC   = 6'b101010;
 
   logic [SOURCES-1:0] ready;
+  logic [SOURCES-1:0] needs_slot;
+  logic [3:0]         purge;
+  logic [3:0]         purging;
 
   assign ready[0] = queue_valid[0];
   assign ready[1] = queue_valid[1] && !reply_open;
@@ -276,6 +326,18 @@ module xbar_tile_ingress #(
   assign ready[3] = queue_valid[3];
   assign ready[CONFIG_QUEUE] = divert && queue_valid[CONFIG_QUEUE] && !config_launched && !cfgp_valid;
   assign ready[REPLY_QUEUE] = reply_pending && !queue_open;
+
+  // Purge of stale packets
+  // A stale head and the rest of its packet leave their queue without a slot or a
+  // descriptor, and their entries and credits are returned as for a launch.
+  for (genvar queue = 0; queue < 4; queue++) begin : g_purge
+    logic [4:0] address;
+
+    assign address = {1'(queue % 2), queue_head[queue]};
+    assign purge[queue] = entry_head[address] ? entry_stale[address] : purging[queue];
+  end
+
+  assign needs_slot = NEEDS_SLOT & {2'b11, ~purge};
 
   // Round-robin launch arbiter
   // Sources above the last winner go first, and on each side the lowest source wins.
@@ -311,7 +373,7 @@ module xbar_tile_ingress #(
   for (genvar slot_column = 0; slot_column < 2; slot_column++) begin : g_column_allow
     for (genvar case_index = 0; case_index < 5; case_index++) begin : g_case
       for (genvar source = 0; source < SOURCES; source++) begin : g_source
-        assign column_allow[slot_column][case_index][source] = NEEDS_SLOT[source]
+        assign column_allow[slot_column][case_index][source] = needs_slot[source]
                                                             && SLOT_COLUMN[source] == 1'(slot_column)
                                                             && slot_allow_case[slot_column][case_index][SOURCE_VC[source]];
       end
@@ -323,7 +385,7 @@ module xbar_tile_ingress #(
   for (genvar source = 0; source < SOURCES; source++) begin : g_launch
     for (genvar slot_column = 0; slot_column < 2; slot_column++) begin : g_column
       for (genvar case_index = 0; case_index < 5; case_index++) begin : g_case
-        assign pass[source][slot_column][case_index] = (!NEEDS_SLOT[source]
+        assign pass[source][slot_column][case_index] = (!needs_slot[source]
                                                      || SLOT_COLUMN[source] != 1'(slot_column)
                                                      || column_allow[slot_column][case_index][source])
                                                     && !(|(ahead[source] & column_allow[slot_column][case_index]));
@@ -331,7 +393,7 @@ module xbar_tile_ingress #(
     end
 
     assign launch[source] = ready[source]
-                         && !(|(ahead[source] & ~NEEDS_SLOT))
+                         && !(|(ahead[source] & ~needs_slot))
                          && |(pass[source][0] & slot_credit_case[0])
                          && |(pass[source][1] & slot_credit_case[1]);
   end
@@ -388,8 +450,19 @@ module xbar_tile_ingress #(
 
   assign launch_column = launch[2] || launch[3];
   assign launch_vc = launch[1] || launch[3] || launch[REPLY_QUEUE];
-  assign slot_take[0] = launch[0] || launch[1] || launch[REPLY_QUEUE];
-  assign slot_take[1] = launch[2] || launch[3];
+  assign slot_take[0] = (launch[0] && !purge[0]) || (launch[1] && !purge[1]) || launch[REPLY_QUEUE];
+  assign slot_take[1] = (launch[2] && !purge[2]) || (launch[3] && !purge[3]);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      purging <= 4'd0;
+    end else begin
+      for (int queue = 0; queue < 4; queue++) begin
+        if (launch[queue])
+          purging[queue] <= purge[queue] && !source_tail[queue];
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n)

@@ -47,6 +47,7 @@ sched_track() {
 }
 
 check lock signoff lock
+check cfg_spacing make cfg-spacing
 
 bench_track &
 bench_pid=$!

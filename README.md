@@ -142,14 +142,14 @@ tile-route-11 and its sign-off run come from commits `edd1e06` (to the detailed 
 | `constraints/` | SDC per level and mode |
 | `flow/` | ORFS synthesis settings and the project's own Tcl stages per level |
 | `designs/`, `signoff/` | Design descriptions and sign-off configurations per level |
-| `scripts/` | CI script, release script, the floorplan check and the own checks (scan shift, reset, targets, flat timing) |
+| `scripts/` | CI script, release script, the floorplan check and the own checks (scan shift, reset, targets, flat timing, bus write spacing) |
 | `runs/` | Run table, run records and layout pictures |
 | `tests/cases/` | Inputs written for the project's own checks |
 
 ## Tools
 
 The flow needs the machine's installed tools: OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`),
-Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout, OpenSTA, the ASAP7 platform of ORFS,
+Yosys with `read_slang`, SymbiYosys (`sby`) with Yices, Verilator, Icarus Verilog, KLayout, OpenSTA, the ASAP7 platform of ORFS,
 and the `signoff` command, which
 is the project's sign-off. `make model` also needs Debian's `rumur`.
 
@@ -169,8 +169,9 @@ is the project's sign-off. `make model` also needs Debian's `rumur`.
 | `make scan-shift-plane` | The same through all 23 chains from the top's ports, on the top's and the partitions' final netlists |
 | `make reset-x` | Four-state reset simulation in Icarus |
 | `make targets-tile`, `targets-sched`, `targets-plane` | Targets that sign-off does not measure |
-| `make flat-timing` | Flat timing of the plane in both modes at SS and FF |
+| `make flat-timing` | Flat timing of the plane in both modes at SS and FF; a session fails when its worst setup or hold slack is negative or when nothing is timed |
 | `make grant-gate` | The plane's bench with the grant enable held low in the cycle of each `PORT_ENABLE` write and the next (change 1 of the respin, on the RTL; outside CI, about 10 minutes) |
-| `make targets-bad`, `scan-shift-bad`, `reset-x-bad`, `grant-gate-bad` | The own checks on their bad cases, each of which must be refused |
+| `make cfg-spacing` | Proof that the configuration engine writes the register bus at most once in four cycles, which the ingress scan for stale heads needs, and a search that must refute five |
+| `make targets-bad`, `flat-timing-bad`, `scan-shift-bad`, `reset-x-bad`, `grant-gate-bad` | The own checks on their bad cases, each of which must be refused (`flat-timing-bad`: a missing run, an empty SDC, a setup miss and a hold miss) |
 | `make model-bad` | The slot rules that the Murphi models must find deadlocking |
-| `make signoff` | Every level to GDS, `signoff run` in full, and the own checks (outside CI) |
+| `make signoff` | Every level to GDS, `signoff run` in full, and the own checks (outside CI); a level passes only on SIGNOFF PASS, so an OPEN level fails the run |

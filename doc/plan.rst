@@ -505,9 +505,10 @@ then, and its output VC drains the rest of the packet as for a disabled output.
 The ingress would need 32 enable lookups a port to do the same, so it scans a quarter of its
 entries each cycle with eight lookups instead. The configuration engine writes the register bus
 at most once in four cycles (``make cfg-spacing`` proves it), so an output that is disabled stays
-disabled for a whole scan. At its turn in the launch arbiter a stale head leaves its queue
-without a slot or a descriptor, the rest of its packet follows it as it arrives, and their
-entries and credits are returned as for a launch. A head that is launched before its turn in the
+disabled for a whole scan. A stale head is launched as usual, when it could take a slot, but it
+takes none and sends no descriptor. The rest of its packet follows it in the same way as it
+arrives, and their entries and credits are returned as for a launch. The purge stays out of the
+launch arbiter, whose decision already ends at the RAM's read address. A head that is launched before its turn in the
 scan is caught by the scheduler, whose mirror write checks the output's enable in the launch
 cycle and in the cycle after it.
 

@@ -316,7 +316,6 @@ module xbar_tile_ingress #(
   localparam logic [SOURCES-1:0] SOURCE_VC   = 6'b101010;
 
   logic [SOURCES-1:0] ready;
-  logic [SOURCES-1:0] needs_slot;
   logic [3:0]         purge;
   logic [3:0]         purging;
 
@@ -328,16 +327,15 @@ module xbar_tile_ingress #(
   assign ready[REPLY_QUEUE] = reply_pending && !queue_open;
 
   // Purge of stale packets
-  // A stale head and the rest of its packet leave their queue without a slot or a
-  // descriptor, and their entries and credits are returned as for a launch.
+  // A stale head and the rest of its packet are launched as usual but take no slot and
+  // send no descriptor, and their entries and credits are returned as for a launch. The
+  // purge stays out of the arbiter, which already ends at the RAM's read address.
   for (genvar queue = 0; queue < 4; queue++) begin : g_purge
     logic [4:0] address;
 
     assign address = {1'(queue % 2), queue_head[queue]};
     assign purge[queue] = entry_head[address] ? entry_stale[address] : purging[queue];
   end
-
-  assign needs_slot = NEEDS_SLOT & {2'b11, ~purge};
 
   // Round-robin launch arbiter
   // Sources above the last winner go first, and on each side the lowest source wins.
@@ -373,7 +371,7 @@ module xbar_tile_ingress #(
   for (genvar slot_column = 0; slot_column < 2; slot_column++) begin : g_column_allow
     for (genvar case_index = 0; case_index < 5; case_index++) begin : g_case
       for (genvar source = 0; source < SOURCES; source++) begin : g_source
-        assign column_allow[slot_column][case_index][source] = needs_slot[source]
+        assign column_allow[slot_column][case_index][source] = NEEDS_SLOT[source]
                                                             && SLOT_COLUMN[source] == 1'(slot_column)
                                                             && slot_allow_case[slot_column][case_index][SOURCE_VC[source]];
       end
@@ -385,7 +383,7 @@ module xbar_tile_ingress #(
   for (genvar source = 0; source < SOURCES; source++) begin : g_launch
     for (genvar slot_column = 0; slot_column < 2; slot_column++) begin : g_column
       for (genvar case_index = 0; case_index < 5; case_index++) begin : g_case
-        assign pass[source][slot_column][case_index] = (!needs_slot[source]
+        assign pass[source][slot_column][case_index] = (!NEEDS_SLOT[source]
                                                      || SLOT_COLUMN[source] != 1'(slot_column)
                                                      || column_allow[slot_column][case_index][source])
                                                     && !(|(ahead[source] & column_allow[slot_column][case_index]));
@@ -393,7 +391,7 @@ module xbar_tile_ingress #(
     end
 
     assign launch[source] = ready[source]
-                         && !(|(ahead[source] & ~needs_slot))
+                         && !(|(ahead[source] & ~NEEDS_SLOT))
                          && |(pass[source][0] & slot_credit_case[0])
                          && |(pass[source][1] & slot_credit_case[1]);
   end

@@ -497,20 +497,22 @@ reads and frees their entries without driving the output.
 
 A packet that is queued when its output is disabled is drained even if the output is enabled
 again before its head would have been picked. Every ingress entry and every mirror entry
-therefore carries a stale flag, which is set while the head in it names a disabled output and
-stays set until the entry is written again. In the mirror each entry compares its own output's
-enable every cycle. A picked stale head is granted with the drop bit, whatever the enable is by
-then, and its output VC drains the rest of the packet as for a disabled output.
+therefore carries a stale flag, which is set once the head in it has been seen to name a
+disabled output and stays set until the entry is written again. A picked stale head is granted
+with the drop bit, whatever the enable is by then, and its output VC drains the rest of the
+packet as for a disabled output.
 
-The ingress would need 32 enable lookups a port to do the same, so it scans a quarter of its
-entries each cycle with eight lookups instead. The configuration engine writes the register bus
-at most once in four cycles (``make cfg-spacing`` proves it), so an output that is disabled stays
-disabled for a whole scan. A stale head is launched as usual, when it could take a slot, but it
-takes none and sends no descriptor. The rest of its packet follows it in the same way as it
-arrives, and their entries and credits are returned as for a launch. The purge stays out of the
-launch arbiter, whose decision already ends at the RAM's read address. A head that is launched before its turn in the
-scan is caught by the scheduler, whose mirror write checks the output's enable in the launch
-cycle and in the cycle after it.
+Looking up every entry's output enable in every cycle would take 32 lookups an ingress port and
+96 a column, so both sides scan a quarter of their entries each cycle instead. The configuration
+engine writes the register bus at most once in four cycles (``make cfg-spacing`` proves it), so
+an output that is disabled stays disabled for a whole scan. A head that leaves before its turn in
+the scan sees the enable itself: a pick reads the output's enable, and the mirror write of a newly
+launched head checks the enable in the launch cycle and in its own cycle.
+
+A stale head in the ingress is launched as usual, when it could take a slot, but it takes none
+and sends no descriptor. The rest of its packet follows it in the same way as it arrives, and
+their entries and credits are returned as for a launch. This purge stays out of the launch
+arbiter, whose decision already ends at the RAM's read address.
 
 A disabled input keeps accepting flits and returning their credits. The ingress decides at each
 head. A packet that is open on a VC when the input is disabled goes on to its tail, and every

@@ -88,7 +88,6 @@ module xbar_sched_column #(
 
   // Inputs and results of the two iterations, iteration 1 at index 0
   logic [1:0][1:0][OUTPUTS-1:0][INPUTS-1:0]           request;
-  logic [1:0][OUTPUTS-1:0][INPUTS-1:0]                stale_request;
   logic [1:0][1:0][OUTPUTS-1:0][INPUTS-1:0]           grant_mask;
   logic [1:0][OUTPUTS-1:0]                            grant_enable;
   logic [1:0][INPUTS-1:0][3:0]                        pointer;
@@ -201,10 +200,6 @@ module xbar_sched_column #(
           end
 
           assign waiting[h] = |here;
-
-          if (h == 1) begin : g_stale
-            assign stale_request[v][o][n] = |(here & entry_stale[n]);
-          end
         end
 
         assign kind_waiting = owned[2*o+v] ? waiting[0] : waiting[1];
@@ -263,6 +258,7 @@ module xbar_sched_column #(
     logic [OUTPUTS-1:0][INPUTS-1:0]      grant;
     logic [OUTPUTS-1:0][INPUTS-1:0]      accepted;
     logic [INPUTS-1:0]                   in_tail;
+    logic [INPUTS-1:0]                   in_stale;
 
     // Grant
     for (genvar o = 0; o < OUTPUTS; o++) begin : g_grant
@@ -290,9 +286,6 @@ module xbar_sched_column #(
       assign vc_grant[1][o] = arbiter_grant[1] & {INPUTS{grant_enable[it][o] & match_vc[it][o]}};
       assign grant[o] = vc_grant[0][o] | vc_grant[1][o];
 
-      assign match_drop[it][o] = match_base_drop[it][o]
-                               | |(vc_grant[0][o] & stale_request[0][o])
-                               | |(vc_grant[1][o] & stale_request[1][o]);
 
       for (genvar b = 0; b < 5; b++) begin : g_index
         logic [INPUTS-1:0] index_mask;
@@ -366,13 +359,15 @@ module xbar_sched_column #(
       end
 
       // A picked stale head is dropped whatever its output's enable is now
-      assign match_in_drop[it][n] = |(accepted_here & match_base_drop[it]) | |(pick[it][n] & entry_head[n] & entry_stale[n]);
+      assign in_stale[n] = |(pick[it][n] & entry_head[n] & entry_stale[n]);
+      assign match_in_drop[it][n] = |(accepted_here & match_base_drop[it]) | in_stale[n];
     end
 
     // Output side that waits for the accept
     for (genvar o = 0; o < OUTPUTS; o++) begin : g_match
       assign match_out[it][o] = |accepted[o];
       assign match_tail[it][o] = |(accepted[o] & in_tail);
+      assign match_drop[it][o] = match_base_drop[it][o] | |(accepted[o] & in_stale);
     end
   end
 
@@ -407,6 +402,43 @@ module xbar_sched_column #(
 
   assign second_take_in = second_match_in & {INPUTS{alloc_grant_en}};
   assign second_take_out = second_match_out & {OUTPUTS{alloc_grant_en}};
+
+  // Stale heads
+  // A head whose output is disabled at any time while it waits in the mirror stays marked,
+  // so that it is drained even if the output is enabled again before its pick. A scan looks
+  // at a quarter of the entries each cycle, which is enough because the enables change at
+  // most once in four cycles and a pick in the meantime sees the enable itself. The ingress
+  // scan may not have reached a head by its launch, so the write checks the enables of the
+  // launch cycle and of its own.
+  localparam int ENTRIES = INPUTS * ROW_DEPTH;
+
+  logic [1:0]              scan_phase;
+  logic [ENTRIES/4-1:0]    scan_disabled;
+  logic [OUTPUTS-1:0]      stable_enable;
+
+  assign stable_enable = out_enable & out_enable_last;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      scan_phase <= 2'd0;
+    end else begin
+      scan_phase <= scan_phase + 2'd1;
+    end
+  end
+
+  for (genvar group = 0; group < ENTRIES / 4; group++) begin : g_scan
+    logic [3:0] scanned_out;
+
+    always_comb begin
+      scanned_out = '0;
+      for (int phase = 0; phase < 4; phase++) begin
+        if (scan_phase == 2'(phase))
+          scanned_out = entry_out[(4 * group + phase) / ROW_DEPTH][(4 * group + phase) % ROW_DEPTH];
+      end
+    end
+
+    assign scan_disabled[group] = ~out_enable[scanned_out];
+  end
 
   // Mirror entries. The oldest live entry of each input and output VC is worked out
   // from the next state and registered.
@@ -445,17 +477,13 @@ module xbar_sched_column #(
 
       assign live_next[s] = valid_next[s] & ~held_next[s];
 
-      // A head whose output is disabled at any time while it waits in the mirror stays
-      // marked, so that it is drained even if the output is enabled again before its pick.
-      // The ingress scan may not have reached a head by its launch, so the write also
-      // checks the enables of the launch cycle.
       always_ff @(posedge clk) begin
         if (!reset_n) begin
           entry_stale[n][s] <= 1'b0;
         end else if (write_here[s]) begin
-          entry_stale[n][s] <= write_head[n] & ~(out_enable[write_out[n]] & out_enable_last[write_out[n]]);
-        end else begin
-          entry_stale[n][s] <= entry_stale[n][s] | (entry_head[n][s] & ~out_enable[entry_out[n][s]]);
+          entry_stale[n][s] <= write_head[n] & ~stable_enable[write_out[n]];
+        end else if (scan_phase == 2'((ROW_DEPTH * n + s) % 4) && scan_disabled[(ROW_DEPTH * n + s) / 4]) begin
+          entry_stale[n][s] <= 1'b1;
         end
       end
 

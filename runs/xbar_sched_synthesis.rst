@@ -662,3 +662,34 @@ plan and the bench therefore keep the present rules. The model keeps the candida
 Not run: ORFS synthesis of any candidate (every figure above is an estimate), the benches of the
 plane and the tile, mutants and equivalence on the candidates, and the Murphi models of the new
 rules. The RTL of each candidate was written only for these estimates and is not in the tree.
+
+Stale flags for the port-enable drain (sched-synth-7)
+-----------------------------------------------------
+
+The drain of packets that were queued when their output was disabled (plan, "Port disable")
+adds a stale flag to each of the 96 mirror entries of a column. The first form looked up every
+entry's output enable in every cycle and kept a stale request per input, output and VC beside
+the grant arbiters, whose granted input then gave the output's drop bit. The second form scans
+a quarter of the entries a cycle, which the four-cycle spacing of bus writes allows
+(``make cfg-spacing``), and takes an output's drop for a stale pick from the accept, in the same
+form as the tail flag. Both were synthesized in ORFS from a clean build folder, with four
+threads, beside the tile's layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Netlist
+     - Cells
+     - Logic cells (no buffers or ties)
+   * - Before the mend (``6e50163``)
+     - 127,147
+     - 116,236
+   * - Lookup per entry, stale requests (``3d47ddd``)
+     - 146,056
+     - 132,028
+   * - Scan and drop from the accept (``13cae7d``)
+     - 136,427
+     - 124,173
+
+The mend costs the scheduler 7,937 logic cells, 6.8%, and takes it further over its size bar of
+66,000. The allocation loop was not timed on these netlists.

@@ -1151,20 +1151,27 @@ module xbar_tb;
     return port;
   endfunction
 
-  // Spend what the plane still holds of one output VC, so that the case starts from an exact budget. The
-  // single-flit packets leave from different inputs in one cycle and race for those last credits.
-  task automatic dry_output(int port, int vc);
-    int sources[$];
-    egress[port].set_budget(vc, 0, 0);
+  // Spend what the plane still holds of some output VCs, so that the case starts from an exact budget. The
+  // single-flit packets for one output leave from different inputs in one cycle and race for those last credits.
+  task automatic dry_outputs(int ports[$], int vcs[$]);
     case_packets.delete();
-    repeat (egress[port].held[vc]) begin
-      int source = random_port_except(sources);
-      sources.push_back(source);
-      void'(schedule_packet(source, port, vc, 1, now + 1));
+    foreach (ports[i]) begin
+      int sources[$];
+      egress[ports[i]].set_budget(vcs[i], 0, 0);
+      repeat (egress[ports[i]].held[vcs[i]]) begin
+        int source = random_port_except(sources);
+        sources.push_back(source);
+        void'(schedule_packet(source, ports[i], vcs[i], 1, now + 1));
+      end
     end
     wait_case(200, "last credits");
-    if (egress[port].held[vc] != 0)
-      fail($sformatf("tx%0d: %0d credits of VC %0d left unused", port, egress[port].held[vc], vc));
+    foreach (ports[i])
+      if (egress[ports[i]].held[vcs[i]] != 0)
+        fail($sformatf("tx%0d: %0d credits of VC %0d left unused", ports[i], egress[ports[i]].held[vcs[i]], vcs[i]));
+  endtask
+
+  task automatic dry_output(int port, int vc);
+    dry_outputs('{port}, '{vc});
   endtask
 
   // Modes are 0 and 1 for both inputs on that VC, 2 for different VCs and 3 for the first input on both VCs. A
@@ -2503,12 +2510,46 @@ module xbar_tb;
   //
   // A packet that waits inside the plane for an output when the output is disabled is drained, even if the output
   // is enabled again before the packet could leave. The stale packet waits either in its input's queue for its
-  // column and VC, behind flits for a neighbour output whose downstream returns no credit, or in the scheduler
+  // column and VC, behind flits for a stalled output whose downstream returns no credit, or in the scheduler
   // behind a packet of another input that owns the output VC and holds back its tail. Both writes are done before
   // anything ahead of it can move. Packets whose heads arrive after the reply to the enabling write, which comes
   // after the write takes effect, are delivered, and so is everything for the other outputs.
-  localparam int STALLED_FLITS = 6;
   localparam int STALE_WAIT = 300;
+
+  // One input's queue for a column and VC in the queued case. The ingress marks stale heads with one flag per
+  // entry, set by a scan that reads the entries of one residue modulo 4 in each cycle, and it purges the rest of a
+  // packet by a flag per queue. So we need stale heads in every entry, and a stale packet of 3 flits in every
+  // queue, of every local port. The stale packets follow the stalled flits, and where entries are left a packet
+  // for the neighbour output follows them. With n stalled flits the first stale head takes entry n - 2 of its VC,
+  // because the two stalled flits that are launched at once free their entries before the later flits arrive.
+  typedef struct {
+    int source;
+    int vc;
+    int stalled_flits;
+    int stale_count;
+    int long_index;
+    int stalled;
+    int destination;
+    int neighbour;
+    int late_source;
+  } stale_queue_t;
+
+  // Outputs 14, 13 and 12 on VC 0 and 11, 10 and 9 on VC 1, or the same 16 ports higher in column 1. One of the
+  // stale packets, at long_index, has 3 flits and the others 1.
+  function automatic stale_queue_t stale_queue(int source, int vc, int column, int stalled_flits, int stale_count,
+                                               int long_index);
+    stale_queue_t row;
+    row.source = source;
+    row.vc = vc;
+    row.stalled_flits = stalled_flits;
+    row.stale_count = stale_count;
+    row.long_index = long_index;
+    row.stalled = 16 * column + 14 - 3 * vc;
+    row.destination = row.stalled - 1;
+    row.neighbour = stalled_flits + stale_count < INGRESS_CREDITS ? row.stalled - 2 : -1;
+    row.late_source = (source + 8) % PORTS;
+    return row;
+  endfunction
 
   task automatic wait_sent(int port, int bound);
     int start = now;
@@ -2518,41 +2559,75 @@ module xbar_tb;
       fail($sformatf("rx%0d: adapter could not send its packets within %0d cycles", port, bound));
   endtask
 
-  function automatic void show_stale(Packet stale);
-    $display("stale packet rx%0d to tx%0d on VC %0d: head on rx in cycle %0d, %0d of %0d flits out", stale.source,
-             stale.destination, stale.vc, stale.rx_cycle[0], stale.delivered, stale.length);
+  function automatic void show_stale(Packet stale[$]);
+    int delivered = 0;
+    int flits = 0;
+    foreach (stale[i]) begin
+      delivered += stale[i].delivered;
+      flits += stale[i].length;
+    end
+    $display("%0d stale packets rx%0d to tx%0d on VC %0d: heads on rx in cycles %0d to %0d, %0d of %0d flits out",
+             stale.size(), stale[0].source, stale[0].destination, stale[0].vc, stale[0].rx_cycle[0],
+             stale[stale.size() - 1].rx_cycle[0], delivered, flits);
   endfunction
 
-  task automatic disable_and_enable(int port);
+  task automatic disable_and_enable(logic [31:0] ports);
     int disabled;
-    set_enables(port_enable_model & ~(32'(1) << port));
+    set_enables(port_enable_model & ~ports);
     disabled = now;
-    set_enables(port_enable_model | (32'(1) << port));
-    $display("tx%0d disabled by cycle %0d and enabled again by cycle %0d, replies seen", port, disabled, now);
+    set_enables(port_enable_model | ports);
+    $display("ports %h disabled by cycle %0d and enabled again by cycle %0d, replies seen", ports, disabled, now);
   endtask
 
-  // Two flits take the row-buffer slots that VC 0 may hold in the column, and the rest stay in the queue
-  task automatic stale_in_queue(int source, int destination, int stalled, int neighbour, int late_source);
-    Packet stale;
+  // The first stalled flits take the row-buffer slots that the VC may hold in the column, and the rest stay in the
+  // queue. The rows run side by side with one write to disable their outputs and one to enable them again.
+  task automatic stale_in_queues(stale_queue_t rows[$]);
+    bit taken[int];
+    int stalled[$];
+    int stalled_vc[$];
+    logic [31:0] disabled = '0;
+    Packet stale[$][$];
 
-    dry_output(stalled, 0);
+    foreach (rows[i]) begin
+      int key = rows[i].stalled * VCS + rows[i].vc;
+      if (!taken.exists(key)) begin
+        taken[key] = 1'b1;
+        stalled.push_back(rows[i].stalled);
+        stalled_vc.push_back(rows[i].vc);
+      end
+      disabled[rows[i].destination] = 1'b1;
+    end
+    dry_outputs(stalled, stalled_vc);
+
     case_packets.delete();
-    repeat (STALLED_FLITS)
-      void'(schedule_packet(source, stalled, 0, 1, now));
-    stale = schedule_packet(source, destination, 0, 3, now);
-    void'(case_packets.pop_back());
-    void'(schedule_packet(source, neighbour, 0, 1, now));
-    wait_sent(source, 40);
+    foreach (rows[i]) begin
+      Packet packets[$];
+      repeat (rows[i].stalled_flits)
+        void'(schedule_packet(rows[i].source, rows[i].stalled, rows[i].vc, 1, now));
+      for (int k = 0; k < rows[i].stale_count; k++) begin
+        int length = k == rows[i].long_index ? 3 : 1;
+        packets.push_back(schedule_packet(rows[i].source, rows[i].destination, rows[i].vc, length, now));
+        void'(case_packets.pop_back());
+      end
+      stale.push_back(packets);
+      if (rows[i].neighbour >= 0)
+        void'(schedule_packet(rows[i].source, rows[i].neighbour, rows[i].vc, 1, now));
+    end
+    foreach (rows[i])
+      wait_sent(rows[i].source, 100);
     wait_cycles(IDLE_LATENCY);
 
-    disable_and_enable(destination);
-    void'(schedule_packet(source, destination, 0, 1, now));
-    void'(schedule_packet(late_source, destination, 0, 3, now));
-    egress[stalled].set_budget(0, EGRESS_CREDIT_MAX, 0);
-    wait_case(STALE_WAIT, $sformatf("tx%0d enabled again with a packet of rx%0d queued behind tx%0d", destination,
-                                    source, stalled));
+    disable_and_enable(disabled);
+    foreach (rows[i]) begin
+      void'(schedule_packet(rows[i].source, rows[i].destination, rows[i].vc, 1, now));
+      void'(schedule_packet(rows[i].late_source, rows[i].destination, rows[i].vc, 3, now));
+    end
+    foreach (stalled[i])
+      egress[stalled[i]].set_budget(stalled_vc[i], EGRESS_CREDIT_MAX, 0);
+    wait_case(STALE_WAIT, "outputs enabled again with stale packets queued behind stalled outputs");
     wait_cycles(IDLE_LATENCY);
-    show_stale(stale);
+    foreach (stale[i])
+      show_stale(stale[i]);
   endtask
 
   task automatic stale_behind_owner(int owner, int source, int destination, int late_source);
@@ -2573,18 +2648,31 @@ module xbar_tb;
     wait_sent(source, 40);
     wait_cycles(IDLE_LATENCY);
 
-    disable_and_enable(destination);
+    disable_and_enable(32'(1) << destination);
     void'(schedule_packet(source, destination, 1, 1, now));
     void'(schedule_packet(late_source, destination, 1, 3, now));
     holder.earliest[2] = now;
     wait_case(STALE_WAIT, $sformatf("tx%0d enabled again with a packet of rx%0d behind the open packet of rx%0d",
                                     destination, source, owner));
     wait_cycles(IDLE_LATENCY);
-    show_stale(stale);
+    show_stale('{stale});
   endtask
 
+  // Three inputs of each local port number, on different tiles and never port 0. On two of them the stale packets
+  // fill both VCs behind the two stalled flits in the row buffer, with the 3-flit packet last on one input and
+  // first on the other, so that between them every entry holds a head. On the third, four stale packets on each VC
+  // wait behind 3 to 6 stalled flits. Each input sends its two VCs to different columns.
   task automatic stale_packets();
-    stale_in_queue(26, 13, 14, 12, 25);
+    stale_queue_t rows[$];
+    for (int local_number = 0; local_number < 8; local_number++)
+      for (int vc = 0; vc < VCS; vc++) begin
+        int column = (local_number + vc) % 2;
+        rows.push_back(stale_queue(port_at((local_number + 1) % 4, local_number), vc, column, 2, 14, 13));
+        rows.push_back(stale_queue(port_at((local_number + 2) % 4, local_number), vc, 1 - column, 2, 14, 0));
+        rows.push_back(stale_queue(port_at((local_number + 3) % 4, local_number), vc, 1 - column,
+                                   3 + local_number % 4, 4, 3));
+      end
+    stale_in_queues(rows);
     stale_behind_owner(18, 27, 3, 9);
   endtask
 

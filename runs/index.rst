@@ -456,3 +456,25 @@ working tree ahead of that commit says so.
      - 0 after pass 3 (57 min)
      - 179,284 (design area with the partitions, flow's report)
      - ``xbar_plane_route.rst`` (plane-route-5)
+   * - tile-route-12
+     - tile
+     - ``200240b``; stale flags and purge of the port-enable drain, from a clean build folder
+     - placement, tree, global and detailed route, both ECO rounds, GDS, full sign-off run
+     - +0.000 placed; +0.007 at global route; -0.023 extracted; see the sign-off record
+     - -1.1 at global route
+     - see the sign-off record
+     - 0
+     - 0 after the detailed route and after each ECO round
+     - 10,043 (52%)
+     - ``xbar_tile_route.rst``, ``xbar_tile_signoff.rst`` (tile-route-12)
+   * - sched-route-7
+     - scheduler
+     - ``13cae7d``; stale flags with the mirror scan, 124,173 logic cells
+     - synthesis, placement, the clock tree's repair; the stage ended without its database
+     - -1.202 placed; -1.191 after the tree's repair (allocation loop)
+     - -2,427 placed; -2,321 after the tree's repair
+     - n/a
+     - n/a
+     - n/a
+     - 19,687 (19%)
+     - ``xbar_sched_synthesis.rst`` (sched-synth-7)

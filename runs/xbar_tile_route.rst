@@ -875,3 +875,54 @@ The slew row was removed from ``signoff/pending`` and the sign-off run again on 
 database; its verdict is in ``runs/xbar_tile_signoff.rst``. ``make scan-shift-tile`` on the same
 database passed all five chains in 54 s. The layout picture ``runs/xbar_tile_route.png`` is
 made by ``flow/image.tcl`` from ``14_eco.odb`` of this run.
+
+The port-enable drain (tile-route-12)
+-------------------------------------
+
+The ingress now carries a stale flag per entry and purges stale packets (plan, "Port disable"),
+so the tile was built again from synthesis, from a clean build folder, with eight threads, beside
+the scheduler's synthesis and placement, on commit ``200240b`` (files as in ``13cae7d`` for the
+tile). A first try of the mend (``3d47ddd``) put the purge into the launch arbiter's slot terms
+and placed at -43 ps on a RAM read address, at the end of the launch decision; that run was
+stopped after its clock tree and the purge was taken out of the arbiter. Its first form, with an
+enable lookup per entry, had synthesized to 70,295 cells and was not laid out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - tile-route-11
+     - tile-route-12
+   * - Cells at synthesis
+     - 51,270
+     - 60,122 (53,704 without buffers and ties)
+   * - Core at 46%
+     - 131.22
+     - 138.78
+   * - Setup WNS after placement, after the clock tree's repair (ps)
+     - 0.0, -0.8
+     - +0.1, +0.4
+   * - Global route
+     - -9.4 / -30 at its end, no overflow in the fresh route, 53%, SLVT 21.6%
+     - -24.8 before repair, +6.8 after it, no overflow, 52%, SLVT 21.2%, 7 minutes
+   * - Detailed route
+     - 30,446 ... 0 (45 min, ten threads, 22.9 GB)
+     - 31,040, 6,848, 5,561, 174, 3, 1, 1, 0 (58 min, eight threads, 24.0 GB)
+   * - Extracted before the ECO: setup WNS (ps)
+     - -34.1
+     - -23.2 (111 endpoints, worst at ``tx_flit[40]``)
+   * - ECO, first round
+     - 351 cells added, full route 30,894 ... 0 (47 min)
+     - 130 cells added (128 hold buffers), 198 changed, 441 nets with new pins; full route
+       31,282, 4,370, 2,991, 139, 1, 0 (65 min, 26.7 GB); then setup +10.3 ps and hold +6.9 ps
+       on the flow's extraction, with three pins of one subswitch net over the slew limit by
+       0.3 to 1.1 ps
+   * - ECO, far-load round
+     - no repeater
+     - one repeater at the three far loads of ``u_subswitch/net4454``, 239 nets routed again
+
+The far-load round's partial route stopped once with DRT-1231 on
+``u_row_buffer/g_input\[11\].g_slot\[0\].entry\[11\]$_DFF_P_/SE``. The restart in
+``flow/eco_route.tcl`` routed again the 29 nets over that pin and ended clean after 3,114, 550,
+422, 1 and 0 violations in 20 minutes, unlike tile-route-11's restart of a larger partial route,
+which stalled.

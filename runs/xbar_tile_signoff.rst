@@ -212,3 +212,62 @@ pass: paths through the RAM are timed on its typical view only, its power is est
 deck ran on 40 of the die's 196 windows, and 20,768 markers in 14 rules that stock blocks also
 break were not judged. Not applicable in this run: ``frozen``, ``antenna``, ``rebuilt``,
 ``levels``, ``goals``, ``faults`` and ``record``.
+
+Sign-off of tile-route-12
+-------------------------
+
+The ECO database of tile-route-12 (``runs/xbar_tile_route.rst``, tile-route-12; commit
+``200240b``, with the bench of ``aabd0e5``) was run with
+``signoff run -j 8 signoff/xbar_tile.toml --record`` on commit ``90c8bcb``. It took 17 minutes
+beside nothing but the scan shift simulation.
+
+::
+
+    PASS  slack        36 of 36 items passed
+    PASS  electrical   13 of 13 items passed
+    FAIL  clocks       8 of 10 items passed
+            fail slew/func/TT: 65.839 ps (at most 60), u_row_buffer/g_input[6].g_slot[2].entry[5]$_DFF_P_/CLK; 3 of 8737 pins over
+            fail slew/shift/TT: 65.839 ps (at most 60), u_row_buffer/g_input[6].g_slot[2].entry[5]$_DFF_P_/CLK; 3 of 8737 pins over
+    PASS  ir           2 of 2 items passed
+    PASS  mutants      2 of 2 items passed
+    SIGNOFF FAIL xbar_tile (not signed off): 26 passed; failed: clocks
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - tile-route-11
+     - tile-route-12
+   * - Setup at SS, inside and at the outputs (ps)
+     - +7.0, +7.4
+     - +6.8 (``rbc_slot[19]`` to an ingress's ``entry_used``), +14.0
+   * - Hold at FF (ps)
+     - +6.4
+     - +7.0
+   * - Worst slew at SS (ns)
+     - 0.307
+     - 0.2905
+   * - Clock slew at TT (ps)
+     - under 60
+     - 65.8 on 3 pins
+   * - IR drop, VDD and VSS
+     - 0.71%, 0.81%
+     - 0.65%, 0.93%
+   * - Port skew (ps)
+     - 40.7
+     - 40.0
+   * - Cells at synthesis, cell area (um2)
+     - 51,270, 8,226
+     - 59,745 by sign-off's count, 9,147
+
+Every other check passed, drc, lvs, routing, equivalence, gate simulation, the bench (with the
+stale-drain cases), coverage and mutants among them. The miss is the clock slew at three flops
+of one row-buffer leaf net, 5.8 ps over, which the clock-tree stage did not see with its wires
+estimated from placement. It stands in ``signoff/pending`` and the next step is a scripted
+upsizing of that leaf's buffer on the routed database. The mutant check left survivors 2 and 26
+in the slot credit case for slot 3, which the scheduler never returns at ``ROW_DEPTH`` 3, and
+survivor 22 (``purging`` kept set after a purged tail), which no legal traffic can show, since
+a head's purge reads only its own stale flag. ``make scan-shift-tile`` passed its five chains
+(8,737 scan flops) on the same database, and ``make targets-tile`` on it gave 22.0% SLVT,
+spares at 2.31% with the furthest cell 23.3 um away, and a register skew of 41.3 ps at SS.
+``runs/signoff.csv`` was rewritten by this run.

@@ -17,21 +17,44 @@ findings.
 
 ## Status
 
-The design is not signed off. The tile was built again from a clean checkout, from synthesis
-to GDS, on a new machine (tile-route-11, commits `edd1e06` and `f7a646c`,
-`runs/xbar_tile_route.rst`). Its repairs at global route now aim 25% under the slew limit, and
-its detailed route then had no pin over the limit on extraction, where tile-route-10's had 101.
-A partial route in the ECO's first round stalled at 3,855 violations and was set aside; the
-full route of that round ended clean, and the far-load round found nothing to repair. On that
-database the full `signoff run` met every check (setup +7.0 ps inside and +7.4 ps at the
-outputs at SS, hold +6.4 ps at FF, worst slew 0.307 ns against 0.32, IR drop 0.71% on VDD and
-0.81% on VSS, drc, lvs, routing, equivalence, the bench, mutants and coverage passed) except
-that the pending row for the tile's slew had nothing left under it. That row is removed, and the
-same run on the same database then gave **SIGNOFF PASS xbar_tile** (27 checks passed,
-`runs/xbar_tile_signoff.rst`). The tile is signed off; the scheduler and the top are not.
+The design is not signed off. No level is signed off on the RTL as it now stands: the tile
+misses only its clock slew at three flops, and the scheduler and the top were last laid out
+before the change below.
 
-The scheduler is 1.8 times its size bar (116,236 logic cells against 66,000). Three attempts
-are recorded in `runs/xbar_sched_synthesis.rst`: a restructuring at the same rules (140,649 to
+A packet that is queued inside the plane when its output is disabled is now drained even if the
+output is enabled again before it leaves (`doc/interface.rst`, "Port enable"; `doc/plan.rst`,
+"Port disable"). Before, a packet that waited in an ingress queue, in the row buffer or behind an
+owned output VC across a disable and a re-enable was delivered. Every ingress entry and every
+mirror entry now carries a stale flag, kept up by a scan of a quarter of the entries a cycle,
+which the configuration engine's spacing of bus writes (at least four cycles, proved by
+`make cfg-spacing`) allows. The bench's `port_enable` run, and `reenable_drain` alone, put stale
+heads in every entry of every local ingress port and behind an owned output VC; they failed on
+the RTL before the change, at stepping A and under stepping B's grant gate, and pass now. The
+other runs give the same figures as before (59% and 42% busy, 10 cycles, 8 for a head). The
+change costs the tile 8,852 cells at synthesis (60,122) and grows its core from 131.22 to
+138.78 um at 46%, and it costs the scheduler 7,937 logic cells (124,173, `runs/xbar_sched_synthesis.rst`).
+
+The tile was built again on the changed RTL from a clean build folder, from synthesis to GDS
+(tile-route-12, commit `200240b`, `runs/xbar_tile_route.rst`). Its detailed route and both ECO
+rounds ended with no violation. The full `signoff run` passed 26 checks (setup +6.8 ps inside and
++14.0 ps at the outputs at SS, hold +7.0 ps at FF, worst slew 0.2905 ns, IR drop 0.65% on VDD and
+0.93% on VSS, drc, lvs, routing, equivalence, gate simulation, the bench, coverage and mutants)
+and failed one: the clock slew at TT is 65.8 ps against 60 at three flops of one row-buffer leaf
+net (`runs/xbar_tile_signoff.rst`). That miss stands in `signoff/pending`, so the tile is not
+signed off; tile-route-11's SIGNOFF PASS was on the RTL before the change. `make scan-shift-tile` passed on its five chains (8,737 scan flops).
+`runs/signoff.csv` was written by that run.
+
+The scheduler's RTL synthesized on the changed files and was placed (sched-route-7, commit
+`13cae7d`): WNS -1.202 ns after placement and -1.191 ns after the clock tree's repair, on the
+allocation loop as before. Its clock-tree stage ended without saving its database, most likely
+killed for memory beside the tile's ECO route, and its global and detailed route, which need
+the machine alone for about four and a half hours, were not run. Its sign-off rows in
+`signoff/pending` are therefore still those of sched-route-5, made on the RTL before the change.
+The top was not built again; its rows are those of plane-route-4 and plane-route-5, on the old
+partitions, and the tile's larger size will move its floorplan (`doc/floorplan.rst`).
+
+The scheduler is 1.9 times its size bar (124,173 logic cells against 66,000, 116,236 before
+the stale flags). Three attempts are recorded in `runs/xbar_sched_synthesis.rst`: a restructuring at the same rules (140,649 to
 127,147 cells, loop 1.019 to 0.927 ns at synthesis), VC arbitration at the input, and smaller
 second iterations. None reaches the bar while keeping the second iteration that the
 requirements ask for: with iteration 2 removed, a column still has 39,325 logic cells against
@@ -39,7 +62,7 @@ requirements ask for: with iteration 2 removed, a column still has 39,325 logic 
 output VCs in each iteration. The only rule set under the bar at the estimate is a single
 iteration at `ROW_DEPTH` 2, which the requirements rule out and which loses 8 points of
 throughput. The size therefore stays a listed miss.
-Its wires set its area (`runs/xbar_sched_place.rst`): its core is square at 14.7% (314.82 um,
+Its last full layout was made before the change. Its wires set its area (`runs/xbar_sched_place.rst`): its core is square at 14.7% (314.82 um,
 against the specification's starting utilization of 50%), the smallest on which it routed. On
 gcells twice as wide as its global route's, with twelve threads alone on the machine, its
 detailed route ended clean after 7 passes in 1 h 45 min, at up to 44.3 GB (sched-route-5,
@@ -51,7 +74,7 @@ VDD, 0.26% on VSS) among them, and size, slack, slew and capacitance, and the cl
 spare flops missed. Those misses now stand in `signoff/pending`. The route check, goals and record of
 the scheduler were not reached.
 
-The top was built again on the scheduler's routed views (plane-route-5, commit `7b8601a`,
+The top was last built, before the change, on the scheduler's routed views (plane-route-5, commit `7b8601a`,
 `runs/xbar_plane_route.rst`): its clock balance now converges (23 buffers, target 956.6 ps at
 SS), its global route had no overflow, and its detailed route ended with no violation after
 4 passes in 57 minutes. On extracted wires it misses setup by 0.453 ns at SS on the crossing
@@ -64,13 +87,15 @@ stopped after 64 minutes because the machine it ran on was replaced; drc, lvs, I
 route check, levels, goals and the record were not reached. The build folders of that machine,
 with every level's routed database, are lost, and the machines after it were replaced too, each
 with its build folders. Every level must be built again from the committed files before the top
-can be signed off: so far the tile has been (tile-route-11, signed off), and the scheduler's rebuild
+can be signed off: so far the tile has been (tile-route-12), and the scheduler's rebuild
 reproduced sched-route-3's placement, clock tree and global route before it was cut off
 (sched-route-6). A rebuild of every level takes more than one session.
 
 RTL freeze is declared for the tile, the configuration engine, the top and the wrappers, as
 they stand at `b5742a7` (`doc/plan.rst`, "RTL freeze"); since that declaration a change to them
 needs a reason from a report, a review finding or a failing test, written in its commit. The
+stale flags of the port-enable drain changed the tile's ingress after the freeze, for the failing
+`reenable_drain` cases (commit `3d47ddd`). The
 scheduler's RTL is not frozen, because its size, its allocation loop, its detailed route (which
 needs more memory than this machine has at this size) and the plane's throughput all call for a
 change to it.
@@ -82,55 +107,59 @@ credits and completes its open packets, each output VC has its own grant pointer
 credit pulse after reset waits for cycle 17 of the release.
 
 Known weaknesses of the testbench: mutants pass at every level but some survive. At the tile (27
-of 30 caught on `ee2b2f7`), survivors 2, 24 and 29 act only on a row-buffer credit for slot 3,
-which the scheduler never sends at `ROW_DEPTH` 3. At the plane (29 of 30 on `2a71a4b`), survivor
-16 sits in the withdrawn-pick restore of the column, which acts only when the grant enable is
-gated (stepping B) and is excluded from coverage for that reason. At the scheduler (28 of 30 on
-`cc302a4`), survivors act on the reset of a grant register and on one arbiter bit. Coverage of
-lines and branches is 100% at every level on `ee2b2f7`, with that restore excluded. The bench
-takes about 34 s of simulation in all, near its 40 s budget.
+of 30 caught by the sign-off of tile-route-12), survivors 2 and 26 act only on a row-buffer
+credit for slot 3, which the scheduler never sends at `ROW_DEPTH` 3, and survivor 22 keeps the
+ingress's purge flag set after a purged tail, which no well-formed traffic can show, because a
+head's purge reads only its own stale flag. At the plane (29 of 30 on `2a71a4b`), survivor 16
+sits in the withdrawn-pick restore of the column, which acts only when the grant enable is gated
+(stepping B) and is excluded from coverage for that reason. At the scheduler (28 of 30 on
+`90c8bcb`), survivors act on the reset of a grant register and on one arbiter bit. Coverage of
+lines and branches is 100% at the tile and the scheduler on `90c8bcb`, with that restore
+excluded. The bench takes about 44 s of simulation in all, over the 40 s that sign-off notes as
+slowing its gate-level and mutant checks.
 
 The figures below come from the runs named in `runs/index.rst`, on the commits that table
 gives; the bench figures come from `signoff run --only lock,design,bench` on commit `7e4f85f`.
 
 | Target (specification) | Measured | Run | State |
 |---|---|---|---|
-| 850 MHz at SS, 5% OCV, 35 ps setup uncertainty | tile setup slack +7.0 ps (internal) and +7.4 ps (worst output) at sign-off, hold +6.4 ps at FF | tile-route-11 | met on the tile (SIGNOFF PASS) |
+| 850 MHz at SS, 5% OCV, 35 ps setup uncertainty | tile setup slack +6.8 ps (internal) and +14.0 ps (worst output) at sign-off, hold +7.0 ps at FF; clock slew 65.8 ps against 60 at TT on 3 flops | tile-route-12 | setup and hold met on the tile; its clock slew open |
 | | scheduler WNS -1.312 ns extracted on the allocation loop (first iteration's input valid to the second's output tail), hold -3.6 ps at FF, after a detailed route with no violation | sched-route-5 | open: the allocation loop does not close |
 | | top WNS -0.453 ns extracted on the tile 0 to scheduler crossing, hold -32.9 ps at FF on tile 1's port inputs, on tile-route-7's and sched-route-5's routed views | plane-route-5 | open: the crossing spans the die; the clock balance must be repeated on extracted wires |
 | Every output busy 9 cycles in 10 under uniform load | 59% (mixed), 42% (one VC) | bench `test=workload` on `7e4f85f`, model-2 | open: the micro-architecture falls short, see `runs/model_throughput.rst` |
 | Latency at most 14 cycles without contention | 10 cycles (8 for a head) | bench `test=idle_latency` | met in RTL simulation |
-| About 127,000 cells | tile 51,278 at synthesis on `7e4f85f`, scheduler 127,147 (116,236 logic cells) on `6e50163`; top 16,426 (349,000 in all) | synthesis, plane-place-2 | open: scheduler over its size bar of 66,000 |
-| Starting utilization: tile 46%, scheduler 50% | tile 46% at floorplan, 53% routed; scheduler 14.7% at floorplan, 19.2% at global route | tile-route-7, sched-route-3 | met on the tile; open on the scheduler, whose detailed route ran out of memory at 23.5% and whose global route overflowed at 50% and at 27% |
+| About 127,000 cells | tile 60,122 at synthesis on `200240b`, scheduler 136,427 (124,173 logic cells) on `13cae7d`; top 16,426 (349,000 in all, with the partitions before the stale flags) | synthesis, sched-synth-7, plane-place-2 | open: scheduler over its size bar of 66,000 |
+| Starting utilization: tile 46%, scheduler 50% | tile 46% at floorplan, 52% at global route; scheduler 14.7% at floorplan, 19.2% at global route | tile-route-12, sched-route-3 | met on the tile; open on the scheduler, whose detailed route ran out of memory at 23.5% and whose global route overflowed at 50% and at 27% |
 | Channels between partitions at most 12 um | widest 11.88 um (tile 2 to the scheduler; 8.64 um between tiles) | plane-place-2 | met in the floorplan |
-| Routing layers: partitions M1 to M6, top M1 to M7 | tile routed on M2 to M6 with no violation, sign-off drc and lvs passed; scheduler routed on M2 to M6 with no violation, sign-off drc and lvs passed; top detail-routed on M2 to M7 with no violation | tile-route-7, sched-route-5, plane-route-5 | met on the partitions; the top's sign-off drc was not reached |
-| SLVT at most 32% of cells | tile 22.6% routed; scheduler 32.5% at global route by the own count (30.6% by the flow's own count, whose total also takes in the tap cells); top 28.1% at global route | tile-route-7, sched-route-3, plane-route-3 | met on the tile and the top; open on the scheduler |
-| Static IR drop at most 2.5% (1.0% per partition, 1.5% top) | tile 0.71% (VDD) and 0.81% (VSS), worst at a RAM's pins, at sign-off; scheduler 0.24% (VDD) and 0.26% (VSS) at sign-off; top not reached | tile-route-11, sched-route-5 | met on the partitions; the top's not reached |
-| Spares at least 2%, no cell beyond 30 um | tile 2.15% and 22.1 um routed; scheduler 2.15% and 24.3 um at global route; top 6.85% and 28.3 um at global route | tile-route-7, sched-route-3, plane-route-3 | met |
-| Scan chains of about 1,500 flops in each partition | tile 5 chains of 1,635 and 1,636 flops, shift simulation passed on the routed netlist of tile-route-7; scheduler 2 chains of 2,731; top chain 22 of 651 flops; shift simulation passed through all 23 chains from the top's ports | tile-route-7, sched-route-3, plane-route-4 | open on the scheduler (two chains, near twice the length) |
+| Routing layers: partitions M1 to M6, top M1 to M7 | tile routed on M2 to M6 with no violation, sign-off drc and lvs passed; scheduler routed on M2 to M6 with no violation, sign-off drc and lvs passed; top detail-routed on M2 to M7 with no violation | tile-route-12, sched-route-5, plane-route-5 | met on the partitions; the top's sign-off drc was not reached |
+| SLVT at most 32% of cells | tile 22.0% routed; scheduler 32.5% at global route by the own count (30.6% by the flow's own count, whose total also takes in the tap cells); top 28.1% at global route | tile-route-12, sched-route-3, plane-route-3 | met on the tile and the top; open on the scheduler |
+| Static IR drop at most 2.5% (1.0% per partition, 1.5% top) | tile 0.65% (VDD) and 0.93% (VSS), worst at a RAM's pins, at sign-off; scheduler 0.24% (VDD) and 0.26% (VSS) at sign-off; top not reached | tile-route-12, sched-route-5 | met on the partitions; the top's not reached |
+| Spares at least 2%, no cell beyond 30 um | tile 2.31% and 23.3 um routed; scheduler 2.15% and 24.3 um at global route; top 6.85% and 28.3 um at global route | tile-route-12, sched-route-3, plane-route-3 | met |
+| Scan chains of about 1,500 flops in each partition | tile 5 chains of 1,747 and 1,748 flops, shift simulation passed on the routed netlist of tile-route-12; scheduler 2 chains of 2,731; top chain 22 of 651 flops; shift simulation passed through all 23 chains from the top's ports | tile-route-12, sched-route-3, plane-route-4 | open on the scheduler (two chains, near twice the length) |
 | Input 470 ps, output 530 and 590 ps | in the SDC; `signoff run --early` passes the constraints | CI | constraints met; slack not judged |
 
 Closed so far: the interface and plan documents, the reference model and the Murphi models of the
 allocation pipeline and of the row-buffer slots, the RTL of every unit at full size, the
-testbench (twelve runs, all passing at every level on `2a71a4b`, with mutants and full line and
-branch coverage checked in CI), the constraints of both modes at every level, the flow of the
-partitions through clock tree, routing and an ECO stage, and the project's own checks (scan
-shift through every chain, the four-state reset simulation, the targets that sign-off does not
-measure, flat timing, and the change-1 bench), each with a bad case that it refuses, and flow
-scripts in which the partitions and the top share their common procedures. The
-four-state reset simulation passes at every level on `6e50163`. The scan shift simulation passes
-on the five chains of the routed tile of tile-route-7, and through all 23 chains of the plane from the
-top's ports (plane-route-4). Open, besides the table: the scheduler's full sign-off (its route check, goals and record were not
-reached); the top's clock balance on extracted wires, and its full sign-off on the final
-partition views, which stopped when its machine was replaced; the rebuild of every level on a
-new machine;
-flat timing on final databases; the release run (`make signoff`), which needs every level's
-detailed route in one go and more memory than this machine has beside other work; the respin;
-and the scheduler's RTL, which is not frozen and which sets the size of the scheduler, of the
-top and of the crossings. The figures of
-tile-route-11 and its sign-off run come from commits `edd1e06` (to the detailed route) and
-`f7a646c` (the ECO), with the tile's slew row removed from `signoff/pending`;
-`runs/signoff.csv` was written by that run's `--record`.
+testbench (twelve runs in sign-off, all passing at the tile and the scheduler on `90c8bcb`, with
+mutants and full line and branch coverage), the constraints of both modes at every level, the
+flow of the partitions through clock tree, routing and an ECO stage, and the project's own
+checks (scan shift through every chain, the four-state reset simulation, the targets that
+sign-off does not measure, flat timing, the change-1 bench and the bus write spacing), each with
+a bad case that it refuses, and flow scripts in which the partitions and the top share their
+common procedures. The four-state reset simulation passes at every level on `3d47ddd`. The scan
+shift simulation passes on the five chains of the routed tile of tile-route-12, and through all
+23 chains of the plane from the top's ports (plane-route-4, before the change).
+
+Open, besides the table: the tile's clock slew at three flops; the scheduler's rebuild on the
+changed RTL, through global and detailed route, and its full sign-off; the top's rebuild on the
+new partitions, with its floorplan for the larger tile, its clock balance on extracted wires
+and its full sign-off; flat timing on final databases; the release run (`make signoff`), which
+needs every level's detailed route in one go and more memory than this machine has beside other
+work; the respin; and the scheduler's RTL, which is not frozen and which sets the size of the
+scheduler, of the top and of the crossings. The figures of tile-route-12 and its sign-off come
+from commit `200240b` (tile RTL and flow) with the bench of `aabd0e5`, run on `90c8bcb`;
+`runs/signoff.csv` was written by that run's `--record`. The scheduler's and the top's figures
+come from the runs and commits named in `runs/index.rst`.
 
 ## Layout of the repository
 

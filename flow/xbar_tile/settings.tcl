@@ -61,6 +61,14 @@ set eco_setup_margin 15
 # whose route came back longer than the one that the ECO had repaired on.
 set eco_far_load_cell BUFx4f_ASAP7_75t_R
 
+# Clock leaves split in the same round
+#
+# Sign-off's clock slew limit is 60 ps at TT. On tile-route-12's extraction a leaf's slow
+# corner read 10% above TT, so 50 ps at the slow corner keeps a margin. Sinks within 15 um
+# share a new buffer.
+set eco_clock_slew_limit 50
+set eco_clock_split_reach 15.0
+
 # Spare clusters
 #
 # 2.5% of the cell area at placement keeps spares above the required 2% once the clock

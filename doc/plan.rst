@@ -593,6 +593,15 @@ by case analysis in ``func``, so its net is buffered in the same stage with the 
 lifted. The clock gates of the row buffer are sinks of the main tree, and their gated branches come
 out within the spread of the other registers.
 
+A leaf whose flops are spread widely can come out of the route much longer than the tree builder
+estimated it. The ECO's last round therefore reads the extracted wires, and the clock sinks over
+60 ps at SS are grouped by distance (15 um) and put behind a BUFx4f at each group's centre, fed
+from the same leaf. Only the leaf, the new nets and the nets of the cells beside the new buffers
+are routed again. The limit at sign-off is 60 ps at TT, and on these nets SS reads about 10%
+above TT, which leaves about 5 ps of margin.
+A copy of the leaf's buffer on the parent net would keep the number of stages, but the parent's
+new route then delays every other leaf of that clock gate.
+
 The top's tree (``flow/xbar_plane/cts.tcl``) is built from LVT buffers estimated on M5. Over a
 partition the top has only M7, which is vertical, so a tree wire cannot cross a partition from
 east to west. Once the tree is built, each load whose wire from its driver has no route of one

@@ -1,8 +1,8 @@
 # ECO, second round: repeaters at the far loads, on the first round's own extraction
 #
 # Starts from 14_eco_route (flow/eco.tcl). Every net with a load over the slew limit gets a
-# repeater at the centre of its failing loads, and a clock leaf with slow sinks gets a copy
-# of its buffer beside them (flow/far_loads.tcl). Only the changed nets and
+# repeater at the centre of its failing loads, and slow clock sinks get a clock buffer beside
+# them (flow/far_loads.tcl). Only the changed nets and
 # those of cells within 2 um of a new repeater are routed again: with the changed nets alone,
 # a route of this kind once stopped with DRT-1231 on an untouched pin beside a new cell.
 # Then fill, and the final database with its DEF and netlist.
@@ -49,7 +49,8 @@ if {[info exists eco_far_load_cell]} {
   global_route -start_incremental
   set changed [add_far_load_repeaters $eco_far_load_cell]
   if {[info exists eco_clock_slew_limit]} {
-    lappend changed {*}[split_clock_leaves $eco_clock_slew_limit $eco_clock_split_reach]
+    lappend changed {*}[buffer_slow_clock_sinks $eco_clock_slew_limit $eco_clock_sink_reach \
+      $eco_clock_sink_cell]
   }
   detailed_placement
   set new_boxes {}
@@ -71,7 +72,7 @@ if {[info exists eco_far_load_cell]} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  puts "eco: [llength $new_boxes] far-load repeaters and leaf buffers, [dict size $reroute] nets routed again"
+  puts "eco: [llength $new_boxes] far-load repeaters and clock buffers, [dict size $reroute] nets routed again"
   # Without a report file of its own, the incremental route's congestion markers went to a
   # file named after a net, which could not be opened (ODB-0269), and the stage stopped.
   global_route -end_incremental -allow_congestion \

@@ -67,15 +67,15 @@ proc add_far_load_repeaters {buffer_cell} {
   return [dict keys $touched]
 }
 
-# Split clock leaves
+# Repeaters at slow clock sinks
 #
-# A leaf net whose flops are spread round a crowded area can come back from the route far
-# longer than its tree was built for (input 6's row-buffer leaves in tile-route-12, 72 ps at
-# the slow corner and 65.8 ps at TT against the 60 ps limit). Its sinks over the limit are
-# grouped by distance, and each group moves to a copy of the leaf's buffer, placed at the
-# group's centre and fed from the same parent net, so that their insertion delay keeps the
-# same number of stages.
-proc split_clock_leaves {slew_limit reach} {
+# A leaf net whose flops are spread widely can come back from the route far longer than its
+# tree was built for (input 6's row-buffer leaves in tile-route-12, 72 ps at the slow corner
+# and 65.8 ps at TT against the 60 ps limit). Its sinks over the limit are grouped by distance,
+# and each group goes behind a clock buffer at its centre, fed from the same leaf net. Only the
+# leaf is routed again: a copy of the leaf's buffer on its parent net was tried first, and the
+# parent's new route delayed the input's other leaves by up to 45 ps, which broke hold at FF.
+proc buffer_slow_clock_sinks {slew_limit reach buffer_cell} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set reach [expr {$reach * $dbu}]
@@ -86,80 +86,63 @@ proc split_clock_leaves {slew_limit reach} {
       continue
     }
     set iterm [sta::sta_to_db_pin $pin]
-    dict lappend slow [[$iterm getNet] getName] [list $slew $iterm]
+    dict lappend slow [[$iterm getNet] getName] [list $slew $pin]
   }
 
   set touched {}
   set count 0
   dict for {net_name sinks} $slow {
-    set leaf [$block findNet $net_name]
-    set driver NULL
-    foreach iterm [$leaf getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
-      }
-    }
-    if {$driver eq "NULL"} {
-      error "split_clock_leaves: $net_name has no driving cell"
-    }
-    set buffer [$driver getInst]
-    set input NULL
-    foreach iterm [$buffer getITerms] {
-      if {[$iterm isInputSignal]} {
-        set input $iterm
-      }
-    }
-    set parent [$input getNet]
+    set leaf [get_nets -of_objects [lindex $sinks 0 1]]
 
     # Groups, each seeded by its slowest sink
     set groups {}
     foreach entry [lsort -real -decreasing -index 0 $sinks] {
-      set sink [lindex $entry 1]
-      lassign [$sink getAvgXY] found sink_x sink_y
+      set pin [lindex $entry 1]
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found sink_x sink_y
       set placed 0
       for {set index 0} {$index < [llength $groups]} {incr index} {
         lassign [lindex $groups $index] seed_x seed_y members
         if {abs($sink_x - $seed_x) + abs($sink_y - $seed_y) <= $reach} {
-          lset groups $index 2 [linsert $members end [list $sink $sink_x $sink_y]]
+          lset groups $index 2 [linsert $members end [list $pin $sink_x $sink_y]]
           set placed 1
           break
         }
       }
       if {!$placed} {
-        lappend groups [list $sink_x $sink_y [list [list $sink $sink_x $sink_y]]]
+        lappend groups [list $sink_x $sink_y [list [list $pin $sink_x $sink_y]]]
       }
     }
 
     foreach group $groups {
       set members [lindex $group 2]
+      set pins {}
       set x 0
       set y 0
       foreach member $members {
+        lappend pins [lindex $member 0]
         set x [expr {$x + [lindex $member 1]}]
         set y [expr {$y + [lindex $member 2]}]
       }
-      set x [expr {round($x / double([llength $members]))}]
-      set y [expr {round($y / double([llength $members]))}]
-
-      set copy [odb::dbInst_create $block [$buffer getMaster] clock_split_$count]
-      set copy_net [odb::dbNet_create $block clock_split_net_$count]
-      $copy_net setSigType CLOCK
-      [$copy findITerm [[$input getMTerm] getName]] connect $parent
-      [$copy findITerm [[$driver getMTerm] getName]] connect $copy_net
-      foreach member $members {
-        set sink [lindex $member 0]
-        $sink disconnect
-        $sink connect $copy_net
+      set x [expr {$x / double([llength $members]) / $dbu}]
+      set y [expr {$y / double([llength $members]) / $dbu}]
+      insert_buffer -buffer_cell $buffer_cell -net $leaf -load_pins $pins -location [list $x $y] \
+        -buffer_name clock_sink_buffer_$count -net_name clock_sink_net_$count
+      # The tool may add a number to the names that it is given
+      set sink_net [[sta::sta_to_db_pin [lindex $pins 0]] getNet]
+      $sink_net setSigType CLOCK
+      set buffer ""
+      foreach iterm [$sink_net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set buffer [[$iterm getInst] getName]
+        }
       }
-      $copy setLocation $x $y
-      $copy setPlacementStatus PLACED
-      puts [format "split_clock_leaves: %d sinks of %s on %s at %.2f %.2f" [llength $members] \
-        $net_name [$copy getName] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
-      lappend touched [$copy_net getName]
+      puts [format "clock_sinks: %d sinks of %s behind %s at %.2f %.2f" \
+        [llength $pins] $net_name $buffer $x $y]
+      lappend touched [$sink_net getName]
       incr count
     }
-    lappend touched $net_name [$parent getName]
+    lappend touched $net_name
   }
-  puts "split_clock_leaves: $count buffers added"
-  return [lsort -unique $touched]
+  puts "clock_sinks: $count buffers added"
+  return $touched
 }

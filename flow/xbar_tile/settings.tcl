@@ -61,13 +61,14 @@ set eco_setup_margin 15
 # whose route came back longer than the one that the ECO had repaired on.
 set eco_far_load_cell BUFx4f_ASAP7_75t_R
 
-# Clock leaves split in the same round
+# Clock buffers at slow sinks in the same round
 #
-# Sign-off's clock slew limit is 60 ps at TT. On tile-route-12's extraction a leaf's slow
-# corner read 10% above TT, so 50 ps at the slow corner keeps a margin. Sinks within 15 um
-# share a new buffer.
-set eco_clock_slew_limit 50
-set eco_clock_split_reach 15.0
+# Sign-off's clock slew limit is 60 ps at TT. On tile-route-12's extraction the slow corner
+# read 10% above TT on the slowest leaf (72.5 against 65.8 ps), so a limit of 60 ps at the slow
+# corner keeps about 5 ps of margin at TT. Sinks within 15 um share a buffer.
+set eco_clock_slew_limit 60
+set eco_clock_sink_reach 15.0
+set eco_clock_sink_cell BUFx4f_ASAP7_75t_L
 
 # Spare clusters
 #

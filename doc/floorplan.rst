@@ -31,9 +31,9 @@ scheduler's comes from its clock-tree database with wires estimated from placeme
 (sched-route-3), because the scheduler has no finished detailed route. Every figure on this page
 rests on that view of the scheduler and is therefore an estimate, and the outline will move
 with the scheduler's size. The tile has since grown with the stale flags of the port-enable
-drain (plan, "Port disable") to a 138.78 core and a 140.94 die at the same 46% (tile-route-12).
-Each um on the tile's side adds 2 um to the array's width, so the figures below move when the
-top is next built.
+drain (plan, "Port disable") to a 138.78 core and a 140.94 die at the same 46% (tile-route-12),
+and the scheduler to a 325.08 core at the same 14.7% (sched-route-7). Each um on the tile's side
+adds 2 um to the array's width, so the figures below move when the top is next built.
 
 Outline
 -------

@@ -467,14 +467,26 @@ working tree ahead of that commit says so.
      - 0 after the detailed route and after each ECO round
      - 10,043 (52%)
      - ``xbar_tile_route.rst``, ``xbar_tile_signoff.rst`` (tile-route-12)
+   * - tile-route-13
+     - tile
+     - ``abe7498``; far-load round again from tile-route-12's first ECO round, with clock
+       buffers at slow sinks (a first form, ``e410c6c``, missed hold and was set aside)
+     - far-load round with 3 clock buffers, GDS, full sign-off run: SIGNOFF PASS
+     - +0.0068 (internal) and +0.0141 (outputs) at sign-off
+     - 0 at sign-off
+     - +6.3 ps at FF at sign-off
+     - as tile-route-12
+     - 0 after the partial route (6 passes)
+     - 9,148 (cell area, sign-off's count)
+     - ``xbar_tile_route.rst``, ``xbar_tile_signoff.rst`` (tile-route-13)
    * - sched-route-7
      - scheduler
      - ``13cae7d``; stale flags with the mirror scan, 124,173 logic cells
-     - synthesis, placement, the clock tree's repair; the stage ended without its database
-     - -1.202 placed; -1.191 after the tree's repair (allocation loop)
-     - -2,427 placed; -2,321 after the tree's repair
+     - synthesis, placement, clock tree, global route; detailed route not started
+     - -1.202 placed; -1.191 after the tree's repair; -1.586 after global route (allocation loop)
+     - -2,427 placed; -2,321 after the tree's repair; -2,630 after global route
+     - repaired at the tree (768 buffers, +8.0 ps after) and at global route (42 buffers)
+     - 0 in the first and the fresh route
      - n/a
-     - n/a
-     - n/a
-     - 19,687 (19%)
-     - ``xbar_sched_synthesis.rst`` (sched-synth-7)
+     - 20,733 (20%)
+     - ``xbar_sched_synthesis.rst`` (sched-synth-7), ``xbar_sched_route.rst`` (sched-route-7)

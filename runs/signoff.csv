@@ -20,16 +20,16 @@ xbar_tile,bench_sweep_cases_missing,0
 xbar_tile,bench_sweep_rounds,116
 xbar_tile,bench_window_end_ns,4153.04
 xbar_tile,bench_window_start_ns,625.044
-xbar_tile,cell_area_um2,9147.2
+xbar_tile,cell_area_um2,9147.55
 xbar_tile,core_area_um2,19259.9
 xbar_tile,die_area_um2,19864.1
 xbar_tile,excepted_endpoints,16408
 xbar_tile,exceptions,4
-xbar_tile,hold_slack_ns,0.007022
+xbar_tile,hold_slack_ns,0.006275
 xbar_tile,max_delays_ns,1.176
 xbar_tile,period_ns,1.176
-xbar_tile,power_mw,70.7652
-xbar_tile,setup_slack_ns,0.006829
+xbar_tile,power_mw,70.7645
+xbar_tile,setup_slack_ns,0.006762
 xbar_tile,synth_cells,59745
 xbar_tile,timed_endpoints,38534
-xbar_tile,wire_length_um,604844
+xbar_tile,wire_length_um,604824

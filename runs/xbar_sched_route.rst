@@ -126,3 +126,48 @@ tree, a first global route with no overflow in 26 minutes, 2,139 buffers on 1,05
 slew repair after it, and no overflow in the fresh route after the repairs. The run was cut off
 in its global-route stage, with the machine, before its database was saved, so nothing of it
 remains; its detailed route, which needs the machine alone, was not started.
+
+Port-enable drain (sched-route-7)
+---------------------------------
+
+The netlist with the mirror's stale flags (sched-synth-7, commit ``13cae7d``, 124,173 logic cells)
+was placed on a core of 325.08 um, square at 14.7% as before, which the larger netlist makes
+10 um wider than sched-route-3's. Placement and the clock tree ran with four threads beside the
+tile's rebuild; the global route ran from the saved tree with eight threads beside the tile's
+ECO and its sign-off, and took 3 h 10 min. The detailed route, which needs the machine alone
+for about two hours, was not started in that session.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - sched-route-3 and -5 (``d84d182``)
+     - sched-route-7 (``13cae7d``)
+   * - Core, utilization at floorplan
+     - 314.82 um, 14.7%
+     - 325.08 um, 15%
+   * - Setup WNS after placement (ns)
+     - -1.171
+     - -1.202
+   * - After the clock tree's repair (ns)
+     - -1.071
+     - -1.191 (TNS -2,431 ns), 768 hold buffers
+   * - Global route
+     - no overflow
+     - no overflow in the first route (30 min) and in the fresh route after the repairs (35 min);
+       4,107 buffers on 1,958 nets and 756 on 417 nets in the slew repairs, 94 buffers and 2,405
+       cells resized in setup repair, 42 hold buffers
+   * - After the global route
+     - 19.2%, SLVT 30.6% (flow's count)
+     - -1.586 ns (TNS -2,630 ns), 20%, SLVT 30.8% (flow's count), no antenna violation
+
+The worst path after the global route runs from iteration 1's output valid to iteration 2's,
+through the column's grant and accept, as in every run before::
+
+    wns max -1585.78
+    Startpoint: g_alloc[1].u_column/first_out_valid[5]$_SDFF_PN0_
+    Endpoint: g_alloc[1].u_column/second_out_valid[7]$_SDFF_PN0_
+
+The allocation loop misses by more than its own period, so the stale flags do not change what
+the scheduler needs, which is a change to the loop (README, "Status"). The routed database of
+this run is the next step for the top's views.

@@ -926,3 +926,60 @@ The far-load round's partial route stopped once with DRT-1231 on
 ``flow/eco_route.tcl`` routed again the 29 nets over that pin and ended clean after 3,114, 550,
 422, 1 and 0 violations in 20 minutes, unlike tile-route-11's restart of a larger partial route,
 which stalled.
+
+Clock buffers at slow sinks (tile-route-13)
+-------------------------------------------
+
+tile-route-12 failed sign-off's clock slew at TT by 5.8 ps on three flops of one row-buffer leaf
+(``clknet_2_1__leaf_u_row_buffer/g_input[6].g_slot[2].gated_clk``). That leaf has seven flops
+spread over 20 by 30 um and 19.9 fF on its net, against 8.5 fF on the same gate's leaf of 14
+flops, and the leaves of slots 0 and 1 of input 6 are built alike. On the flow's own extraction
+the slow corner read 72.5 ps at the worst pin and every clock pin outside those three leaves
+stayed under 35 ps. Swapping the leaf's BUFx12 for the SLVT BUFx12f, which needs no new route,
+brought the pin to 63.7 ps at TT in a trial with sign-off's parasitics, so the leaf had to be cut.
+
+The far-load round (``flow/eco_far_loads.tcl``) now also puts the clock sinks over a limit at the
+slow corner behind a buffer of their own. It was run twice from tile-route-12's ``14_eco_route``,
+with six threads beside the scheduler's global route:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Form
+     - Cells, nets routed again
+     - Route
+     - Result
+   * - Copy of the leaf's BUFx12 on the parent net, sinks over 50 ps in groups of 15 um
+       (``e410c6c``)
+     - 9 copies and the far-load repeater, 1,578 nets
+     - 9,784, 1,951, 1,229, 99, 19, 7, 7, 0
+     - hold -35.1 ps at FF on the flow's extraction; sign-off stopped after its timing checks
+   * - BUFx4f on the leaf itself, sinks over 60 ps in groups of 15 um (``abe7498``)
+     - 3 buffers and the far-load repeater, 839 nets
+     - 5,998, 859, 34, 2, 2, 0
+     - setup +10.3 ps, hold +6.3 ps at FF, slowest clock pin 54.6 ps at SS; SIGNOFF PASS
+
+The first form routed the three parent nets again, and the new route of input 6's slot 2 parent
+reached its other leaves late: ``clkbuf_2_3__f`` of that gate showed 65 ps of wire and cell
+delay at FF, and the scan path from input 4's ``entry[28]`` into its ``entry[21]`` missed hold::
+
+    235.5  235.5   clock network delay (propagated)
+    ...
+          -35.1   slack (VIOLATED)
+
+Sign-off of the same database also found 22 subswitch pins over the 0.32 ns slew limit (worst
+0.448 ns at TT), which tile-route-12 did not have; which of the nets routed again caused them was
+not traced. The second form leaves the parents alone. Its
+trial on the first round's extraction, before the route, moved the latency of the buffered flops
+by +2 to +9 ps and raised their hold slack (the scan input of slot 2's ``entry[5]`` from 8.1 to
+22.4 ps), since the slow edge had been costing them more at FF than the buffer adds::
+
+    clock_sinks: 3 sinks of ...g_input\[6\].g_slot\[0\].gated_clk behind clock_sink_buffer_014596 at 75.86 63.04
+    clock_sinks: 1 sinks of ...g_input\[6\].g_slot\[2\].gated_clk behind clock_sink_buffer_114597 at 75.05 32.80
+    clock_sinks: 2 sinks of ...g_input\[6\].g_slot\[2\].gated_clk behind clock_sink_buffer_214598 at 57.82 44.01
+    eco: 4 far-load repeaters and clock buffers, 839 nets routed again
+
+The route stopped once with DRT-1231 on the same scan-enable pin as in tile-route-12, and the
+restart ended clean. The leaf of slot 1 (54.6 ps at SS, 46.3 ps at TT) stays under the round's
+limit and was not buffered. The layout picture is still that of tile-route-12; the four new cells
+do not show at its scale.

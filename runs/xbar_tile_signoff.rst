@@ -271,3 +271,49 @@ a head's purge reads only its own stale flag. ``make scan-shift-tile`` passed it
 (8,737 scan flops) on the same database, and ``make targets-tile`` on it gave 22.0% SLVT,
 spares at 2.31% with the furthest cell 23.3 um away, and a register skew of 41.3 ps at SS.
 ``runs/signoff.csv`` was rewritten by this run.
+
+Sign-off of tile-route-13
+-------------------------
+
+The ECO database of tile-route-13 (``runs/xbar_tile_route.rst``, tile-route-13; commit
+``abe7498``, the tile's RTL and the bench as in tile-route-12) was given to
+``signoff run -j 8 signoff/xbar_tile.toml --record`` in full, with the two clock-slew rows taken
+out of ``signoff/pending``. It ended in 21 minutes with::
+
+    PASS  clocks       10 of 10 items passed, 1104 s
+    PASS  mutants      2 of 2 items passed, 1242 s
+    SIGNOFF PASS xbar_tile: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - tile-route-12
+     - tile-route-13
+   * - Setup at SS, inside and at the outputs (ps)
+     - +6.8, +14.0
+     - +6.8 (``rbc_slot[19]`` to an ingress's ``entry_used``), +14.1
+   * - Hold at FF (ps)
+     - +7.0
+     - +6.3 (scan input of input 6 slot 2's ``entry[5]``)
+   * - Worst slew at SS (ns)
+     - 0.2905
+     - 0.2906
+   * - Clock slew at TT (ps)
+     - 65.8 on 3 pins
+     - 46.3, no pin over
+   * - IR drop, VDD and VSS
+     - 0.65%, 0.93%
+     - 0.65%, 0.93%
+   * - Port skew at SS (ps)
+     - 40.0
+     - 40.1
+   * - Mutants, coverage
+     - 27 of 30, 100% of lines and branches
+     - 27 of 30, 100% of lines and branches
+
+The survivors are the three of tile-route-12. ``make scan-shift-tile`` passed its five chains on
+this database, and ``make targets-tile`` on it passed every target (SLVT 22.0%, spares 2.31% with
+the furthest cell 23.3 um away, register skew 41.3 ps at SS and 27.2 ps at FF, IR drop read from
+this run). The views for the top (``make views-tile``, one corner a session) were written from it.
+``runs/signoff.csv`` was rewritten by this run.

@@ -17,9 +17,8 @@ findings.
 
 ## Status
 
-The design is not signed off. No level is signed off on the RTL as it now stands: the tile
-misses only its clock slew at three flops, and the scheduler and the top were last laid out
-before the change below.
+The design is not signed off. The tile is signed off on the RTL as it now stands (SIGNOFF PASS,
+tile-route-13); the scheduler and the top were last laid out in full before the change below.
 
 A packet that is queued inside the plane when its output is disabled is now drained even if the
 output is enabled again before it leaves (`doc/interface.rst`, "Port enable"; `doc/plan.rst`,
@@ -35,23 +34,23 @@ change costs the tile 8,852 cells at synthesis (60,122) and grows its core from 
 138.78 um at 46%, and it costs the scheduler 7,937 logic cells (124,173, `runs/xbar_sched_synthesis.rst`).
 
 The tile was built again on the changed RTL from a clean build folder, from synthesis to GDS
-(tile-route-12, commit `200240b`, `runs/xbar_tile_route.rst`). Its detailed route and both ECO
-rounds ended with no violation. The full `signoff run` passed 26 checks (setup +6.8 ps inside and
-+14.0 ps at the outputs at SS, hold +7.0 ps at FF, worst slew 0.2905 ns, IR drop 0.65% on VDD and
-0.93% on VSS, drc, lvs, routing, equivalence, gate simulation, the bench, coverage and mutants)
-and failed one: the clock slew at TT is 65.8 ps against 60 at three flops of one row-buffer leaf
-net (`runs/xbar_tile_signoff.rst`). That miss stands in `signoff/pending`, so the tile is not
-signed off; tile-route-11's SIGNOFF PASS was on the RTL before the change. `make scan-shift-tile` passed on its five chains (8,737 scan flops).
-`runs/signoff.csv` was written by that run.
+(tile-route-12, commit `200240b`, `runs/xbar_tile_route.rst`), and its ECO's last round was run
+again with clock buffers at slow sinks (tile-route-13, commit `abe7498`): the first layout had
+missed the clock slew limit at TT (65.8 ps against 60) on three flops of one row-buffer leaf. The
+full `signoff run` of tile-route-13 ended in SIGNOFF PASS with 27 checks passed (setup +6.8 ps
+inside and +14.1 ps at the outputs at SS, hold +6.3 ps at FF, clock slew 46.3 ps at TT, worst
+slew 0.2906 ns, IR drop 0.65% on VDD and 0.93% on VSS, drc, lvs, routing, equivalence, gate
+simulation, the bench, coverage and mutants; `runs/xbar_tile_signoff.rst`). `make scan-shift-tile`
+passed on its five chains (8,737 scan flops) and `make targets-tile` passed every target on the
+same database. `runs/signoff.csv` was written by that run.
 
-The scheduler's RTL synthesized on the changed files and was placed (sched-route-7, commit
-`13cae7d`): WNS -1.202 ns after placement and -1.191 ns after the clock tree's repair, on the
-allocation loop as before. Its clock-tree stage ended without saving its database, most likely
-killed for memory beside the tile's ECO route, and its global and detailed route, which need
-the machine alone for about four and a half hours, were not run. Its sign-off rows in
+The scheduler's RTL with the stale flags was synthesized, placed, given its clock tree and
+routed globally with no overflow (sched-route-7, commit `13cae7d`, `runs/xbar_sched_route.rst`):
+WNS -1.202 ns after placement, -1.191 ns after the clock tree's repair and -1.586 ns after the
+global route, on the allocation loop as before. Its detailed route was not run to the end. Its sign-off rows in
 `signoff/pending` are therefore still those of sched-route-5, made on the RTL before the change.
 The top was not built again; its rows are those of plane-route-4 and plane-route-5, on the old
-partitions, and the tile's larger size will move its floorplan (`doc/floorplan.rst`).
+partitions, and the larger tile and scheduler will move its floorplan (`doc/floorplan.rst`).
 
 The scheduler is 1.9 times its size bar (124,173 logic cells against 66,000, 116,236 before
 the stale flags). Three attempts are recorded in `runs/xbar_sched_synthesis.rst`: a restructuring at the same rules (140,649 to
@@ -87,9 +86,8 @@ stopped after 64 minutes because the machine it ran on was replaced; drc, lvs, I
 route check, levels, goals and the record were not reached. The build folders of that machine,
 with every level's routed database, are lost, and the machines after it were replaced too, each
 with its build folders. Every level must be built again from the committed files before the top
-can be signed off: so far the tile has been (tile-route-12), and the scheduler's rebuild
-reproduced sched-route-3's placement, clock tree and global route before it was cut off
-(sched-route-6). A rebuild of every level takes more than one session.
+can be signed off: so far the tile has been (tile-route-13), and the scheduler through its
+global route (sched-route-7). A rebuild of every level takes more than one session.
 
 RTL freeze is declared for the tile, the configuration engine, the top and the wrappers, as
 they stand at `b5742a7` (`doc/plan.rst`, "RTL freeze"); since that declaration a change to them
@@ -107,7 +105,7 @@ credits and completes its open packets, each output VC has its own grant pointer
 credit pulse after reset waits for cycle 17 of the release.
 
 Known weaknesses of the testbench: mutants pass at every level but some survive. At the tile (27
-of 30 caught by the sign-off of tile-route-12), survivors 2 and 26 act only on a row-buffer
+of 30 caught by the sign-off of tile-route-13), survivors 2 and 26 act only on a row-buffer
 credit for slot 3, which the scheduler never sends at `ROW_DEPTH` 3, and survivor 22 keeps the
 ingress's purge flag set after a purged tail, which no well-formed traffic can show, because a
 head's purge reads only its own stale flag. At the plane (29 of 30 on `2a71a4b`), survivor 16
@@ -123,19 +121,19 @@ gives; the bench figures come from `signoff run --only lock,design,bench` on com
 
 | Target (specification) | Measured | Run | State |
 |---|---|---|---|
-| 850 MHz at SS, 5% OCV, 35 ps setup uncertainty | tile setup slack +6.8 ps (internal) and +14.0 ps (worst output) at sign-off, hold +7.0 ps at FF; clock slew 65.8 ps against 60 at TT on 3 flops | tile-route-12 | setup and hold met on the tile; its clock slew open |
-| | scheduler WNS -1.312 ns extracted on the allocation loop (first iteration's input valid to the second's output tail), hold -3.6 ps at FF, after a detailed route with no violation | sched-route-5 | open: the allocation loop does not close |
+| 850 MHz at SS, 5% OCV, 35 ps setup uncertainty | tile setup slack +6.8 ps (internal) and +14.1 ps (worst output) at sign-off, hold +6.3 ps at FF, clock slew 46.3 ps at TT, SIGNOFF PASS | tile-route-13 | met on the tile |
+| | scheduler WNS -1.312 ns extracted on the allocation loop (first iteration's input valid to the second's output tail), hold -3.6 ps at FF, after a detailed route with no violation; -1.586 ns at global route on the RTL with the stale flags | sched-route-5, sched-route-7 | open: the allocation loop does not close |
 | | top WNS -0.453 ns extracted on the tile 0 to scheduler crossing, hold -32.9 ps at FF on tile 1's port inputs, on tile-route-7's and sched-route-5's routed views | plane-route-5 | open: the crossing spans the die; the clock balance must be repeated on extracted wires |
 | Every output busy 9 cycles in 10 under uniform load | 59% (mixed), 42% (one VC) | bench `test=workload` on `7e4f85f`, model-2 | open: the micro-architecture falls short, see `runs/model_throughput.rst` |
 | Latency at most 14 cycles without contention | 10 cycles (8 for a head) | bench `test=idle_latency` | met in RTL simulation |
 | About 127,000 cells | tile 60,122 at synthesis on `200240b`, scheduler 136,427 (124,173 logic cells) on `13cae7d`; top 16,426 (349,000 in all, with the partitions before the stale flags) | synthesis, sched-synth-7, plane-place-2 | open: scheduler over its size bar of 66,000 |
-| Starting utilization: tile 46%, scheduler 50% | tile 46% at floorplan, 52% at global route; scheduler 14.7% at floorplan, 19.2% at global route | tile-route-12, sched-route-3 | met on the tile; open on the scheduler, whose detailed route ran out of memory at 23.5% and whose global route overflowed at 50% and at 27% |
+| Starting utilization: tile 46%, scheduler 50% | tile 46% at floorplan, 52% at global route; scheduler 15% at floorplan, 20% at global route | tile-route-12, sched-route-7 | met on the tile; open on the scheduler, whose detailed route ran out of memory at 23.5% and whose global route overflowed at 50% and at 27% |
 | Channels between partitions at most 12 um | widest 11.88 um (tile 2 to the scheduler; 8.64 um between tiles) | plane-place-2 | met in the floorplan |
-| Routing layers: partitions M1 to M6, top M1 to M7 | tile routed on M2 to M6 with no violation, sign-off drc and lvs passed; scheduler routed on M2 to M6 with no violation, sign-off drc and lvs passed; top detail-routed on M2 to M7 with no violation | tile-route-12, sched-route-5, plane-route-5 | met on the partitions; the top's sign-off drc was not reached |
-| SLVT at most 32% of cells | tile 22.0% routed; scheduler 32.5% at global route by the own count (30.6% by the flow's own count, whose total also takes in the tap cells); top 28.1% at global route | tile-route-12, sched-route-3, plane-route-3 | met on the tile and the top; open on the scheduler |
-| Static IR drop at most 2.5% (1.0% per partition, 1.5% top) | tile 0.65% (VDD) and 0.93% (VSS), worst at a RAM's pins, at sign-off; scheduler 0.24% (VDD) and 0.26% (VSS) at sign-off; top not reached | tile-route-12, sched-route-5 | met on the partitions; the top's not reached |
-| Spares at least 2%, no cell beyond 30 um | tile 2.31% and 23.3 um routed; scheduler 2.15% and 24.3 um at global route; top 6.85% and 28.3 um at global route | tile-route-12, sched-route-3, plane-route-3 | met |
-| Scan chains of about 1,500 flops in each partition | tile 5 chains of 1,747 and 1,748 flops, shift simulation passed on the routed netlist of tile-route-12; scheduler 2 chains of 2,731; top chain 22 of 651 flops; shift simulation passed through all 23 chains from the top's ports | tile-route-12, sched-route-3, plane-route-4 | open on the scheduler (two chains, near twice the length) |
+| Routing layers: partitions M1 to M6, top M1 to M7 | tile routed on M2 to M6 with no violation, sign-off drc and lvs passed; scheduler routed on M2 to M6 with no violation, sign-off drc and lvs passed; top detail-routed on M2 to M7 with no violation | tile-route-13, sched-route-5, plane-route-5 | met on the partitions; the top's sign-off drc was not reached |
+| SLVT at most 32% of cells | tile 22.0% routed; scheduler 32.5% at global route by the own count (30.6% by the flow's own count, whose total also takes in the tap cells; 30.8% by the flow's count in sched-route-7); top 28.1% at global route | tile-route-13, sched-route-3, plane-route-3 | met on the tile and the top; open on the scheduler |
+| Static IR drop at most 2.5% (1.0% per partition, 1.5% top) | tile 0.65% (VDD) and 0.93% (VSS), worst at a RAM's pins, at sign-off; scheduler 0.24% (VDD) and 0.26% (VSS) at sign-off; top not reached | tile-route-13, sched-route-5 | met on the partitions; the top's not reached |
+| Spares at least 2%, no cell beyond 30 um | tile 2.31% and 23.3 um routed; scheduler 2.15% and 24.3 um at global route; top 6.85% and 28.3 um at global route | tile-route-13, sched-route-3, plane-route-3 | met |
+| Scan chains of about 1,500 flops in each partition | tile 5 chains of 1,747 and 1,748 flops, shift simulation passed on the routed netlist of tile-route-13; scheduler 2 chains of 2,731; top chain 22 of 651 flops; shift simulation passed through all 23 chains from the top's ports | tile-route-13, sched-route-3, plane-route-4 | open on the scheduler (two chains, near twice the length) |
 | Input 470 ps, output 530 and 590 ps | in the SDC; `signoff run --early` passes the constraints | CI | constraints met; slack not judged |
 
 Closed so far: the interface and plan documents, the reference model and the Murphi models of the
@@ -147,19 +145,19 @@ checks (scan shift through every chain, the four-state reset simulation, the tar
 sign-off does not measure, flat timing, the change-1 bench and the bus write spacing), each with
 a bad case that it refuses, and flow scripts in which the partitions and the top share their
 common procedures. The four-state reset simulation passes at every level on `3d47ddd`. The scan
-shift simulation passes on the five chains of the routed tile of tile-route-12, and through all
+shift simulation passes on the five chains of the routed tile of tile-route-13, and through all
 23 chains of the plane from the top's ports (plane-route-4, before the change).
 
-Open, besides the table: the tile's clock slew at three flops; the scheduler's rebuild on the
-changed RTL, through global and detailed route, and its full sign-off; the top's rebuild on the
-new partitions, with its floorplan for the larger tile, its clock balance on extracted wires
-and its full sign-off; flat timing on final databases; the release run (`make signoff`), which
-needs every level's detailed route in one go and more memory than this machine has beside other
-work; the respin; and the scheduler's RTL, which is not frozen and which sets the size of the
-scheduler, of the top and of the crossings. The figures of tile-route-12 and its sign-off come
-from commit `200240b` (tile RTL and flow) with the bench of `aabd0e5`, run on `90c8bcb`;
-`runs/signoff.csv` was written by that run's `--record`. The scheduler's and the top's figures
-come from the runs and commits named in `runs/index.rst`.
+Open, besides the table: the scheduler's detailed route on the changed RTL and its full
+sign-off; the top's rebuild on the new partitions, with its floorplan for the larger tile and
+scheduler, its clock balance on extracted wires and its full sign-off; flat timing on final
+databases; the release run (`make signoff`), which needs every level's detailed route in one go
+and more memory than this machine has beside other work; the respin; and the scheduler's RTL,
+which is not frozen and which sets the size of the scheduler, of the top and of the crossings.
+The figures of tile-route-13 and its sign-off come from commit `abe7498` (the tile's RTL and
+bench as in tile-route-12, the flow with the clock buffers), with the tile's clock-slew rows taken
+out of `signoff/pending`; `runs/signoff.csv` was written by that run's `--record`. The
+scheduler's and the top's figures come from the runs and commits named in `runs/index.rst`.
 
 ## Layout of the repository
 

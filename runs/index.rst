@@ -482,7 +482,7 @@ working tree ahead of that commit says so.
    * - sched-route-7
      - scheduler
      - ``13cae7d``; stale flags with the mirror scan, 124,173 logic cells
-     - synthesis, placement, clock tree, global route; detailed route not started
+     - synthesis, placement, clock tree, global route; detailed route stopped in its first pass
      - -1.202 placed; -1.191 after the tree's repair; -1.586 after global route (allocation loop)
      - -2,427 placed; -2,321 after the tree's repair; -2,630 after global route
      - repaired at the tree (768 buffers, +8.0 ps after) and at global route (42 buffers)

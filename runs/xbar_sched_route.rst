@@ -134,8 +134,10 @@ The netlist with the mirror's stale flags (sched-synth-7, commit ``13cae7d``, 12
 was placed on a core of 325.08 um, square at 14.7% as before, which the larger netlist makes
 10 um wider than sched-route-3's. Placement and the clock tree ran with four threads beside the
 tile's rebuild; the global route ran from the saved tree with eight threads beside the tile's
-ECO and its sign-off, and took 3 h 10 min. The detailed route, which needs the machine alone
-for about two hours, was not started in that session.
+ECO and its sign-off, and took 3 h 10 min. The detailed route was then started alone with
+twelve threads. Its first pass was slower than sched-route-5's (60% after 31 minutes, against
+39 minutes for all of it, at 35.8 GB), so it could not have ended in the time that was left,
+and it was stopped after about 45 minutes in that pass; nothing of it was saved.
 
 .. list-table::
    :header-rows: 1
@@ -169,5 +171,6 @@ through the column's grant and accept, as in every run before::
     Endpoint: g_alloc[1].u_column/second_out_valid[7]$_SDFF_PN0_
 
 The allocation loop misses by more than its own period, so the stale flags do not change what
-the scheduler needs, which is a change to the loop (README, "Status"). The routed database of
-this run is the next step for the top's views.
+the scheduler needs, which is a change to the loop (README, "Status"). The detailed route of
+this run's global route, on the machine alone for about two and a half hours, is the next step
+for the scheduler's sign-off and the top's views.

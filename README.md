@@ -47,8 +47,9 @@ same database. `runs/signoff.csv` was written by that run.
 The scheduler's RTL with the stale flags was synthesized, placed, given its clock tree and
 routed globally with no overflow (sched-route-7, commit `13cae7d`, `runs/xbar_sched_route.rst`):
 WNS -1.202 ns after placement, -1.191 ns after the clock tree's repair and -1.586 ns after the
-global route, on the allocation loop as before. Its detailed route was not run to the end. Its sign-off rows in
-`signoff/pending` are therefore still those of sched-route-5, made on the RTL before the change.
+global route, on the allocation loop as before. Its detailed route, which needs about two and
+a half hours alone on the machine, was started and stopped in its first pass for lack of time.
+Its sign-off rows in `signoff/pending` are therefore still those of sched-route-5, made on the RTL before the change.
 The top was not built again; its rows are those of plane-route-4 and plane-route-5, on the old
 partitions, and the larger tile and scheduler will move its floorplan (`doc/floorplan.rst`).
 

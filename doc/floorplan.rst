@@ -33,7 +33,9 @@ rests on that view of the scheduler and is therefore an estimate, and the outlin
 with the scheduler's size. The tile has since grown with the stale flags of the port-enable
 drain (plan, "Port disable") to a 138.78 core and a 140.94 die at the same 46% (tile-route-12),
 and the scheduler to a 325.08 core at the same 14.7% (sched-route-7). Each um on the tile's side
-adds 2 um to the array's width, so the figures below move when the top is next built.
+adds 2 um to the array's width. The placement of plane-place-3 on those partitions gave an
+outline of 805.03 x 795.96 with the same channels, strips, corridor and band; the figures below
+are still those of plane-route-3.
 
 Outline
 -------

@@ -490,3 +490,15 @@ working tree ahead of that commit says so.
      - n/a
      - 20,733 (20%)
      - ``xbar_sched_synthesis.rst`` (sched-synth-7), ``xbar_sched_route.rst`` (sched-route-7)
+   * - plane-place-3
+     - top
+     - ``62e87a2``; tile views of tile-route-13, scheduler views from sched-route-7's global route
+     - placement
+     - -0.449 placed (scan input into the scheduler; -0.356 at tile 3's outputs, -0.347 tile 0
+       to the scheduler)
+     - -293 placed
+     - not run
+     - not run
+     - not run
+     - 6,755 (top cells without taps and decap)
+     - ``xbar_plane_place.rst`` (plane-place-3)

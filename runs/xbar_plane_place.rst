@@ -14,8 +14,9 @@ budgets, so all of them are estimates.
 
 .. figure:: xbar_plane_place.png
 
-   Placed top: partitions in blue, the top's cells in black, port and repeater buffers in red,
-   spare clusters in purple, decap in green and the M7 straps in beige.
+   Placed top of plane-place-3 (last section): partitions in blue, the top's cells in black, port
+   and repeater buffers in red, spare clusters in purple, decap in green and the M7 straps in
+   beige.
 
 Floorplan
 ---------
@@ -244,3 +245,27 @@ an unbuffered net. No clock tree, hold analysis, detailed route, extraction, IR 
 run on the top, and no placement was tried after the global route. The top's flops are not yet
 scan flops and chain 18 is not stitched. Hold through the scheduler cannot be judged on its
 budget model, which has zero hold times.
+Placement on the partitions of the port-enable drain (plane-place-3)
+--------------------------------------------------------------------
+
+The stale flags of the port-enable drain grew the tile to a 140.94 um die and the scheduler to a
+327.24 um die. The top was synthesized and placed again on commit ``62e87a2`` with the tile's
+views of tile-route-13 (signed off) and the scheduler's views written from its global route of
+sched-route-7, with wires estimated from placement, since its detailed route was not finished.
+The floorplan script placed everything from the new abstracts without a change::
+
+    outline          805.032 x 795.960 um, notch from (402.516, 397.980)
+    tile             140.940 x 140.940 um, ports from 1.55 to 101.78 um
+    scheduler        327.240 x 327.240 um
+    channels         8.64 um, scheduler gap 11.88 um, west margin 10.80 um
+    band             68.58 um for 2278 nets (1568 port nets of tiles 2 and 3, 710 of the north strip), 68.58 um left
+
+Placement left WNS -0.449 ns and TNS -293 ns with ideal clocks at the top, against -0.098 ns in
+plane-place-2. The worst paths are the same crossings as in plane-route-5, now longer: the scan
+inputs into the scheduler (-0.449 ns, ``scan_in[20]``), tile 3's outputs at ports 24 to 31
+(-0.356 ns, ``tx31_flit[24]``) and tile 0 to the scheduler (-0.347 ns). The scheduler's view
+carries 515.6 ps of clock insertion at SS, so a path into it has 625 ps of the cycle. The top
+has 41,104 cells after placement (6,755 um2 without taps and decap), and its spares are
+7.6% of that area with the furthest cell 26.8 um from a cluster. The clock tree,
+routing and sign-off of the top were not run on these views, and the scheduler's views must be
+written again from its routed database first.

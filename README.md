@@ -50,8 +50,11 @@ WNS -1.202 ns after placement, -1.191 ns after the clock tree's repair and -1.58
 global route, on the allocation loop as before. Its detailed route, which needs about two and
 a half hours alone on the machine, was started and stopped in its first pass for lack of time.
 Its sign-off rows in `signoff/pending` are therefore still those of sched-route-5, made on the RTL before the change.
-The top was not built again; its rows are those of plane-route-4 and plane-route-5, on the old
-partitions, and the larger tile and scheduler will move its floorplan (`doc/floorplan.rst`).
+The top was placed again on the new tile's views and on views of the scheduler's global route
+(plane-place-3, `runs/xbar_plane_place.rst`): the outline grew to 805.03 x 795.96 um with the
+channels unchanged, and placement left -0.449 ns on the same crossings as before. Its clock
+tree, route and sign-off were not run on these views, so its rows in `signoff/pending` are those
+of plane-route-4 and plane-route-5, on the old partitions.
 
 The scheduler is 1.9 times its size bar (124,173 logic cells against 66,000, 116,236 before
 the stale flags). Three attempts are recorded in `runs/xbar_sched_synthesis.rst`: a restructuring at the same rules (140,649 to
@@ -129,7 +132,7 @@ gives; the bench figures come from `signoff run --only lock,design,bench` on com
 | Latency at most 14 cycles without contention | 10 cycles (8 for a head) | bench `test=idle_latency` | met in RTL simulation |
 | About 127,000 cells | tile 60,122 at synthesis on `200240b`, scheduler 136,427 (124,173 logic cells) on `13cae7d`; top 16,426 (349,000 in all, with the partitions before the stale flags) | synthesis, sched-synth-7, plane-place-2 | open: scheduler over its size bar of 66,000 |
 | Starting utilization: tile 46%, scheduler 50% | tile 46% at floorplan, 52% at global route; scheduler 15% at floorplan, 20% at global route | tile-route-12, sched-route-7 | met on the tile; open on the scheduler, whose detailed route ran out of memory at 23.5% and whose global route overflowed at 50% and at 27% |
-| Channels between partitions at most 12 um | widest 11.88 um (tile 2 to the scheduler; 8.64 um between tiles) | plane-place-2 | met in the floorplan |
+| Channels between partitions at most 12 um | widest 11.88 um (tile 2 to the scheduler; 8.64 um between tiles), on the larger tile and scheduler too | plane-place-2, plane-place-3 | met in the floorplan |
 | Routing layers: partitions M1 to M6, top M1 to M7 | tile routed on M2 to M6 with no violation, sign-off drc and lvs passed; scheduler routed on M2 to M6 with no violation, sign-off drc and lvs passed; top detail-routed on M2 to M7 with no violation | tile-route-13, sched-route-5, plane-route-5 | met on the partitions; the top's sign-off drc was not reached |
 | SLVT at most 32% of cells | tile 22.0% routed; scheduler 32.5% at global route by the own count (30.6% by the flow's own count, whose total also takes in the tap cells; 30.8% by the flow's count in sched-route-7); top 28.1% at global route | tile-route-13, sched-route-3, plane-route-3 | met on the tile and the top; open on the scheduler |
 | Static IR drop at most 2.5% (1.0% per partition, 1.5% top) | tile 0.65% (VDD) and 0.93% (VSS), worst at a RAM's pins, at sign-off; scheduler 0.24% (VDD) and 0.26% (VSS) at sign-off; top not reached | tile-route-13, sched-route-5 | met on the partitions; the top's not reached |

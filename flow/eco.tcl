@@ -21,9 +21,22 @@ report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -violators
 
-# A level without an ECO keeps its routed database as it stands
+# A level without an ECO keeps its routed database as it stands, except that the signal
+# nets of any violation that its detailed route left (a route ended after a given pass) lose
+# their wires and are routed again on their guides
 if {!$eco_repair} {
-  puts "eco: none on $level, the routed database is kept"
+  set faulty [route_violation_nets $build/reports/12_route_drc.rpt]
+  puts "eco: no repair on $level; [llength $faulty] signal nets in the detailed route's violations"
+  if {[llength $faulty] > 0} {
+    foreach net $faulty {
+      puts "eco: routing [$net getName] again"
+      odb::dbWire_destroy [$net getWire]
+    }
+    set_routing_layers -signal M2-M6 -clock M4-M6
+    route_and_repair_antennas 14_eco_route
+    set left [route_violation_count $build/reports/14_eco_route_drc.rpt]
+    puts "eco: $left violations after the route of those nets"
+  }
   save_stage 14_eco_route
   exit
 }

@@ -107,3 +107,44 @@ proc unrouted_signal_nets {} {
   }
   return $count
 }
+
+# Violations in a detailed route's report, counted by their type lines
+proc route_violation_count {report} {
+  set file [open $report]
+  set text [read $file]
+  close $file
+  return [llength [regexp -all -inline -line {^violation type:} $text]]
+}
+
+# Routed signal nets named as a source of a violation in a detailed route's report, whose
+# names are written as the database holds them. A report that cannot be read, or a violation
+# whose sources name no net of the block, stops the stage.
+proc route_violation_nets {report} {
+  set block [ord::get_db_block]
+  set file [open $report]
+  set text [read $file]
+  close $file
+  set found [dict create]
+  set violations 0
+  foreach {line sources} [regexp -all -inline -line {^\s*srcs:(.*)$} $text] {
+    incr violations
+    set named 0
+    foreach {match name} [regexp -all -inline {net:(\S+)} $sources] {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        error "eco: $report names net $name, which the block does not have"
+      }
+      incr named
+      if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+        dict set found $name $net
+      }
+    }
+    if {$named == 0} {
+      error "eco: a violation in $report names no net: $sources"
+    }
+  }
+  if {$violations != [route_violation_count $report]} {
+    error "eco: $report has [route_violation_count $report] violations but $violations source lines"
+  }
+  return [dict values $found]
+}

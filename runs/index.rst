@@ -502,3 +502,28 @@ working tree ahead of that commit says so.
      - not run
      - 6,755 (top cells without taps and decap)
      - ``xbar_plane_place.rst`` (plane-place-3)
+   * - sched-route-8
+     - scheduler
+     - ``5d0eed4`` (scheduler flow as ``13cae7d``) for the detailed route from sched-route-7's
+       global route; ``b81604d`` for the ECO route of the one faulty net, extraction, GDS and views
+     - detailed route (7 passes, 3 h 03 min, one violation left), ECO route of that net, GDS,
+       views at SS, TT and FF, sign-off run stopped after its power check
+     - -1.739 extracted (allocation loop); -1.739 at sign-off
+     - -2,916 extracted
+     - -30.4 ps at FF extracted and at sign-off
+     - 0 (sched-route-7)
+     - 1 after the detailed route, 0 after the ECO route; sign-off drc passed
+     - see ``xbar_sched_route.rst``
+     - ``xbar_sched_route.rst`` (sched-route-8)
+   * - plane-route-6
+     - top
+     - ``b81604d``; plane-place-3's floorplan and grid; tile views of tile-route-13, scheduler
+       views of sched-route-8
+     - placement, clock tree; global route stopped in its setup repair
+     - -0.381 placed (ideal clock), -0.615 after the tree (``scan_in[20]`` into the scheduler)
+     - -298 placed, -480 after the tree
+     - +8.1 ps at FF after the tree's repair, on estimated wires
+     - 103 in the first global route (91 on M6); the stage was stopped in its setup repair
+     - not run
+     - 6,785 (top cells without taps and decap)
+     - ``xbar_plane_route.rst`` (plane-route-6)

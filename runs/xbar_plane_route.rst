@@ -771,3 +771,52 @@ the array, to the scheduler in the south-east: 464 ps from tile 0's clock pin to
 repeaters closes a crossing of that length in one cycle; it needs a register stage on the way
 (a change of the top's RTL and of the scheduler's descriptor timing), or a floorplan that puts
 the scheduler nearer tile 0.
+
+Placement and clock tree on the routed partitions of the port-enable drain (plane-route-6)
+------------------------------------------------------------------------------------------
+
+The top was placed again from plane-place-3's floorplan and power grid, on commit ``b81604d``,
+with the tile's views of tile-route-13 and the scheduler's views written from its routed and
+extracted database of sched-route-8. The scheduler's abstract is line for line that of its
+global-route views, on which the floorplan was made, so the floorplan and the grid stand; only
+its Liberty models changed (insertion 550.0 ps at SS and 371.4 ps at FF, against 648.8 and
+484.2 ps). Global placement, placement, the clock tree and the global route ran with six
+threads, beside the scheduler's sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - plane-place-3 (scheduler's global-route views)
+     - plane-route-6 (scheduler's routed views)
+   * - Placement
+     - WNS -0.449 ns, TNS -293 ns
+     - WNS -0.381 ns, TNS -298 ns; 41,207 top cells, 6,785 um2 without taps and decap;
+       spares 7.5% of it, furthest cell 26.7 um from a cluster
+   * - Clock tree
+     - not run
+     - 404 clock buffers, 16 or 17 on a path; clock balance target 1,049.0 ps at SS, met
+       within 3 ps at every partition after 40 buffers in 11 rounds; at FF tiles 2 and 3 arrive
+       19 ps early and the scheduler 34.6 ps late; 243 hold buffers, hold +8.1 ps after repair
+       on estimated wires; WNS -0.615 ns, TNS -480 ns
+
+The clock balance of the tree stage (``6_cts_partition_clocks.rpt``)::
+
+    SS    top registers 1051.6 ps
+    SS    u_tile0  pin  742.5 + insertion  306.3 = 1048.8 ps,   -2.8 ps from the top's registers
+    SS    u_sched  pin  499.0 + insertion  550.0 = 1049.0 ps,   -2.7 ps from the top's registers
+    FF    top registers  697.1 ps
+    FF    u_tile2  pin  473.9 + insertion  204.1 =  678.0 ps,  -19.1 ps from the top's registers
+    FF    u_sched  pin  360.2 + insertion  371.4 =  731.7 ps,  +34.6 ps from the top's registers
+
+After the tree the worst path is the scan input ``scan_in[20]`` into the scheduler (-0.615 ns):
+its input delay of 470 ps counts from the launching clock's arrival of 1,116 ps, and its wire
+runs 590 ps through 17 repeaters from the port to the scheduler, which captures at 470 ps.
+The crossing from tile 0 to the scheduler follows (-0.559 ns), as in plane-route-5.
+
+The first global route of the stage then ended after its 15 rounds with 103 overflows, 91 of them
+on M6, all reported in a few gcells near (254, 547) um, against none in plane-route-5; the cause
+was not yet read. The stage's setup repair after that route was still in its first pass on 2,138
+failing endpoints after 40 minutes when it was stopped, so that CI would have the machine, and
+the stage saved no database. Detailed route, extraction and sign-off of the top on these views
+were not run.

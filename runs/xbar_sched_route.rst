@@ -174,3 +174,115 @@ The allocation loop misses by more than its own period, so the stale flags do no
 the scheduler needs, which is a change to the loop (README, "Status"). The detailed route of
 this run's global route, on the machine alone for about two and a half hours, is the next step
 for the scheduler's sign-off and the top's views.
+
+Detailed route, ECO route and views (sched-route-8)
+---------------------------------------------------
+
+The detailed route was run on sched-route-7's saved global route (commit ``5d0eed4``, whose
+scheduler flow equals ``13cae7d``'s), alone on the machine with twelve threads, by
+``flow/detail_route.tcl`` on gcells twice as wide as the global route's. A 16 GB swap file had
+been added to the machine beforehand, because the route's memory reached the machine's 47 GB
+in sched-route-5. The route ran to its seventh pass, as the level's settings ask:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Violations after it
+     - Time
+     - Peak memory (GB)
+   * - 0
+     - 173,412
+     - 1 h 04 min
+     - 42.5
+   * - 1
+     - 37,385
+     - 53 min
+     - 47.3
+   * - 2
+     - 32,388
+     - 47 min
+     - 47.3
+   * - 3
+     - 626
+     - 15 min
+     - 47.3
+   * - 4
+     - 25
+     - 2 min 47 s
+     - 47.3
+   * - 5
+     - 12
+     - 21 s
+     - 47.3
+   * - 6
+     - 1
+     - 14 s
+     - 47.3
+   * - 7
+     - 1
+     - 6 s
+     - 47.3
+
+The route took 3 h 02 min 34 s, against sched-route-5's 1 h 45 min on the netlist without the
+stale flags, and left 3,834,428 um of wire, 2,815,269 vias and one violation: an M3 spacing
+fault between VSS and ``g_alloc[0].u_column/net14627``. ``check_antennas`` found no net and no
+pin violation.
+
+The ECO stage on a level without repairs (``flow/eco.tcl``, commit ``b81604d``) takes up the
+wires of the signal nets that the route's report names and routes them again on their guides.
+That route walked the whole core again in its first two passes (14 and 15 minutes, 38 and 34
+violations among the kept wires around the net) and ended with no violation after its eighth
+pass, in 37 minutes at up to 47.8 GB, with 3,834,432 um of wire. The far-load round does no
+repair on the scheduler and saved the database with its fill as ``14_eco``. Extraction, GDS and
+the views at SS, TT and FF, each corner in a session of its own, followed.
+
+Timing on the flow's extraction of ``14_eco`` (``flow/final_report.tcl``)::
+
+    tns max -2916094.00
+    wns max -1739.02
+    Startpoint: g_alloc[1].u_column/oldest[31]$_SDFF_PN0_
+    Endpoint: g_alloc[1].u_column/second_out_valid[7]$_SDFF_PN0_
+
+The worst path is the allocation loop, as in every run before, 0.43 ns worse than
+sched-route-5's: one AO222x2 in column 1 drives 77 fF of wire with a slew of 338 ps, and the
+OA211x2 that it feeds takes 673 ps. Setup repair at the global route was bounded to the
+worst paths (``setup_repair_args``) and the scheduler runs no ECO repair, so that wire was
+never buffered.
+
+Hold at FF misses by 30.4 ps at worst, from ``first_in_drop[10]`` to ``entry_vc[15]`` of column 1;
+the report lists its 20 worst endpoints and all miss. The tree's latency at SS runs from 269 ps
+(a spare flop) to 603 ps inside column 1, a spread of 334 ps, and the clock report gives a
+hold skew of -190 ps on its worst pair of registers. The hold paths themselves were not traced.
+
+The views give the scheduler's clock pin an insertion delay of 550.0 ps at SS and 371.4 ps at
+FF, against 648.8 and 484.2 ps in the views of the global route on which the top was placed in
+plane-place-3. The abstract is the same as that of the global route's views, line for line.
+
+Sign-off of sched-route-8
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run -j 8 signoff/xbar_sched.toml --out build/signoff/xbar_sched_route8`` ran on commit
+``b81604d`` beside the top's placement and clock tree, and was stopped after 88 minutes, in its
+IR drop and route checks, so that CI would have the machine; IR drop, the route check, goals and
+the record were not reached. The verdicts of the checks that had ended:
+
+.. code-block:: text
+
+    PASS  lock, design, structure, equiv, bench (15 of 15), rtl, coverage, placement, gatesim,
+          mutants, crossings, lvs, drc, parasitics, corners, grid, exceptions, constrained, sdc, power
+    OPEN  size         cells: 1.2417e+05 cells (at most 66000), buffers and ties aside
+    FAIL  electrical   slew/func/SS: 2833 pins over; worst g_alloc[1].u_column/_085296_/C 1.332 ns
+                       capacitance/func/SS: 7 pins over; worst g_alloc[1].u_column/_114232_/Y 62.35 fF (at most 46.08)
+    FAIL  slack        setup/func/SS: -1.739 ns, oldest[31] to second_out_valid[7]; 5213 of 11211 endpoints miss
+                       output_setup/func/SS: -0.27393 ns, grant_out[17] to gnt_out3[17]; 251 of 739 miss
+                       hold/func/FF: -0.03037 ns, first_in_drop[10] to entry_vc[15]/SI; 28 of 11211 miss
+    FAIL  clocks       port_skew/func/SS/clk: 0.07967 ns (at most 0.0588); 35 of 3149 port registers over
+                       slew/func/TT: 66.612 ps (at most 60), spare_6_7_flop/CLK; 1 of 5690 pins over
+
+Mutant survivors: 11 (``rtl/xbar_sched_column.sv`` line 695, the reset condition of column 1's
+grant register) and 19 (``rtl/xbar_rr_arbiter.sv`` line 25, one bit of an arbiter's state held
+at 0). The failures are the rows of ``signoff/pending``. The slew, capacitance and hold misses
+need an ECO repair on the extracted wires, which the scheduler does not yet run: its settings
+turned it off because each round rerouted every net, and the partial route of this run shows
+that a route of a few nets ends in about 40 minutes.

@@ -18,89 +18,79 @@ findings.
 ## Status
 
 The design is not signed off. The tile is signed off on the RTL as it now stands (SIGNOFF PASS,
-tile-route-13); the scheduler and the top were last laid out in full before the change below.
+tile-route-13). The scheduler is routed with no violation on that RTL and misses its clock by
+1.739 ns on its allocation loop (sched-route-8). The top is placed and has its clock tree and
+global route on the partitions' routed views (plane-route-6); its detailed route and sign-off
+were not run on them.
 
-A packet that is queued inside the plane when its output is disabled is now drained even if the
+A packet that is queued inside the plane when its output is disabled is drained even if the
 output is enabled again before it leaves (`doc/interface.rst`, "Port enable"; `doc/plan.rst`,
-"Port disable"). Before, a packet that waited in an ingress queue, in the row buffer or behind an
-owned output VC across a disable and a re-enable was delivered. Every ingress entry and every
-mirror entry now carries a stale flag, kept up by a scan of a quarter of the entries a cycle,
-which the configuration engine's spacing of bus writes (at least four cycles, proved by
-`make cfg-spacing`) allows. The bench's `port_enable` run, and `reenable_drain` alone, put stale
-heads in every entry of every local ingress port and behind an owned output VC; they failed on
-the RTL before the change, at stepping A and under stepping B's grant gate, and pass now. The
-other runs give the same figures as before (59% and 42% busy, 10 cycles, 8 for a head). The
-change costs the tile 8,852 cells at synthesis (60,122) and grows its core from 131.22 to
-138.78 um at 46%, and it costs the scheduler 7,937 logic cells (124,173, `runs/xbar_sched_synthesis.rst`).
+"Port disable"). Every ingress entry and every mirror entry carries a stale flag, kept up by a
+scan of a quarter of the entries a cycle, which the configuration engine's spacing of bus writes
+(at least four cycles, proved by `make cfg-spacing`) allows. The bench's `port_enable` run, and
+`reenable_drain` alone, put stale heads in every entry of every local ingress port and behind an
+owned output VC, at stepping A and under stepping B's grant gate. The other runs give 59% and
+42% busy, 10 cycles, 8 for a head. The stale flags cost the tile 8,852 cells at synthesis
+(60,122) and the scheduler 7,937 logic cells (124,173, `runs/xbar_sched_synthesis.rst`).
 
-The tile was built again on the changed RTL from a clean build folder, from synthesis to GDS
-(tile-route-12, commit `200240b`, `runs/xbar_tile_route.rst`), and its ECO's last round was run
-again with clock buffers at slow sinks (tile-route-13, commit `abe7498`): the first layout had
-missed the clock slew limit at TT (65.8 ps against 60) on three flops of one row-buffer leaf. The
-full `signoff run` of tile-route-13 ended in SIGNOFF PASS with 27 checks passed (setup +6.8 ps
-inside and +14.1 ps at the outputs at SS, hold +6.3 ps at FF, clock slew 46.3 ps at TT, worst
-slew 0.2906 ns, IR drop 0.65% on VDD and 0.93% on VSS, drc, lvs, routing, equivalence, gate
-simulation, the bench, coverage and mutants; `runs/xbar_tile_signoff.rst`). `make scan-shift-tile`
-passed on its five chains (8,737 scan flops) and `make targets-tile` passed every target on the
-same database. `runs/signoff.csv` was written by that run.
+The tile (tile-route-12 and tile-route-13, commits `200240b` and `abe7498`,
+`runs/xbar_tile_route.rst`, `runs/xbar_tile_signoff.rst`) was built from a clean build folder
+from synthesis to GDS, and its ECO's far-load round puts clock buffers at slow sinks. Its full
+`signoff run` ended in SIGNOFF PASS with 27 checks passed: setup +6.8 ps inside and +14.1 ps at
+the outputs at SS, hold +6.3 ps at FF, clock slew 46.3 ps at TT, worst slew 0.2906 ns, IR drop
+0.65% on VDD and 0.93% on VSS, drc, lvs, routing, equivalence, gate simulation, the bench,
+coverage and mutants. `make scan-shift-tile` passed on its five chains (8,737 scan flops) and
+`make targets-tile` passed every target on the same database. `runs/signoff.csv` was written by
+that run.
 
-The scheduler's RTL with the stale flags was synthesized, placed, given its clock tree and
-routed globally with no overflow (sched-route-7, commit `13cae7d`, `runs/xbar_sched_route.rst`):
-WNS -1.202 ns after placement, -1.191 ns after the clock tree's repair and -1.586 ns after the
-global route, on the allocation loop as before. Its detailed route, which needs about two and
-a half hours alone on the machine, was started and stopped in its first pass for lack of time.
-Its sign-off rows in `signoff/pending` are therefore still those of sched-route-5, made on the RTL before the change.
-The top was placed again on the new tile's views and on views of the scheduler's global route
-(plane-place-3, `runs/xbar_plane_place.rst`): the outline grew to 805.03 x 795.96 um with the
-channels unchanged, and placement left -0.449 ns on the same crossings as before. Its clock
-tree, route and sign-off were not run on these views, so its rows in `signoff/pending` are those
-of plane-route-4 and plane-route-5, on the old partitions.
+The scheduler (sched-route-7 and sched-route-8, commits `13cae7d`, `5d0eed4` and `b81604d`,
+`runs/xbar_sched_route.rst`) was synthesized, placed on a 325.08 um square core, given its clock
+tree and routed globally with no overflow. Its detailed route, alone on the machine with twelve
+threads, ran seven passes in 3 h 03 min at up to 47.3 GB and left one M3 spacing fault; the ECO
+stage routed that net again and ended with no violation. The extracted database misses setup by
+1.739 ns at SS on the allocation loop (iteration 1's age register to iteration 2's output valid),
+where a gate drives 77 fF of unbuffered wire, and hold by 30.4 ps at FF. Its full `signoff
+run` (`--out build/signoff/xbar_sched_route8`, commit `b81604d`) passed lock, design, structure,
+equiv, bench, rtl, coverage, placement, gatesim, mutants, crossings, lvs, drc, parasitics,
+corners, grid, exceptions, constrained, sdc and power. Size, slack (setup on the allocation
+loop, the outputs, and hold on scan inputs), electrical (slew up to 1.332 ns and capacitance on
+column 1's long wires) and clocks (port skew 79.7 ps against 58.8, and one spare flop's clock
+slew at TT) failed, and stand in `signoff/pending`. The run was stopped after 88 minutes, in
+its IR drop and route checks, so that the landing's CI would have the machine: IR drop, the route
+check, goals and the record were not reached on this database.
 
-The scheduler is 1.9 times its size bar (124,173 logic cells against 66,000, 116,236 before
-the stale flags). Three attempts are recorded in `runs/xbar_sched_synthesis.rst`: a restructuring at the same rules (140,649 to
+The scheduler is 1.9 times its size bar (124,173 logic cells against 66,000). Three attempts are
+recorded in `runs/xbar_sched_synthesis.rst`: a restructuring at the same rules (140,649 to
 127,147 cells, loop 1.019 to 0.927 ns at synthesis), VC arbitration at the input, and smaller
 second iterations. None reaches the bar while keeping the second iteration that the
 requirements ask for: with iteration 2 removed, a column still has 39,325 logic cells against
 31,300, because window scheduling needs a crossbar between the 96 mirror entries and the 32
 output VCs in each iteration. The only rule set under the bar at the estimate is a single
 iteration at `ROW_DEPTH` 2, which the requirements rule out and which loses 8 points of
-throughput. The size therefore stays a listed miss.
-Its last full layout was made before the change. Its wires set its area (`runs/xbar_sched_place.rst`): its core is square at 14.7% (314.82 um,
-against the specification's starting utilization of 50%), the smallest on which it routed. On
-gcells twice as wide as its global route's, with twelve threads alone on the machine, its
-detailed route ended clean after 7 passes in 1 h 45 min, at up to 44.3 GB (sched-route-5,
-`runs/xbar_sched_route.rst`). Finish, extraction, GDS and its views at SS, TT and FF followed.
-It misses its clock by 1.312 ns on the allocation loop. Its full `signoff run` was stopped by
-the system's out-of-memory killer in its route check, because the top's sign-off had been
-started beside it. Of the 25 checks that had ended, 21 passed, DRC, LVS and IR drop (0.24% on
-VDD, 0.26% on VSS) among them, and size, slack, slew and capacitance, and the clock slew at two
-spare flops missed. Those misses now stand in `signoff/pending`. The route check, goals and record of
-the scheduler were not reached.
+throughput. The size therefore stays a listed miss. Its wires set its area
+(`runs/xbar_sched_place.rst`): its core is square at 15%, the smallest on which it routed,
+against the specification's starting utilization of 50%.
 
-The top was last built, before the change, on the scheduler's routed views (plane-route-5, commit `7b8601a`,
-`runs/xbar_plane_route.rst`): its clock balance now converges (23 buffers, target 956.6 ps at
-SS), its global route had no overflow, and its detailed route ended with no violation after
-4 passes in 57 minutes. On extracted wires it misses setup by 0.453 ns at SS on the crossing
-from tile 0 to the scheduler, which spans the die and needs a register stage or a nearer
-scheduler, and hold by 32.9 ps at FF on tile 1's port inputs, where the tiles' clocks arrive
-41 to 74 ps after the top's registers once the wires are extracted. Its full `signoff run` had
-passed 19 checks (among them equivalence, structure, the bench, gate simulation, coverage,
-mutants, parasitics and the SDC checks) and had slack, electrical and clocks open, when it
-stopped after 64 minutes because the machine it ran on was replaced; drc, lvs, IR drop, the
-route check, levels, goals and the record were not reached. The build folders of that machine,
-with every level's routed database, are lost, and the machines after it were replaced too, each
-with its build folders. Every level must be built again from the committed files before the top
-can be signed off: so far the tile has been (tile-route-13), and the scheduler through its
-global route (sched-route-7). A rebuild of every level takes more than one session.
+The top (plane-route-6, commit `b81604d`, `runs/xbar_plane_route.rst`) was placed again on the
+tile's views of tile-route-13 and the scheduler's of sched-route-8, on plane-place-3's floorplan
+(805.03 x 795.96 um, channels of 8.64 and 11.88 um). Placement left WNS -0.381 ns with ideal
+clocks; the clock balance met its target of 1,049.0 ps at SS within 3 ps on every partition
+(40 buffers, 11 rounds) and leaves the scheduler 34.6 ps late at FF; after the tree WNS is
+-0.615 ns, on the scan input `scan_in[20]` into the scheduler and on the crossing from tile 0 to
+the scheduler, which spans the die and needs a register stage or a nearer scheduler. The first
+global route left 103 overflows (91 on M6) in a few gcells near (254, 547) um, against none in
+plane-route-5, and the setup repair after it was still in its first pass after 40 minutes when
+it was stopped for the landing; its database was not saved. The
+top's rows in `signoff/pending` are still those of plane-route-4 and plane-route-5, made on the
+partitions before the stale flags: its detailed route (57 minutes and about 22 GB in
+plane-route-5), extraction, GDS and full sign-off are the next step.
 
 RTL freeze is declared for the tile, the configuration engine, the top and the wrappers, as
 they stand at `b5742a7` (`doc/plan.rst`, "RTL freeze"); since that declaration a change to them
 needs a reason from a report, a review finding or a failing test, written in its commit. The
 stale flags of the port-enable drain changed the tile's ingress after the freeze, for the failing
-`reenable_drain` cases (commit `3d47ddd`). The
-scheduler's RTL is not frozen, because its size, its allocation loop, its detailed route (which
-needs more memory than this machine has at this size) and the plane's throughput all call for a
-change to it.
+`reenable_drain` cases (commit `3d47ddd`). The scheduler's RTL is not frozen, because its size,
+its allocation loop and the plane's throughput all call for a change to it.
 
 The six cases of a second review of the plan (R13 to R18 in `doc/design_review.rst`) each have a
 directed test. Four of them failed on the RTL and were fixed in commit `7e4f85f`: a row-buffer
@@ -112,13 +102,13 @@ Known weaknesses of the testbench: mutants pass at every level but some survive.
 of 30 caught by the sign-off of tile-route-13), survivors 2 and 26 act only on a row-buffer
 credit for slot 3, which the scheduler never sends at `ROW_DEPTH` 3, and survivor 22 keeps the
 ingress's purge flag set after a purged tail, which no well-formed traffic can show, because a
-head's purge reads only its own stale flag. At the plane (29 of 30 on `2a71a4b`), survivor 16
-sits in the withdrawn-pick restore of the column, which acts only when the grant enable is gated
-(stepping B) and is excluded from coverage for that reason. At the scheduler (28 of 30 on
-`90c8bcb`), survivors act on the reset of a grant register and on one arbiter bit. Coverage of
-lines and branches is 100% at the tile and the scheduler on `90c8bcb`, with that restore
-excluded. The bench takes about 44 s of simulation in all, over the 40 s that sign-off notes as
-slowing its gate-level and mutant checks.
+head's purge reads only its own stale flag. At the scheduler (the sign-off of sched-route-8),
+survivor 11 keeps a grant register of column 1 out of reset, and survivor 19 holds one bit of a
+round-robin arbiter's state at 0. At the plane (29 of 30 on `2a71a4b`), survivor 16 sits in the
+withdrawn-pick restore of the column, which acts only when the grant enable is gated (stepping B)
+and is excluded from coverage for that reason. Coverage of lines and branches passes at the tile
+and the scheduler with that restore excluded. The bench takes about 44 s of simulation in all,
+over the 40 s that sign-off notes as slowing its gate-level and mutant checks.
 
 The figures below come from the runs named in `runs/index.rst`, on the commits that table
 gives; the bench figures come from `signoff run --only lock,design,bench` on commit `7e4f85f`.
@@ -126,14 +116,14 @@ gives; the bench figures come from `signoff run --only lock,design,bench` on com
 | Target (specification) | Measured | Run | State |
 |---|---|---|---|
 | 850 MHz at SS, 5% OCV, 35 ps setup uncertainty | tile setup slack +6.8 ps (internal) and +14.1 ps (worst output) at sign-off, hold +6.3 ps at FF, clock slew 46.3 ps at TT, SIGNOFF PASS | tile-route-13 | met on the tile |
-| | scheduler WNS -1.312 ns extracted on the allocation loop (first iteration's input valid to the second's output tail), hold -3.6 ps at FF, after a detailed route with no violation; -1.586 ns at global route on the RTL with the stale flags | sched-route-5, sched-route-7 | open: the allocation loop does not close |
-| | top WNS -0.453 ns extracted on the tile 0 to scheduler crossing, hold -32.9 ps at FF on tile 1's port inputs, on tile-route-7's and sched-route-5's routed views | plane-route-5 | open: the crossing spans the die; the clock balance must be repeated on extracted wires |
+| | scheduler setup -1.739 ns at SS at sign-off on the allocation loop (iteration 1's age register to iteration 2's output valid), hold -30.4 ps at FF, slew up to 1.332 ns on unbuffered column wires, after a detailed route and ECO route with no violation | sched-route-8 | open: the allocation loop does not close, and the scheduler has no ECO repair |
+| | top WNS -0.615 ns after the clock tree on estimated wires (`scan_in[20]` into the scheduler, then tile 0 to the scheduler) on the routed views of tile-route-13 and sched-route-8; -0.453 ns extracted and hold -32.9 ps at FF on the partitions before the stale flags | plane-route-6, plane-route-5 | open: the crossing spans the die; the top's route and extraction on the new views were not run |
 | Every output busy 9 cycles in 10 under uniform load | 59% (mixed), 42% (one VC) | bench `test=workload` on `7e4f85f`, model-2 | open: the micro-architecture falls short, see `runs/model_throughput.rst` |
 | Latency at most 14 cycles without contention | 10 cycles (8 for a head) | bench `test=idle_latency` | met in RTL simulation |
 | About 127,000 cells | tile 60,122 at synthesis on `200240b`, scheduler 136,427 (124,173 logic cells) on `13cae7d`; top 16,426 (349,000 in all, with the partitions before the stale flags) | synthesis, sched-synth-7, plane-place-2 | open: scheduler over its size bar of 66,000 |
 | Starting utilization: tile 46%, scheduler 50% | tile 46% at floorplan, 52% at global route; scheduler 15% at floorplan, 20% at global route | tile-route-12, sched-route-7 | met on the tile; open on the scheduler, whose detailed route ran out of memory at 23.5% and whose global route overflowed at 50% and at 27% |
 | Channels between partitions at most 12 um | widest 11.88 um (tile 2 to the scheduler; 8.64 um between tiles), on the larger tile and scheduler too | plane-place-2, plane-place-3 | met in the floorplan |
-| Routing layers: partitions M1 to M6, top M1 to M7 | tile routed on M2 to M6 with no violation, sign-off drc and lvs passed; scheduler routed on M2 to M6 with no violation, sign-off drc and lvs passed; top detail-routed on M2 to M7 with no violation | tile-route-13, sched-route-5, plane-route-5 | met on the partitions; the top's sign-off drc was not reached |
+| Routing layers: partitions M1 to M6, top M1 to M7 | tile routed on M2 to M6 with no violation, sign-off drc and lvs passed; scheduler routed on M2 to M6 with no violation after the ECO route, sign-off drc and lvs passed; top detail-routed on M2 to M7 with no violation on the partitions before the stale flags; its first global route on the new views left 103 overflows | tile-route-13, sched-route-8, plane-route-5, plane-route-6 | met on the partitions; open on the top |
 | SLVT at most 32% of cells | tile 22.0% routed; scheduler 32.5% at global route by the own count (30.6% by the flow's own count, whose total also takes in the tap cells; 30.8% by the flow's count in sched-route-7); top 28.1% at global route | tile-route-13, sched-route-3, plane-route-3 | met on the tile and the top; open on the scheduler |
 | Static IR drop at most 2.5% (1.0% per partition, 1.5% top) | tile 0.65% (VDD) and 0.93% (VSS), worst at a RAM's pins, at sign-off; scheduler 0.24% (VDD) and 0.26% (VSS) at sign-off; top not reached | tile-route-13, sched-route-5 | met on the partitions; the top's not reached |
 | Spares at least 2%, no cell beyond 30 um | tile 2.31% and 23.3 um routed; scheduler 2.15% and 24.3 um at global route; top 6.85% and 28.3 um at global route | tile-route-13, sched-route-3, plane-route-3 | met |
@@ -152,9 +142,11 @@ common procedures. The four-state reset simulation passes at every level on `3d4
 shift simulation passes on the five chains of the routed tile of tile-route-13, and through all
 23 chains of the plane from the top's ports (plane-route-4, before the change).
 
-Open, besides the table: the scheduler's detailed route on the changed RTL and its full
-sign-off; the top's rebuild on the new partitions, with its floorplan for the larger tile and
-scheduler, its clock balance on extracted wires and its full sign-off; flat timing on final
+Open, besides the table: an ECO repair of the scheduler's slew, capacitance and hold on its
+extracted wires, now that a partial route of its database has been shown to end clean
+(sched-route-8); the top's global route on the new views, whose first route left 103
+overflows in a few gcells near (254, 547) um, and its detailed route, extraction, clock balance
+on extracted wires and full sign-off; flat timing on final
 databases; the release run (`make signoff`), which needs every level's detailed route in one go
 and more memory than this machine has beside other work; the respin; and the scheduler's RTL,
 which is not frozen and which sets the size of the scheduler, of the top and of the crossings.

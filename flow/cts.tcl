@@ -3,6 +3,7 @@
 set multi_corner 1
 source flow/common.tcl
 source flow/clock.tcl
+source flow/port_skew.tcl
 open_stage 9_detail_place
 
 # Scan enable tree
@@ -59,6 +60,7 @@ check_placement
 
 estimate_parasitics -placement
 report_clock_latencies 10_cts
+report_port_register_arrivals [port_skew_limit]
 puts [format "SLVT share %.1f%%" [expr {100 * [slvt_share]}]]
 report_stage 10_cts
 save_stage 10_cts

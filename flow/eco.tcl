@@ -55,7 +55,10 @@ global_route -start_incremental
 # Slew first, aiming 10% under the limit, then setup at the slow corner and hold at the
 # fast one. The clock tree is left as built.
 repair_design -slew_margin 10
-repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_pin_swap
+if {![info exists eco_setup_args]} {
+  set eco_setup_args {-repair_tns 100 -skip_pin_swap}
+}
+repair_timing -setup -setup_margin $eco_setup_margin {*}$eco_setup_args
 repair_timing -hold -hold_margin $hold_margin
 
 # Only new and resized cells move in legalization
@@ -96,6 +99,15 @@ foreach inst [$block getInsts] {
   }
 }
 puts "eco: $added cells added, [llength $changed_boxes] cells new, resized or moved, [dict size $touched] nets with new pins"
+
+# Signal nets of any violation that the detailed route left are routed again with them
+if {[file exists $build/reports/12_route_drc.rpt]} {
+  set faulty [route_violation_nets $build/reports/12_route_drc.rpt]
+  foreach net $faulty {
+    dict set touched [$net getName] $net
+  }
+  puts "eco: [llength $faulty] signal nets in the detailed route's violations routed again too"
+}
 if {!$eco_full_route} {
   set touched [add_neighbour_nets $touched $changed_boxes 2.0]
   puts "eco: [dict size $touched] nets routed again with those of the cells within 2 um"

@@ -37,12 +37,26 @@ set repair_setup 1
 set setup_repair_args {-repair_tns 0 -max_passes 200 -skip_pin_swap}
 set route_setup_margin 0
 
-# ECO
+# ECO on the extracted wires
 #
-# The ECO routes every signal net again after its repairs, which on the scheduler would be a
-# second full detailed route. Its routed database goes to the final views as it stands.
-set eco_repair 0
+# sched-route-8's database, kept as routed, read 2,833 pins over the slew limit (worst
+# 1.332 ns), hold -30.4 ps at FF and an AO222x2 of the allocation loop driving 77 fF of
+# unbuffered wire. The ECO repairs slew, setup and hold on the extracted wires and routes
+# again only the nets of the cells that it adds, resizes or moves and of the cells within
+# 2 um of them: a full route would be a second detailed route of about three hours, while
+# a partial route of a few nets ended in about 40 minutes (flow/eco.tcl). Setup repair is
+# bounded as at the other stages, to the worst paths.
+set eco_repair 1
+set eco_full_route 0
 set eco_setup_margin 0
+set eco_setup_args {-repair_tns 0 -max_passes 200 -skip_pin_swap}
+
+# Far-load repeaters and clock buffers at slow sinks, as on the tile: sched-route-8 read
+# one spare flop's clock pin at 66.6 ps at TT against 60
+set eco_far_load_cell BUFx4f_ASAP7_75t_R
+set eco_clock_slew_limit 60
+set eco_clock_sink_reach 15.0
+set eco_clock_sink_cell BUFx4f_ASAP7_75t_L
 
 # Global route
 #
@@ -52,6 +66,13 @@ set eco_setup_margin 0
 # fresh route after the repairs is the tile's, which halved its slew misses.
 set route_layer_adjustments {M2 0.35 M3 0.15 M4-M6 0.10}
 set route_fresh_after_repair 1
+
+# Slew margin of the repairs at global route
+#
+# Repaired 10% under the limit, sched-route-8's extracted wires read 2,833 pins over it at
+# SS: its detailed route lengthened nets as the tile's did, whose 25% margin put such nets
+# back under the limit.
+set route_slew_margin 25
 set route_crowded_modules {}
 
 # Detailed route

@@ -527,3 +527,40 @@ working tree ahead of that commit says so.
      - not run
      - 6,785 (top cells without taps and decap)
      - ``xbar_plane_route.rst`` (plane-route-6)
+   * - tile-route-14
+     - tile
+     - ``ea40b75`` (tile flow as ``abe7498``, with the port-register report); clean build folder
+       on a new machine, eight threads
+     - synthesis to GDS, both ECO rounds, views at SS, TT and FF, full sign-off run: SIGNOFF PASS
+     - +0.0103 extracted after the ECO, as tile-route-13
+     - 0 extracted
+     - +6.3 ps at FF extracted
+     - 0
+     - 0 after the partial route of the far-load round
+     - as tile-route-13
+     - ``xbar_tile_route.rst`` (tile-route-14)
+   * - sched-route-9
+     - scheduler
+     - ``ea40b75``; ECO on extracted wires turned on, slew repaired 25% under the limit at global
+       route
+     - SCHED_STAGE
+     - -1.320 after placement's repair; -1.191 after the tree's repair
+     - -2,382 after placement's repair; -2,431 after the tree's repair
+     - 768 buffers at the tree
+     - SCHED_OVERFLOW
+     - n/a
+     - 19,687 (19%) after the tree
+     - ``xbar_sched_route.rst`` (sched-route-9)
+   * - plane-probe-1
+     - top
+     - ``ea40b75``; plane-place-3's floorplan; tile views from tile-route-14's placement,
+       scheduler views from sched-route-9's clock tree; scratch folder, three threads
+     - placement, clock tree, first global route, and three probes of that route
+     - -0.518 placed
+     - -154 placed
+     - not judged
+     - 103 in the first global route (91 on M6), as plane-route-6; 339, 697 and 9,095 nets in the
+       probes
+     - not run
+     - not judged
+     - ``xbar_plane_route.rst`` (plane-probe-1)

@@ -820,3 +820,64 @@ was not yet read. The stage's setup repair after that route was still in its fir
 failing endpoints after 40 minutes when it was stopped, so that CI would have the machine, and
 the stage saved no database. Detailed route, extraction and sign-off of the top on these views
 were not run.
+
+Cause of the first global route's overflow (plane-probe-1)
+----------------------------------------------------------
+
+The build folders of plane-route-6 were lost with the machine that held them. To find the cause
+of its overflow before the partitions' routed views exist again, the top was synthesized and laid
+out once more on commit ``ea40b75``, in a scratch folder, from floorplan to the first global
+route, with three threads: on the tile's views written from its placement (tile-route-14,
+``9_detail_place``) and the scheduler's written from its clock tree (sched-route-9, ``10_cts``).
+A view written from a placement has the same abstract as the routed one, so the floorplan
+(``2_floorplan.rpt``) came out as plane-place-3's, line for line. Placement ended at WNS
+-0.518 ns, since the scheduler's model carries estimated wires.
+
+The first global route (``flow/xbar_plane/global_route.tcl``, fifteen rounds) ended as plane-route-6's
+did, with 103 overflows, 91 of them on M6, in 15 minutes. Its congestion report names four gcells,
+all in one row from x = 253.08 to 254.79 um and y = 547.20 to 547.77 um::
+
+    violation type: Horizontal congestion
+    	srcs: net:net52402 net:net52365 net:net52344
+    	comment: capacity:0 usage:3 overflow:3
+    	bbox = (253.6500, 547.2000) - (254.2200, 547.7700) on Layer -
+    violation type: Vertical congestion
+    	srcs: net:net52393 net:net52392 net:net52390 net:net52389 net:net52364 net:net52343 ...
+    	comment: capacity:6 usage:9 overflow:3
+    	bbox = (253.0800, 547.2000) - (253.6500, 547.7700) on Layer -
+
+Tile 3 stands at (160.380, 406.912) with its north edge at 547.852 um, so this row lies inside the
+tile, under its north edge. Its 18 nets each join one of tile 3's grant pins (``gnt_valid``,
+``gnt_slot``, ``gnt_out`` and ``gnt_drop`` of inputs 11 to 13) to a BUFx6f repeater at x = 302
+to 304 um and y = 552 to 556 um, at the mouth of the corridor. The tile's north pins are M5
+rectangles 0.2 um long at a pitch of 0.096 um, so each gcell of 0.57 um holds six of them; inside
+the tile's obstruction the gcell has no horizontal capacity and a vertical capacity of six, the
+pin openings. Any net that the router sends sideways through the pin row then overflows it.
+The same pitch runs along the whole north pin edge, so the other gcells of the row hold about six
+pins each as well; these three are where the router sent nets sideways.
+
+Three changes of the global route alone were tried on the same database, each with the same
+layers and adjustments. They ran from scratch scripts; ``flow/xbar_plane/probe_global_route.tcl``
+now holds all three (it saves nothing), and its CUGR form, run again, gave the same 9,095 nets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Result
+   * - Routing grid moved 0.47 um up (``-grid_origin``), so that the pin row's gcell would stand
+       mostly outside the tile
+     - stopped with GRT-0183 (heap underflow) on the clock net ``clknet_2_0_4_clk_regs``, which
+       crosses tile 3 from (228.18, 548.78) to (228.24, 406.22) um; at 0.51 um likewise. With
+       that net's non-default rule taken off: 339 overflows, 91 of them on M6 and 248 on M5, in
+       a column of gcells across the tile at x = 180.7 um, each with no capacity and one net
+   * - Macro extension of 2 gcells (``set_macro_extension 2``)
+     - 697 overflows, 545 on M6, in 26 minutes
+   * - The CUGR router (``global_route -use_cugr``)
+     - 9,095 nets with overflow after its maze stage
+
+None of these removes the overflow, and each makes it larger, so the top's global route keeps
+its settings. What is left to try is the pins' side: the grant pins of inputs 11 to 13 leave in
+one group towards the corridor, and the fix needs either a spread of the tile's north pins,
+which is a new layout of the signed-off tile, or a detailed route started from this global route
+with these 18 nets in overflow. Neither was run.

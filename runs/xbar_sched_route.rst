@@ -286,3 +286,47 @@ at 0). The failures are the rows of ``signoff/pending``. The slew, capacitance a
 need an ECO repair on the extracted wires, which the scheduler does not yet run: its settings
 turned it off because each round rerouted every net, and the partial route of this run shows
 that a route of a few nets ends in about 40 minutes.
+
+Rebuild with the ECO on extracted wires (sched-route-9)
+-------------------------------------------------------
+
+The build folders of sched-route-8 were lost with the machine that held them, its routed database
+and views among them. The scheduler was built again from a clean checkout, from synthesis on,
+with six threads to its clock tree and seven for its global route, beside the tile's rebuild, on
+the flow of commit ``ea40b75``. That flow differs from sched-route-8's in three ways, each taken
+from what sched-route-8's extraction and sign-off showed:
+
+- the ECO round on the extracted wires now runs on the scheduler (``eco_repair 1``): slew
+  repair 10% under the limit, setup repair bounded to the worst paths as at the other stages
+  (``eco_setup_args``), hold repair, and a partial route of the nets of the cells that it adds,
+  resizes or moves and of the cells within 2 um of them, with the nets of any violation that the
+  detailed route left; then the far-load round with clock buffers at slow sinks, as on the tile;
+- the global route repairs slew 25% under the limit, as the tile's does, in place of 10%
+  (sched-route-8's route lengthened nets past the limit on 2,833 pins);
+- the clock tree stage and each final report print how many registers on port paths are
+  clocked further than 5% of the period from the mean arrival of all registers.
+
+Synthesis (45 minutes, nearly all of it in ABC on the two columns), placement (10 minutes) and the
+clock tree (23 minutes) gave the figures of sched-route-7, whose flow these stages share: after the tree's repair WNS -1.191 ns and
+TNS -2,431 ns, with 768 hold buffers, 19,687 um2 of cells (19%) and SLVT 30.8% by the flow's count.
+The port-register report on the tree, with wires estimated from placement::
+
+    port_skew: slow mean 503.4 ps, 3149 port registers, 0 early and 0 late by over 58.8 ps, furthest cfg_rdata[16]$_SDFF_PN0_/CLK at +32.5 ps
+    port_skew: fast mean 320.0 ps, 3149 port registers, 0 early and 0 late by over 58.8 ps, furthest cfg_rdata[31]$_SDFF_PN0_/CLK at +30.1 ps
+
+The tree itself therefore keeps the port registers within the limit; sched-route-8's port skew of
+79.7 ps at sign-off arose between this estimate and the routed, extracted clock wires, and the
+registers over the limit there were not listed.
+
+The global route started from that tree with seven threads. Its first route took 38 minutes, with
+no overflow left at its end; the slew repair on the routed wires that follows, now 25% under the
+limit, was then still on its first report line after 2 h 19 min, at one thread. A stack sample
+showed it inside ``repairNetWire``, where each new repeater asks the global router to route its
+nets again (``GlobalRouter::updateDirtyRoutes``) and the router checks the usage of every edge of
+the grid (``FastRouteCore::check2DEdgesUsage``), so the repair's time grows with the number of
+repeaters times the size of the grid. The stage was stopped and nothing of it was saved.
+
+The global route now first repairs slew on wires estimated from placement, at the same margin,
+routes those repairs, and only then repairs on the routed wires, which should then find far fewer
+nets (``route_estimate_slew_margin`` in the scheduler's settings). The stage was started again from
+the saved tree with eight threads on that flow.

@@ -73,6 +73,11 @@ set route_fresh_after_repair 1
 # SS: its detailed route lengthened nets as the tile's did, whose 25% margin put such nets
 # back under the limit.
 set route_slew_margin 25
+
+# That repair on the routed wires rerouted the grid for each repeater and had not ended its
+# first report line after 2 h 20 min (sched-route-9), so slew is first repaired on wires
+# estimated from placement at the same margin (flow/global_route.tcl).
+set route_estimate_slew_margin 25
 set route_crowded_modules {}
 
 # Detailed route

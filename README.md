@@ -18,10 +18,14 @@ findings.
 ## Status
 
 The design is not signed off. The tile is signed off on the RTL as it now stands (SIGNOFF PASS,
-tile-route-13). The scheduler is routed with no violation on that RTL and misses its clock by
-1.739 ns on its allocation loop (sched-route-8). The top is placed and has its clock tree and
-global route on the partitions' routed views (plane-route-6); its detailed route and sign-off
-were not run on them.
+tile-route-13, built again from a clean build folder as tile-route-14 with the same result). The
+last finished layout of the scheduler is sched-route-8 (commit `b81604d`, RTL `13cae7d`, which holds
+the port-enable drain): routed with no violation, it misses its clock by 1.739 ns on its allocation
+loop, and its database was lost with the machine that held it. Its rebuild with the ECO on
+extracted wires (sched-route-9) has reached its clock tree. The last finished layout of the top is
+plane-route-5 (commit `7b8601a`), on the partitions before the drain; on the mended partitions the
+top reaches its first global route, whose overflow is traced to one row of tile 3's pins
+(plane-probe-1).
 
 A packet that is queued inside the plane when its output is disabled is drained even if the
 output is enabled again before it leaves (`doc/interface.rst`, "Port enable"; `doc/plan.rst`,
@@ -41,23 +45,31 @@ the outputs at SS, hold +6.3 ps at FF, clock slew 46.3 ps at TT, worst slew 0.29
 0.65% on VDD and 0.93% on VSS, drc, lvs, routing, equivalence, gate simulation, the bench,
 coverage and mutants. `make scan-shift-tile` passed on its five chains (8,737 scan flops) and
 `make targets-tile` passed every target on the same database. `runs/signoff.csv` was written by
-that run.
+that run. The tile was built again from a clean build folder on commit `ea40b75` (tile-route-14,
+3 h 51 min with eight threads): every stage's figures, the sign-off verdict and `runs/signoff.csv`
+came out the same, and the shift simulation and the targets passed again on it.
 
-The scheduler (sched-route-7 and sched-route-8, commits `13cae7d`, `5d0eed4` and `b81604d`,
-`runs/xbar_sched_route.rst`) was synthesized, placed on a 325.08 um square core, given its clock
-tree and routed globally with no overflow. Its detailed route, alone on the machine with twelve
-threads, ran seven passes in 3 h 03 min at up to 47.3 GB and left one M3 spacing fault; the ECO
-stage routed that net again and ended with no violation. The extracted database misses setup by
-1.739 ns at SS on the allocation loop (iteration 1's age register to iteration 2's output valid),
-where a gate drives 77 fF of unbuffered wire, and hold by 30.4 ps at FF. Its full `signoff
-run` (`--out build/signoff/xbar_sched_route8`, commit `b81604d`) passed lock, design, structure,
-equiv, bench, rtl, coverage, placement, gatesim, mutants, crossings, lvs, drc, parasitics,
-corners, grid, exceptions, constrained, sdc and power. Size, slack (setup on the allocation
-loop, the outputs, and hold on scan inputs), electrical (slew up to 1.332 ns and capacitance on
-column 1's long wires) and clocks (port skew 79.7 ps against 58.8, and one spare flop's clock
-slew at TT) failed, and stand in `signoff/pending`. The run was stopped after 88 minutes, in
-its IR drop and route checks, so that the landing's CI would have the machine: IR drop, the route
-check, goals and the record were not reached on this database.
+The scheduler's last finished layout (sched-route-7 and sched-route-8, commits `13cae7d`,
+`5d0eed4` and `b81604d`, `runs/xbar_sched_route.rst`) was placed on a 325.08 um square core, given
+its clock tree, routed globally with no overflow, detail-routed in 3 h 03 min at up to 47.3 GB with
+twelve threads alone on the machine, and ECO-routed to no violation. Its extraction missed setup
+by 1.739 ns at SS on the allocation loop (iteration 1's age register to iteration 2's output
+valid), where a gate drives 77 fF of unbuffered wire, and hold by 30.4 ps at FF. Its full `signoff
+run` (commit `b81604d`) passed lock, design, structure, equiv, bench, rtl, coverage, placement,
+gatesim, mutants, crossings, lvs, drc, parasitics, corners, grid, exceptions, constrained, sdc and
+power; size, slack (setup on the allocation loop, the outputs, and hold on scan inputs),
+electrical (slew up to 1.332 ns and capacitance on column 1's long wires) and clocks (port skew
+79.7 ps against 58.8, and one spare flop's clock slew at TT) failed and stand in `signoff/pending`.
+The run was stopped after 88 minutes: IR drop, the route check, goals and the record were not
+reached. That database was lost with the machine, so these rows cannot be read again from it.
+
+The scheduler's flow now repairs its extracted wires (commit `ea40b75`): the ECO round repairs
+slew, bounded setup and hold and routes again only the nets around its changes, then the far-load
+round buffers far loads and slow clock sinks, and the global route repairs slew 25% under the
+limit in place of 10%. The rebuild on that flow (sched-route-9) gave sched-route-7's figures to
+its clock tree (WNS -1.191 ns, 768 hold buffers), with every port register within 32.5 ps of the
+mean clock arrival at SS; its global route had not ended when this status was written, and its
+detailed route (about three hours, the machine alone), ECO, views and sign-off were not run.
 
 The scheduler is 1.9 times its size bar (124,173 logic cells against 66,000). Three attempts are
 recorded in `runs/xbar_sched_synthesis.rst`: a restructuring at the same rules (140,649 to
@@ -78,12 +90,16 @@ clocks; the clock balance met its target of 1,049.0 ps at SS within 3 ps on ever
 (40 buffers, 11 rounds) and leaves the scheduler 34.6 ps late at FF; after the tree WNS is
 -0.615 ns, on the scan input `scan_in[20]` into the scheduler and on the crossing from tile 0 to
 the scheduler, which spans the die and needs a register stage or a nearer scheduler. The first
-global route left 103 overflows (91 on M6) in a few gcells near (254, 547) um, against none in
-plane-route-5, and the setup repair after it was still in its first pass after 40 minutes when
-it was stopped for the landing; its database was not saved. The
+global route left 103 overflows (91 on M6), against none in plane-route-5, and its database
+was not saved. The same floorplan, placed and routed again on views written from the tile's
+placement and the scheduler's clock tree (plane-probe-1), gave the same 103 overflows, all in one
+row of gcells inside tile 3 under its north edge at (253.1 to 254.8, 547.2 to 547.8) um: 18 nets
+from tile 3's grant pins of inputs 11 to 13 to repeaters at the corridor's mouth, in gcells that
+hold six M5 pins each, have no horizontal capacity and a vertical capacity of six. A moved routing
+grid, a macro extension of two gcells and the CUGR router each made the overflow larger. The
 top's rows in `signoff/pending` are still those of plane-route-4 and plane-route-5, made on the
-partitions before the stale flags: its detailed route (57 minutes and about 22 GB in
-plane-route-5), extraction, GDS and full sign-off are the next step.
+partitions before the stale flags: its global and detailed route on the routed views (57 minutes
+and about 22 GB in plane-route-5), extraction, GDS and full sign-off are the next step.
 
 RTL freeze is declared for the tile, the configuration engine, the top and the wrappers, as
 they stand at `b5742a7` (`doc/plan.rst`, "RTL freeze"); since that declaration a change to them
@@ -115,9 +131,9 @@ gives; the bench figures come from `signoff run --only lock,design,bench` on com
 
 | Target (specification) | Measured | Run | State |
 |---|---|---|---|
-| 850 MHz at SS, 5% OCV, 35 ps setup uncertainty | tile setup slack +6.8 ps (internal) and +14.1 ps (worst output) at sign-off, hold +6.3 ps at FF, clock slew 46.3 ps at TT, SIGNOFF PASS | tile-route-13 | met on the tile |
-| | scheduler setup -1.739 ns at SS at sign-off on the allocation loop (iteration 1's age register to iteration 2's output valid), hold -30.4 ps at FF, slew up to 1.332 ns on unbuffered column wires, after a detailed route and ECO route with no violation | sched-route-8 | open: the allocation loop does not close, and the scheduler has no ECO repair |
-| | top WNS -0.615 ns after the clock tree on estimated wires (`scan_in[20]` into the scheduler, then tile 0 to the scheduler) on the routed views of tile-route-13 and sched-route-8; -0.453 ns extracted and hold -32.9 ps at FF on the partitions before the stale flags | plane-route-6, plane-route-5 | open: the crossing spans the die; the top's route and extraction on the new views were not run |
+| 850 MHz at SS, 5% OCV, 35 ps setup uncertainty | tile setup slack +6.8 ps (internal) and +14.1 ps (worst output) at sign-off, hold +6.3 ps at FF, clock slew 46.3 ps at TT, SIGNOFF PASS | tile-route-13, tile-route-14 | met on the tile |
+| | scheduler setup -1.739 ns at SS at sign-off on the allocation loop (iteration 1's age register to iteration 2's output valid), hold -30.4 ps at FF, slew up to 1.332 ns on unbuffered column wires, after a detailed route and ECO route with no violation; that database was lost with its machine | sched-route-8 | open: the allocation loop does not close; the ECO on extracted wires is in the flow but has not run (sched-route-9) |
+| | top WNS -0.615 ns after the clock tree on estimated wires (`scan_in[20]` into the scheduler, then tile 0 to the scheduler) on the routed views of tile-route-13 and sched-route-8; -0.453 ns extracted and hold -32.9 ps at FF on the partitions before the stale flags | plane-route-6, plane-route-5 | open: the crossing spans the die; the top's route and extraction on the new views were not run, and its first global route overflows in one row of tile 3's pins (plane-probe-1) |
 | Every output busy 9 cycles in 10 under uniform load | 59% (mixed), 42% (one VC) | bench `test=workload` on `7e4f85f`, model-2 | open: the micro-architecture falls short, see `runs/model_throughput.rst` |
 | Latency at most 14 cycles without contention | 10 cycles (8 for a head) | bench `test=idle_latency` | met in RTL simulation |
 | About 127,000 cells | tile 60,122 at synthesis on `200240b`, scheduler 136,427 (124,173 logic cells) on `13cae7d`; top 16,426 (349,000 in all, with the partitions before the stale flags) | synthesis, sched-synth-7, plane-place-2 | open: scheduler over its size bar of 66,000 |
@@ -142,17 +158,18 @@ common procedures. The four-state reset simulation passes at every level on `3d4
 shift simulation passes on the five chains of the routed tile of tile-route-13, and through all
 23 chains of the plane from the top's ports (plane-route-4, before the change).
 
-Open, besides the table: an ECO repair of the scheduler's slew, capacitance and hold on its
-extracted wires, now that a partial route of its database has been shown to end clean
-(sched-route-8); the top's global route on the new views, whose first route left 103
-overflows in a few gcells near (254, 547) um, and its detailed route, extraction, clock balance
-on extracted wires and full sign-off; flat timing on final
+Open, besides the table: the scheduler's global and detailed route on the flow with the ECO on
+extracted wires (sched-route-9), its ECO rounds, views and full sign-off, whose figures must be
+no worse than those before the port-enable drain (sched-route-5); the top's global route on the
+routed views, whose first route overflows in one row of tile 3's grant pins (plane-probe-1), and
+its detailed route, extraction, clock balance on extracted wires and full sign-off; flat timing on final
 databases; the release run (`make signoff`), which needs every level's detailed route in one go
 and more memory than this machine has beside other work; the respin; and the scheduler's RTL,
 which is not frozen and which sets the size of the scheduler, of the top and of the crossings.
 The figures of tile-route-13 and its sign-off come from commit `abe7498` (the tile's RTL and
 bench as in tile-route-12, the flow with the clock buffers), with the tile's clock-slew rows taken
-out of `signoff/pending`; `runs/signoff.csv` was written by that run's `--record`. The
+out of `signoff/pending`; `runs/signoff.csv` was written by that run's `--record`, and written
+again unchanged by tile-route-14's on commit `ea40b75`. The
 scheduler's and the top's figures come from the runs and commits named in `runs/index.rst`.
 
 ## Layout of the repository

@@ -543,11 +543,12 @@ working tree ahead of that commit says so.
      - scheduler
      - ``ea40b75``; ECO on extracted wires turned on, slew repaired 25% under the limit at global
        route
-     - SCHED_STAGE
+     - synthesis, placement, clock tree; two global routes stopped unsaved (the first in its slow
+       repair on routed wires, the second by a segmentation fault after its repair on estimated wires)
      - -1.320 after placement's repair; -1.191 after the tree's repair
      - -2,382 after placement's repair; -2,431 after the tree's repair
      - 768 buffers at the tree
-     - SCHED_OVERFLOW
+     - 0 in the first route of both global routes
      - n/a
      - 19,687 (19%) after the tree
      - ``xbar_sched_route.rst`` (sched-route-9)

@@ -329,4 +329,23 @@ repeaters times the size of the grid. The stage was stopped and nothing of it wa
 The global route now first repairs slew on wires estimated from placement, at the same margin,
 routes those repairs, and only then repairs on the routed wires, which should then find far fewer
 nets (``route_estimate_slew_margin`` in the scheduler's settings). The stage was started again from
-the saved tree with eight threads on that flow.
+the saved tree with eight threads. Its first route again took 38 minutes and ended with no
+overflow, and the repair on estimated wires took about 15 minutes::
+
+    [INFO RSZ-0034] Found 3161 slew violations.
+    [INFO RSZ-0036] Found 1 capacitance violations.
+    [INFO RSZ-0039] Resized 197 instances.
+    [INFO RSZ-0038] Inserted 6181 buffers in 3004 nets.
+
+The legalization after it then stopped with a segmentation fault in
+``GlobalRouter::addDirtyNet``, called from ``detailed_placement`` through the router's callback
+on moved cells: the incremental route had been started after the repair, so the router did not
+know the nets that the repair had made. The stage now starts the incremental route before that
+repair, as the ECO does before its repairs. A check of that order on the tile's tree (first route,
+repair on estimated wires at a 60% margin, legalization, incremental route, repair on routed
+wires at 25%, in one OpenROAD session with eight threads from the tile's ``10_cts`` of
+tile-route-14, saving nothing) ran through without a fault: the repair on estimated wires
+inserted 3,936 buffers on 1,837 nets (2,214 slew violations), the legalization moved cells by 8.9
+um at most, and the repair on routed wires that followed found nothing left to repair. The
+scheduler's global route in this order was not run, so its database, detailed route, ECO, views
+and sign-off are still to come.

@@ -66,10 +66,14 @@ reached. That database was lost with the machine, so these rows cannot be read a
 The scheduler's flow now repairs its extracted wires (commit `ea40b75`): the ECO round repairs
 slew, bounded setup and hold and routes again only the nets around its changes, then the far-load
 round buffers far loads and slow clock sinks, and the global route repairs slew 25% under the
-limit in place of 10%. The rebuild on that flow (sched-route-9) gave sched-route-7's figures to
-its clock tree (WNS -1.191 ns, 768 hold buffers), with every port register within 32.5 ps of the
-mean clock arrival at SS; its global route had not ended when this status was written, and its
-detailed route (about three hours, the machine alone), ECO, views and sign-off were not run.
+limit in place of 10%, first on wires estimated from placement and then on the routed wires. The
+rebuild on that flow (sched-route-9) gave sched-route-7's figures to its clock tree (WNS -1.191 ns,
+768 hold buffers), with every port register within 32.5 ps of the mean clock arrival at SS. Its
+global route was run twice and saved nothing: the repair on routed wires alone was too slow (over
+two hours in its first pass), and the first form of the repair on estimated wires stopped the
+legalization after it with a segmentation fault, which the flow's present order is meant to
+avoid. The scheduler's global and detailed route (about three hours, the machine alone), ECO,
+views and sign-off on the mended RTL are still to run.
 
 The scheduler is 1.9 times its size bar (124,173 logic cells against 66,000). Three attempts are
 recorded in `runs/xbar_sched_synthesis.rst`: a restructuring at the same rules (140,649 to

@@ -63,7 +63,7 @@ electrical (slew up to 1.332 ns and capacitance on column 1's long wires) and cl
 The run was stopped after 88 minutes: IR drop, the route check, goals and the record were not
 reached. That database was lost with the machine, so these rows cannot be read again from it.
 
-The scheduler's flow now repairs its extracted wires (commit `ea40b75`): the ECO round repairs
+The scheduler's flow now repairs its extracted wires (commits from `ea40b75` on): the ECO round repairs
 slew, bounded setup and hold and routes again only the nets around its changes, then the far-load
 round buffers far loads and slow clock sinks, and the global route repairs slew 25% under the
 limit in place of 10%, first on wires estimated from placement and then on the routed wires. The

@@ -881,3 +881,43 @@ its settings. What is left to try is the pins' side: the grant pins of inputs 11
 one group towards the corridor, and the fix needs either a spread of the tile's north pins,
 which is a new layout of the signed-off tile, or a detailed route started from this global route
 with these 18 nets in overflow. Neither was run.
+
+A tree wire across tile 3 (plane-probe-2)
+-----------------------------------------
+
+The build folders were lost with the machine again, so the top was laid out once more in a
+scratch folder, from its netlist on ``d73d5a8`` through floorplan, power grid, placement and clock
+tree with three threads, on the scheduler's views written from its clock tree (sched-route-10,
+``10_cts``). The tile's views were first written from its placement, as in plane-probe-1, and the
+tree built on them was of no use: a view written before the tree has no insertion delay and gives
+the whole clock net of the tile as its clock pin's load, so the tiles' clock pins read 10,339 to
+10,346 ps at SS and the top's WNS after the tree was -9.258 ns. The tile's views were written
+again from its clock tree (tile-route-15, ``10_cts``); their abstract is the same file, and the
+top was placed again from its power grid on them. After the tree, every partition's clock pin
+stood within 8.5 ps of the top's registers at SS, and WNS was -0.693 ns on estimated wires.
+
+The first global route of that tree (``flow/xbar_plane/probe_global_route.tcl``, the stage's
+layers and adjustments) then stopped in its eighth round of rip-up with GRT-0183, a heap underflow
+in the 3D maze route, on the tree net ``clknet_2_0_4_clk_regs``. That net joins a tree buffer at
+(226.5, 548.6) um, north of tile 3, to a repeater at (227.2, 406.1) um, in the channel south of
+it: it crosses the tile from edge to edge. Over a partition the top has no layer for it, since
+the partition owns M1 to M6 and the top's placement stage obstructs M7 over every partition for
+the supply straps, but the tree stage's check for wires that need a waypoint took M7 to be free
+for vertical wires over a partition and looked only for horizontal crossings. With the net's
+non-default rule taken off, the route ended instead with 341 overflows, all in one column of
+gcells across tile 3 at x = 180.69 um, where the router ran that net on M5 inside the tile.
+
+The tree stage now finds vertical crossings of a partition too (``flow/xbar_plane/cts.tcl``), and
+put the one load of that net behind a waypoint buffer at (156.06, 552.17) um, in the channel at
+tile 3's north-west corner. The clock balance met its target of 1,157.3 ps at SS within 8.1 ps
+on every partition (66 buffers in 16 rounds), WNS after the tree was -0.706 ns, and the first
+global route ended with no overflow on any layer, in 8 min 43 s with 2,240,432 um of wire.
+
+On this placement, the 18 grant nets of tile 3's inputs 11 to 13 are driven from the same
+repeaters at the corridor's mouth (x = 302.2 to 303.8 um, y = 552.4 to 556.2 um) as in
+plane-probe-1, and the pin row under tile 3's north edge carries no net sideways: the count of
+nets per gcell in the route's guides is zero on M2, M4 and M6 in that row from x = 244 to 301 um.
+The cause of plane-probe-1's overflow was not proved. Its route was made on the tile's placement
+views, and the same tree net crossed tile 3 in it, so the overflow in the pin row most likely
+came from the router pushing that crossing through the pin row's openings and the grant nets
+out of them; that route was not repeated with the tree stage's fix.

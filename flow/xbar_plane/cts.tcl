@@ -31,9 +31,11 @@ detailed_placement
 
 # Waypoints of the tree
 #
-# Over a partition the top has only M7, which is vertical, so a tree wire whose driver and
-# load lie east and west of a partition has no route of one bend (plane-route-3 overflowed by
-# 385 on such a net across tile 2, where global route would not take the channel). Each such
+# The top keeps its signals and its tree off every layer over a partition (M1 to M6 are the
+# partition's, and M7 is obstructed there for its supply straps by flow/xbar_plane/global_place.tcl),
+# so a tree wire whose driver and load lie on two sides of a partition has no route of one
+# bend: plane-route-3 overflowed by 385 on such a net across tile 2, and on plane-probe-2 the
+# global route stopped with GRT-0183 on a net from north of tile 3 to south of it. Each such
 # load is put behind a buffer at a corner of the partition, out in the channel, from which
 # both wires have a route of one bend.
 set blockers {}
@@ -47,8 +49,8 @@ set die [$block getDieArea]
 set die_box [list 0 0 [um [$die xMax]] [um [$die yMax]]]
 set notch [list [expr {[lindex $die_box 2] / 2}] [expr {[lindex $die_box 3] / 2}] {*}[lrange $die_box 2 3]]
 
-# Whether a horizontal wire at y between x1 and x2 runs over a partition or the notch, or a
-# vertical one at x between y1 and y2 runs over the notch
+# Whether a horizontal wire at y between x1 and x2, or a vertical one at x between y1 and y2,
+# runs over a partition or the notch
 proc crosses_horizontal {y x1 x2} {
   global blockers notch
   foreach box [list {*}$blockers $notch] {
@@ -60,7 +62,13 @@ proc crosses_horizontal {y x1 x2} {
   return 0
 }
 proc crosses_vertical {x y1 y2} {
-  global notch
+  global blockers notch
+  foreach box $blockers {
+    lassign $box left bottom right top
+    if {$x > $left + 0.5 && $x < $right - 0.5 && max($y1, $y2) > $bottom + 0.5 && min($y1, $y2) < $top - 0.5} {
+      return 1
+    }
+  }
   lassign $notch left bottom right top
   return [expr {$x > $left + 0.5 && max($y1, $y2) > $bottom + 0.5}]
 }

@@ -6,6 +6,8 @@
 #   PROBE_NO_NDR=nets      those nets' non-default rules taken off first
 #   PROBE_MACRO_EXTENSION=gcells
 #   PROBE_CUGR=1           the CUGR router
+# and, with any of them or none, PROBE_GUIDES=1 to write the guides to
+# build/xbar_plane/reports/probe_NAME.guide, for a count of nets per gcell.
 # The congestion report goes to build/xbar_plane/reports/probe_NAME.rpt, NAME from PROBE_NAME.
 
 set build build/xbar_plane
@@ -37,3 +39,6 @@ if {[info exists ::env(PROBE_CUGR)]} {
   lappend args -use_cugr
 }
 global_route {*}$args
+if {[info exists ::env(PROBE_GUIDES)]} {
+  write_guides $build/reports/probe_$::env(PROBE_NAME).guide
+}

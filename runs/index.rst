@@ -565,3 +565,42 @@ working tree ahead of that commit says so.
      - not run
      - not judged
      - ``xbar_plane_route.rst`` (plane-probe-1)
+   * - tile-route-15
+     - tile
+     - ``d73d5a8`` (tile flow as ``ea40b75``); clean build folder on a new machine, eight threads
+     - synthesis to GDS, both ECO rounds, views at SS, TT and FF, full sign-off run without
+       ``--record``: SIGNOFF PASS
+     - +0.0103 extracted after the ECO, as tile-route-14
+     - 0 extracted
+     - +6.3 ps at FF extracted
+     - 0
+     - 0 after the partial route of the far-load round
+     - as tile-route-14
+     - ``xbar_tile_route.rst`` (tile-route-15)
+   * - sched-route-10
+     - scheduler
+     - ``d73d5a8``; then the repair on estimated wires at a 50% margin (``route_estimate_slew_margin``)
+     - synthesis, placement, clock tree; a global route stopped unsaved in its repair on routed
+       wires; a second global route with the wider margin, not finished when this record was
+       written
+     - -1.320 after placement's repair; -1.191 after the tree's repair
+     - -2,382 after placement's repair; -2,431 after the tree's repair
+     - 768 buffers at the tree
+     - 0 in the first route of both global routes
+     - n/a
+     - 19,687 (19%) after the tree
+     - ``xbar_sched_route.rst`` (sched-route-10)
+   * - plane-probe-2
+     - top
+     - ``d73d5a8``, then ``0f0530a``'s tree stage; plane-place-3's floorplan; tile views from
+       tile-route-15's clock tree, scheduler views from sched-route-10's clock tree; scratch
+       folder, three threads
+     - placement, clock tree, global route stage with its repairs; detailed route started
+     - -0.706 after the tree; -0.757 at global route (``scan_in[20]`` into the scheduler)
+     - -436 at global route
+     - -42.7 ps at FF at global route, between two spare flops of the top's scan chain
+     - GRT-0183 on a tree net across tile 3 before the tree stage's fix; 0 after it, in the first
+       route and after the repairs
+     - see ``xbar_plane_route.rst``
+     - 194,973 (31%, with the partitions) at global route
+     - ``xbar_plane_route.rst`` (plane-probe-2)

@@ -921,3 +921,20 @@ The cause of plane-probe-1's overflow was not proved. Its route was made on the 
 views, and the same tree net crossed tile 3 in it, so the overflow in the pin row most likely
 came from the router pushing that crossing through the pin row's openings and the grant nets
 out of them; that route was not repeated with the tree stage's fix.
+
+The global route stage (``flow/xbar_plane/global_route.tcl``, three threads) then ran on that tree
+and saved its database: no overflow in its first route or in the incremental routes after its
+repairs (3 slew repairs, setup repair, 3 hold buffers), 2,240,434 um of wire, and no antenna
+violation. On the routed estimates, with the scheduler's views still those of its clock tree::
+
+    tns max -436123.47
+    wns max -756.56         scan_in[20] into the scheduler; then the crossings from tile 0 and
+                            tile 3 to the scheduler (-575.9 and -555.1 ps)
+    worst slack min -42.69  FF, spare_330_flop to spare_349_flop on the top's scan chain, whose
+                            clock arrivals differ by 207 ps (703.6 and 911.0 ps)
+
+The balance after the route left the tiles 20 to 36 ps and the scheduler 51 ps before the top's
+registers at SS, and the scheduler 57 ps after them at FF; these figures rest on the scheduler's
+views of its clock tree, whose insertion delay (648.0 ps at SS) is about 100 ps more than a
+routed scheduler's. The hold miss between the two spare flops was not repaired by the stage's
+hold repair and was not traced further.

@@ -349,3 +349,31 @@ inserted 3,936 buffers on 1,837 nets (2,214 slew violations), the legalization m
 um at most, and the repair on routed wires that followed found nothing left to repair. The
 scheduler's global route in this order was not run, so its database, detailed route, ECO, views
 and sign-off are still to come.
+
+Global route in the corrected order (sched-route-10)
+----------------------------------------------------
+
+The build folders of sched-route-9 were lost with the machine that held them. The scheduler was
+built again from a clean checkout of commit ``d73d5a8``: synthesis (58 minutes, again nearly all
+of it in ABC on the two columns), then placement and the clock tree with four threads beside the
+tile's rebuild (48 minutes). Every figure came out as sched-route-9's: WNS -1.320 ns (TNS -2,382
+ns) after placement's repair, -1.191 ns (TNS -2,431 ns) after the tree's, 768 hold buffers,
+19,687 um2 (19%), and no port register further than 32.5 ps (SS) and 30.1 ps (FF) from the mean
+clock arrival.
+
+The global route then ran from that tree with eight threads in the order of ``ded0479``: the
+incremental route started before the repair on estimated wires, and the legalization after that
+repair ran through without the segmentation fault of sched-route-9. The first route again ended
+with no overflow, and the repair on estimated wires 25% under
+the limit again found 3,161 slew violations and inserted 6,181 buffers on 3,004 nets. The repair on
+the routed wires that follows was again rerouting the grid for each repeater
+(``GlobalRouter::updateDirtyRoutes`` into ``FastRouteCore::check2DEdgesUsage``, in two stack
+samples) 40 minutes after it started, still on its first report line, so the estimated wires at
+that margin leave too many nets for it. The stage was stopped and nothing of it was saved.
+
+The repair on estimated wires now aims 50% under the limit (``route_estimate_slew_margin`` in
+the scheduler's settings); a check of the same order on the tile's tree at 60% had left nothing
+for the repair on routed wires. The stage was started again from the saved tree with eight
+threads. Its first route ended with no overflow, 4,217,608 um of wire and 43.8% of the
+adjusted capacity used (34 minutes of routing), and the repair on estimated wires found 9,548
+slew violations and inserted 22,345 buffers on 8,893 nets (1,510 cells resized).

@@ -76,8 +76,11 @@ set route_slew_margin 25
 
 # That repair on the routed wires rerouted the grid for each repeater and had not ended its
 # first report line after 2 h 20 min (sched-route-9), so slew is first repaired on wires
-# estimated from placement at the same margin (flow/global_route.tcl).
-set route_estimate_slew_margin 25
+# estimated from placement (flow/global_route.tcl). At the same 25% margin the estimated wires
+# were too short: 6,181 buffers on 3,004 nets, and the repair on the routed wires after them
+# was again rerouting the grid for each repeater 40 minutes later (sched-route-10). The
+# estimate is therefore repaired 50% under the limit, so that the routed repair finds little.
+set route_estimate_slew_margin 50
 set route_crowded_modules {}
 
 # Detailed route

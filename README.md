@@ -18,14 +18,16 @@ findings.
 ## Status
 
 The design is not signed off. The tile is signed off on the RTL as it now stands (SIGNOFF PASS,
-tile-route-13, built again from a clean build folder as tile-route-14 with the same result). The
-last finished layout of the scheduler is sched-route-8 (commit `b81604d`, RTL `13cae7d`, which holds
-the port-enable drain): routed with no violation, it misses its clock by 1.739 ns on its allocation
-loop, and its database was lost with the machine that held it. Its rebuild with the ECO on
-extracted wires (sched-route-9) has reached its clock tree. The last finished layout of the top is
-plane-route-5 (commit `7b8601a`), on the partitions before the drain; on the mended partitions the
-top reaches its first global route, whose overflow is traced to one row of tile 3's pins
-(plane-probe-1).
+tile-route-13, built again from clean build folders as tile-route-14 and tile-route-15 with the
+same result). The last finished layout of the scheduler is sched-route-8 (commit `b81604d`, RTL
+`13cae7d`, which holds the port-enable drain): routed with no violation, it misses its clock by
+1.739 ns on its allocation loop, and its database was lost with the machine that held it. Its
+rebuild with the ECO on extracted wires (sched-route-10) has reached its clock tree and was in its
+global route when these figures were written. The last finished layout of the top is plane-route-5
+(commit `7b8601a`), on the partitions before the drain. On the mended partitions the top's first
+global route had stopped on a clock-tree wire across tile 3; the tree stage now takes such wires
+round the partition, and the top's global route on views of the partitions' clock trees ends with
+no overflow (plane-probe-2).
 
 A packet that is queued inside the plane when its output is disabled is drained even if the
 output is enabled again before it leaves (`doc/interface.rst`, "Port enable"; `doc/plan.rst`,
@@ -47,7 +49,8 @@ coverage and mutants. `make scan-shift-tile` passed on its five chains (8,737 sc
 `make targets-tile` passed every target on the same database. `runs/signoff.csv` was written by
 that run. The tile was built again from a clean build folder on commit `ea40b75` (tile-route-14,
 3 h 51 min with eight threads): every stage's figures, the sign-off verdict and `runs/signoff.csv`
-came out the same, and the shift simulation and the targets passed again on it.
+came out the same, and the shift simulation and the targets passed again on it. A second
+rebuild on commit `d73d5a8` (tile-route-15) gave the same figures and SIGNOFF PASS again.
 
 The scheduler's last finished layout (sched-route-7 and sched-route-8, commits `13cae7d`,
 `5d0eed4` and `b81604d`, `runs/xbar_sched_route.rst`) was placed on a 325.08 um square core, given
@@ -66,14 +69,17 @@ reached. That database was lost with the machine, so these rows cannot be read a
 The scheduler's flow now repairs its extracted wires (commits from `ea40b75` on): the ECO round repairs
 slew, bounded setup and hold and routes again only the nets around its changes, then the far-load
 round buffers far loads and slow clock sinks, and the global route repairs slew 25% under the
-limit in place of 10%, first on wires estimated from placement and then on the routed wires. The
-rebuild on that flow (sched-route-9) gave sched-route-7's figures to its clock tree (WNS -1.191 ns,
-768 hold buffers), with every port register within 32.5 ps of the mean clock arrival at SS. Its
-global route was run twice and saved nothing: the repair on routed wires alone was too slow (over
-two hours in its first pass), and the first form of the repair on estimated wires stopped the
-legalization after it with a segmentation fault, which the flow's present order is meant to
-avoid. The scheduler's global and detailed route (about three hours, the machine alone), ECO,
-views and sign-off on the mended RTL are still to run.
+limit in place of 10%, first on wires estimated from placement (now 50% under it) and then on the
+routed wires. The rebuilds on that flow (sched-route-9 and sched-route-10) gave sched-route-7's
+figures to their clock tree (WNS -1.191 ns, 768 hold buffers), with every port register within
+32.5 ps of the mean clock arrival at SS. No global route on that flow has saved a database yet:
+the repair on routed wires was too slow after a repair on estimated wires at 25% (over two hours
+in sched-route-9, still rerouting the grid for each repeater after 40 minutes in sched-route-10),
+and the first order of the two repairs stopped with a segmentation fault, which the present order
+avoids (sched-route-10). The route with the estimate repaired 50% under the limit (22,345
+buffers on 8,893 nets) was still running when these figures were written. The scheduler's
+detailed route (about three hours, the machine alone), ECO, views and sign-off on the mended RTL
+are still to run.
 
 The scheduler is 1.9 times its size bar (124,173 logic cells against 66,000). Three attempts are
 recorded in `runs/xbar_sched_synthesis.rst`: a restructuring at the same rules (140,649 to
@@ -95,15 +101,16 @@ clocks; the clock balance met its target of 1,049.0 ps at SS within 3 ps on ever
 -0.615 ns, on the scan input `scan_in[20]` into the scheduler and on the crossing from tile 0 to
 the scheduler, which spans the die and needs a register stage or a nearer scheduler. The first
 global route left 103 overflows (91 on M6), against none in plane-route-5, and its database
-was not saved. The same floorplan, placed and routed again on views written from the tile's
-placement and the scheduler's clock tree (plane-probe-1), gave the same 103 overflows, all in one
-row of gcells inside tile 3 under its north edge at (253.1 to 254.8, 547.2 to 547.8) um: 18 nets
-from tile 3's grant pins of inputs 11 to 13 to repeaters at the corridor's mouth, in gcells that
-hold six M5 pins each, have no horizontal capacity and a vertical capacity of six. A moved routing
-grid, a macro extension of two gcells and the CUGR router each made the overflow larger. The
-top's rows in `signoff/pending` are still those of plane-route-4 and plane-route-5, made on the
-partitions before the stale flags: its global and detailed route on the routed views (57 minutes
-and about 22 GB in plane-route-5), extraction, GDS and full sign-off are the next step.
+was not saved; plane-probe-1 found the same 103 in one row of tile 3's north pins. In
+plane-probe-2, on the same floorplan with views of the tile's and the scheduler's clock trees, the
+first global route stopped with GRT-0183 on a tree net that ran from north of tile 3 to south of
+it: the top obstructs every layer over a partition, but the tree stage's waypoint check looked
+only for horizontal crossings. With vertical crossings checked too (commit `0f0530a`), that load
+goes through a waypoint at tile 3's corner, and the global route stage ends with no overflow and
+the grant pins' row clear, at WNS -0.757 ns and hold -42.7 ps (two spare flops of the top's scan
+chain) on routed estimates and the scheduler's tree views. The top's rows in `signoff/pending` are
+still those of plane-route-4 and plane-route-5, made on the partitions before the stale flags: its
+route on the scheduler's routed views, extraction, GDS and full sign-off are the next step.
 
 RTL freeze is declared for the tile, the configuration engine, the top and the wrappers, as
 they stand at `b5742a7` (`doc/plan.rst`, "RTL freeze"); since that declaration a change to them
@@ -135,15 +142,15 @@ gives; the bench figures come from `signoff run --only lock,design,bench` on com
 
 | Target (specification) | Measured | Run | State |
 |---|---|---|---|
-| 850 MHz at SS, 5% OCV, 35 ps setup uncertainty | tile setup slack +6.8 ps (internal) and +14.1 ps (worst output) at sign-off, hold +6.3 ps at FF, clock slew 46.3 ps at TT, SIGNOFF PASS | tile-route-13, tile-route-14 | met on the tile |
-| | scheduler setup -1.739 ns at SS at sign-off on the allocation loop (iteration 1's age register to iteration 2's output valid), hold -30.4 ps at FF, slew up to 1.332 ns on unbuffered column wires, after a detailed route and ECO route with no violation; that database was lost with its machine | sched-route-8 | open: the allocation loop does not close; the ECO on extracted wires is in the flow but has not run (sched-route-9) |
-| | top WNS -0.615 ns after the clock tree on estimated wires (`scan_in[20]` into the scheduler, then tile 0 to the scheduler) on the routed views of tile-route-13 and sched-route-8; -0.453 ns extracted and hold -32.9 ps at FF on the partitions before the stale flags | plane-route-6, plane-route-5 | open: the crossing spans the die; the top's route and extraction on the new views were not run, and its first global route overflows in one row of tile 3's pins (plane-probe-1) |
+| 850 MHz at SS, 5% OCV, 35 ps setup uncertainty | tile setup slack +6.8 ps (internal) and +14.1 ps (worst output) at sign-off, hold +6.3 ps at FF, clock slew 46.3 ps at TT, SIGNOFF PASS | tile-route-13, tile-route-14, tile-route-15 | met on the tile |
+| | scheduler setup -1.739 ns at SS at sign-off on the allocation loop (iteration 1's age register to iteration 2's output valid), hold -30.4 ps at FF, slew up to 1.332 ns on unbuffered column wires, after a detailed route and ECO route with no violation; that database was lost with its machine | sched-route-8 | open: the allocation loop does not close; the ECO on extracted wires is in the flow but has not run (sched-route-10) |
+| | top WNS -0.615 ns after the clock tree on estimated wires (`scan_in[20]` into the scheduler, then tile 0 to the scheduler) on the routed views of tile-route-13 and sched-route-8; -0.453 ns extracted and hold -32.9 ps at FF on the partitions before the stale flags | plane-route-6, plane-route-5 | open: the crossing spans the die; the top's detailed route and extraction on the routed new views were not run; its global route on the partitions' tree views has no overflow (plane-probe-2) |
 | Every output busy 9 cycles in 10 under uniform load | 59% (mixed), 42% (one VC) | bench `test=workload` on `7e4f85f`, model-2 | open: the micro-architecture falls short, see `runs/model_throughput.rst` |
 | Latency at most 14 cycles without contention | 10 cycles (8 for a head) | bench `test=idle_latency` | met in RTL simulation |
 | About 127,000 cells | tile 60,122 at synthesis on `200240b`, scheduler 136,427 (124,173 logic cells) on `13cae7d`; top 16,426 (349,000 in all, with the partitions before the stale flags) | synthesis, sched-synth-7, plane-place-2 | open: scheduler over its size bar of 66,000 |
 | Starting utilization: tile 46%, scheduler 50% | tile 46% at floorplan, 52% at global route; scheduler 15% at floorplan, 20% at global route | tile-route-12, sched-route-7 | met on the tile; open on the scheduler, whose detailed route ran out of memory at 23.5% and whose global route overflowed at 50% and at 27% |
 | Channels between partitions at most 12 um | widest 11.88 um (tile 2 to the scheduler; 8.64 um between tiles), on the larger tile and scheduler too | plane-place-2, plane-place-3 | met in the floorplan |
-| Routing layers: partitions M1 to M6, top M1 to M7 | tile routed on M2 to M6 with no violation, sign-off drc and lvs passed; scheduler routed on M2 to M6 with no violation after the ECO route, sign-off drc and lvs passed; top detail-routed on M2 to M7 with no violation on the partitions before the stale flags; its first global route on the new views left 103 overflows | tile-route-13, sched-route-8, plane-route-5, plane-route-6 | met on the partitions; open on the top |
+| Routing layers: partitions M1 to M6, top M1 to M7 | tile routed on M2 to M6 with no violation, sign-off drc and lvs passed; scheduler routed on M2 to M6 with no violation after the ECO route, sign-off drc and lvs passed; top detail-routed on M2 to M7 with no violation on the partitions before the stale flags; its global route on the new partitions' tree views has no overflow | tile-route-13, sched-route-8, plane-route-5, plane-probe-2 | met on the partitions; open on the top |
 | SLVT at most 32% of cells | tile 22.0% routed; scheduler 32.5% at global route by the own count (30.6% by the flow's own count, whose total also takes in the tap cells; 30.8% by the flow's count in sched-route-7); top 28.1% at global route | tile-route-13, sched-route-3, plane-route-3 | met on the tile and the top; open on the scheduler |
 | Static IR drop at most 2.5% (1.0% per partition, 1.5% top) | tile 0.65% (VDD) and 0.93% (VSS), worst at a RAM's pins, at sign-off; scheduler 0.24% (VDD) and 0.26% (VSS) at sign-off; top not reached | tile-route-13, sched-route-5 | met on the partitions; the top's not reached |
 | Spares at least 2%, no cell beyond 30 um | tile 2.31% and 23.3 um routed; scheduler 2.15% and 24.3 um at global route; top 6.85% and 28.3 um at global route | tile-route-13, sched-route-3, plane-route-3 | met |
@@ -163,10 +170,11 @@ shift simulation passes on the five chains of the routed tile of tile-route-13, 
 23 chains of the plane from the top's ports (plane-route-4, before the change).
 
 Open, besides the table: the scheduler's global and detailed route on the flow with the ECO on
-extracted wires (sched-route-9), its ECO rounds, views and full sign-off, whose figures must be
-no worse than those before the port-enable drain (sched-route-5); the top's global route on the
-routed views, whose first route overflows in one row of tile 3's grant pins (plane-probe-1), and
-its detailed route, extraction, clock balance on extracted wires and full sign-off; flat timing on final
+extracted wires (sched-route-10), its ECO rounds, views and full sign-off, whose figures must be
+no worse than those before the port-enable drain (sched-route-5); the top's route on the
+scheduler's routed views (its global route on the tree views has no overflow, plane-probe-2), with
+its extraction, clock balance on extracted wires, the hold miss between spare flops of its scan
+chain and full sign-off; flat timing on final
 databases; the release run (`make signoff`), which needs every level's detailed route in one go
 and more memory than this machine has beside other work; the respin; and the scheduler's RTL,
 which is not frozen and which sets the size of the scheduler, of the top and of the crossings.

@@ -580,9 +580,8 @@ working tree ahead of that commit says so.
    * - sched-route-10
      - scheduler
      - ``d73d5a8``; then the repair on estimated wires at a 50% margin (``route_estimate_slew_margin``)
-     - synthesis, placement, clock tree; a global route stopped unsaved in its repair on routed
-       wires; a second global route with the wider margin, not finished when this record was
-       written
+     - synthesis, placement, clock tree; two global routes stopped unsaved in their repair on
+       routed wires (40 and 22 minutes into it, at margins of 25% and 50% on estimated wires)
      - -1.320 after placement's repair; -1.191 after the tree's repair
      - -2,382 after placement's repair; -2,431 after the tree's repair
      - 768 buffers at the tree
@@ -595,7 +594,8 @@ working tree ahead of that commit says so.
      - ``d73d5a8``, then ``0f0530a``'s tree stage; plane-place-3's floorplan; tile views from
        tile-route-15's clock tree, scheduler views from sched-route-10's clock tree; scratch
        folder, three threads
-     - placement, clock tree, global route stage with its repairs; detailed route started
+     - placement, clock tree, global route stage with its repairs; detailed route stopped in its
+       second pass (13,668 violations after the first)
      - -0.706 after the tree; -0.757 at global route (``scan_in[20]`` into the scheduler)
      - -436 at global route
      - -42.7 ps at FF at global route, between two spare flops of the top's scan chain

@@ -938,3 +938,9 @@ registers at SS, and the scheduler 57 ps after them at FF; these figures rest on
 views of its clock tree, whose insertion delay (648.0 ps at SS) is about 100 ps more than a
 routed scheduler's. The hold miss between the two spare flops was not repaired by the stage's
 hold repair and was not traced further.
+
+The detailed route (``flow/xbar_plane/detail_route.tcl``, six threads, beside the scheduler's global
+route) was started from that database. Its first pass took 46 min 42 s at up to 21.0 GB and left
+13,668 violations, against 12,852 after plane-route-5's first pass; its second pass was at 10%
+(13,204 violations) when the session's time ran out and the route was stopped. Nothing of it was
+saved, and the route would in any case have to run again on the scheduler's routed views.

@@ -377,3 +377,11 @@ for the repair on routed wires. The stage was started again from the saved tree 
 threads. Its first route ended with no overflow, 4,217,608 um of wire and 43.8% of the
 adjusted capacity used (34 minutes of routing), and the repair on estimated wires found 9,548
 slew violations and inserted 22,345 buffers on 8,893 nets (1,510 cells resized).
+The incremental route of those repairs, after the legalization, took about an hour with no
+overflow reported. The repair on the routed wires that follows then found 181,197 nets to check
+and was again rerouting the grid for each repair (``GlobalRouter::updateDirtyRoutes`` into
+``FastRouteCore::run``, in a stack sample) and still on its first report line 22 minutes after it
+started, when the session's time ran out and the stage was stopped; nothing of it was saved. So
+even at a 50% margin the repair on routed wires at global route is too slow for the scheduler. The
+next form to try leaves it out at this level and relies on the repair on estimated wires and the
+ECO on extracted wires after the detailed route.

@@ -78,8 +78,10 @@ set route_slew_margin 25
 # first report line after 2 h 20 min (sched-route-9), so slew is first repaired on wires
 # estimated from placement (flow/global_route.tcl). At the same 25% margin the estimated wires
 # were too short: 6,181 buffers on 3,004 nets, and the repair on the routed wires after them
-# was again rerouting the grid for each repeater 40 minutes later (sched-route-10). The
-# estimate is therefore repaired 50% under the limit, so that the routed repair finds little.
+# was again rerouting the grid for each repeater 40 minutes later (sched-route-10). At 50%
+# under the limit the estimate took 22,345 buffers on 8,893 nets, and the routed repair after
+# them was still rerouting the grid for each repair 22 minutes in (sched-route-10), so the
+# routed repair is still too slow at this level.
 set route_estimate_slew_margin 50
 set route_crowded_modules {}
 

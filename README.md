@@ -22,8 +22,8 @@ tile-route-13, built again from clean build folders as tile-route-14 and tile-ro
 same result). The last finished layout of the scheduler is sched-route-8 (commit `b81604d`, RTL
 `13cae7d`, which holds the port-enable drain): routed with no violation, it misses its clock by
 1.739 ns on its allocation loop, and its database was lost with the machine that held it. Its
-rebuild with the ECO on extracted wires (sched-route-10) has reached its clock tree and was in its
-global route when these figures were written. The last finished layout of the top is plane-route-5
+rebuild with the ECO on extracted wires (sched-route-10) reached its clock tree; its global route
+was stopped unsaved, in a slew repair on routed wires that is too slow at this size. The last finished layout of the top is plane-route-5
 (commit `7b8601a`), on the partitions before the drain. On the mended partitions the top's first
 global route had stopped on a clock-tree wire across tile 3; the tree stage now takes such wires
 round the partition, and the top's global route on views of the partitions' clock trees ends with
@@ -76,9 +76,10 @@ figures to their clock tree (WNS -1.191 ns, 768 hold buffers), with every port r
 the repair on routed wires was too slow after a repair on estimated wires at 25% (over two hours
 in sched-route-9, still rerouting the grid for each repeater after 40 minutes in sched-route-10),
 and the first order of the two repairs stopped with a segmentation fault, which the present order
-avoids (sched-route-10). The route with the estimate repaired 50% under the limit (22,345
-buffers on 8,893 nets) was still running when these figures were written. The scheduler's
-detailed route (about three hours, the machine alone), ECO, views and sign-off on the mended RTL
+avoids (sched-route-10). With the estimate repaired 50% under the limit (22,345 buffers on 8,893
+nets), the repair on routed wires was still rerouting the grid for each repair 22 minutes in,
+when the session's time ran out; the next form leaves that repair out at the scheduler and relies
+on the ECO on extracted wires. The scheduler's detailed route (about three hours, the machine alone), ECO, views and sign-off on the mended RTL
 are still to run.
 
 The scheduler is 1.9 times its size bar (124,173 logic cells against 66,000). Three attempts are
@@ -108,7 +109,8 @@ it: the top obstructs every layer over a partition, but the tree stage's waypoin
 only for horizontal crossings. With vertical crossings checked too (commit `0f0530a`), that load
 goes through a waypoint at tile 3's corner, and the global route stage ends with no overflow and
 the grant pins' row clear, at WNS -0.757 ns and hold -42.7 ps (two spare flops of the top's scan
-chain) on routed estimates and the scheduler's tree views. The top's rows in `signoff/pending` are
+chain) on routed estimates and the scheduler's tree views. A detailed route of it left 13,668
+violations after its first pass (47 minutes) and was stopped in its second. The top's rows in `signoff/pending` are
 still those of plane-route-4 and plane-route-5, made on the partitions before the stale flags: its
 route on the scheduler's routed views, extraction, GDS and full sign-off are the next step.
 

@@ -725,6 +725,7 @@ module xbar_tb;
     int rounds = 32;
     int worst = 0;
     int cases = 0;
+    int spaced = 0;
     void'($value$plusargs("rounds=%d", rounds));
 
     // Destinations step by 13 ports, which reaches every output in 32 rounds
@@ -751,7 +752,40 @@ module xbar_tb;
           cases++;
           wait_cycles(2);
         end
+
+    // Lone packets of three flits sent one flit at a time: each body flit arrives one to four cycles after the
+    // flit before it left, so it finds the plane idle with its own packet open, and it must leave IDLE_LATENCY
+    // cycles after it arrives, as a head does
+    for (int source = 0; source < PORTS; source++)
+      for (int vc = 0; vc < VCS; vc++) begin
+        int destination = (source * 11 + vc * 16 + 5) % PORTS;
+        Packet packet = data_packet(source, destination, vc, 3);
+        for (int i = 1; i < packet.length; i++)
+          packet.earliest[i] = now + 100000;
+        ingress[source].queue[vc].push_back(packet);
+        for (int i = 0; i < packet.length; i++) begin
+          int start = now;
+          int latency;
+          while (packet.delivered <= i && now - start < 60)
+            wait_cycles(1);
+          if (packet.delivered <= i) begin
+            fail($sformatf("rx%0d to tx%0d on VC %0d: flit %0d of a packet sent flit by flit not out in 60 cycles",
+                           source, destination, vc, i));
+            break;
+          end
+          latency = packet.tx_cycle[i] - packet.rx_cycle[i];
+          if (latency != IDLE_LATENCY)
+            fail($sformatf("rx%0d to tx%0d on VC %0d: flit %0d, sent alone into its open packet, took %0d cycles %s",
+                           source, destination, vc, i, latency,
+                           $sformatf("on an idle plane, expected %0d", IDLE_LATENCY)));
+          if (i + 1 < packet.length)
+            packet.earliest[i + 1] = now + $urandom_range(1, 4);
+        end
+        spaced++;
+        wait_cycles(2);
+      end
     $display("%0d lone packets of 3 flits", cases);
+    $display("%0d lone packets of 3 flits sent flit by flit", spaced);
     $display("FIGURE idle_latency_max_cycles %0d", worst);
     drain(100);
   endtask

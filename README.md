@@ -136,7 +136,18 @@ survivor 11 keeps a grant register of column 1 out of reset, and survivor 19 hol
 round-robin arbiter's state at 0. At the plane (29 of 30 on `2a71a4b`), survivor 16 sits in the
 withdrawn-pick restore of the column, which acts only when the grant enable is gated (stepping B)
 and is excluded from coverage for that reason. Coverage of lines and branches passes at the tile
-and the scheduler with that restore excluded. The bench takes about 44 s of simulation in all,
+and the scheduler with that restore excluded. The arbitration runs compare departures with a
+column model for single-flit packets only. The idle-latency run also sends 64 lone packets of
+three flits flit by flit, each body flit one to four cycles after the flit before it left, and
+every flit must leave 8 cycles after it arrives (interface specification, "Timing and latency"),
+which only iteration 2 achieves for a body flit. With the iteration-2 readiness of an owned output
+VC in `xbar_sched_column` changed from `drain | credit_second` to `drain & credit_second`, that run
+failed on its first packet (flit 1 out after 9 cycles) and the eleven other runs passed, each run
+once at seed 1 on a build of the bench with that change; on the RTL all pass. The other half of
+that readiness is not caught: with it changed to `credit_second` alone, so that iteration 2 leaves
+a body flit of a drained output VC that is short of credits to iteration 1 of the next cycle, all
+twelve runs passed in the same way. That drop comes one cycle later, and no run caught the later
+return of its row-buffer slot and credit. The bench takes about 44 s of simulation in all,
 over the 40 s that sign-off notes as slowing its gate-level and mutant checks.
 
 The figures below come from the runs named in `runs/index.rst`, on the commits that table

@@ -65,24 +65,6 @@ global_route -congestion_iterations 30 -congestion_report_file $build/reports/11
 if {![info exists route_slew_margin]} {
   set route_slew_margin 10
 }
-
-# A level with many nets to repair first repairs slew on wires estimated from placement, where
-# the level asks for it, and then on the routed wires. On the routed wires every repeater routes
-# its nets again and walks the whole grid: sched-route-9's first repair at a 25% margin was
-# still on its first report line after 2 h 20 min. The estimated wires are shorter than the
-# routed ones, so the second repair still finds the nets that routing lengthened.
-# The incremental route starts before this repair, so that the router learns of each new net
-# as it is made: started after it, the legalization that follows stopped with a segmentation
-# fault in GlobalRouter::addDirtyNet on a net that the router did not know (sched-route-9).
-if {[info exists route_estimate_slew_margin]} {
-  global_route -start_incremental
-  estimate_parasitics -placement
-  repair_design -slew_margin $route_estimate_slew_margin
-  connect_supplies
-  detailed_placement
-  global_route -end_incremental -allow_congestion \
-    -congestion_report_file $build/reports/11_congestion_repair_estimate.rpt
-}
 estimate_parasitics -global_routing
 repair_design -slew_margin $route_slew_margin
 route_repairs 11_congestion_repair_design

@@ -604,3 +604,39 @@ working tree ahead of that commit says so.
      - see ``xbar_plane_route.rst``
      - 194,973 (31%, with the partitions) at global route
      - ``xbar_plane_route.rst`` (plane-probe-2)
+   * - sched-route-11
+     - scheduler
+     - netlist of ``.ci/run``'s synthesis on a clean clone of ``85e9fc8``; working tree with the
+       repair on estimated wires at 50% before the first route and no repair on routed wires
+     - placement, clock tree; global route stopped unsaved after its setup repair (2 h 17 min)
+     - -1.191 after the tree's repair; -5.775 on the first route's wires, -4.609 after 200
+       setup repair passes
+     - -2,431 after the tree's repair; -5,222 on the first route's wires
+     - 768 buffers at the tree
+     - 14 after the first route (1 h 51 min, all 30 extra iterations)
+     - n/a
+     - 19,687 (19%) after the tree
+     - ``xbar_sched_route.rst`` (sched-route-11)
+   * - sched-route-12
+     - scheduler
+     - the same netlist; working tree with sched-route-7's form of the global route
+       (``route_slew_margin`` 10, fresh route)
+     - placement, clock tree; global route in its repair on routed wires when this row was written
+     - -1.191 after the tree's repair
+     - -2,431 after the tree's repair
+     - 768 buffers at the tree
+     - 0 after the first route (42 min)
+     - n/a
+     - 19,687 (19%) after the tree
+     - ``xbar_sched_route.rst`` (sched-route-12)
+   * - tile-route-16
+     - tile
+     - placement of ``.ci/run``'s build on a clean clone of ``85e9fc8`` (tile flow as ``d73d5a8``)
+     - clock tree to GDS, both ECO rounds, views at SS, TT and FF; sign-off not run again
+     - +0.0103 extracted after the ECO, as tile-route-15
+     - 0 extracted
+     - +6.3 ps at FF extracted
+     - 0
+     - 0 after the partial route of the far-load round
+     - as tile-route-15
+     - ``xbar_tile_route.rst`` (tile-route-16)

@@ -385,3 +385,62 @@ started, when the session's time ran out and the stage was stopped; nothing of i
 even at a 50% margin the repair on routed wires at global route is too slow for the scheduler. The
 next form to try leaves it out at this level and relies on the repair on estimated wires and the
 ECO on extracted wires after the detailed route.
+
+Repair on estimated wires before the first route (sched-route-11)
+-----------------------------------------------------------------
+
+The build folders of sched-route-10 were lost with the machine that held them. The scheduler's
+netlist was taken from the synthesis that ``.ci/run`` had made on a clean clone of ``85e9fc8``
+on this machine (the same rule, RTL and configuration as the flow's synthesis, with two
+threads), and placement and the clock tree ran again from it with eight threads in 27 minutes.
+They gave sched-route-10's figures: WNS -1.191 ns after the tree's repair, 768 hold buffers,
+19,687 um2 (19%), SLVT 30.8% by the flow's count, and no port register further than 32.5 ps
+(SS) and 30.1 ps (FF) from the mean clock arrival.
+
+The global route was run in the form that sched-route-10's record named, with the repair on
+estimated wires moved before the first route: repair at 50% under the slew limit on wires
+estimated from placement, legalization, the first route, and no repair on routed wires, with
+no fresh route after the timing repairs. The repair again found 9,548 slew violations and
+inserted 22,345 buffers on 8,893 nets (1,510 cells resized). The first route then needed all
+30 of its extra iterations and 1 h 50 min 52 s (against 34 minutes without those buffers in
+sched-route-10), and ended with 14 overflows (6 on M4, 4 on M5, 4 on M6), 4,441,139 um of wire
+(against 4,217,608) and 45.6% of the adjusted capacity used. Timing on its wires was far
+worse than on any route before::
+
+    Found 5349 endpoints with setup violations.
+        0* | ... | -5775.478 | -5222009.0 | ... | g_alloc\[1\].u_column/first_out_valid\[0\]$_SDFF_PN0_/D
+      200+ | ... | -4608.695 | -4579675.0 | ... | g_alloc\[1\].u_column/first_out_valid\[2\]$_SDFF_PN0_/D
+
+A probe in a scratch folder ran the same repair on the saved clock tree and timed it on the
+placement's estimate: WNS -1.216 ns before it and -1.223 ns after it, so the loss of 4.5 ns
+lies in the route of the crowded core, not in the repeaters' own delay. After the setup repair
+the stage was again rerouting the grid for each change (``GlobalRouter::updateDirtyRoutes``
+under ``EstimateParasitics::updateParasitics``, in a stack sample), and it was stopped 2 h 17
+min after it started; nothing of it was saved, and its paths were not traced further.
+
+The estimate repair is therefore taken out of the flow again. The scheduler's global route
+goes back to the form that finished in sched-route-7: the repair on routed wires 10% under the
+limit, the timing repairs, a fresh route and the same repair on its wires, with the ECO on the
+extracted wires after the detailed route for what the route lengthens past the limit.
+
+Global route in sched-route-7's form (sched-route-12)
+------------------------------------------------------
+
+Placement and the clock tree ran again from the same netlist with eight threads, since the
+level's settings, an input of every stage from placement on, had changed; they gave the same
+figures as sched-route-11. The global route then ran in the form that finished in sched-route-7
+(``route_slew_margin`` 10, fresh route after the repairs, no repair on estimated wires). Its
+first route ended with no overflow in 41 min 58 s, after 16 of its extra iterations, with
+4,217,608 um of wire and 43.8% of the adjusted capacity used, as in sched-route-10. The repair
+on routed wires 10% under the limit that follows, over 158,852 nets, was again rerouting the
+grid for each repair (``GlobalRouter::updateDirtyRoutes`` into ``FastRouteCore::run``, in a
+stack sample 25 minutes in) and had not printed its second report line 65 minutes in, when
+this record was written. sched-route-7's repair in the same form had ended with 4,107 buffers on
+1,958 nets; how long it took was not recorded. The stage was left running; its database, the
+detailed route, the ECO, the views and the sign-off are still to come.
+
+A probe in a scratch folder (``build/probe``, not part of the flow) tries a cheaper form of the
+same repair from the same tree: the first route, its parasitics written to SPEF and read back,
+so that the resizer estimates only the nets that it changes instead of routing the grid again,
+the repair 10% under the limit, then the incremental route and the timing on its wires. It was
+started beside the stage and had not ended when this record was written.

@@ -39,20 +39,18 @@ set route_setup_margin 0
 
 # ECO on the extracted wires
 #
-# sched-route-8's database, kept as routed, read 2,833 pins over the slew limit (worst
-# 1.332 ns), hold -30.4 ps at FF and an AO222x2 of the allocation loop driving 77 fF of
-# unbuffered wire. The ECO repairs slew, setup and hold on the extracted wires and routes
-# again only the nets of the cells that it adds, resizes or moves and of the cells within
-# 2 um of them: a full route would be a second detailed route of about three hours, while
-# a partial route of a few nets ended in about 40 minutes (flow/eco.tcl). Setup repair is
-# bounded as at the other stages, to the worst paths.
+# The detailed route lengthens nets past the global route's estimates, and the routed wires
+# are not repaired at global route, so the ECO repairs slew, setup and hold on the extracted
+# wires. It routes again only the nets of the cells that it adds, resizes or moves and of the
+# cells within 2 um of them, since a full route is a second detailed route of about three
+# hours (flow/eco.tcl). Setup repair is bounded as at the other stages, to the worst paths.
 set eco_repair 1
 set eco_full_route 0
 set eco_setup_margin 0
 set eco_setup_args {-repair_tns 0 -max_passes 200 -skip_pin_swap}
 
-# Far-load repeaters and clock buffers at slow sinks, as on the tile: sched-route-8 read
-# one spare flop's clock pin at 66.6 ps at TT against 60
+# Far-load repeaters and clock buffers at slow sinks, as on the tile, so that no clock pin
+# is slower than its limit at TT
 set eco_far_load_cell BUFx4f_ASAP7_75t_R
 set eco_clock_slew_limit 60
 set eco_clock_sink_reach 15.0
@@ -60,45 +58,30 @@ set eco_clock_sink_cell BUFx4f_ASAP7_75t_L
 
 # Global route
 #
-# On the 315 um core at placement, with the tile's adjustments (M2 0.20, M3 to M6 0.10), global
-# route used M2 to 38.6% of its full capacity against the tile's 30.6%, and M5 and M6 to only
-# 18% and 23%. M2 and M3 are held back further, so that wires move up to M4 to M6. The
-# fresh route after the repairs is the tile's, which halved its slew misses.
+# M2 and M3 are held back further than on the tile (M2 0.20, M3 to M6 0.10), so that wires
+# move up to M4 to M6, which the tile's adjustments left little used on this core.
 set route_layer_adjustments {M2 0.35 M3 0.15 M4-M6 0.10}
+
+# Slew at global route is repaired 10% under the limit on the routed wires, and again after the
+# fresh route that follows the repairs. A wider margin there inserts so many repeaters that the
+# repair, which routes the grid again for each of them, does not end in useful time, and a
+# repair on the placement's estimate before the first route crowds the route and lengthens its
+# wires. The ECO on the extracted wires repairs what the detailed route leaves over the limit.
+set route_slew_margin 10
 set route_fresh_after_repair 1
-
-# Slew margin of the repairs at global route
-#
-# Repaired 10% under the limit, sched-route-8's extracted wires read 2,833 pins over it at
-# SS: its detailed route lengthened nets as the tile's did, whose 25% margin put such nets
-# back under the limit.
-set route_slew_margin 25
-
-# That repair on the routed wires rerouted the grid for each repeater and had not ended its
-# first report line after 2 h 20 min (sched-route-9), so slew is first repaired on wires
-# estimated from placement (flow/global_route.tcl). At the same 25% margin the estimated wires
-# were too short: 6,181 buffers on 3,004 nets, and the repair on the routed wires after them
-# was again rerouting the grid for each repeater 40 minutes later (sched-route-10). At 50%
-# under the limit the estimate took 22,345 buffers on 8,893 nets, and the routed repair after
-# them was still rerouting the grid for each repair 22 minutes in (sched-route-10), so the
-# routed repair is still too slow at this level.
-set route_estimate_slew_margin 50
 set route_crowded_modules {}
 
 # Detailed route
 #
-# The first route (sched-route-1) was ended after its first pass so that the database would
-# reach extraction and GDS early; that run was stopped inside pass 0 at 18 GB with four
-# threads. The route now runs up to pass 7, where the tile's route had fallen from 29,641
-# violations to none by its seventh pass. Antenna repair is not run on the scheduler: each
-# round ends in a second detailed route, which rips up and routes every net again (about as
-# long as the first), so antenna faults stay in the check's report and are listed as misses.
+# The route ends after its seventh pass, faults and all, so that a route that does not
+# converge still leaves a database for the later stages; the tile's route is clean by then.
+# Antenna repair is not run: each round ends in a second detailed route of every net, about as
+# long as the first, so antenna faults stay in the check's report and are listed as misses.
 set route_end_iteration 7
 set antenna_rounds 0
 
-# The route ran out of memory on the global route's 0.57 um gcells (sched-route-3 and
-# sched-route-4): 25 GB at 10% of the first pass with four, six or eight threads alike. On
-# gcells twice as wide it held 13.5 GB at 10%.
+# On the global route's 0.57 um gcells the route's memory reached 25 GB at 10% of its first
+# pass whatever the thread count; on gcells twice as wide it held 13.5 GB there.
 set route_gcell_scale 2
 
 # Spare clusters

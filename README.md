@@ -19,11 +19,13 @@ findings.
 
 The design is not signed off. The tile is signed off on the RTL as it now stands (SIGNOFF PASS,
 tile-route-13, built again from clean build folders as tile-route-14 and tile-route-15 with the
-same result). The last finished layout of the scheduler is sched-route-8 (commit `b81604d`, RTL
+same result; tile-route-16 rebuilt it once more to its views with the same figures, without a
+new sign-off run). The last finished layout of the scheduler is sched-route-8 (commit `b81604d`, RTL
 `13cae7d`, which holds the port-enable drain): routed with no violation, it misses its clock by
 1.739 ns on its allocation loop, and its database was lost with the machine that held it. Its
-rebuild with the ECO on extracted wires (sched-route-10) reached its clock tree; its global route
-was stopped unsaved, in a slew repair on routed wires that is too slow at this size. The last finished layout of the top is plane-route-5
+rebuilds on the flow with the ECO on extracted wires (sched-route-9 to sched-route-12) reached
+their clock tree, but none has yet saved a global route: sched-route-12's was still in its slew
+repair on routed wires when this commit was made. The last finished layout of the top is plane-route-5
 (commit `7b8601a`), on the partitions before the drain. On the mended partitions the top's first
 global route had stopped on a clock-tree wire across tile 3; the tree stage now takes such wires
 round the partition, and the top's global route on views of the partitions' clock trees ends with
@@ -66,21 +68,22 @@ electrical (slew up to 1.332 ns and capacitance on column 1's long wires) and cl
 The run was stopped after 88 minutes: IR drop, the route check, goals and the record were not
 reached. That database was lost with the machine, so these rows cannot be read again from it.
 
-The scheduler's flow now repairs its extracted wires (commits from `ea40b75` on): the ECO round repairs
-slew, bounded setup and hold and routes again only the nets around its changes, then the far-load
-round buffers far loads and slow clock sinks, and the global route repairs slew 25% under the
-limit in place of 10%, first on wires estimated from placement (now 50% under it) and then on the
-routed wires. The rebuilds on that flow (sched-route-9 and sched-route-10) gave sched-route-7's
-figures to their clock tree (WNS -1.191 ns, 768 hold buffers), with every port register within
-32.5 ps of the mean clock arrival at SS. No global route on that flow has saved a database yet:
-the repair on routed wires was too slow after a repair on estimated wires at 25% (over two hours
-in sched-route-9, still rerouting the grid for each repeater after 40 minutes in sched-route-10),
-and the first order of the two repairs stopped with a segmentation fault, which the present order
-avoids (sched-route-10). With the estimate repaired 50% under the limit (22,345 buffers on 8,893
-nets), the repair on routed wires was still rerouting the grid for each repair 22 minutes in,
-when the session's time ran out; the next form leaves that repair out at the scheduler and relies
-on the ECO on extracted wires. The scheduler's detailed route (about three hours, the machine alone), ECO, views and sign-off on the mended RTL
-are still to run.
+The scheduler's flow now repairs its extracted wires (commits from `ea40b75` on): the ECO round
+repairs slew, bounded setup and hold and routes again only the nets around its changes, then the
+far-load round buffers far loads and slow clock sinks. Its global route is again that of
+sched-route-7: slew repaired 10% under the limit on the routed wires, the timing repairs, a fresh
+route and the same repair on its wires. The rebuilds gave sched-route-7's figures to their clock
+tree (WNS -1.191 ns, 768 hold buffers), with every port register within 32.5 ps of the mean
+clock arrival at SS. The other forms tried did not end in useful time: each repeater that a repair
+on routed wires inserts routes the grid again, so that repair at 25% under the limit was stopped
+after over two hours alone (sched-route-9) and after 22 and 40 minutes behind a repair on
+estimated wires at 50% and 25% (sched-route-10); the repair on estimated wires at 50% before the first
+route (sched-route-11) put 22,345 repeaters into the core, whose route then took 1 h 51 min, left
+14 overflows and read WNS -5.775 ns, against -1.22 ns on the placement's estimate of the same
+netlist. sched-route-12's first route ended with no overflow in 42 minutes, and its repair on
+routed wires had run 65 minutes without ending when this commit was made (`runs/xbar_sched_route.rst`).
+The scheduler's global route, detailed route (about three hours, the machine alone), ECO, views
+and sign-off on the mended RTL are still to run.
 
 The scheduler is 1.9 times its size bar (124,173 logic cells against 66,000). Three attempts are
 recorded in `runs/xbar_sched_synthesis.rst`: a restructuring at the same rules (140,649 to
@@ -156,7 +159,7 @@ gives; the bench figures come from `signoff run --only lock,design,bench` on com
 | Target (specification) | Measured | Run | State |
 |---|---|---|---|
 | 850 MHz at SS, 5% OCV, 35 ps setup uncertainty | tile setup slack +6.8 ps (internal) and +14.1 ps (worst output) at sign-off, hold +6.3 ps at FF, clock slew 46.3 ps at TT, SIGNOFF PASS | tile-route-13, tile-route-14, tile-route-15 | met on the tile |
-| | scheduler setup -1.739 ns at SS at sign-off on the allocation loop (iteration 1's age register to iteration 2's output valid), hold -30.4 ps at FF, slew up to 1.332 ns on unbuffered column wires, after a detailed route and ECO route with no violation; that database was lost with its machine | sched-route-8 | open: the allocation loop does not close; the ECO on extracted wires is in the flow but has not run (sched-route-10) |
+| | scheduler setup -1.739 ns at SS at sign-off on the allocation loop (iteration 1's age register to iteration 2's output valid), hold -30.4 ps at FF, slew up to 1.332 ns on unbuffered column wires, after a detailed route and ECO route with no violation; that database was lost with its machine | sched-route-8 | open: the allocation loop does not close; the ECO on extracted wires is in the flow but has not run (sched-route-12) |
 | | top WNS -0.615 ns after the clock tree on estimated wires (`scan_in[20]` into the scheduler, then tile 0 to the scheduler) on the routed views of tile-route-13 and sched-route-8; -0.453 ns extracted and hold -32.9 ps at FF on the partitions before the stale flags | plane-route-6, plane-route-5 | open: the crossing spans the die; the top's detailed route and extraction on the routed new views were not run; its global route on the partitions' tree views has no overflow (plane-probe-2) |
 | Every output busy 9 cycles in 10 under uniform load | 59% (mixed), 42% (one VC) | bench `test=workload` on `7e4f85f`, model-2 | open: the micro-architecture falls short, see `runs/model_throughput.rst` |
 | Latency at most 14 cycles without contention | 10 cycles (8 for a head) | bench `test=idle_latency` | met in RTL simulation |
@@ -183,7 +186,7 @@ shift simulation passes on the five chains of the routed tile of tile-route-13, 
 23 chains of the plane from the top's ports (plane-route-4, before the change).
 
 Open, besides the table: the scheduler's global and detailed route on the flow with the ECO on
-extracted wires (sched-route-10), its ECO rounds, views and full sign-off, whose figures must be
+extracted wires (sched-route-12), its ECO rounds, views and full sign-off, whose figures must be
 no worse than those before the port-enable drain (sched-route-5); the top's route on the
 scheduler's routed views (its global route on the tree views has no overflow, plane-probe-2), with
 its extraction, clock balance on extracted wires, the hold miss between spare flops of its scan
